@@ -1,0 +1,470 @@
+Burin-GRAKE specification
+=========================
+
+Burin-GRAKE is the two-antenna MMSE path combiner of the WCDMA/HSDPA modem.
+It takes despread finger samples from the finger bank, estimates the channel
+and the inverse impairment covariance from the CPICH, and sends weighted soft
+symbols to the soft demapper. The block is hardened flat in IHP SG13G2 as the
+level ``grake`` (top module ``grake``) and runs at 138.24 MHz, 36 times the chip
+rate, at the slow corner.
+
+This document fixes every bit of the datapath. The reference model
+(``model/grake_model.py``) implements exactly these rules, and the RTL must
+match it bit for bit. The ports, beat formats, register map and resets are in
+the interface specification (``doc/interface.rst``).
+
+Sizes and time units
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - D (``NUM_DELAYS``)
+     - 6
+     - delays per antenna; four to six are accepted
+   * - n
+     - 2D = 12
+     - fingers, two antennas at each delay
+   * - slot
+     - 576 cycles
+     - one SF16 symbol, 16 chips at 36 cycles a chip
+   * - window
+     - 9,216 cycles
+     - one CPICH pilot symbol, 256 chips or 16 slots
+   * - codes
+     - 15
+     - SF16 data codes 0 to 14; code field 15 marks a CPICH piece
+
+Finger ``f`` is delay ``d`` on antenna ``a`` with ``f = 2d + a``. In each slot
+the finger bank sends, for each delay, one beat for each enabled data code and
+one CPICH piece. A beat carries both antennas of one delay. At full load this
+is 6 x 16 = 96 beats a slot, one every six cycles on average.
+
+Number formats
+--------------
+
+All values are two's complement integers. ``sat_N(v)`` clamps ``v`` to
+``[-2^(N-1), 2^(N-1)-1]``. ``rnd(v, s)`` is ``floor((v + 2^(s-1)) / 2^s)`` for
+``s >= 1`` and ``v`` for ``s = 0``, which rounds half up. ``>>>`` is an
+arithmetic shift (floor). A complex value has an I (real) and a Q (imaginary)
+part, each of the stated width, and every rounding or saturation acts on each
+part alone. Every sum below is formed exactly, at full width, and rounded once
+at its end, so the order in which the hardware adds the terms does not change
+the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width (each part)
+     - Scale
+   * - sample ``y``, pilot ``p``
+     - 8
+     - finger bank units
+   * - derotated pilot ``x``
+     - 9
+     - finger bank units
+   * - channel estimate ``h``
+     - 18
+     - ``x`` times 2^8
+   * - impairment ``u``
+     - 18
+     - ``x`` times 2^8
+   * - matrix entry ``P``
+     - 24
+     - ``P_q = P * 2^46``, with ``P`` the inverse covariance of ``u``
+   * - gain ``g``, scaled gain ``g'``
+     - 18
+     - ``g_q = P_q u / 2^16``
+   * - ``alpha``
+     - 18, unsigned
+     - 14 fraction bits
+   * - reciprocal ``q``
+     - 18, unsigned
+     - ``q = 2^30 / alpha_q``, 16 fraction bits
+   * - weight ``w``
+     - 18
+     - ``P_q h / 2^20``
+   * - soft symbol
+     - 12
+     - ``conj(w) y`` shifted by ``OUT_SHIFT``
+
+Channel and impairment estimation
+---------------------------------
+
+The CPICH carries the known symbol ``1 + j``. Each piece ``p`` of finger ``f``
+is derotated by its conjugate::
+
+    xI = pI + pQ
+    xQ = pQ - pI
+
+The estimator then forms the impairment from the estimate held before this
+piece, and updates the estimate with a first-order filter of shift ``m``
+(``CONFIG.M``, sampled at each piece)::
+
+    e    = (x << 8) - h          (exact, 19 bits)
+    u_f  = sat_18(e)
+    h    = sat_18(h + rnd(e, m))
+
+A slot closes at the first beat of a later slot, or 576 cycles after the last
+beat accepted in it, whichever comes first (section `Slots and windows`_). At
+the close the impairment vector ``u`` (n complex values) is handed to the RLS
+engine. A finger whose piece did not arrive in that slot gives ``u_f = 0`` and
+keeps its estimate. The vector of the next slot starts from zeros.
+
+After a core reset every ``h`` is 0.
+
+RLS update
+----------
+
+The RLS engine keeps ``P``, the inverse of the exponentially weighted
+impairment covariance, with forgetting factor ``lambda = 1 - 2^-k``. ``k``
+is ``CONFIG.K`` sampled at the start of each update, used as 4 below 4 and as
+8 above 8. ``P`` is Hermitian, so only its upper triangle ``P_ij``, ``i <= j``,
+is stored (78 words at n = 12). For ``j < i`` the update reads ``P_ij`` as
+``conj(P_ji)``. Diagonal entries are real; their Q part is stored as 0.
+
+The engine copies ``u`` into its own operand registers when the update starts,
+because the next slot's pieces arrive while the update runs. One update is::
+
+    g_i     = sat_18(rnd(sum_j P_ij * u_j, 16))                 i = 0..n-1
+    t       = sum_i (uI_i * gI_i + uQ_i * gQ_i)                 Re(u^H g)
+    lam_q   = 2^14 - 2^(14-k)
+    alpha_q = min(2^18 - 1, max(lam_q, lam_q + rnd(t, 16)))
+    q       = floor(2^30 / alpha_q)                             18-bit restoring division
+    g'_i    = sat_18(rnd(g_i * q, 16))                          g times q, each part
+    s_i     = (P_ii >= 2^22)                                    windup flag, from the P read in the g pass
+
+and for every stored entry, ``i <= j``::
+
+    d    = (P_ij << 14) - g'_i * conj(g_j)                       exact complex
+    e    = d                                 if s_i or s_j
+    e    = d + (d >>> k) + (d >>> 2k) + (d >>> 3k)               otherwise, each part
+    P_ij = sat_24(rnd(e, 14))
+    P_ii Q part = 0
+
+The clamp keeps ``alpha`` at or above ``lambda``, which bounds ``q`` below
+2^17 (at ``k = 4``, ``alpha_q >= 15360``), so ``q`` fits an 18-bit signed
+operand. The three shifted terms approximate the division by ``lambda`` to
+within 2^-16 of the value.
+
+Windup guard. A direction of ``u`` that carries no energy (a silent finger, or
+two fingers with equal samples) grows by ``1/lambda`` at every update. At ``k
+= 4`` that takes a diagonal entry from 2^16 to 2^22 in 65 updates and to full
+scale soon after. The guard stops the growth only in the rows and columns of a
+diagonal entry that has reached 2^22, and every other entry keeps forgetting
+at ``lambda``. An earlier form of the guard skipped the division for the whole
+matrix once any diagonal entry reached the limit, which let the live fingers'
+entries decay without bound.
+
+Restoring division. ``q`` is formed one bit a cycle. The partial remainder
+starts at ``2^12``, which is below every allowed ``alpha_q``; each of the 18
+steps doubles it, and subtracts ``alpha_q`` and sets the quotient bit where
+the remainder is at least ``alpha_q``.
+
+Initialisation. After a core reset, and on ``COMMAND.RESTART``, the engine
+writes ``P = diag(P_INIT)`` (Q part 0, off-diagonal entries 0) in 78 cycles.
+A restart that arrives during an update waits until the update has written its
+last word. A slot close that arrives during initialisation waits for it.
+
+Upper-triangle addressing. Entry ``(i, j)``, ``i <= j``, is at matrix SRAM
+address ``i*n - i*(i-1)/2 + (j - i)``, 0 to 77. A word holds the I part in
+bits [47:24] and the Q part in bits [23:0].
+
+Update rate
+^^^^^^^^^^^
+
+With ``CONFIG.UPDATE_PER_WINDOW`` = 0 every slot close starts an update.
+With 1, only the final slot close of each window does (section `Slots and
+windows`_), with that slot's ``u``. An update takes about 390 cycles, well
+inside a slot. Should a slot close find the engine still busy, its vector waits
+in the estimator. A second close while one waits replaces the waiting vector,
+carries its final-slot mark over, and counts one skipped update in
+``UPDATE_SKIPS``.
+
+Weights
+-------
+
+The weight unit computes ``w = P h`` during the final update of each window,
+from the words as they are written. ``h`` is the estimator's snapshot taken at
+the window's final slot close, after that slot's pieces::
+
+    w_i = sat_18(rnd(sum_j P_ij * h_j, 20))        with P after the update
+
+Each written off-diagonal word gives two products, ``P_ij h_j`` into ``w_i``
+and ``conj(P_ij) h_i`` into ``w_j``; a diagonal word gives one. The weights of
+window ``n`` are complete when that update has written its last word. The unit
+then stores them, with window ``n``'s ``OUT_SHIFT`` (captured at the window's
+first beat), as the pending weight set. The combiner takes the pending set
+into its active set when it starts window ``n``.
+
+A pending set that is replaced before the combiner has taken it loses its
+window: every symbol that the window record holds for it is counted as
+dropped.
+
+Combining
+---------
+
+The combiner works one window behind the input. For window ``n`` it visits
+rows (symbols) ``s = 0..15`` in order, and in each row the code pairs
+``c = 0..7`` that hold a code written in that row. For each such pair it reads
+all D history banks at address ``{parity(n), s, c}`` and then, for the even and
+then the odd code of the pair, if written, computes::
+
+    z    = sum_f conj(w_f) * y_f                   f = 0..n-1, exact
+    soft = sat_12(rnd(z, OUT_SHIFT))                each part
+
+``conj(w) y`` is ``(wI yI + wQ yQ) + j (wI yQ - wQ yI)``. A finger's sample is
+taken as 0 when its delay is not in the row's delay mask (section `Window
+record`_). The result goes into a 16-entry output FIFO with its code and row
+and leaves on the soft-symbol stream. One complex MAC does one product a
+cycle, so a soft symbol takes 12 cycles and a full window 2,880.
+
+Output order is therefore rows ascending and, within a row, codes ascending.
+
+Slots and windows
+-----------------
+
+A slot is named by ``{parity, symbol}`` from its beats. The input unit holds
+one open slot. A beat whose slot name differs from the open slot's and from
+the last closed slot's closes the open slot and opens a new one; a beat of the
+last closed slot is dropped and counted. The slot timer restarts at every
+accepted beat, and closes the open slot after 576 cycles without one. The
+timer therefore never fires on a stream with a beat every six cycles, and
+closes a window's last slot even when its CPICH piece or a later slot is
+missing.
+
+A window starts at a slot whose parity differs from that of the slot before
+it, or at the first slot after a core reset. A slot close is the window's
+final close when the slot's symbol is 15, or when the close was made by a beat
+of the other parity. A window that ends without a final close (its last slot
+was closed by the timer, and it was not symbol 15) gets no weights, and its
+recorded symbols are counted as dropped.
+
+Within a slot the order of beats is free. Any order of codes and delays, with
+the CPICH pieces anywhere among them, gives the same result.
+
+Beats that are dropped and counted in ``DROPPED_BEATS``:
+
+- a delay field of D or more;
+- a data code that ``CODE_MASK`` disables;
+- a code, data or CPICH, that the same delay has already sent in the open slot;
+- any beat of the last closed slot.
+
+Window record
+-------------
+
+The combiner works from the window record, never from live registers, since
+it runs a window behind the input. The record holds, for each parity and each
+row ``s``:
+
+- the set of codes written in row ``s``;
+- the delay mask: the delays that delivered every code written in the row,
+  formed at the slot's close;
+- the window count of the window that wrote it.
+
+A row's entry is replaced when a new window first writes that row, not when
+the window starts. Each parity also holds ``OUT_SHIFT`` as it was at the
+window's first accepted beat. A row that the record does not hold for window
+``n`` (a window cut by a core reset, say) is not combined and not counted.
+
+Overrun
+-------
+
+Row ``s`` of window ``n`` is dropped when the input unit has started writing
+row ``s`` for window ``n + 2``, which is checked at each bank read of the row,
+and ``STATUS.OVERRUN`` is set. The remaining rows of the window are still
+visited. At the end of the window the combiner adds the window's total (the
+symbols its record held at the final close) less the symbols it sent to
+``DROPPED_SYMBOLS``. A window that loses its weight set, or ends without a
+final close, adds its whole total. With a demapper that takes 15 symbols every 576
+cycles nothing is dropped: row ``s`` of window ``n`` is read about
+``400 + 576 s`` cycles after window ``n`` ends and overwritten about
+``9,216 + 576 s`` cycles after, a margin of about 8,800 cycles.
+
+Marker beat
+^^^^^^^^^^^
+
+When soft symbols have been dropped since the last marker, a marker beat (code
+field 15) is sent ahead of the next window's first soft symbol. It carries the
+window count and the number of symbols dropped since the last marker. No
+marker is sent otherwise, because a marker in every window would make 241
+beats of a 240-beat window and the combiner would fall behind the output rate
+by 38.4 cycles a window. The demapper finds window boundaries from the symbol
+field wrapping to a lower value.
+
+Schedule and budgets
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Limit
+     - Design at D = 6
+   * - RLS update, start to last matrix write
+     - 576 cycles
+     - 144 g-pass lane cycles, 12 for ``t``, 18 for ``q``, 24 for ``g'``, 156
+       update-pass SRAM cycles and pipeline fill, about 390
+   * - matrix SRAM accesses per slot
+     - 576
+     - 78 reads in the g pass, 156 in the update pass
+   * - weight latency, final slot close to weights in the combiner
+     - 9,216 cycles
+     - one update, about 400
+   * - soft symbols
+     - 15 per 576 cycles
+     - 12 MAC cycles each, 180 of 576 cycles at full load
+
+The g pass takes two products for each off-diagonal word (``P_ij u_j`` into
+``g_i`` and ``conj(P_ij) u_i`` into ``g_j``) and one for each diagonal word,
+so 66 x 2 + 12 = 144 lane cycles. The update pass alternates a read and a
+write on the single-port SRAM, so each word takes two cycles, which also gives
+the weight lane its two products a word.
+
+The bench reports ``FIGURE update_cycles``, ``FIGURE weight_latency_cycles``
+and ``FIGURE symbols_per_slot`` from the full-load workload, read from the
+``UPDATE_CYCLES`` and ``WEIGHT_LATENCY`` registers and counted at the
+soft-symbol port.
+
+Datapath structure
+------------------
+
+The three large lanes (g, update and weight) each use a 24 x 18 complex
+multiplier built from three real products, ``(a + jb)(c + jd)`` as ``ac - bd``
+and ``(a + b)(c + d) - ac - bd``, pipelined in two stages with an accumulate
+stage after. Each multiplier's operand registers load only when its lane
+works, so an idle lane does not toggle. The g lane also forms ``t`` and
+``g'``; the update lane forms ``d``, ``e`` and the new ``P``; the weight lane
+forms ``w``. The combiner has its own 18 x 8 complex MAC.
+
+The 24 x 18 product is the deepest logic at 7.234 ns, which is why it is split
+over two register stages.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - history bank
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - D
+     - address ``{parity, symbol, code / 2}``; word ``{odd: ant1, ant0,
+       even: ant1, ant0}``, each sample ``{I, Q}`` of 8 bits
+   * - matrix
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 1
+     - upper triangle of ``P``
+
+A data beat of code ``c`` is written to bank ``delay`` into the 32-bit half
+given by ``c mod 2``, with the bit mask. A bank write blocks a combiner read
+of all banks in that cycle; the write goes ahead and the read waits a cycle,
+because the finger bank cannot be stalled.
+
+Both macros are single-port with a one-cycle read. Their clock-to-output at
+the slow corner is 5.2 to 5.4 ns of the 7.234 ns period (5.6 ns with the 5%
+derate), so every read data bit goes straight into a register next to the
+macro. Address, data, mask and enables come from registers in the channel next
+to the macro, because the macros' input hold time is about 1.0 ns at the slow
+corner and 0.4 ns at the fast one.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``clk_cfg``
+     - Held
+   * - ``func``
+     - 7.234 ns
+     - 32.552 ns, asynchronous
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns, same source as ``clk``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+
+``rst_n`` resets the core domain and ``rst_cfg_n`` the register-port domain.
+Each is asserted asynchronously and released through a two-flop reset
+synchronizer. In test mode the synchronized resets are replaced by the pins,
+so that shifting never resets a flop.
+
+Every register behind a clock gate loads only when its unit or lane has work.
+The clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en``) sit at unit
+and lane level, and their enables come straight from flops, because a gate
+placed early in the tree sees its clock before the registers that launch its
+enable. At least 97% of flops are behind gates. Only the synchronizers, the
+reset synchronizers, the beat-valid stage and the slot timer run free.
+
+Scan inserts eight chains, stitched by location after the first global
+placement. The ``clk_cfg`` flops join one chain behind a lockup latch, and
+chain lengths differ by at most one flop.
+
+Floorplan
+---------
+
+The block is a rectangle 1.6 times as wide as it is high, sized for 53%
+utilization (cells and macros over the core) from the first synthesis.
+
+- The clock pin is at the south-west corner. The finger stream is on the north
+  edge, west half; the soft symbols on the east edge; the register port at the
+  east end of the north edge.
+- The history banks stand in the west, stacked upward from the south edge as
+  three facing pairs: one bank R0 over one MX, pins facing a shared channel of
+  capture registers and write drivers. Macros stay R0 or MX, because their
+  supply pins run upright on Metal4.
+- The input unit and estimator sit in the north-west, under the finger pins.
+- The matrix SRAM sits on the south edge east of the banks, MX, pins up, with
+  the RLS lanes above it and close to the clock pin.
+- The weight unit lies between the RLS engine and the combiner, and the
+  combiner in the centre, east of the bank stack, with its output FIFO near the
+  east edge.
+- The register file and register port take the north-east corner.
+
+Routing uses Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the chip
+grid.
+
+Clock tree
+----------
+
+The tree is rooted at the south-west pin with a trunk on the upper layers.
+Insertion delay is at most 2.7 ns and skew at most 0.6 ns over all sinks, SRAM
+clock pins included. The SRAM clock pins are balanced with the registers
+around them within 0.1 ns, since the gated and free branches alone can take
+0.3 ns of the skew budget.
+
+Power grid
+----------
+
+Metal1 rails, Metal5 straps across the SRAMs to reach their Metal4 supply
+pins, and TopMetal1 straps as the block's supply pins. The static IR drop is
+at most 3% on each rail, with the grid fed where the chip grid's TopMetal2
+straps cross the block's TopMetal1 straps.
+
+Power
+-----
+
+Idle (no data codes, one update a window) must draw at most 15% of the
+full-load standard-cell power, and five codes at most 70%, on the routed
+netlist at typical with the bench's activity. The five-code run keeps the full
+update rate.
+
+The RLS work is the same at five codes as at fifteen, so the units whose work
+follows the code count must carry at least 45% of full-load power for the
+five-code ratio to hold. Counted in partial-product bits the datapath gives
+them only about a quarter: 255 complex 24 x 18 products a slot are fixed,
+against 180 products of 8-bit samples at 15 codes. A quarter gives a ratio of
+about 1 - 0.25 x 2/3 = 83%. The five-code ratio is the block's largest risk,
+and its estimate from the placed netlist decides whether the RLS structure
+must change.
