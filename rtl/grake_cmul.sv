@@ -1,0 +1,150 @@
+// Complex multiplier of an X_WIDTH-bit (24 by default) by an 18-bit operand,
+// x * y or conj(x) * y.
+// We form (a + jb)(c + jd) from three real products, ac, bd and (a + b)(c + d),
+// after folding the conjugate into b. Each product is split on the short
+// operand into a low and a high half, registered in the first stage, and the
+// halves are summed into the real and imaginary parts in the second stage.
+module grake_cmul #(
+  parameter int X_WIDTH   = 24,
+  parameter int TAG_WIDTH = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 in_valid,
+  input  logic                 in_conj,
+  input  logic signed [X_WIDTH-1:0]  in_x_i,
+  input  logic signed [X_WIDTH-1:0]  in_x_q,
+  input  logic signed [17:0]   in_y_i,
+  input  logic signed [17:0]   in_y_q,
+  input  logic [TAG_WIDTH-1:0] in_tag,
+
+  output logic                 out_valid,
+  output logic [TAG_WIDTH-1:0] out_tag,
+  output logic signed [X_WIDTH+18:0] out_i,
+  output logic signed [X_WIDTH+18:0] out_q
+);
+
+  // Operand preparation
+  // The sign of b is applied here, one bit wider than x, because the most
+  // negative value of x has no negation of its own width.
+  localparam int B_WIDTH = X_WIDTH + 1;
+  localparam int PRODUCT_WIDTH = X_WIDTH + 9;
+  localparam int OUT_WIDTH = X_WIDTH + 19;
+
+  logic signed [B_WIDTH-1:0] x_q_signed;
+  logic signed [B_WIDTH-1:0] x_sum;
+  logic signed [18:0]   y_sum;
+
+  always_comb begin
+    if (in_conj) begin
+      x_q_signed = -B_WIDTH'(in_x_q);
+    end else begin
+      x_q_signed = B_WIDTH'(in_x_q);
+    end
+    x_sum = B_WIDTH'(in_x_i) + x_q_signed;
+    y_sum = 19'(in_y_i) + 19'(in_y_q);
+  end
+
+  // Operand registers
+  logic                   operand_valid;
+  logic [TAG_WIDTH-1:0]   operand_tag;
+  logic signed [X_WIDTH-1:0] operand_a;
+  logic signed [B_WIDTH-1:0]      operand_b;
+  logic signed [17:0]        operand_c;
+  logic signed [17:0]        operand_d;
+  logic signed [B_WIDTH-1:0]      operand_ab;
+  logic signed [18:0]        operand_cd;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      operand_tag <= in_tag;
+      operand_a <= in_x_i;
+      operand_b <= x_q_signed;
+      operand_c <= in_y_i;
+      operand_d <= in_y_q;
+      operand_ab <= x_sum;
+      operand_cd <= y_sum;
+    end
+  end
+
+  // First stage: half products
+  logic signed [9:0]  c_low;
+  logic signed [8:0]  c_high;
+  logic signed [9:0]  d_low;
+  logic signed [8:0]  d_high;
+  logic signed [9:0]  cd_low;
+  logic signed [9:0]  cd_high;
+
+  assign c_low = {1'b0, operand_c[8:0]};
+  assign c_high = operand_c[17:9];
+  assign d_low = {1'b0, operand_d[8:0]};
+  assign d_high = operand_d[17:9];
+  assign cd_low = {1'b0, operand_cd[8:0]};
+  assign cd_high = operand_cd[18:9];
+
+  logic                   stage_valid;
+  logic [TAG_WIDTH-1:0]   stage_tag;
+  logic signed [PRODUCT_WIDTH-1:0]   ac_low;
+  logic signed [PRODUCT_WIDTH-1:0]   ac_high;
+  logic signed [PRODUCT_WIDTH-1:0]   bd_low;
+  logic signed [PRODUCT_WIDTH-1:0]   bd_high;
+  logic signed [PRODUCT_WIDTH:0]     k_low;
+  logic signed [PRODUCT_WIDTH+1:0]   k_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= operand_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (operand_valid) begin
+      stage_tag <= operand_tag;
+      ac_low <= PRODUCT_WIDTH'(operand_a) * PRODUCT_WIDTH'(c_low);
+      ac_high <= PRODUCT_WIDTH'(operand_a) * PRODUCT_WIDTH'(c_high);
+      bd_low <= PRODUCT_WIDTH'(operand_b) * PRODUCT_WIDTH'(d_low);
+      bd_high <= PRODUCT_WIDTH'(operand_b) * PRODUCT_WIDTH'(d_high);
+      k_low <= (PRODUCT_WIDTH+1)'(operand_ab) * (PRODUCT_WIDTH+1)'(cd_low);
+      k_high <= (PRODUCT_WIDTH+2)'(operand_ab) * (PRODUCT_WIDTH+2)'(cd_high);
+    end
+  end
+
+  // Second stage: real = ac - bd, imaginary = (a + b)(c + d) - ac - bd
+  // Each part is one flat sum of the halves. The sums wrap at the output
+  // width, which is exact because every result fits it.
+  logic signed [OUT_WIDTH-1:0] real_sum;
+  logic signed [OUT_WIDTH-1:0] imag_sum;
+
+  always_comb begin
+    real_sum = (OUT_WIDTH'(ac_high) <<< 9) + OUT_WIDTH'(ac_low) - (OUT_WIDTH'(bd_high) <<< 9) - OUT_WIDTH'(bd_low);
+    imag_sum = (OUT_WIDTH'(k_high) <<< 9) + OUT_WIDTH'(k_low) - (OUT_WIDTH'(ac_high) <<< 9) - OUT_WIDTH'(ac_low) - (OUT_WIDTH'(bd_high) <<< 9) - OUT_WIDTH'(bd_low);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      out_tag <= stage_tag;
+      out_i <= real_sum;
+      out_q <= imag_sum;
+    end
+  end
+
+endmodule

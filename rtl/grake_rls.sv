@@ -1,0 +1,812 @@
+// RLS engine. It keeps the upper triangle of P in the matrix SRAM and updates
+// it once for every impairment vector it takes from the estimator. We copy u,
+// read P once on the g lane to form g and t, divide alpha into 2^30, scale g
+// to g', and then read and rewrite every word on the update lane, alternating
+// reads and writes on the single port. Each written word also goes to the
+// weight unit. After reset and on restart the matrix is set to diag(P_INIT).
+module grake_rls #(
+  parameter int NUM_DELAYS = 6
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  // estimator
+  input  logic                        vec_valid,
+  input  logic [2*NUM_DELAYS*36-1:0]  vec_u,
+  input  logic                        vec_final,
+  input  logic [29:0]                 vec_desc,
+  output logic                        vec_take,
+
+  // configuration and status
+  input  logic [3:0]                  k_cfg,
+  input  logic [22:0]                 p_init,
+  input  logic                        restart,
+  output logic                        update_done,
+  output logic [9:0]                  update_cycles,
+  output logic                        rls_busy,
+  output logic                        init_busy,
+
+  // weight unit
+  output logic                        upd_start,
+  output logic                        upd_final,
+  output logic [29:0]                 upd_desc,
+  output logic                        pw_valid,
+  output logic [3:0]                  pw_i,
+  output logic [3:0]                  pw_j,
+  output logic [47:0]                 pw_data,
+  output logic                        upd_end
+);
+
+  localparam int N = 2 * NUM_DELAYS;
+  localparam int WORDS = N * (N + 1) / 2;
+  localparam int INDEX_WIDTH = $clog2(N);
+  localparam logic [3:0] LAST_INDEX = 4'(N - 1);
+  localparam logic [7:0] LAST_ADDRESS = 8'(WORDS - 1);
+
+  localparam logic [1:0] MODE_G = 2'd0;
+  localparam logic [1:0] MODE_T = 2'd1;
+  localparam logic [1:0] MODE_SCALE = 2'd2;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    INIT,
+    TAKE,
+    RUN,
+    FINISH
+  } state_type;
+
+  typedef struct packed {
+    logic       valid;
+    logic       conj;
+    logic       diagonal;
+    logic       first;
+    logic       last;
+    logic       final_slot;
+    logic [3:0] target;
+    logic [3:0] source;
+  } slot_type;
+
+  typedef struct packed {
+    logic [1:0] mode;
+    logic       first;
+    logic       last;
+    logic [3:0] index;
+  } g_tag_type;
+
+  typedef struct packed {
+    logic       last;
+    logic       no_scale;
+    logic [3:0] row;
+    logic [3:0] column;
+    logic [7:0] address;
+  } update_tag_type;
+
+  // Rounding to the vector width: sat_18(rnd(value, 16))
+  function automatic logic [17:0] round_to_vector(input logic signed [45:0] value);
+    logic signed [45:0] shifted;
+    shifted = (value + 46'sd32768) >>> 16;
+    if (shifted > 46'sd131071) begin
+      return 18'h1FFFF;
+    end else if (shifted < -46'sd131072) begin
+      return 18'h20000;
+    end else begin
+      return shifted[17:0];
+    end
+  endfunction
+
+  // Rounding to the matrix width: sat_24(rnd(value, 14))
+  function automatic logic [23:0] round_to_matrix(input logic signed [40:0] value);
+    logic signed [40:0] shifted;
+    shifted = (value + 41'sd8192) >>> 14;
+    if (shifted > 41'sd8388607) begin
+      return 24'h7FFFFF;
+    end else if (shifted < -41'sd8388608) begin
+      return 24'h800000;
+    end else begin
+      return shifted[23:0];
+    end
+  endfunction
+
+  // Wake-up logic
+  // control_enable and restart_pending are the engine's only flops on the
+  // free clock. The control gate opens one cycle ahead of the work it clocks.
+
+  state_type state;
+  logic      init_pending;
+  logic      restart_pending;
+  logic      control_enable;
+  logic      init_request;
+  logic      init_start;
+
+  assign init_request = init_pending || restart_pending;
+  assign init_start = control_enable && (state == IDLE) && init_request;
+
+  // A restart during an initialisation is absorbed by it, and one during an
+  // update waits for the update's last write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_enable <= 1'b1;
+      restart_pending <= 1'b0;
+    end else begin
+      control_enable <= (state != IDLE) || init_request || restart || vec_valid;
+      restart_pending <= (restart_pending || (restart && (state != INIT))) && !init_start;
+    end
+  end
+
+  logic control_clk;
+
+  clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_enable),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  // Sequencer
+
+  logic       vector_load;
+  logic       g_lane_enable;
+  logic       update_lane_enable;
+  logic       g_pass_active;
+  logic       t_pass_active;
+  logic       scale_pass_active;
+  logic       update_pass_active;
+  logic [3:0] t_index;
+  logic [3:0] scale_index;
+  logic [3:0] k_value;
+  logic [22:0] p_init_held;
+  logic [9:0] cycle_count;
+
+  logic [7:0] word_address;
+  logic [3:0] word_row;
+  logic [3:0] word_column;
+  logic       word_phase;
+  logic       word_step;
+  logic       word_is_last;
+
+  slot_type   slot;
+  slot_type   slot_delay_1;
+  slot_type   slot_delay_2;
+  slot_type   slot_delay_3;
+
+  logic       g_out_valid;
+  g_tag_type  g_out_tag;
+  logic       recip_done;
+  logic       update_e_valid;
+  // verilator lint_off UNUSEDSIGNAL
+  update_tag_type update_e_tag;
+  // verilator lint_on UNUSEDSIGNAL
+  logic       write_last;
+  logic       scale_first_written;
+  logic       scale_last_written;
+
+  assign word_is_last = (word_address == LAST_ADDRESS);
+  assign write_last = update_e_valid && update_e_tag.last;
+  assign scale_first_written = g_out_valid && (g_out_tag.mode == MODE_SCALE) && (g_out_tag.index == 4'd0);
+  assign scale_last_written = g_out_valid && (g_out_tag.mode == MODE_SCALE) && (g_out_tag.index == LAST_INDEX);
+
+  // Word iterator, shared by the initialisation, the g pass and the update
+  // pass. Entries (i, j) follow the rows of the upper triangle, which is also
+  // ascending address order. The g pass stays two slots on an off-diagonal
+  // word and the update pass two cycles on every word.
+  always_comb begin
+    if (state == INIT) begin
+      word_step = 1'b1;
+    end else if (g_pass_active) begin
+      word_step = word_phase || (word_row == word_column);
+    end else if (update_pass_active) begin
+      word_step = word_phase;
+    end else begin
+      word_step = 1'b0;
+    end
+  end
+
+  // g pass slot
+  always_comb begin
+    slot.valid = g_pass_active;
+    slot.conj = word_phase;
+    slot.diagonal = (word_row == word_column);
+    slot.first = (word_row == 4'd0) && (word_phase || (word_column == 4'd0));
+    slot.last = !word_phase && (word_column == LAST_INDEX);
+    slot.final_slot = (word_row == LAST_INDEX);
+    if (word_phase) begin
+      slot.target = word_column;
+      slot.source = word_row;
+    end else begin
+      slot.target = word_row;
+      slot.source = word_column;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      init_pending <= 1'b1;
+      vector_load <= 1'b0;
+      g_lane_enable <= 1'b0;
+      update_lane_enable <= 1'b0;
+      g_pass_active <= 1'b0;
+      t_pass_active <= 1'b0;
+      scale_pass_active <= 1'b0;
+      update_pass_active <= 1'b0;
+      t_index <= '0;
+      scale_index <= '0;
+      k_value <= 4'd4;
+      p_init_held <= '0;
+      cycle_count <= '0;
+      word_address <= '0;
+      word_row <= '0;
+      word_column <= '0;
+      word_phase <= 1'b0;
+      slot_delay_1 <= '0;
+      slot_delay_2 <= '0;
+      slot_delay_3 <= '0;
+      upd_start <= 1'b0;
+      upd_final <= 1'b0;
+      upd_desc <= '0;
+      upd_end <= 1'b0;
+      update_done <= 1'b0;
+      update_cycles <= '0;
+    end else begin
+      vector_load <= 1'b0;
+      upd_start <= 1'b0;
+      upd_end <= 1'b0;
+      update_done <= 1'b0;
+      cycle_count <= cycle_count + 10'd1;
+
+      // Top-level states
+      case (state)
+        IDLE: begin
+          if (init_request) begin
+            state <= INIT;
+            init_pending <= 1'b0;
+            p_init_held <= p_init;
+          end else if (vec_valid) begin
+            state <= TAKE;
+            vector_load <= 1'b1;
+            cycle_count <= '0;
+          end
+        end
+        INIT: begin
+          if (word_is_last) begin
+            state <= IDLE;
+          end
+        end
+        TAKE: begin
+          state <= RUN;
+          upd_start <= 1'b1;
+          upd_final <= vec_final;
+          upd_desc <= vec_desc;
+          g_lane_enable <= 1'b1;
+          g_pass_active <= 1'b1;
+          if (k_cfg < 4'd4) begin
+            k_value <= 4'd4;
+          end else if (k_cfg > 4'd8) begin
+            k_value <= 4'd8;
+          end else begin
+            k_value <= k_cfg;
+          end
+        end
+        RUN: begin
+          if (write_last) begin
+            state <= FINISH;
+          end
+        end
+        FINISH: begin
+          state <= IDLE;
+          upd_end <= 1'b1;
+          update_done <= 1'b1;
+          update_cycles <= cycle_count + 10'd1;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+
+      // Iterator
+      if (((state == IDLE) && init_request) || (state == TAKE) || scale_first_written) begin
+        word_address <= '0;
+        word_row <= '0;
+        word_column <= '0;
+        word_phase <= 1'b0;
+      end else if (word_step) begin
+        word_phase <= 1'b0;
+        word_address <= word_address + 8'd1;
+        if (word_column == LAST_INDEX) begin
+          word_row <= word_row + 4'd1;
+          word_column <= word_row + 4'd1;
+        end else begin
+          word_column <= word_column + 4'd1;
+        end
+      end else if (g_pass_active || update_pass_active) begin
+        word_phase <= 1'b1;
+      end
+
+      // g pass, delayed by the SRAM read to meet its data
+      if (g_pass_active && word_step && word_is_last) begin
+        g_pass_active <= 1'b0;
+      end
+      slot_delay_1 <= slot;
+      slot_delay_2 <= slot_delay_1;
+      slot_delay_3 <= slot_delay_2;
+
+      // t pass follows the last g slot without a gap
+      if (slot_delay_3.valid && slot_delay_3.final_slot) begin
+        t_pass_active <= 1'b1;
+        t_index <= '0;
+      end else if (t_pass_active) begin
+        t_index <= t_index + 4'd1;
+        if (t_index == LAST_INDEX) begin
+          t_pass_active <= 1'b0;
+        end
+      end
+
+      // g' pass after the division
+      if (recip_done) begin
+        scale_pass_active <= 1'b1;
+        scale_index <= '0;
+        update_lane_enable <= 1'b1;
+      end else if (scale_pass_active) begin
+        scale_index <= scale_index + 4'd1;
+        if (scale_index == LAST_INDEX) begin
+          scale_pass_active <= 1'b0;
+        end
+      end
+      if (scale_last_written) begin
+        g_lane_enable <= 1'b0;
+      end
+
+      // Update pass starts once g'_0 is written; row i needs g'_i only 2i
+      // words later, well after the g' pass has written it.
+      if (scale_first_written) begin
+        update_pass_active <= 1'b1;
+      end else if (update_pass_active && word_step && word_is_last) begin
+        update_pass_active <= 1'b0;
+      end
+      if (write_last) begin
+        update_lane_enable <= 1'b0;
+      end
+    end
+  end
+
+  assign vec_take = vector_load;
+  assign rls_busy = (state == TAKE) || (state == RUN) || (state == FINISH);
+  assign init_busy = init_request || (state == INIT);
+
+  // Impairment vector copy
+
+  logic                   vector_clk;
+  logic [N-1:0][35:0]     u_vector;
+
+  clock_gate u_vector_gate (
+    .clk       (clk),
+    .enable    (vector_load),
+    .scan_en   (scan_en),
+    .gated_clk (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
+    u_vector <= vec_u;
+  end
+
+  // Matrix SRAM
+
+  logic        sram_read;
+  logic        sram_write;
+  logic [7:0]  sram_address;
+  logic [47:0] sram_write_data;
+  logic [47:0] sram_read_data;
+  logic [47:0] init_word;
+  logic [47:0] update_word;
+
+  always_comb begin
+    if (word_row == word_column) begin
+      init_word = {1'b0, p_init_held, 24'd0};
+    end else begin
+      init_word = '0;
+    end
+  end
+
+  assign sram_read = (g_pass_active || update_pass_active) && !word_phase;
+  assign sram_write = (state == INIT) || update_e_valid;
+
+  always_comb begin
+    if (update_e_valid) begin
+      sram_address = update_e_tag.address;
+      sram_write_data = update_word;
+    end else begin
+      sram_address = word_address;
+      sram_write_data = init_word;
+    end
+  end
+
+  sram_256x48 u_matrix (
+    .clk        (control_clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .read       (sram_read),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_write_data),
+    .read_data  (sram_read_data)
+  );
+
+  // Written words to the weight unit
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pw_valid <= 1'b0;
+    end else begin
+      pw_valid <= update_e_valid;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (update_e_valid) begin
+      pw_i <= update_e_tag.row;
+      pw_j <= update_e_tag.column;
+      pw_data <= update_word;
+    end
+  end
+
+  // g lane: g = P u, t = Re(u^H g), alpha, q and g' = g q
+
+  logic g_lane_clk;
+
+  clock_gate u_g_lane_gate (
+    .clk       (clk),
+    .enable    (g_lane_enable),
+    .scan_en   (scan_en),
+    .gated_clk (g_lane_clk)
+  );
+
+  logic [N-1:0][35:0]     g_vector;
+  logic [N-1:0][35:0]     scaled_vector;
+  logic [N-1:0]           windup;
+  logic [17:0]            quotient;
+
+  // Operand select
+  logic                   g_in_valid;
+  logic                   g_in_conj;
+  logic signed [23:0]     g_in_x_i;
+  logic signed [23:0]     g_in_x_q;
+  logic signed [17:0]     g_in_y_i;
+  logic signed [17:0]     g_in_y_q;
+  g_tag_type              g_in_tag;
+  logic [3:0]             u_select;
+  logic [3:0]             g_select;
+  logic [35:0]            u_selected;
+  logic [35:0]            g_selected;
+
+  always_comb begin
+    if (slot_delay_3.valid) begin
+      u_select = slot_delay_3.source;
+    end else begin
+      u_select = t_index;
+    end
+    if (t_pass_active) begin
+      g_select = t_index;
+    end else begin
+      g_select = scale_index;
+    end
+  end
+
+  assign u_selected = u_vector[u_select];
+  assign g_selected = g_vector[g_select];
+
+  always_comb begin
+    g_in_valid = 1'b0;
+    g_in_conj = 1'b0;
+    g_in_x_i = 24'(signed'(g_selected[35:18]));
+    g_in_x_q = 24'(signed'(g_selected[17:0]));
+    g_in_y_i = u_selected[35:18];
+    g_in_y_q = u_selected[17:0];
+    g_in_tag.mode = MODE_G;
+    g_in_tag.first = 1'b0;
+    g_in_tag.last = 1'b0;
+    g_in_tag.index = scale_index;
+    if (slot_delay_3.valid) begin
+      g_in_valid = 1'b1;
+      g_in_conj = slot_delay_3.conj;
+      g_in_x_i = sram_read_data[47:24];
+      g_in_x_q = sram_read_data[23:0];
+      g_in_tag.first = slot_delay_3.first;
+      g_in_tag.last = slot_delay_3.last;
+      g_in_tag.index = slot_delay_3.target;
+    end else if (t_pass_active) begin
+      g_in_valid = 1'b1;
+      g_in_conj = 1'b1;
+      g_in_tag.mode = MODE_T;
+      g_in_tag.first = (t_index == 4'd0);
+      g_in_tag.last = (t_index == LAST_INDEX);
+      g_in_tag.index = t_index;
+    end else if (scale_pass_active) begin
+      g_in_valid = 1'b1;
+      g_in_y_i = quotient;
+      g_in_y_q = '0;
+      g_in_tag.mode = MODE_SCALE;
+    end
+  end
+
+  logic signed [42:0]     g_out_i;
+  logic signed [42:0]     g_out_q;
+
+  grake_cmul #(
+    .X_WIDTH   (24),
+    .TAG_WIDTH ($bits(g_tag_type))
+  ) u_g_multiplier (
+    .clk       (g_lane_clk),
+    .rst_n     (rst_n),
+    .in_valid  (g_in_valid),
+    .in_conj   (g_in_conj),
+    .in_x_i    (g_in_x_i),
+    .in_x_q    (g_in_x_q),
+    .in_y_i    (g_in_y_i),
+    .in_y_q    (g_in_y_q),
+    .in_tag    (g_in_tag),
+    .out_valid (g_out_valid),
+    .out_tag   (g_out_tag),
+    .out_i     (g_out_i),
+    .out_q     (g_out_q)
+  );
+
+  // Windup flags from the diagonal words of the g pass
+  always_ff @(posedge g_lane_clk) begin
+    if (slot_delay_3.valid && slot_delay_3.diagonal) begin
+      windup[slot_delay_3.target[INDEX_WIDTH-1:0]] <= !sram_read_data[47] && sram_read_data[46];
+    end
+  end
+
+  // Accumulate stage
+  // The g accumulators and t share one adder. An accumulator starts from its
+  // first product instead of being cleared.
+  logic [N-1:0][45:0]     accumulator_i;
+  logic [N-1:0][45:0]     accumulator_q;
+  logic signed [45:0]     t_sum;
+  logic signed [45:0]     base_i;
+  logic signed [45:0]     base_q;
+  logic signed [45:0]     sum_i;
+  logic signed [45:0]     sum_q;
+  logic signed [45:0]     row_sum_i;
+  logic signed [45:0]     row_sum_q;
+  logic [3:0]             row_index;
+  logic                   row_ready;
+  logic                   t_done;
+
+  always_comb begin
+    if (g_out_tag.first) begin
+      base_i = '0;
+      base_q = '0;
+    end else if (g_out_tag.mode == MODE_T) begin
+      base_i = t_sum;
+      base_q = '0;
+    end else begin
+      base_i = accumulator_i[g_out_tag.index];
+      base_q = accumulator_q[g_out_tag.index];
+    end
+    sum_i = base_i + 46'(g_out_i);
+    sum_q = base_q + 46'(g_out_q);
+  end
+
+  always_ff @(posedge g_lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_ready <= 1'b0;
+      t_done <= 1'b0;
+    end else begin
+      row_ready <= g_out_valid && (g_out_tag.mode == MODE_G) && g_out_tag.last;
+      t_done <= g_out_valid && (g_out_tag.mode == MODE_T) && g_out_tag.last;
+    end
+  end
+
+  always_ff @(posedge g_lane_clk) begin
+    if (g_out_valid && (g_out_tag.mode == MODE_G)) begin
+      accumulator_i[g_out_tag.index] <= sum_i;
+      accumulator_q[g_out_tag.index] <= sum_q;
+      if (g_out_tag.last) begin
+        row_sum_i <= sum_i;
+        row_sum_q <= sum_q;
+        row_index <= g_out_tag.index;
+      end
+    end
+    if (g_out_valid && (g_out_tag.mode == MODE_T)) begin
+      t_sum <= sum_i;
+    end
+    if (g_out_valid && (g_out_tag.mode == MODE_SCALE)) begin
+      scaled_vector[g_out_tag.index] <= {round_to_vector(46'(g_out_i)), round_to_vector(46'(g_out_q))};
+    end
+    if (row_ready) begin
+      g_vector[row_index] <= {round_to_vector(row_sum_i), round_to_vector(row_sum_q)};
+    end
+  end
+
+  // alpha = min(2^18 - 1, max(lambda, lambda + rnd(t, 16)))
+  logic signed [29:0]     t_rounded;
+  logic [14:0]            lambda;
+  logic [30:0]            alpha_sum;
+  logic [17:0]            alpha;
+
+  always_comb begin
+    t_rounded = 30'((t_sum + 46'sd32768) >>> 16);
+    lambda = 15'd16384 - (15'd16384 >> k_value);
+    alpha_sum = 31'(lambda) + 31'(t_rounded);
+    if (t_rounded <= 30'sd0) begin
+      alpha = 18'(lambda);
+    end else if (alpha_sum > 31'd262143) begin
+      alpha = 18'h3FFFF;
+    end else begin
+      alpha = alpha_sum[17:0];
+    end
+  end
+
+  grake_recip u_recip (
+    .clk      (g_lane_clk),
+    .rst_n    (rst_n),
+    .start    (t_done),
+    .divisor  (alpha),
+    .done     (recip_done),
+    .quotient (quotient)
+  );
+
+  // Update lane: P = sat_24(rnd(((P << 14) - g' conj(g)) / lambda, 14))
+
+  logic update_lane_clk;
+
+  clock_gate u_update_lane_gate (
+    .clk       (clk),
+    .enable    (update_lane_enable),
+    .scan_en   (scan_en),
+    .gated_clk (update_lane_clk)
+  );
+
+  // The product does not need P, so it is started with the read and meets the
+  // read data at the capture register.
+  logic                   update_in_valid;
+  update_tag_type         update_in_tag;
+  logic [35:0]            g_selected_column;
+  logic [35:0]            scaled_selected_row;
+
+  assign update_in_valid = update_pass_active && !word_phase;
+  assign g_selected_column = g_vector[word_column];
+  assign scaled_selected_row = scaled_vector[word_row];
+
+  always_comb begin
+    update_in_tag.last = word_is_last;
+    update_in_tag.no_scale = windup[word_row[INDEX_WIDTH-1:0]] || windup[word_column[INDEX_WIDTH-1:0]];
+    update_in_tag.row = word_row;
+    update_in_tag.column = word_column;
+    update_in_tag.address = word_address;
+  end
+
+  logic                   update_out_valid;
+  update_tag_type         update_out_tag;
+  logic signed [36:0]     update_out_i;
+  logic signed [36:0]     update_out_q;
+
+  grake_cmul #(
+    .X_WIDTH   (18),
+    .TAG_WIDTH ($bits(update_tag_type))
+  ) u_update_multiplier (
+    .clk       (update_lane_clk),
+    .rst_n     (rst_n),
+    .in_valid  (update_in_valid),
+    .in_conj   (1'b1),
+    .in_x_i    (g_selected_column[35:18]),
+    .in_x_q    (g_selected_column[17:0]),
+    .in_y_i    (scaled_selected_row[35:18]),
+    .in_y_q    (scaled_selected_row[17:0]),
+    .in_tag    (update_in_tag),
+    .out_valid (update_out_valid),
+    .out_tag   (update_out_tag),
+    .out_i     (update_out_i),
+    .out_q     (update_out_q)
+  );
+
+  // Difference stage
+  logic                   update_d_valid;
+  update_tag_type         update_d_tag;
+  logic signed [40:0]     difference_i;
+  logic signed [40:0]     difference_q;
+
+  always_ff @(posedge update_lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_d_valid <= 1'b0;
+      update_e_valid <= 1'b0;
+    end else begin
+      update_d_valid <= update_out_valid;
+      update_e_valid <= update_d_valid;
+    end
+  end
+
+  always_ff @(posedge update_lane_clk) begin
+    if (update_out_valid) begin
+      update_d_tag <= update_out_tag;
+      difference_i <= (41'(signed'(sram_read_data[47:24])) <<< 14) - 41'(update_out_i);
+      difference_q <= (41'(signed'(sram_read_data[23:0])) <<< 14) - 41'(update_out_q);
+    end
+  end
+
+  // Division by lambda as d + (d >>> k) + (d >>> 2k) + (d >>> 3k), skipped
+  // in the rows and columns of a wound-up diagonal
+  logic signed [40:0]     shift_1_i;
+  logic signed [40:0]     shift_2_i;
+  logic signed [40:0]     shift_3_i;
+  logic signed [40:0]     shift_1_q;
+  logic signed [40:0]     shift_2_q;
+  logic signed [40:0]     shift_3_q;
+  logic signed [40:0]     divided_i;
+  logic signed [40:0]     divided_q;
+
+  always_comb begin
+    case (k_value)
+      4'd4: begin
+        shift_1_i = difference_i >>> 4;
+        shift_2_i = difference_i >>> 8;
+        shift_3_i = difference_i >>> 12;
+        shift_1_q = difference_q >>> 4;
+        shift_2_q = difference_q >>> 8;
+        shift_3_q = difference_q >>> 12;
+      end
+      4'd5: begin
+        shift_1_i = difference_i >>> 5;
+        shift_2_i = difference_i >>> 10;
+        shift_3_i = difference_i >>> 15;
+        shift_1_q = difference_q >>> 5;
+        shift_2_q = difference_q >>> 10;
+        shift_3_q = difference_q >>> 15;
+      end
+      4'd6: begin
+        shift_1_i = difference_i >>> 6;
+        shift_2_i = difference_i >>> 12;
+        shift_3_i = difference_i >>> 18;
+        shift_1_q = difference_q >>> 6;
+        shift_2_q = difference_q >>> 12;
+        shift_3_q = difference_q >>> 18;
+      end
+      4'd7: begin
+        shift_1_i = difference_i >>> 7;
+        shift_2_i = difference_i >>> 14;
+        shift_3_i = difference_i >>> 21;
+        shift_1_q = difference_q >>> 7;
+        shift_2_q = difference_q >>> 14;
+        shift_3_q = difference_q >>> 21;
+      end
+      default: begin
+        shift_1_i = difference_i >>> 8;
+        shift_2_i = difference_i >>> 16;
+        shift_3_i = difference_i >>> 24;
+        shift_1_q = difference_q >>> 8;
+        shift_2_q = difference_q >>> 16;
+        shift_3_q = difference_q >>> 24;
+      end
+    endcase
+    if (update_d_tag.no_scale) begin
+      divided_i = difference_i;
+      divided_q = difference_q;
+    end else begin
+      divided_i = difference_i + shift_1_i + shift_2_i + shift_3_i;
+      divided_q = difference_q + shift_1_q + shift_2_q + shift_3_q;
+    end
+  end
+
+  logic signed [40:0]     update_e_i;
+  logic signed [40:0]     update_e_q;
+
+  always_ff @(posedge update_lane_clk) begin
+    if (update_d_valid) begin
+      update_e_tag <= update_d_tag;
+      update_e_i <= divided_i;
+      update_e_q <= divided_q;
+    end
+  end
+
+  // New word, with the Q part of a diagonal entry forced to 0
+  always_comb begin
+    update_word[47:24] = round_to_matrix(update_e_i);
+    if (update_e_tag.row == update_e_tag.column) begin
+      update_word[23:0] = '0;
+    end else begin
+      update_word[23:0] = round_to_matrix(update_e_q);
+    end
+  end
+
+endmodule
