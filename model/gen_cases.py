@@ -1,0 +1,614 @@
+"""Writes tests/cases/NAME/program.hex and expect.hex from the reference model."""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from grake_model import (  # noqa: E402
+    CPICH, NUM_DELAYS, SLOT_CYCLES, Program, beat_word, write_hex,
+    REG_ID, REG_CODE_MASK, REG_CONFIG, REG_P_INIT, REG_COMMAND, REG_STATUS,
+    REG_DROPPED_SYMBOLS, REG_DROPPED_BEATS, REG_WINDOW_COUNT, REG_UPDATE_COUNT,
+    REG_UPDATE_CYCLES, REG_WEIGHT_LATENCY, REG_UPDATE_SKIPS,
+)
+
+ALL_CODES = list(range(15))
+ALL_REGISTERS = [REG_ID, REG_CODE_MASK, REG_CONFIG, REG_P_INIT, REG_COMMAND, REG_STATUS,
+                 REG_DROPPED_SYMBOLS, REG_DROPPED_BEATS, REG_WINDOW_COUNT, REG_UPDATE_COUNT,
+                 REG_UPDATE_CYCLES, REG_WEIGHT_LATENCY, REG_UPDATE_SKIPS]
+FIGURE_UPDATE_CYCLES = 0
+FIGURE_WEIGHT_LATENCY = 1
+
+
+def config(update_per_window=0, k=4, m=3, out_shift=8):
+    return update_per_window | (k << 4) | (m << 8) | (out_shift << 12)
+
+
+# Channel
+
+class Channel:
+    """Static multipath channel seen by the finger bank, with a common interferer."""
+
+    def __init__(self, seed, path_gains=(1.0, 0.75, 0.5, 0.35, 0.2, 0.08), amplitude=20.0,
+                 pilot=20.0, noise=10.0, interference=8.0, silent=(), twins=()):
+        self.rng = random.Random(seed)
+        self.amplitude = amplitude
+        self.pilot_amplitude = pilot
+        self.noise = noise
+        self.silent = set(silent)
+        self.twins = set(twins)
+        self.gain = []
+        self.coupling = []
+        for delay in range(NUM_DELAYS):
+            for _ in range(2):
+                phase = self.rng.uniform(0.0, 2.0 * math.pi)
+                magnitude = path_gains[delay] * self.rng.uniform(0.7, 1.2)
+                self.gain.append(complex(magnitude * math.cos(phase), magnitude * math.sin(phase)))
+                self.coupling.append(interference * self._complex_normal())
+        self.interferer = {}
+
+    def _normal(self):
+        first = self.rng.random()
+        second = self.rng.random()
+        return math.sqrt(-2.0 * math.log(1.0 - first)) * math.cos(2.0 * math.pi * second)
+
+    def _complex_normal(self):
+        return complex(self._normal(), self._normal()) / math.sqrt(2.0)
+
+    def new_slot(self, codes):
+        self.interferer = {code: self._complex_normal() for code in list(codes) + [CPICH]}
+        self.symbol = {code: complex(self.rng.choice((-1, 1)), self.rng.choice((-1, 1))) / math.sqrt(2.0)
+                       for code in codes}
+
+    @staticmethod
+    def _quantize(value):
+        def part(x):
+            return max(-128, min(127, math.floor(x + 0.5)))
+        return part(value.real), part(value.imag)
+
+    def _finger(self, finger, wanted, code):
+        noise = self.noise * self._complex_normal()
+        return wanted * self.gain[finger] + self.interferer[code] * self.coupling[finger] + noise
+
+    def _beat(self, delay, wanted, code):
+        if delay in self.silent:
+            return (0, 0), (0, 0)
+        first = self._quantize(self._finger(2 * delay, wanted, code))
+        if delay in self.twins:
+            return first, first
+        return first, self._quantize(self._finger(2 * delay + 1, wanted, code))
+
+    def data(self, delay, code):
+        return self._beat(delay, self.amplitude * self.symbol[code], code)
+
+    def piece(self, delay):
+        return self._beat(delay, self.pilot_amplitude * complex(1, 1), CPICH)
+
+
+# Slots
+
+def slot_beats(channel, parity, symbol, codes, order="delay", delays=range(NUM_DELAYS), rng=None):
+    channel.new_slot(codes)
+    beats = []
+    if order == "pieces_first":
+        beats += [beat_word(parity, symbol, delay, CPICH, channel.piece(delay)) for delay in delays]
+    for delay in delays:
+        for code in codes:
+            beats.append(beat_word(parity, symbol, delay, code, channel.data(delay, code)))
+        if order != "pieces_first":
+            beats.append(beat_word(parity, symbol, delay, CPICH, channel.piece(delay)))
+    if order == "shuffle":
+        first = beats[0]
+        rest = beats[1:]
+        rng.shuffle(rest)
+        beats = [first] + rest
+    return beats
+
+
+def spread(count, cycles):
+    """Idle counts that place count beats evenly over cycles."""
+    return [(index + 1) * cycles // count - index * cycles // count - 1 for index in range(count)]
+
+
+def send(program, beats, cycles=SLOT_CYCLES, idles=None):
+    idles = idles if idles is not None else spread(len(beats), cycles)
+    for word, idle in zip(beats, idles):
+        program.beat(word, idle)
+
+
+def send_window(program, channel, window, codes, order="delay", rng=None):
+    for symbol in range(16):
+        send(program, slot_beats(channel, window & 1, symbol, codes, order, rng=rng))
+
+
+def read_counters(program, lossy=False):
+    for address in (REG_WINDOW_COUNT, REG_UPDATE_COUNT, REG_DROPPED_BEATS, REG_UPDATE_SKIPS):
+        program.cfg_read(address)
+    if not lossy:
+        program.cfg_read(REG_DROPPED_SYMBOLS)
+        program.cfg_read(REG_STATUS)
+
+
+def finish(program):
+    program.drain(20000)
+    program.end()
+    return program
+
+
+# Runs
+
+def workload():
+    program = Program()
+    channel = Channel(101)
+    program.idle(200)
+    for window in range(13):
+        if window == 3:
+            program.rate_start()
+        if window == 9:
+            program.rate_stop()
+        send_window(program, channel, window, ALL_CODES)
+    program.idle(5000)
+    program.figure(REG_UPDATE_CYCLES, FIGURE_UPDATE_CYCLES)
+    program.figure(REG_WEIGHT_LATENCY, FIGURE_WEIGHT_LATENCY)
+    read_counters(program)
+    return finish(program)
+
+
+def five_codes():
+    program = Program()
+    channel = Channel(102)
+    program.idle(200)
+    program.cfg_write(REG_CODE_MASK, 0x001F)
+    for window in range(3):
+        send_window(program, channel, window, list(range(5)))
+    program.idle(5000)
+    read_counters(program)
+    return finish(program)
+
+
+def idle():
+    program = Program()
+    channel = Channel(103)
+    program.idle(200)
+    program.cfg_write(REG_CODE_MASK, 0)
+    program.cfg_write(REG_CONFIG, config(update_per_window=1))
+    for window in range(3):
+        send_window(program, channel, window, [])
+    program.idle(3000)
+    read_counters(program)
+    return finish(program)
+
+
+def early_pieces():
+    program = Program()
+    channel = Channel(104)
+    program.idle(200)
+
+    # Pieces back to back at the head of every slot, data spread over the rest
+    idles = [0] * NUM_DELAYS + spread(NUM_DELAYS * 15, SLOT_CYCLES - NUM_DELAYS)
+    for window in range(3):
+        for symbol in range(16):
+            beats = slot_beats(channel, window & 1, symbol, ALL_CODES, "pieces_first")
+            send(program, beats, idles=idles)
+    program.idle(6000)
+    read_counters(program)
+    return finish(program)
+
+
+def paced():
+    program = Program()
+    channel = Channel(105)
+    program.idle(200)
+    program.ready(1)
+    for window in range(4):
+        send_window(program, channel, window, ALL_CODES)
+    program.idle(12000)
+    read_counters(program)
+    return finish(program)
+
+
+def stall():
+    program = Program(lossy=True)
+    channel = Channel(106)
+    program.idle(200)
+    for window in range(6):
+        if window == 2:
+            program.ready(2, 22000)
+        send_window(program, channel, window, ALL_CODES)
+    program.idle(6000)
+    read_counters(program, lossy=True)
+
+    # The stall outlasts two windows, so rows of window 1 are certainly overwritten
+    program.cfg_read(REG_STATUS, expected=1)
+    program.cfg_write(REG_STATUS, 1)
+    program.cfg_read(REG_STATUS)
+    return finish(program)
+
+
+def config_change():
+    program = Program()
+    channel = Channel(107)
+    program.idle(200)
+
+    def group(beats, delay):
+        size = len(beats) // NUM_DELAYS
+        return beats[:size * delay], beats[size * delay:]
+
+    # Window 0 at reset values
+    send_window(program, channel, 0, ALL_CODES)
+
+    # Window 1: five codes and shift 7 from its first beat, bank still sends 15 codes for a while
+    program.cfg_write(REG_CODE_MASK, 0x001F)
+    program.cfg_write(REG_CONFIG, config(out_shift=7))
+    for symbol in range(16):
+        codes = ALL_CODES if symbol < 4 or symbol >= 8 else list(range(5))
+        beats = slot_beats(channel, 1, symbol, codes)
+        idles = spread(len(beats), SLOT_CYCLES)
+        if symbol == 5:
+            head, tail = group(beats, 3)
+            send(program, head, idles=idles[:len(head)])
+            program.cfg_write(REG_CONFIG, config(m=2, out_shift=7))
+            send(program, tail, idles=idles[len(head):])
+        elif symbol == 8:
+            head, tail = group(beats, 3)
+            send(program, head, idles=idles[:len(head)])
+            program.cfg_write(REG_CODE_MASK, 0x7FFF)
+            send(program, tail, idles=idles[len(head):])
+        else:
+            send(program, beats, idles=idles)
+
+    # Window 2: shift change after window 1 ended, k change during an update, mask cut in slot 15
+    for symbol in range(16):
+        beats = slot_beats(channel, 0, symbol, ALL_CODES)
+        idles = spread(len(beats), SLOT_CYCLES)
+        if symbol == 0:
+            send(program, beats[:1], idles=idles[:1])
+            program.cfg_write(REG_CONFIG, config(m=2, out_shift=9))
+            send(program, beats[1:], idles=idles[1:])
+        elif symbol == 7:
+            send(program, beats[:3], idles=idles[:3])
+            program.cfg_write(REG_CONFIG, config(k=6, m=2, out_shift=9))
+            send(program, beats[3:], idles=idles[3:])
+        elif symbol == 15:
+            head, tail = group(beats, 3)
+            send(program, head, idles=idles[:len(head)])
+            program.cfg_write(REG_CODE_MASK, 0x0F0F)
+            send(program, tail, idles=idles[len(head):])
+        else:
+            send(program, beats, idles=idles)
+
+    # Window 3: shift written mid-window, then twice around the next boundary
+    for symbol in range(16):
+        beats = slot_beats(channel, 1, symbol, ALL_CODES)
+        idles = spread(len(beats), SLOT_CYCLES)
+        if symbol == 7:
+            head, tail = group(beats, 2)
+            send(program, head, idles=idles[:len(head)])
+            program.cfg_write(REG_CONFIG, config(k=6, m=2, out_shift=6))
+            send(program, tail, idles=idles[len(head):])
+        else:
+            send(program, beats, idles=idles)
+    program.cfg_write(REG_CONFIG, config(k=6, m=2, out_shift=8))
+    program.cfg_write(REG_CODE_MASK, 0x7FFF)
+
+    # Window 4 keeps shift 8, window 5 takes 10
+    for symbol in range(16):
+        beats = slot_beats(channel, 0, symbol, ALL_CODES)
+        idles = spread(len(beats), SLOT_CYCLES)
+        if symbol == 0:
+            send(program, beats[:1], idles=idles[:1])
+            program.cfg_write(REG_CONFIG, config(k=6, m=2, out_shift=10))
+            send(program, beats[1:], idles=idles[1:])
+        else:
+            send(program, beats, idles=idles)
+    send_window(program, channel, 5, ALL_CODES)
+    program.idle(6000)
+    read_counters(program)
+    return finish(program)
+
+
+def windup():
+    program = Program()
+    channel = Channel(108, silent=(5,), twins=(2,))
+    codes = [0, 1, 2]
+    program.idle(200)
+    program.cfg_write(REG_P_INIT, 0x040000)
+    program.cfg_write(REG_COMMAND, 1)
+    program.idle(200)
+    for window in range(5):
+        send_window(program, channel, window, codes)
+    guard_k4 = [program.model.P[f][f][0] for f in range(12)]
+
+    # Switch to k = 8 and restart from a diagonal just under the guard level
+    switch = {
+        13: lambda: program.cfg_write(REG_CONFIG, config(k=8)),
+        14: lambda: program.cfg_write(REG_P_INIT, 0x3A0000),
+        15: lambda: program.cfg_write(REG_COMMAND, 1),
+    }
+    for symbol in range(16):
+        beats = slot_beats(channel, 1, symbol, codes)
+        idles = spread(len(beats), SLOT_CYCLES)
+        send(program, beats[:3], idles=idles[:3])
+        if symbol in switch:
+            switch[symbol]()
+        send(program, beats[3:], idles=idles[3:])
+    for window in range(6, 12):
+        send_window(program, channel, window, codes)
+    program.idle(5000)
+    read_counters(program)
+    finish(program)
+    guard_k8 = [program.model.P[f][f][0] for f in range(12)]
+    # Twins reach the guard at k = 4, the silent delay in both phases
+    reached = [guard_k4[f] for f in (4, 5, 10, 11)] + [guard_k8[f] for f in (10, 11)]
+    if min(reached) < (1 << 22):
+        raise RuntimeError("windup run does not reach the guard level")
+    return program
+
+
+def bad_beats():
+    program = Program()
+    channel = Channel(109)
+    rng = random.Random(209)
+    codes = list(range(6))
+    program.idle(200)
+
+    # Window 0: missing pieces, a missing data beat, repeats, bad delays, late beats, masked codes
+    for symbol in range(16):
+        beats = slot_beats(channel, 0, symbol, codes, "shuffle", rng=rng)
+        is_piece = [(word >> 32) & 0xF == CPICH for word in beats]
+        delay_of = [(word >> 36) & 0x7 for word in beats]
+        code_of = [(word >> 32) & 0xF for word in beats]
+        if symbol == 2:
+            beats = [w for w, p, d in zip(beats, is_piece, delay_of) if not (p and d == 1)]
+        elif symbol == 3:
+            beats = [w for w, p, d in zip(beats, is_piece, delay_of) if not (p and d in (0, 4))]
+        elif symbol == 4:
+            beats = [w for w, c, d in zip(beats, code_of, delay_of) if (c, d) != (2, 3)]
+        elif symbol == 5:
+            repeat_data = beat_word(0, 5, 2, 1, ((55, -60), (-70, 12)))
+            repeat_piece = beat_word(0, 5, 0, CPICH, ((100, -100), (-90, 90)))
+            beats = beats + [repeat_data, repeat_piece]
+        elif symbol == 6:
+            beats = beats[:5] + [beat_word(0, 6, 6, 0, ((10, 20), (30, 40))),
+                                 beat_word(0, 6, 7, CPICH, ((90, 90), (90, 90))),
+                                 beat_word(0, 6, 7, 3, ((-5, 5), (5, -5)))] + beats[5:]
+            beats[1] |= 0xA << 44
+            beats[9] |= 0x5 << 44
+        elif symbol == 7:
+            late = [beat_word(0, 6, 0, 4, ((1, 2), (3, 4))), beat_word(0, 6, 5, CPICH, ((60, 60), (60, 60)))]
+            beats = beats[:3] + late + beats[3:]
+        if symbol == 9:
+            program.cfg_write(REG_CODE_MASK, 0x7FFF & ~0x000A)
+        if symbol == 12:
+            program.cfg_write(REG_CODE_MASK, 0x7FFF)
+        send(program, beats)
+
+    # Slot 15 is closed by the timer and is still the window's final close
+    program.idle(1000)
+
+    # Window 1: slot 15 missing, the timer closes slot 14, a late beat of slot 14 follows
+    for symbol in range(15):
+        send(program, slot_beats(channel, 1, symbol, codes, "shuffle", rng=rng))
+    program.idle(1000)
+    program.beat(beat_word(1, 14, 3, 2, ((7, 7), (7, 7))), 20)
+
+    # Window 2: two short slots make one skipped update, one delay silent in slot 10
+    for symbol in range(16):
+        beats = slot_beats(channel, 0, symbol, codes, "shuffle", rng=rng)
+        if symbol in (5, 6):
+            beats = [w for w in beats if (w >> 36) & 0x7 < 2 and (w >> 32) & 0xF != CPICH]
+            send(program, beats, 120)
+            continue
+        if symbol == 10:
+            beats = [w for w in beats if (w >> 36) & 0x7 != 4]
+        send(program, beats)
+
+    send_window(program, channel, 3, codes, "shuffle", rng=rng)
+    program.idle(5000)
+    read_counters(program)
+    return finish(program)
+
+
+def core_reset():
+    program = Program()
+    channel = Channel(110)
+    codes = list(range(10))
+    program.idle(200)
+    program.cfg_write(REG_CONFIG, config(m=2, out_shift=7))
+    for window in range(2):
+        send_window(program, channel, window, codes)
+
+    # Reset in slot 10 of window 2, the beats of its 40 cycles are lost
+    for symbol in range(10):
+        send(program, slot_beats(channel, 0, symbol, codes))
+    beats = slot_beats(channel, 0, 10, codes)
+    idles = spread(len(beats), SLOT_CYCLES)
+    send(program, beats[:30], idles=idles[:30])
+    program.core_reset(40)
+    send(program, beats[36:], idles=[0] + idles[37:])
+    for symbol in range(11, 16):
+        send(program, slot_beats(channel, 0, symbol, codes))
+    program.cfg_read(REG_CONFIG)
+    program.cfg_read(REG_P_INIT)
+    for window in (3, 4):
+        send_window(program, channel, window, codes)
+    program.idle(5000)
+    read_counters(program)
+    return finish(program)
+
+
+def cfg_reset():
+    program = Program()
+    channel = Channel(111)
+    codes = list(range(8))
+    program.idle(200)
+
+    def window_with(window, actions):
+        for symbol in range(16):
+            beats = slot_beats(channel, window & 1, symbol, codes)
+            idles = spread(len(beats), SLOT_CYCLES)
+            if symbol in actions:
+                send(program, beats[:3], idles=idles[:3])
+                actions[symbol]()
+                send(program, beats[3:], idles=idles[3:])
+            else:
+                send(program, beats, idles=idles)
+
+    def phase0():
+        program.cfg_reset(REG_CODE_MASK, 0x00FF, 0)
+        program.cfg_read_either(REG_CODE_MASK)
+        program.cfg_write(REG_CODE_MASK, 0x00FF)
+
+    def phase1():
+        program.cfg_reset(REG_CONFIG, config(out_shift=7), 1)
+        program.cfg_read_either(REG_CONFIG)
+        program.cfg_write(REG_CONFIG, config(out_shift=7))
+
+    def phase2():
+        program.cfg_reset(REG_P_INIT, 0x018000, 2)
+        program.cfg_read_either(REG_P_INIT)
+        program.cfg_write(REG_P_INIT, 0x018000)
+
+    def restart():
+        program.cfg_write(REG_COMMAND, 1)
+
+    def phase3():
+        program.cfg_reset(REG_CODE_MASK, 0x003F, 3)
+        program.cfg_read_either(REG_CODE_MASK)
+        program.cfg_write(REG_CODE_MASK, 0x003F)
+
+    def widen():
+        program.cfg_write(REG_CODE_MASK, 0x00FF)
+        program.cfg_read(REG_CODE_MASK)
+
+    window_with(0, {2: phase0, 6: phase1, 10: phase2, 12: restart})
+    window_with(1, {4: phase3})
+    window_with(2, {3: widen})
+    program.idle(5000)
+    for address in (REG_CODE_MASK, REG_CONFIG, REG_P_INIT):
+        program.cfg_read(address)
+    read_counters(program)
+    return finish(program)
+
+
+def registers():
+    program = Program()
+    channel = Channel(112)
+    codes = list(range(10))
+    program.idle(200)
+
+    # Reset values
+    for address in ALL_REGISTERS + [0x34, 0x80, 0xFC]:
+        program.cfg_read(address)
+
+    # Read and write, unused bits and read-only registers
+    for address, value in ((REG_CODE_MASK, 0xFFFFFFFF), (REG_CODE_MASK, 0x12345A5A),
+                           (REG_CONFIG, 0xFFFFFFFF), (REG_CONFIG, 0x00000000),
+                           (REG_P_INIT, 0xFFFFFFFF), (REG_P_INIT, 0x00A5A5A5),
+                           (REG_ID, 0x00000000), (REG_STATUS, 0xFFFFFFFF), (REG_COMMAND, 0),
+                           (REG_DROPPED_SYMBOLS, 0xFFFF), (REG_DROPPED_BEATS, 0xFFFF),
+                           (REG_WINDOW_COUNT, 0xFFFF), (REG_UPDATE_COUNT, 0xFFFF),
+                           (REG_UPDATE_CYCLES, 0x3FF), (REG_WEIGHT_LATENCY, 0x3FFF),
+                           (REG_UPDATE_SKIPS, 0xFFFF), (0x34, 0xFFFFFFFF)):
+        program.cfg_write(address, value)
+        program.cfg_read(address)
+
+    program.cfg_write(REG_CODE_MASK, 0x03FF)
+    program.cfg_write(REG_CONFIG, config(k=5))
+    program.cfg_write(REG_P_INIT, 0x00C000)
+    program.cfg_write(REG_COMMAND, 1)
+    program.cfg_read(REG_COMMAND)
+    program.idle(300)
+
+    def window_with(window, actions):
+        for symbol in range(16):
+            beats = slot_beats(channel, window & 1, symbol, codes)
+            idles = spread(len(beats), SLOT_CYCLES)
+            if symbol in actions:
+                send(program, beats[:3], idles=idles[:3])
+                actions[symbol]()
+                send(program, beats[3:], idles=idles[3:])
+            else:
+                send(program, beats, idles=idles)
+
+    def new_p_init():
+        program.cfg_write(REG_P_INIT, 0x020000)
+
+    def restart():
+        program.cfg_write(REG_COMMAND, 1)
+
+    def restart_twice():
+        program.cfg_write(REG_COMMAND, 1)
+        program.cfg_write(REG_COMMAND, 1)
+
+    window_with(0, {3: new_p_init, 6: restart})
+    window_with(1, {4: restart_twice})
+    program.idle(5000)
+    for address in ALL_REGISTERS:
+        if address not in (REG_UPDATE_CYCLES, REG_WEIGHT_LATENCY):
+            program.cfg_read(address)
+    program.cfg_write(REG_WINDOW_COUNT, 0)
+    program.cfg_read(REG_WINDOW_COUNT)
+    return finish(program)
+
+
+def nominal_cycles(words):
+    """Bench time with a register access of about ten clk_cfg cycles and 2,000 cycles after END."""
+    cycles = 0
+    for word in words[1:]:
+        op = word >> 56
+        if op == 0x01:
+            cycles += 1 + ((word >> 48) & 0xFF)
+        elif op == 0x02:
+            cycles += word & 0xFFFFFFFF
+        elif op in (0x03, 0x04, 0x05, 0x0B, 0x0C):
+            cycles += 50
+        elif op == 0x06:
+            cycles += (word & 0xFFFFFFFF) + 50
+        elif op == 0xFF:
+            cycles += 2000
+    return cycles
+
+
+RUNS = {
+    "workload": workload,
+    "five_codes": five_codes,
+    "idle": idle,
+    "early_pieces": early_pieces,
+    "paced": paced,
+    "stall": stall,
+    "config_change": config_change,
+    "windup": windup,
+    "bad_beats": bad_beats,
+    "core_reset": core_reset,
+    "cfg_reset": cfg_reset,
+    "registers": registers,
+}
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+
+    total = 0
+    for name in arguments.runs:
+        program = RUNS[name]()
+        folder = os.path.join(arguments.out, name)
+        os.makedirs(folder, exist_ok=True)
+        words = program.program_words()
+        write_hex(os.path.join(folder, "program.hex"), words)
+        write_hex(os.path.join(folder, "expect.hex"), program.expect_words())
+        cycles = nominal_cycles(words)
+        total += cycles
+        print(f"{name:14s} {len(words):6d} words {len(program.expect_words()):5d} expected {cycles:7d} cycles")
+    print(f"{'total':14s} {total:33d} cycles")
+
+
+if __name__ == "__main__":
+    main()
