@@ -1,0 +1,692 @@
+// Top-level testbench of grake, running one case of tests/cases
+`timescale 1ns / 1ps
+
+module grake_tb;
+
+  localparam int PROGRAM_DEPTH = 1 << 18;
+  localparam int EXPECT_DEPTH = 1 << 16;
+
+  localparam real CFG_PERIOD_NS = 32.552;
+  localparam real CFG_PHASE_NS = 11.3;
+
+  localparam logic [7:0] ID_ADDRESS = 8'h00;
+  localparam logic [31:0] ID_VALUE = 32'h4752_4B06;
+
+  localparam int START_IDLE_CYCLES = 128;
+  localparam int BEAT_WAIT_LIMIT = 16;
+  localparam int CFG_WAIT_LIMIT = 64;
+  localparam int READY_GRACE_CYCLES = 3;
+  localparam int END_DRAIN_CYCLES = 60000;
+  localparam int END_QUIET_CYCLES = 2000;
+  localparam int PACE_BEATS = 15;
+  localparam int PACE_CYCLES = 576;
+
+  // Data beat of code 0, delay 0, symbol 0, offered while the core is in reset
+  localparam logic [47:0] RESET_BEAT = 48'h0000_5A3C_C3A5;
+
+  // Program operations
+  localparam logic [7:0] OP_HEADER = 8'h00;
+  localparam logic [7:0] OP_BEAT = 8'h01;
+  localparam logic [7:0] OP_IDLE = 8'h02;
+  localparam logic [7:0] OP_CFG_WRITE = 8'h03;
+  localparam logic [7:0] OP_CFG_READ = 8'h04;
+  localparam logic [7:0] OP_FIGURE = 8'h05;
+  localparam logic [7:0] OP_CORE_RESET = 8'h06;
+  localparam logic [7:0] OP_READY = 8'h07;
+  localparam logic [7:0] OP_DRAIN = 8'h08;
+  localparam logic [7:0] OP_RATE_START = 8'h09;
+  localparam logic [7:0] OP_RATE_STOP = 8'h0A;
+  localparam logic [7:0] OP_CFG_RESET = 8'h0B;
+  localparam logic [7:0] OP_CFG_READ_EITHER = 8'h0C;
+  localparam logic [7:0] OP_END = 8'hFF;
+
+  // Written into a word before loading, so that a missing or short file shows
+  localparam logic [63:0] NOT_LOADED = 64'hEEEE_EEEE_EEEE_EEEE;
+
+  // Device under test
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        fin_valid = 1'b0;
+  wire         fin_ready;
+  logic [47:0] fin_data = '0;
+  wire         sym_valid;
+  logic        sym_ready = 1'b1;
+  wire  [31:0] sym_data;
+  logic        clk_cfg = 1'b0;
+  logic        rst_cfg_n = 1'b1;
+  logic        cfg_req = 1'b0;
+  logic        cfg_we = 1'b0;
+  logic [7:0]  cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  wire         cfg_ack;
+  wire  [31:0] cfg_rdata;
+  wire  [7:0]  scan_out;
+
+  grake dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .fin_valid (fin_valid),
+    .fin_ready (fin_ready),
+    .fin_data  (fin_data),
+    .sym_valid (sym_valid),
+    .sym_ready (sym_ready),
+    .sym_data  (sym_data),
+    .clk_cfg   (clk_cfg),
+    .rst_cfg_n (rst_cfg_n),
+    .cfg_req   (cfg_req),
+    .cfg_we    (cfg_we),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata),
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
+    .scan_in   (8'h00),
+    .scan_out  (scan_out)
+  );
+
+  // Failure ends the run at once
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s", reason);
+    $fatal(1, "%s", reason);
+  endtask
+
+  function automatic string beat_text(input logic [31:0] beat);
+    if (beat[27:24] == 4'hF)
+      return $sformatf("%h (marker, window %0d, %0d dropped)", beat, beat[23:12], beat[11:0]);
+    return $sformatf("%h (row %0d, code %0d, I %0d, Q %0d)", beat, beat[31:28], beat[27:24],
+                     $signed(beat[11:0]), $signed(beat[23:12]));
+  endfunction
+
+  // Clocks
+  real clk_period_ns = 7.234;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period_ns) && !(clk_period_ns > 0.0))
+      fail($sformatf("+period_ns=%f is not a clock period", clk_period_ns));
+    forever begin
+      #(clk_period_ns / 2.0) clk = 1'b1;
+      #(clk_period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(CFG_PHASE_NS);
+    forever #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
+  end
+
+  // Expected stream
+  logic [63:0] program_words [PROGRAM_DEPTH];
+  logic [63:0] expect_words [EXPECT_DEPTH];
+  int          expect_count = 0;
+  logic        lossy = 1'b0;
+  int          expect_next = 0;
+  int          beats_received = 0;
+
+  // Lossy bookkeeping
+  logic        marker_pending = 1'b0;
+  logic [31:0] marker_beat = '0;
+  logic        window_known = 1'b0;
+  logic [15:0] current_window = '0;
+  int          dropped_earlier = 0;
+  int          dropped_current = 0;
+  int          markers_received = 0;
+
+  function automatic logic stream_complete();
+    return expect_next >= expect_count && !marker_pending;
+  endfunction
+
+  task automatic receive_exact(input logic [31:0] beat);
+    logic [63:0] entry;
+    if (expect_next >= expect_count)
+      fail($sformatf("beat %0d was not expected: got %s", beats_received, beat_text(beat)));
+    entry = expect_words[expect_next];
+    if (beat !== entry[31:0])
+      fail($sformatf("first mismatch at beat %0d (window %0d): expected %s, got %s", expect_next,
+                     entry[47:32], beat_text(entry[31:0]), beat_text(beat)));
+    expect_next++;
+  endtask
+
+  // A delivered soft symbol matches the next listed one of its row and code,
+  // and of the marker's window after a marker. Listed symbols passed over
+  // count as dropped. Drops of earlier windows must be reported by a marker
+  // ahead of the first symbol of a later window, so they are kept apart from
+  // the drops of the window in progress.
+  task automatic receive_lossy(input logic [31:0] beat);
+    int index;
+    int same_window;
+    int earlier_windows;
+    int reported;
+    logic [63:0] entry;
+    logic [15:0] window;
+
+    if (beat[27:24] == 4'hF) begin
+      if (marker_pending)
+        fail($sformatf("beat %0d: two markers in a row, %s after %s", beats_received,
+                       beat_text(beat), beat_text(marker_beat)));
+      marker_pending = 1'b1;
+      marker_beat = beat;
+      markers_received++;
+      return;
+    end
+
+    index = expect_next;
+    entry = '0;
+    while (index < expect_count) begin
+      entry = expect_words[index];
+      if (entry[31:24] == beat[31:24] && (!marker_pending || entry[43:32] == marker_beat[23:12]))
+        break;
+      index++;
+    end
+    if (index >= expect_count)
+      fail($sformatf("beat %0d: %s matches no listed symbol from entry %0d on%s", beats_received,
+                     beat_text(beat), expect_next,
+                     marker_pending ? $sformatf(" in window %0d", marker_beat[23:12]) : ""));
+    if (beat !== entry[31:0])
+      fail($sformatf("first mismatch at entry %0d (window %0d): expected %s, got %s", index,
+                     entry[47:32], beat_text(entry[31:0]), beat_text(beat)));
+
+    window = entry[47:32];
+    same_window = 0;
+    earlier_windows = 0;
+    for (int skipped = expect_next; skipped < index; skipped++) begin
+      if (expect_words[skipped][47:32] == window) same_window++;
+      else earlier_windows++;
+    end
+
+    if (!window_known || window != current_window) begin
+      dropped_earlier += dropped_current + earlier_windows;
+      reported = dropped_earlier > 4095 ? 4095 : dropped_earlier;
+      if (marker_pending) begin
+        if (marker_beat[11:0] != 12'(reported))
+          fail($sformatf("marker before window %0d carries %0d dropped, expected %0d", window,
+                         marker_beat[11:0], reported));
+        dropped_earlier = 0;
+      end else if (dropped_earlier != 0) begin
+        fail($sformatf("window %0d starts without a marker after %0d dropped symbols", window,
+                       dropped_earlier));
+      end
+      dropped_current = same_window;
+      current_window = window;
+      window_known = 1'b1;
+    end else begin
+      if (marker_pending)
+        fail($sformatf("marker %s inside window %0d", beat_text(marker_beat), window));
+      dropped_current += same_window + earlier_windows;
+    end
+
+    marker_pending = 1'b0;
+    expect_next = index + 1;
+  endtask
+
+  // Monitor
+  // Inputs change on the falling edge of clk, so every port is sampled an
+  // eighth of a period before the rising edge, where both sides have settled.
+  logic        checks_on = 1'b0;
+  longint      cycle_count = 0;
+  int          cycles_since_release = 0;
+  logic        beat_taken = 1'b0;
+  logic        symbol_taken = 1'b0;
+  logic        symbol_stalled = 1'b0;
+  logic [31:0] stalled_data = '0;
+  longint      beats_accepted = 0;
+  logic        rate_on = 1'b0;
+  longint      rate_symbols = 0;
+  longint      rate_cycles = 0;
+
+  task automatic sample_cycle();
+    cycle_count++;
+    beat_taken = 1'b0;
+    symbol_taken = 1'b0;
+    if (!checks_on) return;
+
+    if ($isunknown({fin_ready, sym_valid, cfg_ack}))
+      fail($sformatf("cycle %0d: fin_ready %b, sym_valid %b, cfg_ack %b after reset", cycle_count,
+                     fin_ready, sym_valid, cfg_ack));
+
+    if (cfg_ack && !cfg_active)
+      fail($sformatf("cycle %0d: cfg_ack high with no register access", cycle_count));
+
+    if (!rst_n) begin
+      if (fin_ready || sym_valid || cfg_ack)
+        fail($sformatf("cycle %0d: fin_ready %b, sym_valid %b, cfg_ack %b during core reset",
+                       cycle_count, fin_ready, sym_valid, cfg_ack));
+      cycles_since_release = 0;
+      symbol_stalled = 1'b0;
+      return;
+    end
+
+    if (cycles_since_release >= READY_GRACE_CYCLES && !fin_ready)
+      fail($sformatf("cycle %0d: fin_ready low outside reset", cycle_count));
+    if (cycles_since_release < READY_GRACE_CYCLES) cycles_since_release++;
+
+    if (symbol_stalled && (!sym_valid || sym_data !== stalled_data))
+      fail($sformatf("cycle %0d: soft-symbol beat %s changed to valid %b, %s before it was taken",
+                     cycle_count, beat_text(stalled_data), sym_valid, beat_text(sym_data)));
+    symbol_stalled = sym_valid && !sym_ready;
+    stalled_data = sym_data;
+
+    beat_taken = fin_valid && fin_ready;
+    if (beat_taken) beats_accepted++;
+    if (rate_on) rate_cycles++;
+
+    if (sym_valid && sym_ready) begin
+      symbol_taken = 1'b1;
+      if (rate_on && sym_data[27:24] != 4'hF) rate_symbols++;
+      if (lossy) receive_lossy(sym_data);
+      else receive_exact(sym_data);
+      beats_received++;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    #(clk_period_ns * 0.375);
+    sample_cycle();
+  end
+
+  // Soft-symbol ready
+  // A READY operation takes effect from the next cycle on. The paced mode
+  // earns one beat every 576 / 15 cycles and keeps at most one in hand, so
+  // the demapper never runs ahead of 15 beats every 576 cycles.
+  logic [3:0]  ready_mode_request = '0;
+  logic [31:0] ready_argument_request = '0;
+  int          ready_epoch = 0;
+  int          ready_epoch_seen = 0;
+  logic [3:0]  ready_mode = '0;
+  logic [31:0] stall_cycles_left = '0;
+  int          pace_credit = 0;
+  logic        pace_token = 1'b0;
+
+  always @(negedge clk) begin
+    if (ready_epoch != ready_epoch_seen) begin
+      ready_epoch_seen = ready_epoch;
+      ready_mode = ready_mode_request;
+      stall_cycles_left = ready_argument_request;
+      pace_credit = 0;
+      pace_token = 1'b0;
+    end
+    case (ready_mode)
+      4'd1: begin
+        if (symbol_taken) pace_token = 1'b0;
+        pace_credit += PACE_BEATS;
+        if (pace_credit >= PACE_CYCLES) begin
+          pace_credit -= PACE_CYCLES;
+          pace_token = 1'b1;
+        end
+        sym_ready = pace_token;
+      end
+      4'd2: begin
+        sym_ready = stall_cycles_left == 0;
+        if (stall_cycles_left > 0) stall_cycles_left--;
+      end
+      default: sym_ready = 1'b1;
+    endcase
+  end
+
+  // Register port
+  // Every access starts and ends on a falling edge of clk_cfg. The request
+  // fields are cleared once cfg_ack has risen, since the port must have
+  // captured them by then.
+  logic [31:0] cfg_read_data = '0;
+  logic        cfg_access_done = 1'b0;
+  logic        cfg_active = 1'b0;
+
+  task automatic cfg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                            input int limit);
+    int waited;
+    string what;
+    if (write) what = $sformatf("write of register %h", address);
+    else what = $sformatf("read of register %h", address);
+
+    @(negedge clk_cfg);
+    waited = 0;
+    while (cfg_ack !== 1'b0) begin
+      waited++;
+      if (waited > limit)
+        fail($sformatf("cfg_ack not low before the %s", what));
+      @(negedge clk_cfg);
+    end
+
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    cfg_active = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+      if (cfg_ack !== 1'b1 && waited >= limit)
+        fail($sformatf("no cfg_ack for the %s after %0d clk_cfg cycles", what, waited));
+    end while (cfg_ack !== 1'b1);
+
+    cfg_read_data = cfg_rdata;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    waited = 0;
+    do begin
+      @(negedge clk_cfg);
+      if (cfg_ack !== 1'b0) begin
+        if (!write && cfg_rdata !== cfg_read_data)
+          fail($sformatf("cfg_rdata changed from %h to %h while cfg_ack was high after the %s",
+                         cfg_read_data, cfg_rdata, what));
+        waited++;
+        if (waited >= limit)
+          fail($sformatf("cfg_ack still high %0d clk_cfg cycles after the %s", waited, what));
+      end
+    end while (cfg_ack !== 1'b0);
+    cfg_active = 1'b0;
+  endtask
+
+  // The host keeps its request up through the reset and drops it at the
+  // release, so a port that takes a request while in reset is caught. In
+  // phase 3 the reset comes a quarter period after cfg_req falls, ahead of
+  // the next rising edge, because the port may drop cfg_ack on that edge.
+  task automatic cfg_reset_write(input logic [7:0] address, input logic [31:0] data,
+                                 input logic [3:0] phase);
+    int waited;
+
+    @(negedge clk_cfg);
+    waited = 0;
+    while (cfg_ack !== 1'b0) begin
+      waited++;
+      if (waited > CFG_WAIT_LIMIT)
+        fail("cfg_ack not low before the write cut by a register-port reset");
+      @(negedge clk_cfg);
+    end
+
+    cfg_we = 1'b1;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    cfg_active = 1'b1;
+
+    if (phase == 4'd1) begin
+      @(negedge clk_cfg);
+    end else if (phase == 4'd2 || phase == 4'd3) begin
+      waited = 0;
+      do begin
+        @(negedge clk_cfg);
+        waited++;
+        if (cfg_ack !== 1'b1 && waited >= CFG_WAIT_LIMIT)
+          fail($sformatf("no cfg_ack for the write of register %h before the reset", address));
+      end while (cfg_ack !== 1'b1);
+      if (phase == 4'd3) begin
+        cfg_req = 1'b0;
+        #(CFG_PERIOD_NS / 4.0);
+        if (cfg_ack !== 1'b1)
+          fail("cfg_ack fell before the phase 3 register-port reset");
+      end
+    end else if (phase != 4'd0) begin
+      fail($sformatf("register-port reset phase %0d is not defined", phase));
+    end
+
+    rst_cfg_n = 1'b0;
+    repeat (3) begin
+      @(negedge clk_cfg);
+      if (cfg_ack !== 1'b0)
+        fail("cfg_ack high during the register-port reset");
+    end
+    if (phase == 4'd3) #(CFG_PERIOD_NS / 4.0);
+    rst_cfg_n = 1'b1;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    cfg_active = 1'b0;
+  endtask
+
+  // Program operations
+  // Each one starts on a falling edge of clk and returns on one.
+  task automatic send_beat(input logic [47:0] data, input int idle_cycles);
+    int waited;
+    fin_data = data;
+    fin_valid = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      if (!beat_taken && waited >= BEAT_WAIT_LIMIT)
+        fail($sformatf("beat %h not taken in %0d cycles", data, waited));
+    end while (!beat_taken);
+    fin_valid = 1'b0;
+    fin_data = '0;
+    repeat (idle_cycles) @(negedge clk);
+  endtask
+
+  task automatic core_reset(input int cycles);
+    int limit;
+    limit = CFG_WAIT_LIMIT + int'(real'(cycles) * clk_period_ns / CFG_PERIOD_NS);
+
+    rst_n = 1'b0;
+    fin_data = RESET_BEAT;
+    fin_valid = 1'b1;
+    cfg_access_done = 1'b0;
+    fork
+      begin
+        cfg_access(1'b0, ID_ADDRESS, '0, limit);
+        cfg_access_done = 1'b1;
+      end
+    join_none
+    repeat (cycles) @(negedge clk);
+
+    rst_n = 1'b1;
+    fin_valid = 1'b0;
+    fin_data = '0;
+    wait (cfg_access_done);
+    if (cfg_read_data !== ID_VALUE)
+      fail($sformatf("ID read across a core reset returned %h, expected %h", cfg_read_data, ID_VALUE));
+    @(negedge clk);
+  endtask
+
+  task automatic drain(input longint limit);
+    longint waited;
+    waited = 0;
+    while (!stream_complete()) begin
+      if (waited >= limit)
+        fail($sformatf("drain timed out after %0d cycles with %0d of %0d expected beats done",
+                       waited, expect_next, expect_count));
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic print_rate();
+    longint milli;
+    if (rate_cycles == 0)
+      fail("RATE_STOP with no cycles counted");
+    milli = (rate_symbols * PACE_CYCLES * 2000 + rate_cycles) / (2 * rate_cycles);
+    $display("FIGURE symbols_per_slot %0d.%03d", milli / 1000, milli % 1000);
+  endtask
+
+  // Watchdog
+  logic watchdog_armed = 1'b0;
+  real  watchdog_ns = 0.0;
+
+  initial begin
+    wait (watchdog_armed);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: the program has not ended after %0.1f us", watchdog_ns / 1000.0));
+  end
+
+  // Program
+  string       test_name = "";
+  logic [63:0] header = '0;
+  int          program_length = 0;
+  int          pc = 0;
+
+  task automatic load_case();
+    string folder;
+    logic [63:0] word;
+    longint budget_cycles;
+    int cfg_accesses;
+    logic found_end;
+
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME given");
+    folder = {"tests/cases/", test_name};
+
+    program_words[0] = NOT_LOADED;
+    $readmemh({folder, "/program.hex"}, program_words);
+    header = program_words[0];
+    if (header === NOT_LOADED)
+      fail($sformatf("%s/program.hex is missing or empty", folder));
+    if (header[63:56] !== OP_HEADER || $isunknown(header[32:0]))
+      fail($sformatf("%s/program.hex does not start with a HEADER", folder));
+    lossy = header[32];
+    expect_count = int'(header[31:0]);
+    if (header[31:0] > EXPECT_DEPTH)
+      fail($sformatf("HEADER lists %0d expected beats, more than the bench holds", header[31:0]));
+
+    if (expect_count > 0) begin
+      expect_words[expect_count - 1] = NOT_LOADED;
+      $readmemh({folder, "/expect.hex"}, expect_words);
+      if ($isunknown(expect_words[expect_count - 1]) ||
+          expect_words[expect_count - 1][63:48] != 16'h0000)
+        fail($sformatf("%s/expect.hex holds fewer than %0d words", folder, expect_count));
+    end
+
+    // Check the operations and estimate the run time
+    budget_cycles = START_IDLE_CYCLES;
+    cfg_accesses = 0;
+    found_end = 1'b0;
+    for (program_length = 1; program_length < PROGRAM_DEPTH && !found_end; program_length++) begin
+      word = program_words[program_length];
+      if ($isunknown(word))
+        fail($sformatf("program word %0d is unknown (no END before it?)", program_length));
+      case (word[63:56])
+        OP_BEAT: budget_cycles += 1 + longint'(word[55:48]);
+        OP_IDLE, OP_DRAIN: budget_cycles += longint'(word[31:0]);
+        OP_CORE_RESET: begin
+          budget_cycles += longint'(word[31:0]);
+          cfg_accesses++;
+        end
+        OP_CFG_WRITE, OP_CFG_READ, OP_FIGURE, OP_CFG_RESET, OP_CFG_READ_EITHER: cfg_accesses++;
+        OP_READY:
+          if (word[35:32] > 4'd2)
+            fail($sformatf("program word %0d: READY mode %0d is not defined", program_length,
+                           word[35:32]));
+        OP_RATE_START, OP_RATE_STOP: ;
+        OP_END: begin
+          budget_cycles += END_DRAIN_CYCLES + END_QUIET_CYCLES;
+          found_end = 1'b1;
+        end
+        OP_HEADER:
+          fail($sformatf("program word %0d is a HEADER (no END before it?)", program_length));
+        default:
+          fail($sformatf("program word %0d: operation %h is not defined", program_length,
+                         word[63:56]));
+      endcase
+    end
+    if (!found_end)
+      fail("the program has no END");
+
+    // A quarter over the estimate, and 20 us for the resets
+    watchdog_ns = 1.25 * (real'(budget_cycles) * clk_period_ns +
+                          real'(cfg_accesses) * 4.0 * CFG_WAIT_LIMIT * CFG_PERIOD_NS) + 20000.0;
+
+    $display("grake_tb: test %s, %0d program words, %0d expected beats, %s compare, clk %0.3f ns",
+             test_name, program_length, expect_count, lossy ? "lossy" : "exact", clk_period_ns);
+  endtask
+
+  task automatic run_operation(input logic [63:0] word);
+    case (word[63:56])
+      OP_BEAT: send_beat(word[47:0], int'(word[55:48]));
+
+      OP_IDLE: repeat (word[31:0]) @(negedge clk);
+
+      OP_CFG_WRITE: begin
+        cfg_access(1'b1, word[39:32], word[31:0], CFG_WAIT_LIMIT);
+        @(negedge clk);
+      end
+
+      OP_CFG_READ: begin
+        cfg_access(1'b0, word[39:32], '0, CFG_WAIT_LIMIT);
+        if (cfg_read_data !== word[31:0])
+          fail($sformatf("register %h read %h, expected %h (program word %0d)", word[39:32],
+                         cfg_read_data, word[31:0], pc));
+        @(negedge clk);
+      end
+
+      OP_CFG_READ_EITHER: begin
+        cfg_access(1'b0, word[55:48], '0, CFG_WAIT_LIMIT);
+        if (cfg_read_data !== {8'h00, word[47:24]} && cfg_read_data !== {8'h00, word[23:0]})
+          fail($sformatf("register %h read %h, expected %h or %h (program word %0d)", word[55:48],
+                         cfg_read_data, word[47:24], word[23:0], pc));
+        @(negedge clk);
+      end
+
+      OP_FIGURE: begin
+        cfg_access(1'b0, word[39:32], '0, CFG_WAIT_LIMIT);
+        case (word[7:0])
+          8'd0: $display("FIGURE update_cycles %0d", cfg_read_data);
+          8'd1: $display("FIGURE weight_latency_cycles %0d", cfg_read_data);
+          default: fail($sformatf("figure %0d is not defined (program word %0d)", word[7:0], pc));
+        endcase
+        @(negedge clk);
+      end
+
+      OP_CORE_RESET: core_reset(int'(word[31:0]));
+
+      // Non-blocking, so that the ready process sees the change on the next
+      // falling edge whichever of the two runs first on this one
+      OP_READY: begin
+        ready_mode_request <= word[35:32];
+        ready_argument_request <= word[31:0];
+        ready_epoch <= ready_epoch + 1;
+      end
+
+      OP_DRAIN: drain(longint'(word[31:0]));
+
+      OP_RATE_START: begin
+        rate_symbols = 0;
+        rate_cycles = 0;
+        rate_on = 1'b1;
+      end
+
+      OP_RATE_STOP: begin
+        rate_on = 1'b0;
+        print_rate();
+      end
+
+      OP_CFG_RESET: begin
+        cfg_reset_write(word[39:32], word[31:0], word[43:40]);
+        @(negedge clk);
+      end
+
+      default: ;
+    endcase
+  endtask
+
+  initial begin
+    load_case();
+
+    // Both resets, then time for the matrix initialisation. The resets start
+    // high and fall, so that flops behind stopped clock gates see the edge.
+    #1;
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    repeat (4) @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    checks_on = 1'b1;
+    repeat (START_IDLE_CYCLES) @(negedge clk);
+    watchdog_armed = 1'b1;
+
+    for (pc = 1; program_words[pc][63:56] != OP_END; pc++)
+      run_operation(program_words[pc]);
+
+    drain(END_DRAIN_CYCLES);
+    repeat (END_QUIET_CYCLES) @(negedge clk);
+    if (marker_pending) fail($sformatf("marker %s at the end of the stream", beat_text(marker_beat)));
+
+    $display("grake_tb: %0d beats accepted, %0d of %0d expected beats done, %0d received (%0d markers), %0d cycles",
+             beats_accepted, expect_next, expect_count, beats_received, markers_received, cycle_count);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
