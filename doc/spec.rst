@@ -244,6 +244,9 @@ of the other parity. A window that ends without a final close (its last slot
 was closed by the timer, and it was not symbol 15) gets no weights, and its
 recorded symbols are counted as dropped.
 
+Windows are counted from 0 after a core reset: the first window has count 0,
+and ``WINDOW_COUNT`` reads the number of windows started.
+
 Within a slot the order of beats is free. Any order of codes and delays, with
 the CPICH pieces anywhere among them, gives the same result.
 

@@ -1,0 +1,157 @@
+Burin-GRAKE design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it:
+normal operation, limits and mode changes, and the budgets. A second round of
+cases came later from a reading of the plan alone. Each fault below changed the
+plan or the specification, and each names the bench run, model test or flow
+run that covers it. The bench runs are those of ``tb/grake_tb.sv`` with the
+cases in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At full load the next slot's first CPICH piece arrives about 96
+       cycles after an update starts, while the g pass alone takes 144 lane
+       cycles. An engine that reads ``u`` from the estimator sees the next
+       slot's values and every update is wrong.
+     - high
+     - The RLS engine copies ``u`` into its own operand registers when the
+       update starts. The g pass is budgeted at 144 cycles.
+     - bench ``early_pieces``, bit-exact over many slots
+   * - R2
+     - Five codes at the full update rate keep all 255 fixed 24 x 18
+       products a slot against 60 code-dependent 8-bit ones, about 84% of
+       full-load power against 70%.
+     - high
+     - Three-product multipliers, lanes no wider than the model needs,
+       operand registers that load only when a lane works, every lane gated.
+       The ratio is estimated from the placed netlist and the RLS structure
+       revisited there.
+     - power estimate on the placed netlist from the ``workload``,
+       ``five_codes`` and ``idle`` runs; open until measured
+   * - R3
+     - With 85% of flops gated about 900 free flops draw about 3.7 mW in
+       every load, so idle is 30 to 43% of full load against 15%.
+     - high
+     - At least 97% of flops behind gates. Only synchronizers, reset
+       synchronizers, the beat-valid stage and the slot timer run free.
+     - gated-flop count on the netlist; idle ratio from the power runs
+   * - R4
+     - SRAM clock pins 0.5 ns ahead of their neighbours leave 0.1 ns for all
+       other skew, and gated and free branches take about 0.3 ns, so the
+       0.6 ns skew limit fails.
+     - high
+     - SRAM clock pins balanced within 0.1 ns of the registers around them.
+       Read data goes straight to a register at the macro. Input hold met by
+       delay cells at the macro pins.
+     - skew and insertion script after the clock tree; sign-off hold at slow
+       and fast on every SRAM pin
+   * - R5
+     - A demapper that takes exactly 15 symbols every 576 cycles spreads a
+       window over 9,216 cycles, so a whole-window deadline with a small FIFO
+       drops 2 or 3 symbols every window.
+     - high
+     - Overrun is decided per row: row ``s`` of window ``n`` is dropped only
+       once window ``n + 2`` writes row ``s``. 16-entry output FIFO.
+     - bench ``paced`` (no drop allowed) and ``stall`` (must drop and count)
+   * - R6
+     - A combiner that runs one window behind but reads the live code mask
+       and output shift sends stale symbols or loses them when the mask
+       changes at a window boundary, and a core reset in mid-window sends
+       rows never received.
+     - high
+     - A window record per parity and row (codes, delay mask, writer's window
+       count) and the output shift captured at the window's first beat. The
+       combiner works from the record.
+     - bench ``config_change`` and ``core_reset``
+   * - R7
+     - Two fingers with equal samples leave a direction of ``u`` with no
+       energy. At ``k = 4`` its eigenvalue grows by 16/15 an update, clips
+       after about 86 updates, and drives ``alpha`` below ``lambda``.
+     - high
+     - ``alpha`` clamped to at least ``lambda``. Windup guard on diagonal
+       entries at 2^22 (see S1 for its final form).
+     - bench ``windup`` at ``k = 4`` and ``k = 8``, bit-exact
+   * - R8
+     - After a long stall the stream carries only code and symbol indices,
+       so a window lost in full puts the demapper one window off.
+     - medium
+     - A marker beat (code 15) with the window count and the number of
+       symbols dropped goes ahead of the next window after a loss (see S4).
+     - bench ``stall``, lossy compare with marker checks
+   * - R9
+     - A missing CPICH piece in the last slot leaves the slot open and the
+       window without weights. A delay field of 6 or 7 reads past the
+       estimator's state.
+     - medium
+     - A slot closes at a later slot's first beat or after 576 cycles
+       without a beat. Missing fingers give zero impairment. Beats with a
+       delay of D or more, a repeated code or piece, or a closed slot are
+       dropped and counted.
+     - bench ``bad_beats``
+   * - R10
+     - ``rst_cfg_n`` asserted just before the core samples a request changes
+       address and data under the core's capture edge, and the core writes a
+       mixture to a register never addressed.
+     - medium
+     - Address, write flag and data held in ``clk_cfg`` registers that
+       ``rst_cfg_n`` does not clear. A request the core has seen completes;
+       no new request is accepted until the core's acknowledge has fallen.
+     - bench ``cfg_reset``, reset at each phase of a request
+   * - S1
+     - One silent delay (``u`` = 0) at ``k = 4`` takes its diagonal entries
+       to 2^22 after 65 updates. A guard that then skips the division by
+       ``lambda`` for the whole matrix stops all forgetting, and after 1,500
+       updates the live fingers' entries are about 1/100 of their right
+       value and still falling. The model did the same, so bit-exact tests
+       could not show it.
+     - high
+     - The guard skips the division only for entries in the row or column of
+       a diagonal entry at or above 2^22.
+     - model test ``test_model.py`` over several thousand updates against a
+       floating-point RLS; bench ``windup`` with a silent delay
+   * - S2
+     - A core reset released in mid-slot leaves some delays of a row
+       unwritten, and a delay that stops sending leaves its bank repeating
+       old windows. The record marked the row written, so the combiner added
+       stale or uninitialised samples.
+     - high
+     - At each slot close the record keeps, per row, the delays that
+       delivered every code written in the row. Samples of other delays count
+       as zero.
+     - bench ``core_reset`` and ``bad_beats``
+   * - S3
+     - By the plan's own shares five-code power is about 83% of full load,
+       against a limit of 70%, and isolation of idle lanes saves little
+       because the RLS lanes work alike at both loads.
+     - high
+     - None yet. The ratio is measured on the placed netlist with the
+       bench's activity before the RLS structure or word widths change.
+     - power estimate of the three runs; open
+   * - S4
+     - A marker in every window makes 241 beats of a 240-symbol window. At
+       exactly 15 symbols every 576 cycles the combiner falls 38.4 cycles
+       behind a window and starts losing rows after about 230 windows.
+     - medium
+     - A marker is sent only after symbols were dropped. Window boundaries
+       show as the symbol field wrapping.
+     - bench ``paced`` checks that no marker and no drop appear; a run of
+       over 300 windows does not fit the bench's time and is not run
+   * - S5
+     - A demapper stall of 3,000 cycles makes rows 12 to 15 of window ``n``
+       be read after window ``n + 2`` has started, which replaced the
+       per-parity output shift and code record, so those rows used window
+       ``n + 2``'s settings.
+     - medium
+     - The record is kept per row and replaced only when the new window
+       first writes that row. The output shift captured at window ``n``'s
+       first beat travels with window ``n``'s weight set.
+     - bench ``config_change`` and ``stall``
