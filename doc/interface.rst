@@ -284,8 +284,8 @@ writes. An address not listed reads 0, ignores writes and is acknowledged.
      - RO
      - [13:0]
      - 0
-     - cycles of the last weight set, from the final slot close to the
-       weights in the combiner, saturating
+     - cycles of the last weight set, from the final slot close to the set
+       being ready for the combiner, saturating
    * - 0x30
      - ``UPDATE_SKIPS``
      - RO

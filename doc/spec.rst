@@ -179,11 +179,18 @@ Update rate
 
 With ``CONFIG.UPDATE_PER_WINDOW`` = 0 every slot close starts an update.
 With 1, only the final slot close of each window does (section `Slots and
-windows`_), with that slot's ``u``. An update takes about 390 cycles, well
-inside a slot. Should a slot close find the engine still busy, its vector waits
-in the estimator. A second close while one waits replaces the waiting vector,
-carries its final-slot mark over, and counts one skipped update in
-``UPDATE_SKIPS``.
+windows`_), with that slot's ``u``. ``UPDATE_PER_WINDOW`` is sampled at the
+slot close and ``K`` at the start of the update. An update takes 348 cycles at
+D = 6 (256 at D = 5, 180 at D = 4), well inside a slot, and starts within a few
+cycles of its slot close when the engine is free. Should a slot close find the
+engine still busy, its vector waits in the estimator. A second close while one
+waits replaces the waiting vector, carries its final-slot mark and window
+descriptor over, and counts one skipped update in ``UPDATE_SKIPS``. The ``h``
+snapshot is always the one taken at the latest final close.
+
+Initialisation goes ahead of a waiting vector. A restart that arrives during
+an initialisation is ignored, and the running initialisation keeps the
+``P_INIT`` that it sampled at its start.
 
 Weights
 -------
@@ -250,12 +257,21 @@ and ``WINDOW_COUNT`` reads the number of windows started.
 Within a slot the order of beats is free. Any order of codes and delays, with
 the CPICH pieces anywhere among them, gives the same result.
 
+A slot of the same parity that opens after the window's final close belongs
+to the same window. A row that a later slot of its window writes again keeps,
+in the record, the union of the codes and the delays that delivered all of
+them.
+
 Beats that are dropped and counted in ``DROPPED_BEATS``:
 
 - a delay field of D or more;
 - a data code that ``CODE_MASK`` disables;
 - a code, data or CPICH, that the same delay has already sent in the open slot;
 - any beat of the last closed slot.
+
+A dropped beat has no other effect. It neither opens nor closes a slot, and it
+does not restart the slot timer. The timer closes the slot in the 576th cycle
+after the last kept beat.
 
 Window record
 -------------
