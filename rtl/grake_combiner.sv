@@ -3,9 +3,9 @@
 // pair is one read of all history banks, and each code of it one soft symbol
 // from N products on a single complex MAC, rounded by the window's OUT_SHIFT
 // into a 16-entry output FIFO. The record's window count is checked before
-// every bank read; a row that a newer window has begun to overwrite is dropped
-// and flagged. Symbols a window does not send, and the totals of lost windows
-// and weight sets, are reported and counted into the next marker beat.
+// every bank read, and a row that a newer window has begun to overwrite is
+// dropped and flagged. Symbols a window does not send, and the totals of lost
+// windows and weight sets, are reported and counted into the next marker beat.
 module grake_combiner #(
   parameter int NUM_DELAYS = 6
 ) (
@@ -423,7 +423,8 @@ module grake_combiner #(
     end
   end
 
-  // Report amounts; a second event of a kind before the first is reported adds to it
+  // Report amounts
+  // A second event of one kind that comes before the first is reported adds to it.
   always_ff @(posedge control_clk) begin
     if (report) begin
       sym_drop_count <= report_amount;

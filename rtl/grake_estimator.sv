@@ -3,8 +3,8 @@
 // held so far, and then moves the estimate by a first-order filter. At a slot
 // close the impairment vector is handed to a waiting register for the RLS
 // engine and the next slot starts from zeros. A close and the first piece of
-// the next slot can come in the same cycle; the close then takes the vector as
-// it was before the piece.
+// the next slot can come in the same cycle, and the close then takes the
+// vector as it was before the piece.
 module grake_estimator #(
   parameter int NUM_DELAYS = 6
 ) (
