@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+"""Die size, macro places and pin sides of grake, written as Tcl for the floorplan stage."""
+
+import argparse
+import math
+import re
+import sys
+
+UTILIZATION = 0.53
+ASPECT = 1.6
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+CORE_MARGIN_X = 21 * SITE_WIDTH
+CORE_MARGIN_Y = 3 * ROW_HEIGHT
+
+BANK_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+MATRIX_MASTER = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+BANK_COUNT = 6
+MACRO_HALO = 5.0
+PAIR_CHANNEL = 50.0
+PAIR_GAP = 2 * MACRO_HALO
+STACK_TO_MATRIX = 40.0
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes
+
+
+def count_instances(netlist, known):
+    counts = {}
+    pattern = re.compile(r"^\s*(\S+)\s+(\S+)\s*\(")
+    with open(netlist) as text:
+        for line in text:
+            match = pattern.match(line)
+            if match and match.group(1) in known:
+                counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    return counts
+
+
+def snap(value, grid):
+    return round(value / grid) * grid
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def die_for(area):
+    # Solve (w + 2mx) / (h + 2my) = ASPECT with w * h = area for the core
+    low, high = 1.0, 1e5
+    for _ in range(200):
+        height = (low + high) / 2
+        width = area / height
+        if (width + 2 * CORE_MARGIN_X) / (height + 2 * CORE_MARGIN_Y) > ASPECT:
+            low = height
+        else:
+            high = height
+    core_height = snap(height, ROW_HEIGHT)
+    core_width = snap(area / core_height, SITE_WIDTH)
+    return core_width, core_height
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--size-tcl", required=True, help="die and core areas, written as Tcl")
+    parser.add_argument("--place-tcl", required=True, help="macro and pin placement, written as Tcl")
+    args = parser.parse_args()
+
+    sizes = read_lef_sizes(args.lef)
+    counts = count_instances(args.netlist, sizes)
+    if counts.get(BANK_MASTER, 0) != BANK_COUNT or counts.get(MATRIX_MASTER, 0) != 1:
+        sys.exit(f"floorplan: expected {BANK_COUNT} history banks and one matrix SRAM, found {counts}")
+
+    cell_area = sum(sizes[m][0] * sizes[m][1] * n for m, n in counts.items())
+    core_width, core_height = die_for(cell_area / UTILIZATION)
+    die_width = core_width + 2 * CORE_MARGIN_X
+    die_height = core_height + 2 * CORE_MARGIN_Y
+    core_x, core_y = CORE_MARGIN_X, CORE_MARGIN_Y
+
+    bank_width, bank_height = sizes[BANK_MASTER]
+    matrix_width = sizes[MATRIX_MASTER][0]
+    matrix_x = core_x + snap_up(bank_width + STACK_TO_MATRIX, SITE_WIDTH)
+    if matrix_x + matrix_width > core_x + core_width:
+        sys.exit(f"floorplan: matrix SRAM ends past the core at x {matrix_x + matrix_width:.1f} um")
+
+    # Bank pairs from the south edge: MX below (pins up), R0 above (pins down)
+    places = []
+    lower_y = core_y
+    for pair in range(3):
+        upper_y = core_y + snap_up(lower_y + bank_height + PAIR_CHANNEL - core_y, ROW_HEIGHT)
+        places.append((2 * pair, core_x, lower_y, "MX"))
+        places.append((2 * pair + 1, core_x, upper_y, "R0"))
+        lower_y = core_y + snap_up(upper_y + bank_height + PAIR_GAP - core_y, ROW_HEIGHT)
+    stack_height = lower_y - PAIR_GAP - core_y
+
+    if stack_height > core_height - 2 * ROW_HEIGHT:
+        sys.exit(f"floorplan: bank stack of {stack_height:.1f} um does not fit a core {core_height:.1f} um high")
+
+    clock_x = core_x + bank_width + STACK_TO_MATRIX / 2
+    matrix_end = matrix_x + matrix_width
+
+    with open(args.size_tcl, "w") as out:
+        out.write(f"# Cell and macro area {cell_area:.1f} um2 at {UTILIZATION:.0%} of the core\n"
+                  f"set die_area {{0 0 {die_width:.3f} {die_height:.3f}}}\n"
+                  f"set core_area {{{core_x:.3f} {core_y:.3f} {core_x + core_width:.3f} {core_y + core_height:.3f}}}\n"
+                  f"set macro_halo {MACRO_HALO}\n")
+
+    lines = [
+        "# History banks, west, three facing pairs",
+        "set banks {}",
+        "set matrix {}",
+        "foreach inst [[ord::get_db_block] getInsts] {",
+        "    set master [[$inst getMaster] getName]",
+        f"    if {{$master eq \"{BANK_MASTER}\"}} {{ lappend banks [$inst getName] }}",
+        f"    if {{$master eq \"{MATRIX_MASTER}\"}} {{ lappend matrix [$inst getName] }}",
+        "}",
+        "set banks [lsort -dictionary $banks]",
+        f"if {{[llength $banks] != {BANK_COUNT} || [llength $matrix] != 1}} {{",
+        '    error "floorplan: found [llength $banks] history banks and [llength $matrix] matrix SRAMs"',
+        "}",
+    ]
+    for index, x, y, orientation in places:
+        lines.append(f"place_macro -macro_name [lindex $banks {index}] -location {{{x:.3f} {y:.3f}}} "
+                     f"-orientation {orientation}")
+    lines += [
+        "",
+        "# Matrix SRAM, south edge, pins up",
+        f"place_macro -macro_name [lindex $matrix 0] -location {{{matrix_x:.3f} {core_y:.3f}}} -orientation MX",
+        "",
+        "# Pins",
+        "proc port_names {pattern} { lmap port [get_ports $pattern] { get_full_name $port } }",
+        f"set_io_pin_constraint -pin_names clk -region bottom:{clock_x - 2:.2f}-{clock_x + 2:.2f}",
+        f"set_io_pin_constraint -pin_names [port_names {{fin_*}}] -region top:{core_x:.2f}-{die_width / 2:.2f}",
+        f"set_io_pin_constraint -pin_names [port_names {{sym_*}}] "
+        f"-region right:{core_y + 0.1 * core_height:.2f}-{core_y + 0.8 * core_height:.2f}",
+        f"set_io_pin_constraint -pin_names [port_names {{cfg_* clk_cfg rst_cfg_n}}] "
+        f"-region top:{core_x + 0.8 * core_width:.2f}-{core_x + core_width:.2f}",
+        f"set_io_pin_constraint -pin_names [port_names {{rst_n test_mode scan_*}}] "
+        f"-region bottom:{matrix_end + 20:.2f}-{core_x + core_width:.2f}",
+        "place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2",
+    ]
+    with open(args.place_tcl, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print(f"floorplan: area {cell_area:.0f} um2, core {core_width:.2f} x {core_height:.2f} um, "
+          f"die {die_width:.2f} x {die_height:.2f} um")
+
+
+if __name__ == "__main__":
+    main()
