@@ -20,7 +20,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 MACRO_LEFS := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
               $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 RUN_STAGE := scripts/run_stage.sh
-LAYOUT_COMMON := flow/settings.tcl constraints/func.sdc $(TOOL_FILES)
+LAYOUT_COMMON := flow/settings.tcl constraints/func.sdc tools/tools.mk
 
 .PHONY: all synth floorplan place early equivalence picture check clean cases cases-check model-test verify FORCE
 all: place
@@ -39,7 +39,7 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,rtl/files.f $(RTL_SOURCES) $(CONSTRAINTS) $(TOOL_FILES)))
+$(eval $(call stamp,synth,rtl/files.f $(RTL_SOURCES) $(CONSTRAINTS) tools/tools.mk $(SYNTH_SCRIPT)))
 $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.v flow/floorplan.py flow/floorplan.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,pdn,$(RESULTS)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,scan,$(RESULTS)/3_pdn.odb flow/scan_insert.tcl $(LAYOUT_COMMON)))
