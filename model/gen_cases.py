@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from grake_model import (  # noqa: E402
-    CPICH, NUM_DELAYS, SLOT_CYCLES, Program, beat_word, write_hex,
+    CPICH, NUM_DELAYS, SLOT_CYCLES, Program, beat_word, signed, write_hex,
     REG_ID, REG_CODE_MASK, REG_CONFIG, REG_P_INIT, REG_COMMAND, REG_STATUS,
     REG_DROPPED_SYMBOLS, REG_DROPPED_BEATS, REG_WINDOW_COUNT, REG_UPDATE_COUNT,
     REG_UPDATE_CYCLES, REG_WEIGHT_LATENCY, REG_UPDATE_SKIPS,
@@ -305,9 +305,69 @@ def config_change():
         else:
             send(program, beats, idles=idles)
     send_window(program, channel, 5, ALL_CODES)
+
+    # Window 6 reads the weights out at shift 0
+    program.cfg_write(REG_CONFIG, config(update_per_window=1, m=0, out_shift=0))
+    window = weight_readout(program, 0)
     program.idle(6000)
     read_counters(program)
-    return finish(program)
+    finish(program)
+    check_readout(program, window)
+    return program
+
+
+# Readout window. With one update a window, a restart from P_INIT 0x167F in
+# slot 13 and no pieces in slot 15, the final update sees u = 0 and leaves
+# P = diag(6143). With m = 0 every estimate is 256 x, so each weight part is
+# rnd(6143 x / 4096), which for an odd x from 1 to 127 lies 256 x below a
+# rounding step. A rounding constant 2^15 or more too large raises every weight.
+READOUT_P_INIT = 0x167F
+READOUT_DIAGONAL = 6143
+READOUT_PILOTS = ((0, 1), (1, 2), (-1, 2), (2, 3), (-2, 3), (5, 10),
+                  (-5, 10), (20, 43), (-20, 43), (30, 97), (-30, 97), (0, 9))
+
+
+def weight_readout(program, parity):
+    """A window whose soft symbols are its own weights, one finger at a time."""
+    for symbol in range(16):
+        beats = []
+        for delay in range(NUM_DELAYS):
+            for code in ALL_CODES:
+                samples = [(0, 0), (0, 0)]
+                finger = (symbol + code) % (2 * NUM_DELAYS)
+                if finger // 2 == delay:
+                    samples[finger % 2] = (1, 0) if code % 2 == 0 else (0, 1)
+                beats.append(beat_word(parity, symbol, delay, code, samples))
+            if symbol < 15:
+                pilots = (READOUT_PILOTS[2 * delay], READOUT_PILOTS[2 * delay + 1])
+                beats.append(beat_word(parity, symbol, delay, CPICH, pilots))
+        idles = spread(len(beats), SLOT_CYCLES)
+        send(program, beats[:3], idles=idles[:3])
+        if symbol == 12:
+            program.cfg_write(REG_P_INIT, READOUT_P_INIT)
+        if symbol == 13:
+            program.cfg_write(REG_COMMAND, 1)
+        send(program, beats[3:], idles=idles[3:])
+    return program.model.window.count
+
+
+def check_readout(program, window):
+    weights = []
+    for pilot_i, pilot_q in READOUT_PILOTS:
+        for x in (pilot_i + pilot_q, pilot_q - pilot_i):
+            if x % 2 == 0 or not 0 < x < 128:
+                raise RuntimeError("readout pilot outside the rounding band")
+            weights.append((READOUT_DIAGONAL * x + 2048) >> 12)
+    listed = [word for count, word in program.model.expect if count == window]
+    if len(listed) != 16 * len(ALL_CODES):
+        raise RuntimeError("readout window is not complete")
+    for word in listed:
+        symbol, code = word >> 28, (word >> 24) & 0xF
+        finger = (symbol + code) % (2 * NUM_DELAYS)
+        w_i, w_q = weights[2 * finger], weights[2 * finger + 1]
+        expected = (w_i, -w_q) if code % 2 == 0 else (w_q, w_i)
+        if (signed(word, 12), signed(word >> 12, 12)) != expected:
+            raise RuntimeError("readout window does not give its weights")
 
 
 def windup():
@@ -435,6 +495,19 @@ def core_reset():
     program.cfg_read(REG_P_INIT)
     for window in (3, 4):
         send_window(program, channel, window, codes)
+
+    # Second reset 32 beats (about 280 cycles) after the final close of window
+    # 4, in the update pass of its final update, while the weight lane is busy.
+    # Window 4 loses its weights, and the next window must come out clean.
+    beats = slot_beats(channel, 1, 0, codes)
+    idles = spread(len(beats), SLOT_CYCLES)
+    cut = 32
+    send(program, beats[:cut], idles=idles[:cut])
+    program.core_reset(40)
+    send(program, beats[cut + 6:], idles=[0] + idles[cut + 7:])
+    for symbol in range(1, 16):
+        send(program, slot_beats(channel, 1, symbol, codes))
+    send_window(program, channel, 6, codes)
     program.idle(5000)
     read_counters(program)
     return finish(program)

@@ -195,6 +195,7 @@ class WindowResult:
         self.h = h
         self.weights = None
         self.first = None
+        self.free_before = None
 
 
 class Request:
@@ -521,6 +522,7 @@ class Grake:
         if self.last_result is not None and self.combine_timing:
             if span(ready, self.last_result.first)[0] <= 0:
                 raise ModelError("a weight set may be replaced before the combiner takes it")
+        result.free_before = self.combine_free
         result.first = later_of(ready, self.combine_free)
         self.combine_free = result.first.plus(COMBINE_SYMBOL_MIN * result.total,
                                               COMBINE_SYMBOL_MAX * result.total + COMBINE_OVERHEAD_MAX)
@@ -709,12 +711,18 @@ class Grake:
         time = self.now
         self._settle(time, timer=True)
 
-        # An update or initialisation cut by the reset leaves nothing behind, unless it carries weights
+        # An update or initialisation cut by the reset leaves nothing behind.
+        # A window whose final update is cut loses its weights with it.
         if self.waiting is not None and self.waiting.result is not None:
             raise ModelError("core reset while a final vector waits")
         for job in self.jobs[-4:]:
-            if job.result is not None and span(time, job.end)[0] <= 0:
-                raise ModelError("core reset during a window's final update")
+            if job.result is None:
+                continue
+            low, high = span(time, job.end)
+            if high < 0:
+                self._cut_weights(job.result)
+            elif low <= 0:
+                raise ModelError("core reset may land before or after a window's weights")
         if self.results and not self.combine_timing:
             raise ModelError("core reset with combiner timing unknown")
         if self.combine_free is not None and span(time, self.combine_free)[0] <= 0:
@@ -723,6 +731,14 @@ class Grake:
         release = time.advance(cycles, cycles)
         self.now = time.advance(cycles, cycles + CORE_RESET_EXTRA)
         self._reset_core(release)
+
+    def _cut_weights(self, result):
+        if result not in self.results:
+            return
+        self.results.remove(result)
+        if self.last_result is result:
+            self.combine_free = result.free_before
+        self.trace.append(("weights cut", result.count))
 
     def end(self):
         self._settle(When(NEVER, NEVER), timer=True, engine=True)

@@ -21,6 +21,17 @@ module grake_tb;
   localparam int PACE_BEATS = 15;
   localparam int PACE_CYCLES = 576;
 
+  // Figure limits
+  // An update reads every stored matrix word twice and writes it once on the
+  // single-port matrix SRAM, so it takes at least 3 x 78 = 234 cycles at six
+  // delays, and the weight latency holds a whole update. The upper limits
+  // are the budgets of the specification.
+  localparam int FINGERS = 2 * int'(ID_VALUE[7:0]);
+  localparam int MATRIX_WORDS = FINGERS * (FINGERS + 1) / 2;
+  localparam int UPDATE_CYCLES_MIN = 3 * MATRIX_WORDS;
+  localparam int UPDATE_CYCLES_BUDGET = 576;
+  localparam int WEIGHT_LATENCY_BUDGET = 9216;
+
   // Data beat of code 0, delay 0, symbol 0, offered while the core is in reset
   localparam logic [47:0] RESET_BEAT = 48'h0000_5A3C_C3A5;
 
@@ -591,6 +602,13 @@ module grake_tb;
              test_name, program_length, expect_count, lossy ? "lossy" : "exact", clk_period_ns);
   endtask
 
+  task automatic report_figure(input string name, input logic [31:0] value, input int low,
+                               input int high);
+    $display("FIGURE %s %0d", name, value);
+    if (value < low || value > high)
+      fail($sformatf("%s is %0d, outside %0d to %0d (program word %0d)", name, value, low, high, pc));
+  endtask
+
   task automatic run_operation(input logic [63:0] word);
     case (word[63:56])
       OP_BEAT: send_beat(word[47:0], int'(word[55:48]));
@@ -621,8 +639,9 @@ module grake_tb;
       OP_FIGURE: begin
         cfg_access(1'b0, word[39:32], '0, CFG_WAIT_LIMIT);
         case (word[7:0])
-          8'd0: $display("FIGURE update_cycles %0d", cfg_read_data);
-          8'd1: $display("FIGURE weight_latency_cycles %0d", cfg_read_data);
+          8'd0: report_figure("update_cycles", cfg_read_data, UPDATE_CYCLES_MIN, UPDATE_CYCLES_BUDGET);
+          8'd1: report_figure("weight_latency_cycles", cfg_read_data, UPDATE_CYCLES_MIN,
+                              WEIGHT_LATENCY_BUDGET);
           default: fail($sformatf("figure %0d is not defined (program word %0d)", word[7:0], pc));
         endcase
         @(negedge clk);
