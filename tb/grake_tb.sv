@@ -3,8 +3,8 @@
 
 module grake_tb;
 
-  localparam int PROGRAM_DEPTH = 1 << 18;
-  localparam int EXPECT_DEPTH = 1 << 16;
+  localparam int PROGRAM_DEPTH = 1 << 19;
+  localparam int EXPECT_DEPTH = 1 << 17;
 
   localparam real CFG_PERIOD_NS = 32.552;
   localparam real CFG_PHASE_NS = 11.3;
