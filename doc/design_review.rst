@@ -143,8 +143,9 @@ cases in ``tests/cases/``.
      - medium
      - A marker is sent only after symbols were dropped. Window boundaries
        show as the symbol field wrapping.
-     - bench ``paced`` checks that no marker and no drop appear; a run of
-       over 300 windows does not fit the bench's time and is not run
+     - bench ``paced``, and ``make long-rate``: 320 windows at full load with
+       the demapper at exactly 15 symbols every 576 cycles, no marker and no
+       drop (``runs/long_rate.rst``)
    * - S5
      - A demapper stall of 3,000 cycles makes rows 12 to 15 of window ``n``
        be read after window ``n + 2`` has started, which replaced the
