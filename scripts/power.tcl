@@ -1,0 +1,66 @@
+# Standard-cell power of the bench runs at the typical corner, from pin activity of each run
+set platform $::env(PLATFORM_DIR)
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set runs $::env(POWER_RUNS)
+set full_run [lindex $runs 0]
+
+# Libraries and design
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach master $macro_masters { read_lef $platform/lef/$master.lef }
+read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach master $macro_masters { read_liberty $platform/lib/${master}_typ_1p20V_25C.lib }
+read_def $::env(POWER_DEF)
+read_sdc $::env(SDC_FILE)
+
+# Wires: extracted if a SPEF is given, else estimated from the placement
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+    read_spef $::env(POWER_SPEF)
+    set wires "SPEF $::env(POWER_SPEF)"
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set wires "placement estimate, no SPEF"
+}
+puts "power: $::env(POWER_DEF), wires from $wires"
+
+# Power of each run
+# Every pin gets its activity from the run's SAIF, so nothing is left over from the run before.
+# The SRAMs are left out by taking the Macro group off the total.
+set failures 0
+foreach run $runs {
+    read_saif -scope $::env(POWER_SCOPE) $::env(POWER_DIR)/$run.pins.saif
+
+    sta::redirect_string_begin
+    report_activity_annotation
+    set annotation [sta::redirect_string_end]
+    if {![regexp {saif\s+(\d+)} $annotation -> annotated]} { set annotated 0 }
+    if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} { set unannotated 0 }
+    set share [expr {100.0 * $annotated / max($annotated + $unannotated, 1)}]
+
+    report_power
+    set groups [sta::design_power [sta::cmd_scene]]
+    set total [lindex $groups 3]
+    set macro [lindex $groups 19]
+    set cells [expr {$total - $macro}]
+    set power($run) $cells
+    puts [format "power: %s standard cells %.3f mW (total %.3f mW, SRAMs %.3f mW), %.1f%% of pins annotated" \
+              $run [expr {$cells * 1e3}] [expr {$total * 1e3}] [expr {$macro * 1e3}] $share]
+    if {$share < $::env(POWER_MIN_ANNOTATED)} {
+        puts "power: FAIL $run: only $share% of pins have activity"
+        incr failures
+    }
+}
+
+# Ratios to full load
+foreach {run limit} $::env(POWER_LIMITS) {
+    set ratio [expr {100.0 * $power($run) / $power($full_run)}]
+    set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
+    puts [format "power: %s %s/%s %.1f%%, limit %g%%" $verdict $run $full_run $ratio $limit]
+    if {$verdict eq "FAIL"} { incr failures }
+}
+
+if {$failures} {
+    puts "power: $failures failures"
+    exit 1
+}
