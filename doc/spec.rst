@@ -423,8 +423,12 @@ Every register behind a clock gate loads only when its unit or lane has work.
 The clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en``) sit at unit
 and lane level, and their enables come straight from flops, because a gate
 placed early in the tree sees its clock before the registers that launch its
-enable. At least 97% of flops are behind gates. Only the synchronizers, the
-reset synchronizers, the beat-valid stage and the slot timer run free.
+enable. At least 97% of flops are behind gates. The flops that run free are the
+synchronizers, the reset synchronizers, the beat-valid stage with the input's
+ready flag, the slot timer, the register port's handshake flops, and the
+flops that drive gate enables or hold a pending start for a stopped unit,
+because each of them must see the clock while its unit's gate is closed. At
+the first synthesis these were 35 of 11,812 flops (99.7% gated).
 
 Scan inserts eight chains, stitched by location after the first global
 placement. The ``clk_cfg`` flops join one chain behind a lockup latch, and
