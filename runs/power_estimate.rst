@@ -82,8 +82,10 @@ less RLS energy per update: narrower operands where the model allows, or
 fewer products per update. Both change the bit-exact model and the RTL, and
 neither was done in this pass, so the five-code ratio stays open.
 
-The idle ratio holds on the placed netlist. A first trial on the routed
-netlist gave 84.5% and 18.3%, with the clock tree at 2.4 mW of idle's
-4.2 mW. The tree's buffers were not in the simulated netlist, so their
-activity came from the clock definition and ignores the gates above them;
-that figure is an upper bound until the routed netlist itself is simulated.
+The idle ratio holds on the placed netlist, which has no clock tree. A first
+trial on the routed netlist (``final.v`` simulated with the same cases, so
+the tree's buffers carry their real, gated activity, and the extracted SPEF)
+gave 22.85 mW at full load, 19.31 mW at five codes (84.5%) and 4.18 mW in
+idle (18.3%). The clock tree draws 2.4 mW of idle's 4.2 mW, so the idle ratio
+fails too once the tree is built. That split points at the part of the tree
+that runs whatever the gates do.
