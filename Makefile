@@ -1,4 +1,4 @@
-# Burin-GRAKE implementation flow: synthesis, floorplan and placement
+# Burin-GRAKE implementation flow: synthesis, floorplan, placement, clock tree, routing and GDS
 # Tool commands are in tools/tools.mk. A stage reruns when the content of its inputs changes.
 
 NUM_THREADS ?= 8
@@ -21,13 +21,22 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
               $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 RUN_STAGE := scripts/run_stage.sh
 LAYOUT_COMMON := flow/settings.tcl constraints/func.sdc tools/tools.mk
+LAYOUT_CORNERS := $(LAYOUT_COMMON) flow/corners.tcl $(LAYOUT_OPTIONS)
+PYTHON_EXE ?= python3
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+             $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+             $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
 
-.PHONY: all synth floorplan place early equivalence picture check clean cases cases-check model-test verify FORCE
-all: place
+.PHONY: all synth floorplan place cts route final gds clock-report early equivalence picture routed-picture check clean cases cases-check model-test verify FORCE
+all: gds
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/7_dplace.def
+cts: $(RESULTS)/8_cts.def
+route: $(RESULTS)/10_droute.def
+final: $(RESULTS)/final.def
+gds: $(RESULTS)/final.gds
 
 # Stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage whose
@@ -46,6 +55,12 @@ $(eval $(call stamp,scan,$(RESULTS)/3_pdn.odb flow/scan_insert.tcl $(LAYOUT_COMM
 $(eval $(call stamp,gplace,$(RESULTS)/4_scan.odb flow/global_place.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,stitch,$(RESULTS)/5_gplace.odb flow/scan_stitch.tcl flow/scan_chains.py $(LAYOUT_COMMON)))
 $(eval $(call stamp,dplace,$(RESULTS)/6_stitch.odb flow/detail_place.tcl flow/path_table.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,cts,$(RESULTS)/7_dplace.def $(RESULTS)/7_dplace.odb flow/clock_tree.tcl flow/shift_hold.tcl flow/path_table.tcl constraints/shift.sdc $(LAYOUT_CORNERS)))
+$(eval $(call stamp,groute,$(RESULTS)/8_cts.odb flow/global_route.tcl flow/path_table.tcl $(LAYOUT_CORNERS)))
+$(eval $(call stamp,droute,$(RESULTS)/9_groute.odb flow/detail_route.tcl $(LAYOUT_CORNERS)))
+$(eval $(call stamp,fill,$(RESULTS)/10_droute.odb flow/fill.tcl $(LAYOUT_CORNERS)))
+$(eval $(call stamp,eco,$(RESULTS)/11_fill.odb flow/eco.tcl flow/path_table.tcl $(LAYOUT_CORNERS)))
+$(eval $(call stamp,gds,$(RESULTS)/final.def flow/gds.py))
 $(eval $(call stamp,equivalence,$(RESULTS)/7_dplace.v rtl/files.f $(RTL_SOURCES) $(TOOL_FILES)))
 
 # Synthesis
@@ -74,6 +89,48 @@ $(RESULTS)/6_stitch.odb: $(STAMPS)/stitch.sha256
 
 $(RESULTS)/7_dplace.def $(RESULTS)/7_dplace.v &: $(STAMPS)/dplace.sha256
 	$(RUN_STAGE) 7_dplace $(LOGS) $(PNR_COMMAND) flow/detail_place.tcl
+
+# Clock tree
+$(RESULTS)/8_cts.odb $(RESULTS)/8_cts.def &: $(STAMPS)/cts.sha256
+	$(RUN_STAGE) 8_cts_tree $(LOGS) $(PNR_COMMAND) flow/clock_tree.tcl
+	$(RUN_STAGE) 8_cts $(LOGS) $(PNR_COMMAND) flow/shift_hold.tcl
+
+# Routing
+$(RESULTS)/9_groute.odb: $(STAMPS)/groute.sha256
+	$(RUN_STAGE) 9_groute $(LOGS) $(PNR_COMMAND) flow/global_route.tcl
+
+$(RESULTS)/10_droute.odb $(RESULTS)/10_droute.def &: $(STAMPS)/droute.sha256
+	$(RUN_STAGE) 10_droute $(LOGS) $(PNR_COMMAND) flow/detail_route.tcl
+
+$(RESULTS)/11_fill.odb: $(STAMPS)/fill.sha256
+	$(RUN_STAGE) 11_fill $(LOGS) $(PNR_COMMAND) flow/fill.tcl
+
+# The ECO stage writes the final database, repaired or copied
+$(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v &: $(STAMPS)/eco.sha256
+	$(RUN_STAGE) 12_eco $(LOGS) $(PNR_COMMAND) flow/eco.tcl
+
+# GDS
+$(RESULTS)/final.gds: $(STAMPS)/gds.sha256
+	$(RUN_STAGE) 13_gds $(LOGS) $(PYTHON_EXE) flow/gds.py --def $(RESULTS)/final.def \
+	    --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS)) \
+	    $(addprefix --gds ,$(GDS_FILES)) --top $(DESIGN) --out $(RESULTS)/final.gds
+
+# Clock report on the tree and on the routed layout, at both corners
+CLOCK_LIMITS ?= 2.7 0.6 0.1
+clock-report: $(RESULTS)/8_cts.def $(RESULTS)/final.def
+	@status=0; \
+	for corner in slow fast; do \
+	    for layout in 8_cts final; do \
+	        routed=$$([ $$layout = final ] && echo 1 || echo 0); \
+	        echo "== $$layout $$corner"; \
+	        CLOCK_DEF=$(RESULTS_DIR)/$$layout.def CLOCK_CORNER=$$corner CLOCK_ROUTED=$$routed \
+	            CLOCK_LIMITS="$(CLOCK_LIMITS)" $(PNR_COMMAND) scripts/clock_report.tcl \
+	            > $(LOGS)/clock_$${layout}_$$corner.log 2>&1 || status=1; \
+	        grep -v -e '^\[' -e '^read ' -e '^generated-by' $(LOGS)/clock_$${layout}_$$corner.log; \
+	    done; \
+	done; \
+	exit $$status
 
 # Model, cases and bench
 cases:
@@ -110,7 +167,152 @@ runs/placed.png: $(RESULTS)/7_dplace.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
 	    openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
+routed-picture: runs/routed.png
+runs/routed.png: $(RESULTS)/final.def flow/picture.tcl
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5 TopMetal1" \
+	    PICTURE_RESOLUTION=2.5 openroad -exit -no_splash flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1
+
 clean:
 	rm -rf $(RESULTS)
 
 FORCE:
+
+# Long runs
+# The long case is generated into the build folder rather than committed, since it runs to several
+# megabytes. The bench reads tests/cases/NAME from its working directory, so it runs from $(LONG).
+LONG := build/long
+LONG_WINDOWS ?= 320
+LONG_JOBS ?= 2
+LONG_CASE := $(LONG)/tests/cases/long_rate
+LONG_BENCH := $(LONG)/obj/grake_tb
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+              $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v
+
+.PHONY: long-rate
+
+$(LONG_BENCH): rtl/files.f $(RTL_SOURCES) tb/grake_tb.sv
+	@mkdir -p $(LONG)
+	verilator --binary --timing -Wno-fatal -j $(LONG_JOBS) +define+FUNCTIONAL --top-module grake_tb \
+	    -Mdir $(LONG)/obj -o grake_tb -f rtl/files.f $(KIT_MODELS) tb/grake_tb.sv \
+	    > $(LONG)/build.log 2>&1 || { tail -20 $(LONG)/build.log; exit 1; }
+
+# The window count is part of the case, so a new LONG_WINDOWS writes it again.
+$(LONG)/windows: FORCE
+	@mkdir -p $(@D)
+	@echo $(LONG_WINDOWS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LONG_CASE)/program.hex $(LONG_CASE)/expect.hex &: model/gen_long.py model/gen_cases.py model/grake_model.py \
+                                                   $(LONG)/windows
+	rm -rf $(LONG_CASE)
+	python3 model/gen_long.py --windows $(LONG_WINDOWS) --out $(LONG_CASE)
+
+long-rate: $(LONG_BENCH) $(LONG_CASE)/program.hex
+	cd $(LONG) && obj/grake_tb +test=long_rate > long_rate.log 2>&1; status=$$?; \
+	    grep -E '^(grake_tb:|FIGURE|BENCH|- Verilator:)' long_rate.log; \
+	    if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' long_rate.log || ! grep -q '^BENCH PASS' long_rate.log; then \
+	        tail -3 long_rate.log; echo "long-rate: failed with exit status $$status, see $(LONG)/long_rate.log"; exit 1; \
+	    fi
+
+# Project checks
+# The checks read the placed design by default. For the routed one, give CHECK_NETLIST, CHECK_DEF and
+# CHECK_SPEF, e.g. make power CHECK_NETLIST=$(RESULTS)/final.v CHECK_DEF=$(RESULTS)/final.def
+# CHECK_SPEF=... Results and logs go to build/checks.
+include tools/sim.mk
+
+CHECKS := build/checks
+CHECK_SYNTH ?= $(RESULTS)/1_synth.v
+CHECK_NETLIST ?= $(RESULTS)/7_dplace.v
+CHECK_DEF ?= $(RESULTS)/7_dplace.def
+CHECK_SPEF ?=
+CHECK_CHAINS ?= $(RESULTS)/scan_chains.tcl
+CHECK_THREADS ?= 2
+GATED_SHARE_LIMIT ?= 97
+UTILIZATION_LIMIT ?= 100
+POWER_RUNS := workload five_codes idle
+POWER_LIMITS ?= five_codes 70 idle 15
+POWER := $(CHECKS)/power
+
+TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+                $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+                $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
+
+.PHONY: project-checks gated-share utilization reset-check scan-shift power
+project-checks: gated-share utilization reset-check scan-shift power
+
+# Simulation into a log: arguments log name, harness and the other sources and plusargs.
+# It passes only on the harness's own PASS line.
+define simulate
+	@mkdir -p $(CHECKS)
+	$(call sim_run,$(2)) $(3) tests/$(2).sv > $(CHECKS)/$(1).log 2>&1 \
+	    || { grep -v warning $(CHECKS)/$(1).log | tail -n 20; exit 1; }
+	@grep '^$(2): ' $(CHECKS)/$(1).log
+	@grep -q '^$(2): PASS' $(CHECKS)/$(1).log
+endef
+
+gated-share: $(CHECK_SYNTH) $(CHECK_NETLIST)
+	for netlist in $^; do \
+	    python3 scripts/gated_share.py $$netlist $(addprefix --liberty ,$(TYPICAL_LIBS)) --limit $(GATED_SHARE_LIMIT) || exit 1; \
+	done
+
+utilization: $(CHECK_DEF)
+	python3 scripts/utilization.py $< $(addprefix --lef ,$(CHECK_LEFS)) --max $(UTILIZATION_LIMIT)
+
+reset-check: $(CHECK_SYNTH)
+	$(call simulate,reset_rtl,reset_check,$(RTL_SOURCES) $(CHECK_MODELS))
+	$(call simulate,reset_synth,reset_check,$(CHECK_SYNTH) $(CHECK_MODELS))
+
+scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	@mkdir -p $(CHECKS)
+	python3 scripts/scan_lengths.py $(CHECK_CHAINS) > $(CHECKS)/scan_lengths.txt
+	$(call simulate,scan_shift,scan_shift,$(CHECK_NETLIST) $(CHECK_MODELS) $$(cat $(CHECKS)/scan_lengths.txt))
+
+# Power: the RTL run finds where the window starts, the netlist run records the activity from there
+power: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).pins.saif)
+	POWER_DEF=$(abspath $(CHECK_DEF)) POWER_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF))) POWER_DIR=$(abspath $(POWER)) POWER_SCOPE=grake \
+	POWER_RUNS="$(POWER_RUNS)" POWER_LIMITS="$(POWER_LIMITS)" POWER_MIN_ANNOTATED=95 \
+	    openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/power.tcl > $(POWER)/power.log 2>&1 \
+	    || { grep -v INFO $(POWER)/power.log | tail -n 30; exit 1; }
+	@grep '^power: ' $(POWER)/power.log
+
+$(POWER)/%.pins.saif: $(CHECK_NETLIST) $(CHECK_DEF) $(RTL_SOURCES) tb/grake_tb.sv tests/power_window.sv \
+                      tests/cases/%/program.hex scripts/saif_pins.py tools/sim.mk
+	@mkdir -p $(POWER)
+	$(call sim_run,power_window) $(RTL_SOURCES) $(CHECK_MODELS) tb/grake_tb.sv tests/power_window.sv +test=$* \
+	    > $(POWER)/$*.rtl.log 2>&1 || { tail -n 20 $(POWER)/$*.rtl.log; exit 1; }
+	sed -n 's/^power_window: window start \([0-9]*\) ps$$/\1/p' $(POWER)/$*.rtl.log > $(POWER)/$*.start
+	test -s $(POWER)/$*.start
+	$(call sim_run,power_window) $(call sim_activity,$(POWER)/$*.saif,power_window.bench.dut,$$(cat $(POWER)/$*.start)) \
+	    $(CHECK_NETLIST) $(CHECK_MODELS) tb/grake_tb.sv tests/power_window.sv \
+	    +test=$* +window_start_ps=$$(cat $(POWER)/$*.start) > $(POWER)/$*.netlist.log 2>&1 \
+	    || { grep -v warning $(POWER)/$*.netlist.log | tail -n 20; exit 1; }
+	grep '^power_window: window' $(POWER)/$*.netlist.log
+	grep -q '^power_window: window end' $(POWER)/$*.netlist.log
+	python3 scripts/saif_pins.py $(POWER)/$*.saif --def $(CHECK_DEF) --scope grake --out $@
+
+# Hand-off views
+# GDS, netlist, LEF abstract, a Liberty model for each corner, SPEF and SDC of the routed block.
+VIEWS := $(RESULTS)/views
+VIEW_CORNERS := slow typ fast
+
+.PHONY: views
+
+views: $(RESULTS)/final.gds $(RESULTS)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEWS)) $(RUN_STAGE) views_$$corner $(LOGS) $(PNR_COMMAND) flow/views.tcl || exit 1; \
+	done
+	cp $(RESULTS)/final.gds $(VIEWS)/grake.gds
+	cp $(RESULTS)/final.v $(VIEWS)/grake.v
+	ls -l $(VIEWS)

@@ -1,0 +1,57 @@
+# Clock tree, then setup and hold repair in func at the slow and the fast corner
+source [file join [file dirname [info script]] corners.tcl]
+read_corner_stage 7_dplace
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp}
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+set_wire_rc -clock -layer Metal4
+estimate_parasitics -placement
+
+# Tree
+# IHP's fanout limit of 8 holds on clock nets too, hence leaf clusters of 8. The SRAM clock pins must
+# stay level with their registers, so the tree is balanced without regard to the data paths. It is built
+# under func, since the 40 ns shift clocks gave a slower tree (3.3 ns of insertion delay against 2.7).
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 300 {*}[tool_options clock_tree]
+report_cts -out_file $results/8_cts_tree.rpt
+
+read_constraints_after_tree
+estimate_parasitics -placement
+
+# clk_cfg insertion
+# In shift both clocks come from one source, and clk_cfg's own tree is 1.7 ns shorter than clk's, so every
+# path between them would miss hold by about that much. Buffers at the clk_cfg pin bring its mean arrival
+# up to clk's. The ECO stage trims the chain on the extracted layout.
+proc mean_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+set target [mean_arrival clk]
+set delays 0
+while {[mean_arrival clk_cfg] < $target && $delays < 40} {
+    insert_buffer -net [get_full_name [get_nets -of_objects [get_ports clk_cfg]]] -buffer_cell sg13g2_buf_2 \
+        -buffer_name clk_cfg_delay_$delays -net_name clk_cfg_delay_$delays
+    incr delays
+}
+puts [format "clk_cfg: %d buffers, mean arrival %.3f ns against %.3f ns for clk" \
+    $delays [mean_arrival clk_cfg] $target]
+
+# Repair at both corners
+# The setup margin covers the gap between the estimates here and sign-off's extraction. The hold margin
+# covers the SRAMs' inputs, whose hold is about 1.0 ns at the slow corner and 0.4 ns at the fast one.
+repair_design -cap_margin 10
+repair_timing -setup -setup_margin 0.2
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+
+write_stage 8_cts_tree

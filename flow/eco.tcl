@@ -1,0 +1,118 @@
+# ECO on the routed database for what is left of timing, slew, capacitance and hold misses
+source [file join [file dirname [info script]] corners.tcl]
+read_corner_stage 11_fill
+read_constraints_after_tree
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate* sg13g2_antennanp}
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+
+proc extract_both_corners {name} {
+    global platform results
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $results/$name.spef
+    read_spef $results/$name.spef
+}
+
+# SRAM outputs
+# Their Liberty limit on load is in the wrong unit, so every wired A_DOUT pin counts as a miss. Those pins
+# are taken off the count.
+set sram_outputs 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { incr sram_outputs }
+    }
+}
+
+proc misses {} {
+    list [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count] \
+        [expr {[sta::max_capacitance_violation_count] - $::sram_outputs}] [sta::max_fanout_violation_count]
+}
+
+proc mean_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+extract_both_corners 12_eco_before
+lassign [misses] setup hold slews loads fanouts
+puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d slew, %d load and %d fanout misses" \
+    $setup $hold $slews $loads $fanouts]
+
+# clk_cfg against clk
+# The clock tree stage sets the clk_cfg delay chain on estimated wires, which put clk's tree up to 0.3 ns
+# away from the routed one. On the extracted layout the chain loses or gains buffers until the two mean
+# arrivals lie within half a buffer.
+set chain [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match clk_cfg_delay_* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+set excess [expr {[mean_arrival clk_cfg] - [mean_arrival clk]}]
+set step 1.0
+if {[llength $chain]} {
+    set first [tcl::mathfunc::min {*}[lmap name $chain { get_property [get_pins $name/A] arrival_max_rise }]]
+    set last [tcl::mathfunc::max {*}[lmap name $chain { get_property [get_pins $name/X] arrival_max_rise }]]
+    set step [expr {($last - $first) / [llength $chain]}]
+}
+set surplus [expr {min([llength $chain], int(round($excess / $step)))}]
+puts [format "eco: clk_cfg arrives %.3f ns after clk; its %d delay buffers (%.3f ns each) change by %d" \
+    $excess [llength $chain] $step [expr {-$surplus}]]
+
+# Trigger
+# Sign-off's extraction at the slow corner read up to 0.3 ns worse than this one on weakly driven long
+# nets, so setup slack under that counts as a miss.
+set setup_margin 0.3
+if {$setup >= $setup_margin && $hold >= 0 && !$slews && !$loads && !$fanouts && !$surplus} {
+    puts "eco: nothing to repair, the routed database is copied"
+} else {
+    remove_fillers
+    global_route -start_incremental
+    if {$surplus > 0} { remove_buffers {*}[lrange $chain 0 [expr {$surplus - 1}]] }
+    for {set added 0} {$added < -$surplus} {incr added} {
+        insert_buffer -net [get_full_name [get_nets -of_objects [get_ports clk_cfg]]] -buffer_cell sg13g2_buf_2 \
+            -buffer_name clk_cfg_delay_eco_$added -net_name clk_cfg_delay_eco_$added
+    }
+    repair_design -cap_margin 10
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $results/12_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+
+    extract_both_corners 12_eco_after
+    lassign [misses] setup hold slews loads fanouts
+    puts [format "eco: after, setup %.3f ns, hold %.3f ns, %d slew, %d load and %d fanout misses" \
+        $setup $hold $slews $loads $fanouts]
+}
+
+# Names
+# A net that shares its name with an instance (the scan enable tree's) stops netlist readers that keep one
+# name space for both, so such nets are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    $net rename ${name}_net
+    incr renamed
+}
+puts "eco: $renamed nets renamed away from instance names"
+
+report_design_area
+report_tns
+source [file join [file dirname [info script]] path_table.tcl]
+write_path_table $results/12_eco_paths.tsv 10
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} > $results/12_eco_paths.rpt
+
+write_stage 12_eco
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v

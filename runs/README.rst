@@ -1,0 +1,59 @@
+Layout runs
+===========
+
+Each row is one run of the flow from the clock tree to the GDS, with the
+placement of ``make place`` (WNS +0.49 ns with ideal clocks). Slack is sign-off's
+(``signoff run signoff/grake.toml --only slack,electrical,clocks``): WNS and
+TNS are setup in func at the slow corner, hold is the worst over both modes and
+all three corners. Overflow is the global router's count of tracks over the
+adjusted capacity, and DRC is the detailed router's count at the end. Area is
+the cell and macro area after the last stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 1. Tree balanced without the data paths, unit gates copied, one session for func and shift
+     - GDS
+     - -0.081
+     - -0.115
+     - -1.222 (shift)
+     - 154
+     - 0
+     - 2,116,406
+   * - 2. Tree built under the shift constraints, clk_cfg delay chain
+     - GDS, stopped at the clock report (3.26 ns insertion)
+     - not judged
+     - not judged
+     - not judged
+     - 154
+     - 0
+     - 2,129,760
+   * - 3. Tree under func, shift hold in a session of its own, chain trimmed by the ECO
+     - GDS
+     - -0.041
+     - -0.041
+     - +0.075
+     - 124
+     - 0
+     - not kept
+   * - 4. As 3, with repairs holding slews to 0.8 ns and a 10% load margin
+     - GDS, whole sign-off run
+     - +0.439
+     - 0
+     - +0.083
+     - 157
+     - 0
+     - 2,133,432
+
+Run 1 is taken apart in ``first_full_pass.rst``, with the changes that led to
+runs 3 and 4. Before run 1 the tree was built by the builder's timed mode,
+which clocked the SRAMs 0.45 ns ahead of their registers and reached 2.8 ns of
+insertion delay, so that tree was never routed.
