@@ -269,9 +269,10 @@ gated-share: $(CHECK_SYNTH) $(CHECK_NETLIST)
 utilization: $(CHECK_DEF)
 	python3 scripts/utilization.py $< $(addprefix --lef ,$(CHECK_LEFS)) --max $(UTILIZATION_LIMIT)
 
-reset-check: $(CHECK_SYNTH)
+reset-check: $(CHECK_SYNTH) $(CHECK_NETLIST)
 	$(call simulate,reset_rtl,reset_check,$(RTL_SOURCES) $(CHECK_MODELS))
 	$(call simulate,reset_synth,reset_check,$(CHECK_SYNTH) $(CHECK_MODELS))
+	$(call simulate,reset_layout,reset_check,$(CHECK_NETLIST) $(CHECK_MODELS))
 
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	@mkdir -p $(CHECKS)

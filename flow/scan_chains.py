@@ -33,6 +33,7 @@ def read_flops(path):
             row = dict(zip(header, line.rstrip("\n").split("\t")))
             row["x"], row["y"] = float(row["x"]), float(row["y"])
             row["first_stage"] = row["first_stage"] == "1"
+            row["reset"] = row["reset"] == "1"
             flops.append(row)
     return flops
 
@@ -68,14 +69,18 @@ def centroid(items):
 
 
 def end_safely(chain):
-    # A chain may not end on a synchronizer's first stage
-    if not chain or not chain[-1]["first_stage"]:
+    # A chain ends on a flop with a reset that is no synchronizer's first stage, so that scan_out is
+    # known after a reset in functional mode and no crossing ends at a port.
+    def fits(flop):
+        return flop["reset"] and not flop["first_stage"]
+
+    if not chain or fits(chain[-1]):
         return chain
     for index in range(len(chain) - 2, -1, -1):
-        if not chain[index]["first_stage"]:
+        if fits(chain[index]):
             chain[index], chain[-1] = chain[-1], chain[index]
             return chain
-    sys.exit("scan_chains: a chain holds only synchronizer first stages")
+    sys.exit("scan_chains: a chain holds no flop with a reset to end on")
 
 
 def build_chains(flops, box):

@@ -63,7 +63,7 @@ foreach inst $flops { dict set domain $inst [clock_of $inst] }
 # A first stage takes its data from a flop of the other clock or from a constant under an asynchronous
 # reset, and feeds a second stage of its own clock.
 set table [open $results/scan_flops.tsv w]
-puts $table "name\tx\ty\tdomain\tfirst_stage\tsecond"
+puts $table "name\tx\ty\tdomain\tfirst_stage\tsecond\treset"
 foreach inst $flops {
     lassign [source_of [$inst findITerm D]] kind from
     set first 0
@@ -76,8 +76,9 @@ foreach inst $flops {
             if {[is_scan_flop $cell] && [[$load getMTerm] getName] eq "D"} { set second [$cell getName] }
         }
     }
+    set reset [expr {[lindex [source_of [$inst findITerm RESET_B]] 0] ne "tie"}]
     lassign [$inst getLocation] x y
-    puts $table "[$inst getName]\t[expr {$x / 1000.0}]\t[expr {$y / 1000.0}]\t[dict get $domain $inst]\t$first\t$second"
+    puts $table "[$inst getName]\t[expr {$x / 1000.0}]\t[expr {$y / 1000.0}]\t[dict get $domain $inst]\t$first\t$second\t$reset"
 }
 close $table
 

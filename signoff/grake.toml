@@ -158,3 +158,15 @@ extra_rules = false
 [[timing.macro_pin]]
 name = ["u_history.g_bank*.u_bank.u_sram/A_DOUT*", "u_rls.u_matrix.u_macro/A_DOUT*"]
 reason = "Liberty limit in the wrong unit (6.4e-14 pF); held to the tables' 0.064 pF"
+
+# Write data above bit 22 reaches no register: the widest writable field is P_INIT[22:0].
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register field of the map lies above bit 22, so these write-data bits are ignored by design"
+
+# The finger beat's reserved field is ignored, as the interface specification states.
+[[allow]]
+what = "unread_input"
+names = ["fin_data[44]", "fin_data[45]", "fin_data[46]", "fin_data[47]"]
+reason = "bits 47 to 44 of a finger beat are reserved and ignored"
