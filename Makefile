@@ -317,3 +317,18 @@ views: $(RESULTS)/final.gds $(RESULTS)/final.odb flow/views.tcl
 	cp $(RESULTS)/final.gds $(VIEWS)/grake.gds
 	cp $(RESULTS)/final.v $(VIEWS)/grake.v
 	ls -l $(VIEWS)
+
+# Sign-off
+# Everything from the RTL to the GDS and the hand-off views, the sign-off command, and the project's own
+# checks on the routed design. A failing part does not stop the others, and the target fails at the end.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+ROUTED_CHECKS := CHECK_NETLIST=$(RESULTS)/final.v CHECK_DEF=$(RESULTS)/final.def \
+                 CHECK_SPEF=$(RESULTS)/12_eco_after.spef
+
+.PHONY: signoff
+signoff: gds views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) project-checks $(ROUTED_CHECKS) || status=1; \
+	exit $$status
