@@ -53,6 +53,19 @@ the cell and macro area after the last stage.
      - 0
      - 2,133,432
 
+   * - 5. As 4, scan chains ending on flops with a reset (commit bb9a9c3)
+     - GDS, whole sign-off run, recorded
+     - +0.289
+     - 0
+     - +0.065
+     - 169
+     - 0
+     - 2,122,268
+
+Run 5 is the second pass. Its whole sign-off run passed every check but
+``record``, which failed only on a pending row left from run 4; the figures
+were then recorded in ``signoff.csv`` (excerpt in ``signoff_pass2.txt``).
+
 Run 1 is taken apart in ``first_full_pass.rst``, with the changes that led to
 runs 3 and 4. Before run 1 the tree was built by the builder's timed mode,
 which clocked the SRAMs 0.45 ns ahead of their registers and reached 2.8 ns of
