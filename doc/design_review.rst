@@ -35,15 +35,18 @@ cases in ``tests/cases/``.
        operand registers that load only when a lane works, every lane gated.
        The ratio is estimated from the placed netlist and the RLS structure
        revisited there.
-     - power estimate on the placed netlist from the ``workload``,
-       ``five_codes`` and ``idle`` runs; open until measured
+     - ``make power`` on the routed netlist with the ``workload``,
+       ``five_codes`` and ``idle`` runs: 84.8%, open
+       (``runs/power_estimate.rst``)
    * - R3
      - With 85% of flops gated about 900 free flops draw about 3.7 mW in
        every load, so idle is 30 to 43% of full load against 15%.
      - high
      - At least 97% of flops behind gates. Only synchronizers, reset
        synchronizers, the beat-valid stage and the slot timer run free.
-     - gated-flop count on the netlist; idle ratio from the power runs
+     - ``make gated-share``: 99.70% of flops gated; ``make power``: idle
+       at 19.8%, open, because the ungated part of the clock tree draws
+       about 2.4 mW
    * - R4
      - SRAM clock pins 0.5 ns ahead of their neighbours leave 0.1 ns for all
        other skew, and gated and free branches take about 0.3 ns, so the
@@ -135,7 +138,7 @@ cases in ``tests/cases/``.
      - high
      - None yet. The ratio is measured on the placed netlist with the
        bench's activity before the RLS structure or word widths change.
-     - power estimate of the three runs; open
+     - ``make power``: 84.8% on the routed netlist; open
    * - S4
      - A marker in every window makes 241 beats of a 240-symbol window. At
        exactly 15 symbols every 576 cycles the combiner falls 38.4 cycles
