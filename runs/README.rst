@@ -70,3 +70,7 @@ Run 1 is taken apart in ``first_full_pass.rst``, with the changes that led to
 runs 3 and 4. Before run 1 the tree was built by the builder's timed mode,
 which clocked the SRAMs 0.45 ns ahead of their registers and reached 2.8 ns of
 insertion delay, so that tree was never routed.
+
+The flow was later rebuilt from a clean build folder on commit 3114a90 (same
+RTL and flow as run 5) to measure power; that rebuild was not run through the
+sign-off command. Its power split is in ``power_split.rst``.
