@@ -159,3 +159,14 @@ cases in ``tests/cases/``.
        first writes that row. The output shift captured at window ``n``'s
        first beat travels with window ``n``'s weight set.
      - bench ``config_change`` and ``stall``
+   * - S6
+     - After a demapper stall the combiner can start row ``s`` of window
+       ``n`` a few cycles before the input unit starts writing row ``s`` for
+       window ``n + 2``. A test made once at the row's start passes, and the
+       later reads of the row return samples of window ``n + 2`` or a mix of
+       both windows, sent as valid symbols.
+     - medium
+     - The overrun test is repeated at every bank read of the row, and once
+       it fails the rest of the row is dropped and counted.
+     - bench ``stall`` drops whole rows only. No directed test yet places
+       the write of window ``n + 2`` inside a row's reads; open
