@@ -10,6 +10,7 @@ module grake_cmul #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 in_valid,
   input  logic                 in_conj,
@@ -64,16 +65,23 @@ module grake_cmul #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      operand_tag <= in_tag;
-      operand_a <= in_x_i;
-      operand_b <= x_q_signed;
-      operand_c <= in_y_i;
-      operand_d <= in_y_q;
-      operand_ab <= x_sum;
-      operand_cd <= y_sum;
-    end
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_tag <= in_tag;
+    operand_a <= in_x_i;
+    operand_b <= x_q_signed;
+    operand_c <= in_y_i;
+    operand_d <= in_y_q;
+    operand_ab <= x_sum;
+    operand_cd <= y_sum;
   end
 
   // First stage: half products
@@ -108,16 +116,23 @@ module grake_cmul #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (operand_valid) begin
-      stage_tag <= operand_tag;
-      ac_low <= PRODUCT_WIDTH'(operand_a) * PRODUCT_WIDTH'(c_low);
-      ac_high <= PRODUCT_WIDTH'(operand_a) * PRODUCT_WIDTH'(c_high);
-      bd_low <= PRODUCT_WIDTH'(operand_b) * PRODUCT_WIDTH'(d_low);
-      bd_high <= PRODUCT_WIDTH'(operand_b) * PRODUCT_WIDTH'(d_high);
-      k_low <= (PRODUCT_WIDTH+1)'(operand_ab) * (PRODUCT_WIDTH+1)'(cd_low);
-      k_high <= (PRODUCT_WIDTH+2)'(operand_ab) * (PRODUCT_WIDTH+2)'(cd_high);
-    end
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (operand_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_tag <= operand_tag;
+    ac_low <= PRODUCT_WIDTH'(operand_a) * PRODUCT_WIDTH'(c_low);
+    ac_high <= PRODUCT_WIDTH'(operand_a) * PRODUCT_WIDTH'(c_high);
+    bd_low <= PRODUCT_WIDTH'(operand_b) * PRODUCT_WIDTH'(d_low);
+    bd_high <= PRODUCT_WIDTH'(operand_b) * PRODUCT_WIDTH'(d_high);
+    k_low <= (PRODUCT_WIDTH+1)'(operand_ab) * (PRODUCT_WIDTH+1)'(cd_low);
+    k_high <= (PRODUCT_WIDTH+2)'(operand_ab) * (PRODUCT_WIDTH+2)'(cd_high);
   end
 
   // Second stage: real = ac - bd, imaginary = (a + b)(c + d) - ac - bd
@@ -139,12 +154,19 @@ module grake_cmul #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      out_tag <= stage_tag;
-      out_i <= real_sum;
-      out_q <= imag_sum;
-    end
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (stage_valid),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_tag <= stage_tag;
+    out_i <= real_sum;
+    out_q <= imag_sum;
   end
 
 endmodule

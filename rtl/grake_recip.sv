@@ -5,6 +5,7 @@
 module grake_recip (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [17:0] divisor,
   output logic        done,
@@ -42,12 +43,21 @@ module grake_recip (
   end
 
   // Remainder and quotient
-  always_ff @(posedge clk) begin
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (start || running),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
       divisor_held <= divisor;
       remainder <= 18'd4096;
       quotient <= '0;
-    end else if (running) begin
+    end else begin
       if (fits) begin
         remainder <= 18'(doubled - {1'b0, divisor_held});
       end else begin

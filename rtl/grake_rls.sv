@@ -441,12 +441,19 @@ module grake_rls #(
     end
   end
 
-  always_ff @(posedge control_clk) begin
-    if (update_e_valid) begin
-      pw_i <= update_e_tag.row;
-      pw_j <= update_e_tag.column;
-      pw_data <= update_word;
-    end
+  logic written_clk;
+
+  clock_gate u_written_gate (
+    .clk       (control_clk),
+    .enable    (update_e_valid),
+    .scan_en   (scan_en),
+    .gated_clk (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    pw_i <= update_e_tag.row;
+    pw_j <= update_e_tag.column;
+    pw_data <= update_word;
   end
 
   // g lane: g = P u, t = Re(u^H g), alpha, q and g' = g q
@@ -537,6 +544,7 @@ module grake_rls #(
   ) u_g_multiplier (
     .clk       (g_lane_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (g_in_valid),
     .in_conj   (g_in_conj),
     .in_x_i    (g_in_x_i),
@@ -593,30 +601,96 @@ module grake_rls #(
       row_ready <= 1'b0;
       t_done <= 1'b0;
     end else begin
-      row_ready <= g_out_valid && (g_out_tag.mode == MODE_G) && g_out_tag.last;
-      t_done <= g_out_valid && (g_out_tag.mode == MODE_T) && g_out_tag.last;
+      row_ready <= g_write && g_out_tag.last;
+      t_done <= t_write && g_out_tag.last;
     end
   end
 
-  always_ff @(posedge g_lane_clk) begin
-    if (g_out_valid && (g_out_tag.mode == MODE_G)) begin
-      accumulator_i[g_out_tag.index] <= sum_i;
-      accumulator_q[g_out_tag.index] <= sum_q;
-      if (g_out_tag.last) begin
-        row_sum_i <= sum_i;
-        row_sum_q <= sum_q;
-        row_index <= g_out_tag.index;
-      end
+  // Each register group has its own gate below the lane gate. An accumulator
+  // row takes one product in about twelve lane cycles, and a row of g or g'
+  // one value an update, so a free lane clock on them would cost most of the
+  // engine's clock power.
+  logic g_write;
+  logic t_write;
+  logic scale_write;
+  logic row_clk;
+  logic t_clk;
+
+  assign g_write = g_out_valid && (g_out_tag.mode == MODE_G);
+  assign t_write = g_out_valid && (g_out_tag.mode == MODE_T);
+  assign scale_write = g_out_valid && (g_out_tag.mode == MODE_SCALE);
+
+  for (genvar r = 0; r < N; r++) begin : g_row
+    logic        accumulator_clk;
+    logic        g_clk;
+    logic        scaled_clk;
+    logic [45:0] accumulator_i_q;
+    logic [45:0] accumulator_q_q;
+    logic [35:0] g_q;
+    logic [35:0] scaled_q;
+
+    clock_gate u_accumulator_gate (
+      .clk       (g_lane_clk),
+      .enable    (g_write && (g_out_tag.index == 4'(r))),
+      .scan_en   (scan_en),
+      .gated_clk (accumulator_clk)
+    );
+
+    always_ff @(posedge accumulator_clk) begin
+      accumulator_i_q <= sum_i;
+      accumulator_q_q <= sum_q;
     end
-    if (g_out_valid && (g_out_tag.mode == MODE_T)) begin
-      t_sum <= sum_i;
+
+    clock_gate u_g_gate (
+      .clk       (g_lane_clk),
+      .enable    (row_ready && (row_index == 4'(r))),
+      .scan_en   (scan_en),
+      .gated_clk (g_clk)
+    );
+
+    always_ff @(posedge g_clk) begin
+      g_q <= {round_to_vector(row_sum_i), round_to_vector(row_sum_q)};
     end
-    if (g_out_valid && (g_out_tag.mode == MODE_SCALE)) begin
-      scaled_vector[g_out_tag.index] <= {round_to_vector(46'(g_out_i)), round_to_vector(46'(g_out_q))};
+
+    clock_gate u_scaled_gate (
+      .clk       (g_lane_clk),
+      .enable    (scale_write && (g_out_tag.index == 4'(r))),
+      .scan_en   (scan_en),
+      .gated_clk (scaled_clk)
+    );
+
+    always_ff @(posedge scaled_clk) begin
+      scaled_q <= {round_to_vector(46'(g_out_i)), round_to_vector(46'(g_out_q))};
     end
-    if (row_ready) begin
-      g_vector[row_index] <= {round_to_vector(row_sum_i), round_to_vector(row_sum_q)};
-    end
+
+    assign accumulator_i[r] = accumulator_i_q;
+    assign accumulator_q[r] = accumulator_q_q;
+    assign g_vector[r] = g_q;
+    assign scaled_vector[r] = scaled_q;
+  end
+
+  clock_gate u_row_gate (
+    .clk       (g_lane_clk),
+    .enable    (g_write && g_out_tag.last),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_sum_i <= sum_i;
+    row_sum_q <= sum_q;
+    row_index <= g_out_tag.index;
+  end
+
+  clock_gate u_t_gate (
+    .clk       (g_lane_clk),
+    .enable    (t_write),
+    .scan_en   (scan_en),
+    .gated_clk (t_clk)
+  );
+
+  always_ff @(posedge t_clk) begin
+    t_sum <= sum_i;
   end
 
   // alpha = min(2^18 - 1, max(lambda, lambda + rnd(t, 16)))
@@ -641,6 +715,7 @@ module grake_rls #(
   grake_recip u_recip (
     .clk      (g_lane_clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (t_done),
     .divisor  (alpha),
     .done     (recip_done),
@@ -688,6 +763,7 @@ module grake_rls #(
   ) u_update_multiplier (
     .clk       (update_lane_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (update_in_valid),
     .in_conj   (1'b1),
     .in_x_i    (g_selected_column[35:18]),
@@ -717,12 +793,19 @@ module grake_rls #(
     end
   end
 
-  always_ff @(posedge update_lane_clk) begin
-    if (update_out_valid) begin
-      update_d_tag <= update_out_tag;
-      difference_i <= (41'(signed'(sram_read_data[47:24])) <<< 14) - 41'(update_out_i);
-      difference_q <= (41'(signed'(sram_read_data[23:0])) <<< 14) - 41'(update_out_q);
-    end
+  logic difference_clk;
+
+  clock_gate u_difference_gate (
+    .clk       (update_lane_clk),
+    .enable    (update_out_valid),
+    .scan_en   (scan_en),
+    .gated_clk (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
+    update_d_tag <= update_out_tag;
+    difference_i <= (41'(signed'(sram_read_data[47:24])) <<< 14) - 41'(update_out_i);
+    difference_q <= (41'(signed'(sram_read_data[23:0])) <<< 14) - 41'(update_out_q);
   end
 
   // Division by lambda as d + (d >>> k) + (d >>> 2k) + (d >>> 3k), skipped
@@ -791,12 +874,19 @@ module grake_rls #(
   logic signed [40:0]     update_e_i;
   logic signed [40:0]     update_e_q;
 
-  always_ff @(posedge update_lane_clk) begin
-    if (update_d_valid) begin
-      update_e_tag <= update_d_tag;
-      update_e_i <= divided_i;
-      update_e_q <= divided_q;
-    end
+  logic divided_clk;
+
+  clock_gate u_divided_gate (
+    .clk       (update_lane_clk),
+    .enable    (update_d_valid),
+    .scan_en   (scan_en),
+    .gated_clk (divided_clk)
+  );
+
+  always_ff @(posedge divided_clk) begin
+    update_e_tag <= update_d_tag;
+    update_e_i <= divided_i;
+    update_e_q <= divided_q;
   end
 
   // New word, with the Q part of a diagonal entry forced to 0

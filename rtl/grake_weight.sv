@@ -195,12 +195,19 @@ module grake_weight #(
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (pw_valid && (state == ACTIVE)) begin
-      hold_row <= pw_i;
-      hold_column <= pw_j;
-      hold_data <= pw_data;
-    end
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk       (lane_clk),
+    .enable    (pw_valid && (state == ACTIVE)),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_row <= pw_i;
+    hold_column <= pw_j;
+    hold_data <= pw_data;
   end
 
   // Operand select: P_ij h_j for w_i, then conj(P_ij) h_i for w_j
@@ -227,6 +234,7 @@ module grake_weight #(
   ) u_multiplier (
     .clk       (lane_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (hold_first || hold_second),
     .in_conj   (hold_second),
     .in_x_i    (hold_data[47:24]),
@@ -265,19 +273,51 @@ module grake_weight #(
     end else if (out_valid) begin
       touched[out_target[INDEX_WIDTH-1:0]] <= 1'b1;
     end
-    if (out_valid) begin
-      accumulator_i[out_target] <= base_i + 46'(out_i);
-      accumulator_q[out_target] <= base_q + 46'(out_q);
+  end
+
+  // One gate per accumulator row, since a row takes one product in several
+  // lane cycles
+  logic signed [45:0] sum_i;
+  logic signed [45:0] sum_q;
+
+  assign sum_i = base_i + 46'(out_i);
+  assign sum_q = base_q + 46'(out_q);
+
+  for (genvar r = 0; r < N; r++) begin : g_row
+    logic        accumulator_clk;
+    logic [45:0] accumulator_i_q;
+    logic [45:0] accumulator_q_q;
+
+    clock_gate u_accumulator_gate (
+      .clk       (lane_clk),
+      .enable    (out_valid && (out_target == 4'(r))),
+      .scan_en   (scan_en),
+      .gated_clk (accumulator_clk)
+    );
+
+    always_ff @(posedge accumulator_clk) begin
+      accumulator_i_q <= sum_i;
+      accumulator_q_q <= sum_q;
     end
+
+    assign accumulator_i[r] = accumulator_i_q;
+    assign accumulator_q[r] = accumulator_q_q;
   end
 
   // Pending weight set
-  always_ff @(posedge lane_clk) begin
-    if (commit) begin
-      set_desc <= desc_held;
-      for (int f = 0; f < N; f++) begin
-        set_w[f * 36 +: 36] <= {round_to_weight(accumulator_i[f]), round_to_weight(accumulator_q[f])};
-      end
+  logic set_clk;
+
+  clock_gate u_set_gate (
+    .clk       (lane_clk),
+    .enable    (commit),
+    .scan_en   (scan_en),
+    .gated_clk (set_clk)
+  );
+
+  always_ff @(posedge set_clk) begin
+    set_desc <= desc_held;
+    for (int f = 0; f < N; f++) begin
+      set_w[f * 36 +: 36] <= {round_to_weight(accumulator_i[f]), round_to_weight(accumulator_q[f])};
     end
   end
 
