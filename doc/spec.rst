@@ -330,7 +330,7 @@ Schedule and budgets
        update-pass SRAM cycles and pipeline fill, about 390
    * - matrix SRAM accesses per slot
      - 576
-     - 78 reads in the g pass, 156 in the update pass
+     - 144 reads in the g pass, 156 in the update pass
    * - weight latency, final slot close to weights in the combiner
      - 9,216 cycles
      - one update, about 400
@@ -338,11 +338,14 @@ Schedule and budgets
      - 15 per 576 cycles
      - 12 MAC cycles each, 180 of 576 cycles at full load
 
-The g pass takes two products for each off-diagonal word (``P_ij u_j`` into
-``g_i`` and ``conj(P_ij) u_i`` into ``g_j``) and one for each diagonal word,
-so 66 x 2 + 12 = 144 lane cycles. The update pass alternates a read and a
-write on the single-port SRAM, so each word takes two cycles, which also gives
-the weight lane its two products a word.
+The g pass reads the whole matrix row by row, one word a cycle, so that the
+products of each ``g_i`` arrive together and one accumulator serves all rows.
+An off-diagonal word is read twice, as ``P_ij`` for ``g_i`` and as
+``conj(P_ij)`` for ``g_j``, which gives 12 x 12 = 144 lane cycles and 144
+reads. The sums are exact, so the order of the products does not change
+``g``. The update pass alternates a read and a write on the single-port
+SRAM, so each word takes two cycles, which also gives the weight lane its two
+products a word.
 
 The bench reports ``FIGURE update_cycles``, ``FIGURE weight_latency_cycles``
 and ``FIGURE symbols_per_slot`` from the full-load workload, read from the
@@ -423,7 +426,14 @@ Every register behind a clock gate loads only when its unit or lane has work.
 The clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en``) sit at unit
 and lane level, and their enables come straight from flops, because a gate
 placed early in the tree sees its clock before the registers that launch its
-enable. At least 97% of flops are behind gates. The flops that run free are the
+enable. Inside the RLS engine and the weight unit a second level of gates,
+clocked from the lane gate, serves each register group that loads less often
+than its lane runs: each row of ``g`` and ``g'``, each stage of the complex
+multipliers, the divider, the update lane's difference and result stages, and
+the weight accumulator rows. Their enables decode flops of the lane. A flop
+whose gate is closed still draws power when its input changes, so the rows of
+``g'`` take the lane output through an AND that is open only in the scale
+pass. At least 97% of flops are behind gates. The flops that run free are the
 synchronizers, the reset synchronizers, the beat-valid stage with the input's
 ready flag, the slot timer, the register port's handshake flops, and the
 flops that drive gate enables or hold a pending start for a stopped unit,

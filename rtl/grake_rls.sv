@@ -1,9 +1,10 @@
 // RLS engine. It keeps the upper triangle of P in the matrix SRAM and updates
 // it once for every impairment vector it takes from the estimator. We copy u,
-// read P once on the g lane to form g and t, divide alpha into 2^30, scale g
-// to g', and then read and rewrite every word on the update lane, alternating
-// reads and writes on the single port. Each written word also goes to the
-// weight unit. After reset and on restart the matrix is set to diag(P_INIT).
+// read P row by row on the g lane to form g and t, divide alpha into 2^30,
+// scale g to g', and then read and rewrite every word on the update lane,
+// alternating reads and writes on the single port. Each written word also goes
+// to the weight unit. After reset and on restart the matrix is set to
+// diag(P_INIT).
 module grake_rls #(
   parameter int NUM_DELAYS = 6
 ) (
@@ -108,6 +109,13 @@ module grake_rls #(
     end
   endfunction
 
+  // Address of the first word of a row of the upper triangle
+  function automatic logic [7:0] row_start(input logic [3:0] row);
+    int r;
+    r = int'(row);
+    return 8'(r * N - r * (r - 1) / 2);
+  endfunction
+
   // Wake-up logic
   // control_enable and restart_pending are the engine's only flops on the
   // free clock. The control gate opens one cycle ahead of the work it clocks.
@@ -158,6 +166,13 @@ module grake_rls #(
   logic [22:0] p_init_held;
   logic [9:0] cycle_count;
 
+  logic [3:0] pass_row;
+  logic [3:0] pass_column;
+  logic [3:0] pass_low;
+  logic [3:0] pass_high;
+  logic [7:0] pass_address;
+  logic       pass_is_last;
+
   logic [7:0] word_address;
   logic [3:0] word_row;
   logic [3:0] word_column;
@@ -186,15 +201,12 @@ module grake_rls #(
   assign scale_first_written = g_out_valid && (g_out_tag.mode == MODE_SCALE) && (g_out_tag.index == 4'd0);
   assign scale_last_written = g_out_valid && (g_out_tag.mode == MODE_SCALE) && (g_out_tag.index == LAST_INDEX);
 
-  // Word iterator, shared by the initialisation, the g pass and the update
-  // pass. Entries (i, j) follow the rows of the upper triangle, which is also
-  // ascending address order. The g pass stays two slots on an off-diagonal
-  // word and the update pass two cycles on every word.
+  // Word iterator of the initialisation and the update pass. Entries (i, j)
+  // follow the rows of the upper triangle, which is also ascending address
+  // order. The update pass stays two cycles on every word.
   always_comb begin
     if (state == INIT) begin
       word_step = 1'b1;
-    end else if (g_pass_active) begin
-      word_step = word_phase || (word_row == word_column);
     end else if (update_pass_active) begin
       word_step = word_phase;
     end else begin
@@ -203,20 +215,31 @@ module grake_rls #(
   end
 
   // g pass slot
+  // The g pass reads the full matrix row by row, one word a cycle, and reads
+  // each off-diagonal word twice: as P_ij for g_i and as conj(P_ij) for g_j.
+  // The products of one g_i then arrive together, so one accumulator serves
+  // every row.
+  always_comb begin
+    if (pass_column < pass_row) begin
+      pass_low = pass_column;
+      pass_high = pass_row;
+    end else begin
+      pass_low = pass_row;
+      pass_high = pass_column;
+    end
+    pass_address = row_start(pass_low) + 8'(pass_high - pass_low);
+    pass_is_last = (pass_row == LAST_INDEX) && (pass_column == LAST_INDEX);
+  end
+
   always_comb begin
     slot.valid = g_pass_active;
-    slot.conj = word_phase;
-    slot.diagonal = (word_row == word_column);
-    slot.first = (word_row == 4'd0) && (word_phase || (word_column == 4'd0));
-    slot.last = !word_phase && (word_column == LAST_INDEX);
-    slot.final_slot = (word_row == LAST_INDEX);
-    if (word_phase) begin
-      slot.target = word_column;
-      slot.source = word_row;
-    end else begin
-      slot.target = word_row;
-      slot.source = word_column;
-    end
+    slot.conj = (pass_column < pass_row);
+    slot.diagonal = (pass_row == pass_column);
+    slot.first = (pass_column == 4'd0);
+    slot.last = (pass_column == LAST_INDEX);
+    slot.final_slot = pass_is_last;
+    slot.target = pass_row;
+    slot.source = pass_column;
   end
 
   always_ff @(posedge control_clk or negedge rst_n) begin
@@ -235,6 +258,8 @@ module grake_rls #(
       k_value <= 4'd4;
       p_init_held <= '0;
       cycle_count <= '0;
+      pass_row <= '0;
+      pass_column <= '0;
       word_address <= '0;
       word_row <= '0;
       word_column <= '0;
@@ -304,8 +329,21 @@ module grake_rls #(
         end
       endcase
 
-      // Iterator
-      if (((state == IDLE) && init_request) || (state == TAKE) || scale_first_written) begin
+      // g pass iterator
+      if (state == TAKE) begin
+        pass_row <= '0;
+        pass_column <= '0;
+      end else if (g_pass_active) begin
+        if (pass_column == LAST_INDEX) begin
+          pass_row <= pass_row + 4'd1;
+          pass_column <= '0;
+        end else begin
+          pass_column <= pass_column + 4'd1;
+        end
+      end
+
+      // Word iterator
+      if (((state == IDLE) && init_request) || scale_first_written) begin
         word_address <= '0;
         word_row <= '0;
         word_column <= '0;
@@ -319,12 +357,12 @@ module grake_rls #(
         end else begin
           word_column <= word_column + 4'd1;
         end
-      end else if (g_pass_active || update_pass_active) begin
+      end else if (update_pass_active) begin
         word_phase <= 1'b1;
       end
 
       // g pass, delayed by the SRAM read to meet its data
-      if (g_pass_active && word_step && word_is_last) begin
+      if (g_pass_active && pass_is_last) begin
         g_pass_active <= 1'b0;
       end
       slot_delay_1 <= slot;
@@ -408,13 +446,16 @@ module grake_rls #(
     end
   end
 
-  assign sram_read = (g_pass_active || update_pass_active) && !word_phase;
+  assign sram_read = g_pass_active || (update_pass_active && !word_phase);
   assign sram_write = (state == INIT) || update_e_valid;
 
   always_comb begin
     if (update_e_valid) begin
       sram_address = update_e_tag.address;
       sram_write_data = update_word;
+    end else if (g_pass_active) begin
+      sram_address = pass_address;
+      sram_write_data = init_word;
     end else begin
       sram_address = word_address;
       sram_write_data = init_word;
@@ -566,10 +607,10 @@ module grake_rls #(
   end
 
   // Accumulate stage
-  // The g accumulators and t share one adder. An accumulator starts from its
-  // first product instead of being cleared.
-  logic [N-1:0][45:0]     accumulator_i;
-  logic [N-1:0][45:0]     accumulator_q;
+  // The g accumulator and t share one adder. The accumulator starts from the
+  // first product of a row instead of being cleared.
+  logic signed [45:0]     accumulator_i;
+  logic signed [45:0]     accumulator_q;
   logic signed [45:0]     t_sum;
   logic signed [45:0]     base_i;
   logic signed [45:0]     base_q;
@@ -589,8 +630,8 @@ module grake_rls #(
       base_i = t_sum;
       base_q = '0;
     end else begin
-      base_i = accumulator_i[g_out_tag.index];
-      base_q = accumulator_q[g_out_tag.index];
+      base_i = accumulator_i;
+      base_q = accumulator_q;
     end
     sum_i = base_i + 46'(g_out_i);
     sum_q = base_q + 46'(g_out_q);
@@ -606,40 +647,45 @@ module grake_rls #(
     end
   end
 
-  // Each register group has its own gate below the lane gate. An accumulator
-  // row takes one product in about twelve lane cycles, and a row of g or g'
-  // one value an update, so a free lane clock on them would cost most of the
-  // engine's clock power.
-  logic g_write;
-  logic t_write;
-  logic scale_write;
-  logic row_clk;
-  logic t_clk;
+  // Each register group has its own gate below the lane gate. A row of g or g'
+  // takes one value an update, so a free lane clock on them would cost most of
+  // the engine's clock power.
+  logic               g_write;
+  logic               t_write;
+  logic               scale_write;
+  logic               accumulator_clk;
+  logic               row_clk;
+  logic               t_clk;
+  logic signed [42:0] scale_input_i;
+  logic signed [42:0] scale_input_q;
 
   assign g_write = g_out_valid && (g_out_tag.mode == MODE_G);
   assign t_write = g_out_valid && (g_out_tag.mode == MODE_T);
   assign scale_write = g_out_valid && (g_out_tag.mode == MODE_SCALE);
 
+  clock_gate u_accumulator_gate (
+    .clk       (g_lane_clk),
+    .enable    (g_write),
+    .scan_en   (scan_en),
+    .gated_clk (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
+    accumulator_i <= sum_i;
+    accumulator_q <= sum_q;
+  end
+
+  // The rows of g' see the lane output only in the scale pass. A gated flop
+  // still draws power on every change of its input, and the lane output
+  // changes in nearly every cycle of the g pass.
+  assign scale_input_i = scale_write ? g_out_i : '0;
+  assign scale_input_q = scale_write ? g_out_q : '0;
+
   for (genvar r = 0; r < N; r++) begin : g_row
-    logic        accumulator_clk;
     logic        g_clk;
     logic        scaled_clk;
-    logic [45:0] accumulator_i_q;
-    logic [45:0] accumulator_q_q;
     logic [35:0] g_q;
-    logic [35:0] scaled_q;
-
-    clock_gate u_accumulator_gate (
-      .clk       (g_lane_clk),
-      .enable    (g_write && (g_out_tag.index == 4'(r))),
-      .scan_en   (scan_en),
-      .gated_clk (accumulator_clk)
-    );
-
-    always_ff @(posedge accumulator_clk) begin
-      accumulator_i_q <= sum_i;
-      accumulator_q_q <= sum_q;
-    end
+    logic [35:0] scaled_value;
 
     clock_gate u_g_gate (
       .clk       (g_lane_clk),
@@ -660,13 +706,11 @@ module grake_rls #(
     );
 
     always_ff @(posedge scaled_clk) begin
-      scaled_q <= {round_to_vector(46'(g_out_i)), round_to_vector(46'(g_out_q))};
+      scaled_value <= {round_to_vector(46'(scale_input_i)), round_to_vector(46'(scale_input_q))};
     end
 
-    assign accumulator_i[r] = accumulator_i_q;
-    assign accumulator_q[r] = accumulator_q_q;
     assign g_vector[r] = g_q;
-    assign scaled_vector[r] = scaled_q;
+    assign scaled_vector[r] = scaled_value;
   end
 
   clock_gate u_row_gate (
