@@ -210,22 +210,58 @@ def paced():
     return finish(program)
 
 
+ROW_CUT_RELEASE = 128
+
+
 def stall():
-    program = Program(lossy=True)
+    program = Program()
     channel = Channel(106)
     program.idle(200)
-    for window in range(6):
-        if window == 2:
+
+    # Row 1 of window 0 cut between two bank reads. The combiner fills the
+    # FIFO during the stall and waits with pair 0 of row 1 read, and the stall
+    # ends 128 cycles after window 2 claims row 1.
+    claim = 200 + (2 * 16 + 1) * SLOT_CYCLES
+    for window in range(3):
+        for symbol in range(16):
+            beats = slot_beats(channel, window & 1, symbol, ALL_CODES)
+            idles = spread(len(beats), SLOT_CYCLES)
+            if (window, symbol) == (0, 15):
+                send(program, beats[:48], idles=idles[:48])
+                start = program.model.now.lo + 1
+                program.ready(2, claim + ROW_CUT_RELEASE - start, predicted=True)
+                send(program, beats[48:], idles=idles[48:])
+            else:
+                send(program, beats, idles=idles)
+    program.idle(2000)
+    read_counters(program)
+    program.cfg_write(REG_STATUS, 1)
+    program.cfg_read(REG_STATUS)
+
+    # A stall that outlasts two windows, so rows of window 4 are certainly overwritten
+    for window in range(3, 9):
+        if window == 5:
             program.ready(2, 22000)
         send_window(program, channel, window, ALL_CODES)
     program.idle(6000)
     read_counters(program, lossy=True)
-
-    # The stall outlasts two windows, so rows of window 1 are certainly overwritten
     program.cfg_read(REG_STATUS, expected=1)
     program.cfg_write(REG_STATUS, 1)
     program.cfg_read(REG_STATUS)
-    return finish(program)
+    finish(program)
+    check_row_cut(program)
+    return program
+
+
+def check_row_cut(program):
+    model = program.model
+    if [event for event in model.trace if event[0] == "overrun"] != [("overrun", 0, 1, list(range(2, 15)))]:
+        raise RuntimeError("the stall does not cut row 1 of window 0 after code 1")
+    window_0 = [word for count, word in model.expect if count == 0]
+    if len(window_0) != 16 * len(ALL_CODES) - 13 or (window_0[15] >> 24, window_0[16] >> 24) != (0x10, 0x11):
+        raise RuntimeError("window 0 does not send row 1 up to code 1")
+    if model.expect[len(window_0)] != (1, (CPICH << 24) | (1 << 12) | 13):
+        raise RuntimeError("no marker of 13 dropped symbols ahead of window 1")
 
 
 def config_change():

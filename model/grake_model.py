@@ -70,6 +70,20 @@ COMBINE_SYMBOL_MAX = 18
 COMBINE_OVERHEAD_MAX = 300
 NEVER = 1 << 50
 
+# Combiner walk under a demapper stall
+#
+# A predicted stall is followed one bank read at a time. The combiner fills
+# the 16-entry FIFO, reads the code pair of the next symbol and waits, so
+# which pair it waits on follows from the FIFO depth alone. A row that the
+# window after next claims is dropped from its next read on. The claim
+# reaches the record a few cycles after its beat, and a row takes at most
+# COMBINE_ROW_MAX cycles beyond its symbols.
+FIFO_DEPTH = 16
+CLAIM_MIN = 1
+CLAIM_MAX = 6
+RELEASE_MAX = 8
+COMBINE_ROW_MAX = 24
+
 
 class ModelError(Exception):
     """Stimulus whose expected result the model cannot give."""
@@ -195,7 +209,10 @@ class WindowResult:
         self.h = h
         self.weights = None
         self.first = None
+        self.end = None
         self.free_before = None
+        self.block = None
+        self.dropped = set()
 
 
 class Request:
@@ -226,6 +243,8 @@ class Grake:
         self.now = When(0, 0)
         self.combine_timing = True
         self.lossy = False
+        self.lossy_from = None
+        self.stall = None
         self.trace = []
         self._reset_core(When(0, 0))
 
@@ -254,6 +273,7 @@ class Grake:
 
         self.waiting = None
         self.results = []
+        self.emitted = []
         self.combine_free = None
         self.last_result = None
 
@@ -370,6 +390,8 @@ class Grake:
         window = slot.window
         row = self.record[parity][symbol]
         if row is None or row.count != window.count:
+            if row is not None and self.combine_timing:
+                self._overwrite(symbol, row, time.plus(CLAIM_MIN, CLAIM_MAX))
             row = Row(window.count)
             self.record[parity][symbol] = row
         row.codes.add(code)
@@ -524,8 +546,11 @@ class Grake:
                 raise ModelError("a weight set may be replaced before the combiner takes it")
         result.free_before = self.combine_free
         result.first = later_of(ready, self.combine_free)
-        self.combine_free = result.first.plus(COMBINE_SYMBOL_MIN * result.total,
-                                              COMBINE_SYMBOL_MAX * result.total + COMBINE_OVERHEAD_MAX)
+        result.end = result.first.plus(COMBINE_SYMBOL_MIN * result.total,
+                                       COMBINE_SYMBOL_MAX * result.total + COMBINE_OVERHEAD_MAX)
+        if self.stall is not None and self.combine_timing:
+            self._stall_block(result)
+        self.combine_free = result.end
         self.last_result = result
         self.results.append(result)
 
@@ -541,12 +566,15 @@ class Grake:
                 raise ModelError("symbol drop may land before or after a window's first symbol")
 
     def _emit(self, result):
+        self.emitted = self.emitted[-3:] + [result]
         first = True
         for row_index in range(16):
             row = result.rows.get(row_index)
             if row is None:
                 continue
             for code in sorted(row.codes):
+                if (row_index, code) in result.dropped:
+                    continue
                 if first and self.drop_since_marker:
                     marker = (min(4095, self.drop_since_marker)
                               | ((result.count & 0xFFF) << 12) | (CPICH << 24))
@@ -556,6 +584,114 @@ class Grake:
                 soft_i, soft_q = combine(result.weights, row, code, result.shift, self.delays)
                 word = (soft_i & 0xFFF) | ((soft_q & 0xFFF) << 12) | (code << 24) | (row_index << 28)
                 self.expect.append((result.count & 0xFFFF, word))
+
+        # The window's drops are counted at its end, ahead of the next window's marker
+        if result.dropped:
+            self.dropped_symbols = min(0xFFFF, self.dropped_symbols + len(result.dropped))
+            self.drop_since_marker += len(result.dropped)
+            self.overrun = True
+
+    # Overrun
+
+    def _stall_block(self, result):
+        """Where a window that starts combining inside the stall waits for the demapper."""
+        start, release = self.stall
+        previous = self.last_result
+        if span(result.first, release)[0] >= 0 or (previous is not None and previous.block is not None):
+            return
+        if span(result.first, start)[0] <= 0:
+            raise ModelError("a window may start combining before the stall")
+        marker_due = self.drop_since_marker > 0 or any(other.dropped for other in self.results)
+        symbols = [(row_index, code) for row_index in sorted(result.rows)
+                   for code in sorted(result.rows[row_index].codes)]
+        waiting = FIFO_DEPTH - int(marker_due)
+        if len(symbols) <= waiting:
+            raise ModelError("a predicted stall must find a window that fills the FIFO")
+        filled = result.first.plus(0, (FIFO_DEPTH + 1) * COMBINE_SYMBOL_MAX + COMBINE_OVERHEAD_MAX)
+        if span(release, filled)[0] <= 0:
+            raise ModelError("the stall may end before the FIFO is full")
+
+        # The pair of the first symbol that finds no room has been read
+        row_index, code = symbols[waiting]
+        pair = code // 2
+        read = set(symbols[:waiting])
+        read |= {(row_index, other) for other in result.rows[row_index].codes if other // 2 == pair}
+        after = [item for item in symbols if item not in read]
+        tail = sum(1 for other in result.rows[row_index].codes if other // 2 == pair and other >= code)
+        result.block = {"read": read, "after": after, "tail": tail, "filled": filled, "release": release}
+        result.end = release.plus(COMBINE_SYMBOL_MIN * tail,
+                                  RELEASE_MAX + COMBINE_SYMBOL_MAX * (tail + len(after))
+                                  + COMBINE_ROW_MAX * len({item[0] for item in after})
+                                  + COMBINE_OVERHEAD_MAX)
+        self.trace.append(("stall wait", result.count, row_index, code))
+
+    def _row_reads(self, result, symbol):
+        """Range from the first to the last bank read of row symbol that is still to come."""
+        if result.block is None:
+            order = [row_index for row_index in sorted(result.rows) if row_index <= symbol]
+            ahead = sum(len(result.rows[row_index].codes) for row_index in order if row_index < symbol)
+            through = ahead + len(result.rows[symbol].codes)
+            return result.first.plus(COMBINE_SYMBOL_MIN * ahead,
+                                     COMBINE_SYMBOL_MAX * through + COMBINE_ROW_MAX * len(order)
+                                     + COMBINE_OVERHEAD_MAX)
+        block = result.block
+        after = block["after"]
+        sent_ahead = sum(1 for item in after if item[0] < symbol and item not in result.dropped)
+        through = sum(1 for item in after if item[0] <= symbol and item not in result.dropped)
+        rows = len({item[0] for item in after if item[0] <= symbol})
+        return block["release"].plus(COMBINE_SYMBOL_MIN * (block["tail"] + sent_ahead),
+                                     RELEASE_MAX + COMBINE_SYMBOL_MAX * (block["tail"] + through)
+                                     + COMBINE_ROW_MAX * rows)
+
+    def _overwrite(self, symbol, old, claim):
+        """Row symbol of a combined window is claimed by the window after next."""
+        result = next((item for item in self.results + self.emitted if item.rows.get(symbol) is old), None)
+        if result is None:
+            return
+        block = result.block
+        if block is not None and any(item[0] == symbol for item in block["read"]):
+            if span(claim, block["filled"])[0] <= 0:
+                raise ModelError("a row may be claimed before the combiner has read its first pairs")
+        if block is not None and not any(item[0] == symbol for item in block["after"]):
+            return
+        reads = self._row_reads(result, symbol)
+        if span(claim, reads)[0] > 0:
+            return
+        if span(reads, claim)[0] <= 0:
+            raise ModelError("a row may be claimed while the combiner reads it")
+        if block is None or result not in self.results:
+            raise ModelError("a row is claimed before it is read, outside a predicted stall")
+        lost = {item for item in block["after"] if item[0] == symbol}
+        result.dropped |= lost
+        self.trace.append(("overrun", result.count, symbol, sorted(code for _, code in lost)))
+
+    def _settle_drops(self, effect):
+        """Count the drops of every stalled window that has surely ended before a register read."""
+        for index, result in enumerate(self.results):
+            if result.block is None:
+                continue
+            if span(effect, result.end)[0] > 0:
+                for _ in range(index + 1):
+                    self._emit(self.results.pop(0))
+                return self._settle_drops(effect)
+            if span(result.block["release"], effect)[0] <= 0:
+                raise ModelError("register read while a stalled window may be dropping symbols")
+            return None
+        return None
+
+    def _go_lossy(self, start):
+        """From a stall the model does not follow, soft symbols are compared lossily."""
+        while self.results and span(start, self.results[0].end)[0] > FIFO_DEPTH:
+            self._emit(self.results.pop(0))
+        for result in self.results:
+            if span(result.first, start)[0] <= 0:
+                raise ModelError("a window may be combining when a lossy stall starts")
+        if self.lossy_from is None:
+            if self.drop_since_marker or any(result.dropped for result in self.results):
+                raise ModelError("drops still to be reported when the compare turns lossy")
+            self.lossy_from = len(self.expect)
+        self.lossy = True
+        self.overrun = None
 
     # Register port
 
@@ -616,6 +752,8 @@ class Grake:
         if address in (REG_STATUS, REG_UPDATE_COUNT, REG_UPDATE_SKIPS,
                        REG_UPDATE_CYCLES, REG_WEIGHT_LATENCY):
             self._settle(effect, timer=True, engine=True)
+        if address in (REG_STATUS, REG_DROPPED_SYMBOLS) and self.combine_timing:
+            self._settle_drops(effect)
         if address in (REG_STATUS, REG_UPDATE_COUNT):
             running = self._jobs_at(effect)
         if address == REG_STATUS:
@@ -691,15 +829,23 @@ class Grake:
     def idle(self, cycles):
         self.now = self.now.advance(cycles, cycles)
 
-    def ready(self, mode, argument):
+    def ready(self, mode, argument, predicted=False):
         if mode not in (0, 1, 2):
             raise ValueError("READY mode outside 0 to 2")
+        start = self.now.plus(1, 1 + CONTROL_OP_MAX)
         self.now = self.now.advance(0, CONTROL_OP_MAX)
+        if predicted:
+            if mode != 2 or not self.combine_timing or self.stall is not None:
+                raise ModelError("only one stall is predicted, with the demapper ready before it")
+            for result in self.results:
+                if span(start, result.end)[0] <= FIFO_DEPTH:
+                    raise ModelError("a window may still be combining when the stall starts")
+            self.stall = (start, start.plus(argument, argument))
+            return
         if mode != 0:
             self.combine_timing = False
         if mode == 2:
-            self.lossy = True
-            self.overrun = None
+            self._go_lossy(start)
 
     def rate(self):
         self.now = self.now.advance(0, CONTROL_OP_MAX)
@@ -813,9 +959,8 @@ def beat_word(parity, symbol, delay, code, samples, reserved=0):
 class Program:
     """Program words built in step with a model, which supplies every expected value."""
 
-    def __init__(self, lossy=False, delays=NUM_DELAYS):
+    def __init__(self, delays=NUM_DELAYS):
         self.model = Grake(delays)
-        self.lossy = lossy
         self.words = []
 
     def _op(self, op, fields=0):
@@ -846,9 +991,9 @@ class Program:
         self.model.core_reset(cycles)
         self._op(OP_CORE_RESET, cycles)
 
-    def ready(self, mode, argument=0):
-        self.model.ready(mode, argument)
-        self._op(OP_READY, (mode << 32) | argument)
+    def ready(self, mode, argument=0, predicted=False):
+        self.model.ready(mode, argument, predicted)
+        self._op(OP_READY, (int(predicted) << 36) | (mode << 32) | argument)
 
     def drain(self, cycles):
         self.model.drain(cycles)
@@ -877,12 +1022,16 @@ class Program:
 
     def expect_words(self):
         listed = self.model.expect
-        if self.lossy:
-            listed = [item for item in listed if (item[1] >> 24) & 0xF != CPICH]
+        cut = self.model.lossy_from
+        if cut is not None:
+            listed = listed[:cut] + [item for item in listed[cut:] if (item[1] >> 24) & 0xF != CPICH]
         return [(count << 32) | word for count, word in listed]
 
     def program_words(self):
-        header = (OP_HEADER << 56) | (int(self.lossy) << 32) | len(self.expect_words())
+        cut = self.model.lossy_from
+        header = (OP_HEADER << 56) | len(self.expect_words())
+        if cut is not None:
+            header |= (cut << 36) | (1 << 32)
         return [header] + self.words
 
 
@@ -891,8 +1040,7 @@ def run_program(words, delays=NUM_DELAYS):
     header = words[0]
     if header >> 56 != OP_HEADER:
         raise ModelError("program does not start with HEADER")
-    lossy = bool((header >> 32) & 1)
-    program = Program(lossy, delays)
+    program = Program(delays)
     model = program.model
     mismatches = []
     for index, word in enumerate(words[1:], start=1):
@@ -914,7 +1062,7 @@ def run_program(words, delays=NUM_DELAYS):
         elif op == OP_CORE_RESET:
             model.core_reset(word & 0xFFFFFFFF)
         elif op == OP_READY:
-            model.ready((word >> 32) & 0xF, word & 0xFFFFFFFF)
+            model.ready((word >> 32) & 0xF, word & 0xFFFFFFFF, bool((word >> 36) & 1))
         elif op == OP_DRAIN:
             model.drain(word & 0xFFFFFFFF)
         elif op in (OP_RATE_START, OP_RATE_STOP):

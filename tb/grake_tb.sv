@@ -131,6 +131,7 @@ module grake_tb;
   logic [63:0] expect_words [EXPECT_DEPTH];
   int          expect_count = 0;
   logic        lossy = 1'b0;
+  int          lossy_from = 0;
   int          expect_next = 0;
   int          beats_received = 0;
 
@@ -155,6 +156,7 @@ module grake_tb;
     if (beat !== entry[31:0])
       fail($sformatf("first mismatch at beat %0d (window %0d): expected %s, got %s", expect_next,
                      entry[47:32], beat_text(entry[31:0]), beat_text(beat)));
+    if (beat[27:24] == 4'hF) markers_received++;
     expect_next++;
   endtask
 
@@ -284,7 +286,7 @@ module grake_tb;
     if (sym_valid && sym_ready) begin
       symbol_taken = 1'b1;
       if (rate_on && sym_data[27:24] != 4'hF) rate_symbols++;
-      if (lossy) receive_lossy(sym_data);
+      if (lossy && expect_next >= lossy_from) receive_lossy(sym_data);
       else receive_exact(sym_data);
       beats_received++;
     end
@@ -547,9 +549,12 @@ module grake_tb;
     if (header[63:56] !== OP_HEADER || $isunknown(header[32:0]))
       fail($sformatf("%s/program.hex does not start with a HEADER", folder));
     lossy = header[32];
+    lossy_from = int'(header[55:36]);
     expect_count = int'(header[31:0]);
     if (header[31:0] > EXPECT_DEPTH)
       fail($sformatf("HEADER lists %0d expected beats, more than the bench holds", header[31:0]));
+    if (lossy_from > expect_count)
+      fail($sformatf("HEADER starts the lossy compare at beat %0d of %0d", lossy_from, expect_count));
 
     if (expect_count > 0) begin
       expect_words[expect_count - 1] = NOT_LOADED;
@@ -599,7 +604,9 @@ module grake_tb;
                           real'(cfg_accesses) * 4.0 * CFG_WAIT_LIMIT * CFG_PERIOD_NS) + 20000.0;
 
     $display("grake_tb: test %s, %0d program words, %0d expected beats, %s compare, clk %0.3f ns",
-             test_name, program_length, expect_count, lossy ? "lossy" : "exact", clk_period_ns);
+             test_name, program_length, expect_count,
+             !lossy ? "exact" : lossy_from == 0 ? "lossy" : $sformatf("lossy from beat %0d", lossy_from),
+             clk_period_ns);
   endtask
 
   task automatic report_figure(input string name, input logic [31:0] value, input int low,

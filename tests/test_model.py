@@ -187,6 +187,56 @@ def test_config_write_near_update_start_is_refused():
         program.cfg_write(REG_CONFIG, 0x8380)
 
 
+# Overrun under a predicted stall
+
+def stalled_windows(release_after_claim):
+    """Three windows with the demapper stopped from slot 15 of window 0 until
+    the given number of cycles after window 2 claims row 1."""
+    program = Program()
+    channel = gen_cases.Channel(12)
+    program.idle(200)
+    claim = 200 + 33 * gen_cases.SLOT_CYCLES
+    for window in range(3):
+        for symbol in range(16):
+            beats = gen_cases.slot_beats(channel, window & 1, symbol, gen_cases.ALL_CODES)
+            idles = gen_cases.spread(len(beats), gen_cases.SLOT_CYCLES)
+            if (window, symbol) == (0, 15):
+                gen_cases.send(program, beats[:48], idles=idles[:48])
+                start = program.model.now.lo + 1
+                program.ready(2, claim + release_after_claim - start, predicted=True)
+                gen_cases.send(program, beats[48:], idles=idles[48:])
+            else:
+                gen_cases.send(program, beats, idles=idles)
+    program.end()
+    return program.model
+
+
+def overruns(model):
+    return [event[2:] for event in model.trace if event[0] == "overrun"]
+
+
+def test_stall_cuts_a_row_after_its_read_pair():
+    model = stalled_windows(128)
+    assert overruns(model) == [(1, list(range(2, 15)))]
+    assert model.dropped_symbols == 13
+    marker = (CPICH << 24) | (1 << 12) | 13
+    assert model.expect[227] == (1, marker)
+    assert [word >> 24 for _, word in model.expect[14:17]] == [0x0E, 0x10, 0x11]
+
+
+def test_stall_past_several_claims_drops_whole_rows():
+    model = stalled_windows(1300)
+    assert overruns(model) == [(1, list(range(2, 15))), (2, list(range(15))), (3, list(range(15)))]
+    assert model.dropped_symbols == 43
+
+
+def test_stall_ending_near_a_claim_is_refused():
+    for release_after_claim in (-4, -100, 500):
+        with pytest.raises(ModelError):
+            stalled_windows(release_after_claim)
+    assert overruns(stalled_windows(-300)) == []
+
+
 # Committed cases
 
 def test_cases_replay_from_their_programs():
