@@ -168,5 +168,12 @@ cases in ``tests/cases/``.
      - medium
      - The overrun test is repeated at every bank read of the row, and once
        it fails the rest of the row is dropped and counted.
-     - bench ``stall`` drops whole rows only. No directed test yet places
-       the write of window ``n + 2`` inside a row's reads; open
+     - bench ``stall``: window 2's first write of row 1 lands after the
+       combiner has read pair 0 of row 1 of window 0, so codes 0 and 1 go
+       out and codes 2 to 14 (13 symbols) are dropped, with the marker,
+       ``DROPPED_SYMBOLS`` and ``STATUS.OVERRUN`` compared to the model. A
+       design that tests only at the row's start fails this run, and so does
+       one that tests before every symbol instead of every read. The model
+       predicts only a stall that ends after the FIFO has filled, so the
+       free-running case of the finding (no stall, the write a few cycles
+       behind the row start) has no directed run.

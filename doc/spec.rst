@@ -295,8 +295,11 @@ Overrun
 
 Row ``s`` of window ``n`` is dropped when the input unit has started writing
 row ``s`` for window ``n + 2``, which is checked at each bank read of the row,
-and ``STATUS.OVERRUN`` is set. The remaining rows of the window are still
-visited. At the end of the window the combiner adds the window's total (the
+and ``STATUS.OVERRUN`` is set. ``OVERRUN`` is also set when the combiner
+reaches a row that window ``n + 2`` has already claimed and that held no
+symbols in window ``n``, since the combiner has then fallen two windows
+behind even though nothing is dropped. The remaining rows of the window are
+still visited. At the end of the window the combiner adds the window's total (the
 symbols its record held at the final close) less the symbols it sent to
 ``DROPPED_SYMBOLS``. A window that loses its weight set, or ends without a
 final close, adds its whole total. With a demapper that takes 15 symbols every 576
