@@ -7,15 +7,52 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 
+# Clock gates at the root
+# Every gate on the clk net is moved to the centroid of the clock sinks and held there while the tree is
+# built. The part of the tree that runs in every cycle then ends at the gates, next to the trunk, and the
+# long branches to the units lie behind the gates, where they run only when their unit has work. Left
+# beside their registers, the gates pulled the always-running tree across the whole block. The few flops
+# that run free go to the root as well, since each far one took a branch of its own, padded with delay
+# buffers to the gated branches' depth. Their data paths have most of a cycle to cross the block.
+set block [ord::get_db_block]
+set sink_x 0.0
+set sink_y 0.0
+set sinks 0
+foreach pin [all_registers -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    set sink_x [expr {$sink_x + $x}]
+    set sink_y [expr {$sink_y + $y}]
+    incr sinks
+}
+set root_x [expr {round($sink_x / $sinks)}]
+set root_y [expr {round($sink_y / $sinks)}]
+
+set root_gates {}
+foreach iterm [[$block findNet clk] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(slgcp|s?dfrbp)} [[$inst getMaster] getName]]} {
+        $inst setLocation $root_x $root_y
+        lappend root_gates $inst
+    }
+}
+detailed_placement
+puts [format "clock gates: %d gates and free flops of clk at (%.1f, %.1f) um" \
+    [llength $root_gates] [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]
+foreach inst $root_gates { $inst setPlacementStatus FIRM }
+
 # Tree
 # IHP's fanout limit of 8 holds on clock nets too, hence leaf clusters of 8. The SRAM clock pins must
 # stay level with their registers, so the tree is balanced without regard to the data paths. It is built
 # under func, since the 40 ns shift clocks gave a slower tree (3.3 ns of insertion delay against 2.7).
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 300 {*}[tool_options clock_tree]
 report_cts -out_file $results/8_cts_tree.rpt
+foreach inst $root_gates { $inst setPlacementStatus PLACED }
+
 
 read_constraints_after_tree
 estimate_parasitics -placement
+
 
 # clk_cfg insertion
 # In shift both clocks come from one source, and clk_cfg's own tree is 1.7 ns shorter than clk's, so every
