@@ -38,3 +38,8 @@ the same placement of the gates with bank 5's branch balanced, together with
 less always-running load (the 28 free flops), before the change goes into the
 flow. Neither ratio can reach its limit from the tree alone: five codes need a
 lower RLS energy per update (``power_estimate.rst``).
+
+The third pass took this placement of the gates into the flow, with the free
+flops at the root as well and with every register group's gate on the free
+clock. Bank 5 then stays within 0.06 ns of its registers, and idle measures
+17.1% (``power_third_pass.rst``).

@@ -1,0 +1,149 @@
+Power work of the third pass
+============================
+
+The power split of the second pass (``power_split.rst``) put most of the
+five-code load on the RLS register groups and their clock tree, and most of
+idle on the part of the tree that runs in every cycle. We made three RTL
+changes and two changes to the clock-tree stage, and measured each on a
+complete layout run. Every figure below is ``make power`` on the routed
+netlist with the extracted SPEF, at typical, with the activity of the bench's
+``workload``, ``five_codes`` and ``idle`` runs, and with every pin annotated.
+The SRAMs are left out, as the specification asks.
+
+.. list-table:: Routed, typical, standard cells
+   :header-rows: 1
+
+   * - Step (commit)
+     - Full load (mW)
+     - Five codes
+     - Idle
+     - Insertion delay, slow, routed (ns)
+   * - second pass, rebuilt (3114a90)
+     - 22.663
+     - 84.7%
+     - 19.8%
+     - 2.26 to 2.55
+   * - 1. clock gates of their own for the RLS and weight register groups (1cf0874)
+     - 17.271
+     - 79.4%
+     - 17.2%
+     - not measured
+   * - 2. g pass row by row into one accumulator, g' rows isolated (29566ef)
+     - 16.156
+     - 78.2%
+     - 20.0%
+     - 2.50 to 2.87
+   * - 3. group gates on the free clock (e95008b), gates at the tree's root
+     - 15.456
+     - 77.0%
+     - 17.9%
+     - 2.31 to 2.58
+   * - 4. free-running flops at the root as well (c500d95)
+     - 15.221
+     - 76.7%
+     - 17.1%
+     - 2.00 to 2.27
+
+Step 4 is the layout that went to the whole sign-off run (``README.rst`` in
+this folder, run 6).
+
+RTL changes
+-----------
+
+Synthesis had gated only 44 register bits of the whole block and left 3,953
+bits with an enable that it took as late or untimed, so the RLS accumulators,
+the rows of ``g`` and ``g'`` and the multiplier stages were clocked in every
+cycle of their lane. Step 1 gives each of these groups a clock gate in the
+RTL. Synthesis now reports 769 bits without a gate of its own.
+
+After step 1 the twelve accumulator rows still drew 1.0 mW at five codes,
+although each was clocked once in twelve cycles. Their shared input, the
+accumulate adder, changed in nearly every cycle, and a flop whose clock is
+held low still draws power in its master latch when its input changes. Step
+2 reads the matrix row by row in the g pass, every off-diagonal word twice,
+so that the products of one ``g_i`` arrive together and one accumulator
+serves all rows. The pass keeps its 144 lane cycles and the sums are exact,
+so ``g`` and the bench figures (348 and 356 cycles) are unchanged. The rows
+of ``g'`` take the lane output through an AND that opens only in the scale
+pass. The block lost 1,004 registers.
+
+Step 2 also put every RLS register behind two gates in series, and the tree
+builder balanced all sinks to that depth, so the routed insertion delay
+reached 2.87 ns at slow, over the 2.7 ns limit. Step 3 moves the group gates
+onto the free clock, with the lane enable ANDed into their enables.
+
+Clock tree
+----------
+
+The always-running part of the tree is the net from the ``clk`` pin to the
+first gates and the free flops. On the second pass it reached 74 gates beside
+their registers all over the block. From step 3 on, the clock-tree stage
+moves every gate of ``clk`` to the centroid of the clock sinks and holds it
+there while the tree is built (the trial of ``clock_gates_at_root.rst``), and
+from step 4 on the 28 free-running flops go there too. Before step 4 each far
+free flop took a branch of its own, padded with delay buffers to the depth of
+the gated branches. A walk of the routed tree of step 4 from the ``clk`` pin
+finds 57 buffers on the always-running part (106 at step 3), drawing 1.0 mW
+of idle's 2.6 mW, most of it in the 16x buffers that drive the clusters of
+gates at the root. The SRAM clock pins stay within 0.06 ns of their
+registers.
+
+Attempts that were not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt, on step 4
+     - Idle
+     - Five codes
+     - Why not kept
+   * - 8x and 16x buffers of the always-running part cut to 4x after the tree
+     - 14.7%
+     - 76.0%
+     - skew 0.62 ns at slow (limit 0.6); the matrix SRAM 0.19 ns and banks 1,
+       2 and 4 up to 0.14 ns from their registers (limit 0.1)
+   * - the same, with buffers put back where a sink then came more than
+       30 ps later than the median
+     - not run to the end
+     - not run to the end
+     - all but one of 38 buffers went back
+   * - tree built from 2x to 8x buffers only
+     - 15.1%
+     - 75.7%
+     - insertion delay 3.19 ns
+   * - tree built from 2x and 4x buffers only
+     - 14.9%
+     - 75.9%
+     - insertion delay 3.74 ns
+   * - 4x or 2x buffers driving the sink clusters
+     - 17.4%, 17.0%
+     - 76.4%, 76.5%
+     - no gain in idle
+   * - slew aim of 0.35 ns, or load ratio 1.2
+     - 18.0%, 16.0%
+     - 77.2%, 76.0%
+     - insertion delay 3.59 and 3.28 ns
+   * - gated branches first, then the always-running part from 2x and 4x
+       buffers
+     - 13.6%
+     - 75.5%
+     - insertion delay 3.52 ns, matrix SRAM 0.26 ns from its registers
+
+Idle can meet 15% with smaller buffers at the root, but only with a tree that
+the builder balances around them, which none of these runs achieved within
+the clock limits. Idle stays open at 17.1%.
+
+Five codes
+----------
+
+From step 4, full load is 15.22 mW and five codes 11.67 mW, so each code
+costs about 0.36 mW and the load that does not follow the codes is about
+9.9 mW. For 70% that fixed load would have to fall to about 6.5 mW, a further
+third, while the code-dependent units keep their power. The RLS engine does
+the same work at five codes as at fifteen: its two multipliers with their
+operand and product registers draw about 1.9 mW, the matrix SRAM wrapper,
+sequencer and the unnamed logic of the datapath about 2.5 mW more, and its
+clock branches a share of the 3.0 mW of tree at five codes. Fewer products
+or narrower words per update would change the arithmetic that the
+specification fixes, so the model, the cases and the RTL together. That
+change was not made, and five codes stay open at 76.7%.
