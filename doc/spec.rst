@@ -429,14 +429,11 @@ Every register behind a clock gate loads only when its unit or lane has work.
 The clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en``) sit at unit
 and lane level, and their enables come straight from flops, because a gate
 placed early in the tree sees its clock before the registers that launch its
-enable. Inside the RLS engine and the weight unit each register group that
-loads less often than its lane runs has a gate of its own: each row of ``g``
-and ``g'``, each stage of the complex multipliers, the divider, the update
-lane's difference and result stages, and the weight accumulator rows. These
-gates take the free clock, and their enable is the lane's enable flop ANDed
-with the group's write, decoded from flops of the lane. A gate behind the lane
-gate would do the same, but it adds a gate delay to the deepest branch, which
-the tree then adds to every other sink. A flop
+enable. Inside the RLS engine and the weight unit a second level of gates,
+clocked from the lane gate, serves each register group that loads less often
+than its lane runs: each row of ``g`` and ``g'``, each stage of the complex
+multipliers, the divider, the update lane's difference and result stages, and
+the weight accumulator rows. Their enables decode flops of the lane. A flop
 whose gate is closed still draws power when its input changes, so the rows of
 ``g'`` take the lane output through an AND that is open only in the scale
 pass. At least 97% of flops are behind gates. The flops that run free are the

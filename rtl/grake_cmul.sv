@@ -1,8 +1,5 @@
 // Complex multiplier of an X_WIDTH-bit (24 by default) by an 18-bit operand,
 // x * y or conj(x) * y.
-// The valid flags run on the lane clock. The data stages have gates of their
-// own on the free clock, enabled by the lane enable and the stage's valid,
-// so that no register sits behind two gates in series.
 // We form (a + jb)(c + jd) from three real products, ac, bd and (a + b)(c + d),
 // after folding the conjugate into b. Each product is split on the short
 // operand into a low and a high half, registered in the first stage, and the
@@ -12,8 +9,6 @@ module grake_cmul #(
   parameter int TAG_WIDTH = 8
 ) (
   input  logic                 clk,
-  input  logic                 lane_clk,
-  input  logic                 lane_enable,
   input  logic                 rst_n,
   input  logic                 scan_en,
 
@@ -62,7 +57,7 @@ module grake_cmul #(
   logic signed [B_WIDTH-1:0]      operand_ab;
   logic signed [18:0]        operand_cd;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
     end else begin
@@ -74,7 +69,7 @@ module grake_cmul #(
 
   clock_gate u_operand_gate (
     .clk       (clk),
-    .enable    (lane_enable && in_valid),
+    .enable    (in_valid),
     .scan_en   (scan_en),
     .gated_clk (operand_clk)
   );
@@ -113,7 +108,7 @@ module grake_cmul #(
   logic signed [PRODUCT_WIDTH:0]     k_low;
   logic signed [PRODUCT_WIDTH+1:0]   k_high;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
     end else begin
@@ -125,7 +120,7 @@ module grake_cmul #(
 
   clock_gate u_stage_gate (
     .clk       (clk),
-    .enable    (lane_enable && operand_valid),
+    .enable    (operand_valid),
     .scan_en   (scan_en),
     .gated_clk (stage_clk)
   );
@@ -151,7 +146,7 @@ module grake_cmul #(
     imag_sum = (OUT_WIDTH'(k_high) <<< 9) + OUT_WIDTH'(k_low) - (OUT_WIDTH'(ac_high) <<< 9) - OUT_WIDTH'(ac_low) - (OUT_WIDTH'(bd_high) <<< 9) - OUT_WIDTH'(bd_low);
   end
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
@@ -163,7 +158,7 @@ module grake_cmul #(
 
   clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (lane_enable && stage_valid),
+    .enable    (stage_valid),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );

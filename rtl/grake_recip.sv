@@ -4,8 +4,6 @@
 // fits. The quotient is complete, and done pulses, 18 cycles after start.
 module grake_recip (
   input  logic        clk,
-  input  logic        lane_clk,
-  input  logic        lane_enable,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        start,
@@ -25,7 +23,7 @@ module grake_recip (
   assign fits = doubled >= {1'b0, divisor_held};
 
   // Sequence
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       steps_left <= '0;
@@ -49,7 +47,7 @@ module grake_recip (
 
   clock_gate u_step_gate (
     .clk       (clk),
-    .enable    (lane_enable && (start || running)),
+    .enable    (start || running),
     .scan_en   (scan_en),
     .gated_clk (step_clk)
   );

@@ -485,8 +485,8 @@ module grake_rls #(
   logic written_clk;
 
   clock_gate u_written_gate (
-    .clk       (clk),
-    .enable    (control_enable && update_e_valid),
+    .clk       (control_clk),
+    .enable    (update_e_valid),
     .scan_en   (scan_en),
     .gated_clk (written_clk)
   );
@@ -583,11 +583,9 @@ module grake_rls #(
     .X_WIDTH   (24),
     .TAG_WIDTH ($bits(g_tag_type))
   ) u_g_multiplier (
-    .clk         (clk),
-    .lane_clk    (g_lane_clk),
-    .lane_enable (g_lane_enable),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
+    .clk       (g_lane_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (g_in_valid),
     .in_conj   (g_in_conj),
     .in_x_i    (g_in_x_i),
@@ -649,10 +647,9 @@ module grake_rls #(
     end
   end
 
-  // Each register group has its own gate on the free clock, enabled by the
-  // lane enable and the group's write. A row of g or g' takes one value an
-  // update, so the lane clock on them would cost most of the engine's clock
-  // power. Gates in series would add a gate delay to the whole tree.
+  // Each register group has its own gate below the lane gate. A row of g or g'
+  // takes one value an update, so a free lane clock on them would cost most of
+  // the engine's clock power.
   logic               g_write;
   logic               t_write;
   logic               scale_write;
@@ -667,8 +664,8 @@ module grake_rls #(
   assign scale_write = g_out_valid && (g_out_tag.mode == MODE_SCALE);
 
   clock_gate u_accumulator_gate (
-    .clk       (clk),
-    .enable    (g_lane_enable && g_write),
+    .clk       (g_lane_clk),
+    .enable    (g_write),
     .scan_en   (scan_en),
     .gated_clk (accumulator_clk)
   );
@@ -691,8 +688,8 @@ module grake_rls #(
     logic [35:0] scaled_value;
 
     clock_gate u_g_gate (
-      .clk       (clk),
-      .enable    (g_lane_enable && row_ready && (row_index == 4'(r))),
+      .clk       (g_lane_clk),
+      .enable    (row_ready && (row_index == 4'(r))),
       .scan_en   (scan_en),
       .gated_clk (g_clk)
     );
@@ -702,8 +699,8 @@ module grake_rls #(
     end
 
     clock_gate u_scaled_gate (
-      .clk       (clk),
-      .enable    (g_lane_enable && scale_write && (g_out_tag.index == 4'(r))),
+      .clk       (g_lane_clk),
+      .enable    (scale_write && (g_out_tag.index == 4'(r))),
       .scan_en   (scan_en),
       .gated_clk (scaled_clk)
     );
@@ -717,8 +714,8 @@ module grake_rls #(
   end
 
   clock_gate u_row_gate (
-    .clk       (clk),
-    .enable    (g_lane_enable && g_write && g_out_tag.last),
+    .clk       (g_lane_clk),
+    .enable    (g_write && g_out_tag.last),
     .scan_en   (scan_en),
     .gated_clk (row_clk)
   );
@@ -730,8 +727,8 @@ module grake_rls #(
   end
 
   clock_gate u_t_gate (
-    .clk       (clk),
-    .enable    (g_lane_enable && t_write),
+    .clk       (g_lane_clk),
+    .enable    (t_write),
     .scan_en   (scan_en),
     .gated_clk (t_clk)
   );
@@ -760,12 +757,10 @@ module grake_rls #(
   end
 
   grake_recip u_recip (
-    .clk         (clk),
-    .lane_clk    (g_lane_clk),
-    .lane_enable (g_lane_enable),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .start       (t_done),
+    .clk      (g_lane_clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .start    (t_done),
     .divisor  (alpha),
     .done     (recip_done),
     .quotient (quotient)
@@ -810,11 +805,9 @@ module grake_rls #(
     .X_WIDTH   (18),
     .TAG_WIDTH ($bits(update_tag_type))
   ) u_update_multiplier (
-    .clk         (clk),
-    .lane_clk    (update_lane_clk),
-    .lane_enable (update_lane_enable),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
+    .clk       (update_lane_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (update_in_valid),
     .in_conj   (1'b1),
     .in_x_i    (g_selected_column[35:18]),
@@ -847,8 +840,8 @@ module grake_rls #(
   logic difference_clk;
 
   clock_gate u_difference_gate (
-    .clk       (clk),
-    .enable    (update_lane_enable && update_out_valid),
+    .clk       (update_lane_clk),
+    .enable    (update_out_valid),
     .scan_en   (scan_en),
     .gated_clk (difference_clk)
   );
@@ -928,8 +921,8 @@ module grake_rls #(
   logic divided_clk;
 
   clock_gate u_divided_gate (
-    .clk       (clk),
-    .enable    (update_lane_enable && update_d_valid),
+    .clk       (update_lane_clk),
+    .enable    (update_d_valid),
     .scan_en   (scan_en),
     .gated_clk (divided_clk)
   );

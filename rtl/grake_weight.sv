@@ -198,8 +198,8 @@ module grake_weight #(
   logic hold_clk;
 
   clock_gate u_hold_gate (
-    .clk       (clk),
-    .enable    (lane_enable && pw_valid && (state == ACTIVE)),
+    .clk       (lane_clk),
+    .enable    (pw_valid && (state == ACTIVE)),
     .scan_en   (scan_en),
     .gated_clk (hold_clk)
   );
@@ -232,11 +232,9 @@ module grake_weight #(
     .X_WIDTH   (24),
     .TAG_WIDTH (4)
   ) u_multiplier (
-    .clk         (clk),
-    .lane_clk    (lane_clk),
-    .lane_enable (lane_enable),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
+    .clk       (lane_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (hold_first || hold_second),
     .in_conj   (hold_second),
     .in_x_i    (hold_data[47:24]),
@@ -291,8 +289,8 @@ module grake_weight #(
     logic [45:0] accumulator_q_q;
 
     clock_gate u_accumulator_gate (
-      .clk       (clk),
-      .enable    (lane_enable && out_valid && (out_target == 4'(r))),
+      .clk       (lane_clk),
+      .enable    (out_valid && (out_target == 4'(r))),
       .scan_en   (scan_en),
       .gated_clk (accumulator_clk)
     );
@@ -310,8 +308,8 @@ module grake_weight #(
   logic set_clk;
 
   clock_gate u_set_gate (
-    .clk       (clk),
-    .enable    (lane_enable && commit),
+    .clk       (lane_clk),
+    .enable    (commit),
     .scan_en   (scan_en),
     .gated_clk (set_clk)
   );
