@@ -433,7 +433,9 @@ enable. Inside the RLS engine and the weight unit a second level of gates,
 clocked from the lane gate, serves each register group that loads less often
 than its lane runs: each row of ``g`` and ``g'``, each stage of the complex
 multipliers, the divider, the update lane's difference and result stages, and
-the weight accumulator rows. Their enables decode flops of the lane. A flop
+the weight accumulator rows. Their enables decode flops of the lane. The
+second gate adds its delay to the RLS branches, which the tree can afford
+because the first-level gates stand at its root (section `Clock tree`_). A flop
 whose gate is closed still draws power when its input changes, so the rows of
 ``g'`` take the lane output through an AND that is open only in the scale
 pass. At least 97% of flops are behind gates. The flops that run free are the
@@ -479,6 +481,15 @@ Insertion delay is at most 2.7 ns and skew at most 0.6 ns over all sinks, SRAM
 clock pins included. The SRAM clock pins are balanced with the registers
 around them within 0.1 ns, since the gated and free branches alone can take
 0.3 ns of the skew budget.
+
+Every clock gate on ``clk`` and every free-running flop is placed at the
+centroid of the clock sinks before the tree is built. The part of the tree
+that runs in every cycle then ends a short way from the trunk, and the long
+branches out to the units lie behind the gates, where they toggle only while
+their unit works. This is what keeps idle power low: with the gates beside
+their registers, the always-running tree spanned the block and drew about
+half of idle power. The enables of these gates cross the block from their
+units, which their budget of most of a cycle allows.
 
 Power grid
 ----------
