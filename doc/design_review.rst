@@ -177,3 +177,14 @@ cases in ``tests/cases/``.
        predicts only a stall that ends after the FIFO has filled, so the
        free-running case of the finding (no stall, the write a few cycles
        behind the row start) has no directed run.
+   * - S7
+     - A slot of the same parity that opens after its window's final close
+       and writes a row that the window had not written. By the
+       specification the row's record then holds that slot's codes. In a
+       directed run made outside the bench while probing a surviving
+       mutant, the combiner sent all 15 codes of such a row, with the code
+       set that window ``n - 2`` had left in the record.
+     - medium
+     - None yet. The reference model refuses such a stream, so neither the
+       expected output nor the fix is settled.
+     - no bench run; open (``signoff/pending``, ``late_slot_record``)
