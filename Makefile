@@ -325,8 +325,15 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)
 ROUTED_CHECKS := CHECK_NETLIST=$(RESULTS)/final.v CHECK_DEF=$(RESULTS)/final.def \
                  CHECK_SPEF=$(RESULTS)/12_eco_after.spef
 
+# Supply feed points of the IR-drop check, where the assumed chip grid crosses the routed TopMetal1 straps
+.PHONY: sources
+sources: signoff/$(DESIGN).sources.toml
+
+signoff/$(DESIGN).sources.toml: $(RESULTS)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< --out $@
+
 .PHONY: signoff
-signoff: gds views
+signoff: gds views sources
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) clock-report || status=1; \
