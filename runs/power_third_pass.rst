@@ -3,9 +3,9 @@ Power work of the third pass
 
 The power split of the second pass (``power_split.rst``) put most of the
 five-code load on the RLS register groups and their clock tree, and most of
-idle on the part of the tree that runs in every cycle. We made three RTL
-changes and two changes to the clock-tree stage, and measured each on a
-complete layout run. Every figure below is ``make power`` on the routed
+idle on the part of the tree that runs in every cycle. We made RTL changes and
+two changes to the clock-tree stage, and measured each on a complete layout
+run. Every figure below is ``make power`` on the routed
 netlist with the extracted SPEF, at typical, with the activity of the bench's
 ``workload``, ``five_codes`` and ``idle`` runs, and with every pin annotated.
 The SRAMs are left out, as the specification asks.
@@ -43,9 +43,14 @@ The SRAMs are left out, as the specification asks.
      - 76.7%
      - 17.1%
      - 2.00 to 2.27
+   * - 5. group gates back behind their lane gates (bec265e)
+     - 14.962
+     - 76.3%
+     - **14.5%**
+     - 2.10 to 2.40
 
-Step 4 is the layout that went to the whole sign-off run (``README.rst`` in
-this folder, run 6).
+Step 5 is the RTL freeze and the layout of the whole sign-off run
+(``README.rst`` in this folder, run 6).
 
 RTL changes
 -----------
@@ -70,7 +75,11 @@ pass. The block lost 1,004 registers.
 Step 2 also put every RLS register behind two gates in series, and the tree
 builder balanced all sinks to that depth, so the routed insertion delay
 reached 2.87 ns at slow, over the 2.7 ns limit. Step 3 moves the group gates
-onto the free clock, with the lane enable ANDed into their enables.
+onto the free clock, with the lane enable ANDed into their enables. That put
+about 50 more gates on the always-running tree. Once the clock-tree stage
+gathered the first-level gates at the root (steps 3 and 4), the second gate
+level cost only 0.13 ns of insertion delay, so step 5 puts the group gates
+back behind their lane gates. The RTL of step 5 equals that of step 2.
 
 Clock tree
 ----------
@@ -88,7 +97,7 @@ of idle's 2.6 mW, most of it in the 16x buffers that drive the clusters of
 gates at the root. The SRAM clock pins stay within 0.06 ns of their
 registers.
 
-Attempts that were not kept:
+Attempts on step 4 that were not kept:
 
 .. list-table::
    :header-rows: 1
@@ -129,21 +138,72 @@ Attempts that were not kept:
      - 75.5%
      - insertion delay 3.52 ns, matrix SRAM 0.26 ns from its registers
 
-Idle can meet 15% with smaller buffers at the root, but only with a tree that
-the builder balances around them, which none of these runs achieved within
-the clock limits. Idle stays open at 17.1%.
+Smaller buffers at the root met 15% for idle, but none of these runs kept
+the clock limits. Step 5 meets it instead by taking the group gates off the
+always-running tree.
 
 Five codes
 ----------
 
-From step 4, full load is 15.22 mW and five codes 11.67 mW, so each code
-costs about 0.36 mW and the load that does not follow the codes is about
-9.9 mW. For 70% that fixed load would have to fall to about 6.5 mW, a further
-third, while the code-dependent units keep their power. The RLS engine does
-the same work at five codes as at fifteen: its two multipliers with their
-operand and product registers draw about 1.9 mW, the matrix SRAM wrapper,
-sequencer and the unnamed logic of the datapath about 2.5 mW more, and its
-clock branches a share of the 3.0 mW of tree at five codes. Fewer products
-or narrower words per update would change the arithmetic that the
-specification fixes, so the model, the cases and the RTL together. That
-change was not made, and five codes stay open at 76.7%.
+From step 5, full load is 14.96 mW and five codes 11.42 mW, so each code
+costs about 0.35 mW and the load that does not follow the codes is about
+9.7 mW. For 70% that fixed load would have to fall to about 6.4 mW, a further
+third, while the code-dependent units keep their power. A split of the
+routed step 5 by instance name (mW at five codes, with the SRAMs) shows where
+that load sits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Full load
+     - Five codes
+     - Idle
+   * - clock tree buffers
+     - 3.26
+     - 2.52
+     - 0.88
+   * - logic without a register name (mostly datapath)
+     - 2.60
+     - 2.12
+     - 0.02
+   * - RLS g and update multipliers
+     - 1.92
+     - 1.92
+     - 0.11
+   * - RLS other registers
+     - 1.42
+     - 1.43
+     - 0.10
+   * - matrix SRAM with its wrapper
+     - 1.37
+     - 1.37
+     - 0.03
+   * - repair and port buffers of the layout
+     - 1.47
+     - 1.04
+     - 0.15
+   * - input unit
+     - 1.43
+     - 0.61
+     - 0.19
+   * - combiner
+     - 1.26
+     - 0.44
+     - 0.01
+   * - history banks
+     - 0.72
+     - 0.23
+     - 0.00
+   * - weight unit, clock gates, estimator and the rest
+     - 0.63
+     - 0.59
+     - 0.48
+
+The RLS engine's own registers and multipliers draw 3.3 mW at either load,
+and most of the unnamed logic and a share of the tree are its datapath and
+its clock. The instance sums come to 16.06 mW at full load, against 16.24 mW
+in the check's own total. Fewer products or narrower words per update would
+change the arithmetic that the specification fixes, and with it the model,
+the cases and the RTL. That change was not made, and five codes stay open at
+76.3%.
