@@ -8,8 +8,8 @@ the routed database of the first full pass (``runs/first_full_pass.rst``).
 Outline and pins
 ----------------
 
-The block is 2369.76 um wide and 1477.98 um high (3.50 mm2), a rectangle of
-1.603:1. Its LEF abstract is ``grake.lef`` from ``make views``.
+The block is 2261.28 um wide and 1409.94 um high (3.19 mm2), a rectangle of
+1.604:1. Its LEF abstract is ``grake.lef`` from ``make views``.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,7 @@ The block is 2369.76 um wide and 1477.98 um high (3.50 mm2), a rectangle of
    * - Interface
      - Edge
    * - ``clk``
-     - south edge, about 830 um from the south-west corner, in the channel
+     - south edge, about 816 um from the south-west corner, in the channel
        between the history bank stack and the matrix SRAM
    * - finger stream (``fin_*``)
      - north edge, west half
@@ -54,7 +54,7 @@ Clocks
 ------
 
 ``clk`` (138.24 MHz) and ``clk_cfg`` (30.72 MHz) are asynchronous to each
-other. The core tree's insertion delay is about 2.3 ns at the slow corner,
+other. The core tree's insertion delay is 2.1 to 2.4 ns at the slow corner,
 against the specification's 2.7 ns ceiling; the Liberty models include it.
 In shift mode both clocks come from the tester at 40 ns and are taken as one
 source.

@@ -62,6 +62,23 @@ the cell and macro area after the last stage.
      - 0
      - 2,122,268
 
+   * - 6. Third pass: RTL power changes frozen at commit bec265e, gates and free flops at the tree's root
+     - GDS, whole sign-off run, recorded
+     - +0.529
+     - 0
+     - +0.087
+     - 82
+     - 0
+     - 1,948,793
+
+Run 6 is the third pass, on the frozen RTL. Its whole sign-off run gave
+SIGNOFF PASS with 29 checks passed and the figures recorded in
+``signoff.csv`` (excerpt in ``signoff_pass3.txt``). The power work that led
+to it is in ``power_third_pass.rst``. A whole run before it, on the layout of
+commit c500d95, failed only the IR-drop check, because the hand-written feed
+points belonged to the second pass's larger die. The feed points are now
+generated from the routed DEF (``make sources``).
+
 Run 5 is the second pass. Its whole sign-off run passed every check but
 ``record``, which failed only on a pending row left from run 4; the figures
 were then recorded in ``signoff.csv`` (excerpt in ``signoff_pass2.txt``).
