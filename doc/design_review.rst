@@ -34,19 +34,20 @@ cases in ``tests/cases/``.
      - Three-product multipliers, lanes no wider than the model needs,
        operand registers that load only when a lane works, every lane gated.
        The ratio is estimated from the placed netlist and the RLS structure
-       revisited there.
+       revisited there (see S3).
      - ``make power`` on the routed netlist with the ``workload``,
-       ``five_codes`` and ``idle`` runs: 84.8%, open
-       (``runs/power_estimate.rst``)
+       ``five_codes`` and ``idle`` runs: 76.3% on the third pass, open
+       (``runs/power_third_pass.rst``)
    * - R3
      - With 85% of flops gated about 900 free flops draw about 3.7 mW in
        every load, so idle is 30 to 43% of full load against 15%.
      - high
      - At least 97% of flops behind gates. Only synchronizers, reset
        synchronizers, the beat-valid stage and the slot timer run free.
-     - ``make gated-share``: 99.70% of flops gated; ``make power``: idle
-       at 19.8%, open, because the ungated part of the clock tree draws
-       about 2.4 mW
+       The gates and the free flops stand at the root of the clock tree,
+       so the part of the tree that runs in every cycle stays short.
+     - ``make gated-share``: 99.68% of flops gated; ``make power``: idle
+       at 14.5% on the routed third pass (``runs/power_third_pass.rst``)
    * - R4
      - SRAM clock pins 0.5 ns ahead of their neighbours leave 0.1 ns for all
        other skew, and gated and free branches take about 0.3 ns, so the
@@ -136,9 +137,13 @@ cases in ``tests/cases/``.
        against a limit of 70%, and isolation of idle lanes saves little
        because the RLS lanes work alike at both loads.
      - high
-     - None yet. The ratio is measured on the placed netlist with the
-       bench's activity before the RLS structure or word widths change.
-     - ``make power``: 84.8% on the routed netlist; open
+     - Clock gates of their own for the RLS register groups, a g pass
+       that reads the matrix row by row into one accumulator, and the
+       clock gates gathered at the root of the tree. The update arithmetic
+       is unchanged, so the RLS engine still does the same work at both
+       loads.
+     - ``make power`` on the routed third pass: 76.3%, from 84.7% on the
+       second (``runs/power_third_pass.rst``); open
    * - S4
      - A marker in every window makes 241 beats of a 240-symbol window. At
        exactly 15 symbols every 576 cycles the combiner falls 38.4 cycles
