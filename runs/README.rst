@@ -79,6 +79,13 @@ commit c500d95, failed only the IR-drop check, because the hand-written feed
 points belonged to the second pass's larger die. The feed points are now
 generated from the routed DEF (``make sources``).
 
+A trial on the flow of run 6 put the ``clk`` pin at the south-west corner
+(x = 13.9 um), as the plan asks, in place of the channel east of the bank
+stack. The trunk then runs about 800 um further before it turns north, and
+the routed insertion delay reached 2.77 ns at the slow corner, over the
+2.7 ns limit, with idle at 15.2% of full load. The pin stays in the channel,
+and the item stays open in ``signoff/pending``.
+
 Run 5 is the second pass. Its whole sign-off run passed every check but
 ``record``, which failed only on a pending row left from run 4; the figures
 were then recorded in ``signoff.csv`` (excerpt in ``signoff_pass2.txt``).
