@@ -81,7 +81,7 @@ generated from the routed DEF (``make sources``).
 
 A trial on the flow of run 6 put the ``clk`` pin at the south-west corner
 (x = 13.9 um), as the plan asks, in place of the channel east of the bank
-stack. The trunk then runs about 800 um further before it turns north, and
+stack. The pin is then about 800 um further from the root of the tree, and
 the routed insertion delay reached 2.77 ns at the slow corner, over the
 2.7 ns limit, with idle at 15.2% of full load. The pin stays in the channel,
 and the item stays open in ``signoff/pending``.
