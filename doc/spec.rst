@@ -460,7 +460,7 @@ utilization (cells and macros over the core) from the first synthesis.
   east end of the north edge.
 - The history banks stand in the west, stacked upward from the south edge as
   three facing pairs: one bank R0 over one MX, pins facing a shared channel of
-  capture registers and write drivers. Macros stay R0 or MX, because their
+  capture registers and write drivers, 80 um high. Macros stay R0 or MX, because their
   supply pins run upright on Metal4.
 - The input unit and estimator sit in the north-west, under the finger pins.
 - The matrix SRAM sits on the south edge east of the banks, MX, pins up, with

@@ -17,7 +17,9 @@ BANK_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 MATRIX_MASTER = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 BANK_COUNT = 6
 MACRO_HALO = 5.0
-PAIR_CHANNEL = 50.0
+# The channel between facing banks holds their capture and write registers. At 50 um global routing
+# overflowed by 142 tracks at the channels' east mouths; 80 um routes without overflow.
+PAIR_CHANNEL = 80.0
 PAIR_GAP = 2 * MACRO_HALO
 STACK_TO_MATRIX = 40.0
 
