@@ -36,7 +36,7 @@ cases in ``tests/cases/``.
        The ratio is estimated from the placed netlist and the RLS structure
        revisited there (see S3).
      - ``make power`` on the routed netlist with the ``workload``,
-       ``five_codes`` and ``idle`` runs: 76.3% on the third pass, open
+       ``five_codes`` and ``idle`` runs: 76.4% on the third pass, open
        (``runs/power_third_pass.rst``)
    * - R3
      - With 85% of flops gated about 900 free flops draw about 3.7 mW in
@@ -47,7 +47,7 @@ cases in ``tests/cases/``.
        The gates and the free flops stand at the root of the clock tree,
        so the part of the tree that runs in every cycle stays short.
      - ``make gated-share``: 99.68% of flops gated; ``make power``: idle
-       at 14.5% on the routed third pass (``runs/power_third_pass.rst``)
+       at 14.9% on the routed third pass (``runs/power_third_pass.rst``)
    * - R4
      - SRAM clock pins 0.5 ns ahead of their neighbours leave 0.1 ns for all
        other skew, and gated and free branches take about 0.3 ns, so the
@@ -142,7 +142,7 @@ cases in ``tests/cases/``.
        clock gates gathered at the root of the tree. The update arithmetic
        is unchanged, so the RLS engine still does the same work at both
        loads.
-     - ``make power`` on the routed third pass: 76.3%, from 84.7% on the
+     - ``make power`` on the routed third pass: 76.4%, from 84.7% on the
        second (``runs/power_third_pass.rst``); open
    * - S4
      - A marker in every window makes 241 beats of a 240-symbol window. At

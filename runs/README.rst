@@ -63,18 +63,27 @@ the cell and macro area after the last stage.
      - 2,122,268
 
    * - 6. Third pass: RTL power changes frozen at commit bec265e, gates and free flops at the tree's root
-     - GDS, whole sign-off run, recorded
+     - GDS, whole sign-off run
      - +0.529
      - 0
      - +0.087
-     - 82
+     - 142
      - 0
      - 1,948,793
+   * - 7. As 6, with 80 um channels between facing banks (commit 1d2aefc)
+     - GDS, whole sign-off run, recorded
+     - +0.466
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 1,962,978
 
-Run 6 is the third pass, on the frozen RTL. Its whole sign-off run gave
-SIGNOFF PASS with 29 checks passed and the figures recorded in
+Runs 6 and 7 are the third pass, on the frozen RTL. Both whole sign-off runs
+gave SIGNOFF PASS with 29 checks passed. Run 7 only widens the bank channels,
+which removed the global-route overflow, and its figures are recorded in
 ``signoff.csv`` (excerpt in ``signoff_pass3.txt``). The power work that led
-to it is in ``power_third_pass.rst``. A whole run before it, on the layout of
+to run 6 is in ``power_third_pass.rst``. A whole run before it, on the layout of
 commit c500d95, failed only the IR-drop check, because the hand-written feed
 points belonged to the second pass's larger die. The feed points are now
 generated from the routed DEF (``make sources``).

@@ -49,8 +49,10 @@ The SRAMs are left out, as the specification asks.
      - **14.5%**
      - 2.10 to 2.40
 
-Step 5 is the RTL freeze and the layout of the whole sign-off run
-(``README.rst`` in this folder, run 6).
+Step 5 is the RTL freeze (``README.rst`` in this folder, run 6). The last
+layout of the pass (run 7) only widens the channels between facing banks
+from 50 to 80 um, and measures 14.984 mW at full load, 76.4% at five codes
+and 14.9% at idle. Its insertion delay is 2.17 to 2.46 ns at slow.
 
 RTL changes
 -----------
@@ -206,4 +208,4 @@ its clock. The instance sums come to 16.06 mW at full load, against 16.24 mW
 in the check's own total. Fewer products or narrower words per update would
 change the arithmetic that the specification fixes, and with it the model,
 the cases and the RTL. That change was not made, and five codes stay open at
-76.3%.
+76.3% (76.4% on the last layout of the pass).
