@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 31,000 cells at six delays; this is the ceiling
+# planned size at six delays
 cells = 62000
 
 [limits]
@@ -69,3 +69,8 @@ max = 9216
 [[goal]]
 figure = "bench_symbols_per_slot"
 min = 15
+
+# outline fixed at RTL freeze: 2261.28 x 1409.94 um, from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3188300
