@@ -43,6 +43,17 @@ the finger bank sends, for each delay, one beat for each enabled data code and
 one CPICH piece. A beat carries both antennas of one delay. At full load this
 is 6 x 16 = 96 beats a slot, one every six cycles on average.
 
+The planned size at six delays is about 62,500 cells (62,537 at the RTL
+freeze, commit bec265e), not the first estimate of 31,000. That estimate
+left out most of what does not follow the delay count: the three 24 x 18
+complex multipliers of the RLS and weight lanes with their accumulators, the
+RLS operand and result vectors with the selection logic in front of the
+lanes, the estimator's four vectors of 2D complex 18-bit values, and the
+window record's codes, delay masks and window counts for 32 rows. Four
+delays would save only about 13% of the cells and would drop two of the
+seven SRAMs, so six are kept. The cell count after each later RTL change is
+entered in the run table.
+
 Number formats
 --------------
 
