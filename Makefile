@@ -303,20 +303,46 @@ $(POWER)/%.pins.saif: $(CHECK_NETLIST) $(CHECK_DEF) $(RTL_SOURCES) tb/grake_tb.s
 	python3 scripts/saif_pins.py $(POWER)/$*.saif --def $(CHECK_DEF) --scope grake --out $@
 
 # Hand-off views
-# GDS, netlist, LEF abstract, a Liberty model for each corner, SPEF and SDC of the routed block.
+# GDS, netlist, LEF abstract, a Liberty model for each corner, SPEF and the SDC of each mode of the routed
+# block. The typical session extracts the SPEF that the others read, so it runs first. The manifest names the
+# commit and the hash of every view, so that figures read from the views can be traced to their layout.
 VIEWS := $(RESULTS)/views
-VIEW_CORNERS := slow typ fast
+VIEW_CORNERS := typ slow fast
+VIEW_MODES := func shift
+VIEW_FILES := grake.gds grake.v grake.lef grake.spef $(foreach corner,$(VIEW_CORNERS),grake_$(corner).lib) \
+              $(foreach mode,$(VIEW_MODES),grake_$(mode).sdc)
 
-.PHONY: views
+.PHONY: views views-check
 
-views: $(RESULTS)/final.gds $(RESULTS)/final.odb flow/views.tcl
+views: $(RESULTS)/final.gds $(RESULTS)/final.odb $(RESULTS)/final.v flow/views.tcl $(CONSTRAINTS)
+	rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEWS)) $(RUN_STAGE) views_$$corner $(LOGS) $(PNR_COMMAND) flow/views.tcl || exit 1; \
 	done
+	for mode in $(VIEW_MODES); do \
+	    VIEW_CORNER=typ VIEW_MODE=$$mode VIEW_DIR=$(abspath $(VIEWS)) $(RUN_STAGE) views_$$mode $(LOGS) $(PNR_COMMAND) flow/views.tcl || exit 1; \
+	done
 	cp $(RESULTS)/final.gds $(VIEWS)/grake.gds
 	cp $(RESULTS)/final.v $(VIEWS)/grake.v
-	ls -l $(VIEWS)
+	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . 2>/dev/null || echo ' with uncommitted changes')"; \
+	  echo "made $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  cd $(VIEWS) && sha256sum $(VIEW_FILES); } > $(VIEWS)/manifest.txt
+	cat $(VIEWS)/manifest.txt
+
+# Reads the views as the modem top would and holds them to the layout, the pin plan and the port budgets
+VIEW_CLOCK_CORNER ?= 50
+views-check:
+	for reading in cell netlist; do \
+	    VIEW_READ=$$reading VIEW_DIR=$(abspath $(VIEWS)) openroad -exit -no_splash -threads $(CHECK_THREADS) \
+	        scripts/read_views.tcl > $(LOGS)/views_read_$$reading.log 2>&1 || echo "exit status $$?" >> $(LOGS)/views_read_$$reading.log; \
+	done
+	python3 scripts/check_views.py --views $(VIEWS) --def $(RESULTS)/final.def \
+	    --config signoff/$(DESIGN).toml --limits signoff/$(DESIGN).limits.toml \
+	    --clock-corner $(VIEW_CLOCK_CORNER) \
+	    --read-log $(LOGS)/views_read_cell.log --read-log $(LOGS)/views_read_netlist.log \
+	    > $(LOGS)/views_check.log 2>&1; \
+	    status=$$?; cat $(LOGS)/views_check.log; exit $$status
 
 # Sign-off
 # Everything from the RTL to the GDS and the hand-off views, the sign-off command, and the project's own

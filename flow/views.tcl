@@ -1,10 +1,9 @@
-# Hand-off views of the routed block at one corner: LEF abstract, Liberty timing model, SPEF and SDC.
-# Each corner runs in a session of its own, because with several corners loaded the fast model took the
-# slow corner's clock-to-output.
+# Hand-off views of the routed block, one session for each corner and each mode
 source [file join [file dirname [info script]] settings.tcl]
 
-set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
+set corner $::env(VIEW_CORNER)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
 set corner_names {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
     typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
@@ -19,11 +18,44 @@ read_liberty $platform/lib/$cells.lib
 foreach master $macro_masters { read_liberty $platform/lib/${master}_$macros.lib }
 read_db $results/final.odb
 
-# Constraints without drivers
-# The top drives the ports, so the model leaves the driving cell out; it would be counted into every arc.
+# Parasitics
+# The typical session extracts once and writes the hand-off SPEF. The other sessions read it back, so every
+# view rests on the same extraction.
+set spef $views/grake.spef
+if {$corner eq "typ" && $mode eq ""} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    write_spef $spef
+}
+
+# Constraints of one mode
+# A mode's SDC is written as the block reads it, with its drivers and loads, but with the driving cell named
+# without a library, so that the top can read it at any corner.
+if {$mode ne ""} {
+    set ::clock_tree_built 1
+    read_sdc [file join [file dirname $::env(SDC_FILE)] $mode.sdc]
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+    write_sdc $views/grake_$mode.sdc.raw
+    set raw [open $views/grake_$mode.sdc.raw]
+    set out [open $views/grake_$mode.sdc w]
+    foreach line [split [read $raw] "\n"] {
+        if {[string match "set_driving_cell*" $line]} {
+            regsub {\s-library\s+\S+} $line "" line
+        }
+        puts $out $line
+    }
+    close $raw
+    close $out
+    file delete $views/grake_$mode.sdc.raw
+    exit
+}
+
+# Timing model
+# The model's constraints leave out every set_driving_cell line. A driving cell is counted into every arc of
+# the model, the clock port's too, and the top adds its own driver on top of that.
 set source_sdc [open $::env(SDC_FILE)]
-set model_sdc_path $views/grake_model.sdc
-set model_sdc [open $model_sdc_path w]
+set model_sdc [open $views/grake_model_$corner.sdc w]
 foreach line [split [read $source_sdc] "\n"] {
     if {[string match "set_driving_cell*" [string trim $line]]} continue
     puts $model_sdc $line
@@ -31,21 +63,14 @@ foreach line [split [read $source_sdc] "\n"] {
 close $source_sdc
 close $model_sdc
 set ::clock_tree_built 1
-read_sdc $model_sdc_path
+read_sdc $views/grake_model_$corner.sdc
 set_propagated_clock [all_clocks]
-
-# Parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-set spef $views/extracted_$corner.spef
-write_spef $spef
 read_spef $spef
-if {$corner eq "typ"} {
-    file rename -force $spef $views/grake.spef
-    write_abstract_lef $views/grake.lef
-    write_sdc $views/grake.sdc
-} else {
-    file delete $spef
-}
-
 write_timing_model -library_name grake_$corner $views/grake_$corner.lib
+
+# Abstract
+# Every layer that the block uses is blocked over the whole outline, so the top routes over it only on
+# TopMetal2.
+if {$corner eq "typ"} {
+    write_abstract_lef -bloat_occupied_layers $views/grake.lef
+}
