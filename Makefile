@@ -279,13 +279,25 @@ scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	python3 scripts/scan_lengths.py $(CHECK_CHAINS) > $(CHECKS)/scan_lengths.txt
 	$(call simulate,scan_shift,scan_shift,$(CHECK_NETLIST) $(CHECK_MODELS) $$(cat $(CHECKS)/scan_lengths.txt))
 
-# Power: the RTL run finds where the window starts, the netlist run records the activity from there
-power: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).pins.saif)
+# Power: the RTL run finds where the window starts, the netlist run records the activity from there.
+# The split by unit and kind is written even when a ratio misses its limit. On the routed design (CHECK_SPEF
+# given) it goes to doc/power_figures.rst, which the power report includes, else into the build folder.
+POWER_FIGURES ?= $(if $(CHECK_SPEF),doc/power_figures.rst,$(POWER)/power_figures.rst)
+
+power: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).pins.saif) scripts/power.tcl scripts/power_split.py
+	rm -f $(POWER)/summary.tsv $(POWER)/*.instances.tsv $(POWER)/gated_share.log
+	status=0; \
 	POWER_DEF=$(abspath $(CHECK_DEF)) POWER_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF))) POWER_DIR=$(abspath $(POWER)) POWER_SCOPE=grake \
 	POWER_RUNS="$(POWER_RUNS)" POWER_LIMITS="$(POWER_LIMITS)" POWER_MIN_ANNOTATED=95 \
-	    openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/power.tcl > $(POWER)/power.log 2>&1 \
-	    || { grep -v INFO $(POWER)/power.log | tail -n 30; exit 1; }
-	@grep '^power: ' $(POWER)/power.log
+	    openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/power.tcl > $(POWER)/power.log 2>&1 || status=1; \
+	grep '^power: ' $(POWER)/power.log || { grep -v INFO $(POWER)/power.log | tail -n 30; exit 1; }; \
+	python3 scripts/gated_share.py $(CHECK_NETLIST) $(addprefix --liberty ,$(TYPICAL_LIBS)) --limit $(GATED_SHARE_LIMIT) \
+	    > $(POWER)/gated_share.log 2>&1 || status=1; \
+	grep -E '^gated_share: (PASS|FAIL|[0-9])' $(POWER)/gated_share.log; \
+	python3 scripts/power_split.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	    $(addprefix --liberty ,$(TYPICAL_LIBS)) --power-dir $(POWER) --runs "$(POWER_RUNS)" --limits "$(POWER_LIMITS)" \
+	    --gated-share $(POWER)/gated_share.log --out $(POWER_FIGURES) || status=1; \
+	exit $$status
 
 $(POWER)/%.pins.saif: $(CHECK_NETLIST) $(CHECK_DEF) $(RTL_SOURCES) tb/grake_tb.sv tests/power_window.sv \
                       tests/cases/%/program.hex scripts/saif_pins.py tools/sim.mk

@@ -28,6 +28,8 @@ puts "power: $::env(POWER_DEF), wires from $wires"
 # Every pin gets its activity from the run's SAIF, so nothing is left over from the run before.
 # The SRAMs are left out by taking the Macro group off the total.
 set failures 0
+set summary [open $::env(POWER_DIR)/summary.tsv w]
+puts $summary "run\tcells_mw\ttotal_mw\tsrams_mw\tannotated_pct"
 foreach run $runs {
     read_saif -scope $::env(POWER_SCOPE) $::env(POWER_DIR)/$run.pins.saif
 
@@ -46,11 +48,27 @@ foreach run $runs {
     set power($run) $cells
     puts [format "power: %s standard cells %.3f mW (total %.3f mW, SRAMs %.3f mW), %.1f%% of pins annotated" \
               $run [expr {$cells * 1e3}] [expr {$total * 1e3}] [expr {$macro * 1e3}] $share]
+    puts $summary [format "%s\t%.6f\t%.6f\t%.6f\t%.2f" $run [expr {$cells * 1e3}] [expr {$total * 1e3}] \
+                       [expr {$macro * 1e3}] $share]
+
+    # Instance power, for the split by unit and kind
+    set instances [open $::env(POWER_DIR)/$run.instances.tsv w]
+    foreach inst [get_cells *] {
+        lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage inst_total
+        if {$inst_total == 0.0} continue
+        puts $instances [format "%s\t%s\t%.6e\t%.6e\t%.6e\t%.6e" [get_full_name $inst] [get_property $inst ref_name] \
+                             [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] \
+                             [expr {$inst_total * 1e3}]]
+    }
+    close $instances
+
     if {$share < $::env(POWER_MIN_ANNOTATED)} {
         puts "power: FAIL $run: only $share% of pins have activity"
         incr failures
     }
 }
+
+close $summary
 
 # Ratios to full load
 foreach {run limit} $::env(POWER_LIMITS) {
