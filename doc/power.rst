@@ -1,0 +1,164 @@
+Burin-GRAKE power
+=================
+
+Most of ``grake`` works in bursts. The RLS engine runs one update a slot or
+one a window, the combiner runs only while it has symbols to send, and the
+input unit and estimator see one beat every few cycles. The block therefore
+saves power in two ways. Almost every flop sits behind a clock gate that
+opens only while its unit or lane has work, and the operands of every
+multiplier are held still while the lane is idle, so that its logic does not
+toggle.
+
+The specification sets two limits on standard-cell power, measured on the
+routed netlist at the typical corner with the activity of the bench: idle
+(no data codes, one update a window) may draw at most 15% of full load, and
+five codes at most 70%. This document gives the measured figures, where the
+power goes, and how the figures are made.
+
+Results
+-------
+
+The tables below are ``doc/power_figures.rst``, which ``make power`` writes
+on the routed design. Its first paragraph names the commit, the time of the
+run and the hashes of the netlist, DEF and SPEF that were read. The figures
+quoted in the text of this document are from that run (commit 7f1730d, the
+layout of run 7 in ``runs/README.rst``, whose DEF the whole sign-off run also
+read).
+
+.. include:: power_figures.rst
+
+Idle meets its limit at 14.9%. Five codes miss theirs at 76.4%, which is the
+block's one open power item (``signoff/pending``, ``power_five_codes``).
+
+Where the power goes
+--------------------
+
+The RLS engine draws 7.7 mW at full load and the same at five codes, because
+it runs one update a slot whatever the number of codes. It is half of full
+load, and with the free-running clock tree it is most of the five-code load.
+Only the combiner, the input unit and the history banks follow the code
+count, and together they carry about 6.2 mW at full load. For the five-code
+ratio to reach 70%, the fixed load would have to fall by about a third, which
+needs a change of the update arithmetic that the specification fixes
+(``runs/power_third_pass.rst``).
+
+At idle the largest parts are the free-running clock tree (0.75 mW, the same
+at every load), the registers (0.75 mW, mostly in the RLS engine, the weight unit and the
+input unit, which still takes a CPICH piece from every delay in every slot)
+and the weight unit as a whole (0.43 mW), which computes one weight set a
+window at any load.
+
+The kinds are found from the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - free-running clock tree
+     - buffers and inverters between the ``clk`` or ``clk_cfg`` pin and the
+       first clock gates, the ``clk_cfg`` delay chain included
+   * - gated clock branches
+     - buffers and inverters behind a clock gate
+   * - clock gates
+     - every ``sg13g2_slgcp_1``
+   * - registers
+     - flops and the lockup latch
+   * - repair buffers
+     - buffers that layout added for timing, hold, slew, fanout and the ports
+   * - scan enable tree
+     - the buffer tree of ``scan_en``, constant in functional mode
+   * - combinational
+     - every other cell
+
+A cell whose name comes from the RTL belongs to that unit. A cell without such
+a name (most logic, the clock and repair buffers) goes to the unit that takes
+the larger part of its fan-out, followed through other unnamed cells to the
+first named ones. Where no unit takes half, the cell is counted as shared. An
+output buffer, with nothing named ahead of it, goes to the unit of its driver.
+
+SRAMs
+^^^^^
+
+The seven SRAMs are shown apart and left out of both ratios, because the
+specification sets the limits on standard-cell power. Their power comes from
+the kit's macro models and follows the number of accesses, which the RLS
+schedule and the bank writes fix. It is 1.27 mW at full load, 1.02 mW at
+five codes and 0.005 mW at idle.
+
+Clock gating
+------------
+
+The gated-share check (``make gated-share``, run again by ``make power`` on
+the same netlist) finds 10,773 of the 10,808 flops behind one of 131 clock
+gates, 99.68% against the specification's 97%. The 35 free-running flops are
+those that the specification lists: the synchronizers and reset
+synchronizers, the beat-valid stage and ready flag, the slot timer, the
+register port's handshake, and the flops that drive gate enables or hold a
+pending start.
+
+The gates stand in two levels. The 74 unit and lane gates on ``clk`` are
+clocked from the free-running tree, and the clock-tree stage places them at
+the centroid of the clock sinks before the tree is built. In the routed
+layout they stand 2 to 44 um from that centroid, 6 to 15 buffers below the
+``clk`` pin. The 55 second-level gates sit behind a lane gate and serve the
+RLS and weight register groups that load less often than their lane runs. So
+the part of the tree that runs in every cycle is short (80 buffers and
+inverters on both clocks), and the long branches out to the units toggle only
+while their unit works.
+
+Operand isolation
+-----------------
+
+Each of the three complex multipliers (g, update and weight lanes) loads its
+operand registers through a clock gate of its own, enabled by the lane's
+input valid, and the combiner's MAC loads its operands behind its own gate
+while it has symbols to combine. The rows of ``g'`` also take the lane output
+through an AND that opens only in the scale pass. A lane without work
+therefore keeps its operands, and its multiplier does not toggle.
+
+The lane table above shows the effect. At idle the combiner MAC has no
+symbols and draws 0.003 mW, 0.2% of its full-load power. The g and update
+lanes run one update a window at idle against sixteen at full load (6.25% of
+the work) and draw 5.3% and 6.5% of their full-load power, so their idle
+cycles cost next to nothing. The weight lane draws about the same in all three
+runs (0.18 to 0.19 mW), because it computes one weight set a window in each of
+them.
+
+How the figures are made
+------------------------
+
+``make power`` first runs each of the bench cases ``workload``,
+``five_codes`` and ``idle`` on the RTL to find where window 1 starts, then
+runs it again on the netlist and records the activity of every net over two
+windows (18,432 cycles) from there. Flops without a reset start from seeded
+random values. ``scripts/saif_pins.py`` writes each net's activity onto every
+pin of the net, since the timer annotates only pins. The timer then reads the
+routed DEF, the SPEF and the typical libraries, and reports the power of each
+run and of every instance. ``scripts/power_split.py`` sums the instances into
+the tables above and fails if they do not add up to the design total.
+
+To repeat the run on a new layout, build it through ``make gds`` and run::
+
+    make power CHECK_NETLIST=build/grake/final.v CHECK_DEF=build/grake/final.def \
+        CHECK_SPEF=build/grake/12_eco_after.spef
+
+The target rewrites ``doc/power_figures.rst``. It fails while a ratio misses
+its limit, but writes the tables first. The figures quoted in the text above
+must then be brought in line with the new tables by hand. Without
+``CHECK_SPEF``, the check runs on the placed design with estimated wires, and
+the tables go to ``build/checks/power/`` instead.
+
+Limits of the method
+--------------------
+
+- The netlist runs without delays, so glitches are not counted and the
+  combinational figures are low by an amount we have not measured.
+- The figures are for the typical corner only.
+- The SPEF of the final stage was written before the last step of that stage
+  renamed 2,341 nets of the scan enable tree, so those nets have no
+  parasitics in this run. ``scan_en`` is constant in functional mode, so they
+  carry no switching power. The hand-off SPEF of ``make views`` is extracted
+  after the renaming and names every net of the netlist.
+- The split by unit is an attribution by fan-out, not a measurement. A
+  cell that feeds several units counts for one of them, or as shared.
