@@ -342,8 +342,10 @@ views: $(RESULTS)/final.gds $(RESULTS)/final.odb $(RESULTS)/final.v flow/views.t
 	  cd $(VIEWS) && sha256sum $(VIEW_FILES); } > $(VIEWS)/manifest.txt
 	cat $(VIEWS)/manifest.txt
 
-# Reads the views as the modem top would and holds them to the layout, the pin plan and the port budgets
+# Reads the views as the modem top would and holds them to the layout, the pin plan and the port budgets.
+# What was read goes into tables that the integration notes include, also when a check fails.
 VIEW_CLOCK_CORNER ?= 50
+VIEW_FIGURES ?= doc/views_figures.rst
 views-check:
 	for reading in cell netlist; do \
 	    VIEW_READ=$$reading VIEW_DIR=$(abspath $(VIEWS)) openroad -exit -no_splash -threads $(CHECK_THREADS) \
@@ -352,7 +354,7 @@ views-check:
 	python3 scripts/check_views.py --views $(VIEWS) --def $(RESULTS)/final.def \
 	    --config signoff/$(DESIGN).toml --limits signoff/$(DESIGN).limits.toml \
 	    --clock-corner $(VIEW_CLOCK_CORNER) \
-	    --read-log $(LOGS)/views_read_cell.log --read-log $(LOGS)/views_read_netlist.log \
+	    --read-log $(LOGS)/views_read_cell.log --read-log $(LOGS)/views_read_netlist.log --figures $(VIEW_FIGURES) \
 	    > $(LOGS)/views_check.log 2>&1; \
 	    status=$$?; cat $(LOGS)/views_check.log; exit $$status
 
