@@ -623,6 +623,8 @@ def write_figures(path, views, def_file, outline):
         "",
         f"The outline is {x2 - x1:.2f} x {y2 - y1:.2f} um ({(x2 - x1) * (y2 - y1) / 1e6:.3f} mm2).",
         "",
+        ".. pins",
+        "",
     ]
     order = {"north": 0, "east": 1, "south": 2, "west": 3}
     rows = []
@@ -632,6 +634,7 @@ def write_figures(path, views, def_file, outline):
         rows.append([name, entry["edge"], span, " ".join(sorted(entry["layers"]))])
     lines += list_table("Signal pins by edge (position of the pin centre along the edge, um from its west or "
                         "south end)", ["Port", "Edge", "Position", "Layer"], rows)
+    lines += [".. supplies", ""]
     rows = []
     for name, layer, full, short, widths, pitch, first, span in figures["supplies"]:
         rows.append([f"``{name}``", layer, f"{full}" + (f", and {short} shorter" if short else ""),
@@ -639,6 +642,7 @@ def write_figures(path, views, def_file, outline):
                      f"{span[0]:.2f} to {span[1]:.2f}" if span else ""])
     lines += list_table("Supply pins (um)", ["Net", "Layer", "Straps across the core", "Width", "Pitch",
                                               "First strap centre, x", "Extent, y"], rows)
+    lines += [".. clocks", ""]
     rows = []
     for corner in CORNERS:
         tree = figures["trees"].get(corner, {})
@@ -646,6 +650,7 @@ def write_figures(path, views, def_file, outline):
                                 for c in ("clk", "clk_cfg")])
     lines += list_table("Clock tree path of the timing models (ns, early to late)",
                         ["Corner", "``clk``", "``clk_cfg``"], rows)
+    lines += [".. budgets", ""]
     names = {"setup": "input setup", "hold": "input hold", "late": "output, late", "early": "output, early"}
     rows = []
     rank = {"setup": 0, "hold": 1, "late": 2, "early": 3}
@@ -654,8 +659,9 @@ def write_figures(path, views, def_file, outline):
             f"{corners[c][0]:+.3f} ({corners[c][1]})" if c in corners else "not read" for c in CORNERS])
     lines += list_table("Margin of the timing models on the port budgets of func (ns, worst port)",
                         ["Ports", "Check"] + CORNERS, rows)
+    lines += [".. checks", ""]
     rows = [[item, "pass" if ok else "**fail**"] for item, ok, _text in verdicts]
-    lines += list_table("Checks of make views-check", ["Check", "Result"], rows)
+    lines += list_table("Checks of make views-check", ["Check", "Result"], rows) + [".. end", ""]
     with open(path, "w") as out:
         out.write("\n".join(lines))
 
