@@ -203,7 +203,7 @@ def check_lef(path, outline, clock_corner):
             misplaced.append(f"{name} is in no row of the pin plan")
             continue
         edge, span = plan
-        for _layer, box in pin["shapes"]:
+        for layer, box in pin["shapes"]:
             edges = pin_edges(box, width, height)
             if edge not in edges:
                 misplaced.append(f"{name} at ({box[0]:.2f}, {box[1]:.2f}) is not on the {edge} edge")
@@ -219,7 +219,7 @@ def check_lef(path, outline, clock_corner):
             entry["count"] += 1
             entry["from"] = min(entry["from"], along_um)
             entry["to"] = max(entry["to"], along_um)
-            entry["layers"].add(_layer)
+            entry["layers"].add(layer)
     report(not misplaced, "lef/pin_edges", f"{len(signals)} signal pins, " +
            ", ".join(f"{len(v)} shapes on the {k} edge" for k, v in sorted(by_edge.items())) +
            ("; " + "; ".join(misplaced[:10]) if misplaced else ""))
@@ -228,11 +228,11 @@ def check_lef(path, outline, clock_corner):
     clock = signals.get("clk")
     if clock and clock["shapes"]:
         box = clock["shapes"][0][1]
-        distance = min(box[0], box[1]) if min(box[0], box[1]) <= EDGE_TOLERANCE else None
+        on_edge = min(box[0], box[1]) <= EDGE_TOLERANCE
         reach = max(box[0], box[1])
-        report(reach <= clock_corner, "lef/clock_corner",
+        report(on_edge and reach <= clock_corner, "lef/clock_corner",
                f"clk at ({box[0]:.2f}, {box[1]:.2f}) um, {reach:.2f} um from the south-west corner along its edge, "
-               f"limit {clock_corner:g} um" + ("" if distance is not None else ", not on the south or west edge"))
+               f"limit {clock_corner:g} um" + ("" if on_edge else ", not on the south or west edge"))
     else:
         report(False, "lef/clock_corner", "no clk pin")
 

@@ -17,7 +17,7 @@ class Liberty:
 
     def __init__(self, paths):
         self.pins, self.clock_pins, self.functions = {}, {}, {}
-        self.flops, self.gates = set(), set()
+        self.flops, self.latches, self.gates = set(), set(), set()
         for path in paths:
             self.read(path)
 
@@ -36,6 +36,8 @@ class Liberty:
                     self.pins[cell].setdefault(pin, "input")
                 elif kind == "ff" and cell:
                     self.flops.add(cell)
+                elif kind == "latch" and cell:
+                    self.latches.add(cell)
                 elif kind == "cell":
                     self.pins[name], self.clock_pins[name], self.functions[name] = {}, set(), {}
                 continue

@@ -74,7 +74,6 @@ class Design:
             for pin in liberty.outputs(cell):
                 if pin in pins:
                     self.driver[pins[pin]] = name
-        self.latches = {c for c in liberty.pins if re.match(r"sg13g2_dl", c)}
 
     def outputs(self, name):
         cell, pins = self.cells[name]
@@ -85,7 +84,7 @@ class Design:
         return [pins[p] for p in self.liberty.inputs(cell) if p in pins]
 
     def is_register(self, cell):
-        return cell in self.liberty.flops or cell in self.latches or cell.startswith("RM_")
+        return cell in self.liberty.flops or cell in self.liberty.latches or cell.startswith("RM_")
 
     def clock_network(self):
         """Repeaters and gates of the clock trees, each marked free-running or gated."""
