@@ -353,7 +353,7 @@ views-check:
 	done
 	python3 scripts/check_views.py --views $(VIEWS) --def $(RESULTS)/final.def \
 	    --config signoff/$(DESIGN).toml --limits signoff/$(DESIGN).limits.toml \
-	    --clock-corner $(VIEW_CLOCK_CORNER) \
+	    --clock-corner $(VIEW_CLOCK_CORNER) --layer-map $(PLATFORM_DIR)/sg13g2.map \
 	    --read-log $(LOGS)/views_read_cell.log --read-log $(LOGS)/views_read_netlist.log --figures $(VIEW_FIGURES) \
 	    > $(LOGS)/views_check.log 2>&1; \
 	    status=$$?; cat $(LOGS)/views_check.log; exit $$status

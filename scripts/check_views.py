@@ -573,6 +573,72 @@ def check_sdc(views, limits):
                + ("; " + "; ".join(wrong) if wrong else ""))
 
 
+# GDS
+
+def read_layer_map(path):
+    layers = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) != 4 or words[0].startswith("#"):
+            continue
+        name, purposes, number, datatype = words
+        if name == "NAME" and purposes.endswith("/PIN"):
+            layers.setdefault(purposes[:-4], {})["label"] = (int(number), int(datatype))
+        elif purposes == "PIN,LEFPIN":
+            layers.setdefault(name, {})["pin"] = (int(number), int(datatype))
+        elif purposes.startswith("NET,"):
+            layers.setdefault(name, {})["net"] = (int(number), int(datatype))
+    return layers
+
+
+def check_gds(path, layer_map, macro, outline):
+    try:
+        import klayout.db as kdb
+    except ImportError as error:
+        report(False, "gds/read", f"no GDS reader: {error}")
+        return
+    layers = read_layer_map(layer_map)
+    layout = kdb.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if not report([c.name for c in tops] == ["grake"], "gds/top", f"top cells {[c.name for c in tops]}"):
+        return
+    top = tops[0]
+    box = top.bbox().to_dtype(layout.dbu)
+    x1, y1, x2, y2 = outline
+    report(abs(box.left - x1) < 0.001 and abs(box.bottom - y1) < 0.001 and abs(box.right - x2) < 0.001
+           and abs(box.top - y2) < 0.001, "gds/outline",
+           f"({box.left:g}, {box.bottom:g}) to ({box.right:g}, {box.top:g}) um")
+
+    # Every pin of the abstract needs its label inside one of its shapes, in the top cell
+    labels = {}
+    for layer, numbers in layers.items():
+        if "label" not in numbers:
+            continue
+        index = layout.find_layer(*numbers["label"])
+        if index is None:
+            continue
+        for shape in top.shapes(index).each():
+            if shape.is_text():
+                point = shape.text.trans.disp
+                labels.setdefault(shape.text.string, []).append((layer, point.x * layout.dbu, point.y * layout.dbu))
+    unlabelled = []
+    for name, pin in (macro["pins"].items() if macro else []):
+        placed = any(layer == label_layer and rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]
+                     for layer, rect in pin["shapes"] for label_layer, x, y in labels.get(name, []))
+        if not placed:
+            unlabelled.append(name)
+    report(macro is not None and not unlabelled, "gds/labels",
+           f"{sum(len(v) for v in labels.values())} labels; pins without a label inside a shape of the abstract: "
+           f"{len(unlabelled)} {' '.join(sorted(unlabelled)[:8])}")
+
+    grid = layers.get(GRID_LAYER, {}).get("net")
+    index = layout.find_layer(*grid) if grid else None
+    shapes = 0 if index is None else kdb.Region(top.begin_shapes_rec(index)).count()
+    report(grid is not None and shapes == 0, f"gds/{GRID_LAYER}",
+           f"{shapes} shapes on layer {grid[0]}/{grid[1]}" if grid else "not in the layer map")
+
+
 # Readings by the layout tool
 
 def check_readings(paths):
@@ -676,6 +742,7 @@ def main():
                         help="farthest the clk pin may be from the south-west corner, um")
     parser.add_argument("--read-log", action="append", default=[], help="log of scripts/read_views.tcl")
     parser.add_argument("--figures", help="reStructuredText tables of what was read, for the integration notes")
+    parser.add_argument("--layer-map", required=True, help="the kit's map from LEF layers to GDS layers")
     args = parser.parse_args()
 
     manifest = os.path.join(args.views, "manifest.txt")
@@ -697,7 +764,9 @@ def main():
     check_readings(args.read_log)
     if args.figures:
         write_figures(args.figures, args.views, args.def_file, outline)
-    need(os.path.join(args.views, "grake.gds"))
+    gds = os.path.join(args.views, "grake.gds")
+    if need(gds) and need(args.layer_map):
+        check_gds(gds, args.layer_map, macro, outline)
 
     if failures:
         print(f"views: FAIL, {len(failures)} failed: {' '.join(failures)}")
