@@ -43,10 +43,11 @@ needs a change of the update arithmetic that the specification fixes
 (``runs/power_third_pass.rst``).
 
 At idle the largest parts are the free-running clock tree (0.75 mW, the same
-at every load), the registers (0.75 mW, mostly in the RLS engine, the weight unit and the
-input unit, which still takes a CPICH piece from every delay in every slot)
-and the weight unit as a whole (0.43 mW), which computes one weight set a
-window at any load.
+at every load) and the registers (0.75 mW). Most of the registers' share
+lies in the RLS engine, the weight unit and the input unit, which still takes
+a CPICH piece from every delay in every slot. The weight unit as a whole
+draws 0.43 mW at idle, because it computes one weight set a window at any
+load.
 
 The kinds are found from the netlist:
 
