@@ -337,7 +337,7 @@ views: $(RESULTS)/final.gds $(RESULTS)/final.odb $(RESULTS)/final.v flow/views.t
 	done
 	cp $(RESULTS)/final.gds $(VIEWS)/grake.gds
 	cp $(RESULTS)/final.v $(VIEWS)/grake.v
-	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . 2>/dev/null || echo ' with uncommitted changes')"; \
+	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':(exclude)doc/*_figures.rst' 2>/dev/null || echo ' with uncommitted changes')"; \
 	  echo "made $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  cd $(VIEWS) && sha256sum $(VIEW_FILES); } > $(VIEWS)/manifest.txt
 	cat $(VIEWS)/manifest.txt

@@ -762,11 +762,11 @@ def main():
     check_liberty(args.views, macro, config, limits, ports)
     check_sdc(args.views, limits)
     check_readings(args.read_log)
-    if args.figures:
-        write_figures(args.figures, args.views, args.def_file, outline)
     gds = os.path.join(args.views, "grake.gds")
     if need(gds) and need(args.layer_map):
         check_gds(gds, args.layer_map, macro, outline)
+    if args.figures:
+        write_figures(args.figures, args.views, args.def_file, outline)
 
     if failures:
         print(f"views: FAIL, {len(failures)} failed: {' '.join(failures)}")

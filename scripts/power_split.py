@@ -341,7 +341,8 @@ def main():
         "",
     ]
     commit = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], capture_output=True, text=True).stdout.strip()
-    dirty = subprocess.run(["git", "diff", "--quiet", "HEAD", "--", "."]).returncode != 0
+    # The generated tables are outputs, so a rewritten one does not count as a change of the sources
+    dirty = subprocess.run(["git", "diff", "--quiet", "HEAD", "--", ".", ":(exclude)doc/*_figures.rst"]).returncode != 0
     spef = f"``{args.spef}`` ({digest(args.spef)})" if args.spef else "no SPEF (wires estimated from the placement)"
     lines += [
         f"These tables were written by ``make power`` on commit {commit or 'unknown'}"
