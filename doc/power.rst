@@ -21,7 +21,7 @@ Results
 The tables below are ``doc/power_figures.rst``, which ``make power`` writes
 on the routed design. Its first paragraph names the commit, the time of the
 run and the hashes of the netlist, DEF and SPEF that were read. The figures
-quoted in the text of this document are from that run (commit 7f1730d, the
+quoted in the text of this document are from that run (commit e9e2807, the
 layout of run 7 in ``runs/README.rst``, whose DEF the whole sign-off run also
 read).
 
