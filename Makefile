@@ -279,13 +279,25 @@ scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	python3 scripts/scan_lengths.py $(CHECK_CHAINS) > $(CHECKS)/scan_lengths.txt
 	$(call simulate,scan_shift,scan_shift,$(CHECK_NETLIST) $(CHECK_MODELS) $$(cat $(CHECKS)/scan_lengths.txt))
 
-# Power: the RTL run finds where the window starts, the netlist run records the activity from there
-power: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).pins.saif)
+# Power: the RTL run finds where the window starts, the netlist run records the activity from there.
+# The split by unit and kind is written even when a ratio misses its limit. On the routed design (CHECK_SPEF
+# given) it goes to doc/power_figures.rst, which the power report includes, else into the build folder.
+POWER_FIGURES ?= $(if $(CHECK_SPEF),doc/power_figures.rst,$(POWER)/power_figures.rst)
+
+power: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).pins.saif) scripts/power.tcl scripts/power_split.py
+	rm -f $(POWER)/summary.tsv $(POWER)/*.instances.tsv $(POWER)/gated_share.log
+	status=0; \
 	POWER_DEF=$(abspath $(CHECK_DEF)) POWER_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF))) POWER_DIR=$(abspath $(POWER)) POWER_SCOPE=grake \
 	POWER_RUNS="$(POWER_RUNS)" POWER_LIMITS="$(POWER_LIMITS)" POWER_MIN_ANNOTATED=95 \
-	    openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/power.tcl > $(POWER)/power.log 2>&1 \
-	    || { grep -v INFO $(POWER)/power.log | tail -n 30; exit 1; }
-	@grep '^power: ' $(POWER)/power.log
+	    openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/power.tcl > $(POWER)/power.log 2>&1 || status=1; \
+	grep '^power: ' $(POWER)/power.log || { grep -v INFO $(POWER)/power.log | tail -n 30; exit 1; }; \
+	python3 scripts/gated_share.py $(CHECK_NETLIST) $(addprefix --liberty ,$(TYPICAL_LIBS)) --limit $(GATED_SHARE_LIMIT) \
+	    > $(POWER)/gated_share.log 2>&1 || status=1; \
+	grep -E '^gated_share: (PASS|FAIL|[0-9])' $(POWER)/gated_share.log; \
+	python3 scripts/power_split.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	    $(addprefix --liberty ,$(TYPICAL_LIBS)) --power-dir $(POWER) --runs "$(POWER_RUNS)" --limits "$(POWER_LIMITS)" \
+	    --gated-share $(POWER)/gated_share.log --out $(POWER_FIGURES) || status=1; \
+	exit $$status
 
 $(POWER)/%.pins.saif: $(CHECK_NETLIST) $(CHECK_DEF) $(RTL_SOURCES) tb/grake_tb.sv tests/power_window.sv \
                       tests/cases/%/program.hex scripts/saif_pins.py tools/sim.mk
@@ -303,20 +315,48 @@ $(POWER)/%.pins.saif: $(CHECK_NETLIST) $(CHECK_DEF) $(RTL_SOURCES) tb/grake_tb.s
 	python3 scripts/saif_pins.py $(POWER)/$*.saif --def $(CHECK_DEF) --scope grake --out $@
 
 # Hand-off views
-# GDS, netlist, LEF abstract, a Liberty model for each corner, SPEF and SDC of the routed block.
+# GDS, netlist, LEF abstract, a Liberty model for each corner, SPEF and the SDC of each mode of the routed
+# block. The typical session extracts the SPEF that the others read, so it runs first. The manifest names the
+# commit and the hash of every view, so that figures read from the views can be traced to their layout.
 VIEWS := $(RESULTS)/views
-VIEW_CORNERS := slow typ fast
+VIEW_CORNERS := typ slow fast
+VIEW_MODES := func shift
+VIEW_FILES := grake.gds grake.v grake.lef grake.spef $(foreach corner,$(VIEW_CORNERS),grake_$(corner).lib) \
+              $(foreach mode,$(VIEW_MODES),grake_$(mode).sdc)
 
-.PHONY: views
+.PHONY: views views-check
 
-views: $(RESULTS)/final.gds $(RESULTS)/final.odb flow/views.tcl
+views: $(RESULTS)/final.gds $(RESULTS)/final.odb $(RESULTS)/final.v flow/views.tcl $(CONSTRAINTS)
+	rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEWS)) $(RUN_STAGE) views_$$corner $(LOGS) $(PNR_COMMAND) flow/views.tcl || exit 1; \
 	done
+	for mode in $(VIEW_MODES); do \
+	    VIEW_CORNER=typ VIEW_MODE=$$mode VIEW_DIR=$(abspath $(VIEWS)) $(RUN_STAGE) views_$$mode $(LOGS) $(PNR_COMMAND) flow/views.tcl || exit 1; \
+	done
 	cp $(RESULTS)/final.gds $(VIEWS)/grake.gds
 	cp $(RESULTS)/final.v $(VIEWS)/grake.v
-	ls -l $(VIEWS)
+	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':(exclude)doc/*_figures.rst' 2>/dev/null || echo ' with uncommitted changes')"; \
+	  echo "made $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  cd $(VIEWS) && sha256sum $(VIEW_FILES); } > $(VIEWS)/manifest.txt
+	cat $(VIEWS)/manifest.txt
+
+# Reads the views as the modem top would and holds them to the layout, the pin plan and the port budgets.
+# What was read goes into tables that the integration notes include, also when a check fails.
+VIEW_CLOCK_CORNER ?= 50
+VIEW_FIGURES ?= doc/views_figures.rst
+views-check:
+	for reading in cell netlist; do \
+	    VIEW_READ=$$reading VIEW_DIR=$(abspath $(VIEWS)) openroad -exit -no_splash -threads $(CHECK_THREADS) \
+	        scripts/read_views.tcl > $(LOGS)/views_read_$$reading.log 2>&1 || echo "exit status $$?" >> $(LOGS)/views_read_$$reading.log; \
+	done
+	python3 scripts/check_views.py --views $(VIEWS) --def $(RESULTS)/final.def \
+	    --config signoff/$(DESIGN).toml --limits signoff/$(DESIGN).limits.toml \
+	    --clock-corner $(VIEW_CLOCK_CORNER) --layer-map $(PLATFORM_DIR)/sg13g2.map \
+	    --read-log $(LOGS)/views_read_cell.log --read-log $(LOGS)/views_read_netlist.log --figures $(VIEW_FIGURES) \
+	    > $(LOGS)/views_check.log 2>&1; \
+	    status=$$?; cat $(LOGS)/views_check.log; exit $$status
 
 # Sign-off
 # Everything from the RTL to the GDS and the hand-off views, the sign-off command, and the project's own
