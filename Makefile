@@ -378,4 +378,5 @@ signoff: gds views sources
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) project-checks $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
