@@ -363,7 +363,7 @@ views-check:
 # checks on the routed design. A failing part does not stop the others, and the target fails at the end.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 ROUTED_CHECKS := CHECK_NETLIST=$(RESULTS)/final.v CHECK_DEF=$(RESULTS)/final.def \
-                 CHECK_SPEF=$(RESULTS)/12_eco_after.spef
+                 CHECK_SPEF=$(VIEWS)/grake.spef
 
 # Supply feed points of the IR-drop check, where the assumed chip grid crosses the routed TopMetal1 straps
 .PHONY: sources

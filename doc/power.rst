@@ -139,10 +139,14 @@ routed DEF, the SPEF and the typical libraries, and reports the power of each
 run and of every instance. ``scripts/power_split.py`` sums the instances into
 the tables above and fails if they do not add up to the design total.
 
-To repeat the run on a new layout, build it through ``make gds`` and run::
+To repeat the run on a new layout, build it through ``make views`` and run::
 
     make power CHECK_NETLIST=build/grake/final.v CHECK_DEF=build/grake/final.def \
-        CHECK_SPEF=build/grake/12_eco_after.spef
+        CHECK_SPEF=build/grake/views/grake.spef
+
+The hand-off SPEF is extracted from the final database, after the ECO stage
+has renamed the scan-enable nets, so it names every net of the netlist.
+``make signoff`` runs the check this way.
 
 The target rewrites ``doc/power_figures.rst``. It fails while a ratio misses
 its limit, but writes the tables first. The figures quoted in the text above
