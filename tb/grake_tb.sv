@@ -153,6 +153,7 @@ module grake_tb;
     if (expect_next >= expect_count)
       fail($sformatf("beat %0d was not expected: got %s", beats_received, beat_text(beat)));
     entry = expect_words[expect_next];
+    if (beat[27:24] != 4'hF && beat[31:24] == entry[31:24]) check_row_claim(entry[47:32], beat);
     if (beat !== entry[31:0])
       fail($sformatf("first mismatch at beat %0d (window %0d): expected %s, got %s", expect_next,
                      entry[47:32], beat_text(entry[31:0]), beat_text(beat)));
@@ -195,6 +196,7 @@ module grake_tb;
       fail($sformatf("beat %0d: %s matches no listed symbol from entry %0d on%s", beats_received,
                      beat_text(beat), expect_next,
                      marker_pending ? $sformatf(" in window %0d", marker_beat[23:12]) : ""));
+    check_row_claim(entry[47:32], beat);
     if (beat !== entry[31:0])
       fail($sformatf("first mismatch at entry %0d (window %0d): expected %s, got %s", index,
                      entry[47:32], beat_text(entry[31:0]), beat_text(beat)));
@@ -251,6 +253,7 @@ module grake_tb;
     cycle_count++;
     beat_taken = 1'b0;
     symbol_taken = 1'b0;
+    if (!rst_n) clear_input_tracking();
     if (!checks_on) return;
 
     if ($isunknown({fin_ready, sym_valid, cfg_ack}))
@@ -279,8 +282,13 @@ module grake_tb;
     symbol_stalled = sym_valid && !sym_ready;
     stalled_data = sym_data;
 
+    if (!(sym_valid && !sym_ready)) output_free_cycles++;
+
     beat_taken = fin_valid && fin_ready;
-    if (beat_taken) beats_accepted++;
+    if (beat_taken) begin
+      beats_accepted++;
+      track_beat(fin_data);
+    end
     if (rate_on) rate_cycles++;
 
     if (sym_valid && sym_ready) begin
@@ -296,6 +304,171 @@ module grake_tb;
     #(clk_period_ns * 0.375);
     sample_cycle();
   end
+
+  // Row claims
+  // Row s of window n may be combined only from bank reads made before window
+  // n + 2 first writes row s. The bench follows slots and windows from the
+  // beats it offers, by the rules of the specification, and takes the window
+  // of each delivered soft symbol from its expected entry.
+  localparam int DELAYS = int'(ID_VALUE[7:0]);
+  localparam int SLOT_CYCLES = 576;
+  localparam int SLOT_TIMER_MARGIN = 2;
+  localparam int CLAIM_DEPTH = 8;
+  localparam logic [7:0] CODE_MASK_ADDRESS = 8'h04;
+
+  // A bank read is not visible at the ports. A read made before the claim
+  // reaches the port within 64 cycles in which the output is not held by
+  // sym_ready: two codes of 12 MAC cycles each, the bank read, the input's
+  // beat register and 16 FIFO entries ahead of it come to about 50.
+  localparam int CLAIM_SLACK_CYCLES = 64;
+
+  logic [14:0]  code_mask = 15'h7FFF;
+  logic         code_mask_known = 1'b1;
+  logic         slot_open = 1'b0;
+  logic [4:0]   open_slot = '0;
+  logic         closed_valid = 1'b0;
+  logic [4:0]   closed_slot = '0;
+  logic         slot_seen = 1'b0;
+  logic         previous_parity = 1'b0;
+  logic [127:0] slot_beats = '0;
+  longint       last_kept_cycle = 0;
+  int           input_window = -1;
+  longint       output_free_cycles = 0;
+
+  // Claims of each record row {parity, symbol}, a ring of the latest
+  int           claim_total [32];
+  int           claim_window [32][CLAIM_DEPTH];
+  longint       claim_free_cycles [32][CLAIM_DEPTH];
+  logic [14:0]  claim_codes [32][CLAIM_DEPTH];
+
+  int           claims_seen = 0;
+  int           symbols_after_claim = 0;
+  longint       largest_claim_gap = 0;
+  int           claim_errors = 0;
+
+  task automatic claim_error(input string reason);
+    claim_errors++;
+    $display("BENCH FAIL %s", reason);
+    $error("%s", reason);
+  endtask
+
+  task automatic clear_input_tracking();
+    slot_open = 1'b0;
+    closed_valid = 1'b0;
+    slot_seen = 1'b0;
+    slot_beats = '0;
+    input_window = -1;
+    code_mask = 15'h7FFF;
+    code_mask_known = 1'b1;
+    for (int row = 0; row < 32; row++) claim_total[row] = 0;
+  endtask
+
+  // Slot and window tracking
+  task automatic track_beat(input logic [47:0] beat);
+    logic [3:0] code;
+    logic [2:0] delay;
+    logic [4:0] slot;
+    longint     gap;
+    int         row;
+    int         last;
+
+    code = beat[35:32];
+    delay = beat[38:36];
+    slot = beat[43:39];
+
+    // Beats that are dropped before the slot logic
+    if (int'(delay) >= DELAYS) return;
+    if (code != 4'hF) begin
+      if (!code_mask_known)
+        claim_error($sformatf("cycle %0d: beat %h after a CODE_MASK write cut by a register-port reset",
+                              cycle_count, beat));
+      if (!code_mask[code]) return;
+    end
+
+    // The slot timer decides only for a beat of the open or the last closed slot
+    gap = cycle_count - last_kept_cycle;
+    if (slot_open && gap >= SLOT_CYCLES - SLOT_TIMER_MARGIN && gap <= SLOT_CYCLES + SLOT_TIMER_MARGIN &&
+        (slot == open_slot || (closed_valid && slot == closed_slot)))
+      claim_error($sformatf("cycle %0d: beat %h comes %0d cycles after the last kept one, too near the slot timer",
+                            cycle_count, beat, gap));
+    if (slot_open && gap > SLOT_CYCLES) begin
+      closed_slot = open_slot;
+      closed_valid = 1'b1;
+      slot_open = 1'b0;
+    end
+
+    if (closed_valid && slot == closed_slot) return;
+    if (slot_open && slot == open_slot) begin
+      if (slot_beats[{code, delay}]) return;
+    end else begin
+      if (!slot_seen || slot[4] != previous_parity) input_window++;
+      if (slot_open) begin
+        closed_slot = open_slot;
+        closed_valid = 1'b1;
+      end
+      slot_open = 1'b1;
+      open_slot = slot;
+      slot_beats = '0;
+      previous_parity = slot[4];
+      slot_seen = 1'b1;
+    end
+    slot_beats[{code, delay}] = 1'b1;
+    last_kept_cycle = cycle_count;
+    if (code == 4'hF) return;
+
+    // The first data beat of a window in a row claims the row
+    row = int'(slot);
+    last = (claim_total[row] + CLAIM_DEPTH - 1) % CLAIM_DEPTH;
+    if (claim_total[row] == 0 || claim_window[row][last] != input_window) begin
+      last = claim_total[row] % CLAIM_DEPTH;
+      claim_window[row][last] = input_window;
+      claim_free_cycles[row][last] = output_free_cycles;
+      claim_codes[row][last] = '0;
+      claim_total[row]++;
+      claims_seen++;
+    end
+    claim_codes[row][last][code] = 1'b1;
+  endtask
+
+  // A delivered soft symbol against the claims of its row
+  task automatic check_row_claim(input logic [15:0] window, input logic [31:0] beat);
+    int     row;
+    int     found_row;
+    int     found;
+    int     next;
+    longint gap;
+
+    found_row = -1;
+    found = -1;
+    for (int parity = 0; parity < 2; parity++) begin
+      row = 16 * parity + int'(beat[31:28]);
+      for (int claim = claim_total[row] - 1;
+           claim >= 0 && claim >= claim_total[row] - CLAIM_DEPTH && found < 0; claim--)
+        if (16'(claim_window[row][claim % CLAIM_DEPTH]) == window) begin
+          found_row = row;
+          found = claim;
+        end
+    end
+
+    if (found < 0) begin
+      claim_error($sformatf("cycle %0d: %s of window %0d, but no kept beat of that window wrote row %0d",
+                            cycle_count, beat_text(beat), window, beat[31:28]));
+      return;
+    end
+    if (!claim_codes[found_row][found % CLAIM_DEPTH][beat[27:24]])
+      claim_error($sformatf("cycle %0d: %s of window %0d, but no kept beat of that window wrote code %0d in row %0d",
+                            cycle_count, beat_text(beat), window, beat[27:24], beat[31:28]));
+    if (found + 1 >= claim_total[found_row]) return;
+
+    next = (found + 1) % CLAIM_DEPTH;
+    gap = output_free_cycles - claim_free_cycles[found_row][next];
+    symbols_after_claim++;
+    if (gap > largest_claim_gap) largest_claim_gap = gap;
+    if (gap > CLAIM_SLACK_CYCLES)
+      claim_error($sformatf("cycle %0d: %s of window %0d left %0d free-running cycles after window %0d began to write row %0d, so it was read after that write",
+                            cycle_count, beat_text(beat), window, gap,
+                            claim_window[found_row][next], beat[31:28]));
+  endtask
 
   // Soft-symbol ready
   // A READY operation takes effect from the next cycle on. The paced mode
@@ -624,6 +797,10 @@ module grake_tb;
 
       OP_CFG_WRITE: begin
         cfg_access(1'b1, word[39:32], word[31:0], CFG_WAIT_LIMIT);
+        if (word[39:32] == CODE_MASK_ADDRESS) begin
+          code_mask = word[14:0];
+          code_mask_known = 1'b1;
+        end
         @(negedge clk);
       end
 
@@ -677,8 +854,10 @@ module grake_tb;
         print_rate();
       end
 
+      // A cut write may or may not reach the core
       OP_CFG_RESET: begin
         cfg_reset_write(word[39:32], word[31:0], word[43:40]);
+        if (word[39:32] == CODE_MASK_ADDRESS) code_mask_known = 1'b0;
         @(negedge clk);
       end
 
@@ -711,6 +890,9 @@ module grake_tb;
 
     $display("grake_tb: %0d beats accepted, %0d of %0d expected beats done, %0d received (%0d markers), %0d cycles",
              beats_accepted, expect_next, expect_count, beats_received, markers_received, cycle_count);
+    $display("grake_tb: %0d row claims, %0d soft symbols delivered after their row was claimed, at most %0d of %0d free-running cycles later",
+             claims_seen, symbols_after_claim, largest_claim_gap, CLAIM_SLACK_CYCLES);
+    if (claim_errors != 0) fail($sformatf("%0d soft symbols failed the row-claim check", claim_errors));
     $display("BENCH PASS");
     $finish;
   end
