@@ -178,10 +178,15 @@ cases in ``tests/cases/``.
        out and codes 2 to 14 (13 symbols) are dropped, with the marker,
        ``DROPPED_SYMBOLS`` and ``STATUS.OVERRUN`` compared to the model. A
        design that tests only at the row's start fails this run, and so does
-       one that tests before every symbol instead of every read. The model
-       predicts only a stall that ends after the FIFO has filled, so the
+       one that tests before every symbol instead of every read. The
        free-running case of the finding (no stall, the write a few cycles
-       behind the row start) has no directed run.
+       behind the row start) has no directed run, because the model predicts
+       only a stall that ends after the FIFO has filled. The bench's
+       row-claim monitor checks it in every run (Test cases, section
+       "Row-claim monitor"). It fails a soft symbol that leaves more than 64
+       free output cycles after window ``n + 2`` first wrote its row, so a
+       read made within about 40 cycles of the claim is not seen. The
+       ``stall`` run's lossy part reaches this case at row 1 of window 4.
    * - S7
      - A slot of the same parity that opens after its window's final close
        and writes a row that the window had not written. By the
