@@ -566,10 +566,11 @@ module grake_tb;
     cfg_active = 1'b0;
   endtask
 
-  // The host keeps its request up through the reset and drops it at the
-  // release, so a port that takes a request while in reset is caught. In
-  // phase 3 the reset comes a quarter period after cfg_req falls, ahead of
-  // the next rising edge, because the port may drop cfg_ack on that edge.
+  // The host keeps its request up through the reset and turns it into a
+  // read of ID at the release, so a port that takes a request while in reset
+  // is caught. In phase 3 the reset comes a quarter period after cfg_req
+  // falls, ahead of the next rising edge, because the port may drop cfg_ack
+  // on that edge.
   task automatic cfg_reset_write(input logic [7:0] address, input logic [31:0] data,
                                  input logic [3:0] phase);
     int waited;
@@ -617,10 +618,64 @@ module grake_tb;
     end
     if (phase == 4'd3) #(CFG_PERIOD_NS / 4.0);
     rst_cfg_n = 1'b1;
-    cfg_req = 1'b0;
+    first_request_after_release(phase);
+  endtask
+
+  // First request after a register-port reset
+  // Interface specification, section "Resets": with no access in flight at
+  // the reset, a request held from the release is taken at the fifth rising
+  // edge of clk_cfg and acknowledged at the ninth. Edge 1 is the first rising
+  // edge after the release, which the bench makes at least a quarter period
+  // ahead of it.
+  localparam int FIRST_REQUEST_EDGE = 5;
+  localparam int FIRST_ACK_EDGE = 9;
+
+  task automatic first_request_after_release(input logic [3:0] phase);
+    int edges;
+    int waited;
+
     cfg_we = 1'b0;
-    cfg_addr = '0;
+    cfg_addr = ID_ADDRESS;
     cfg_wdata = '0;
+    cfg_req = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge clk_cfg);
+      edges++;
+      @(negedge clk_cfg);
+      if (cfg_ack !== 1'b1 && edges >= CFG_WAIT_LIMIT)
+        fail($sformatf("no cfg_ack for the read of ID held from the release of rst_cfg_n after %0d clk_cfg edges",
+                       edges));
+    end while (cfg_ack !== 1'b1);
+    $display("grake_tb: read held from the release of rst_cfg_n (phase %0d) acknowledged at clk_cfg edge %0d",
+             phase, edges);
+
+    // Only phase 0 has no access in flight at the reset. After the others
+    // the first request may be taken later, never earlier.
+    if (phase == 4'd0 && edges != FIRST_ACK_EDGE)
+      fail($sformatf("read held from the release of rst_cfg_n acknowledged at clk_cfg edge %0d, not %0d, so it was not taken at edge %0d",
+                     edges, FIRST_ACK_EDGE, FIRST_REQUEST_EDGE));
+    if (edges < FIRST_ACK_EDGE)
+      fail($sformatf("read held from the release of rst_cfg_n acknowledged at clk_cfg edge %0d, so it was taken before edge %0d",
+                     edges, FIRST_REQUEST_EDGE));
+
+    if (cfg_rdata !== ID_VALUE)
+      fail($sformatf("ID read after the release of rst_cfg_n returned %h, expected %h", cfg_rdata, ID_VALUE));
+    cfg_read_data = cfg_rdata;
+    cfg_req = 1'b0;
+    cfg_addr = '0;
+    waited = 0;
+    do begin
+      @(negedge clk_cfg);
+      if (cfg_ack !== 1'b0) begin
+        if (cfg_rdata !== cfg_read_data)
+          fail($sformatf("cfg_rdata changed from %h to %h while cfg_ack was high after the ID read",
+                         cfg_read_data, cfg_rdata));
+        waited++;
+        if (waited >= CFG_WAIT_LIMIT)
+          fail($sformatf("cfg_ack still high %0d clk_cfg cycles after the ID read", waited));
+      end
+    end while (cfg_ack !== 1'b0);
     cfg_active = 1'b0;
   endtask
 
