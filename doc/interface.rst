@@ -342,8 +342,45 @@ Resets
      - as both rows above
 
 No port accepts a transfer while the logic behind it is in reset. Each reset
-is asserted asynchronously and released through a two-flop synchronizer, so a
-port is ready again two or three cycles of its clock after the release.
+is asserted asynchronously and released through a two-flop synchronizer. The
+core takes finger beats again two or three cycles of ``clk`` after the release
+of ``rst_n``.
+
+The register port takes its first request after ``rst_cfg_n`` at exactly the
+fifth rising edge of ``clk_cfg``, counting as edge 1 the first rising edge at
+which the reset synchronizer sees ``rst_cfg_n`` high. This holds when the core
+is out of reset and no access was in flight when ``rst_cfg_n`` was asserted.
+A ``cfg_req`` that is high before edge 5 is taken at edge 5, and one raised
+later is taken at the first rising edge that sees it high. For a read or
+write whose ``cfg_req`` is high at edge 5, ``cfg_ack`` rises at edge 9,
+because the core's part of the access takes three or four cycles of ``clk``
+at 138.24 MHz and ends before edge 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_cfg`` edge
+     - Register port
+   * - 1
+     - first flop of the reset synchronizer loads 1
+   * - 2
+     - port leaves reset
+   * - 3, 4
+     - acknowledge synchronizer, which resets to 1, loads the core's low
+       acknowledge, and ``cfg_req`` is not taken
+   * - 5
+     - first edge that takes ``cfg_req``
+   * - 6
+     - write flag, address and data are held and the request level to the
+       core rises
+   * - 9
+     - ``cfg_ack`` rises for a request taken at edge 5
+
+A release of ``rst_cfg_n`` that falls within the setup time of a rising edge
+can be seen at that edge or at the next one, so in silicon edge 1 is one of
+the two. If ``rst_cfg_n`` cut an access that the core had already seen, the
+first request waits until the core's acknowledge of that access has fallen
+and is taken later than edge 5.
 
 Where requests meet
 -------------------
