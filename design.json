@@ -65,7 +65,8 @@
       "+test=bad_beats",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=late_slot"
     ]
   },
   "spec": "doc/spec.rst",

@@ -343,7 +343,6 @@ class Grake:
             raise ValueError("idle count outside 0 to 255")
         time = self.now
         self.now = self.now.advance(1 + idle, 1 + idle)
-        self._settle(time, timer=True)
 
         code = (data >> 32) & 0xF
         delay = (data >> 36) & 0x7
@@ -352,10 +351,17 @@ class Grake:
         samples = ((signed(data >> 8, 8), signed(data, 8)),
                    (signed(data >> 24, 8), signed(data >> 16, 8)))
 
+        # A late beat is dropped whether or not the timer has closed slot 15 yet
+        late = self._late(parity, symbol)
+        self._settle(time, timer=not late)
+
         name = (parity, symbol)
         new_slot = self.slot is None or name != (self.slot.parity, self.slot.symbol)
 
         # Drops that never touch the slot state
+        if late:
+            self._drop_beat("late")
+            return
         if delay >= self.delays:
             reason = "delay"
         elif code != CPICH:
@@ -397,6 +403,14 @@ class Grake:
         row.codes.add(code)
         row.samples[(delay, code)] = samples
 
+    def _late(self, parity, symbol):
+        """Beat of the window's parity after its final close, or one that would make it."""
+        if self.window is None or parity != self.last_parity:
+            return False
+        if self.window.final:
+            return True
+        return self.slot is not None and self.slot.symbol == 15 and symbol != 15
+
     def _drop_beat(self, reason):
         self.dropped_beats = min(0xFFFF, self.dropped_beats + 1)
         self.trace.append(("drop", reason))
@@ -407,8 +421,6 @@ class Grake:
             shift = self._field(12, 4, "CONFIG.OUT_SHIFT")
             self.window = Window(self.window_count, parity, shift)
             self.window_count += 1
-        elif self.window.final:
-            raise ModelError("slot of the same parity after a window's final close")
         if symbol in self.window.symbols:
             raise ModelError("symbol repeated within a window")
         self.window.symbols.add(symbol)

@@ -172,6 +172,33 @@ def test_timer_boundary_is_refused():
         program.beat(beat_word(0, 0, 1, CPICH, ((1, 1), (1, 1))), 0)
 
 
+def test_late_slot_is_dropped_without_effect():
+    program = Program()
+    program.idle(200)
+    for symbol in range(16):
+        program.beat(beat_word(0, symbol, 0, 0, ((1, 2), (3, 4))), 10)
+        program.beat(beat_word(0, symbol, 0, CPICH, ((5, 5), (5, 5))))
+        if symbol < 15:
+            program.idle(560)
+    model = program.model
+    estimate = list(model.h)
+    record = [row.codes if row is not None else None for row in model.record[0]]
+
+    # Slot 15 is still open, and a beat of another symbol neither closes it nor restarts its timer
+    program.idle(400)
+    program.beat(beat_word(0, 3, 0, 1, ((9, 9), (9, 9))))
+    assert model.slot.symbol == 15 and not model.window.final
+    program.idle(400)
+    program.beat(beat_word(0, 1, 0, CPICH, ((9, 9), (9, 9))), 10)
+    assert model.slot is None and model.window.final
+    program.beat(beat_word(0, 1, 1, 2, ((9, 9), (9, 9))), 10)
+    assert model.dropped_beats == 3
+    assert model.h == estimate
+    assert [row.codes if row is not None else None for row in model.record[0]] == record
+    assert [event[1] for event in model.trace if event[0] == "drop"] == ["late"] * 3
+    program.end()
+
+
 def test_unknown_operation_is_rejected():
     header = 0
     with pytest.raises(ModelError):
