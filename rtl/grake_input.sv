@@ -135,6 +135,7 @@ module grake_input #(
   logic        same_closed;
   logic [15:0] seen_here;
   logic        repeated;
+  logic        late;
   logic        kept;
   logic        dropped;
   logic        opening;
@@ -164,7 +165,13 @@ module grake_input #(
   assign same_open = slot_open && beat_slot == open_slot;
   assign same_closed = closed_valid && beat_slot == closed_slot;
   assign repeated = same_open && seen_here[beat_code];
-  assign kept = beat_valid && !bad_delay && !masked && !same_closed && !repeated;
+
+  // A beat of the window's parity after its final close, or one that would
+  // close slot 15 of the window, comes too late for the window's weights. It
+  // is dropped like any other, so slot 15 then waits for the timer.
+  assign late = beat_parity == last_parity
+                && (window_final || (slot_open && open_symbol == 4'd15 && beat_symbol != 4'd15));
+  assign kept = beat_valid && !bad_delay && !masked && !same_closed && !repeated && !late;
   assign dropped = beat_valid && !kept;
   assign opening = kept && !same_open;
   assign timer_close = timer_due && slot_open && !kept;
