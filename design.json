@@ -65,8 +65,7 @@
       "+test=bad_beats",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=registers",
-      "+test=late_slot"
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

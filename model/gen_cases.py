@@ -503,6 +503,21 @@ def bad_beats():
         send(program, beats)
 
     send_window(program, channel, 3, codes, "shuffle", rng=rng)
+
+    # Window 4 sends four codes and skips row 1, whose record entry is still
+    # window 2's. Slots of its parity for row 1 and then row 3 follow slot 15,
+    # and every beat of them is late. The timer closes slot 15 near the end of
+    # the row 1 slot.
+    for symbol in range(16):
+        if symbol != 1:
+            send(program, slot_beats(channel, 0, symbol, codes[:4], "shuffle", rng=rng))
+    program.cfg_read(REG_DROPPED_BEATS)
+    send(program, slot_beats(channel, 0, 1, ALL_CODES))
+    send(program, slot_beats(channel, 0, 3, ALL_CODES))
+    program.cfg_read(REG_DROPPED_BEATS)
+    program.cfg_read(REG_WINDOW_COUNT)
+
+    send_window(program, channel, 5, codes, "shuffle", rng=rng)
     program.idle(5000)
     read_counters(program)
     return finish(program)
@@ -664,50 +679,6 @@ def registers():
     return finish(program)
 
 
-def late_slot():
-    program = Program()
-    channel = Channel(113)
-    program.idle(200)
-    for window in range(2):
-        send_window(program, channel, window, ALL_CODES)
-
-    # Window 2 sends five codes and skips row 1, so row 1 of the record still
-    # holds window 0 with all 15 codes
-    codes = list(range(5))
-    for symbol in range(16):
-        if symbol != 1:
-            send(program, slot_beats(channel, 0, symbol, codes))
-
-    # Slots of parity 0 after slot 15, first for row 1, which window 2 had not
-    # written, then for row 3, which it had. The first late beat finds slot 15
-    # open, and the timer closes slot 15 near the end of the row 1 slot.
-    send(program, slot_beats(channel, 0, 1, ALL_CODES))
-    send(program, slot_beats(channel, 0, 3, ALL_CODES))
-    program.cfg_read(REG_DROPPED_BEATS)
-    program.cfg_read(REG_WINDOW_COUNT)
-
-    for window in (3, 4):
-        send_window(program, channel, window, ALL_CODES)
-    program.idle(5000)
-    read_counters(program)
-    finish(program)
-    check_late_slot(program)
-    return program
-
-
-def check_late_slot(program):
-    model = program.model
-    late = [event for event in model.trace if event == ("drop", "late")]
-    if len(late) != 2 * NUM_DELAYS * (len(ALL_CODES) + 1):
-        raise RuntimeError("not every beat of the two late slots is dropped")
-    closes = [event for event in model.trace if event[0] == "close" and event[1:3] == (0, 15)]
-    if closes[1] != ("close", 0, 15, True, True):
-        raise RuntimeError("slot 15 of window 2 is not closed by the timer")
-    window_2 = [word for count, word in model.expect if count == 2]
-    if len(window_2) != 15 * 5 or any(word >> 28 == 1 for word in window_2):
-        raise RuntimeError("window 2 does not send exactly its own 15 rows of five codes")
-
-
 def nominal_cycles(words):
     """Bench time with a register access of about ten clk_cfg cycles and 2,000 cycles after END."""
     cycles = 0
@@ -739,7 +710,6 @@ RUNS = {
     "core_reset": core_reset,
     "cfg_reset": cfg_reset,
     "registers": registers,
-    "late_slot": late_slot,
 }
 
 

@@ -291,8 +291,13 @@ def test_bad_beats_reach_every_drop_rule():
     assert kinds["closed slot"] == 3
     assert kinds["window lost"] == 1
     assert kinds["skip"] == 1
+    assert kinds["late"] == 2 * 6 * 16
     timer_closes = [event for event in model.trace if event[0] == "close" and event[4]]
-    assert [(event[2], event[3]) for event in timer_closes] == [(15, True), (14, False), (15, True)]
+    assert [(event[2], event[3]) for event in timer_closes] == [(15, True), (14, False), (15, True),
+                                                                 (15, True)]
+    window_4 = [word for count, word in model.expect if count == 4]
+    assert len(window_4) == 15 * 4
+    assert all(word >> 28 != 1 for word in window_4)
 
 
 def test_generator_is_reproducible(tmp_path):
