@@ -190,6 +190,15 @@ cases in ``tests/cases/``.
        mutant, the combiner sent all 15 codes of such a row, with the code
        set that window ``n - 2`` had left in the record.
      - medium
-     - None yet. The reference model refuses such a stream, so neither the
-       expected output nor the fix is settled.
-     - no bench run; open (``signoff/pending``, ``late_slot_record``)
+     - A window takes no beats after its final close. Every beat of its
+       parity after that close, or naming another symbol while its slot 15 is
+       open, is dropped and counted, so such a slot never opens and the
+       window sends what its record held at the final close (specification,
+       section "Slots and windows"). The input unit and the model both drop
+       these late beats.
+     - bench ``bad_beats``: window 4 skips row 1, and slots for row 1 and
+       row 3 of its parity follow slot 15. Before the fix the combiner sent
+       row 1 with window 2's six codes and two codes of row 3 with late
+       samples, and ``DROPPED_BEATS`` read 44 instead of 236
+       (``runs/late_slot.rst``). Model test
+       ``test_late_slot_is_dropped_without_effect``.

@@ -396,6 +396,11 @@ Where requests meet
        ``s`` of window ``n``
      - The row's record passes to window ``n + 2``; the combiner drops what
        remains of the row and counts it.
+   * - beat of window ``n``'s parity after its final close, or naming another
+       symbol while its slot 15 is open
+     - The beat is late. It is dropped and counted in ``DROPPED_BEATS`` and
+       opens no slot, and window ``n`` sends exactly what its record held at
+       the final close (specification, section "Slots and windows").
    * - ``CODE_MASK`` written during a window
      - Beats after the write see the new mask. Rows already written keep the
        codes their record holds.

@@ -257,17 +257,38 @@ and ``WINDOW_COUNT`` reads the number of windows started.
 Within a slot the order of beats is free. Any order of codes and delays, with
 the CPICH pieces anywhere among them, gives the same result.
 
-A slot of the same parity that opens after the window's final close belongs
-to the same window. A row that a later slot of its window writes again keeps,
-in the record, the union of the codes and the delays that delivered all of
-them.
+A row that a later slot of its window writes again keeps, in the record, the
+union of the codes and the delays that delivered all of them.
+
+A window takes no beats after its final close, because its weights are
+already being computed from that close and later data cannot be combined with
+them. A beat of the window's parity is late when it comes after the final
+close, or when it names another symbol while the window's slot 15 is open,
+since it would then make the final close. Late beats are dropped, so a slot of
+the same parity that would open after the final close never opens. Its data
+beats reach neither the banks nor the window record, and its CPICH pieces
+reach neither the estimator nor the RLS engine. This holds alike for a row
+that the window had written, which keeps the codes, delay mask and samples of
+its final close, and for a row that it had not written, which keeps its older
+entry and is not combined. The window therefore sends exactly the rows and
+codes that its record held at the final close. Each late beat adds one to
+``DROPPED_BEATS``, and no other counter changes. A slot 15 that a late beat
+finds open is closed by the timer, or by the next window's first beat if that
+comes sooner. The next window starts at the first kept beat of the other
+parity.
+
+For example, window 2 (parity 0) writes rows 0 and 2 to 15 with five codes,
+and a slot of parity 0 for row 1, with 15 codes and six pieces, follows slot
+15. Its 96 beats are dropped and counted, slot 15 closes 576 cycles after its
+own last beat, and window 2 sends 75 soft symbols with no row 1.
 
 Beats that are dropped and counted in ``DROPPED_BEATS``:
 
 - a delay field of D or more;
 - a data code that ``CODE_MASK`` disables;
 - a code, data or CPICH, that the same delay has already sent in the open slot;
-- any beat of the last closed slot.
+- any beat of the last closed slot;
+- a late beat.
 
 A dropped beat has no other effect. It neither opens nor closes a slot, and it
 does not restart the slot timer. The timer closes the slot in the 576th cycle
