@@ -40,8 +40,7 @@ Runs
 
 The bench was built in Verilator as ``make long-rate`` builds it, from
 ``tb/grake_tb.sv`` and the RTL of each commit, and run with
-``+test=bad_beats``. The case is that of the commit that moved it into
-``bad_beats``. Before the fix, with ``rtl/grake_input.sv`` of commit ebce3b6
+``+test=bad_beats``, with the case of commit 0b81926. Before the fix, with ``rtl/grake_input.sv`` of commit ebce3b6
 (the same as at the RTL freeze):
 
 .. code-block:: text
@@ -66,7 +65,7 @@ It stopped at the register read after the late slots:
     ...
     BENCH FAIL register 1c read 0000002c, expected 000000ec (program word 3232)
 
-After the fix (RTL of commit c844616):
+After the fix (RTL of commit c844616, unchanged since):
 
 .. code-block:: text
 
@@ -102,7 +101,9 @@ After the fix (RTL of commit c844616):
      - fails at beat 287
      - passes, 439 of 439 beats
 
-The other eleven runs pass on the fixed RTL in the same build. The model test
+The other eleven runs pass on the fixed RTL in the same build, and
+``make verify`` on commit f59e2df passes the bench, coverage and mutant checks
+(27 of 30 mutants caught over all modules, 19 of 20 in control logic). The model test
 ``test_late_slot_is_dropped_without_effect`` fails on the model of commit
 ad82f05, which refuses the stream with "slot of the same parity after a
 window's final close", and passes on the current model.
