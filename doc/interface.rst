@@ -348,8 +348,10 @@ of ``rst_n``.
 
 The register port takes its first request after ``rst_cfg_n`` at exactly the
 fifth rising edge of ``clk_cfg``, counting as edge 1 the first rising edge at
-which the reset synchronizer sees ``rst_cfg_n`` high. This holds when the core
-is out of reset and no access was in flight when ``rst_cfg_n`` was asserted.
+which the reset synchronizer sees ``rst_cfg_n`` high. This holds at every
+release while the core is out of reset, also after a reset that cut an access,
+because the core ends such an access within five cycles of ``clk`` and its
+acknowledge is low before edge 3.
 A ``cfg_req`` that is high before edge 5 is taken at edge 5, and one raised
 later is taken at the first rising edge that sees it high. For a read or
 write whose ``cfg_req`` is high at edge 5, ``cfg_ack`` rises at edge 9,
@@ -378,9 +380,7 @@ at 138.24 MHz and ends before edge 7.
 
 A release of ``rst_cfg_n`` that falls within the setup time of a rising edge
 can be seen at that edge or at the next one, so in silicon edge 1 is one of
-the two. If ``rst_cfg_n`` cut an access that the core had already seen, the
-first request waits until the core's acknowledge of that access has fallen
-and is taken later than edge 5.
+the two.
 
 Where requests meet
 -------------------
