@@ -342,8 +342,45 @@ Resets
      - as both rows above
 
 No port accepts a transfer while the logic behind it is in reset. Each reset
-is asserted asynchronously and released through a two-flop synchronizer, so a
-port is ready again two or three cycles of its clock after the release.
+is asserted asynchronously and released through a two-flop synchronizer. The
+core takes finger beats again two or three cycles of ``clk`` after the release
+of ``rst_n``.
+
+The register port takes its first request after ``rst_cfg_n`` at exactly the
+fifth rising edge of ``clk_cfg``, counting as edge 1 the first rising edge at
+which the reset synchronizer sees ``rst_cfg_n`` high. This holds at every
+release while the core is out of reset, also after a reset that cut an access,
+because the core ends such an access within five cycles of ``clk`` and its
+acknowledge is low before edge 3.
+A ``cfg_req`` that is high before edge 5 is taken at edge 5, and one raised
+later is taken at the first rising edge that sees it high. For a read or
+write whose ``cfg_req`` is high at edge 5, ``cfg_ack`` rises at edge 9,
+because the core's part of the access takes three or four cycles of ``clk``
+at 138.24 MHz and ends before edge 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_cfg`` edge
+     - Register port
+   * - 1
+     - first flop of the reset synchronizer loads 1
+   * - 2
+     - port leaves reset
+   * - 3, 4
+     - acknowledge synchronizer, which resets to 1, loads the core's low
+       acknowledge, and ``cfg_req`` is not taken
+   * - 5
+     - first edge that takes ``cfg_req``
+   * - 6
+     - write flag, address and data are held and the request level to the
+       core rises
+   * - 9
+     - ``cfg_ack`` rises for a request taken at edge 5
+
+A release of ``rst_cfg_n`` that falls within the setup time of a rising edge
+can be seen at that edge or at the next one, so in silicon edge 1 is one of
+the two.
 
 Where requests meet
 -------------------
@@ -359,6 +396,11 @@ Where requests meet
        ``s`` of window ``n``
      - The row's record passes to window ``n + 2``; the combiner drops what
        remains of the row and counts it.
+   * - beat of window ``n``'s parity after its final close, or naming another
+       symbol while its slot 15 is open
+     - The beat is late. It is dropped and counted in ``DROPPED_BEATS`` and
+       opens no slot, and window ``n`` sends exactly what its record held at
+       the final close (specification, section "Slots and windows").
    * - ``CODE_MASK`` written during a window
      - Beats after the write see the new mask. Rows already written keep the
        codes their record holds.

@@ -503,6 +503,21 @@ def bad_beats():
         send(program, beats)
 
     send_window(program, channel, 3, codes, "shuffle", rng=rng)
+
+    # Window 4 sends four codes and skips row 1, whose record entry is still
+    # window 2's. Slots of its parity for row 1 and then row 3 follow slot 15,
+    # and every beat of them is late. The timer closes slot 15 near the end of
+    # the row 1 slot.
+    for symbol in range(16):
+        if symbol != 1:
+            send(program, slot_beats(channel, 0, symbol, codes[:4], "shuffle", rng=rng))
+    program.cfg_read(REG_DROPPED_BEATS)
+    send(program, slot_beats(channel, 0, 1, ALL_CODES))
+    send(program, slot_beats(channel, 0, 3, ALL_CODES))
+    program.cfg_read(REG_DROPPED_BEATS)
+    program.cfg_read(REG_WINDOW_COUNT)
+
+    send_window(program, channel, 5, codes, "shuffle", rng=rng)
     program.idle(5000)
     read_counters(program)
     return finish(program)

@@ -622,11 +622,11 @@ module grake_tb;
   endtask
 
   // First request after a register-port reset
-  // Interface specification, section "Resets": with no access in flight at
-  // the reset, a request held from the release is taken at the fifth rising
-  // edge of clk_cfg and acknowledged at the ninth. Edge 1 is the first rising
-  // edge after the release, which the bench makes at least a quarter period
-  // ahead of it.
+  // Interface specification, section "Resets": a request held from the
+  // release is taken at the fifth rising edge of clk_cfg and acknowledged at
+  // the ninth, also after a reset that cut an access. Edge 1 is the first
+  // rising edge after the release, which the bench makes at least a quarter
+  // period ahead of it.
   localparam int FIRST_REQUEST_EDGE = 5;
   localparam int FIRST_ACK_EDGE = 9;
 
@@ -650,14 +650,9 @@ module grake_tb;
     $display("grake_tb: read held from the release of rst_cfg_n (phase %0d) acknowledged at clk_cfg edge %0d",
              phase, edges);
 
-    // Only phase 0 has no access in flight at the reset. After the others
-    // the first request may be taken later, never earlier.
-    if (phase == 4'd0 && edges != FIRST_ACK_EDGE)
-      fail($sformatf("read held from the release of rst_cfg_n acknowledged at clk_cfg edge %0d, not %0d, so it was not taken at edge %0d",
-                     edges, FIRST_ACK_EDGE, FIRST_REQUEST_EDGE));
-    if (edges < FIRST_ACK_EDGE)
-      fail($sformatf("read held from the release of rst_cfg_n acknowledged at clk_cfg edge %0d, so it was taken before edge %0d",
-                     edges, FIRST_REQUEST_EDGE));
+    if (edges != FIRST_ACK_EDGE)
+      fail($sformatf("read held from the release of rst_cfg_n (phase %0d) acknowledged at clk_cfg edge %0d, not %0d, so it was not taken at edge %0d",
+                     phase, edges, FIRST_ACK_EDGE, FIRST_REQUEST_EDGE));
 
     if (cfg_rdata !== ID_VALUE)
       fail($sformatf("ID read after the release of rst_cfg_n returned %h, expected %h", cfg_rdata, ID_VALUE));
