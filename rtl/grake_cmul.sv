@@ -4,9 +4,12 @@
 // after folding the conjugate into b. Each product is split on the short
 // operand into a low and a high half, registered in the first stage, and the
 // halves are summed into the real and imaginary parts in the second stage.
+// With OUT_REGISTER = 0 the second stage has no register of its own, and the
+// user adds its sums in the same cycle as its own next step.
 module grake_cmul #(
-  parameter int X_WIDTH   = 24,
-  parameter int TAG_WIDTH = 8
+  parameter int X_WIDTH      = 24,
+  parameter int TAG_WIDTH    = 8,
+  parameter bit OUT_REGISTER = 1'b1
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -146,27 +149,34 @@ module grake_cmul #(
     imag_sum = (OUT_WIDTH'(k_high) <<< 9) + OUT_WIDTH'(k_low) - (OUT_WIDTH'(ac_high) <<< 9) - OUT_WIDTH'(ac_low) - (OUT_WIDTH'(bd_high) <<< 9) - OUT_WIDTH'(bd_low);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= stage_valid;
+  if (OUT_REGISTER) begin : g_out_register
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_valid <= 1'b0;
+      end else begin
+        out_valid <= stage_valid;
+      end
     end
-  end
 
-  logic out_clk;
+    logic out_clk;
 
-  clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (stage_valid),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
+    clock_gate u_out_gate (
+      .clk       (clk),
+      .enable    (stage_valid),
+      .scan_en   (scan_en),
+      .gated_clk (out_clk)
+    );
 
-  always_ff @(posedge out_clk) begin
-    out_tag <= stage_tag;
-    out_i <= real_sum;
-    out_q <= imag_sum;
+    always_ff @(posedge out_clk) begin
+      out_tag <= stage_tag;
+      out_i <= real_sum;
+      out_q <= imag_sum;
+    end
+  end else begin : g_out_direct
+    assign out_valid = stage_valid;
+    assign out_tag = stage_tag;
+    assign out_i = real_sum;
+    assign out_q = imag_sum;
   end
 
 endmodule

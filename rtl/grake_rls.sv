@@ -185,6 +185,15 @@ module grake_rls #(
   slot_type   slot_delay_2;
   slot_type   slot_delay_3;
 
+  localparam int SLOT_TAG_WIDTH = $bits(slot_type) - 1;
+
+  logic       slot_valid_1;
+  logic       slot_valid_2;
+  logic       slot_valid_3;
+  logic [SLOT_TAG_WIDTH-1:0] slot_tag_1;
+  logic [SLOT_TAG_WIDTH-1:0] slot_tag_2;
+  logic [SLOT_TAG_WIDTH-1:0] slot_tag_3;
+
   logic       g_out_valid;
   g_tag_type  g_out_tag;
   logic       recip_done;
@@ -255,8 +264,6 @@ module grake_rls #(
       update_pass_active <= 1'b0;
       t_index <= '0;
       scale_index <= '0;
-      k_value <= 4'd4;
-      p_init_held <= '0;
       cycle_count <= '0;
       pass_row <= '0;
       pass_column <= '0;
@@ -264,15 +271,12 @@ module grake_rls #(
       word_row <= '0;
       word_column <= '0;
       word_phase <= 1'b0;
-      slot_delay_1 <= '0;
-      slot_delay_2 <= '0;
-      slot_delay_3 <= '0;
+      slot_valid_1 <= 1'b0;
+      slot_valid_2 <= 1'b0;
+      slot_valid_3 <= 1'b0;
       upd_start <= 1'b0;
-      upd_final <= 1'b0;
-      upd_desc <= '0;
       upd_end <= 1'b0;
       update_done <= 1'b0;
-      update_cycles <= '0;
     end else begin
       vector_load <= 1'b0;
       upd_start <= 1'b0;
@@ -286,7 +290,6 @@ module grake_rls #(
           if (init_request) begin
             state <= INIT;
             init_pending <= 1'b0;
-            p_init_held <= p_init;
           end else if (vec_valid) begin
             state <= TAKE;
             vector_load <= 1'b1;
@@ -301,17 +304,8 @@ module grake_rls #(
         TAKE: begin
           state <= RUN;
           upd_start <= 1'b1;
-          upd_final <= vec_final;
-          upd_desc <= vec_desc;
           g_lane_enable <= 1'b1;
           g_pass_active <= 1'b1;
-          if (k_cfg < 4'd4) begin
-            k_value <= 4'd4;
-          end else if (k_cfg > 4'd8) begin
-            k_value <= 4'd8;
-          end else begin
-            k_value <= k_cfg;
-          end
         end
         RUN: begin
           if (write_last) begin
@@ -322,7 +316,6 @@ module grake_rls #(
           state <= IDLE;
           upd_end <= 1'b1;
           update_done <= 1'b1;
-          update_cycles <= cycle_count + 10'd1;
         end
         default: begin
           state <= IDLE;
@@ -365,9 +358,9 @@ module grake_rls #(
       if (g_pass_active && pass_is_last) begin
         g_pass_active <= 1'b0;
       end
-      slot_delay_1 <= slot;
-      slot_delay_2 <= slot_delay_1;
-      slot_delay_3 <= slot_delay_2;
+      slot_valid_1 <= slot.valid;
+      slot_valid_2 <= slot_valid_1;
+      slot_valid_3 <= slot_valid_2;
 
       // t pass follows the last g slot without a gap
       if (slot_delay_3.valid && slot_delay_3.final_slot) begin
@@ -407,6 +400,73 @@ module grake_rls #(
       end
     end
   end
+
+  // Held values and slot tags
+  // They load a few times an update, so they get gates of their own instead
+  // of an enable on the control clock, which runs through the whole update.
+  logic hold_load;
+  logic hold_clk;
+  logic slot_shift;
+  logic slot_clk;
+
+  assign hold_load = ((state == IDLE) && init_request) || (state == TAKE) || (state == FINISH);
+  assign slot_shift = g_pass_active || slot_valid_1 || slot_valid_2;
+
+  clock_gate u_hold_gate (
+    .clk       (control_clk),
+    .enable    (hold_load),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      k_value <= 4'd4;
+      p_init_held <= '0;
+      upd_final <= 1'b0;
+      upd_desc <= '0;
+      update_cycles <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          p_init_held <= p_init;
+        end
+        TAKE: begin
+          upd_final <= vec_final;
+          upd_desc <= vec_desc;
+          if (k_cfg < 4'd4) begin
+            k_value <= 4'd4;
+          end else if (k_cfg > 4'd8) begin
+            k_value <= 4'd8;
+          end else begin
+            k_value <= k_cfg;
+          end
+        end
+        default: begin
+          update_cycles <= cycle_count + 10'd1;
+        end
+      endcase
+    end
+  end
+
+  // The tags stand still between passes, and only the valid bits above must
+  // be cleared behind the last slot.
+  clock_gate u_slot_gate (
+    .clk       (control_clk),
+    .enable    (slot_shift),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_tag_1 <= slot[SLOT_TAG_WIDTH-1:0];
+    slot_tag_2 <= slot_tag_1;
+    slot_tag_3 <= slot_tag_2;
+  end
+
+  assign slot_delay_1 = {slot_valid_1, slot_tag_1};
+  assign slot_delay_2 = {slot_valid_2, slot_tag_2};
+  assign slot_delay_3 = {slot_valid_3, slot_tag_3};
 
   assign vec_take = vector_load;
   assign rls_busy = (state == TAKE) || (state == RUN) || (state == FINISH);
@@ -580,8 +640,9 @@ module grake_rls #(
   logic signed [42:0]     g_out_q;
 
   grake_cmul #(
-    .X_WIDTH   (24),
-    .TAG_WIDTH ($bits(g_tag_type))
+    .X_WIDTH      (24),
+    .TAG_WIDTH    ($bits(g_tag_type)),
+    .OUT_REGISTER (1'b0)
   ) u_g_multiplier (
     .clk       (g_lane_clk),
     .rst_n     (rst_n),
@@ -777,14 +838,15 @@ module grake_rls #(
     .gated_clk (update_lane_clk)
   );
 
-  // The product does not need P, so it is started with the read and meets the
-  // read data at the capture register.
+  // The product does not need P. It is started in the second cycle of its
+  // word, so that its second stage, which has no register of its own, meets
+  // the read data at the capture register.
   logic                   update_in_valid;
   update_tag_type         update_in_tag;
   logic [35:0]            g_selected_column;
   logic [35:0]            scaled_selected_row;
 
-  assign update_in_valid = update_pass_active && !word_phase;
+  assign update_in_valid = update_pass_active && word_phase;
   assign g_selected_column = g_vector[word_column];
   assign scaled_selected_row = scaled_vector[word_row];
 
@@ -802,8 +864,9 @@ module grake_rls #(
   logic signed [36:0]     update_out_q;
 
   grake_cmul #(
-    .X_WIDTH   (18),
-    .TAG_WIDTH ($bits(update_tag_type))
+    .X_WIDTH      (18),
+    .TAG_WIDTH    ($bits(update_tag_type)),
+    .OUT_REGISTER (1'b0)
   ) u_update_multiplier (
     .clk       (update_lane_clk),
     .rst_n     (rst_n),

@@ -42,10 +42,21 @@ module sram_256x48 (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The write data register has a gate of its own, since the engine's clock
+  // runs through every read cycle as well.
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (write),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       data_held <= '0;
-    end else if (write) begin
+    end else begin
       data_held <= write_data;
     end
   end
