@@ -72,3 +72,13 @@ set_max_delay 7.234 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 set_max_delay 7.234 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk]
+
+# RLS update lane
+# The update product has no register between its operand registers and the difference stage. Its operands
+# load once a word, every other cycle, and the difference stage takes the product two cycles after they
+# load, so every path from these registers has two cycles. The RTL stops a simulation on any load of them
+# in two cycles running.
+set update_operands [get_cells {u_rls.u_update_multiplier.operand_a* u_rls.u_update_multiplier.operand_b*
+                                u_rls.u_update_multiplier.operand_c* u_rls.u_update_multiplier.operand_d*}]
+set_multicycle_path -setup 2 -from $update_operands
+set_multicycle_path -hold 1 -from $update_operands

@@ -5,11 +5,14 @@
 // operand into a low and a high half, registered in the first stage, and the
 // halves are summed into the real and imaginary parts in the second stage.
 // With OUT_REGISTER = 0 the second stage has no register of its own, and the
-// user adds its sums in the same cycle as its own next step.
+// user adds its sums in the same cycle as its own next step. With
+// STAGE_REGISTER = 0 the half products are not registered either, and the
+// product is a two-cycle path from the operand registers (see below).
 module grake_cmul #(
-  parameter int X_WIDTH      = 24,
-  parameter int TAG_WIDTH    = 8,
-  parameter bit OUT_REGISTER = 1'b1
+  parameter int X_WIDTH        = 24,
+  parameter int TAG_WIDTH      = 8,
+  parameter bit OUT_REGISTER   = 1'b1,
+  parameter bit STAGE_REGISTER = 1'b1
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -130,12 +133,35 @@ module grake_cmul #(
 
   always_ff @(posedge stage_clk) begin
     stage_tag <= operand_tag;
-    ac_low <= PRODUCT_WIDTH'(operand_a) * PRODUCT_WIDTH'(c_low);
-    ac_high <= PRODUCT_WIDTH'(operand_a) * PRODUCT_WIDTH'(c_high);
-    bd_low <= PRODUCT_WIDTH'(operand_b) * PRODUCT_WIDTH'(d_low);
-    bd_high <= PRODUCT_WIDTH'(operand_b) * PRODUCT_WIDTH'(d_high);
-    k_low <= (PRODUCT_WIDTH+1)'(operand_ab) * (PRODUCT_WIDTH+1)'(cd_low);
-    k_high <= (PRODUCT_WIDTH+2)'(operand_ab) * (PRODUCT_WIDTH+2)'(cd_high);
+  end
+
+  if (STAGE_REGISTER) begin : g_stage_register
+    always_ff @(posedge stage_clk) begin
+      ac_low <= PRODUCT_WIDTH'(operand_a) * PRODUCT_WIDTH'(c_low);
+      ac_high <= PRODUCT_WIDTH'(operand_a) * PRODUCT_WIDTH'(c_high);
+      bd_low <= PRODUCT_WIDTH'(operand_b) * PRODUCT_WIDTH'(d_low);
+      bd_high <= PRODUCT_WIDTH'(operand_b) * PRODUCT_WIDTH'(d_high);
+      k_low <= (PRODUCT_WIDTH+1)'(operand_ab) * (PRODUCT_WIDTH+1)'(cd_low);
+      k_high <= (PRODUCT_WIDTH+2)'(operand_ab) * (PRODUCT_WIDTH+2)'(cd_high);
+    end
+  end else begin : g_two_cycle_product
+    // Timing exception: the constraints give the paths from the operand
+    // registers two cycles. That holds only while the operands never load in
+    // two cycles running, so a simulation stops on any such load.
+    assign ac_low = PRODUCT_WIDTH'(operand_a) * PRODUCT_WIDTH'(c_low);
+    assign ac_high = PRODUCT_WIDTH'(operand_a) * PRODUCT_WIDTH'(c_high);
+    assign bd_low = PRODUCT_WIDTH'(operand_b) * PRODUCT_WIDTH'(d_low);
+    assign bd_high = PRODUCT_WIDTH'(operand_b) * PRODUCT_WIDTH'(d_high);
+    assign k_low = (PRODUCT_WIDTH+1)'(operand_ab) * (PRODUCT_WIDTH+1)'(cd_low);
+    assign k_high = (PRODUCT_WIDTH+2)'(operand_ab) * (PRODUCT_WIDTH+2)'(cd_high);
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (in_valid && operand_valid) begin
+        $error("grake_cmul: operands loaded in two cycles running under a two-cycle product");
+      end
+    end
+`endif
   end
 
   // Second stage: real = ac - bd, imaginary = (a + b)(c + d) - ac - bd

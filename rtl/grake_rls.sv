@@ -180,19 +180,13 @@ module grake_rls #(
   logic       word_step;
   logic       word_is_last;
 
-  slot_type   slot;
-  slot_type   slot_delay_1;
-  slot_type   slot_delay_2;
   slot_type   slot_delay_3;
-
-  localparam int SLOT_TAG_WIDTH = $bits(slot_type) - 1;
 
   logic       slot_valid_1;
   logic       slot_valid_2;
   logic       slot_valid_3;
-  logic [SLOT_TAG_WIDTH-1:0] slot_tag_1;
-  logic [SLOT_TAG_WIDTH-1:0] slot_tag_2;
-  logic [SLOT_TAG_WIDTH-1:0] slot_tag_3;
+  logic [3:0] slot_row;
+  logic [3:0] slot_column;
 
   logic       g_out_valid;
   g_tag_type  g_out_tag;
@@ -240,15 +234,17 @@ module grake_rls #(
     pass_is_last = (pass_row == LAST_INDEX) && (pass_column == LAST_INDEX);
   end
 
+  // The slot that meets its read data three cycles later is decoded from a
+  // second pair of counters that runs behind the first.
   always_comb begin
-    slot.valid = g_pass_active;
-    slot.conj = (pass_column < pass_row);
-    slot.diagonal = (pass_row == pass_column);
-    slot.first = (pass_column == 4'd0);
-    slot.last = (pass_column == LAST_INDEX);
-    slot.final_slot = pass_is_last;
-    slot.target = pass_row;
-    slot.source = pass_column;
+    slot_delay_3.valid = slot_valid_3;
+    slot_delay_3.conj = (slot_column < slot_row);
+    slot_delay_3.diagonal = (slot_row == slot_column);
+    slot_delay_3.first = (slot_column == 4'd0);
+    slot_delay_3.last = (slot_column == LAST_INDEX);
+    slot_delay_3.final_slot = (slot_row == LAST_INDEX) && (slot_column == LAST_INDEX);
+    slot_delay_3.target = slot_row;
+    slot_delay_3.source = slot_column;
   end
 
   always_ff @(posedge control_clk or negedge rst_n) begin
@@ -358,7 +354,7 @@ module grake_rls #(
       if (g_pass_active && pass_is_last) begin
         g_pass_active <= 1'b0;
       end
-      slot_valid_1 <= slot.valid;
+      slot_valid_1 <= g_pass_active;
       slot_valid_2 <= slot_valid_1;
       slot_valid_3 <= slot_valid_2;
 
@@ -406,11 +402,11 @@ module grake_rls #(
   // of an enable on the control clock, which runs through the whole update.
   logic hold_load;
   logic hold_clk;
-  logic slot_shift;
+  logic slot_step;
   logic slot_clk;
 
   assign hold_load = ((state == IDLE) && init_request) || (state == TAKE) || (state == FINISH);
-  assign slot_shift = g_pass_active || slot_valid_1 || slot_valid_2;
+  assign slot_step = slot_valid_3 || (state == TAKE);
 
   clock_gate u_hold_gate (
     .clk       (control_clk),
@@ -449,24 +445,24 @@ module grake_rls #(
     end
   end
 
-  // The tags stand still between passes, and only the valid bits above must
-  // be cleared behind the last slot.
   clock_gate u_slot_gate (
     .clk       (control_clk),
-    .enable    (slot_shift),
+    .enable    (slot_step),
     .scan_en   (scan_en),
     .gated_clk (slot_clk)
   );
 
   always_ff @(posedge slot_clk) begin
-    slot_tag_1 <= slot[SLOT_TAG_WIDTH-1:0];
-    slot_tag_2 <= slot_tag_1;
-    slot_tag_3 <= slot_tag_2;
+    if (state == TAKE) begin
+      slot_row <= '0;
+      slot_column <= '0;
+    end else if (slot_column == LAST_INDEX) begin
+      slot_row <= slot_row + 4'd1;
+      slot_column <= '0;
+    end else begin
+      slot_column <= slot_column + 4'd1;
+    end
   end
-
-  assign slot_delay_1 = {slot_valid_1, slot_tag_1};
-  assign slot_delay_2 = {slot_valid_2, slot_tag_2};
-  assign slot_delay_3 = {slot_valid_3, slot_tag_3};
 
   assign vec_take = vector_load;
   assign rls_busy = (state == TAKE) || (state == RUN) || (state == FINISH);
@@ -530,10 +526,13 @@ module grake_rls #(
     .write      (sram_write),
     .address    (sram_address),
     .write_data (sram_write_data),
+    .held_data  (pw_data),
     .read_data  (sram_read_data)
   );
 
   // Written words to the weight unit
+  // The word itself is the SRAM's write-data register, which holds it until
+  // the next write, two cycles on.
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pw_valid <= 1'b0;
@@ -554,7 +553,6 @@ module grake_rls #(
   always_ff @(posedge written_clk) begin
     pw_i <= update_e_tag.row;
     pw_j <= update_e_tag.column;
-    pw_data <= update_word;
   end
 
   // g lane: g = P u, t = Re(u^H g), alpha, q and g' = g q
@@ -839,8 +837,9 @@ module grake_rls #(
   );
 
   // The product does not need P. It is started in the second cycle of its
-  // word, so that its second stage, which has no register of its own, meets
-  // the read data at the capture register.
+  // word and takes two cycles, so that it meets the read data at the capture
+  // register. The operands load once a word, every other cycle, which is what
+  // the two-cycle paths of this multiplier rely on.
   logic                   update_in_valid;
   update_tag_type         update_in_tag;
   logic [35:0]            g_selected_column;
@@ -864,9 +863,10 @@ module grake_rls #(
   logic signed [36:0]     update_out_q;
 
   grake_cmul #(
-    .X_WIDTH      (18),
-    .TAG_WIDTH    ($bits(update_tag_type)),
-    .OUT_REGISTER (1'b0)
+    .X_WIDTH        (18),
+    .TAG_WIDTH      ($bits(update_tag_type)),
+    .OUT_REGISTER   (1'b0),
+    .STAGE_REGISTER (1'b0)
   ) u_update_multiplier (
     .clk       (update_lane_clk),
     .rst_n     (rst_n),

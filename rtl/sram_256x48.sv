@@ -7,6 +7,7 @@ module sram_256x48 (
   input  logic        write,
   input  logic [7:0]  address,
   input  logic [47:0] write_data,
+  output logic [47:0] held_data,
   output logic [47:0] read_data
 );
 
@@ -60,6 +61,8 @@ module sram_256x48 (
       data_held <= write_data;
     end
   end
+
+  assign held_data = data_held;
 
   // Macro
   logic [47:0] macro_data;
