@@ -287,6 +287,18 @@ power: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).pins.saif)
 	    || { grep -v INFO $(POWER)/power.log | tail -n 30; exit 1; }
 	@grep '^power: ' $(POWER)/power.log
 
+# Split of the same power by group: every instance's power in each run, summed by register group, by the
+# gate above each clock buffer and by the registers that each cell of logic feeds
+.PHONY: power-split
+power-split: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).pins.saif)
+	test -n "$(CHECK_SPEF)" || { echo "power-split: give CHECK_SPEF, the split is of the routed design"; exit 1; }
+	POWER_DEF=$(abspath $(CHECK_DEF)) POWER_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF))) POWER_DIR=$(abspath $(POWER)) POWER_SCOPE=grake \
+	POWER_RUNS="$(POWER_RUNS)" openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/power_instances.tcl \
+	    > $(POWER)/power_instances.log 2>&1 || { tail -n 20 $(POWER)/power_instances.log; exit 1; }
+	python3 scripts/power_groups.py $(CHECK_NETLIST) --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --dir $(POWER) --runs $(POWER_RUNS) --detail $(POWER)/split_detail.tsv > $(POWER)/split.tsv
+	column -t -s "$$(printf '\t')" $(POWER)/split.tsv
+
 $(POWER)/%.pins.saif: $(CHECK_NETLIST) $(CHECK_DEF) $(RTL_SOURCES) tb/grake_tb.sv tests/power_window.sv \
                       tests/cases/%/program.hex scripts/saif_pins.py tools/sim.mk
 	@mkdir -p $(POWER)
