@@ -36,8 +36,8 @@ cases in ``tests/cases/``.
        The ratio is estimated from the placed netlist and the RLS structure
        revisited there (see S3).
      - ``make power`` on the routed netlist with the ``workload``,
-       ``five_codes`` and ``idle`` runs: 76.4% on the third pass, open
-       (``runs/power_third_pass.rst``)
+       ``five_codes`` and ``idle`` runs: 73.5% on the fourth pass, open
+       (``runs/power_fourth_pass.rst``)
    * - R3
      - With 85% of flops gated about 900 free flops draw about 3.7 mW in
        every load, so idle is 30 to 43% of full load against 15%.
@@ -46,8 +46,10 @@ cases in ``tests/cases/``.
        synchronizers, the beat-valid stage and the slot timer run free.
        The gates and the free flops stand at the root of the clock tree,
        so the part of the tree that runs in every cycle stays short.
-     - ``make gated-share``: 99.68% of flops gated; ``make power``: idle
-       at 14.9% on the routed third pass (``runs/power_third_pass.rst``)
+     - ``make gated-share``: 99.68% of flops gated on the third pass;
+       ``make power``: idle at 15.7% on the routed fourth pass, whose
+       always-running tree drew 0.754 mW against 0.619 in the layout before
+       it (14.7%), open (``runs/power_fourth_pass.rst``)
    * - R4
      - SRAM clock pins 0.5 ns ahead of their neighbours leave 0.1 ns for all
        other skew, and gated and free branches take about 0.3 ns, so the
@@ -137,13 +139,15 @@ cases in ``tests/cases/``.
        against a limit of 70%, and isolation of idle lanes saves little
        because the RLS lanes work alike at both loads.
      - high
-     - Clock gates of their own for the RLS register groups, a g pass
-       that reads the matrix row by row into one accumulator, and the
-       clock gates gathered at the root of the tree. The update arithmetic
-       is unchanged, so the RLS engine still does the same work at both
-       loads.
-     - ``make power`` on the routed third pass: 76.4%, from 84.7% on the
-       second (``runs/power_third_pass.rst``); open
+     - Clock gates of their own for the RLS register groups, also for the
+       values held for an update, the delayed slot counters and the SRAM
+       write-data register; a g pass that reads the matrix row by row into
+       one accumulator; no output registers in the RLS multipliers and the
+       update product as a two-cycle path; the clock gates gathered at the
+       root of the tree. The update arithmetic is unchanged, so the RLS
+       engine still does the same work at both loads.
+     - ``make power`` on the routed fourth pass: 73.5%, from 76.4% on the
+       third (``runs/power_fourth_pass.rst``); open
    * - S4
      - A marker in every window makes 241 beats of a 240-symbol window. At
        exactly 15 symbols every 576 cycles the combiner falls 38.4 cycles

@@ -180,9 +180,10 @@ Update rate
 With ``CONFIG.UPDATE_PER_WINDOW`` = 0 every slot close starts an update.
 With 1, only the final slot close of each window does (section `Slots and
 windows`_), with that slot's ``u``. ``UPDATE_PER_WINDOW`` is sampled at the
-slot close and ``K`` at the start of the update. An update takes 348 cycles at
-D = 6 (256 at D = 5, 180 at D = 4), well inside a slot, and starts within a few
-cycles of its slot close when the engine is free. Should a slot close find the
+slot close and ``K`` at the start of the update. An update takes 346 cycles at
+D = 6 (254 at D = 5 and 178 at D = 4 by the same schedule), well inside a
+slot, and starts within a few cycles of its slot close when the engine is
+free. Should a slot close find the
 engine still busy, its vector waits in the estimator. A second close while one
 waits replaces the waiting vector, carries its final-slot mark and window
 descriptor over, and counts one skipped update in ``UPDATE_SKIPS``. The ``h``
@@ -329,14 +330,14 @@ Schedule and budgets
      - Design at D = 6
    * - RLS update, start to last matrix write
      - 576 cycles
-     - 144 g-pass lane cycles, 12 for ``t``, 18 for ``q``, 24 for ``g'``, 156
-       update-pass SRAM cycles and pipeline fill, about 390
+     - 144 g-pass lane cycles, 12 for ``t``, 18 for ``q``, 156 update-pass
+       SRAM cycles (the g' pass runs beside them) and pipeline fill, 346
    * - matrix SRAM accesses per slot
      - 576
      - 144 reads in the g pass, 156 in the update pass
    * - weight latency, final slot close to weights in the combiner
      - 9,216 cycles
-     - one update, about 400
+     - one update and the weight lane's tail, 354
    * - soft symbols
      - 15 per 576 cycles
      - 12 MAC cycles each, 180 of 576 cycles at full load
@@ -358,16 +359,51 @@ soft-symbol port.
 Datapath structure
 ------------------
 
-The three large lanes (g, update and weight) each use a 24 x 18 complex
-multiplier built from three real products, ``(a + jb)(c + jd)`` as ``ac - bd``
-and ``(a + b)(c + d) - ac - bd``, pipelined in two stages with an accumulate
-stage after. Each multiplier's operand registers load only when its lane
-works, so an idle lane does not toggle. The g lane also forms ``t`` and
-``g'``; the update lane forms ``d``, ``e`` and the new ``P``; the weight lane
-forms ``w``. The combiner has its own 18 x 8 complex MAC.
+The three large lanes (g, update and weight) each use a complex multiplier
+built from three real products, ``(a + jb)(c + jd)`` as ``ac - bd`` and
+``(a + b)(c + d) - ac - bd``. The operands and the pre-adds ``a + b`` and
+``c + d`` are registered first. Each real product is then split on its short
+operand into a low and a high half, and the halves are summed into the real and
+imaginary parts. A 24 x 18 product does not fit one 7.234 ns cycle at the slow
+corner (synthesis puts a half product alone within 0.15 ns of it), so a lane
+that takes a product in every cycle registers the half products. The lanes
+differ in where their registers stand:
 
-The 24 x 18 product is the deepest logic at 7.234 ns, which is why it is split
-over two register stages.
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Products
+     - Registers of the multiplier
+     - Operand isolation
+   * - g (``P u``, ``t``, ``g q``), 24 x 18
+     - one a cycle in the g, t and g' passes
+     - operands, half products; the halves are summed in the accumulate step
+       of the next cycle
+     - the operand registers load only in the three passes; the rows of
+       ``g'`` see the sum through an AND that is open only in the g' pass
+   * - update (``g'_i conj(g_j)``), 18 x 18
+     - one a word, every other cycle
+     - operands only; the product is a two-cycle path into the difference
+       stage
+     - the operand registers load only in the second cycle of each update
+       word; the ``g'`` row operand changes only at a new row
+   * - weight (``P h``), 24 x 18
+     - two a word of a final update
+     - operands, half products, output
+     - the operand registers load only for the words of a final update
+
+The update lane's two-cycle product is a timing exception
+(``constraints/func.sdc``, setup 2 and hold 1 from the operand registers of
+that multiplier). It holds because the operands load only in the second cycle
+of a word and every word of the update pass takes two cycles, so the operand
+registers never load in two cycles running. The difference stage is enabled
+by a valid bit that follows the load by two cycles, so it never takes a
+product earlier. The RTL stops a simulation on any load of these operands in
+two cycles running, and every bench run executes that check.
+
+The g lane also forms ``t`` and ``g'``, the update lane ``d``, ``e`` and the
+new ``P``, the weight lane ``w``. The combiner has its own 18 x 8 complex MAC.
 
 Memories
 --------
@@ -433,7 +469,11 @@ enable. Inside the RLS engine and the weight unit a second level of gates,
 clocked from the lane gate, serves each register group that loads less often
 than its lane runs: each row of ``g`` and ``g'``, each stage of the complex
 multipliers, the divider, the update lane's difference and result stages, and
-the weight accumulator rows. Their enables decode flops of the lane. The
+the weight accumulator rows. The RLS control gate, which runs through the
+whole update, has three more behind it: one for the values held for an update
+(the ``P_INIT`` copy, ``k``, the window descriptor and the cycle count), one
+for the counters that follow the g pass three cycles behind, and one for the
+matrix SRAM's write-data register. Their enables decode flops of the lane. The
 second gate adds its delay to the RLS branches, which the tree can afford
 because the first-level gates stand at its root (section `Clock tree`_). A flop
 whose gate is closed still draws power when its input changes, so the rows of
@@ -515,3 +555,54 @@ against 180 products of 8-bit samples at 15 codes. A quarter gives a ratio of
 about 1 - 0.25 x 2/3 = 83%. The five-code ratio is the block's largest risk,
 and its estimate from the placed netlist decides whether the RLS structure
 must change.
+
+RLS energy per update
+^^^^^^^^^^^^^^^^^^^^^
+
+A slot lasts 576 x 7.234 ns = 4.167 us, so 1 mW of load that runs in every
+slot is 4.17 nJ per update. Let ``F`` be the load that does not follow the
+code count and ``C`` the load of one code. The five-code ratio is
+``(F + 5C) / (F + 15C)``, and it meets a ratio ``r`` while::
+
+    F <= C (15 r - 5) / (1 - r)
+
+The routed layout of the third pass (``runs/power_fourth_pass.rst``) gives
+``C`` = 0.354 mW and ``F`` = 9.67 mW, of which the RLS engine with its clock
+trees draws 7.70 mW (32.1 nJ per update). With ``C`` unchanged, ``F`` must
+fall to 6.49 mW for 70% and to 5.76 mW for 68%, the design's aim with 2 points
+of margin. Outside the RLS engine 1.97 mW of ``F`` is left (the always-running
+clock tree, the weight unit, the estimator and the input unit's fixed part),
+so the RLS engine may draw at most 3.79 mW, 15.8 nJ per update, for 68% and
+4.53 mW for 70%.
+
+One update at D = 6 is 168 complex products on the g lane (144 for ``g``, 12
+for ``t``, 12 for ``g'``), 78 on the update lane, 222 matrix reads and 78
+writes, and 346 cycles of the control clock. The structure spends this
+energy as follows:
+
+- Register groups that load a few times an update (the held values, the
+  delayed slot counters, the SRAM write-data register, the rows of ``g`` and
+  ``g'``, the ``u`` copy) sit behind gates of their own, so the control and
+  lane clocks drive only the registers that change in most of their cycles.
+- The g lane keeps its operand and half-product registers, because it takes
+  a product in every cycle, and sums the halves in its accumulate step
+  instead of in an output register.
+- The update lane has a product only every other cycle, so its multiplier
+  keeps only the operand registers and is a two-cycle path (section
+  `Datapath structure`_).
+- The written word goes to the weight unit from the SRAM's write-data
+  register rather than from a copy of its own.
+- The wide operand selections stay multiplexers. Rotating the ``u``, ``g``
+  and ``g'`` registers instead would clock 432 bits in every lane cycle,
+  several times the multiplexers' power.
+
+The arithmetic is the one fixed above, and the model and the bench cases are
+unchanged by this structure. The RLS engine then draws 6.26 mW at five codes
+(26.1 nJ per update), and five codes come to 73.5% of full load, still over
+the limit (``runs/power_fourth_pass.rst``, layout of commit f1aec3f). Most of
+what is left is the g lane's 24 x 18 product in every cycle of the g pass,
+with its registers and the buffers that timing repair adds to it, about 3.8
+mW. Sharing the g pass between both multipliers so that neither needs its
+half-product register was tried and drew more, because the unregistered
+products glitch through their whole depth. A lower figure needs fewer or
+narrower products in that lane, which the number formats above fix.

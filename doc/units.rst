@@ -33,7 +33,8 @@ lowest 36 bits.
    * - ``grake_recip``
      - 18-bit restoring division
    * - ``grake_cmul``
-     - 24 x 18 complex multiplier, three real products, two stages
+     - 24 x 18 complex multiplier, three real products; registers of
+       operands, half products and output, each of the last two optional
    * - ``grake_weight``
      - weight lane, N accumulators, pending weight set
    * - ``grake_combiner``
@@ -156,7 +157,9 @@ RLS to weight
 ``upd_start`` (pulse, with ``upd_final`` and ``upd_desc[29:0]`` held for the
 update), then one ``pw_valid`` pulse for each matrix word written, with
 ``pw_i[3:0]``, ``pw_j[3:0]`` and ``pw_data[47:0]`` (new value, I in [47:24]),
-and ``upd_end`` after the last word. The weight unit works only in updates
+and ``upd_end`` after the last word. ``pw_data`` is the matrix SRAM's
+write-data register, so it holds the word only until the next write, two
+cycles later. The weight unit works only in updates
 with ``upd_final`` set, and uses ``h_snap``.
 
 Weight to combiner

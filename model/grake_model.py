@@ -47,7 +47,7 @@ OP_END = 0xFF
 # The model does not count RTL cycles. It carries every event time as a range
 # and refuses a stimulus whose result depends on where in the range the event
 # falls. These bounds are deliberately wider than the design's figures (an
-# update of about 390 cycles, a register access of about ten clk_cfg cycles).
+# update of 346 cycles, a register access of about ten clk_cfg cycles).
 UPDATE_START_MAX = 16
 UPDATE_MIN = 300
 UPDATE_MAX = 550
