@@ -24,7 +24,7 @@ clock buffer, and for each cell of logic by the register groups it feeds (a
 cell that feeds several groups is shared between them equally). Buffers that
 layout added for timing and slew are a group of their own.
 
-.. list-table:: Run 7 layout, mW at typical, routed; last column the layout of commit f1aec3f
+.. list-table:: Run 7 layout, mW at typical, routed, with the layout of commit f1aec3f in the last column
    :header-rows: 1
 
    * - Group
@@ -284,13 +284,13 @@ takes about four minutes here, so no layout of the RLS engine alone was made.
      - 76.4%
      - 14.9%
    * - 1. held values, slot tags and SRAM write data behind gates of their
-       own; multiplier output registers removed (7028d65)
+       own, and no output registers in the RLS multipliers (7028d65)
      - -1.2 mW
      - 13.782
      - 74.1% (10.214 mW)
      - 14.7%
    * - 2. update product as a two-cycle path without its half-product
-       register; slot tags from a counter pair; written words from the SRAM
+       register, slot tags from a counter pair, written words from the SRAM
        write-data register (f1aec3f)
      - -0.5 mW
      - 13.699
@@ -302,15 +302,21 @@ takes about four minutes here, so no layout of the RLS engine alone was made.
      - 14.134
      - 73.7% (10.422 mW)
      - 16.4%
+   * - 4. on step 2, the pass, index and word iterators and the windup flags
+       behind gates of their own (not kept)
+     - -0.15 mW
+     - 13.751
+     - 73.6% (10.118 mW)
+     - 17.1%
 
 Step 1. The P_INIT copy, k, the window descriptor, the final-slot flag and
 the cycle count load a few times an update but had enables on the control
 clock, which runs in every cycle of an update. They now sit behind a gate of
 their own, as do the payload bits of the three slot delay stages (only their
 valid bits stay on the control clock) and the SRAM write-data register. The
-g multiplier lost its output register and its halves are summed in the
-accumulate step; the update multiplier lost its output register and its
-halves are summed into the difference stage. That stage now starts its
+g multiplier lost its output register, and its halves are summed in the
+accumulate step. The update multiplier lost its output register as well, and
+its halves are summed into the difference stage. That stage now starts its
 product in the second cycle of a word, so the product still meets the read
 data at the capture register. The update takes 346 cycles instead of 348. The
 control clock's subtree fell from 0.510 to 0.251 mW, and the RLS groups from
@@ -331,11 +337,22 @@ always-running clock tree of this layout drew 0.754 mW against 0.619 in step
 Step 3 shared the g pass between the two multipliers, even columns on the g
 lane's and odd ones on the update lane's (widened to 24 bits), so that both
 could drop their half-product registers and take two cycles. It added 0.19 mW
-to the RLS groups instead: the logic into the accumulators rose to 1.39 mW
-(the unregistered products glitch through their whole depth) and the repair
-buffers to 1.14 mW. It also grew the synthesized area by enough to widen the
-die by one site (2261.76 um), past the frozen outline. It was reverted, and
-the committed RTL is that of step 2.
+to the RLS groups instead: the logic into the accumulators rose to 1.39 mW,
+most likely because the unregistered products glitch through their whole
+depth, and the repair buffers rose to 1.14 mW. It also grew the synthesized
+area by enough to widen the die by one site (2261.76 um), past the die-area
+goal. It was reverted.
+
+Step 4 took the sequencer's iterators (pass row and column, the t and g'
+indexes, the word iterator) and the twelve windup flags off the clocks that
+run through the whole update. The RLS groups fell as estimated, from 6.26 to
+6.11 mW, with the control clock's subtree at 0.235 mW and the sequencer at
+0.191. In the same layout the always-running tree drew 0.958 mW against
+0.754, with 71 buffers against 61 (28 of them 8x against 14), for the same
+first-level gates and free flops. The whole block therefore drew more at all
+three loads. Whether the new second-level gates made the tree builder pad the
+root, or the tree only came out heavier by chance, was not found, so the
+change was reverted and the committed RTL is that of step 2.
 
 Not taken:
 
@@ -354,26 +371,32 @@ Not taken:
   takes most of the gain (estimated net 0.3 mW, not run).
 - The layout's repair settings were not changed.
 
+The floorplan sizes the die from the synthesized cell area at 53%, so the
+smaller netlist of step 2 (1,628,662 um2 of cells against 1,647,461 at the
+RTL freeze) gives a die of 2247.84 x 1402.38 um, 1.1% under the outline
+frozen at 2261.28 x 1409.94 um. The die-area goal is a maximum, so it still
+holds. Wires shorten by about half a percent, far below the changes above.
+
 What limits five codes
 ----------------------
 
 The RLS engine draws 6.26 mW at five codes against the 3.79 mW that 68%
-needs (4.53 mW for 70%). The g lane alone, with its operand, half-product
-and accumulator registers, the rows of ``g`` and ``g'``, its logic, its repair
-buffers and its clock subtrees, is about 3.8 mW of it. Each g-pass cycle forms a full 24 x 18
-complex product, and the half-product register that makes it fit the period
-costs about as much as it saves in glitches (step 3). Meeting 70% needs the g
-lane's energy per product roughly halved, which is a change of the number
-formats, or a g pass without a product in every cycle.
+needs (4.53 mW for 70%). The g lane alone, with its operand, half-product and
+accumulator registers, the rows of ``g`` and ``g'``, its logic, its repair
+buffers and its clock subtrees, is about 3.8 mW of it. Each g-pass cycle
+forms a full 24 x 18 complex product, and the half-product register that
+makes it fit the period costs about as much as it saves in glitches (step 3).
+Meeting 70% needs the g lane's energy per product roughly halved, which is a
+change of the number formats, or a g pass without a product in every cycle.
 
 Idle
 ----
 
 The idle figure depends on the always-running clock tree, which drew 0.62 to
-0.92 mW in the four layouts measured here without any RTL change to its
-sinks (the first-level gates and free-running flops are the same). The RLS changes
-also lower full load by about 16 times what they save at idle, so the idle
-ratio rises as five codes improve: at 13.70 mW full load, idle must stay
+0.96 mW in the five layouts measured here without any RTL change to its
+sinks (the first-level gates and free-running flops are the same). The RLS
+changes also lower full load by about 16 times what they save at idle, so the
+idle ratio rises as five codes improve: at 13.70 mW full load, idle must stay
 under 2.055 mW. The step 2 layout gives 2.148 mW (15.7%), the step 1 layout
 2.022 mW (14.7%).
 
@@ -381,10 +404,15 @@ Not run
 -------
 
 - The sign-off command's timing, exceptions and record checks on the layout
-  with the new two-cycle path; only ``make verify`` (lock, design, bench,
-  coverage, mutants) was run on commit f1aec3f, and it passes.
-- The clock report, equivalence, gate-level and scan checks on the new
-  layouts.
+  with the new two-cycle path. Of the sign-off command only ``make verify``
+  (lock, design, bench, coverage, mutants) was run, on commits f1aec3f and
+  24a764d, and it passes with the four known survivors.
+- The gate-level reset check and the scan shift on the new layouts. The
+  step 2 layout, built again from commit 24a764d and identical in its power
+  figures, was taken through ``make clock-report`` (insertion 2.04 to 2.33 ns
+  and skew 0.29 ns at slow, routed, every SRAM within 0.09 ns of its
+  registers), ``make equivalence`` (placed netlist equal to the RTL) and
+  ``make gated-share`` (99.66% of 10,377 flops).
 - The update cycles at D = 5 and D = 4 (254 and 178) follow from the
   schedule and were not simulated.
 - A layout of the RLS engine alone.
