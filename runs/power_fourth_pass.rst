@@ -403,10 +403,16 @@ under 2.055 mW. The step 2 layout gives 2.148 mW (15.7%), the step 1 layout
 Not run
 -------
 
-- The sign-off command's timing, exceptions and record checks on the layout
-  with the new two-cycle path. Of the sign-off command only ``make verify``
-  (lock, design, bench, coverage, mutants) was run, on commits f1aec3f and
-  24a764d, and it passes with the four known survivors.
+- The whole sign-off run. Of the sign-off command, ``make verify`` (lock,
+  design, bench, coverage, mutants) was run on commits f1aec3f and 24a764d
+  and passes with the four known survivors, and the slack, exceptions,
+  constrained, clocks and sdc checks were run on the step 2 layout (RTL of
+  commit f1aec3f, built again at 24a764d). They pass with setup slack +0.348
+  ns and hold slack +0.068 ns. The exceptions check notes that the two
+  multicycle lines need the project's proof or assertion, which are the
+  argument in the specification and the RTL's simulation check. The record
+  check was not run, and ``runs/signoff.csv`` still holds the third pass's
+  figures.
 - The gate-level reset check and the scan shift on the new layouts. The
   step 2 layout, built again from commit 24a764d and identical in its power
   figures, was taken through ``make clock-report`` (insertion 2.04 to 2.33 ns
