@@ -583,7 +583,7 @@ energy as follows:
 - Register groups that load a few times an update (the held values, the
   delayed slot counters, the SRAM write-data register, the rows of ``g`` and
   ``g'``, the ``u`` copy) sit behind gates of their own, so the control and
-  lane clocks drive only the registers that change in most of their cycles.
+  lane clocks drive mostly registers that change in most of their cycles.
 - The g lane keeps its operand and half-product registers, because it takes
   a product in every cycle, and sums the halves in its accumulate step
   instead of in an output register.
@@ -603,6 +603,6 @@ the limit (``runs/power_fourth_pass.rst``, layout of commit f1aec3f). Most of
 what is left is the g lane's 24 x 18 product in every cycle of the g pass,
 with its registers and the buffers that timing repair adds to it, about 3.8
 mW. Sharing the g pass between both multipliers so that neither needs its
-half-product register was tried and drew more, because the unregistered
-products glitch through their whole depth. A lower figure needs fewer or
+half-product register was tried and drew more, most likely because the
+unregistered products glitch through their whole depth. A lower figure needs fewer or
 narrower products in that lane, which the number formats above fix.
