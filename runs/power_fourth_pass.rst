@@ -325,7 +325,11 @@ control clock's subtree fell from 0.510 to 0.251 mW, and the RLS groups from
 Step 2. The update lane needs a product only every other cycle, so its
 half-product register went as well. Its product is now a two-cycle path from
 the operand registers into the difference stage, declared in
-``constraints/func.sdc`` and checked in simulation. The g pass's slot tags
+``constraints/func.sdc`` and checked in simulation. The check was seen to
+fail once on a bad input: with the operands loading in both cycles of every
+word (``update_in_valid`` without ``word_phase``), the ``workload`` run in
+Verilator stopped at 8.07 us, in the first update, with the check's message
+and exit status 1. The g pass's slot tags
 (36 bits in three stages) are now decoded from a second row and column
 counter that runs three cycles behind the first, and ``pw_data`` is the SRAM
 write-data register instead of a copy. The update multiplier and difference
