@@ -404,6 +404,21 @@ idle ratio rises as five codes improve: at 13.70 mW full load, idle must stay
 under 2.055 mW. The step 2 layout gives 2.148 mW (15.7%), the step 1 layout
 2.022 mW (14.7%).
 
+Weaknesses
+----------
+
+- The split shares a cell of logic equally among the register groups it
+  feeds, so the logic figures of groups that share an adder (the accumulator,
+  the row sums, ``t`` and the rows of ``g'``) are divided by rule, not by
+  activity.
+- Each power run warns at least a thousand times that a pin of the SPEF is
+  not found (STA-1652). The thousand it prints are all on scan-enable
+  buffers, whose nets then go without parasitics. They do not switch in the
+  functional runs, so the figures should not move, but this was not traced.
+  Run 7's power log shows the same.
+- The two-cycle path rests on the written argument and a simulation check,
+  not on a formal proof.
+
 Not run
 -------
 
