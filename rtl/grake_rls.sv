@@ -180,10 +180,13 @@ module grake_rls #(
   logic       word_step;
   logic       word_is_last;
 
-  slot_type   slot;
-  slot_type   slot_delay_1;
-  slot_type   slot_delay_2;
   slot_type   slot_delay_3;
+
+  logic       slot_valid_1;
+  logic       slot_valid_2;
+  logic       slot_valid_3;
+  logic [3:0] slot_row;
+  logic [3:0] slot_column;
 
   logic       g_out_valid;
   g_tag_type  g_out_tag;
@@ -231,15 +234,17 @@ module grake_rls #(
     pass_is_last = (pass_row == LAST_INDEX) && (pass_column == LAST_INDEX);
   end
 
+  // The slot that meets its read data three cycles later is decoded from a
+  // second pair of counters that runs behind the first.
   always_comb begin
-    slot.valid = g_pass_active;
-    slot.conj = (pass_column < pass_row);
-    slot.diagonal = (pass_row == pass_column);
-    slot.first = (pass_column == 4'd0);
-    slot.last = (pass_column == LAST_INDEX);
-    slot.final_slot = pass_is_last;
-    slot.target = pass_row;
-    slot.source = pass_column;
+    slot_delay_3.valid = slot_valid_3;
+    slot_delay_3.conj = (slot_column < slot_row);
+    slot_delay_3.diagonal = (slot_row == slot_column);
+    slot_delay_3.first = (slot_column == 4'd0);
+    slot_delay_3.last = (slot_column == LAST_INDEX);
+    slot_delay_3.final_slot = (slot_row == LAST_INDEX) && (slot_column == LAST_INDEX);
+    slot_delay_3.target = slot_row;
+    slot_delay_3.source = slot_column;
   end
 
   always_ff @(posedge control_clk or negedge rst_n) begin
@@ -255,8 +260,6 @@ module grake_rls #(
       update_pass_active <= 1'b0;
       t_index <= '0;
       scale_index <= '0;
-      k_value <= 4'd4;
-      p_init_held <= '0;
       cycle_count <= '0;
       pass_row <= '0;
       pass_column <= '0;
@@ -264,15 +267,12 @@ module grake_rls #(
       word_row <= '0;
       word_column <= '0;
       word_phase <= 1'b0;
-      slot_delay_1 <= '0;
-      slot_delay_2 <= '0;
-      slot_delay_3 <= '0;
+      slot_valid_1 <= 1'b0;
+      slot_valid_2 <= 1'b0;
+      slot_valid_3 <= 1'b0;
       upd_start <= 1'b0;
-      upd_final <= 1'b0;
-      upd_desc <= '0;
       upd_end <= 1'b0;
       update_done <= 1'b0;
-      update_cycles <= '0;
     end else begin
       vector_load <= 1'b0;
       upd_start <= 1'b0;
@@ -286,7 +286,6 @@ module grake_rls #(
           if (init_request) begin
             state <= INIT;
             init_pending <= 1'b0;
-            p_init_held <= p_init;
           end else if (vec_valid) begin
             state <= TAKE;
             vector_load <= 1'b1;
@@ -301,17 +300,8 @@ module grake_rls #(
         TAKE: begin
           state <= RUN;
           upd_start <= 1'b1;
-          upd_final <= vec_final;
-          upd_desc <= vec_desc;
           g_lane_enable <= 1'b1;
           g_pass_active <= 1'b1;
-          if (k_cfg < 4'd4) begin
-            k_value <= 4'd4;
-          end else if (k_cfg > 4'd8) begin
-            k_value <= 4'd8;
-          end else begin
-            k_value <= k_cfg;
-          end
         end
         RUN: begin
           if (write_last) begin
@@ -322,7 +312,6 @@ module grake_rls #(
           state <= IDLE;
           upd_end <= 1'b1;
           update_done <= 1'b1;
-          update_cycles <= cycle_count + 10'd1;
         end
         default: begin
           state <= IDLE;
@@ -365,9 +354,9 @@ module grake_rls #(
       if (g_pass_active && pass_is_last) begin
         g_pass_active <= 1'b0;
       end
-      slot_delay_1 <= slot;
-      slot_delay_2 <= slot_delay_1;
-      slot_delay_3 <= slot_delay_2;
+      slot_valid_1 <= g_pass_active;
+      slot_valid_2 <= slot_valid_1;
+      slot_valid_3 <= slot_valid_2;
 
       // t pass follows the last g slot without a gap
       if (slot_delay_3.valid && slot_delay_3.final_slot) begin
@@ -405,6 +394,73 @@ module grake_rls #(
       if (write_last) begin
         update_lane_enable <= 1'b0;
       end
+    end
+  end
+
+  // Held values and slot tags
+  // They load a few times an update, so they get gates of their own instead
+  // of an enable on the control clock, which runs through the whole update.
+  logic hold_load;
+  logic hold_clk;
+  logic slot_step;
+  logic slot_clk;
+
+  assign hold_load = ((state == IDLE) && init_request) || (state == TAKE) || (state == FINISH);
+  assign slot_step = slot_valid_3 || (state == TAKE);
+
+  clock_gate u_hold_gate (
+    .clk       (control_clk),
+    .enable    (hold_load),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      k_value <= 4'd4;
+      p_init_held <= '0;
+      upd_final <= 1'b0;
+      upd_desc <= '0;
+      update_cycles <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          p_init_held <= p_init;
+        end
+        TAKE: begin
+          upd_final <= vec_final;
+          upd_desc <= vec_desc;
+          if (k_cfg < 4'd4) begin
+            k_value <= 4'd4;
+          end else if (k_cfg > 4'd8) begin
+            k_value <= 4'd8;
+          end else begin
+            k_value <= k_cfg;
+          end
+        end
+        default: begin
+          update_cycles <= cycle_count + 10'd1;
+        end
+      endcase
+    end
+  end
+
+  clock_gate u_slot_gate (
+    .clk       (control_clk),
+    .enable    (slot_step),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (state == TAKE) begin
+      slot_row <= '0;
+      slot_column <= '0;
+    end else if (slot_column == LAST_INDEX) begin
+      slot_row <= slot_row + 4'd1;
+      slot_column <= '0;
+    end else begin
+      slot_column <= slot_column + 4'd1;
     end
   end
 
@@ -470,10 +526,13 @@ module grake_rls #(
     .write      (sram_write),
     .address    (sram_address),
     .write_data (sram_write_data),
+    .held_data  (pw_data),
     .read_data  (sram_read_data)
   );
 
   // Written words to the weight unit
+  // The word itself is the SRAM's write-data register, which holds it until
+  // the next write, two cycles on.
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pw_valid <= 1'b0;
@@ -494,7 +553,6 @@ module grake_rls #(
   always_ff @(posedge written_clk) begin
     pw_i <= update_e_tag.row;
     pw_j <= update_e_tag.column;
-    pw_data <= update_word;
   end
 
   // g lane: g = P u, t = Re(u^H g), alpha, q and g' = g q
@@ -580,8 +638,9 @@ module grake_rls #(
   logic signed [42:0]     g_out_q;
 
   grake_cmul #(
-    .X_WIDTH   (24),
-    .TAG_WIDTH ($bits(g_tag_type))
+    .X_WIDTH      (24),
+    .TAG_WIDTH    ($bits(g_tag_type)),
+    .OUT_REGISTER (1'b0)
   ) u_g_multiplier (
     .clk       (g_lane_clk),
     .rst_n     (rst_n),
@@ -777,14 +836,16 @@ module grake_rls #(
     .gated_clk (update_lane_clk)
   );
 
-  // The product does not need P, so it is started with the read and meets the
-  // read data at the capture register.
+  // The product does not need P. It is started in the second cycle of its
+  // word and takes two cycles, so that it meets the read data at the capture
+  // register. The operands load once a word, every other cycle, which is what
+  // the two-cycle paths of this multiplier rely on.
   logic                   update_in_valid;
   update_tag_type         update_in_tag;
   logic [35:0]            g_selected_column;
   logic [35:0]            scaled_selected_row;
 
-  assign update_in_valid = update_pass_active && !word_phase;
+  assign update_in_valid = update_pass_active && word_phase;
   assign g_selected_column = g_vector[word_column];
   assign scaled_selected_row = scaled_vector[word_row];
 
@@ -802,8 +863,10 @@ module grake_rls #(
   logic signed [36:0]     update_out_q;
 
   grake_cmul #(
-    .X_WIDTH   (18),
-    .TAG_WIDTH ($bits(update_tag_type))
+    .X_WIDTH        (18),
+    .TAG_WIDTH      ($bits(update_tag_type)),
+    .OUT_REGISTER   (1'b0),
+    .STAGE_REGISTER (1'b0)
   ) u_update_multiplier (
     .clk       (update_lane_clk),
     .rst_n     (rst_n),

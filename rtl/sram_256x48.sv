@@ -7,6 +7,7 @@ module sram_256x48 (
   input  logic        write,
   input  logic [7:0]  address,
   input  logic [47:0] write_data,
+  output logic [47:0] held_data,
   output logic [47:0] read_data
 );
 
@@ -42,13 +43,26 @@ module sram_256x48 (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The write data register has a gate of its own, since the engine's clock
+  // runs through every read cycle as well.
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (write),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       data_held <= '0;
-    end else if (write) begin
+    end else begin
       data_held <= write_data;
     end
   end
+
+  assign held_data = data_held;
 
   // Macro
   logic [47:0] macro_data;
