@@ -211,3 +211,76 @@ cases in ``tests/cases/``.
        samples, and ``DROPPED_BEATS`` read 44 instead of 236
        (``runs/late_slot.rst``). Model test
        ``test_late_slot_is_dropped_without_effect``.
+
+RLS energy change
+-----------------
+
+The RLS structure of the fourth power pass (gated held values and write
+data, multipliers without output registers, the update product as a two-cycle
+path) was reviewed from the requirements and the changed specification alone,
+in the same way. The cases worked without a fault were the update schedule at
+four to six delays (346, 254 and 178 cycles), the worst weight latency (about
+780 cycles), the two-cycle product at the start and end of a pass, at a
+restart, a core reset and in scan shift, the weight lane's use of the
+write-data register, the divider's start value and the windup count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The energy budget holds only the five-code ratio. Idle runs one
+       update a window, so a cut of the RLS load lowers full load sixteen
+       times as much as idle. If the 1.97 mW of fixed load outside the RLS
+       engine all ran at idle, idle would be at least 17.4% after the change,
+       and no RLS load could meet both limits.
+     - high
+     - The budget in the specification (section "RLS energy per update")
+       now states the idle bound and why the measured idle is below it, and
+       names the always-running clock tree as the other half of the budget.
+       Both ratios are measured on every routed layout.
+     - ``make power`` on the routed layout (``runs/power_fourth_pass.rst``,
+       ``doc/power.rst``)
+   * - E2
+     - The change does not reach 70% at five codes (73.5%), and the budget's
+       figures do not all follow from its inputs (5.76 for 5.75 mW, 4.53 for
+       4.52 mW).
+     - high
+     - Figures corrected. Five codes stay open in ``signoff/pending`` with
+       the best figure and the cause (the g lane's 24 x 18 product in every
+       g-pass cycle, fixed by the number formats).
+     - ``make power`` on the routed layout
+   * - E3
+     - A conjugated operand at its negative limit. ``g`` saturates to 18
+       bits, so ``gQ_j = -2^17`` is reachable, and ``-gQ_j = 2^17`` does not
+       fit an 18-bit register, which would flip the sign of a term of the
+       update product.
+     - medium
+     - None needed. The multiplier folds the conjugate into its ``b`` operand
+       one bit wider than ``x`` (``grake_cmul``), so ``2^17`` is held exactly.
+       The specification's table names the lanes by their inputs' widths.
+     - bench ``windup``: 16 ``g`` vectors of the model's run have ``gQ =
+       -2^17`` (18 more have ``gI = -2^17``), and every update is compared
+       bit for bit through the weights and soft symbols.
+   * - E4
+     - The plan puts "the cycle count" behind the gate of the held values,
+       which opens only at the start and end of an update, so a running
+       counter there would count wrongly.
+     - low
+     - Wording. The running count stays on the control clock and only its
+       captured result is behind the gate, as in the RTL.
+     - bench ``workload`` (``UPDATE_CYCLES`` read as 346, the count that the
+       schedule gives)
+   * - E5
+     - The claim that the three shifted terms approximate ``1/lambda`` within
+       2^-16 is short by 1/15 at ``k = 4``.
+     - low
+     - Wording: the error is ``2^-4k / (1 - 2^-k)``, 1.07 x 2^-16 at ``k =
+       4``. The model and the RTL use the same formula, so results are
+       unchanged.
+     - model tests

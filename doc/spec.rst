@@ -159,8 +159,9 @@ and for every stored entry, ``i <= j``::
 
 The clamp keeps ``alpha`` at or above ``lambda``, which bounds ``q`` below
 2^17 (at ``k = 4``, ``alpha_q >= 15360``), so ``q`` fits an 18-bit signed
-operand. The three shifted terms approximate the division by ``lambda`` to
-within 2^-16 of the value.
+operand. The three shifted terms fall short of ``1/lambda`` by
+``2^-4k / (1 - 2^-k)``, which is 1.07 x 2^-16 at ``k = 4``, a relative error
+of ``2^-4k``.
 
 Windup guard. A direction of ``u`` that carries no energy (a silent finger, or
 two fingers with equal samples) grows by ``1/lambda`` at every update. At ``k
@@ -503,7 +504,8 @@ than its lane runs: each row of ``g`` and ``g'``, each stage of the complex
 multipliers, the divider, the update lane's difference and result stages, and
 the weight accumulator rows. The RLS control gate, which runs through the
 whole update, has three more behind it: one for the values held for an update
-(the ``P_INIT`` copy, ``k``, the window descriptor and the cycle count), one
+(the ``P_INIT`` copy, ``k``, the window descriptor and the captured cycle
+count, while the running count stays on the control clock), one
 for the counters that follow the g pass three cycles behind, and one for the
 matrix SRAM's write-data register. Their enables decode flops of the lane. The
 second gate adds its delay to the RLS branches, which the tree can afford
@@ -598,14 +600,25 @@ code count and ``C`` the load of one code. The five-code ratio is
 
     F <= C (15 r - 5) / (1 - r)
 
-The routed layout of the third pass (``runs/power_fourth_pass.rst``) gives
-``C`` = 0.354 mW and ``F`` = 9.67 mW, of which the RLS engine with its clock
-trees draws 7.70 mW (32.1 nJ per update). With ``C`` unchanged, ``F`` must
-fall to 6.49 mW for 70% and to 5.76 mW for 68%, the design's aim with 2 points
-of margin. Outside the RLS engine 1.97 mW of ``F`` is left (the always-running
-clock tree, the weight unit, the estimator and the input unit's fixed part),
-so the RLS engine may draw at most 3.79 mW, 15.8 nJ per update, for 68% and
-4.53 mW for 70%.
+The last routed layout of the third pass (run 7, split in
+``runs/power_fourth_pass.rst``) gives ``C`` = 0.354 mW and ``F`` = 9.67 mW,
+of which the RLS engine with its clock trees draws 7.70 mW (32.1 nJ per
+update). With ``C`` unchanged, ``F`` must fall to 6.49 mW for 70% and to 5.75
+mW for 68%, the design's aim with 2 points of margin. Outside the RLS engine
+1.97 mW of ``F`` is left (the always-running clock tree, the weight unit, the
+estimator and the input unit's fixed part), so the RLS engine may draw at
+most 3.78 mW, 15.8 nJ per update, for 68% and 4.52 mW for 70%.
+
+The idle ratio moves the other way. Idle runs one update a window, so a cut
+of the RLS load lowers full load sixteen times as much as idle, and the idle
+ratio rises. If all of the 1.97 mW above ran at idle too, idle would be at
+least ``(1.97 + R/16) / (1.97 + R + 15C)`` for an RLS load ``R``, 17% at the
+measured ``R`` and more at the aim, so both limits could not hold together.
+The measured idle load is lower than that bound (2.15 mW on the layout of
+commit f1aec3f), because most of the estimator's and the input unit's fixed
+part stops between allocations, but the margin is thin. The always-running
+clock tree, about 0.6 to 0.9 mW of idle, is therefore the other half of the
+budget (section `Clock tree`_).
 
 One update at D = 6 is 168 complex products on the g lane (144 for ``g``, 12
 for ``t``, 12 for ``g'``), 78 on the update lane, 222 matrix reads and 78
