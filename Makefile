@@ -73,6 +73,9 @@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def &: $(STAMPS)/floorplan.sha
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS)) \
 	    --size-tcl $(RESULTS)/floorplan_size.tcl --place-tcl $(RESULTS)/floorplan_place.tcl
 	$(RUN_STAGE) 2_floorplan $(LOGS) $(PNR_COMMAND) flow/floorplan.tcl
+	python3 scripts/utilization.py $(RESULTS)/2_floorplan.def $(addprefix --lef ,$(CHECK_LEFS)) \
+	    > $(RESULTS)/2_floorplan_utilization.txt
+	cat $(RESULTS)/2_floorplan_utilization.txt
 
 # Placement
 $(RESULTS)/3_pdn.odb: $(STAMPS)/pdn.sha256

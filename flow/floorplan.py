@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
-"""Die size, macro places and pin sides of grake, written as Tcl for the floorplan stage."""
+"""Die, macro places and pin sides of grake, written as Tcl for the floorplan stage."""
 
 import argparse
 import math
 import re
 import sys
 
-UTILIZATION = 0.53
-ASPECT = 1.6
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
+# The outline was frozen with the RTL (53% utilization, 1.6:1), so it no longer follows the netlist
+DIE_WIDTH = 2261.28
+DIE_HEIGHT = 1409.94
 CORE_MARGIN_X = 21 * SITE_WIDTH
 CORE_MARGIN_Y = 3 * ROW_HEIGHT
 
@@ -53,27 +54,8 @@ def count_instances(netlist, known):
     return counts
 
 
-def snap(value, grid):
-    return round(value / grid) * grid
-
-
 def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
-
-
-def die_for(area):
-    # Solve (w + 2mx) / (h + 2my) = ASPECT with w * h = area for the core
-    low, high = 1.0, 1e5
-    for _ in range(200):
-        height = (low + high) / 2
-        width = area / height
-        if (width + 2 * CORE_MARGIN_X) / (height + 2 * CORE_MARGIN_Y) > ASPECT:
-            low = height
-        else:
-            high = height
-    core_height = snap(height, ROW_HEIGHT)
-    core_width = snap(area / core_height, SITE_WIDTH)
-    return core_width, core_height
 
 
 def main():
@@ -89,11 +71,10 @@ def main():
     if counts.get(BANK_MASTER, 0) != BANK_COUNT or counts.get(MATRIX_MASTER, 0) != 1:
         sys.exit(f"floorplan: expected {BANK_COUNT} history banks and one matrix SRAM, found {counts}")
 
-    cell_area = sum(sizes[m][0] * sizes[m][1] * n for m, n in counts.items())
-    core_width, core_height = die_for(cell_area / UTILIZATION)
-    die_width = core_width + 2 * CORE_MARGIN_X
-    die_height = core_height + 2 * CORE_MARGIN_Y
+    die_width, die_height = DIE_WIDTH, DIE_HEIGHT
     core_x, core_y = CORE_MARGIN_X, CORE_MARGIN_Y
+    core_width = die_width - 2 * CORE_MARGIN_X
+    core_height = die_height - 2 * CORE_MARGIN_Y
 
     bank_width, bank_height = sizes[BANK_MASTER]
     matrix_width = sizes[MATRIX_MASTER][0]
@@ -118,8 +99,7 @@ def main():
     matrix_end = matrix_x + matrix_width
 
     with open(args.size_tcl, "w") as out:
-        out.write(f"# Cell and macro area {cell_area:.1f} um2 at {UTILIZATION:.0%} of the core\n"
-                  f"set die_area {{0 0 {die_width:.3f} {die_height:.3f}}}\n"
+        out.write(f"set die_area {{0 0 {die_width:.3f} {die_height:.3f}}}\n"
                   f"set core_area {{{core_x:.3f} {core_y:.3f} {core_x + core_width:.3f} {core_y + core_height:.3f}}}\n"
                   f"set macro_halo {MACRO_HALO}\n")
 
@@ -159,8 +139,7 @@ def main():
     ]
     with open(args.place_tcl, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"floorplan: area {cell_area:.0f} um2, core {core_width:.2f} x {core_height:.2f} um, "
-          f"die {die_width:.2f} x {die_height:.2f} um")
+    print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, die {die_width:.2f} x {die_height:.2f} um")
 
 
 if __name__ == "__main__":

@@ -5,10 +5,9 @@ import argparse
 import re
 import sys
 
-UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.01
-ASPECT = 1.6
-ASPECT_TOLERANCE = 0.01
+DIE = (0.0, 0.0, 2261.28, 1409.94)
+CORE = (10.08, 11.34, 2251.20, 1398.60)
+OUTLINE_TOLERANCE = 0.005
 MACRO_HALO = 5.0
 CHAINS = 8
 BANK_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -50,7 +49,7 @@ class Def:
         self.die = tuple(die)
         rows = [(float(x), float(y), int(nx), int(ny), float(sx), float(sy)) for x, y, nx, ny, sx, sy in
                 re.findall(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M)]
-        self.row_boxes = [(x / self.scale, y / self.scale, (x + max(nx - 1, 0) * sx) / self.scale, y / self.scale)
+        self.row_boxes = [(x / self.scale, y / self.scale, (x + nx * sx) / self.scale, y / self.scale)
                           for x, y, nx, ny, sx, sy in rows]
         self.components = {}
         for entry in self.section(text, "COMPONENTS"):
@@ -118,22 +117,32 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def same_box(box, target):
+    return all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(box, target))
+
+
+def box_text(box):
+    return f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f})"
+
+
 def check_floorplan(check, lef, floorplan):
     row_height = lef.sizes.get("sg13g2_inv_1", (0, 3.78))[1]
     x0, y0, x1, y1 = floorplan.core()
-    core_area = (x1 - x0) * (y1 + row_height - y0)
+    core = (x0, y0, x1, y1 + row_height)
+    check.item("floorplan_die", same_box(floorplan.die, DIE), f"die {box_text(floorplan.die)}, fixed {box_text(DIE)}")
+    check.item("floorplan_core", same_box(core, CORE), f"core {box_text(core)}, fixed {box_text(CORE)}")
+
+    # Utilization follows the netlist inside the fixed outline, so it is stated, not held
     area = sum(lef.sizes[m][0] * lef.sizes[m][1] for m, *_ in floorplan.components.values()
                if lef.classes.get(m) in ("CORE", "BLOCK"))
-    utilization = area / core_area
-    check.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-               f"{utilization:.1%} at the floorplan, target {UTILIZATION:.0%} +- {UTILIZATION_TOLERANCE:.0%}")
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    print(f"INFO utilization: {area / core_area:.1%} at the floorplan, {area:.0f} of {core_area:.0f} um2")
 
 
 def check_placed(check, lef, placed):
     die_x0, die_y0, die_x1, die_y1 = placed.die
-    aspect = (die_x1 - die_x0) / (die_y1 - die_y0)
-    check.item("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
-               f"die {die_x1 - die_x0:.1f} x {die_y1 - die_y0:.1f} um, {aspect:.3f}:1, target {ASPECT}:1")
+    check.item("outline", same_box(placed.die, DIE),
+               f"die {die_x1 - die_x0:.2f} x {die_y1 - die_y0:.2f} um, fixed {DIE[2] - DIE[0]:.2f} x {DIE[3] - DIE[1]:.2f} um")
 
     unplaced = [n for n, c in placed.components.items() if c[1] == "UNPLACED"]
     check.item("placed", not unplaced, f"{len(unplaced)} unplaced instances" + (f", first {unplaced[0]}" if unplaced else ""))
