@@ -36,10 +36,46 @@ foreach iterm [[$block findNet clk] getITerms] {
         lappend root_gates $inst
     }
 }
+
+# Clock entry
+# The pin is at the south-west corner, nearly 2 mm from the gathered gates. A driver in the first row
+# above the pin and a second one at the gates carry clk between them in a single stage on Metal5 and
+# TopMetal1, at double width and spacing. Buffered by the tree builder on the lower layers, the same way
+# cost about 0.37 ns a millimetre. Both drivers and both nets are kept away from the builder and the
+# repairs.
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x [$pin_box xMin]
+set entry_y {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$pin_x < [$box xMin] || $pin_x > [$box xMax]} continue
+    if {$entry_y eq "" || abs([$box yMin] - [$pin_box yMin]) < abs($entry_y - [$pin_box yMin])} {
+        set entry_y [$box yMin]
+    }
+}
+# The port keeps its own net, so the first new net is the one that the gates stay on
+set clock_entry [get_full_name [insert_buffer -net clk -buffer_cell sg13g2_buf_16 -buffer_name clk_entry \
+    -net_name clk_root -location [list [expr {$pin_x / 1000.0}] [expr {$entry_y / 1000.0}]]]]
+set clock_root [get_full_name [insert_buffer -net [get_nets -of_objects [get_pins $clock_entry/X]] \
+    -buffer_cell sg13g2_buf_16 -buffer_name clk_root -net_name clk_trunk \
+    -location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]]]
+set entry_nets [get_nets -of_objects [get_pins [list $clock_entry/A $clock_root/A]]]
+
+create_ndr -name clock_trunk -width {Metal5 *2 TopMetal1 *2} -spacing {Metal5 *2 TopMetal1 *2}
+foreach net $entry_nets { assign_ndr -ndr clock_trunk -net [get_full_name $net] }
+set_net_routing -layers Metal5-TopMetal1 $entry_nets
+
 detailed_placement
 puts [format "clock gates: %d gates and free flops of clk at (%.1f, %.1f) um" \
     [llength $root_gates] [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]
 foreach inst $root_gates { $inst setPlacementStatus FIRM }
+foreach name [list $clock_entry $clock_root] {
+    set inst [$block findInst $name]
+    puts [format "clock entry: %s at (%.1f, %.1f) um" $name {*}[lmap v [$inst getLocation] {expr {$v / 1000.0}}]]
+    $inst setPlacementStatus FIRM
+}
+set_dont_touch [get_cells [list $clock_entry $clock_root]]
+set_dont_touch $entry_nets
 
 # Tree
 # IHP's fanout limit of 8 holds on clock nets too, hence leaf clusters of 8. The SRAM clock pins must

@@ -95,7 +95,8 @@ def main():
     if stack_height > core_height - 2 * ROW_HEIGHT:
         sys.exit(f"floorplan: bank stack of {stack_height:.1f} um does not fit a core {core_height:.1f} um high")
 
-    clock_x = core_x + bank_width + STACK_TO_MATRIX / 2
+    # Clock pin at the south-west corner, between the first two TopMetal1 straps
+    clock_x = 40.0
     matrix_end = matrix_x + matrix_width
 
     with open(args.size_tcl, "w") as out:

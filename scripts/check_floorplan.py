@@ -8,6 +8,7 @@ import sys
 DIE = (0.0, 0.0, 2261.28, 1409.94)
 CORE = (10.08, 11.34, 2251.20, 1398.60)
 OUTLINE_TOLERANCE = 0.005
+CLOCK_CORNER_REACH = 50.0
 MACRO_HALO = 5.0
 CHAINS = 8
 BANK_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -208,8 +209,9 @@ def check_placed(check, lef, placed):
         return "inside"
 
     rules = [
-        ("clk", lambda n: n == "clk", lambda p: side(p) == "south" and p[0] < die_x0 + 0.5 * width,
-         "south edge, west half"),
+        ("clk", lambda n: n == "clk", lambda p: (side(p) == "south" and p[0] - die_x0 <= CLOCK_CORNER_REACH)
+         or (side(p) == "west" and p[1] - die_y0 <= CLOCK_CORNER_REACH),
+         f"south or west edge, within {CLOCK_CORNER_REACH:.0f} um of the south-west corner"),
         ("finger stream", lambda n: n.startswith("fin_"), lambda p: side(p) == "north" and p[0] <= die_x0 + 0.5 * width,
          "north edge, west half"),
         ("soft symbols", lambda n: n.startswith("sym_"), lambda p: side(p) == "east", "east edge"),
