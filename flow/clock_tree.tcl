@@ -65,6 +65,11 @@ create_ndr -name clock_trunk -width {Metal5 *2 TopMetal1 *2} -spacing {Metal5 *2
 foreach net $entry_nets { assign_ndr -ndr clock_trunk -net [get_full_name $net] }
 set_net_routing -layers Metal5-TopMetal1 $entry_nets
 
+# The enables and branches of the gates meet at the root, and packed tight there, with the always-running
+# buffers among them, they overflowed the global router's Metal2 by up to 18 tracks. Three free sites on
+# each side of every gate spread them out, and the tree is built around them.
+set root_cells [get_cells [lmap inst $root_gates { $inst getName }]]
+set_placement_padding -instances $root_cells -left 3 -right 3
 detailed_placement
 puts [format "clock gates: %d gates and free flops of clk at (%.1f, %.1f) um" \
     [llength $root_gates] [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]
@@ -83,7 +88,72 @@ set_dont_touch $entry_nets
 # under func, since the 40 ns shift clocks gave a slower tree (3.3 ns of insertion delay against 2.7).
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 300 {*}[tool_options clock_tree]
 report_cts -out_file $results/8_cts_tree.rpt
+
+# Always-running part, again from small buffers
+# The part between the root driver and the gates runs in every cycle, and the first build drives it with
+# 8x and 16x buffers, as it does the long gated branches. It is built once more on the root net alone,
+# from 1x to 4x buffers, with every buffer behind the gates held as it stands, so that it balances
+# against the finished branches. Its buffers stand within about 100 um of each other, so the small cells
+# lose little, and the trunk has left the insertion delay room for what they do lose.
+proc always_running {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+            lappend found [$inst getName]
+            foreach out [$inst getITerms] { if {[$out isOutputSignal]} { lappend nets [$out getNet] } }
+        }
+    }
+    return $found
+}
+set root_net [$block findNet [get_full_name [get_nets -of_objects [get_pins $clock_root/X]]]]
+set running [always_running $root_net]
+set running_before [llength [always_running [$block findNet clk]]]
+set branches {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] && [$inst getName] ni $running} { lappend branches [$inst getName] }
+}
+set_dont_touch [get_cells $branches]
+clock_tree_synthesis -clk_nets [$root_net getName] -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} \
+    -sink_clustering_size 8 {*}[tool_options clock_tree]
+report_cts -out_file $results/8_cts_root.rpt
+unset_dont_touch [get_cells $branches]
+
+# Root driver fanout
+# The builder does not hold a driver that it did not place to the fanout limit of 8, and it has hung up to
+# 12 loads on the root driver. The loads are shared out among twins of the root driver beside it, fed from
+# the trunk, so every load keeps the same delay. Asking the builder for the limit instead gave a new tree
+# that overflowed the global router elsewhere.
+set root_loads [lsort [lmap iterm [$root_net getITerms] {
+    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+}]]
+set drivers [expr {([llength $root_loads] + 7) / 8}]
+set trunk [get_nets -of_objects [get_pins $clock_root/A]]
+lassign [[$block findInst $clock_root] getLocation] root_x root_y
+unset_dont_touch $trunk
+for {set twin 1} {$twin < $drivers} {incr twin} {
+    set name ${clock_root}_$twin
+    make_instance $name sg13g2_buf_16
+    place_inst -name $name -location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]
+    set net [make_net ${name}_net]
+    connect_pin $trunk [get_pins $name/A]
+    connect_pin $net [get_pins $name/X]
+    foreach load [lrange $root_loads [expr {$twin * [llength $root_loads] / $drivers}] \
+                      [expr {($twin + 1) * [llength $root_loads] / $drivers - 1}]] {
+        disconnect_pin [get_nets -of_objects [get_pins $load]] [get_pins $load]
+        connect_pin $net [get_pins $load]
+    }
+    set_dont_touch [get_cells $name]
+}
+set_dont_touch $trunk
+if {$drivers > 1} { detailed_placement }
+puts [format "clock tree: %d buffers from the clk pin to the gates, %d before the part was built again" \
+    [llength [always_running [$block findNet clk]]] $running_before]
 foreach inst $root_gates { $inst setPlacementStatus PLACED }
+set_placement_padding -instances $root_cells -left 0 -right 0
 
 
 read_constraints_after_tree
