@@ -22,6 +22,11 @@ MACRO_HALO = 5.0
 # overflowed by 142 tracks at the channels' east mouths; 80 um routes without overflow.
 PAIR_CHANNEL = 80.0
 PAIR_GAP = 2 * MACRO_HALO
+# The banks' address, enable and clock pins sit 376 to 408 um from their west edge, where the two facing
+# pin rows, their hold buffers and the clock branches of the channel meet. The global router's tightest
+# spot was always there, at 90 to 92% of Metal2, and a changed clock tree took it up to 3 tracks over.
+# Cells are kept out of that part of each channel.
+CONTROL_PINS = (366.0, 418.0)
 STACK_TO_MATRIX = 40.0
 
 
@@ -84,11 +89,14 @@ def main():
 
     # Bank pairs from the south edge: MX below (pins up), R0 above (pins down)
     places = []
+    control_blocks = []
     lower_y = core_y
     for pair in range(3):
         upper_y = core_y + snap_up(lower_y + bank_height + PAIR_CHANNEL - core_y, ROW_HEIGHT)
         places.append((2 * pair, core_x, lower_y, "MX"))
         places.append((2 * pair + 1, core_x, upper_y, "R0"))
+        control_blocks.append((core_x + CONTROL_PINS[0], lower_y + bank_height + MACRO_HALO,
+                               core_x + CONTROL_PINS[1], upper_y - MACRO_HALO))
         lower_y = core_y + snap_up(upper_y + bank_height + PAIR_GAP - core_y, ROW_HEIGHT)
     stack_height = lower_y - PAIR_GAP - core_y
 
@@ -121,6 +129,8 @@ def main():
     for index, x, y, orientation in places:
         lines.append(f"place_macro -macro_name [lindex $banks {index}] -location {{{x:.3f} {y:.3f}}} "
                      f"-orientation {orientation}")
+    lines += ["", "# Bank control pins, kept free of cells"]
+    lines += [f"create_blockage -region {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}}" for x0, y0, x1, y1 in control_blocks]
     lines += [
         "",
         "# Matrix SRAM, south edge, pins up",
