@@ -27,6 +27,7 @@ PAIR_GAP = 2 * MACRO_HALO
 # spot was always there, at 90 to 92% of Metal2, and a changed clock tree took it up to 3 tracks over.
 # Cells are kept out of that part of each channel.
 CONTROL_PINS = (366.0, 418.0)
+STACK_TO_MATRIX = 40.0
 
 
 def read_lef_sizes(paths):
@@ -81,34 +82,30 @@ def main():
     core_height = die_height - 2 * CORE_MARGIN_Y
 
     bank_width, bank_height = sizes[BANK_MASTER]
-    matrix_width, matrix_height = sizes[MATRIX_MASTER]
+    matrix_width = sizes[MATRIX_MASTER][0]
+    matrix_x = core_x + snap_up(bank_width + STACK_TO_MATRIX, SITE_WIDTH)
+    if matrix_x + matrix_width > core_x + core_width:
+        sys.exit(f"floorplan: matrix SRAM ends past the core at x {matrix_x + matrix_width:.1f} um")
 
-    # Bank pairs, MX below (pins up) and R0 above (pins down), stacked up to the north edge. The input unit
-    # that writes the banks then sits east of the stack under the finger pins, like the combiner that reads
-    # them, and both reach the channels from their east mouths rather than across the top bank.
-    pairs = []
-    lower_y = 0.0
-    for pair in range(3):
-        upper_y = snap_up(lower_y + bank_height + PAIR_CHANNEL, ROW_HEIGHT)
-        pairs.append((lower_y, upper_y))
-        lower_y = snap_up(upper_y + bank_height + PAIR_GAP, ROW_HEIGHT)
-    stack_height = lower_y - PAIR_GAP
-    stack_y = core_y + math.floor((core_height - stack_height) / ROW_HEIGHT) * ROW_HEIGHT
-    if stack_y < core_y + matrix_height + PAIR_CHANNEL:
-        sys.exit(f"floorplan: bank stack of {stack_height:.1f} um leaves no room for the matrix SRAM below it")
-
+    # Bank pairs from the south edge: MX below (pins up), R0 above (pins down)
     places = []
     control_blocks = []
-    for pair, (lower, upper) in enumerate(pairs):
-        places.append((2 * pair, core_x, stack_y + lower, "MX"))
-        places.append((2 * pair + 1, core_x, stack_y + upper, "R0"))
-        control_blocks.append((core_x + CONTROL_PINS[0], stack_y + lower + bank_height + MACRO_HALO,
-                               core_x + CONTROL_PINS[1], stack_y + upper - MACRO_HALO))
+    lower_y = core_y
+    for pair in range(3):
+        upper_y = core_y + snap_up(lower_y + bank_height + PAIR_CHANNEL - core_y, ROW_HEIGHT)
+        places.append((2 * pair, core_x, lower_y, "MX"))
+        places.append((2 * pair + 1, core_x, upper_y, "R0"))
+        control_blocks.append((core_x + CONTROL_PINS[0], lower_y + bank_height + MACRO_HALO,
+                               core_x + CONTROL_PINS[1], upper_y - MACRO_HALO))
+        lower_y = core_y + snap_up(upper_y + bank_height + PAIR_GAP - core_y, ROW_HEIGHT)
+    stack_height = lower_y - PAIR_GAP - core_y
 
-    # Clock pin at the south-west corner, under the matrix SRAM, between the first two TopMetal1 straps
+    if stack_height > core_height - 2 * ROW_HEIGHT:
+        sys.exit(f"floorplan: bank stack of {stack_height:.1f} um does not fit a core {core_height:.1f} um high")
+
+    # Clock pin at the south-west corner, between the first two TopMetal1 straps
     clock_x = 40.0
-    matrix_end = core_x + matrix_width
-    finger_start = core_x + bank_width + 2 * MACRO_HALO
+    matrix_end = matrix_x + matrix_width
 
     with open(args.size_tcl, "w") as out:
         out.write(f"set die_area {{0 0 {die_width:.3f} {die_height:.3f}}}\n"
@@ -116,7 +113,7 @@ def main():
                   f"set macro_halo {MACRO_HALO}\n")
 
     lines = [
-        "# History banks, north-west, three facing pairs",
+        "# History banks, west, three facing pairs",
         "set banks {}",
         "set matrix {}",
         "foreach inst [[ord::get_db_block] getInsts] {",
@@ -136,13 +133,13 @@ def main():
     lines += [f"create_blockage -region {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}}" for x0, y0, x1, y1 in control_blocks]
     lines += [
         "",
-        "# Matrix SRAM, south-west corner, pins up to the RLS lanes",
-        f"place_macro -macro_name [lindex $matrix 0] -location {{{core_x:.3f} {core_y:.3f}}} -orientation MX",
+        "# Matrix SRAM, south edge, pins up",
+        f"place_macro -macro_name [lindex $matrix 0] -location {{{matrix_x:.3f} {core_y:.3f}}} -orientation MX",
         "",
         "# Pins",
         "proc port_names {pattern} { lmap port [get_ports $pattern] { get_full_name $port } }",
         f"set_io_pin_constraint -pin_names clk -region bottom:{clock_x - 2:.2f}-{clock_x + 2:.2f}",
-        f"set_io_pin_constraint -pin_names [port_names {{fin_*}}] -region top:{finger_start:.2f}-{die_width / 2:.2f}",
+        f"set_io_pin_constraint -pin_names [port_names {{fin_*}}] -region top:{core_x:.2f}-{die_width / 2:.2f}",
         f"set_io_pin_constraint -pin_names [port_names {{sym_*}}] "
         f"-region right:{core_y + 0.1 * core_height:.2f}-{core_y + 0.8 * core_height:.2f}",
         f"set_io_pin_constraint -pin_names [port_names {{cfg_* clk_cfg rst_cfg_n}}] "

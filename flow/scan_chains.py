@@ -68,44 +68,16 @@ def centroid(items):
     return (sum(i["x"] for i in items) / len(items), sum(i["y"] for i in items) / len(items))
 
 
-def fits_end(flop):
+def end_safely(chain):
     # A chain ends on a flop with a reset that is no synchronizer's first stage, so that scan_out is
     # known after a reset in functional mode and no crossing ends at a port.
-    return flop["reset"] and not flop["first_stage"]
+    def fits(flop):
+        return flop["reset"] and not flop["first_stage"]
 
-
-def lend_ends(segments):
-    # Some stretches of the curve, such as the bank channels' data registers, hold no flop with a reset.
-    # Such a segment trades one flop that is in no synchronizer pair for the nearest fitting flop of a
-    # segment that has more than one, so that every chain keeps its length.
-    seconds = {flop["second"] for segment in segments for flop in segment if flop["first_stage"]}
-
-    def movable(flop):
-        return not flop["first_stage"] and flop["name"] not in seconds
-
-    for segment in segments:
-        if not segment or any(fits_end(flop) for flop in segment):
-            continue
-        places = [index for index, flop in enumerate(segment) if movable(flop)]
-        if not places:
-            sys.exit("scan_chains: a chain holds no flop with a reset to end on, nor one to trade for it")
-        own = places[-1]
-        tail = segment[own]
-        offers = [(abs(flop["x"] - tail["x"]) + abs(flop["y"] - tail["y"]), other, index)
-                  for other, donor in enumerate(segments) if donor is not segment
-                  and sum(fits_end(flop) for flop in donor) > 1
-                  for index, flop in enumerate(donor) if fits_end(flop) and movable(flop)]
-        if not offers:
-            sys.exit("scan_chains: a chain holds no flop with a reset to end on, and none can be traded")
-        _, other, index = min(offers)
-        segment[own], segments[other][index] = segments[other][index], segment[own]
-
-
-def end_safely(chain):
-    if not chain or fits_end(chain[-1]):
+    if not chain or fits(chain[-1]):
         return chain
     for index in range(len(chain) - 2, -1, -1):
-        if fits_end(chain[index]):
+        if fits(chain[index]):
             chain[index], chain[-1] = chain[-1], chain[index]
             return chain
     sys.exit("scan_chains: a chain holds no flop with a reset to end on")
@@ -140,15 +112,11 @@ def build_chains(flops, box):
             best = (distance, slot, lengths)
     _, slot, lengths = best
 
-    segments = []
+    chains = []
     start = 0
     for index in range(CHAINS):
-        segments.append(core[start:start + lengths[index]])
+        segment = core[start:start + lengths[index]]
         start += lengths[index]
-    lend_ends(segments)
-
-    chains = []
-    for index, segment in enumerate(segments):
         lead = config if index == slot else []
         chains.append((len(lead), lead + end_safely(segment)))
     return chains

@@ -178,18 +178,18 @@ def check_placed(check, lef, placed):
     check.item("halos", not intruders, f"no cell within {MACRO_HALO} um of a macro" if not intruders
                else f"{len(intruders)} cells, first {intruders[0]}")
 
-    # Banks in the north-west as facing pairs, matrix in the south-west corner below them, pins up
+    # Banks in the west as facing pairs, matrix south of centre, pins up
     ordered = sorted(banks.values(), key=lambda c: c[3])
     west = all(c[2] < cx0 + 0.25 * (cx1 - cx0) for c in ordered)
     pairs = all(ordered[i][4] == "FS" and ordered[i + 1][4] == "N" for i in range(0, len(ordered) - 1, 2))
-    north = ordered and cy1 - outline(lef, ordered[-1])[3] < 2 * row_height
-    check.item("bank_stack", bool(west and pairs and north),
-               "west, down from the north edge, MX under R0 in each pair" if west and pairs and north
-               else f"west {west}, pairs {pairs}, from the north edge {bool(north)}")
+    south = ordered and abs(ordered[0][3] - cy0) < row_height
+    check.item("bank_stack", bool(west and pairs and south),
+               "west, from the south edge, MX under R0 in each pair" if west and pairs and south
+               else f"west {west}, pairs {pairs}, from the south edge {bool(south)}")
     if matrix:
         m = next(iter(matrix.values()))
-        below_banks = all(outline(lef, m)[3] < c[3] for c in banks.values())
-        ok = m[4] == "FS" and abs(m[3] - cy0) < row_height and abs(m[2] - cx0) < row_height and below_banks
+        east_of_banks = all(m[2] >= outline(lef, c)[2] for c in banks.values())
+        ok = m[4] == "FS" and abs(m[3] - cy0) < row_height and east_of_banks
         check.item("matrix_place", ok, f"at ({m[2]:.1f}, {m[3]:.1f}) {ORIENTATION_NAMES.get(m[4], m[4])}")
 
     # Pin sides
