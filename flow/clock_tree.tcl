@@ -31,18 +31,10 @@ set root_y [expr {round($sink_y / $sinks)}]
 set root_gates {}
 foreach iterm [[$block findNet clk] getITerms] {
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(slgcp|s?dfrbp)} [[$inst getMaster] getName]]} { lappend root_gates $inst }
-}
-
-# The gates stand on a grid of 12 um around the root rather than on one point, since their enables,
-# branches and the always-running buffers among them overflowed the global router's Metal2 there
-set columns [expr {int(ceil(sqrt([llength $root_gates])))}]
-set pitch 12000
-foreach inst $root_gates {
-    set index [lsearch -exact $root_gates $inst]
-    set column [expr {$index % $columns - ($columns - 1) / 2.0}]
-    set row [expr {$index / $columns - ($columns - 1) / 2.0}]
-    $inst setLocation [expr {round($root_x + $column * $pitch)}] [expr {round($root_y + $row * $pitch)}]
+    if {[regexp {^sg13g2_(slgcp|s?dfrbp)} [[$inst getMaster] getName]]} {
+        $inst setLocation $root_x $root_y
+        lappend root_gates $inst
+    }
 }
 
 # Clock entry
@@ -73,7 +65,9 @@ create_ndr -name clock_trunk -width {Metal5 *2 TopMetal1 *2} -spacing {Metal5 *2
 foreach net $entry_nets { assign_ndr -ndr clock_trunk -net [get_full_name $net] }
 set_net_routing -layers Metal5-TopMetal1 $entry_nets
 
-# Three free sites on each side of every gate spread them further, and the tree is built around them
+# The enables and branches of the gates meet at the root, and packed tight there, with the always-running
+# buffers among them, they overflowed the global router's Metal2 by up to 18 tracks. Three free sites on
+# each side of every gate spread them out, and the tree is built around them.
 set root_cells [get_cells [lmap inst $root_gates { $inst getName }]]
 set_placement_padding -instances $root_cells -left 3 -right 3
 detailed_placement
@@ -123,39 +117,13 @@ foreach inst [$block getInsts] {
     if {[string match clkbuf* [$inst getName]] && [$inst getName] ni $running} { lappend branches [$inst getName] }
 }
 set_dont_touch [get_cells $branches]
+# Left to the library's limit, the builder hung 12 loads on the root driver, which it did not place itself
+set_max_fanout 8 [current_design]
 clock_tree_synthesis -clk_nets [$root_net getName] -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} \
     -sink_clustering_size 8 {*}[tool_options clock_tree]
 report_cts -out_file $results/8_cts_root.rpt
 unset_dont_touch [get_cells $branches]
 
-# Root driver fanout
-# The builder does not hold a driver that it did not place to the fanout limit of 8, and it has hung up to
-# 12 loads on the root driver. The loads are shared out among twins of the root driver beside it, fed from
-# the trunk, so every load keeps the same delay. Asking the builder for the limit instead gave a new tree
-# that overflowed the global router elsewhere.
-set root_loads [lsort [lmap iterm [$root_net getITerms] {
-    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
-}]]
-set drivers [expr {([llength $root_loads] + 7) / 8}]
-set trunk [get_nets -of_objects [get_pins $clock_root/A]]
-lassign [[$block findInst $clock_root] getLocation] root_x root_y
-unset_dont_touch $trunk
-for {set twin 1} {$twin < $drivers} {incr twin} {
-    set name ${clock_root}_$twin
-    make_instance $name sg13g2_buf_16
-    place_inst -name $name -location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]
-    set net [make_net ${name}_net]
-    connect_pin $trunk [get_pins $name/A]
-    connect_pin $net [get_pins $name/X]
-    foreach load [lrange $root_loads [expr {$twin * [llength $root_loads] / $drivers}] \
-                      [expr {($twin + 1) * [llength $root_loads] / $drivers - 1}]] {
-        disconnect_pin [get_nets -of_objects [get_pins $load]] [get_pins $load]
-        connect_pin $net [get_pins $load]
-    }
-    set_dont_touch [get_cells $name]
-}
-set_dont_touch $trunk
-if {$drivers > 1} { detailed_placement }
 puts [format "clock tree: %d buffers from the clk pin to the gates, %d before the part was built again" \
     [llength [always_running [$block findNet clk]]] $running_before]
 foreach inst $root_gates { $inst setPlacementStatus PLACED }
