@@ -17,8 +17,7 @@ The block is 2261.28 um wide and 1409.94 um high (3.19 mm2), a rectangle of
    * - Interface
      - Edge
    * - ``clk``
-     - south edge, about 816 um from the south-west corner, in the channel
-       between the history bank stack and the matrix SRAM
+     - south edge, 40 um from the south-west corner, on Metal2
    * - finger stream (``fin_*``)
      - north edge, west half
    * - soft symbols (``sym_*``)
@@ -28,9 +27,10 @@ The block is 2261.28 um wide and 1409.94 um high (3.19 mm2), a rectangle of
    * - ``rst_n``, ``test_mode``, ``scan_*``
      - south edge, east of the matrix SRAM
 
-The bank stack fills the south-west corner itself, so the clock enters at
-the nearest free point of the south edge, where the tree's trunk starts
-beside the RLS lanes without running around a macro.
+The clock pin lies under bank 0, which fills the corner. Inside the block the
+pin runs about 210 um to a 16x buffer in the first row above that bank, which
+drives a trunk on Metal5 and TopMetal1 to the root of the tree near the middle
+of the block.
 
 Signal pins and wires stay on Metal1 to TopMetal1. TopMetal2 is free for the
 chip grid over the whole block.
@@ -54,8 +54,9 @@ Clocks
 ------
 
 ``clk`` (138.24 MHz) and ``clk_cfg`` (30.72 MHz) are asynchronous to each
-other. The core tree's insertion delay is 2.1 to 2.4 ns at the slow corner,
-against the specification's 2.7 ns ceiling; the Liberty models include it.
+other. The core tree's insertion delay is 1.96 to 2.27 ns at the slow
+corner on the layout of ``runs/clock_corner.rst``, against the
+specification's 2.7 ns ceiling; the Liberty models include it.
 In shift mode both clocks come from the tester at 40 ns and are taken as one
 source.
 

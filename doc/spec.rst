@@ -452,19 +452,24 @@ chain lengths differ by at most one flop.
 Floorplan
 ---------
 
-The block is a rectangle 1.6 times as wide as it is high, sized for 53%
-utilization (cells and macros over the core) from the first synthesis.
+The block is a rectangle of 2261.28 x 1409.94 um, fixed at the RTL freeze,
+when it was sized for 53% utilization (cells and macros over the core) at an
+aspect ratio of 1.6. The floorplan stage states the utilization that the
+netlist gives inside this outline.
 
-- The clock pin is at the south-west corner. The finger stream is on the north
+- The clock pin is on the south edge, within 50 um of the south-west corner.
+  The finger stream is on the north
   edge, west half; the soft symbols on the east edge; the register port at the
   east end of the north edge.
 - The history banks stand in the west, stacked upward from the south edge as
   three facing pairs: one bank R0 over one MX, pins facing a shared channel of
   capture registers and write drivers, 80 um high. Macros stay R0 or MX, because their
-  supply pins run upright on Metal4.
+  supply pins run upright on Metal4. No cells stand in a 52 um band of each
+  channel in front of the banks' address, enable and clock pins (376 to 408 um
+  from a bank's west edge), where both pin rows and their hold buffers meet.
 - The input unit and estimator sit in the north-west, under the finger pins.
 - The matrix SRAM sits on the south edge east of the banks, MX, pins up, with
-  the RLS lanes above it and close to the clock pin.
+  the RLS lanes above it.
 - The weight unit lies between the RLS engine and the combiner, and the
   combiner in the centre, east of the bank stack, with its output FIFO near the
   east edge.
@@ -476,8 +481,10 @@ grid.
 Clock tree
 ----------
 
-The tree is rooted at the south-west pin with a trunk on the upper layers.
-Insertion delay is at most 2.7 ns and skew at most 0.6 ns over all sinks, SRAM
+``clk`` enters under bank 0, 40 um from the south-west corner. A 16x driver in
+the first row above the pin and another at the root of the tree carry it
+between them in one stage, on Metal5 and TopMetal1 at double width and
+spacing, which costs about 0.24 ns over the 1.9 mm. Insertion delay is at most 2.7 ns and skew at most 0.6 ns over all sinks, SRAM
 clock pins included. The SRAM clock pins are balanced with the registers
 around them within 0.1 ns, since the gated and free branches alone can take
 0.3 ns of the skew budget.
@@ -489,7 +496,15 @@ branches out to the units lie behind the gates, where they toggle only while
 their unit works. This is what keeps idle power low: with the gates beside
 their registers, the always-running tree spanned the block and drew about
 half of idle power. The enables of these gates cross the block from their
-units, which their budget of most of a cycle allows.
+units, which their budget of most of a cycle allows. Each gate and free flop
+keeps three free sites on either side, because packed tighter their wires
+overflowed the global router at the root.
+
+The part between the root driver and the gates runs in every cycle. It is
+built a second time, from 1x to 4x buffers, against the gated branches as they
+stand, because the first build drives it with the 8x and 16x buffers of the
+long branches. The smaller buffers spend some of the insertion delay that the
+trunk saves.
 
 Power grid
 ----------

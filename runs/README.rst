@@ -20,6 +20,7 @@ the cell and macro area after the last stage.
      - Overflow
      - DRC
      - Area (um2)
+     - Utilization
    * - 1. Tree balanced without the data paths, unit gates copied, one session for func and shift
      - GDS
      - -0.081
@@ -28,6 +29,7 @@ the cell and macro area after the last stage.
      - 154
      - 0
      - 2,116,406
+     - 53% (sized)
    * - 2. Tree built under the shift constraints, clk_cfg delay chain
      - GDS, stopped at the clock report (3.26 ns insertion)
      - not judged
@@ -36,6 +38,7 @@ the cell and macro area after the last stage.
      - 154
      - 0
      - 2,129,760
+     - 53% (sized)
    * - 3. Tree under func, shift hold in a session of its own, chain trimmed by the ECO
      - GDS
      - -0.041
@@ -44,6 +47,7 @@ the cell and macro area after the last stage.
      - 124
      - 0
      - not kept
+     - 53% (sized)
    * - 4. As 3, with repairs holding slews to 0.8 ns and a 10% load margin
      - GDS, whole sign-off run
      - +0.439
@@ -52,6 +56,7 @@ the cell and macro area after the last stage.
      - 157
      - 0
      - 2,133,432
+     - 53% (sized)
 
    * - 5. As 4, scan chains ending on flops with a reset (commit bb9a9c3)
      - GDS, whole sign-off run, recorded
@@ -61,6 +66,7 @@ the cell and macro area after the last stage.
      - 169
      - 0
      - 2,122,268
+     - 53% (sized)
 
    * - 6. Third pass: RTL power changes frozen at commit bec265e, gates and free flops at the tree's root
      - GDS, whole sign-off run
@@ -70,6 +76,7 @@ the cell and macro area after the last stage.
      - 142
      - 0
      - 1,948,793
+     - 53% (sized)
    * - 7. As 6, with 80 um channels between facing banks (commit 1d2aefc)
      - GDS, whole sign-off run, recorded
      - +0.466
@@ -78,6 +85,26 @@ the cell and macro area after the last stage.
      - 0
      - 0
      - 1,962,978
+     - 53% (sized)
+
+   * - 8. Third pass, ``clk`` at the south-west corner with its own entry drivers and trunk (commit 14e9b6d)
+     - final database, no GDS
+     - +0.589
+     - 0
+     - +0.075
+     - 1, none after repair
+     - 0
+     - 1,951,985
+     - 53.00%
+   * - 9. As 8, always-running part built again from small buffers, root spread, bands at the bank control pins (commit 8eed92f)
+     - final database, no GDS
+     - +0.493
+     - 0
+     - +0.083
+     - 18, none after repair
+     - 0
+     - 1,953,950
+     - 53.00%
 
 Runs 6 and 7 are the third pass, on the frozen RTL. Both whole sign-off runs
 gave SIGNOFF PASS with 29 checks passed. Run 7 only widens the bank channels,
@@ -87,6 +114,18 @@ to run 6 is in ``power_third_pass.rst``. A whole run before it, on the layout of
 commit c500d95, failed only the IR-drop check, because the hand-written feed
 points belonged to the second pass's larger die. The feed points are now
 generated from the routed DEF (``make sources``).
+
+Runs 8 and 9 keep run 7's placement of the macros in the fixed outline
+(2261.28 x 1409.94 um), in which the floorplan stage states 53.00%
+utilization, and move ``clk`` to the south-west corner. They and the attempts
+between them are in ``clock_corner.rst``. Neither was taken through the GDS or
+a whole sign-off run. Run 9 meets the clock and idle limits; its first global
+route overflows by 18 tracks over bank 5, which the incremental route after
+repair clears.
+
+Up to run 7 the die was sized for 53% utilization of each pass's first
+synthesis. From run 8 on the outline is fixed, and the utilization in the
+table is what the floorplan stage states for the netlist.
 
 A trial on the flow of run 6 put the ``clk`` pin at the south-west corner
 (x = 13.9 um), as the plan asks, in place of the channel east of the bank

@@ -8,9 +8,12 @@ its reason go into this folder.
 Outline
 -------
 
-The floorplan sizes the core for 53% utilization of the first synthesis of
-the frozen RTL (62,537 cells, 10,808 of them registers, 1,647,831 um2 of
-cells and macros) at the 1.6:1 aspect ratio.
+The core was sized for 53% utilization of the first synthesis of the frozen
+RTL (62,537 cells, 10,808 of them registers, 1,647,831 um2 of cells and
+macros) at the 1.6:1 aspect ratio. The outline below is now fixed in the
+floorplan, which no longer follows the netlist. The floorplan stage states
+the utilization that results (``scripts/utilization.py``), and the figure goes
+into the run table (``README.rst`` in this folder) after every RTL change.
 
 .. list-table::
    :header-rows: 1
