@@ -31,10 +31,18 @@ set root_y [expr {round($sink_y / $sinks)}]
 set root_gates {}
 foreach iterm [[$block findNet clk] getITerms] {
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(slgcp|s?dfrbp)} [[$inst getMaster] getName]]} {
-        $inst setLocation $root_x $root_y
-        lappend root_gates $inst
-    }
+    if {[regexp {^sg13g2_(slgcp|s?dfrbp)} [[$inst getMaster] getName]]} { lappend root_gates $inst }
+}
+
+# The gates stand on a grid of 12 um around the root rather than on one point, since their enables,
+# branches and the always-running buffers among them overflowed the global router's Metal2 there
+set columns [expr {int(ceil(sqrt([llength $root_gates])))}]
+set pitch 12000
+foreach inst $root_gates {
+    set index [lsearch -exact $root_gates $inst]
+    set column [expr {$index % $columns - ($columns - 1) / 2.0}]
+    set row [expr {$index / $columns - ($columns - 1) / 2.0}]
+    $inst setLocation [expr {round($root_x + $column * $pitch)}] [expr {round($root_y + $row * $pitch)}]
 }
 
 # Clock entry
