@@ -105,6 +105,10 @@ def main():
 
     # Clock pin at the south-west corner, between the first two TopMetal1 straps
     clock_x = 40.0
+    # Finger pins east of the bank stack, still in the west half. Spread over the stack, they left the
+    # first global route 17 tracks over in a column across the top bank, where TopMetal1 has one free
+    # track in a gcell.
+    finger_start = core_x + bank_width + 2 * MACRO_HALO
     matrix_end = matrix_x + matrix_width
 
     with open(args.size_tcl, "w") as out:
@@ -139,7 +143,7 @@ def main():
         "# Pins",
         "proc port_names {pattern} { lmap port [get_ports $pattern] { get_full_name $port } }",
         f"set_io_pin_constraint -pin_names clk -region bottom:{clock_x - 2:.2f}-{clock_x + 2:.2f}",
-        f"set_io_pin_constraint -pin_names [port_names {{fin_*}}] -region top:{core_x:.2f}-{die_width / 2:.2f}",
+        f"set_io_pin_constraint -pin_names [port_names {{fin_*}}] -region top:{finger_start:.2f}-{die_width / 2:.2f}",
         f"set_io_pin_constraint -pin_names [port_names {{sym_*}}] "
         f"-region right:{core_y + 0.1 * core_height:.2f}-{core_y + 0.8 * core_height:.2f}",
         f"set_io_pin_constraint -pin_names [port_names {{cfg_* clk_cfg rst_cfg_n}}] "
