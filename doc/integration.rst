@@ -19,7 +19,8 @@ The block is 2261.28 um wide and 1409.94 um high (3.19 mm2), a rectangle of
    * - ``clk``
      - south edge, 40 um from the south-west corner, on Metal2
    * - finger stream (``fin_*``)
-     - north edge, west half
+     - north edge, x = 805 to 1,131 um, east of the history bank stack in the
+       west half
    * - soft symbols (``sym_*``)
      - east edge
    * - register port (``clk_cfg``, ``rst_cfg_n``, ``cfg_*``)
@@ -54,9 +55,9 @@ Clocks
 ------
 
 ``clk`` (138.24 MHz) and ``clk_cfg`` (30.72 MHz) are asynchronous to each
-other. The core tree's insertion delay is 1.96 to 2.27 ns at the slow
-corner on the layout of ``runs/clock_corner.rst``, against the
-specification's 2.7 ns ceiling; the Liberty models include it.
+other. The core tree's insertion delay is 2.15 to 2.41 ns at the slow
+corner on run 10 (``runs/clock_corner.rst``), against the specification's
+2.7 ns ceiling; the Liberty models include it.
 In shift mode both clocks come from the tester at 40 ns and are taken as one
 source.
 

@@ -458,8 +458,8 @@ aspect ratio of 1.6. The floorplan stage states the utilization that the
 netlist gives inside this outline.
 
 - The clock pin is on the south edge, within 50 um of the south-west corner.
-  The finger stream is on the north
-  edge, west half; the soft symbols on the east edge; the register port at the
+  The finger stream is on the north edge, west half, east of the bank stack;
+  the soft symbols on the east edge; the register port at the
   east end of the north edge.
 - The history banks stand in the west, stacked upward from the south edge as
   three facing pairs: one bank R0 over one MX, pins facing a shared channel of
@@ -489,16 +489,16 @@ clock pins included. The SRAM clock pins are balanced with the registers
 around them within 0.1 ns, since the gated and free branches alone can take
 0.3 ns of the skew budget.
 
-Every clock gate on ``clk`` and every free-running flop is placed at the
-centroid of the clock sinks before the tree is built. The part of the tree
+Every clock gate on ``clk`` and every free-running flop is placed on a 12 um
+grid around the centroid of the clock sinks before the tree is built. The part of the tree
 that runs in every cycle then ends a short way from the trunk, and the long
 branches out to the units lie behind the gates, where they toggle only while
 their unit works. This is what keeps idle power low: with the gates beside
 their registers, the always-running tree spanned the block and drew about
 half of idle power. The enables of these gates cross the block from their
 units, which their budget of most of a cycle allows. Each gate and free flop
-keeps three free sites on either side, because packed tighter their wires
-overflowed the global router at the root.
+also keeps three free sites on either side, because packed on one point their
+wires overflowed the global router at the root.
 
 The part between the root driver and the gates runs in every cycle. It is
 built a second time, from 1x to 4x buffers, against the gated branches as they

@@ -105,6 +105,15 @@ the cell and macro area after the last stage.
      - 0
      - 1,953,950
      - 53.00%
+   * - 10. As 9, gates on a 12 um grid at the root, finger pins east of the bank stack (commit e59abac)
+     - final database, no GDS
+     - +0.642
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 1,979,119
+     - 53.00%
 
 Runs 6 and 7 are the third pass, on the frozen RTL. Both whole sign-off runs
 gave SIGNOFF PASS with 29 checks passed. Run 7 only widens the bank channels,
@@ -115,13 +124,13 @@ commit c500d95, failed only the IR-drop check, because the hand-written feed
 points belonged to the second pass's larger die. The feed points are now
 generated from the routed DEF (``make sources``).
 
-Runs 8 and 9 keep run 7's placement of the macros in the fixed outline
+Runs 8 to 10 keep run 7's placement of the macros in the fixed outline
 (2261.28 x 1409.94 um), in which the floorplan stage states 53.00%
 utilization, and move ``clk`` to the south-west corner. They and the attempts
-between them are in ``clock_corner.rst``. Neither was taken through the GDS or
-a whole sign-off run. Run 9 meets the clock and idle limits; its first global
-route overflows by 18 tracks over bank 5, which the incremental route after
-repair clears.
+between them are in ``clock_corner.rst``. None was taken through the GDS or a
+whole sign-off run. Run 9 meets the clock and idle limits, but its first
+global route overflows by 18 tracks over bank 5, which the incremental route
+after repair clears. Run 10 meets them too and routes without overflow.
 
 Up to run 7 the die was sized for 53% utilization of each pass's first
 synthesis. From run 8 on the outline is fixed, and the utilization in the

@@ -96,6 +96,24 @@ slack,electrical,clocks``).
      - 75.9%
      - +0.493 / +0.083, sign-off
      - **18** / 0
+   * - 4, with the builder held to a fanout of 8 and the finger pins east of the stack
+     - not measured
+     - not measured
+     - not measured
+     - 112
+     - not measured
+     - not measured
+     - +0.22 at placement
+     - **16 / 17**
+   * - 6. as the row before, gates on a 12 um grid (2b4aeac, e59abac, run 10)
+     - 2.15 to 2.41
+     - 0.26
+     - 0.060
+     - 86
+     - 13.3%
+     - 75.2%
+     - +0.642 / +0.068, sign-off
+     - 0 / 0
    * - 5. trial floorplan, matrix SRAM in the corner and banks in the north (74e4ed0, b479f7b)
      - 1.97 to 2.27
      - 0.30
@@ -173,26 +191,27 @@ fanout limit is 8, because the builder does not hold a driver that it did not
 place to the limit. Sharing the loads out among twins of the root driver
 changed the placement around the root, and the first global route then
 overflowed by 11 tracks, over bank 5, at the root and in two channels.
-Holding the builder to a fanout of 8 (``set_max_fanout``) gave a tree that routes without
-overflow after repair, but the first global route overflows by 18 tracks, 17
+Holding the builder to a fanout of 8 (``set_max_fanout``) gave a tree that
+routes without overflow after repair, but the first global route overflows by 18 tracks, 17
 of them in one column over bank 5 (x = 518 um), where two signal nets (one of
 them the combiner's ``row_delays[5]``) cross the bank on TopMetal1, which has
 one free track in a gcell there. Detailed routing ends without violations in
 every attempt.
 
-Moving the finger pins east of the stack (x = 805 to 1,131 um) on this
-floorplan took the input unit's nets off bank 5, but the root then overflowed
-by 16 tracks with 112 always-running buffers, and setup at placement fell from
-+0.58 to +0.22 ns, so the pins stayed where they were.
+Moving the finger pins east of the stack (x = 805 to 1,131 um, still in the
+west half) cleared bank 5, but the root then overflowed by 16 tracks with 112
+always-running buffers, and setup at placement fell from +0.58 to +0.22 ns.
+The input unit's registers stayed above the stack (their centroid at 423,
+1,198 um), so what changed is the way of the port nets and their buffers.
 
 Trial floorplan
 ---------------
 
 Attempt 5 moves the matrix SRAM into the south-west corner, under the pin,
 with the RLS lanes above it, and the bank stack up to the north edge, with
-the finger pins east of it (x = 805 to 1,131 um). The input unit then sits
-east of the stack like the combiner, and both reach the channels from their
-east mouths, which takes the write buses off the top bank. The scan stitching
+the finger pins east of it (x = 805 to 1,131 um). The aim was that the input
+unit, like the combiner, reaches the channels from their east mouths rather
+than across the top bank. The scan stitching
 had to trade a flop with a reset into one chain whose stretch of the curve
 held none. With all gates on one point the root overflowed by 8 tracks and
 setup fell to +0.30 ns. On a 12 um grid around the root the overflow fell to 4
@@ -202,19 +221,35 @@ and 0.114 ns after their registers, over the limit, for the same reason as in
 attempt 4. Bands that only halve the cell density (a placement blockage of
 50%) made it worse, with 66 tracks at their edges. The floorplan was not kept.
 
+Root on a grid
+--------------
+
+The trial floorplan had shown that gates on a 12 um grid around the sink
+centroid, rather than on one point, take the pressure off the root, since
+each gate then brings its own wires to a separate spot. Attempt 6 puts the
+gates on that grid, with their free sites, on the floorplan of run 7 with the
+finger pins east of the stack. Both global routes of run 10 are free of
+overflow, and the tightest spot is at 86%, below the 90 to 92% of every
+earlier run. The root's tree is also shallower (14 levels against 17), and
+the SRAMs are balanced better than in any other attempt, within 0.060 ns. The
+insertion delay rose to 2.41 ns, the always-running part has 86 buffers, and
+idle is 13.3%. Setup at placement was
++0.22 ns with the moved finger pins, and the repairs after the tree brought it
+to +0.694 ns in the ECO stage.
+
 Result
 ------
 
-We recommend the floorplan of run 7 with the corner pin, the entry trunk, the
-second build of the always-running part, the spread root and the bands in
-front of the bank control pins. Its clock figures meet every limit: insertion
-delay 2.27 ns, skew 0.32 ns, every SRAM within 0.086 ns of its registers, and
-idle at 13.6% of full load. Sign-off's timing on it passes (setup +0.493 ns at
-slow, hold +0.083 ns, its clocks check included), and so do the four checks
-of the early sign-off on the placed design. The open point is routing. The
-stage's first global route overflows by 18 tracks over bank 5, which the
-incremental route after repair clears, where run 7 had none. ``signoff/pending`` carries this as
-``global_route_overflow``.
+We recommend run 10: the floorplan of run 7 with the corner pin, the finger
+pins east of the bank stack and the bands in front of the bank control pins,
+and the clock tree with the entry trunk, the gates on a grid and the second
+build of the always-running part. Its clock figures meet every limit:
+insertion delay 2.41 ns, skew 0.26 ns, every SRAM within 0.060 ns of its
+registers, and idle at 13.3% of full load. Both global routes are free of
+overflow and detailed routing ends without violations. Sign-off's timing
+checks pass on it (setup +0.642 ns at slow, hold +0.068 ns, its clocks check
+included), and so do the four checks of the early sign-off on the placed
+design. ``clock_pin_corner`` is closed in ``signoff/pending``.
 
 Floorplan check
 ---------------
@@ -232,13 +267,13 @@ west edge. We saw it fail on purpose:
 - on a copy of attempt 1's placed DEF with the pin moved to the west edge at
   y = 60 um it failed the same way, and at y = 45 um it passed.
 
-Checks on run 9
----------------
+Checks on run 10
+----------------
 
-``make check`` passes on run 9's placement, and ``make early NUM_THREADS=6``
-ends in SIGNOFF PARTIAL with lock, constrained, exceptions and sdc passed and
+``make check`` passes on run 10's placement, and ``make early`` ends in
+SIGNOFF PARTIAL with lock, constrained, exceptions and sdc passed and
 placement not applicable. ``clock_corner.png`` is ``flow/picture.tcl``'s
-picture of run 9's routed DEF, made with the command of ``make
+picture of run 10's routed DEF, made with the command of ``make
 routed-picture`` and this file as ``PICTURE_PNG``.
 
 Not run
