@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
-"""Die size, macro places and pin sides of grake, written as Tcl for the floorplan stage."""
+"""Die, macro places and pin sides of grake, written as Tcl for the floorplan stage."""
 
 import argparse
 import math
 import re
 import sys
 
-UTILIZATION = 0.53
-ASPECT = 1.6
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
+# The outline was frozen with the RTL (53% utilization, 1.6:1), so it no longer follows the netlist
+DIE_WIDTH = 2261.28
+DIE_HEIGHT = 1409.94
 CORE_MARGIN_X = 21 * SITE_WIDTH
 CORE_MARGIN_Y = 3 * ROW_HEIGHT
 
@@ -21,6 +22,11 @@ MACRO_HALO = 5.0
 # overflowed by 142 tracks at the channels' east mouths; 80 um routes without overflow.
 PAIR_CHANNEL = 80.0
 PAIR_GAP = 2 * MACRO_HALO
+# The banks' address, enable and clock pins sit 376 to 408 um from their west edge, where the two facing
+# pin rows, their hold buffers and the clock branches of the channel meet. The global router's tightest
+# spot was always there, at 90 to 92% of Metal2, and a changed clock tree took it up to 3 tracks over.
+# Cells are kept out of that part of each channel.
+CONTROL_PINS = (366.0, 418.0)
 STACK_TO_MATRIX = 40.0
 
 
@@ -53,27 +59,8 @@ def count_instances(netlist, known):
     return counts
 
 
-def snap(value, grid):
-    return round(value / grid) * grid
-
-
 def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
-
-
-def die_for(area):
-    # Solve (w + 2mx) / (h + 2my) = ASPECT with w * h = area for the core
-    low, high = 1.0, 1e5
-    for _ in range(200):
-        height = (low + high) / 2
-        width = area / height
-        if (width + 2 * CORE_MARGIN_X) / (height + 2 * CORE_MARGIN_Y) > ASPECT:
-            low = height
-        else:
-            high = height
-    core_height = snap(height, ROW_HEIGHT)
-    core_width = snap(area / core_height, SITE_WIDTH)
-    return core_width, core_height
 
 
 def main():
@@ -89,11 +76,10 @@ def main():
     if counts.get(BANK_MASTER, 0) != BANK_COUNT or counts.get(MATRIX_MASTER, 0) != 1:
         sys.exit(f"floorplan: expected {BANK_COUNT} history banks and one matrix SRAM, found {counts}")
 
-    cell_area = sum(sizes[m][0] * sizes[m][1] * n for m, n in counts.items())
-    core_width, core_height = die_for(cell_area / UTILIZATION)
-    die_width = core_width + 2 * CORE_MARGIN_X
-    die_height = core_height + 2 * CORE_MARGIN_Y
+    die_width, die_height = DIE_WIDTH, DIE_HEIGHT
     core_x, core_y = CORE_MARGIN_X, CORE_MARGIN_Y
+    core_width = die_width - 2 * CORE_MARGIN_X
+    core_height = die_height - 2 * CORE_MARGIN_Y
 
     bank_width, bank_height = sizes[BANK_MASTER]
     matrix_width = sizes[MATRIX_MASTER][0]
@@ -103,23 +89,30 @@ def main():
 
     # Bank pairs from the south edge: MX below (pins up), R0 above (pins down)
     places = []
+    control_blocks = []
     lower_y = core_y
     for pair in range(3):
         upper_y = core_y + snap_up(lower_y + bank_height + PAIR_CHANNEL - core_y, ROW_HEIGHT)
         places.append((2 * pair, core_x, lower_y, "MX"))
         places.append((2 * pair + 1, core_x, upper_y, "R0"))
+        control_blocks.append((core_x + CONTROL_PINS[0], lower_y + bank_height + MACRO_HALO,
+                               core_x + CONTROL_PINS[1], upper_y - MACRO_HALO))
         lower_y = core_y + snap_up(upper_y + bank_height + PAIR_GAP - core_y, ROW_HEIGHT)
     stack_height = lower_y - PAIR_GAP - core_y
 
     if stack_height > core_height - 2 * ROW_HEIGHT:
         sys.exit(f"floorplan: bank stack of {stack_height:.1f} um does not fit a core {core_height:.1f} um high")
 
-    clock_x = core_x + bank_width + STACK_TO_MATRIX / 2
+    # Clock pin at the south-west corner, between the first two TopMetal1 straps
+    clock_x = 40.0
+    # Finger pins east of the bank stack, still in the west half. Spread over the stack, they left the
+    # first global route 17 tracks over in a column across the top bank, where TopMetal1 has one free
+    # track in a gcell.
+    finger_start = core_x + bank_width + 2 * MACRO_HALO
     matrix_end = matrix_x + matrix_width
 
     with open(args.size_tcl, "w") as out:
-        out.write(f"# Cell and macro area {cell_area:.1f} um2 at {UTILIZATION:.0%} of the core\n"
-                  f"set die_area {{0 0 {die_width:.3f} {die_height:.3f}}}\n"
+        out.write(f"set die_area {{0 0 {die_width:.3f} {die_height:.3f}}}\n"
                   f"set core_area {{{core_x:.3f} {core_y:.3f} {core_x + core_width:.3f} {core_y + core_height:.3f}}}\n"
                   f"set macro_halo {MACRO_HALO}\n")
 
@@ -140,6 +133,8 @@ def main():
     for index, x, y, orientation in places:
         lines.append(f"place_macro -macro_name [lindex $banks {index}] -location {{{x:.3f} {y:.3f}}} "
                      f"-orientation {orientation}")
+    lines += ["", "# Bank control pins, kept free of cells"]
+    lines += [f"create_blockage -region {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}}" for x0, y0, x1, y1 in control_blocks]
     lines += [
         "",
         "# Matrix SRAM, south edge, pins up",
@@ -148,7 +143,7 @@ def main():
         "# Pins",
         "proc port_names {pattern} { lmap port [get_ports $pattern] { get_full_name $port } }",
         f"set_io_pin_constraint -pin_names clk -region bottom:{clock_x - 2:.2f}-{clock_x + 2:.2f}",
-        f"set_io_pin_constraint -pin_names [port_names {{fin_*}}] -region top:{core_x:.2f}-{die_width / 2:.2f}",
+        f"set_io_pin_constraint -pin_names [port_names {{fin_*}}] -region top:{finger_start:.2f}-{die_width / 2:.2f}",
         f"set_io_pin_constraint -pin_names [port_names {{sym_*}}] "
         f"-region right:{core_y + 0.1 * core_height:.2f}-{core_y + 0.8 * core_height:.2f}",
         f"set_io_pin_constraint -pin_names [port_names {{cfg_* clk_cfg rst_cfg_n}}] "
@@ -159,8 +154,7 @@ def main():
     ]
     with open(args.place_tcl, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"floorplan: area {cell_area:.0f} um2, core {core_width:.2f} x {core_height:.2f} um, "
-          f"die {die_width:.2f} x {die_height:.2f} um")
+    print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, die {die_width:.2f} x {die_height:.2f} um")
 
 
 if __name__ == "__main__":
