@@ -63,15 +63,74 @@ set surplus [expr {min([llength $chain], int(round($excess / $step)))}]
 puts [format "eco: clk_cfg arrives %.3f ns after clk; its %d delay buffers (%.3f ns each) change by %d" \
     $excess [llength $chain] $step [expr {-$surplus}]]
 
+# SRAM clock balance
+# The tree balances each SRAM clock pin against the flops beside it on estimated wires, and the routed
+# wires can move the pin past the specification's 0.1 ns. Where a pin arrives more than 0.06 ns after the
+# mean of the flops within 60 um of its outline, and its leaf buffer drives it alone, the buffer is taken
+# out and the pin joins the net above, provided the pin then stays within 0.06 ns. A larger leaf buffer
+# was tried first: it loads the branch above and gained at most 0.02 ns.
+set balance_limit 0.06
+set reach 60000
+
+proc sram_clock_offset {macro} {
+    set box [$macro getBBox]
+    set total 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        if {$x < [$box xMin] - $::reach || $x > [$box xMax] + $::reach} continue
+        if {$y < [$box yMin] - $::reach || $y > [$box yMax] + $::reach} continue
+        set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+        incr count
+    }
+    set own [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+    expr {$own - $total / $count}
+}
+
+set bypassed {}
+foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set offset [sram_clock_offset $macro]
+    if {$offset <= $balance_limit} continue
+    set leaf [[[$macro findITerm A_CLK] getNet] getFirstOutput]
+    set buffer [$leaf getInst]
+    set input [$buffer findITerm A]
+    if {[[$buffer getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+        || [llength [[$leaf getNet] getITerms]] != 2 || $input eq "NULL"} {
+        puts [format "eco: %s clock %.3f ns late, its leaf buffer also drives other pins" [$macro getName] $offset]
+        continue
+    }
+    set saved [expr {[get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+                     - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    set expected [expr {$offset - $saved}]
+    if {abs($expected) > $balance_limit} {
+        puts [format "eco: %s clock %.3f ns late, %.3f ns without its leaf buffer, left" [$macro getName] $offset $expected]
+        continue
+    }
+    puts [format "eco: %s clock %.3f ns late, about %.3f ns without leaf buffer %s" [$macro getName] $offset \
+        $expected [$buffer getName]]
+    lappend bypassed $macro $buffer
+}
+
 # Trigger
 # Sign-off's extraction at the slow corner read up to 0.3 ns worse than this one on weakly driven long
 # nets, so setup slack under that counts as a miss.
 set setup_margin 0.3
-if {$setup >= $setup_margin && $hold >= 0 && !$slews && !$loads && !$fanouts && !$surplus} {
+if {$setup >= $setup_margin && $hold >= 0 && !$slews && !$loads && !$fanouts && !$surplus && ![llength $bypassed]} {
     puts "eco: nothing to repair, the routed database is copied"
 } else {
     remove_fillers
     global_route -start_incremental
+    foreach {macro buffer} $bypassed {
+        set above [[$buffer findITerm A] getNet]
+        set leaf [[$buffer findITerm X] getNet]
+        if {[$above getWire] ne "NULL"} { odb::dbWire_destroy [$above getWire] }
+        [$macro findITerm A_CLK] disconnect
+        [$macro findITerm A_CLK] connect $above
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $leaf
+    }
     if {$surplus > 0} { remove_buffers {*}[lrange $chain 0 [expr {$surplus - 1}]] }
     for {set added 0} {$added < -$surplus} {incr added} {
         insert_buffer -net [get_full_name [get_nets -of_objects [get_ports clk_cfg]]] -buffer_cell sg13g2_buf_2 \
