@@ -114,6 +114,29 @@ the cell and macro area after the last stage.
      - 0
      - 1,979,119
      - 53.00%
+   * - 11. Merged RTL of this pass (RLS energy changes, late beats dropped) on run 10's floorplan, clean build folder (commit 173538b)
+     - GDS, whole sign-off run; clock report failed (matrix SRAM 0.108 ns)
+     - +0.569
+     - 0
+     - +0.068
+     - 3, 4 after repair (all with free tracks)
+     - 0
+     - 1,925,348
+     - 52.42%
+   * - 12. As 11, ECO takes out the matrix SRAM's lone leaf buffer (commit 951a69e)
+     - GDS, whole sign-off run, recorded; every project check but five codes passes
+     - +0.612
+     - 0
+     - +0.084
+     - 3, 4 after repair (all with free tracks)
+     - 0
+     - 1,926,639
+     - 52.42%
+
+Runs 11 and 12 close the block on the fixed outline (``closure.rst``).
+Run 12 gives SIGNOFF PASS with 29 checks (``signoff_final.txt``), its figures
+are recorded in ``signoff.csv``, and the project's checks all pass on it but
+the five-code power ratio (73.0%, limit 70%).
 
 Runs 6 and 7 are the third pass, on the frozen RTL. Both whole sign-off runs
 gave SIGNOFF PASS with 29 checks passed. Run 7 only widens the bank channels,
