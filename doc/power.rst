@@ -21,33 +21,35 @@ Results
 The tables below are ``doc/power_figures.rst``, which ``make power`` writes
 on the routed design. Its first paragraph names the commit, the time of the
 run and the hashes of the netlist, DEF and SPEF that were read. The figures
-quoted in the text of this document are from that run (commit e9e2807, the
-layout of run 7 in ``runs/README.rst``, whose DEF the whole sign-off run also
+quoted in the text of this document are from that run (commit 951a69e, the
+layout of run 12 in ``runs/README.rst``, whose DEF the whole sign-off run also
 read).
 
 .. include:: power_figures.rst
 
-Idle meets its limit at 14.9%. Five codes miss theirs at 76.4%, which is the
-block's one open power item (``signoff/pending``, ``power_five_codes``).
+Idle meets its limit at 14.4%. Five codes miss theirs at 73.0%, which is the
+block's one open item (``signoff/pending``, ``power_five_codes``).
 
 Where the power goes
 --------------------
 
-The RLS engine draws 7.7 mW at full load and the same at five codes, because
-it runs one update a slot whatever the number of codes. It is half of full
-load, and with the free-running clock tree it is most of the five-code load.
-Only the combiner, the input unit and the history banks follow the code
-count, and together they carry about 6.2 mW at full load. For the five-code
-ratio to reach 70%, the fixed load would have to fall by about a third, which
-needs a change of the update arithmetic that the specification fixes
-(``runs/power_third_pass.rst``).
+The RLS engine draws 6.1 mW at full load and the same at five codes, because
+it runs one update a slot whatever the number of codes. It is close to half
+of full load, and with the free-running clock tree it is most of the
+five-code load. Only the combiner, the input unit and the history banks
+follow the code count, and together they carry about 6.1 mW at full load.
+The g lane's multiplier alone draws 2.6 mW, a 24 x 18 complex product in
+every cycle of the g pass. The RLS structure was reworked for energy per
+update (``runs/power_fourth_pass.rst``, from 7.7 mW), and a further cut large
+enough for 70% needs fewer or narrower products in the g lane, which the
+number formats of the specification fix.
 
-At idle the largest parts are the free-running clock tree (0.75 mW, the same
-at every load) and the registers (0.75 mW). Most of the registers' share
-lies in the RLS engine, the weight unit and the input unit, which still takes
-a CPICH piece from every delay in every slot. The weight unit as a whole
-draws 0.43 mW at idle, because it computes one weight set a window at any
-load.
+At idle the largest parts are the registers (0.67 mW) and the free-running
+clock tree (0.55 mW, the same at every load). Most of the registers' share
+lies in the input unit, which still takes a CPICH piece from every delay in
+every slot, and in the RLS engine and the weight unit. The weight unit as a
+whole draws 0.36 mW at idle, because it computes one weight set a window at
+any load.
 
 The kinds are found from the netlist:
 
@@ -91,22 +93,23 @@ Clock gating
 ------------
 
 The gated-share check (``make gated-share``, run again by ``make power`` on
-the same netlist) finds 10,773 of the 10,808 flops behind one of 131 clock
-gates, 99.68% against the specification's 97%. The 35 free-running flops are
+the same netlist) finds 10,342 of the 10,377 flops behind one of 132 clock
+gates, 99.66% against the specification's 97%. The 35 free-running flops are
 those that the specification lists: the synchronizers and reset
 synchronizers, the beat-valid stage and ready flag, the slot timer, the
 register port's handshake, and the flops that drive gate enables or hold a
 pending start.
 
 The gates stand in two levels. The 74 unit and lane gates on ``clk`` are
-clocked from the free-running tree, and the clock-tree stage places them at
-the centroid of the clock sinks before the tree is built. In the routed
-layout they stand 2 to 44 um from that centroid, 6 to 15 buffers below the
-``clk`` pin. The 55 second-level gates sit behind a lane gate and serve the
-RLS and weight register groups that load less often than their lane runs. So
-the part of the tree that runs in every cycle is short (80 buffers and
-inverters on both clocks), and the long branches out to the units toggle only
-while their unit works.
+clocked from the free-running tree, and the clock-tree stage places them on a
+12 um grid around the centroid of the clock sinks before the tree is built.
+In the routed layout they stand 7 to 80 um from that centroid, 2 to 8
+buffers below the ``clk`` pin. The 56 second-level gates sit behind another
+gate and serve the RLS and weight register groups that load less often than
+their lane runs. So the part of the tree that runs in every cycle is short
+(111 buffers and inverters on both clocks, the entry trunk from the
+south-west corner included), and the long branches out to the units toggle
+only while their unit works.
 
 Operand isolation
 -----------------
@@ -121,9 +124,9 @@ therefore keeps its operands, and its multiplier does not toggle.
 The lane table above shows the effect. At idle the combiner MAC has no
 symbols and draws 0.003 mW, 0.2% of its full-load power. The g and update
 lanes run one update a window at idle against sixteen at full load (6.25% of
-the work) and draw 5.3% and 6.5% of their full-load power, so their idle
+the work) and draw 5.4% and 6.4% of their full-load power, so their idle
 cycles cost next to nothing. The weight lane draws about the same in all three
-runs (0.18 to 0.19 mW), because it computes one weight set a window in each of
+runs (0.18 mW), because it computes one weight set a window in each of
 them.
 
 How the figures are made
@@ -160,10 +163,5 @@ Limits of the method
 - The netlist runs without delays, so glitches are not counted and the
   combinational figures are low by an amount we have not measured.
 - The figures are for the typical corner only.
-- The SPEF of the final stage was written before the last step of that stage
-  renamed 2,341 nets of the scan enable tree, so those nets have no
-  parasitics in this run. ``scan_en`` is constant in functional mode, so they
-  carry no switching power. The hand-off SPEF of ``make views`` is extracted
-  after the renaming and names every net of the netlist.
 - The split by unit is an attribution by fan-out, not a measurement. A
   cell that feeds several units counts for one of them, or as shared.
