@@ -541,13 +541,13 @@ netlist gives inside this outline.
   supply pins run upright on Metal4. No cells stand in a 52 um band of each
   channel in front of the banks' address, enable and clock pins (376 to 408 um
   from a bank's west edge), where both pin rows and their hold buffers meet.
-- The input unit and estimator sit in the north-west, under the finger pins.
-- The matrix SRAM sits on the south edge east of the banks, MX, pins up, with
-  the RLS lanes above it.
-- The weight unit lies between the RLS engine and the combiner, and the
-  combiner in the centre, east of the bank stack, with its output FIFO near the
-  east edge.
-- The register file and register port take the north-east corner.
+- The matrix SRAM sits on the south edge east of the banks, MX, pins up.
+- The logic is not fenced. On run 12 the placer put the input unit in the
+  north-west above the bank stack, under the finger pins (register centroid
+  near x = 440 um, y = 1,200 um), the combiner in the centre, the weight unit
+  north-east of the matrix SRAM (1,100, 520), the RLS engine's registers
+  further east (1,830, 590), the estimator in the east (1,710, 1,070), and the
+  register file and register port in the north-east corner.
 
 Routing uses Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the chip
 grid.
