@@ -26,3 +26,12 @@ with one bit flipped in word 40,000 failed at that beat, as it should.
 
 The run is outside CI and outside the sign-off bench, whose twelve runs must
 finish within 40 s together.
+
+Run again on commit bfc54f6, the RTL of run 12 (the RLS energy changes and the late-beat
+rule in), with the bench's row-claim monitor active:
+
+.. code-block:: text
+
+    FIGURE symbols_per_slot 15.000
+    grake_tb: 5120 row claims, 0 soft symbols delivered after their row was claimed, at most 0 of 64 free-running cycles later
+    BENCH PASS
