@@ -498,7 +498,9 @@ Every register behind a clock gate loads only when its unit or lane has work.
 The clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en``) sit at unit
 and lane level, and their enables come straight from flops, because a gate
 placed early in the tree sees its clock before the registers that launch its
-enable. Inside the RLS engine and the weight unit a second level of gates,
+enable. The input unit's 32 record-row gates are clocked from the unit's own
+gate, which is open in every cycle that a row's select flop is set, so their
+clock pins stop with the unit between beats. Inside the RLS engine and the weight unit a second level of gates,
 clocked from the lane gate, serves each register group that loads less often
 than its lane runs: each row of ``g`` and ``g'``, each stage of the complex
 multipliers, the divider, the update lane's difference and result stages, and

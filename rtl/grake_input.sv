@@ -389,7 +389,9 @@ module grake_input #(
     end
   end
 
-  // Each record row has its own gate, opened by the one-hot select flops
+  // Each record row has its own gate, opened by the one-hot select flops.
+  // The row gates hang below the unit gate, which is open in every cycle that
+  // a select flop is set, so their clock pins stop with the unit between beats.
   for (genvar row = 0; row < 32; row++) begin : g_record
     logic         row_clk;
     logic [14:0]  codes_q;
@@ -397,7 +399,7 @@ module grake_input #(
     logic [15:0]  count_q;
 
     clock_gate u_row_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (claim_select[row] || close_select[row]),
       .scan_en   (scan_en),
       .gated_clk (row_clk)
