@@ -638,9 +638,10 @@ module grake_rls #(
   logic signed [42:0]     g_out_q;
 
   grake_cmul #(
-    .X_WIDTH      (24),
-    .TAG_WIDTH    ($bits(g_tag_type)),
-    .OUT_REGISTER (1'b0)
+    .X_WIDTH       (24),
+    .TAG_WIDTH     ($bits(g_tag_type)),
+    .OUT_REGISTER  (1'b0),
+    .HALF_PRODUCTS (1'b0)
   ) u_g_multiplier (
     .clk       (g_lane_clk),
     .rst_n     (rst_n),

@@ -36,7 +36,7 @@ def rls_register(group):
 
 def rls_logic(destinations):
     text = " ".join(sorted(destinations))
-    if re.search(r"multiplier\.(ac|bd|k|out)_", text):
+    if re.search(r"multiplier\.(g_\w+\.)?(ac|bd|k|out)_", text):
         return "RLS logic into multiplier stage and output registers"
     if re.search(r"multiplier\.operand", text):
         return "RLS logic into operand registers (selection, pre-adds)"
