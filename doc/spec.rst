@@ -395,12 +395,15 @@ Datapath structure
 The three large lanes (g, update and weight) each use a complex multiplier
 built from three real products, ``(a + jb)(c + jd)`` as ``ac - bd`` and
 ``(a + b)(c + d) - ac - bd``. The operands and the pre-adds ``a + b`` and
-``c + d`` are registered first. Each real product is then split on its short
-operand into a low and a high half, and the halves are summed into the real and
-imaginary parts. A 24 x 18 product does not fit one 7.234 ns cycle at the slow
-corner (synthesis puts a half product alone within 0.15 ns of it), so a lane
-that takes a product in every cycle registers the half products. The lanes
-differ in where their registers stand:
+``c + d`` are registered first. In the update and weight lanes each real
+product is then split on its short operand into a low and a high half, and the
+halves are summed into the real and imaginary parts. The g lane registers the
+three whole products instead (ac and bd in 42 bits, the Gauss product in the
+low 43 bits, which is exact because the imaginary part wraps at that width),
+127 register bits against 201 for the six halves. On the routed layout its
+products meet the 7.234 ns clock at the slow corner with 0.74 ns to spare, and
+its accumulate step with 0.77 ns. The lanes differ in where their registers
+stand:
 
 .. list-table::
    :header-rows: 1
@@ -411,8 +414,8 @@ differ in where their registers stand:
      - Operand isolation
    * - g (``P u``, ``t``, ``g q``), 24 x 18
      - one a cycle in the g, t and g' passes
-     - operands, half products; the halves are summed in the accumulate step
-       of the next cycle
+     - operands, whole products; ``ac - bd`` and the imaginary part are
+       summed in the accumulate step of the next cycle
      - the operand registers load only in the three passes; the rows of
        ``g'`` see the sum through an AND that is open only in the g' pass
    * - update (``g'_i conj(g_j)``), 18 x 18
@@ -644,8 +647,9 @@ energy as follows:
   delayed slot counters, the SRAM write-data register, the rows of ``g`` and
   ``g'``, the ``u`` copy) sit behind gates of their own, so the control and
   lane clocks drive mostly registers that change in most of their cycles.
-- The g lane keeps its operand and half-product registers, because it takes
-  a product in every cycle, and sums the halves in its accumulate step
+- The g lane keeps its operand and product registers, because it takes a
+  product in every cycle. Its product registers hold the three whole
+  products rather than six halves, and it sums them in its accumulate step
   instead of in an output register.
 - The update lane has a product only every other cycle, so its multiplier
   keeps only the operand registers and is a two-cycle path (section

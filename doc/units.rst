@@ -34,7 +34,7 @@ lowest 36 bits.
      - 18-bit restoring division
    * - ``grake_cmul``
      - 24 x 18 complex multiplier, three real products; registers of
-       operands, half products and output, each of the last two optional
+       operands, half or whole products and output, the last optional
    * - ``grake_weight``
      - weight lane, N accumulators, pending weight set
    * - ``grake_combiner``
