@@ -65,16 +65,10 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# Power weight
-# Gates, sizes and clock gates are weighed by how the bench's five-code run moves the ports. The policy keep
-# rules out the hold gates that the weight would put before idle operands, so mapping and sizing are left.
-read_activity -scope $::env(SYNTH_ACTIVITY_SCOPE) -clock clk $::env(SYNTH_ACTIVITY)
-
-synthesize -power 1 -stages $results/synth_stages
+synthesize -stages $results/synth_stages
 
 report_results > $results/synth_results.rpt
 report_design_area > $results/synth_area.rpt
 report_cell_usage > $results/synth_cells.rpt
-report_power > $results/synth_power.rpt
 report_checks -path_count 20 > $results/synth_paths.rpt
 write_netlist $results/1_synth.v
