@@ -13,12 +13,6 @@ export SDC_FILE = $(abspath constraints/func.sdc)
 export RTL_FILE_LIST = $(abspath rtl/files.f)
 export NUM_THREADS
 
-# Activity that synthesis weighs power by: the ports in a run of the five-code case
-ACTIVITY_CASE ?= five_codes
-ACTIVITY := $(RESULTS)/activity/$(ACTIVITY_CASE).vcd
-export SYNTH_ACTIVITY = $(abspath $(ACTIVITY))
-export SYNTH_ACTIVITY_SCOPE = synth_activity/window/bench/dut
-
 include tools/tools.mk
 
 RTL_SOURCES := $(shell test -f rtl/files.f && grep -v -E '^\s*(\#|//|\+|-|$$)' rtl/files.f)
@@ -54,7 +48,7 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,rtl/files.f $(RTL_SOURCES) $(CONSTRAINTS) tools/tools.mk $(SYNTH_SCRIPT) $(ACTIVITY)))
+$(eval $(call stamp,synth,rtl/files.f $(RTL_SOURCES) $(CONSTRAINTS) tools/tools.mk $(SYNTH_SCRIPT)))
 $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.v flow/floorplan.py flow/floorplan.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,pdn,$(RESULTS)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,scan,$(RESULTS)/3_pdn.odb flow/scan_insert.tcl $(LAYOUT_COMMON)))
@@ -72,17 +66,6 @@ $(eval $(call stamp,equivalence,$(RESULTS)/7_dplace.v rtl/files.f $(RTL_SOURCES)
 # Synthesis
 $(RESULTS)/1_synth.v: $(STAMPS)/synth.sha256
 	$(RUN_STAGE) 1_synth $(LOGS) $(SYNTH_COMMAND)
-
-# The dump runs from reset to the end of the power window, so it covers windows 0 to 2.
-.PHONY: activity
-activity: $(ACTIVITY)
-$(ACTIVITY): $(RTL_SOURCES) tb/grake_tb.sv tests/power_window.sv tests/synth_activity.sv \
-             tests/cases/$(ACTIVITY_CASE)/program.hex tools/sim.mk
-	@mkdir -p $(@D)
-	$(call sim_run,synth_activity) $(RTL_SOURCES) $(CHECK_MODELS) tb/grake_tb.sv tests/power_window.sv \
-	    tests/synth_activity.sv +test=$(ACTIVITY_CASE) +activity_vcd=$(abspath $@) > $(@D)/$(ACTIVITY_CASE).log 2>&1 \
-	    || { tail -n 20 $(@D)/$(ACTIVITY_CASE).log; exit 1; }
-	grep '^power_window: window' $(@D)/$(ACTIVITY_CASE).log
 
 # Floorplan
 $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def &: $(STAMPS)/floorplan.sha256
