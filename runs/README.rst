@@ -138,6 +138,11 @@ Run 12 gives SIGNOFF PASS with 29 checks (``signoff_final.txt``), its figures
 are recorded in ``signoff.csv``, and the project's checks all pass on it but
 the five-code power ratio (73.0%, limit 70%).
 
+A trial after run 12 synthesized with a weight on power, judged on the port
+activity of the five-code run, and was taken through the routed power check.
+Five codes rose by 0.17 mW and the change was reverted
+(``synth_power.rst``).
+
 Runs 6 and 7 are the third pass, on the frozen RTL. Both whole sign-off runs
 gave SIGNOFF PASS with 29 checks passed. Run 7 only widens the bank channels,
 which removed the global-route overflow, and its figures are recorded in
