@@ -423,7 +423,10 @@ stand:
      - operands only; the product is a two-cycle path into the difference
        stage
      - the operand registers load only in the second cycle of each update
-       word; the ``g'`` row operand changes only at a new row
+       word; the ``g'`` row operand changes only at a new row; the difference
+       stage sees the read data through an AND that is open only while the
+       update lane runs, since the capture register changes in every cycle of
+       the g pass
    * - weight (``P h``), 24 x 18
      - two a word of a final update
      - operands, half products, output
@@ -503,8 +506,9 @@ and lane level, and their enables come straight from flops, because a gate
 placed early in the tree sees its clock before the registers that launch its
 enable. The input unit's 32 record-row gates are clocked from the unit's own
 gate, which is open in every cycle that a row's select flop is set, so their
-clock pins stop with the unit between beats. Inside the RLS engine and the weight unit a second level of gates,
-clocked from the lane gate, serves each register group that loads less often
+clock pins stop with the unit between beats. Inside the RLS engine and the
+weight unit a second level of gates, clocked from the lane gate, serves each
+register group that loads less often
 than its lane runs: each row of ``g`` and ``g'``, each stage of the complex
 multipliers, the divider, the update lane's difference and result stages, and
 the weight accumulator rows. The RLS control gate, which runs through the

@@ -910,10 +910,16 @@ module grake_rls #(
     .gated_clk (difference_clk)
   );
 
+  // The capture register changes in every cycle of the g pass as well, so the
+  // difference stage sees the read data only while the update lane runs.
+  logic [47:0] difference_read_data;
+
+  assign difference_read_data = update_lane_enable ? sram_read_data : '0;
+
   always_ff @(posedge difference_clk) begin
     update_d_tag <= update_out_tag;
-    difference_i <= (41'(signed'(sram_read_data[47:24])) <<< 14) - 41'(update_out_i);
-    difference_q <= (41'(signed'(sram_read_data[23:0])) <<< 14) - 41'(update_out_q);
+    difference_i <= (41'(signed'(difference_read_data[47:24])) <<< 14) - 41'(update_out_i);
+    difference_q <= (41'(signed'(difference_read_data[23:0])) <<< 14) - 41'(update_out_q);
   end
 
   // Division by lambda as d + (d >>> k) + (d >>> 2k) + (d >>> 3k), skipped
