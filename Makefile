@@ -251,7 +251,7 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist
                 $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 
-.PHONY: project-checks gated-share utilization reset-check scan-shift power
+.PHONY: project-checks cmul-corners gated-share utilization reset-check scan-shift power
 project-checks: gated-share utilization reset-check scan-shift power
 
 # Simulation into a log: arguments log name, harness and the other sources and plusargs.
@@ -276,6 +276,10 @@ reset-check: $(CHECK_SYNTH) $(CHECK_NETLIST)
 	$(call simulate,reset_rtl,reset_check,$(RTL_SOURCES) $(CHECK_MODELS))
 	$(call simulate,reset_synth,reset_check,$(CHECK_SYNTH) $(CHECK_MODELS))
 	$(call simulate,reset_layout,reset_check,$(CHECK_NETLIST) $(CHECK_MODELS))
+
+# The complex multiplier of each lane against exact products at the operand corners
+cmul-corners:
+	$(call simulate,cmul_corners,cmul_corners,rtl/grake_cmul.sv rtl/clock_gate.sv $(CHECK_MODELS))
 
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	@mkdir -p $(CHECKS)
