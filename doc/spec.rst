@@ -398,12 +398,23 @@ built from three real products, ``(a + jb)(c + jd)`` as ``ac - bd`` and
 ``c + d`` are registered first. In the update and weight lanes each real
 product is then split on its short operand into a low and a high half, and the
 halves are summed into the real and imaginary parts. The g lane registers the
-three whole products instead (ac and bd in 42 bits, the Gauss product in the
-low 43 bits, which is exact because the imaginary part wraps at that width),
-127 register bits against 201 for the six halves. On the routed layout its
-products meet the 7.234 ns clock at the slow corner with 0.74 ns to spare, and
-its accumulate step with 0.77 ns. The lanes differ in where their registers
-stand:
+three whole products instead, 127 register bits against 201 for the six
+halves: ``ac`` and ``bd`` in 42 bits, and the Gauss product in its low 43
+bits. The Gauss product reaches 2^42 for one operand pair (x = -2^23 - j2^23,
+y = -2^17 - j2^17), which does not fit 43 signed bits, so the imaginary part
+is formed at 43 bits, where it wraps and is exact because it always fits, and
+only then sign-extended into the accumulator.
+
+An earlier estimate at synthesis put a half product alone within 0.15 ns of
+the 7.234 ns cycle at the slow corner, and the lanes were built with half
+products for that reason. Synthesis's timing proved about 1.7 ns more
+pessimistic than the routed layout for these products, and on the layout of
+``runs/g_lane_products.rst`` the g lane's whole products meet the clock at the
+slow corner with 0.74 ns to spare and its accumulate step with 0.77 ns. The
+update and weight lanes keep the half products because they are not where the
+power goes: the update lane's two-cycle product has no stage register at all,
+and the weight lane works only in the final update of a window. The lanes
+differ in where their registers stand:
 
 .. list-table::
    :header-rows: 1
@@ -424,8 +435,9 @@ stand:
        stage
      - the operand registers load only in the second cycle of each update
        word; the ``g'`` row operand changes only at a new row; the difference
-       stage sees the read data through an AND that is open only while the
-       update lane runs, since the capture register changes in every cycle of
+       stage sees the read data through an AND that is open from the end of
+       the division to the last write of the update (the update lane's gate
+       enable, a flop), since the capture register changes in every cycle of
        the g pass
    * - weight (``P h``), 24 x 18
      - two a word of a final update
@@ -505,8 +517,11 @@ The clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en``) sit at unit
 and lane level, and their enables come straight from flops, because a gate
 placed early in the tree sees its clock before the registers that launch its
 enable. The input unit's 32 record-row gates are clocked from the unit's own
-gate, which is open in every cycle that a row's select flop is set, so their
-clock pins stop with the unit between beats. Inside the RLS engine and the
+gate, so their clock pins stop with the unit between beats. The unit gate's
+enable flop is set in the cycle before a beat's decode cycle, or from the slot
+timer one cycle before a timer close, and stays set through the two cycles
+behind it. The gate is therefore open in every cycle in which a row's select
+flop is set, and the edge that loads the row also clears the select flop. Inside the RLS engine and the
 weight unit a second level of gates, clocked from the lane gate, serves each
 register group that loads less often
 than its lane runs: each row of ``g`` and ``g'``, each stage of the complex

@@ -922,6 +922,14 @@ module grake_rls #(
     difference_q <= (41'(signed'(difference_read_data[23:0])) <<< 14) - 41'(update_out_q);
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (update_out_valid && !update_lane_enable) begin
+      $error("grake_rls: difference stage loads while its read data is held at zero");
+    end
+  end
+`endif
+
   // Division by lambda as d + (d >>> k) + (d >>> 2k) + (d >>> 3k), skipped
   // in the rows and columns of a wound-up diagonal
   logic signed [40:0]     shift_1_i;
