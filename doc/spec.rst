@@ -512,11 +512,17 @@ register group that loads less often
 than its lane runs: each row of ``g`` and ``g'``, each stage of the complex
 multipliers, the divider, the update lane's difference and result stages, and
 the weight accumulator rows. The RLS control gate, which runs through the
-whole update, has three more behind it: one for the values held for an update
+whole update, has further gates behind it for the values held for an update
 (the ``P_INIT`` copy, ``k``, the window descriptor and the captured cycle
-count, while the running count stays on the control clock), one
-for the counters that follow the g pass three cycles behind, and one for the
-matrix SRAM's write-data register. Their enables decode flops of the lane. The
+count, while the running count stays on the control clock), the g pass's row
+and column counters with their three delayed valid flags, the counters that
+follow the g pass three cycles behind, the word iterator of the
+initialisation and the update pass, the matrix SRAM's write-data and capture
+registers and the indexes of a written word. The t and g' pass indexes and the
+windup flags have gates of their own below the g lane gate. The control clock
+is left with the state, the running cycle count, the lane enables, the start
+and end flags and the SRAM's request registers. The enables of all these gates
+decode flops of the lane. The
 second gate adds its delay to the RLS branches, which the tree can afford
 because the first-level gates stand at its root (section `Clock tree`_). A flop
 whose gate is closed still draws power when its input changes, so the rows of

@@ -254,22 +254,7 @@ module grake_rls #(
       vector_load <= 1'b0;
       g_lane_enable <= 1'b0;
       update_lane_enable <= 1'b0;
-      g_pass_active <= 1'b0;
-      t_pass_active <= 1'b0;
-      scale_pass_active <= 1'b0;
-      update_pass_active <= 1'b0;
-      t_index <= '0;
-      scale_index <= '0;
       cycle_count <= '0;
-      pass_row <= '0;
-      pass_column <= '0;
-      word_address <= '0;
-      word_row <= '0;
-      word_column <= '0;
-      word_phase <= 1'b0;
-      slot_valid_1 <= 1'b0;
-      slot_valid_2 <= 1'b0;
-      slot_valid_3 <= 1'b0;
       upd_start <= 1'b0;
       upd_end <= 1'b0;
       update_done <= 1'b0;
@@ -301,7 +286,6 @@ module grake_rls #(
           state <= RUN;
           upd_start <= 1'b1;
           g_lane_enable <= 1'b1;
-          g_pass_active <= 1'b1;
         end
         RUN: begin
           if (write_last) begin
@@ -318,11 +302,55 @@ module grake_rls #(
         end
       endcase
 
-      // g pass iterator
+      // Lane enables
+      if (recip_done) begin
+        update_lane_enable <= 1'b1;
+      end
+      if (scale_last_written) begin
+        g_lane_enable <= 1'b0;
+      end
+      if (write_last) begin
+        update_lane_enable <= 1'b0;
+      end
+    end
+  end
+
+  // Pass and word iterators
+  // Each changes in only part of an update, so each has a gate below the
+  // control gate instead of an enable on the control clock.
+  logic pass_step;
+  logic pass_clk;
+  logic word_load;
+  logic word_clk;
+
+  assign pass_step = (state == TAKE) || g_pass_active || slot_valid_1 || slot_valid_2 || slot_valid_3;
+  assign word_load = (state == INIT) || update_pass_active || ((state == IDLE) && init_request) || scale_first_written;
+
+  clock_gate u_pass_gate (
+    .clk       (control_clk),
+    .enable    (pass_step),
+    .scan_en   (scan_en),
+    .gated_clk (pass_clk)
+  );
+
+  // g pass, delayed by the SRAM read to meet its data
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      g_pass_active <= 1'b0;
+      pass_row <= '0;
+      pass_column <= '0;
+      slot_valid_1 <= 1'b0;
+      slot_valid_2 <= 1'b0;
+      slot_valid_3 <= 1'b0;
+    end else begin
       if (state == TAKE) begin
+        g_pass_active <= 1'b1;
         pass_row <= '0;
         pass_column <= '0;
       end else if (g_pass_active) begin
+        if (pass_is_last) begin
+          g_pass_active <= 1'b0;
+        end
         if (pass_column == LAST_INDEX) begin
           pass_row <= pass_row + 4'd1;
           pass_column <= '0;
@@ -331,7 +359,28 @@ module grake_rls #(
         end
       end
 
-      // Word iterator
+      slot_valid_1 <= g_pass_active;
+      slot_valid_2 <= slot_valid_1;
+      slot_valid_3 <= slot_valid_2;
+    end
+  end
+
+  // Word iterator
+  clock_gate u_word_gate (
+    .clk       (control_clk),
+    .enable    (word_load),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_pass_active <= 1'b0;
+      word_address <= '0;
+      word_row <= '0;
+      word_column <= '0;
+      word_phase <= 1'b0;
+    end else begin
       if (((state == IDLE) && init_request) || scale_first_written) begin
         word_address <= '0;
         word_row <= '0;
@@ -350,49 +399,12 @@ module grake_rls #(
         word_phase <= 1'b1;
       end
 
-      // g pass, delayed by the SRAM read to meet its data
-      if (g_pass_active && pass_is_last) begin
-        g_pass_active <= 1'b0;
-      end
-      slot_valid_1 <= g_pass_active;
-      slot_valid_2 <= slot_valid_1;
-      slot_valid_3 <= slot_valid_2;
-
-      // t pass follows the last g slot without a gap
-      if (slot_delay_3.valid && slot_delay_3.final_slot) begin
-        t_pass_active <= 1'b1;
-        t_index <= '0;
-      end else if (t_pass_active) begin
-        t_index <= t_index + 4'd1;
-        if (t_index == LAST_INDEX) begin
-          t_pass_active <= 1'b0;
-        end
-      end
-
-      // g' pass after the division
-      if (recip_done) begin
-        scale_pass_active <= 1'b1;
-        scale_index <= '0;
-        update_lane_enable <= 1'b1;
-      end else if (scale_pass_active) begin
-        scale_index <= scale_index + 4'd1;
-        if (scale_index == LAST_INDEX) begin
-          scale_pass_active <= 1'b0;
-        end
-      end
-      if (scale_last_written) begin
-        g_lane_enable <= 1'b0;
-      end
-
       // Update pass starts once g'_0 is written; row i needs g'_i only 2i
       // words later, well after the g' pass has written it.
       if (scale_first_written) begin
         update_pass_active <= 1'b1;
       end else if (update_pass_active && word_step && word_is_last) begin
         update_pass_active <= 1'b0;
-      end
-      if (write_last) begin
-        update_lane_enable <= 1'b0;
       end
     end
   end
@@ -566,6 +578,61 @@ module grake_rls #(
     .gated_clk (g_lane_clk)
   );
 
+  // t and g' pass indexes
+  logic t_step;
+  logic t_pass_clk;
+  logic scale_step;
+  logic scale_pass_clk;
+
+  assign t_step = t_pass_active || (slot_delay_3.valid && slot_delay_3.final_slot);
+  assign scale_step = scale_pass_active || recip_done;
+
+  clock_gate u_t_pass_gate (
+    .clk       (g_lane_clk),
+    .enable    (t_step),
+    .scan_en   (scan_en),
+    .gated_clk (t_pass_clk)
+  );
+
+  // t pass follows the last g slot without a gap
+  always_ff @(posedge t_pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_pass_active <= 1'b0;
+      t_index <= '0;
+    end else if (slot_delay_3.valid && slot_delay_3.final_slot) begin
+      t_pass_active <= 1'b1;
+      t_index <= '0;
+    end else begin
+      t_index <= t_index + 4'd1;
+      if (t_index == LAST_INDEX) begin
+        t_pass_active <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_scale_pass_gate (
+    .clk       (g_lane_clk),
+    .enable    (scale_step),
+    .scan_en   (scan_en),
+    .gated_clk (scale_pass_clk)
+  );
+
+  // g' pass after the division
+  always_ff @(posedge scale_pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_pass_active <= 1'b0;
+      scale_index <= '0;
+    end else if (recip_done) begin
+      scale_pass_active <= 1'b1;
+      scale_index <= '0;
+    end else begin
+      scale_index <= scale_index + 4'd1;
+      if (scale_index == LAST_INDEX) begin
+        scale_pass_active <= 1'b0;
+      end
+    end
+  end
+
   logic [N-1:0][35:0]     g_vector;
   logic [N-1:0][35:0]     scaled_vector;
   logic [N-1:0]           windup;
@@ -660,10 +727,20 @@ module grake_rls #(
   );
 
   // Windup flags from the diagonal words of the g pass
-  always_ff @(posedge g_lane_clk) begin
-    if (slot_delay_3.valid && slot_delay_3.diagonal) begin
-      windup[slot_delay_3.target[INDEX_WIDTH-1:0]] <= !sram_read_data[47] && sram_read_data[46];
-    end
+  logic windup_load;
+  logic windup_clk;
+
+  assign windup_load = slot_delay_3.valid && slot_delay_3.diagonal;
+
+  clock_gate u_windup_gate (
+    .clk       (g_lane_clk),
+    .enable    (windup_load),
+    .scan_en   (scan_en),
+    .gated_clk (windup_clk)
+  );
+
+  always_ff @(posedge windup_clk) begin
+    windup[slot_delay_3.target[INDEX_WIDTH-1:0]] <= !sram_read_data[47] && sram_read_data[46];
   end
 
   // Accumulate stage
