@@ -284,3 +284,68 @@ write-data register, the divider's start value and the windup count.
        4``. The model and the RTL use the same formula, so results are
        unchanged.
      - model tests
+
+Fifth power pass
+----------------
+
+Three changes of the fifth power pass (the record-row gates below the input
+unit's gate, the g lane's whole products and the read-data AND of the
+difference stage) were reviewed from the requirements, the interface and the
+changed specification alone, in the same way. The cases worked without a
+fault were every operand range of the g, t and g' passes for the 42- and
+43-bit product registers (the register counts 127 and 201 included), the
+record-row gates under back-to-back beats, resets and scan shift, and the AND
+at initialisation, a restart and an update that follows another at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The specification said a 24 x 18 product does not fit one cycle, and
+       then that the g lane's whole products meet it with 0.74 ns to spare,
+       without saying why, or why the weight lane still splits its product.
+     - medium
+     - The specification now gives the cause (synthesis was about 1.7 ns
+       more pessimistic than the routed layout for these products), the
+       layout that measured the slack, and why the update and weight lanes
+       keep the half products.
+     - sign-off's slack check on every layout (``runs/g_lane_products.rst``
+       and the closing run in ``runs/README.rst``)
+   * - F2
+     - "Open while the update lane runs" was not defined. Read as the update
+       pass's own flag, which drops after the last word's read, the AND would
+       be closed when the last word (P_11,11) reaches the difference stage,
+       and that diagonal would be written from 0.
+     - medium
+     - The AND is opened by the update lane's gate enable, a flop set at the
+       end of the division and cleared at the last write, and the
+       specification now says so. The RTL stops a simulation on any
+       difference load while the AND is closed. A copy gated by the update
+       pass's flag instead fired that check and failed the ``workload`` run
+       at its first symbol.
+     - every bench run (the check in ``grake_rls``)
+   * - F3
+     - The Gauss product reaches 2^42 for x = -2^23 - j2^23 and y = -2^17 -
+       j2^17, which does not fit 43 signed bits. Sign-extended from 43 bits
+       into a 46-bit accumulator before the subtraction, it would make the
+       imaginary part wrong by 2^43. The bench's cases never reach that pair.
+     - low
+     - None in the RTL, which forms the imaginary part at 43 bits before it
+       is sign-extended. The specification now states it, and a directed run
+       covers the pair.
+     - ``make cmul-corners`` (in CI), which fails on a copy that keeps the
+       Gauss product in 42 bits
+   * - F4
+     - The specification's section "RLS energy per update" quotes the
+       fourth pass's figures (6.26 mW, 73.5%) as if they were the changed
+       structure's, and by its own numbers idle would be 15.9%.
+     - medium
+     - The section now gives the fifth pass's measured figures, and every
+       routed layout is measured at all three loads.
+     - ``make power`` on the routed layout (``runs/power_fifth_pass.rst``)
