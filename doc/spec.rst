@@ -416,8 +416,9 @@ stand:
      - one a cycle in the g, t and g' passes
      - operands, whole products; ``ac - bd`` and the imaginary part are
        summed in the accumulate step of the next cycle
-     - the operand registers load only in the three passes; the rows of
-       ``g'`` see the sum through an AND that is open only in the g' pass
+     - the operand registers load only in the three passes; the row sum,
+       ``t`` and each row of ``g`` and ``g'`` see their input through an AND
+       with their own load enable
    * - update (``g'_i conj(g_j)``), 18 x 18
      - one a word, every other cycle
      - operands only; the product is a two-cycle path into the difference
@@ -430,7 +431,9 @@ stand:
    * - weight (``P h``), 24 x 18
      - two a word of a final update
      - operands, half products, output
-     - the operand registers load only for the words of a final update
+     - the operand registers load only for the words of a final update; the
+       word holding register and each accumulator row see their input
+       through an AND with their own load enable
 
 The update lane's two-cycle product is a timing exception
 (``constraints/func.sdc``, setup 2 and hold 1 from the operand registers of
@@ -519,14 +522,20 @@ for the counters that follow the g pass three cycles behind, and one for the
 matrix SRAM's write-data register. Their enables decode flops of the lane. The
 second gate adds its delay to the RLS branches, which the tree can afford
 because the first-level gates stand at its root (section `Clock tree`_). A flop
-whose gate is closed still draws power when its input changes, so the rows of
-``g'`` take the lane output through an AND that is open only in the scale
-pass. At least 97% of flops are behind gates. The flops that run free are the
-synchronizers, the reset synchronizers, the beat-valid stage with the input's
-ready flag, the slot timer, the register port's handshake flops, and the
-flops that drive gate enables or hold a pending start for a stopped unit,
-because each of them must see the clock while its unit's gate is closed. At
-the first synthesis these were 35 of 11,812 flops (99.7% gated).
+whose gate is closed holds its clock low, so its master latch is transparent
+and every change at its input still switches it. Register groups that load far
+less often than their input bus changes therefore take the bus through an AND
+with their own gate's enable (each row of ``g``, ``g'`` and the weight
+accumulators, the g lane's row sum and ``t``, and the weight unit's word
+holding register). The captured cycle count loads only in the last state of
+an update, and the matrix SRAM's write data stays on the new word between
+writes instead of returning to the initial word. At least 97% of flops are
+behind gates. The flops that run free are the synchronizers, the reset
+synchronizers, the beat-valid stage with the input's ready flag, the slot
+timer, the register port's handshake flops, and the flops that drive gate
+enables or hold a pending start for a stopped unit, because each of them must
+see the clock while its unit's gate is closed. At the first synthesis these
+were 35 of 11,812 flops (99.7% gated).
 
 Scan inserts eight chains, stitched by location after the first global
 placement. The ``clk_cfg`` flops join one chain behind a lockup latch, and

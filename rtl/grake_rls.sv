@@ -438,8 +438,10 @@ module grake_rls #(
             k_value <= k_cfg;
           end
         end
-        default: begin
+        FINISH: begin
           update_cycles <= cycle_count + 10'd1;
+        end
+        default: begin
         end
       endcase
     end
@@ -508,15 +510,17 @@ module grake_rls #(
   always_comb begin
     if (update_e_valid) begin
       sram_address = update_e_tag.address;
-      sram_write_data = update_word;
     end else if (g_pass_active) begin
       sram_address = pass_address;
-      sram_write_data = init_word;
     end else begin
       sram_address = word_address;
-      sram_write_data = init_word;
     end
   end
+
+  // Outside the initialisation the write data stays on the new word, which
+  // changes once a word. Falling back to the initial word between writes would
+  // switch the write-data register's input twice a word behind its closed gate.
+  assign sram_write_data = (state == INIT) ? init_word : update_word;
 
   sram_256x48 u_matrix (
     .clk        (control_clk),
@@ -713,6 +717,7 @@ module grake_rls #(
   logic               g_write;
   logic               t_write;
   logic               scale_write;
+  logic               row_load;
   logic               accumulator_clk;
   logic               row_clk;
   logic               t_clk;
@@ -735,55 +740,71 @@ module grake_rls #(
     accumulator_q <= sum_q;
   end
 
-  // The rows of g' see the lane output only in the scale pass. A gated flop
-  // still draws power on every change of its input, and the lane output
-  // changes in nearly every cycle of the g pass.
+  // A flop behind a closed gate holds its clock low, so its master latch is
+  // transparent and every change at D still switches it. The groups below
+  // therefore take the lane output through an AND with their own enable, and
+  // the shared g' rounding sees it only in the scale pass. The accumulator
+  // loads in nearly every lane cycle and gains nothing from one.
   assign scale_input_i = scale_write ? g_out_i : '0;
   assign scale_input_q = scale_write ? g_out_q : '0;
 
   for (genvar r = 0; r < N; r++) begin : g_row
+    logic        g_load;
+    logic        scaled_load;
     logic        g_clk;
     logic        scaled_clk;
     logic [35:0] g_q;
     logic [35:0] scaled_value;
 
+    assign g_load = row_ready && (row_index == 4'(r));
+    assign scaled_load = scale_write && (g_out_tag.index == 4'(r));
+
     clock_gate u_g_gate (
       .clk       (g_lane_clk),
-      .enable    (row_ready && (row_index == 4'(r))),
+      .enable    (g_load),
       .scan_en   (scan_en),
       .gated_clk (g_clk)
     );
 
     always_ff @(posedge g_clk) begin
-      g_q <= {round_to_vector(row_sum_i), round_to_vector(row_sum_q)};
+      g_q <= g_load ? {round_to_vector(row_sum_i), round_to_vector(row_sum_q)} : '0;
     end
 
     clock_gate u_scaled_gate (
       .clk       (g_lane_clk),
-      .enable    (scale_write && (g_out_tag.index == 4'(r))),
+      .enable    (scaled_load),
       .scan_en   (scan_en),
       .gated_clk (scaled_clk)
     );
 
+    // The row's AND takes the index match alone. With the whole enable the
+    // shared AND above is redundant to synthesis, which drops it, and the g'
+    // rounding then switches with every product of the g pass.
     always_ff @(posedge scaled_clk) begin
-      scaled_value <= {round_to_vector(46'(scale_input_i)), round_to_vector(46'(scale_input_q))};
+      if (g_out_tag.index == 4'(r)) begin
+        scaled_value <= {round_to_vector(46'(scale_input_i)), round_to_vector(46'(scale_input_q))};
+      end else begin
+        scaled_value <= '0;
+      end
     end
 
     assign g_vector[r] = g_q;
     assign scaled_vector[r] = scaled_value;
   end
 
+  assign row_load = g_write && g_out_tag.last;
+
   clock_gate u_row_gate (
     .clk       (g_lane_clk),
-    .enable    (g_write && g_out_tag.last),
+    .enable    (row_load),
     .scan_en   (scan_en),
     .gated_clk (row_clk)
   );
 
   always_ff @(posedge row_clk) begin
-    row_sum_i <= sum_i;
-    row_sum_q <= sum_q;
-    row_index <= g_out_tag.index;
+    row_sum_i <= row_load ? sum_i : '0;
+    row_sum_q <= row_load ? sum_q : '0;
+    row_index <= row_load ? g_out_tag.index : '0;
   end
 
   clock_gate u_t_gate (
@@ -794,7 +815,7 @@ module grake_rls #(
   );
 
   always_ff @(posedge t_clk) begin
-    t_sum <= sum_i;
+    t_sum <= t_write ? sum_i : '0;
   end
 
   // alpha = min(2^18 - 1, max(lambda, lambda + rnd(t, 16)))

@@ -195,19 +195,26 @@ module grake_weight #(
     end
   end
 
+  // The word and its indices change at every write of the engine, also in
+  // updates that are not final. They reach the holding register through an
+  // AND, because a flop behind a closed gate still switches on every change
+  // at D.
+  logic hold_load;
   logic hold_clk;
+
+  assign hold_load = pw_valid && (state == ACTIVE);
 
   clock_gate u_hold_gate (
     .clk       (lane_clk),
-    .enable    (pw_valid && (state == ACTIVE)),
+    .enable    (hold_load),
     .scan_en   (scan_en),
     .gated_clk (hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_row <= pw_i;
-    hold_column <= pw_j;
-    hold_data <= pw_data;
+    hold_row <= hold_load ? pw_i : '0;
+    hold_column <= hold_load ? pw_j : '0;
+    hold_data <= hold_load ? pw_data : '0;
   end
 
   // Operand select: P_ij h_j for w_i, then conj(P_ij) h_i for w_j
@@ -276,7 +283,7 @@ module grake_weight #(
   end
 
   // One gate per accumulator row, since a row takes one product in several
-  // lane cycles
+  // lane cycles. Each row sees the sum only when it is the target.
   logic signed [45:0] sum_i;
   logic signed [45:0] sum_q;
 
@@ -284,20 +291,23 @@ module grake_weight #(
   assign sum_q = base_q + 46'(out_q);
 
   for (genvar r = 0; r < N; r++) begin : g_row
+    logic        accumulator_load;
     logic        accumulator_clk;
     logic [45:0] accumulator_i_q;
     logic [45:0] accumulator_q_q;
 
+    assign accumulator_load = out_valid && (out_target == 4'(r));
+
     clock_gate u_accumulator_gate (
       .clk       (lane_clk),
-      .enable    (out_valid && (out_target == 4'(r))),
+      .enable    (accumulator_load),
       .scan_en   (scan_en),
       .gated_clk (accumulator_clk)
     );
 
     always_ff @(posedge accumulator_clk) begin
-      accumulator_i_q <= sum_i;
-      accumulator_q_q <= sum_q;
+      accumulator_i_q <= accumulator_load ? sum_i : '0;
+      accumulator_q_q <= accumulator_load ? sum_q : '0;
     end
 
     assign accumulator_i[r] = accumulator_i_q;
