@@ -66,9 +66,12 @@ puts [format "eco: clk_cfg arrives %.3f ns after clk; its %d delay buffers (%.3f
 # SRAM clock balance
 # The tree balances each SRAM clock pin against the flops beside it on estimated wires, and the routed
 # wires can move the pin past the specification's 0.1 ns. Where a pin arrives more than 0.06 ns after the
-# mean of the flops within 60 um of its outline, and its leaf buffer drives it alone, the buffer is taken
-# out and the pin joins the net above, provided the pin then stays within 0.06 ns. A larger leaf buffer
-# was tried first: it loads the branch above and gained at most 0.02 ns.
+# mean of the flops within 60 um of its outline, the pin leaves its leaf buffer and joins the net above,
+# provided it then stays within 0.06 ns. A leaf buffer left without loads is taken out, and one that also
+# drives flops stays for them. A larger leaf buffer was tried first: it loads the branch above and gained
+# at most 0.02 ns. Where the tree ends in an inverter, which the pin can't skip, an inverter that drives
+# the pin alone is sized up to the smallest size that brings the pin within 0.06 ns, or to the one that
+# comes closest.
 set balance_limit 0.06
 set reach 60000
 
@@ -89,6 +92,8 @@ proc sram_clock_offset {macro} {
 }
 
 set bypassed {}
+set resized {}
+set leaf_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 foreach macro [[ord::get_db_block] getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set offset [sram_clock_offset $macro]
@@ -96,9 +101,27 @@ foreach macro [[ord::get_db_block] getInsts] {
     set leaf [[[$macro findITerm A_CLK] getNet] getFirstOutput]
     set buffer [$leaf getInst]
     set input [$buffer findITerm A]
-    if {[[$buffer getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-        || [llength [[$leaf getNet] getITerms]] != 2 || $input eq "NULL"} {
-        puts [format "eco: %s clock %.3f ns late, its leaf buffer also drives other pins" [$macro getName] $offset]
+    set master [[$buffer getMaster] getName]
+    if {[lsearch -exact $leaf_inverters $master] >= 0 && [llength [[$leaf getNet] getITerms]] == 2} {
+        set best $master
+        set best_offset $offset
+        foreach size [lrange $leaf_inverters [expr {[lsearch -exact $leaf_inverters $master] + 1}] end] {
+            replace_cell [$buffer getName] $size
+            set trial [sram_clock_offset $macro]
+            if {abs($trial) < abs($best_offset)} {
+                set best $size
+                set best_offset $trial
+            }
+            if {abs($trial) <= $balance_limit} break
+        }
+        replace_cell [$buffer getName] $best
+        puts [format "eco: %s clock %.3f ns late, %.3f ns with its leaf inverter %s as %s" [$macro getName] \
+            $offset $best_offset [$buffer getName] $best]
+        if {$best ne $master} { lappend resized $buffer }
+        continue
+    }
+    if {$master ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} || $input eq "NULL"} {
+        puts [format "eco: %s clock %.3f ns late, its leaf driver is no buffer" [$macro getName] $offset]
         continue
     }
     set saved [expr {[get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
@@ -117,19 +140,29 @@ foreach macro [[ord::get_db_block] getInsts] {
 # Sign-off's extraction at the slow corner read up to 0.3 ns worse than this one on weakly driven long
 # nets, so setup slack under that counts as a miss.
 set setup_margin 0.3
-if {$setup >= $setup_margin && $hold >= 0 && !$slews && !$loads && !$fanouts && !$surplus && ![llength $bypassed]} {
+if {$setup >= $setup_margin && $hold >= 0 && !$slews && !$loads && !$fanouts && !$surplus && ![llength $bypassed]
+    && ![llength $resized]} {
     puts "eco: nothing to repair, the routed database is copied"
 } else {
     remove_fillers
     global_route -start_incremental
+    foreach inverter $resized {
+        foreach iterm [$inverter getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
     foreach {macro buffer} $bypassed {
         set above [[$buffer findITerm A] getNet]
         set leaf [[$buffer findITerm X] getNet]
         if {[$above getWire] ne "NULL"} { odb::dbWire_destroy [$above getWire] }
+        if {[$leaf getWire] ne "NULL"} { odb::dbWire_destroy [$leaf getWire] }
         [$macro findITerm A_CLK] disconnect
         [$macro findITerm A_CLK] connect $above
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $leaf
+        if {[llength [$leaf getITerms]] == 1} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $leaf
+        }
     }
     if {$surplus > 0} { remove_buffers {*}[lrange $chain 0 [expr {$surplus - 1}]] }
     for {set added 0} {$added < -$surplus} {incr added} {
