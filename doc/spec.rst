@@ -581,12 +581,12 @@ netlist gives inside this outline.
   channel in front of the banks' address, enable and clock pins (376 to 408 um
   from a bank's west edge), where both pin rows and their hold buffers meet.
 - The matrix SRAM sits on the south edge east of the banks, MX, pins up.
-- The logic is not fenced. On run 12 the placer put the input unit in the
+- The logic is not fenced. On run 13 the placer put the input unit in the
   north-west above the bank stack, under the finger pins (register centroid
-  near x = 440 um, y = 1,200 um), the combiner in the centre, the weight unit
-  north-east of the matrix SRAM (1,100, 520), the RLS engine's registers
-  further east (1,830, 590), the estimator in the east (1,710, 1,070), and the
-  register file and register port in the north-east corner.
+  near x = 430 um, y = 1,190 um), the combiner in the centre (1,020, 960), the
+  weight unit north-east of the matrix SRAM (1,140, 520), the RLS engine's
+  registers further east (1,900, 670), the estimator in the east (1,580,
+  1,020), and the register file and register port in the north-east corner.
 
 Routing uses Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the chip
 grid.
@@ -661,18 +661,21 @@ update). With ``C`` unchanged, ``F`` must fall to 6.49 mW for 70% and to 5.75
 mW for 68%, the design's aim with 2 points of margin. Outside the RLS engine
 1.97 mW of ``F`` is left (the always-running clock tree, the weight unit, the
 estimator and the input unit's fixed part), so the RLS engine may draw at
-most 3.78 mW, 15.8 nJ per update, for 68% and 4.52 mW for 70%.
+most 3.78 mW, 15.8 nJ per update, for 68% and 4.52 mW for 70%. On run 13,
+after the fourth and fifth passes, ``C`` = 0.375 mW and ``F`` = 6.99 mW,
+against 6.87 mW for 70% with that ``C``.
 
 The idle ratio moves the other way. Idle runs one update a window, so a cut
 of the RLS load lowers full load sixteen times as much as idle, and the idle
 ratio rises. If all of the 1.97 mW above ran at idle too, idle would be at
 least ``(1.97 + R/16) / (1.97 + R + 15C)`` for an RLS load ``R``, 17% at the
 measured ``R`` and more at the aim, so both limits could not hold together.
-The measured idle load is lower than that bound (2.15 mW on the layout of
-commit f1aec3f), because most of the estimator's and the input unit's fixed
-part stops between allocations, but the margin is thin. The always-running
-clock tree, about 0.6 to 0.9 mW of idle, is therefore the other half of the
-budget (section `Clock tree`_).
+The measured idle load is lower than that bound, because most of the
+estimator's and the input unit's fixed part stops between allocations. The
+always-running clock tree is therefore the other half of the budget (section
+`Clock tree`_). It drew 0.55 mW at every load on run 12 and 0.39 mW on run 13,
+once the input unit's 32 record-row gates had moved below the unit's gate, and
+idle is 1.617 mW (12.8%) on run 13.
 
 One update at D = 6 is 168 complex products on the g lane (144 for ``g``, 12
 for ``t``, 12 for ``g'``), 78 on the update lane, 222 matrix reads and 78
@@ -696,13 +699,22 @@ energy as follows:
   and ``g'`` registers instead would clock 432 bits in every lane cycle,
   several times the multiplexers' power.
 
+- The difference stage sees the read data only from the end of the division
+  to the last write, since the capture register changes in every cycle of
+  the g pass.
+- Registers that load far less often than their input bus changes take the
+  bus through an AND with their own enable (section `Clocks, resets and
+  modes`_).
+
 The arithmetic is the one fixed above, and the model and the bench cases are
-unchanged by this structure. The RLS engine then draws 6.26 mW at five codes
-(26.1 nJ per update), and five codes come to 73.5% of full load, still over
-the limit (``runs/power_fourth_pass.rst``, layout of commit f1aec3f). Most of
-what is left is the g lane's 24 x 18 product in every cycle of the g pass,
-with its registers and the buffers that timing repair adds to it, about 3.8
-mW. Sharing the g pass between both multipliers so that neither needs its
-half-product register was tried and drew more, most likely because the
-unregistered products glitch through their whole depth. A lower figure needs fewer or
-narrower products in that lane, which the number formats above fix.
+unchanged by this structure. On run 13 (``runs/power_fifth_pass.rst``) the
+RLS engine draws about 5.5 mW at five codes (23 nJ per update, against 6.2 mW
+on run 12), and five codes come to 70.3% of full load, still over the limit.
+Most of what is left serves the g lane's 24 x 18 product in every cycle of
+the g pass: the engine's multiplier logic, operand and product registers,
+repair buffers and clock branches draw about 3.3 mW, most of it for that
+lane. Sharing the g
+pass between both multipliers so that neither needs a product register, and
+holding ``u`` on the multiplier for several products with an accumulator per
+row, were both tried and drew more. A lower figure needs fewer or narrower
+products in that lane, which the number formats above fix.
