@@ -524,7 +524,10 @@ gate, so their clock pins stop with the unit between beats. The unit gate's
 enable flop is set in the cycle before a beat's decode cycle, or from the slot
 timer one cycle before a timer close, and stays set through the two cycles
 behind it. The gate is therefore open in every cycle in which a row's select
-flop is set, and the edge that loads the row also clears the select flop. Inside the RLS engine and the
+flop is set, and the edge that loads the row also clears the select flop. The
+register file's gates likewise hang below one gate of their own, whose enable
+is the OR of theirs, so it opens in exactly the cycles in which one of them
+does. Inside the RLS engine and the
 weight unit a second level of gates, clocked from the lane gate, serves each
 register group that loads less often
 than its lane runs: each row of ``g`` and ``g'``, each stage of the complex

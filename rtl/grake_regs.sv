@@ -74,14 +74,27 @@ module grake_regs #(
   assign clear_overrun = write_access && (acc_addr == ADDR_STATUS) && acc_wdata[0];
   assign restart_request = write_access && (acc_addr == ADDR_COMMAND) && acc_wdata[0];
 
+  // Block clock
+  // The enable is the OR of the enables below, each of them a flop, so this
+  // gate is open in exactly the cycles in which one of them is. Every gate
+  // here is also open while the core is in reset. A simulator that starts
+  // with the reset already low sees no reset edge, and the gated flops would
+  // then miss their reset values.
+  logic regs_clk;
+
+  clock_gate u_regs_gate (
+    .clk       (clk),
+    .enable    (acc_valid || restart || overrun || sym_drop_valid || beat_drop
+                || window_start || update_done || weight_done || update_skip || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (regs_clk)
+  );
+
   // Configuration registers
-  // Every gate here is also open while the core is in reset. A simulator that
-  // starts with the reset already low sees no reset edge, and the gated flops
-  // would then miss their reset values.
   logic config_clk;
 
   clock_gate u_config_gate (
-    .clk       (clk),
+    .clk       (regs_clk),
     .enable    (acc_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (config_clk)
@@ -118,7 +131,7 @@ module grake_regs #(
   logic overrun_flag;
 
   clock_gate u_command_gate (
-    .clk       (clk),
+    .clk       (regs_clk),
     .enable    (acc_valid || restart || overrun || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (command_clk)
@@ -140,7 +153,7 @@ module grake_regs #(
   logic [16:0] dropped_symbols_sum;
 
   clock_gate u_dropped_symbols_gate (
-    .clk       (clk),
+    .clk       (regs_clk),
     .enable    (sym_drop_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (dropped_symbols_clk)
@@ -163,7 +176,7 @@ module grake_regs #(
   logic [15:0] dropped_beats;
 
   clock_gate u_dropped_beats_gate (
-    .clk       (clk),
+    .clk       (regs_clk),
     .enable    (beat_drop || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (dropped_beats_clk)
@@ -182,7 +195,7 @@ module grake_regs #(
   logic [15:0] window_count;
 
   clock_gate u_window_count_gate (
-    .clk       (clk),
+    .clk       (regs_clk),
     .enable    (window_start || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (window_count_clk)
@@ -202,7 +215,7 @@ module grake_regs #(
   logic [9:0]  last_update_cycles;
 
   clock_gate u_update_gate (
-    .clk       (clk),
+    .clk       (regs_clk),
     .enable    (update_done || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (update_clk)
@@ -223,7 +236,7 @@ module grake_regs #(
   logic [13:0] last_weight_latency;
 
   clock_gate u_weight_gate (
-    .clk       (clk),
+    .clk       (regs_clk),
     .enable    (weight_done || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (weight_clk)
@@ -242,7 +255,7 @@ module grake_regs #(
   logic [15:0] update_skips;
 
   clock_gate u_update_skips_gate (
-    .clk       (clk),
+    .clk       (regs_clk),
     .enable    (update_skip || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (update_skips_clk)
