@@ -555,11 +555,19 @@ holding register). The captured cycle count loads only in the last state of
 an update, and the matrix SRAM's write data stays on the new word between
 writes instead of returning to the initial word. At least 97% of flops are
 behind gates. The flops that run free are the synchronizers, the reset
-synchronizers, the beat-valid stage with the input's ready flag, the slot
-timer, the register port's handshake flops, and the flops that drive gate
-enables or hold a pending start for a stopped unit, because each of them must
-see the clock while its unit's gate is closed. At the first synthesis these
-were 35 of 11,812 flops (99.7% gated).
+synchronizers, the beat-valid stage with the input's ready flag, the low four
+bits of the slot timer, the register port's handshake flops, and the flops
+that drive gate enables or hold a pending start for a stopped unit, because
+each of them must see the clock while its unit's gate is closed. At the first
+synthesis these were 35 of 11,812 flops (99.7% gated).
+
+The upper six bits of the slot timer move only on the carry of the low four,
+behind a gate whose enable flop is set one cycle ahead by a beat at the port
+or by the coming carry. A kept beat clears both parts, so the timer still
+closes a slot exactly 576 cycles after the last kept beat. The low four bits
+are held in Gray code, because their wires cross from the root to the input
+unit, and one of them toggles per cycle instead of nearly two. They stop at
+the limit with the upper bits.
 
 Scan inserts eight chains, stitched by location after the first global
 placement. The ``clk_cfg`` flops join one chain behind a lockup latch, and

@@ -209,24 +209,64 @@ module grake_input #(
   assign close_total = window_total + {5'd0, count_ones(slot_codes & ~known_codes)};
 
   // Slot timer
-  // The timer runs free. It fires once, 576 cycles after the last kept beat,
-  // and then waits at the limit for the next kept beat.
-  logic [9:0] quiet_cycles;
+  // The timer fires once, 576 cycles after the last kept beat, and then waits
+  // at the limit for the next kept beat. Only its low four bits run on the
+  // free clock. The upper six move on their carry, behind a gate whose enable
+  // flop is set one cycle ahead, by a beat at the port or by the carry coming
+  // up. A kept beat clears both parts, so the count stays exact.
+  // The low bits are held in Gray code, so that one wire toggles per cycle
+  // between these flops at the root and the unit's logic, and they stop with
+  // the upper bits at the limit.
+  logic [3:0] quiet_gray;
+  logic [3:0] quiet_low;
+  logic [3:0] quiet_next;
+  logic [5:0] quiet_high;
+  logic       quiet_done;
+  logic       high_on;
+  logic       high_clk;
   logic       timer_due_next;
 
-  assign timer_due_next = !kept && quiet_cycles == QUIET_LIMIT - 10'd2;
+  always_comb begin
+    quiet_low[3] = quiet_gray[3];
+    for (int i = 2; i >= 0; i--) begin
+      quiet_low[i] = quiet_low[i + 1] ^ quiet_gray[i];
+    end
+  end
+
+  assign quiet_next = quiet_low + 4'd1;
+  assign quiet_done = quiet_high == QUIET_LIMIT[9:4];
+  assign timer_due_next = !kept && {quiet_high, quiet_low} == QUIET_LIMIT - 10'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      quiet_cycles <= QUIET_LIMIT;
+      quiet_gray <= 4'd0;
+      high_on <= 1'b0;
       timer_due <= 1'b0;
     end else begin
-      timer_due <= timer_due_next;
       if (kept) begin
-        quiet_cycles <= 10'd0;
-      end else if (quiet_cycles != QUIET_LIMIT) begin
-        quiet_cycles <= quiet_cycles + 10'd1;
+        quiet_gray <= 4'd0;
+      end else if (!quiet_done) begin
+        quiet_gray <= quiet_next ^ (quiet_next >> 1);
       end
+      high_on <= (fin_valid && ready_q) || (quiet_low == 4'd14 && !quiet_done);
+      timer_due <= timer_due_next;
+    end
+  end
+
+  clock_gate u_timer_gate (
+    .clk       (clk),
+    .enable    (high_on || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (high_clk)
+  );
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_high <= QUIET_LIMIT[9:4];
+    end else if (kept) begin
+      quiet_high <= 6'd0;
+    end else if (quiet_low == 4'd15 && !quiet_done) begin
+      quiet_high <= quiet_high + 6'd1;
     end
   end
 
