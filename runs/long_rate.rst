@@ -35,3 +35,12 @@ rule in), with the bench's row-claim monitor active:
     FIGURE symbols_per_slot 15.000
     grake_tb: 5120 row claims, 0 soft symbols delivered after their row was claimed, at most 0 of 64 free-running cycles later
     BENCH PASS
+
+Run again on commit 0b4add2, the RTL of run 14 (the fifth power pass, with
+the slot timer's upper bits behind a gate), in 76 s:
+
+.. code-block:: text
+
+    FIGURE symbols_per_slot 15.000
+    grake_tb: 5120 row claims, 0 soft symbols delivered after their row was claimed, at most 0 of 64 free-running cycles later
+    BENCH PASS
