@@ -527,9 +527,8 @@ behind it. The gate is therefore open in every cycle in which a row's select
 flop is set, and the edge that loads the row also clears the select flop. The
 register file's gates likewise hang below one gate of their own, whose enable
 is the OR of theirs, so it opens in exactly the cycles in which one of them
-does. Inside the RLS engine and the
-weight unit a second level of gates, clocked from the lane gate, serves each
-register group that loads less often
+does. Inside the RLS engine and the weight unit a second level of gates,
+clocked from the lane gate, serves each register group that loads less often
 than its lane runs: each row of ``g`` and ``g'``, each stage of the complex
 multipliers, the divider, the update lane's difference and result stages, and
 the weight accumulator rows. The RLS control gate, which runs through the
@@ -592,12 +591,12 @@ netlist gives inside this outline.
   channel in front of the banks' address, enable and clock pins (376 to 408 um
   from a bank's west edge), where both pin rows and their hold buffers meet.
 - The matrix SRAM sits on the south edge east of the banks, MX, pins up.
-- The logic is not fenced. On run 13 the placer put the input unit in the
+- The logic is not fenced. On run 14 the placer put the input unit in the
   north-west above the bank stack, under the finger pins (register centroid
-  near x = 430 um, y = 1,190 um), the combiner in the centre (1,020, 960), the
-  weight unit north-east of the matrix SRAM (1,140, 520), the RLS engine's
-  registers further east (1,900, 670), the estimator in the east (1,580,
-  1,020), and the register file and register port in the north-east corner.
+  near x = 440 um, y = 1,200 um), the combiner in the centre (1,030, 960), the
+  weight unit north-east of the matrix SRAM (1,120, 540), the RLS engine's
+  registers further east (1,890, 650), the estimator in the east (1,630,
+  1,040), and the register file and register port in the north-east corner.
 
 Routing uses Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the chip
 grid.
@@ -672,9 +671,9 @@ update). With ``C`` unchanged, ``F`` must fall to 6.49 mW for 70% and to 5.75
 mW for 68%, the design's aim with 2 points of margin. Outside the RLS engine
 1.97 mW of ``F`` is left (the always-running clock tree, the weight unit, the
 estimator and the input unit's fixed part), so the RLS engine may draw at
-most 3.78 mW, 15.8 nJ per update, for 68% and 4.52 mW for 70%. On run 13,
-after the fourth and fifth passes, ``C`` = 0.375 mW and ``F`` = 6.99 mW,
-against 6.87 mW for 70% with that ``C``.
+most 3.78 mW, 15.8 nJ per update, for 68% and 4.52 mW for 70%. On run 14,
+after the fourth and fifth passes, ``C`` = 0.380 mW and ``F`` = 6.89 mW,
+0.07 mW under the 6.96 mW that 70% allows with that ``C``.
 
 The idle ratio moves the other way. Idle runs one update a window, so a cut
 of the RLS load lowers full load sixteen times as much as idle, and the idle
@@ -684,9 +683,10 @@ measured ``R`` and more at the aim, so both limits could not hold together.
 The measured idle load is lower than that bound, because most of the
 estimator's and the input unit's fixed part stops between allocations. The
 always-running clock tree is therefore the other half of the budget (section
-`Clock tree`_). It drew 0.55 mW at every load on run 12 and 0.39 mW on run 13,
-once the input unit's 32 record-row gates had moved below the unit's gate, and
-idle is 1.617 mW (12.8%) on run 13.
+`Clock tree`_). It drew 0.55 mW at every load on run 12 and 0.42 mW on run 14,
+once the input unit's 32 record-row gates, the register file's gates and most
+of the slot timer had moved off the free clock, and idle is 1.583 mW (12.6%)
+on run 14.
 
 One update at D = 6 is 168 complex products on the g lane (144 for ``g``, 12
 for ``t``, 12 for ``g'``), 78 on the update lane, 222 matrix reads and 78
@@ -718,14 +718,17 @@ energy as follows:
   modes`_).
 
 The arithmetic is the one fixed above, and the model and the bench cases are
-unchanged by this structure. On run 13 (``runs/power_fifth_pass.rst``) the
+unchanged by this structure. On run 14 (``runs/power_fifth_pass.rst``) the
 RLS engine draws about 5.5 mW at five codes (23 nJ per update, against 6.2 mW
-on run 12), and five codes come to 70.3% of full load, still over the limit.
+on run 12), and five codes come to 69.8% of full load. That is 0.02 mW under
+the limit, well inside the spread that a new clock tree brings to any
+layout.
 Most of what is left serves the g lane's 24 x 18 product in every cycle of
 the g pass: the engine's multiplier logic, operand and product registers,
 repair buffers and clock branches draw about 3.3 mW, most of it for that
 lane. Sharing the g
 pass between both multipliers so that neither needs a product register, and
 holding ``u`` on the multiplier for several products with an accumulator per
-row, were both tried and drew more. A lower figure needs fewer or narrower
-products in that lane, which the number formats above fix.
+row, were both tried and drew more. A margin beyond the layout spread needs
+fewer or narrower products in that lane, which the number formats above
+fix.

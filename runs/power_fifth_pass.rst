@@ -98,6 +98,12 @@ layout that was built.
      - 8.866 (70.3%)
      - 1.617 (12.8%)
      -
+   * - 9. register-file gates below one gate of their own (fd3b9ae) and
+       10. slot timer with four free-running Gray bits (98bcb1c), run 14
+     - 12.590
+     - 8.793 (69.8%)
+     - 1.583 (12.6%)
+     - yes
 
 Step 1. The input unit's 32 record-row gates took the free clock, so their
 clock pins and the tree to them ran in every cycle, also between allocations.
@@ -175,30 +181,65 @@ layouts. The ANDs cost about 3,600 cells (1.8% of the area). Zeroing the
 accumulator's input as well (8a) saved only 0.004 mW in its registers, since
 it loads in nearly every lane cycle, and was left out.
 
-Run 13 is the RTL of all kept steps, built from an empty build folder. Five
+Run 13 is the RTL of steps 1 to 8, built from an empty build folder. Five
 codes draw 8.866 mW, 70.3% of the full load of 12.611 mW, and idle 1.617 mW,
-12.8%. The 70% limit is still missed, by 0.04 mW at five codes against this
-full load, or 0.13 mW of the load that does not follow the code count, since
-a cut there lowers full load as well.
+12.8%. The 70% limit is missed by 0.04 mW at five codes against this full
+load, or 0.13 mW of the load that does not follow the code count, since a cut
+there lowers full load as well. Its whole sign-off run gave SIGNOFF PASS with
+29 checks (setup +0.328 ns, hold +0.087 ns, IR drop 0.058%), after the ECO
+stage had sized up the leaf inverters of five banks (``README.rst`` in this
+folder).
+
+Steps 9 and 10 take two pieces of the always-running load. The register
+file's eight gates took the free clock and open only for a register-port
+write or a status event; they now hang below one gate whose enable is the OR
+of theirs, and the register file's gate cells fell from 0.017 to 0.002 mW at
+every load. The input unit's slot timer ran ten flops on the free clock. Its
+upper six bits now move on the carry of the low four, behind a gate whose
+enable flop is set one cycle ahead, and a kept beat clears both parts, so the
+timer still closes a slot exactly 576 cycles after the last kept beat. A
+simulation of both forms side by side agreed on every timer pulse over four
+million random cycles (1,510 pulses), and every bench run passes. The low
+four bits are held in Gray code: on a first layout with a binary count, the
+repair buffers on their wires from the root into the input unit were the
+largest part of what was left. The timer's flops, gate, logic and buffers
+fell from 0.149 to 0.097 mW at five codes. Together the two steps take about
+0.07 mW off the touched groups.
+
+Run 14 is the RTL of all seven kept steps, built from an empty build folder
+through the routed database, with the ECO stage of run 13. Five codes draw
+8.793 mW, 69.8% of the full load of 12.590 mW, and idle 1.583 mW, 12.6%. Both
+limits hold. Its whole sign-off run gave SIGNOFF PASS with 29 checks (setup
++0.401 ns, hold +0.069 ns, IR drop 0.064% on VDD and 0.046% on VSS), and every
+project check passes on it (``README.rst`` in this folder). The margin at five codes is 0.02 mW, and the two last steps gave
+about 0.07 mW of the 0.08 mW by which run 13's figure fell. The rest, and the
+margin, lie within the spread of a new layout: the always-running tree of run
+14 has 65 buffers against 49 on run 13, and the RLS engine's repair buffers
+came out 0.07 mW lower with the same RTL. A change of the netlist or of the
+layout's settings can therefore move five codes back over 70%, and every new
+layout must be measured again.
 
 What limits five codes
 ----------------------
 
-The RLS engine draws about 5.5 mW at five codes on run 13, against 6.16 mW on
-run 12. Its largest parts are the g lane's multiplier logic (0.78 mW), its
+The RLS engine draws about 5.5 mW at five codes on runs 13 and 14, against
+6.16 mW on run 12. Its largest parts are the g lane's multiplier logic (0.78 mW), its
 operand and product registers (1.05 mW), the repair buffers that the
 operands' fan-out and the multipliers' timing need (0.67 mW), and the clock
 branches behind the lane, group and control gates (0.85 mW). All of these
 follow from one 24 x 18 complex product in every cycle of the g pass. The
-remaining cuts that this pass found are each below 0.05 mW or within the
-spread of a new layout: the register file's first-level gates, the slot
-timer's free-running count, and the span of the control clock's subtree. A
-cut of the product itself needs narrower operands, a change of the
-specification's number formats that this pass did not make.
+remaining cut that this pass found, the span of the control clock's
+subtree (its sinks reach from the matrix SRAM at the south edge to the cycle
+counter, which the placer puts beside the register file near the north edge),
+was not tried. A margin beyond the layout spread needs a cut of the product
+itself, with narrower operands, a change of the specification's number
+formats that this pass did not make.
 
 Weaknesses
 ----------
 
+- Five codes pass on run 14 by 0.02 mW (69.8%), well inside the layout
+  spread, so the figure holds for this layout only.
 - Every layout of this pass differs from the one before in its clock tree, so
   a change worth less than about 0.1 mW can't be told apart from the spread
   on one layout. The kept steps were judged by the groups they touch, each of
@@ -218,3 +259,11 @@ Not run
   own, which left the unnamed logic of the multipliers outside it (setup at
   global placement -0.88 ns), and it was stopped before routing.
 - The number-format change for the g lane's product.
+- A layout of step 9 or step 10 alone. Their savings are read from the split
+  of run 14 and of a first layout of both with a binary low count (12.685,
+  8.885 and 1.746 mW, five codes at 70.04%), whose always-running tree came
+  out with 102 buffers.
+- Gating the register port's flops on ``clk_cfg``: those that change only
+  during an access already sit behind its hold and read-data gates, and what
+  runs free (the handshake and synchronizer flops, about 0.02 mW) must see
+  the clock.
