@@ -132,6 +132,45 @@ the cell and macro area after the last stage.
      - 0
      - 1,926,639
      - 52.42%
+   * - 13. Fifth power pass (record-row gates below the input unit's gate, whole g-lane products, isolation ANDs, sequencer gates; RTL of commit 0515295, 64,990 cells), clean build folder; the ECO sizes up the banks' leaf inverters (commit 63eb644)
+     - GDS, whole sign-off run; clock report and power measured, five codes at 70.3%
+     - +0.328
+     - 0
+     - +0.087
+     - 3, 2 after repair (all with free tracks)
+     - 0
+     - 1,934,661
+     - 52.87%
+   * - 14. As 13, with the register-file gates below one gate of their own and the slot timer's upper bits behind a gate (RTL of commit 0b4add2, 65,180 cells), clean build folder
+     - GDS, whole sign-off run, recorded; every project check passes
+     - +0.401
+     - 0
+     - +0.069
+     - 95, 1 after repair (all with free tracks)
+     - 0
+     - 1,929,444
+     - 52.93%
+
+Run 13 is the layout of the fifth power pass (``power_fifth_pass.rst``),
+built from an empty build folder. Its whole sign-off run gave SIGNOFF PASS
+with 29 checks, the clock report passed, and five codes drew 70.3% of full
+load (limit 70%). The other project checks were not run on it. On the first build of this RTL the bank 5
+SRAM clocked 0.112 ns after its registers, over the 0.1 ns limit, because
+the tree ended in a one-size inverter that drove the pin alone. The ECO stage
+now sizes such an inverter up (to four times, in bank 5's case) until the pin
+is within 0.06 ns of its registers or as close as it gets, and moves a pin
+off a shared leaf buffer; the layout of run 13 is that build with the new ECO
+stage, and its worst bank clocks 0.086 ns after its registers.
+
+Run 14 adds the last two steps of the fifth pass and closes the block: its
+whole sign-off run gives SIGNOFF PASS with 29 checks
+(``signoff_final.txt``), its figures are recorded in ``signoff.csv`` in place
+of run 13's, and every project check passes on it, five codes at 69.8% by a
+margin of 0.02 mW that lies inside the spread of a new layout. Its first
+global route ended 95 tracks over the adjusted capacity on 95 gcell edges,
+none of them short of tracks, and the incremental route after repair 1 track
+on one edge with free tracks; detailed routing is clean. The ECO stage found
+no SRAM clock more than 0.06 ns late on this layout.
 
 Runs 11 and 12 close the block on the fixed outline (``closure.rst``).
 Run 12 gives SIGNOFF PASS with 29 checks (``signoff_final.txt``), its figures
