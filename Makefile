@@ -251,7 +251,7 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist
                 $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 
-.PHONY: project-checks cmul-corners gated-share utilization reset-check scan-shift power
+.PHONY: project-checks cmul-corners survivors gated-share utilization reset-check scan-shift power
 project-checks: gated-share utilization reset-check scan-shift power
 
 # Simulation into a log: arguments log name, harness and the other sources and plusargs.
@@ -280,6 +280,46 @@ reset-check: $(CHECK_SYNTH) $(CHECK_NETLIST)
 # The complex multiplier of each lane against exact products at the operand corners
 cmul-corners:
 	$(call simulate,cmul_corners,cmul_corners,rtl/grake_cmul.sv rtl/clock_gate.sv $(CHECK_MODELS))
+
+# Mutants that the bench passes, each built into its own copy of rtl/ from a patch in tests/survivors.
+# Every bench run writes the output ports of the design and of each copy to a trace. A survivor must
+# give the design's trace in every run, and the control, a mutant that the bench catches, must not.
+SURVIVORS := $(CHECKS)/survivors
+SURVIVOR_MUTANTS := bank1_clock record4_delays idle_sent
+SURVIVOR_CONTROL := bank1_access
+SURVIVOR_COPIES := $(sort design $(SURVIVOR_MUTANTS) $(SURVIVOR_CONTROL))
+BENCH_RUNS := $(shell sed -n 's/^ *"+test=\([a-z0-9_]*\)",\{0,1\}$$/\1/p' design.json)
+
+$(SURVIVORS)/design/copied: rtl/files.f $(RTL_SOURCES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -R rtl $(@D)/rtl
+	touch $@
+
+$(SURVIVORS)/%/copied: rtl/files.f $(RTL_SOURCES) tests/survivors/%.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -R rtl $(@D)/rtl
+	patch -d $(@D) -p1 -F0 -s --no-backup-if-mismatch < tests/survivors/$*.patch
+	touch $@
+
+# The simulator's exit status is kept for the compare, because the control's runs are meant to fail.
+define survivor_run
+$(SURVIVORS)/$(1)/$(2).trace: $(SURVIVORS)/$(1)/copied tb/grake_tb.sv tests/port_trace.sv \
+                              tests/cases/$(2)/program.hex tests/cases/$(2)/expect.hex tools/sim.mk
+	rm -f $$@ $$@.part $(SURVIVORS)/$(1)/$(2).status
+	$$(call sim_run,port_trace) $$(addprefix $(SURVIVORS)/$(1)/,$$(RTL_SOURCES)) $$(CHECK_MODELS) \
+	    tb/grake_tb.sv tests/port_trace.sv +test=$(2) +trace=$$@.part \
+	    > $(SURVIVORS)/$(1)/$(2).log 2>&1; echo $$$$? > $(SURVIVORS)/$(1)/$(2).status
+	tail -n 1 $$@.part 2>/dev/null | grep -q '^end ' || { grep -v warning $(SURVIVORS)/$(1)/$(2).log | tail -n 20; exit 1; }
+	mv $$@.part $$@
+endef
+
+$(foreach copy,$(SURVIVOR_COPIES),$(foreach run,$(BENCH_RUNS),$(eval $(call survivor_run,$(copy),$(run)))))
+
+survivors: $(foreach copy,$(SURVIVOR_COPIES),$(foreach run,$(BENCH_RUNS),$(SURVIVORS)/$(copy)/$(run).trace)) \
+           scripts/survivors.sh
+	scripts/survivors.sh $(SURVIVORS) "$(BENCH_RUNS)" "$(SURVIVOR_MUTANTS)" "$(SURVIVOR_CONTROL)"
 
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	@mkdir -p $(CHECKS)
