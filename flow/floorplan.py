@@ -19,8 +19,11 @@ MATRIX_MASTER = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 BANK_COUNT = 6
 MACRO_HALO = 5.0
 # The channel between facing banks holds their capture and write registers. At 50 um global routing
-# overflowed by 142 tracks at the channels' east mouths; 80 um routes without overflow.
-PAIR_CHANNEL = 80.0
+# overflowed by 142 tracks at the channels' east mouths. At 80 um the first global route still ended with
+# up to 18 edges over the adjusted capacity inside a channel, just west of the control pins, where the
+# banks' data pins and their registers meet the routes along the channel; 100 um gives it a quarter more
+# tracks.
+PAIR_CHANNEL = 100.0
 PAIR_GAP = 2 * MACRO_HALO
 # The banks' address, enable and clock pins sit 376 to 408 um from their west edge, where the two facing
 # pin rows, their hold buffers and the clock branches of the channel meet. The global router's tightest
