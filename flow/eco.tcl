@@ -68,10 +68,11 @@ puts [format "eco: clk_cfg arrives %.3f ns after clk; its %d delay buffers (%.3f
 # wires can move the pin past the specification's 0.1 ns. Where a pin arrives more than 0.06 ns after the
 # mean of the flops within 60 um of its outline, the pin leaves its leaf buffer and joins the net above,
 # provided it then stays within 0.06 ns. A leaf buffer left without loads is taken out, and one that also
-# drives flops stays for them. A larger leaf buffer was tried first: it loads the branch above and gained
-# at most 0.02 ns. Where the tree ends in an inverter, which the pin can't skip, an inverter that drives
-# the pin alone is sized up to the smallest size that brings the pin within 0.06 ns, or to the one that
-# comes closest.
+# drives flops stays for them. A larger leaf buffer gains only a few tens of ps, because it loads the
+# branch above, so it is the fallback: where skipping the buffer would make the pin too early, a buffer
+# that drives the pin alone is sized up like an inverter. Where the tree ends in an inverter, which the
+# pin can't skip, an inverter that drives the pin alone is sized up to the smallest size that brings the
+# pin within 0.06 ns, or to the one that comes closest.
 set balance_limit 0.06
 set reach 60000
 
@@ -94,6 +95,25 @@ proc sram_clock_offset {macro} {
 set bypassed {}
 set resized {}
 set leaf_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
+set leaf_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc size_up_leaf {macro buffer sizes offset} {
+    set master [[$buffer getMaster] getName]
+    set best $master
+    set best_offset $offset
+    foreach size [lrange $sizes [expr {[lsearch -exact $sizes $master] + 1}] end] {
+        replace_cell [$buffer getName] $size
+        set trial [sram_clock_offset $macro]
+        if {abs($trial) < abs($best_offset)} {
+            set best $size
+            set best_offset $trial
+        }
+        if {abs($trial) <= $::balance_limit} break
+    }
+    replace_cell [$buffer getName] $best
+    list $best $best_offset
+}
+
 foreach macro [[ord::get_db_block] getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set offset [sram_clock_offset $macro]
@@ -102,31 +122,28 @@ foreach macro [[ord::get_db_block] getInsts] {
     set buffer [$leaf getInst]
     set input [$buffer findITerm A]
     set master [[$buffer getMaster] getName]
-    if {[lsearch -exact $leaf_inverters $master] >= 0 && [llength [[$leaf getNet] getITerms]] == 2} {
-        set best $master
-        set best_offset $offset
-        foreach size [lrange $leaf_inverters [expr {[lsearch -exact $leaf_inverters $master] + 1}] end] {
-            replace_cell [$buffer getName] $size
-            set trial [sram_clock_offset $macro]
-            if {abs($trial) < abs($best_offset)} {
-                set best $size
-                set best_offset $trial
-            }
-            if {abs($trial) <= $balance_limit} break
-        }
-        replace_cell [$buffer getName] $best
+    set alone [expr {[llength [[$leaf getNet] getITerms]] == 2}]
+    if {[lsearch -exact $leaf_inverters $master] >= 0 && $alone} {
+        lassign [size_up_leaf $macro $buffer $leaf_inverters $offset] best best_offset
         puts [format "eco: %s clock %.3f ns late, %.3f ns with its leaf inverter %s as %s" [$macro getName] \
             $offset $best_offset [$buffer getName] $best]
         if {$best ne $master} { lappend resized $buffer }
         continue
     }
-    if {$master ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} || $input eq "NULL"} {
+    if {$master ni $leaf_buffers || $input eq "NULL"} {
         puts [format "eco: %s clock %.3f ns late, its leaf driver is no buffer" [$macro getName] $offset]
         continue
     }
     set saved [expr {[get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
                      - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
     set expected [expr {$offset - $saved}]
+    if {abs($expected) > $balance_limit && $alone} {
+        lassign [size_up_leaf $macro $buffer $leaf_buffers $offset] best best_offset
+        puts [format "eco: %s clock %.3f ns late, %.3f ns without its leaf buffer, %.3f ns with %s as %s" \
+            [$macro getName] $offset $expected $best_offset [$buffer getName] $best]
+        if {$best ne $master} { lappend resized $buffer }
+        continue
+    }
     if {abs($expected) > $balance_limit} {
         puts [format "eco: %s clock %.3f ns late, %.3f ns without its leaf buffer, left" [$macro getName] $offset $expected]
         continue
