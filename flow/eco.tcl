@@ -142,6 +142,20 @@ foreach macro [[ord::get_db_block] getInsts] {
         puts [format "eco: %s clock %.3f ns late, %.3f ns without its leaf buffer, %.3f ns with %s as %s" \
             [$macro getName] $offset $expected $best_offset [$buffer getName] $best]
         if {$best ne $master} { lappend resized $buffer }
+
+        # The tree pads such a pin with a chain of single buffers, and a weak one above the leaf sets most of
+        # its delay through the slow edge it hands on
+        set parent [[[$buffer findITerm A] getNet] getFirstOutput]
+        if {$best_offset > $balance_limit && $parent ne "NULL"
+            && [[[$parent getInst] getMaster] getName] in $leaf_buffers
+            && [llength [[$parent getNet] getITerms]] == 2} {
+            set upper [$parent getInst]
+            set upper_master [[$upper getMaster] getName]
+            lassign [size_up_leaf $macro $upper $leaf_buffers $best_offset] upper_best upper_offset
+            puts [format "eco: %s clock %.3f ns late with %s as %s" [$macro getName] $upper_offset \
+                [$upper getName] $upper_best]
+            if {$upper_best ne $upper_master} { lappend resized $upper }
+        }
         continue
     }
     if {abs($expected) > $balance_limit} {
