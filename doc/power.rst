@@ -21,25 +21,25 @@ Results
 The tables below are ``doc/power_figures.rst``, which ``make power`` writes
 on the routed design. Its first paragraph names the commit, the time of the
 run and the hashes of the netlist, DEF and SPEF that were read. The figures
-quoted in the text of this document are from that run (the layout of run 14
-in ``runs/README.rst``, built from the RTL of commit 0b4add2, whose DEF the
-whole sign-off run also read).
+quoted in the text of this document are from that run (the layout of run 15
+in ``runs/README.rst``, built from a clean checkout of commit 0083b07, whose
+DEF the whole sign-off run also read).
 
 .. include:: power_figures.rst
 
-Both limits hold: idle at 12.6% and five codes at 69.8%. The five-code
-margin is 0.02 mW, well inside the 0.1 to 0.2 mW by which a new clock tree
+Both limits hold: idle at 12.3% and five codes at 69.6%. The five-code
+margin is 0.04 mW, still inside the 0.1 to 0.2 mW by which a new clock tree
 moves any layout (``runs/power_fifth_pass.rst``), so every new layout must be
-measured again.
+measured again. The aim of 68% was not reached (``runs/power_sixth_pass.rst``).
 
 Where the power goes
 --------------------
 
-The RLS engine draws 5.5 mW at full load and the same at five codes, because
+The RLS engine draws 5.4 mW at full load and the same at five codes, because
 it runs one update a slot whatever the number of codes. It is close to half
 of full load, and with the free-running clock tree it is most of the
 five-code load. Only the combiner, the input unit and the history banks
-follow the code count, and together they carry about 6.3 mW at full load.
+follow the code count, and together they carry about 6.0 mW at full load.
 The g lane's multiplier alone draws 2.3 mW, a 24 x 18 complex product in
 every cycle of the g pass. The RLS structure was reworked twice for energy
 per update, from 7.7 mW (``runs/power_fourth_pass.rst`` and
@@ -48,10 +48,10 @@ beyond the layout spread needs fewer or narrower products in the g lane,
 which the number formats of the specification fix.
 
 At idle the largest parts are the registers (0.58 mW) and the free-running
-clock trees of both clocks (0.42 mW, the same at every load). Most of the
+clock trees of both clocks (0.39 mW, the same at every load). Most of the
 registers' share lies in the input unit, which still takes a CPICH piece from
 every delay in every slot, and in the RLS engine and the weight unit. The
-weight unit as a whole draws 0.32 mW at idle, because it computes one weight
+weight unit as a whole draws 0.34 mW at idle, because it computes one weight
 set a window at any load.
 
 The kinds are found from the netlist:
@@ -106,12 +106,12 @@ hold a pending start.
 The gates stand in two levels. The 36 unit and lane gates on ``clk`` (and 2
 on ``clk_cfg``) are clocked from the free-running trees, and the clock-tree
 stage places them on a 12 um grid around the centroid of the clock sinks
-before the tree is built. In the routed layout of run 14 they stand 2 to 10
+before the tree is built. In the routed layout of run 15 they stand 2 to 10
 buffers or inverters below the ``clk`` pin. The 101 second-level gates sit
 behind another gate: the RLS and weight register groups that load less often
 than their lane runs, the input unit's 32 record rows and the register
 file's eight gates, whose own gate drives only them. So the part of the tree
-that runs in every cycle is short (84 buffers and inverters on both clocks,
+that runs in every cycle is short (77 buffers and inverters on both clocks,
 the entry trunk from the south-west corner and the ``clk_cfg`` delay chain
 included), and the long branches out to the units toggle only while their
 unit works.
@@ -136,9 +136,9 @@ word holding register) therefore take the bus through an AND with their own
 enable.
 
 The lane table above shows the effect. At idle the combiner MAC has no
-symbols and draws 0.012 mW, 0.7% of its full-load power. The g and update
+symbols and draws 0.003 mW, 0.2% of its full-load power. The g and update
 lanes run one update a window at idle against sixteen at full load (6.25% of
-the work) and draw 4.6% and 6.3% of their full-load power, so their idle
+the work) and draw 4.6% and 6.4% of their full-load power, so their idle
 cycles cost next to nothing. The weight lane draws about the same in all three
 runs (0.18 mW), because it computes one weight set a window in each of
 them.

@@ -586,12 +586,19 @@ netlist gives inside this outline.
   east end of the north edge.
 - The history banks stand in the west, stacked upward from the south edge as
   three facing pairs: one bank R0 over one MX, pins facing a shared channel of
-  capture registers and write drivers, 80 um high. Macros stay R0 or MX, because their
+  capture registers and write drivers, 100 um high. Macros stay R0 or MX, because their
   supply pins run upright on Metal4. No cells stand in a 52 um band of each
   channel in front of the banks' address, enable and clock pins (376 to 408 um
   from a bank's west edge), where both pin rows and their hold buffers meet.
 - The matrix SRAM sits on the south edge east of the banks, MX, pins up.
-- The logic is not fenced. On run 14 the placer put the input unit in the
+- The RLS engine's cells on its control clock (state, cycle counter, lane
+  enables and second-level gates, 26 cells) are held in a 120 x 120 um
+  region 200 um east and 300 um north of the matrix SRAM, where its lanes
+  begin. Placed freely, the cycle counter and the vector handshake went next
+  to the register file, and the control clock's subtree, which also reaches
+  the SRAM's clock pin, spanned the block's height. The placer keeps other
+  cells out of a region, so the region is sized for its members.
+- The rest of the logic is not fenced. On run 14 the placer put the input unit in the
   north-west above the bank stack, under the finger pins (register centroid
   near x = 440 um, y = 1,200 um), the combiner in the centre (1,030, 960), the
   weight unit north-east of the matrix SRAM (1,120, 540), the RLS engine's
@@ -720,15 +727,19 @@ energy as follows:
 The arithmetic is the one fixed above, and the model and the bench cases are
 unchanged by this structure. On run 14 (``runs/power_fifth_pass.rst``) the
 RLS engine draws about 5.5 mW at five codes (23 nJ per update, against 6.2 mW
-on run 12), and five codes come to 69.8% of full load. That is 0.02 mW under
-the limit, well inside the spread that a new clock tree brings to any
-layout.
+on run 12), and five codes come to 69.8% of full load. With the control
+region and the wider bank channels of run 15 (``runs/power_sixth_pass.rst``)
+they come to 69.6%, 0.04 mW under the limit, still inside the spread that a
+new clock tree brings to any layout.
 Most of what is left serves the g lane's 24 x 18 product in every cycle of
 the g pass: the engine's multiplier logic, operand and product registers,
 repair buffers and clock branches draw about 3.3 mW, most of it for that
 lane. Sharing the g
 pass between both multipliers so that neither needs a product register, and
 holding ``u`` on the multiplier for several products with an accumulator per
-row, were both tried and drew more. A margin beyond the layout spread needs
+row, were both tried and drew more, and so were four real products with
+registered real and imaginary parts, reading each stored word once with a
+mirror product into partial sums, and a two-cycle product without a stage
+register (``runs/power_sixth_pass.rst``). A margin beyond the layout spread needs
 fewer or narrower products in that lane, which the number formats above
 fix.

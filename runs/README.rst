@@ -150,6 +150,15 @@ the cell and macro area after the last stage.
      - 0
      - 1,929,444
      - 52.93%
+   * - 15. RTL of run 14; bank channels of 100 um, the RLS control cells in a region east of the matrix SRAM, and the ECO stage sizing the padding buffer above an SRAM clock leaf (clean checkout of commit 0083b07, clean build folder)
+     - GDS, whole sign-off run, recorded; every project check passes
+     - +0.486
+     - 0
+     - +0.073
+     - 0 at the end of the first route and after repair
+     - 0
+     - 1,934,882
+     - 52.93%
 
 Run 13 is the layout of the fifth power pass (``power_fifth_pass.rst``),
 built from an empty build folder. Its whole sign-off run gave SIGNOFF PASS
@@ -161,6 +170,20 @@ now sizes such an inverter up (to four times, in bank 5's case) until the pin
 is within 0.06 ns of its registers or as close as it gets, and moves a pin
 off a shared leaf buffer; the layout of run 13 is that build with the new ECO
 stage, and its worst bank clocks 0.086 ns after its registers.
+
+Run 15 is the layout of the sixth pass (``power_sixth_pass.rst``), built
+from a clean checkout into an empty build folder. The RTL is run 14's; the
+bank channels are 100 um wide and the RLS engine's control cells sit in a
+small region beside its lanes. On the first build the matrix SRAM clocked
+0.107 ns after its registers at slow: its leaf buffer drove it alone behind a
+one-size padding buffer, and skipping the leaf would have made it 0.119 ns
+early. The ECO stage now sizes up such a leaf buffer and then the single
+buffer above it, which brought the pin to 0.060 ns. The whole sign-off run
+gives SIGNOFF PASS with 29 checks (``signoff_final.txt``), its figures are
+recorded in ``signoff.csv`` in place of run 14's, and every project check
+passes on it, five codes at 69.6% (aim 68%) and idle at 12.3%. The first
+global route ends its congestion passes with no edge over the adjusted
+capacity, and the reroute after the repairs ends the same way.
 
 Run 14 adds the last two steps of the fifth pass and closes the block: its
 whole sign-off run gives SIGNOFF PASS with 29 checks
