@@ -108,11 +108,16 @@ Steps
      - 1.526 (12.2%)
      - yes
    * - 6. as 5, the control clock's cells in a small region east of the SRAM
-       (run 15)
      - 12.337
      - 8.590 (69.6%)
      - 1.524 (12.4%)
      - yes
+   * - run 15, step 6 with the ECO stage sizing the matrix SRAM's padding
+       clock buffer (clean checkout of 0083b07)
+     - 12.342
+     - 8.596 (69.6%)
+     - 1.524 (12.3%)
+     -
    * - 4 and 6 together
      - 12.803
      - 9.012 (70.4%)
