@@ -1,0 +1,42 @@
+Rebuild of release 1.2 from a clean checkout
+============================================
+
+``make signoff NUM_THREADS=8`` was started in a fresh clone of commit 418e6e6
+(the RTL, flow and constraints of 0083b07, which built run 15, and documents
+after it) with ``build/`` linked to an empty cache folder. The pass closed
+while the sign-off command was still running, so this record holds what had
+finished and no more.
+
+The rebuild gave the same files as run 15, byte for byte:
+
+.. list-table:: SHA-256, first twelve digits
+   :header-rows: 1
+
+   * - File
+     - Run 15
+     - Rebuild
+   * - synthesized netlist ``1_synth.v``
+     - bbf5aab28a0b
+     - bbf5aab28a0b
+   * - routed netlist ``final.v``
+     - b6b1c5f7cb60
+     - b6b1c5f7cb60
+   * - routed DEF ``final.def``
+     - cae7a9bcd478
+     - cae7a9bcd478
+   * - SPEF of the views
+     - db1a6ac26382
+     - db1a6ac26382
+   * - LEF abstract
+     - c2b2f01c8817
+     - c2b2f01c8817
+   * - Liberty, slow, typical and fast
+     - c40f596c0182, 6430cdca08b2, c5f0ae1b4029
+     - c40f596c0182, 6430cdca08b2, c5f0ae1b4029
+
+Since the DEF, netlist and SPEF are the ones that run 15's whole sign-off
+run, release run, clock report and project checks read, their figures hold
+for the rebuild too. The rebuild's own sign-off run had passed its first
+checks (lock to corners) when the pass closed, and its clock report and
+project checks had not started. It is therefore not yet a complete
+repetition of ``make signoff``, and ``v1.2`` is not tagged until one is.
