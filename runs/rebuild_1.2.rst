@@ -36,7 +36,11 @@ The rebuild gave the same files as run 15, byte for byte:
 
 Since the DEF, netlist and SPEF are the ones that run 15's whole sign-off
 run, release run, clock report and project checks read, their figures hold
-for the rebuild too. The rebuild's own sign-off run had passed its first
-checks (lock to corners) when the pass closed, and its clock report and
-project checks had not started. It is therefore not yet a complete
-repetition of ``make signoff``, and ``v1.2`` is not tagged until one is.
+for the rebuild too. When the pass closed, the rebuild's own sign-off run had
+passed 26 checks with none failed, up to the IR drop, and LVS and DRC were
+still running. Its clock report (run beside it) gave the same insertion,
+skew and SRAM balance as run 15, within limits, the views check passed, and of
+the project checks the gated share (99.71%), the routed utilization (62.23%)
+and the four-state reset check had passed, while the power runs and the scan
+shift were still running. It is therefore not yet a complete repetition of
+``make signoff``, and ``v1.2`` is not tagged until one is.
