@@ -183,7 +183,10 @@ gives SIGNOFF PASS with 29 checks (``signoff_final.txt``), its figures are
 recorded in ``signoff.csv`` in place of run 14's, and every project check
 passes on it, five codes at 69.6% (aim 68%) and idle at 12.3%. The first
 global route ends its congestion passes with no edge over the adjusted
-capacity, and the reroute after the repairs ends the same way.
+capacity, and the reroute after the repairs ends the same way. A
+``make signoff`` from a clean checkout of commit 5501c8a rebuilt the same
+layout byte for byte and gave the same figures, with SIGNOFF PASS in 30
+checks (``rebuild_1.2.rst``). It is released as 1.2.
 
 Run 14 adds the last two steps of the fifth pass and closes the block: its
 whole sign-off run gives SIGNOFF PASS with 29 checks
