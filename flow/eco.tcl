@@ -144,17 +144,20 @@ foreach macro [[ord::get_db_block] getInsts] {
         if {$best ne $master} { lappend resized $buffer }
 
         # The tree pads such a pin with a chain of single buffers, and a weak one above the leaf sets most of
-        # its delay through the slow edge it hands on
-        set parent [[[$buffer findITerm A] getNet] getFirstOutput]
-        if {$best_offset > $balance_limit && $parent ne "NULL"
-            && [[[$parent getInst] getMaster] getName] in $leaf_buffers
-            && [llength [[$parent getNet] getITerms]] == 2} {
+        # its delay through the slow edge it hands on. They are sized up one at a time from the leaf upwards,
+        # as long as each drives only the one below it.
+        set below $buffer
+        while {$best_offset > $balance_limit} {
+            set parent [[[$below findITerm A] getNet] getFirstOutput]
+            if {$parent eq "NULL"} break
             set upper [$parent getInst]
             set upper_master [[$upper getMaster] getName]
-            lassign [size_up_leaf $macro $upper $leaf_buffers $best_offset] upper_best upper_offset
-            puts [format "eco: %s clock %.3f ns late with %s as %s" [$macro getName] $upper_offset \
+            if {$upper_master ni $leaf_buffers || [llength [[$parent getNet] getITerms]] != 2} break
+            lassign [size_up_leaf $macro $upper $leaf_buffers $best_offset] upper_best best_offset
+            puts [format "eco: %s clock %.3f ns late with %s as %s" [$macro getName] $best_offset \
                 [$upper getName] $upper_best]
             if {$upper_best ne $upper_master} { lappend resized $upper }
+            set below $upper
         }
         continue
     }
