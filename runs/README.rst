@@ -186,7 +186,13 @@ global route ends its congestion passes with no edge over the adjusted
 capacity, and the reroute after the repairs ends the same way. A
 ``make signoff`` from a clean checkout of commit 5501c8a rebuilt the same
 layout byte for byte and gave the same figures, with SIGNOFF PASS in 30
-checks (``rebuild_1.2.rst``). It is released as 1.2.
+checks (``rebuild_1.2.rst``). It is released as 1.2. After the release,
+the ECO stage sizes every buffer in a chain of single-load buffers above such
+a leaf, one at a time upwards, until the pin is within 0.06 ns, and no longer
+stops at the first. Run 15 rebuilds with it byte for byte, since the first
+buffer above the matrix SRAM's leaf already brings that pin within the limit.
+On run 15's database with the limit set to 0 ns for a trial, the stage sized
+three buffers above that leaf.
 
 Run 14 adds the last two steps of the fifth pass and closes the block: its
 whole sign-off run gives SIGNOFF PASS with 29 checks
