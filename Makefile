@@ -321,6 +321,39 @@ survivors: $(foreach copy,$(SURVIVOR_COPIES),$(foreach run,$(BENCH_RUNS),$(SURVI
            scripts/survivors.sh
 	scripts/survivors.sh $(SURVIVORS) "$(BENCH_RUNS)" "$(SURVIVOR_MUTANTS)" "$(SURVIVOR_CONTROL)"
 
+# Formal proof of the update lane's two-cycle product
+# sby runs from the top of a tree that holds rtl/ and formal/.
+# A task passes only on its own PASS. A missing tool, an error, a time-out or an undecided proof fails it.
+FORMAL := build/formal
+FORMAL_TOOLS := sby yosys yosys-abc yices-smt2
+FORMAL_SOURCES := formal/update_lane.sby formal/update_lane_proof.sv formal/kit_models.sv \
+                  rtl/clock_gate.sv rtl/grake_cmul.sv rtl/grake_recip.sv rtl/sram_256x48.sv rtl/grake_rls.sv
+FORMAL_TIMEOUT ?= 900
+
+# Arguments: tree, work folder prefix and tasks. The prefix is taken in the tree, and the log goes beside
+# the work folders. sby's exit status is not used, because each task's own status file decides.
+define formal_run
+	cd $(1) && timeout $(FORMAL_TIMEOUT) sby -f --prefix $(2) formal/update_lane.sby $(3) > $(2).log 2>&1 || true
+endef
+
+.PHONY: formal formal-tools
+formal-tools:
+	@for tool in $(FORMAL_TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "formal: $$tool not found"; exit 1; }; \
+	done
+
+formal: formal-tools $(FORMAL_SOURCES)
+	@mkdir -p $(FORMAL)
+	rm -rf $(FORMAL)/update_lane_prove $(FORMAL)/update_lane_reach
+	$(call formal_run,.,$(FORMAL)/update_lane,prove reach)
+	@grep -E 'summary: (engine|successful|  (failed|reached))|DONE' $(FORMAL)/update_lane.log | sed 's/^SBY [0-9:]* //'
+	@for task in prove reach; do \
+	    read -r result rest < $(FORMAL)/update_lane_$$task/status 2>/dev/null || result=MISSING; \
+	    echo "formal: $$task $$result"; \
+	    [ "$$result" = PASS ] || { echo "formal: FAIL, see $(FORMAL)/update_lane.log"; exit 1; }; \
+	done
+	@echo "formal: PASS"
+
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	@mkdir -p $(CHECKS)
 	python3 scripts/scan_lengths.py $(CHECK_CHAINS) > $(CHECKS)/scan_lengths.txt
