@@ -322,13 +322,16 @@ survivors: $(foreach copy,$(SURVIVOR_COPIES),$(foreach run,$(BENCH_RUNS),$(SURVI
 	scripts/survivors.sh $(SURVIVORS) "$(BENCH_RUNS)" "$(SURVIVOR_MUTANTS)" "$(SURVIVOR_CONTROL)"
 
 # Formal proof of the update lane's two-cycle product
-# sby runs from the top of a tree that holds rtl/ and formal/.
+# sby runs from the top of a tree that holds rtl/ and formal/, the repository itself or a mutant's copy of both.
 # A task passes only on its own PASS. A missing tool, an error, a time-out or an undecided proof fails it.
 FORMAL := build/formal
 FORMAL_TOOLS := sby yosys yosys-abc yices-smt2
 FORMAL_SOURCES := formal/update_lane.sby formal/update_lane_proof.sv formal/kit_models.sv \
                   rtl/clock_gate.sv rtl/grake_cmul.sv rtl/grake_recip.sv rtl/sram_256x48.sv rtl/grake_rls.sv
 FORMAL_TIMEOUT ?= 900
+FORMAL_MUTANTS := word_phase_held early_capture
+FORMAL_FAILS_word_phase_held := operand_load_apart
+FORMAL_FAILS_early_capture := capture_enable_two_after_load
 
 # Arguments: tree, work folder prefix and tasks. The prefix is taken in the tree, and the log goes beside
 # the work folders. sby's exit status is not used, because each task's own status file decides.
@@ -336,7 +339,7 @@ define formal_run
 	cd $(1) && timeout $(FORMAL_TIMEOUT) sby -f --prefix $(2) formal/update_lane.sby $(3) > $(2).log 2>&1 || true
 endef
 
-.PHONY: formal formal-tools
+.PHONY: formal formal-tools formal-mutants
 formal-tools:
 	@for tool in $(FORMAL_TOOLS); do \
 	    command -v $$tool > /dev/null || { echo "formal: $$tool not found"; exit 1; }; \
@@ -353,6 +356,27 @@ formal: formal-tools $(FORMAL_SOURCES)
 	    [ "$$result" = PASS ] || { echo "formal: FAIL, see $(FORMAL)/update_lane.log"; exit 1; }; \
 	done
 	@echo "formal: PASS"
+
+# Each mutant must leave the proof undecided or failed, and the directed search must find a counterexample
+# to the property that the mutant breaks.
+$(FORMAL)/mutants/%/result: $(FORMAL_SOURCES) formal/mutants/%.patch | formal-tools
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -R rtl formal $(@D)/
+	patch -d $(@D) -p1 -F0 -s --no-backup-if-mismatch < formal/mutants/$*.patch
+	$(call formal_run,$(@D),update_lane,prove search)
+	@read -r proof rest < $(@D)/update_lane_prove/status 2>/dev/null || proof=MISSING; \
+	read -r search rest < $(@D)/update_lane_search/status 2>/dev/null || search=MISSING; \
+	failed=$$(sed -n 's/.*summary:   failed assertion update_lane_proof\.\([a-z_]*\) .*/\1/p' $(@D)/update_lane_search/logfile.txt | sort -u | tr '\n' ' '); \
+	trace=$$(ls $(@D)/update_lane_search/engine_0/trace.vcd 2>/dev/null); \
+	echo "formal-mutants: $* proof $$proof, search $$search on $$failed$${trace:+trace $$trace}"; \
+	[ "$$proof" = UNKNOWN ] || [ "$$proof" = FAIL ] || { echo "formal-mutants: the proof of $* is not refuted"; exit 1; }; \
+	[ "$$search" = FAIL ] && [ -n "$$trace" ] || { echo "formal-mutants: no counterexample for $*"; exit 1; }; \
+	[ "$$failed" = "$(FORMAL_FAILS_$*) " ] || { echo "formal-mutants: $* fails $$failed, not $(FORMAL_FAILS_$*)"; exit 1; }; \
+	echo "$$proof $$search $$failed" > $@
+
+formal-mutants: $(foreach mutant,$(FORMAL_MUTANTS),$(FORMAL)/mutants/$(mutant)/result)
+	@echo "formal-mutants: PASS, $(words $(FORMAL_MUTANTS)) mutants refuted"
 
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	@mkdir -p $(CHECKS)
