@@ -77,7 +77,7 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk]
 # The update product has no register between its operand registers and the difference stage. Its operands
 # load once a word, every other cycle, and the difference stage takes the product two cycles after they
 # load, so every path from these registers has two cycles. The RTL stops a simulation on any load of them
-# in two cycles running.
+# in two cycles running, and make formal proves both conditions for the RLS engine from reset.
 set update_operands [get_cells {u_rls.u_update_multiplier.operand_a* u_rls.u_update_multiplier.operand_b*
                                 u_rls.u_update_multiplier.operand_c* u_rls.u_update_multiplier.operand_d*}]
 set_multicycle_path -setup 2 -from $update_operands

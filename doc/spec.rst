@@ -447,14 +447,18 @@ differ in where their registers stand:
        word holding register and each accumulator row see their input
        through an AND with their own load enable
 
-The update lane's two-cycle product is a timing exception
-(``constraints/func.sdc``, setup 2 and hold 1 from the operand registers of
-that multiplier). It holds because the operands load only in the second cycle
-of a word and every word of the update pass takes two cycles, so the operand
+The update lane's two-cycle product is a timing exception of the functional
+constraints, setup 2 and hold 1 from the operand registers of that
+multiplier. It holds because the operands load only in the second cycle of a
+word and every word of the update pass takes two cycles, so the operand
 registers never load in two cycles running. The difference stage is enabled
 by a valid bit that follows the load by two cycles, so it never takes a
 product earlier. The RTL stops a simulation on any load of these operands in
-two cycles running, and every bench run executes that check.
+two cycles running, and every bench run executes that check. ``make formal``
+proves both facts for the RLS engine from reset, with every input free and
+``scan_en`` at 0. The operand registers never load at two rising edges of
+``clk`` in a row, and the difference registers, the only ones that the
+product feeds, take it only two edges after a load with no load in between.
 
 The g lane also forms ``t`` and ``g'``, the update lane ``d``, ``e`` and the
 new ``P``, the weight lane ``w``. The combiner has its own 18 x 8 complex MAC.
