@@ -49,9 +49,9 @@ module update_lane_proof #(
     end
   end
 
-  // Directed runs hold the inputs to a single trace that the proof's
-  // environment allows: reset in the first step, then a vector offered in
-  // every cycle. A failure found there is a failure of the proof as well.
+  // Directed runs hold the inputs to one trace that the proof's environment
+  // allows, with reset in the first step and a vector offered in every cycle
+  // after it. A failure found there is a failure of the proof as well.
 `ifdef DIRECTED
   always_comb begin
     if (started) begin
