@@ -192,7 +192,10 @@ a leaf, one at a time upwards, until the pin is within 0.06 ns, and no longer
 stops at the first. Run 15 rebuilds with it byte for byte, since the first
 buffer above the matrix SRAM's leaf already brings that pin within the limit.
 On run 15's database with the limit set to 0 ns for a trial, the stage sized
-three buffers above that leaf.
+three buffers above that leaf. ``make gds`` from a clean checkout of commit
+87414c2, which has this stage and the update lane proof, into an empty build
+folder gave run 15's synthesized netlist, routed netlist and DEF byte for
+byte, and its GDS apart from record dates.
 
 Run 14 adds the last two steps of the fifth pass and closes the block: its
 whole sign-off run gives SIGNOFF PASS with 29 checks
