@@ -52,7 +52,7 @@ $(eval $(call stamp,synth,rtl/files.f $(RTL_SOURCES) $(CONSTRAINTS) tools/tools.
 $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.v flow/floorplan.py flow/floorplan.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,pdn,$(RESULTS)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,scan,$(RESULTS)/3_pdn.odb flow/scan_insert.tcl $(LAYOUT_COMMON)))
-$(eval $(call stamp,gplace,$(RESULTS)/4_scan.odb flow/global_place.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,gplace,$(RESULTS)/4_scan.odb flow/global_place.tcl flow/spares.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,stitch,$(RESULTS)/5_gplace.odb flow/scan_stitch.tcl flow/scan_chains.py $(LAYOUT_COMMON)))
 $(eval $(call stamp,dplace,$(RESULTS)/6_stitch.odb flow/detail_place.tcl flow/path_table.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,cts,$(RESULTS)/7_dplace.def $(RESULTS)/7_dplace.odb flow/clock_tree.tcl flow/shift_hold.tcl flow/path_table.tcl constraints/shift.sdc $(LAYOUT_CORNERS)))

@@ -81,7 +81,7 @@ proc sram_clock_offset {macro} {
     set total 0.0
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} continue
         lassign [$inst getLocation] x y
         if {$x < [$box xMin] - $::reach || $x > [$box xMax] + $::reach} continue
         if {$y < [$box yMin] - $::reach || $y > [$box yMax] + $::reach} continue

@@ -31,6 +31,10 @@ set group [odb::dbGroup_create $region rls_control]
 foreach inst $control_cells { $group addInst $inst }
 puts "RLS control region: [llength $control_cells] cells"
 
+# Spare cells, fixed before the placer runs
+source [file join [file dirname [info script]] spares.tcl]
+insert_spares
+
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 

@@ -6,8 +6,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set flow_dir [file dirname [info script]]
 
-proc is_scan_flop {inst} { string match sg13g2_sdf* [[$inst getMaster] getName] }
-proc is_repeater {inst} { regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] }
+# Spare cells stay out of the chains and keep their ties
+proc is_spare {inst} { string match spare_g* [$inst getName] }
+proc is_scan_flop {inst} { expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![is_spare $inst]} }
+proc is_repeater {inst} { expr {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && ![is_spare $inst]} }
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {

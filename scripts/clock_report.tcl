@@ -61,7 +61,7 @@ proc near_registers {macro} {
     set box [$macro getBBox]
     set names {}
     foreach inst [$block getInsts] {
-        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} continue
         lassign [$inst getLocation] x y
         if {$x < [$box xMin] - $reach || $x > [$box xMax] + $reach} continue
         if {$y < [$box yMin] - $reach || $y > [$box yMax] + $reach} continue
