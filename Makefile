@@ -151,10 +151,18 @@ verify:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/$(DESIGN).verify
 
 # Checks
+# Spares: every cell of the design within SPARE_REACH um of a spare of each kind, and every stage after
+# global placement keeps them as placed
+SPARE_GROUPS := 76
+SPARE_REACH ?= 150
+spares_check = python3 scripts/check_spares.py $(1) $(addprefix --lef ,$(CHECK_LEFS)) --groups $(SPARE_GROUPS) \
+	--reach $(SPARE_REACH) --reference $(RESULTS)/5_gplace.def
+
 check: $(RESULTS)/7_dplace.def
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.def \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(addprefix --lef ,$(MACRO_LEFS)) $(RESULTS)/7_dplace.def
+	$(call spares_check,$(RESULTS)/7_dplace.def)
 
 early: $(RESULTS)/7_dplace.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/7_dplace.def --out build/signoff/$(DESIGN).early
@@ -251,8 +259,8 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist
                 $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 
-.PHONY: project-checks cmul-corners survivors gated-share utilization reset-check scan-shift power
-project-checks: gated-share utilization reset-check scan-shift power
+.PHONY: project-checks cmul-corners survivors gated-share utilization spares reset-check scan-shift power
+project-checks: gated-share utilization spares reset-check scan-shift power
 
 # Simulation into a log: arguments log name, harness and the other sources and plusargs.
 # It passes only on the harness's own PASS line.
@@ -268,6 +276,9 @@ gated-share: $(CHECK_SYNTH) $(CHECK_NETLIST)
 	for netlist in $^; do \
 	    python3 scripts/gated_share.py $$netlist $(addprefix --liberty ,$(TYPICAL_LIBS)) --limit $(GATED_SHARE_LIMIT) || exit 1; \
 	done
+
+spares: $(CHECK_DEF)
+	$(call spares_check,$<)
 
 utilization: $(CHECK_DEF)
 	python3 scripts/utilization.py $< $(addprefix --lef ,$(CHECK_LEFS)) --max $(UTILIZATION_LIMIT)

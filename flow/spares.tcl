@@ -29,6 +29,64 @@ proc boxes_overlap {a b} {
     expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
 }
 
+# The lowest-cost place for a group near a point, as {lower upper x y0 y1 cost}
+proc find_place {pairs width taken target_x target_y} {
+    set best {}
+    set best_cost {}
+    foreach pair $pairs {
+        lassign $pair lower upper x0 x1
+        set site_width [[$lower getSite] getWidth]
+        set origin [[$lower getBBox] xMin]
+        set y0 [[$lower getBBox] yMin]
+        set y1 [[$upper getBBox] yMax]
+
+        # The place nearest the point, else the nearest beside whatever blocks it
+        set candidates [list [expr {int($target_x - $width / 2.0)}]]
+        foreach other $taken {
+            lassign $other bx0 by0 bx1 by1
+            if {$by1 <= $y0 || $by0 >= $y1 || $bx1 <= $x0 || $bx0 >= $x1} continue
+            lappend candidates $bx1 [expr {$bx0 - $width}]
+        }
+        foreach x $candidates {
+            set x [expr {max($x0, min($x, $x1 - $width))}]
+            set x [expr {$origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width}]
+            if {$x + $width > $x1} continue
+            set cost [expr {hypot($x + $width / 2.0 - $target_x, ($y0 + $y1) / 2.0 - $target_y)}]
+            if {$best_cost ne "" && $cost >= $best_cost} continue
+            set box [list $x $y0 [expr {$x + $width}] $y1]
+            set clear 1
+            foreach other $taken {
+                if {[boxes_overlap $box $other]} { set clear 0; break }
+            }
+            if {!$clear} continue
+            set best_cost $cost
+            set best [list $lower $upper $x $y0 $y1 $cost]
+        }
+    }
+    return $best
+}
+
+# The gap between the macros right below and right above a span, where it is under 150 um
+proc channel_between {macros x0 x1 y0 y1} {
+    set below {}
+    set above {}
+    foreach macro $macros {
+        lassign $macro mx0 my0 mx1 my1
+        if {$mx1 <= $x0 || $mx0 >= $x1} continue
+        if {$my1 <= $y0 && ($below eq "" || $my1 > $below)} { set below $my1 }
+        if {$my0 >= $y1 && ($above eq "" || $my0 < $above)} { set above $my0 }
+    }
+    if {$below eq "" || $above eq "" || $above - $below > 150000} { return {} }
+    list $below $above
+}
+
+proc compare_places {a b} {
+    set ay [lindex $a 3]
+    set by [lindex $b 3]
+    if {$ay != $by} { return [expr {$ay < $by ? -1 : 1}] }
+    expr {[lindex $a 2] < [lindex $b 2] ? -1 : [lindex $a 2] > [lindex $b 2] ? 1 : 0}
+}
+
 proc insert_spares {} {
     global spare_kinds spare_columns spare_rows
     set block [ord::get_db_block]
@@ -38,11 +96,13 @@ proc insert_spares {} {
     # A group keeps 25 um from a macro's pin edges, above and below it, so that it stands clear of the
     # SRAMs' pins in the channels. Beside a macro the halo is enough.
     set keep_out {}
+    set macros {}
     set pin_margin 25000
     set side_margin 5000
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         lappend keep_out [list [expr {[$box xMin] - $side_margin}] [expr {[$box yMin] - $pin_margin}] \
                                [expr {[$box xMax] + $side_margin}] [expr {[$box yMax] + $pin_margin}]]
     }
@@ -83,76 +143,103 @@ proc insert_spares {} {
     }
 
     # Grid over the core
-    # A grid point that falls on a macro or a keep-out moves to the nearest pair of rows that holds the
-    # whole group, which puts the groups of the bank column into the channels between the banks.
+    # Grid points in the open are placed first, each in the nearest pair of rows. A point that falls on a
+    # macro or a keep-out then moves to the nearest free place, and is dropped where a group already stands
+    # within half a pitch of that place, since that group serves the same cells. In a channel between two
+    # macros a group sits halfway between their pin edges, where it takes the least from the pin access and
+    # the interface logic on either side.
     set core [$block getCoreArea]
     set pitch_x [expr {double([$core dx]) / $spare_columns}]
     set pitch_y [expr {double([$core dy]) / $spare_rows}]
-    set placed_groups {}
-    set group 0
+    set open_points {}
+    set covered_points {}
     for {set grid_row 0} {$grid_row < $spare_rows} {incr grid_row} {
         for {set column 0} {$column < $spare_columns} {incr column} {
             set target_x [expr {[$core xMin] + ($column + 0.5) * $pitch_x}]
             set target_y [expr {[$core yMin] + ($grid_row + 0.5) * $pitch_y}]
-            set best {}
-            set best_cost {}
-            foreach pair $pairs {
-                lassign $pair lower upper x0 x1
-                set site_width [[$lower getSite] getWidth]
-                set origin [[$lower getBBox] xMin]
-                set x [expr {int($target_x - $width / 2.0)}]
-                set x [expr {max($x0, min($x, $x1 - $width))}]
-                set x [expr {$origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width}]
-                if {$x + $width > $x1} continue
-                set y0 [[$lower getBBox] yMin]
-                set y1 [[$upper getBBox] yMax]
-                set box [list $x $y0 [expr {$x + $width}] $y1]
-                set clear 1
-                foreach other [concat $keep_out $placed_groups] {
-                    if {[boxes_overlap $box $other]} { set clear 0; break }
-                }
-                if {!$clear} continue
-                set cost [expr {hypot($x + $width / 2.0 - $target_x, ($y0 + $y1) / 2.0 - $target_y)}]
-                if {$best_cost eq "" || $cost < $best_cost} {
-                    set best_cost $cost
-                    set best [list $lower $upper $x $y0 $y1]
-                }
+            set box [list [expr {$target_x - $width / 2.0}] [expr {$target_y - 4000}] \
+                          [expr {$target_x + $width / 2.0}] [expr {$target_y + 4000}]]
+            set blocked 0
+            foreach other $keep_out {
+                if {[boxes_overlap $box $other]} { set blocked 1; break }
             }
-            if {$best eq ""} { error "spares: no room for group $group near ($target_x, $target_y)" }
-            lassign $best lower upper x y0 y1
-
-            # Ties first, then the cells that they hold
-            set prefix [format "spare_g%02d" $group]
-            set nets [dict create]
-            foreach level {hi lo_0 lo_1} {
-                dict set nets $level [odb::dbNet_create $block ${prefix}_$level]
+            if {$blocked} {
+                lappend covered_points [list $target_x $target_y]
+            } else {
+                lappend open_points [list $target_x $target_y]
             }
-            set lefts [list $x $x]
-            foreach {kind master_name row pins} $spare_kinds {
-                set master [$db findMaster $master_name]
-                set site_row [lindex [list $lower $upper] $row]
-                set inst [odb::dbInst_create $block $master ${prefix}_$kind]
-                $inst setOrient [$site_row getOrient]
-                $inst setLocation [lindex $lefts $row] [[$site_row getBBox] yMin]
-                $inst setPlacementStatus FIRM
-                foreach {pin level} $pins {
-                    [$inst findITerm $pin] connect [dict get $nets $level]
-                }
-                switch $kind {
-                    tiehi   { [$inst findITerm L_HI] connect [dict get $nets hi] }
-                    tielo_0 { [$inst findITerm L_LO] connect [dict get $nets lo_0] }
-                    tielo_1 { [$inst findITerm L_LO] connect [dict get $nets lo_1] }
-                }
-                $inst setDoNotTouch 1
-                lset lefts $row [expr {[lindex $lefts $row] + [$master getWidth]}]
-            }
-            dict for {level net} $nets { $net setDoNotTouch 1 }
-            lappend placed_groups [list [expr {$x - 20000}] [expr {$y0 - 20000}] \
-                                        [expr {$x + $width + 20000}] [expr {$y1 + 20000}]]
-            puts [format "spares: group %2d at (%.2f, %.2f), %.0f um from its grid point" $group \
-                      [expr {$x / 1000.0}] [expr {$y0 / 1000.0}] [expr {$best_cost / 1000.0}]]
-            incr group
         }
+    }
+
+    set placed_groups {}
+    set group_centers {}
+    set places {}
+    foreach point [concat $open_points $covered_points] {
+        lassign $point target_x target_y
+        set taken [concat $keep_out $placed_groups]
+        set best [find_place $pairs $width $taken $target_x $target_y]
+        if {$best ne ""} {
+            lassign $best lower upper x y0 y1
+            set channel [channel_between $macros $x [expr {$x + $width}] $y0 $y1]
+            if {$channel ne ""} {
+                set best [find_place $pairs $width $taken $target_x [expr {([lindex $channel 0] + [lindex $channel 1]) / 2.0}]]
+            }
+        }
+        if {$best eq ""} { error "spares: no room for a group near ($target_x, $target_y)" }
+        lassign $best lower upper x y0 y1 cost
+        set center_x [expr {$x + $width / 2.0}]
+        set center_y [expr {($y0 + $y1) / 2.0}]
+        set near 0
+        foreach center $group_centers {
+            if {abs([lindex $center 0] - $center_x) < $pitch_x / 2 && abs([lindex $center 1] - $center_y) < $pitch_y / 2} {
+                set near 1
+            }
+        }
+        if {$near} {
+            puts [format "spares: grid point (%.2f, %.2f) dropped, a group stands near its place" \
+                      [expr {$target_x / 1000.0}] [expr {$target_y / 1000.0}]]
+            continue
+        }
+        lappend group_centers [list $center_x $center_y]
+        lappend placed_groups [list [expr {$x - 20000}] [expr {$y0 - 20000}] \
+                                    [expr {$x + $width + 20000}] [expr {$y1 + 20000}]]
+        lappend places [list $lower $upper $x $y0 $y1 $cost]
+    }
+
+    # Groups numbered from the south-west, row by row
+    set places [lsort -command compare_places $places]
+    set group 0
+    foreach place $places {
+        lassign $place lower upper x y0 y1 best_cost
+        # Ties first, then the cells that they hold
+        set prefix [format "spare_g%02d" $group]
+        set nets [dict create]
+        foreach level {hi lo_0 lo_1} {
+            dict set nets $level [odb::dbNet_create $block ${prefix}_$level]
+        }
+        set lefts [list $x $x]
+        foreach {kind master_name row pins} $spare_kinds {
+            set master [$db findMaster $master_name]
+            set site_row [lindex [list $lower $upper] $row]
+            set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+            $inst setOrient [$site_row getOrient]
+            $inst setLocation [lindex $lefts $row] [[$site_row getBBox] yMin]
+            $inst setPlacementStatus FIRM
+            foreach {pin level} $pins {
+                [$inst findITerm $pin] connect [dict get $nets $level]
+            }
+            switch $kind {
+                tiehi   { [$inst findITerm L_HI] connect [dict get $nets hi] }
+                tielo_0 { [$inst findITerm L_LO] connect [dict get $nets lo_0] }
+                tielo_1 { [$inst findITerm L_LO] connect [dict get $nets lo_1] }
+            }
+            $inst setDoNotTouch 1
+            lset lefts $row [expr {[lindex $lefts $row] + [$master getWidth]}]
+        }
+        dict for {level net} $nets { $net setDoNotTouch 1 }
+        puts [format "spares: group %2d at (%.2f, %.2f), %.0f um from its target" $group \
+                  [expr {$x / 1000.0}] [expr {$y0 / 1000.0}] [expr {$best_cost / 1000.0}]]
+        incr group
     }
     global_connect
     puts "spares: $group groups of [expr {[llength $spare_kinds] / 4}] cells"

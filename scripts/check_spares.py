@@ -160,7 +160,7 @@ def main():
     print(f"spares: worst distance from a cell of the design to the nearest spare of a kind {worst_all:.1f} um, "
           f"limit {args.reach:g} um")
     if worst_all > args.reach or not math.isfinite(worst_all):
-        failures.append(f"a cell lies {worst_all:.1f} um from the nearest spare of a kind, over {args.reach:g} um")
+        failures.insert(0, f"a cell lies {worst_all:.1f} um from the nearest spare of a kind, over {args.reach:g} um")
 
     for failure in failures[:20]:
         print(f"spares: FAIL {failure}")
