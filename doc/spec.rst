@@ -612,6 +612,72 @@ netlist gives inside this outline.
 Routing uses Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the chip
 grid.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a change of function after the
+base masks are made needs new metal masks only. They stand in groups of 13
+cells on a grid of 12 columns and 7 rows over the core (186.8 x 198.2 um), so
+that every cell of the design has a spare of each kind within 150 um. A group
+is two rows high and 27.8 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Why it is there
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - a new register bit, of the kind the chains use, with the core reset
+   * - ``clkgate``
+     - ``sg13g2_lgcp_1``
+     - an enable for new or changed registers
+   * - ``nand2``, ``nor2``, ``inv``
+     - ``_1``
+     - any logic; NOR2, NAND2 and the inverter are among the netlist's most
+       used cells
+   * - ``and2``, ``or2``
+     - ``_1``
+     - a set or clear term and a read-data term, the commonest register changes
+   * - ``xnor2``
+     - ``sg13g2_xnor2_1``
+     - compares and parity; the netlist's most used two-input cell after NAND2
+       and NOR2
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - a select or a hold path
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - a repeater for a new net that runs far, or a higher load
+   * - ``tiehi``, ``tielo_0``, ``tielo_1``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - the group's ties; Liberty's fanout limit of 8 needs three for the 22
+       inputs
+
+Every input is tied through the group's own tie cells (nets
+``spare_gNN_hi``, ``spare_gNN_lo_0`` and ``spare_gNN_lo_1``) and every
+output is left open, so a spare draws only leakage. The flop's clock is tied
+low and its reset held inactive. Cells are named ``spare_gNN_KIND``, with
+groups numbered row by row from the south-west (``spare_g07_nand2``).
+
+A grid point in the open gets its group in the nearest pair of rows. A point
+on a macro moves to the nearest free place, at least 25 um from a macro's pin
+edge, and is dropped where a group already stands within half a pitch of that
+place, since that group serves the same cells. In a channel between two banks
+a group sits halfway between the pin edges. Of the 84 grid points, 8 on the
+banks are dropped this way, which leaves 76 groups (988 cells, about 1.2% of
+the routed block's cells). The first layout with all 84 points placed, two
+groups to a channel, left 17 to 34 gcell edges over capacity at the first
+global route, beside bank 5 and in its channel.
+
+The spares are placed fixed and marked don't-touch before global placement.
+No repair resizes or removes them, scan leaves their flops out of the chains,
+and the clock tree does not reach them. ``make check`` measures the distance
+from each cell of the design to the nearest spare of each kind on the placed
+design, and ``make spares`` on the routed one, where it also holds each spare
+to its place after global placement.
+
 Clock tree
 ----------
 
