@@ -762,6 +762,8 @@ module grake_rls #(
   logic [3:0]             row_index;
   logic                   row_ready;
   logic                   t_done;
+  logic                   g_write;
+  logic                   t_write;
 
   always_comb begin
     if (g_out_tag.first) begin
@@ -791,8 +793,6 @@ module grake_rls #(
   // Each register group has its own gate below the lane gate. A row of g or g'
   // takes one value an update, so a free lane clock on them would cost most of
   // the engine's clock power.
-  logic               g_write;
-  logic               t_write;
   logic               scale_write;
   logic               row_load;
   logic               accumulator_clk;
