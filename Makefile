@@ -164,6 +164,18 @@ $(RESULTS)/equivalence/pass: $(STAMPS)/equivalence.sha256
 	$(RUN_STAGE) equivalence $(LOGS) $(EQUIVALENCE_COMMAND) $(RESULTS)/7_dplace.v
 	touch $@
 
+# Synthesized netlist against the RTL of an earlier release, for RTL edits that must leave the logic as it
+# was. It runs outside CI, whose clone may lack the tag.
+RTL_BASELINE ?= v1.2
+RTL_BASELINE_TREE := build/rtl_baseline/$(RTL_BASELINE)
+
+.PHONY: rtl-unchanged
+rtl-unchanged: $(RESULTS)/1_synth.v
+	rm -rf $(RTL_BASELINE_TREE)
+	mkdir -p $(RTL_BASELINE_TREE)
+	git archive $(RTL_BASELINE) rtl | tar -x -C $(RTL_BASELINE_TREE)
+	tools/rtl_equivalence.sh $(RTL_BASELINE_TREE) $(RESULTS)/1_synth.v
+
 picture: runs/placed.png
 runs/placed.png: $(RESULTS)/7_dplace.def flow/picture.tcl
 	mkdir -p runs
