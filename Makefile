@@ -233,6 +233,30 @@ long-rate: $(LONG_BENCH) $(LONG_CASE)/program.hex
 	        tail -3 long_rate.log; echo "long-rate: failed with exit status $$status, see $(LONG)/long_rate.log"; exit 1; \
 	    fi
 
+# Strict read of the RTL
+# Every file of rtl/files.f is read to IEEE 1800-2017 by slang, the SystemVerilog frontend of Yosys, with the
+# simulation-only checks included. The read stops once the design is compiled, because the later lowering to
+# cells refuses $$error in a clocked block. The kit's cells are black boxes from the Liberty, since the specify
+# blocks of their models do not pass this reader. STRICT_TREE reads another tree that holds rtl/.
+STRICT := build/strict
+STRICT_TREE ?= .
+STRICT_OPTIONS := --std 1800-2017 --no-synthesis-define --ast-compilation-only -D FUNCTIONAL
+STRICT_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+                 $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+STRICT_CELLS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: strict-read
+strict-read:
+	@mkdir -p $(STRICT)
+	@log=$(abspath $(STRICT))/read.log; \
+	(cd $(STRICT_TREE) && yosys -p "read_liberty -lib $(STRICT_CELLS); read_slang $(STRICT_OPTIONS) -f rtl/files.f $(STRICT_MODELS)") \
+	    > $$log 2>&1; status=$$?; \
+	grep -E -A2 ': (error|warning): ' $$log; \
+	if [ $$status -ne 0 ] || ! grep -q '^Build succeeded: 0 errors, 0 warnings$$' $$log; then \
+	    echo "strict-read: FAIL with exit status $$status, see $(STRICT)/read.log"; exit 1; \
+	fi; \
+	echo "strict-read: PASS, $$(grep -c -v -E '^\s*(#|//|$$)' $(STRICT_TREE)/rtl/files.f) files read with no error or warning"
+
 # Project checks
 # The checks read the placed design by default. For the routed one, give CHECK_NETLIST, CHECK_DEF and
 # CHECK_SPEF, e.g. make power CHECK_NETLIST=$(RESULTS)/final.v CHECK_DEF=$(RESULTS)/final.def
