@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Share of the flops that are clocked through a clock gate, from a gate-level netlist."""
+"""Share of the design's flops that are clocked through a clock gate, from a gate-level netlist."""
 
 import argparse
 import sys
 
-from netlist import Liberty, Netlist
+from netlist import Liberty, Netlist, is_spare
 
 
 def clock_source(netlist, liberty, net):
@@ -42,7 +42,26 @@ def main():
     if netlist.unknown_cells:
         print(f"gated_share: cells not in the Liberty, left out: {' '.join(sorted(netlist.unknown_cells))}")
 
-    flops = {name: (cell, pins) for name, (cell, pins) in netlist.instances.items() if cell in liberty.flops}
+    # Spare flops, counted apart
+    # A spare flop whose clock is not tied low fails the check. It is either a broken tie or a spare taken
+    # into use under its spare name, and in both cases the count below would be wrong.
+    spares = [name for name in netlist.instances if is_spare(name)]
+    spare_flops = []
+    clocked_spares = []
+    for name in spares:
+        cell, pins = netlist.instances[name]
+        if cell not in liberty.flops:
+            continue
+        spare_flops.append(name)
+        clock_pins = sorted(liberty.clock_pins[cell])
+        net = pins.get(clock_pins[0]) if clock_pins else None
+        driver = netlist.drivers.get(net)
+        tie = liberty.constant(netlist.instances[driver[0]][0]) if driver else None
+        if tie != "0":
+            clocked_spares.append((name, net or "open"))
+
+    flops = {name: (cell, pins) for name, (cell, pins) in netlist.instances.items()
+             if cell in liberty.flops and not is_spare(name)}
     if not flops:
         sys.exit(f"gated_share: no flops in {args.netlist}")
 
@@ -60,11 +79,20 @@ def main():
 
     share = 100.0 * gated / len(flops)
     print(f"gated_share: {args.netlist}")
-    print(f"gated_share: {gated} of {len(flops)} flops behind {len(gates_used)} clock gates, {share:.2f}%")
+    if spares:
+        print(f"gated_share: {len(spares):,} spare cells, {len(spare_flops)} spare flops not counted")
+    else:
+        print("gated_share: no spare cells")
+    print(f"gated_share: {gated} of {len(flops)} design flops behind {len(gates_used)} clock gates, {share:.2f}%")
     print(f"gated_share: {len(free)} free-running flops")
     for name, kind, source in sorted(free):
         print(f"free {name.lstrip(chr(92))} ({kind} {source.lstrip(chr(92))})")
 
+    for name, net in sorted(clocked_spares):
+        print(f"clocked spare {name.lstrip(chr(92))} (clock {net.lstrip(chr(92))})")
+    if clocked_spares:
+        print(f"gated_share: FAIL, spare flops with a clock that is not tied low: {len(clocked_spares)}")
+        sys.exit(1)
     if share < args.limit:
         print(f"gated_share: FAIL {share:.2f}% is under the limit of {args.limit:g}%")
         sys.exit(1)

@@ -5,11 +5,17 @@ import re
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", re.S)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
+SPARE = re.compile(r"spare_g(\d+)_([a-z0-9_]+)$")
 
 
 def net_name(text):
     text = text.strip()
     return text if not text.startswith("\\") else text.rstrip()
+
+
+def is_spare(name):
+    """A spare cell of the layout, named spare_gNN_KIND by the placement stage."""
+    return SPARE.match(name.lstrip("\\")) is not None
 
 
 class Liberty:
@@ -70,6 +76,14 @@ class Liberty:
 
     def inputs(self, cell):
         return [p for p, d in self.pins.get(cell, {}).items() if d == "input"]
+
+    def constant(self, cell):
+        # A tie cell: one output, function 0 or 1
+        outputs = self.outputs(cell)
+        if len(outputs) != 1 or self.inputs(cell):
+            return None
+        function = self.functions[cell].get(outputs[0], "")
+        return function if function in ("0", "1") else None
 
     def repeater_input(self, cell):
         # A buffer or an inverter: one input, one output, function A or !A

@@ -297,10 +297,12 @@ def main():
     power = {run: read_instances(os.path.join(args.power_dir, f"{run}.instances.tsv")) for run in runs}
 
     gated_text = open(args.gated_share).read()
-    gated = re.search(r"gated_share: (\d+) of (\d+) flops behind (\d+) clock gates, ([\d.]+)%", gated_text)
+    gated = re.search(r"gated_share: (\d+) of (\d+) design flops behind (\d+) clock gates, ([\d.]+)%", gated_text)
     verdict = re.search(r"gated_share: (PASS|FAIL) .*limit ([\d.]+)%", gated_text)
-    if not gated or not verdict:
-        sys.exit(f"power_split: no share of gated flops in {args.gated_share}")
+    spare_flops = re.search(r"gated_share: ([\d,]+) spare cells, (\d+) spare flops not counted|gated_share: no spare cells",
+                            gated_text)
+    if not gated or not verdict or not spare_flops:
+        sys.exit(f"power_split: no share of gated flops or no count of spare flops in {args.gated_share}")
 
     liberty = Liberty(args.liberty)
     netlist = Netlist(args.netlist, liberty)
@@ -387,10 +389,11 @@ def main():
                    [["seven SRAMs"] + [f"{srams[run]:.3f}" for run in runs]])
 
     share, flops, gates, percent = gated.group(1), gated.group(2), gated.group(3), gated.group(4)
+    spares_apart = f" The {spare_flops.group(2)} spare flops are counted apart." if spare_flops.group(2) else ""
     lines += [
-        f"The gated-share check on the same netlist finds {int(share):,} of {int(flops):,} flops behind "
-        f"{gates} clock gates ({percent}%, {verdict.group(1)} against {verdict.group(2)}%). Of the gates, "
-        f"{placement['first']} are clocked from the free-running tree of ``clk`` and {placement['second']} sit "
+        f"The gated-share check on the same netlist finds {int(share):,} of the design's {int(flops):,} flops "
+        f"behind {gates} clock gates ({percent}%, {verdict.group(1)} against {verdict.group(2)}%).{spares_apart} "
+        f"Of the gates, {placement['first']} are clocked from the free-running tree of ``clk`` and {placement['second']} sit "
         f"behind another gate. The first-level gates stand {placement['levels'][0]} to {placement['levels'][1]} "
         f"buffers below the ``clk`` pin and {placement['distance'][0]:.0f} to {placement['distance'][1]:.0f} um "
         f"from the centroid of the core's registers ({placement['centroid'][0]:.0f}, "
