@@ -275,6 +275,7 @@ CHECKS := build/checks
 CHECK_SYNTH ?= $(RESULTS)/1_synth.v
 CHECK_NETLIST ?= $(RESULTS)/7_dplace.v
 CHECK_DEF ?= $(RESULTS)/7_dplace.def
+CHECK_FLOORPLAN ?= $(RESULTS)/2_floorplan.def
 CHECK_SPEF ?=
 CHECK_CHAINS ?= $(RESULTS)/scan_chains.tcl
 CHECK_THREADS ?= 2
@@ -316,8 +317,11 @@ gated-share: $(CHECK_SYNTH) $(CHECK_NETLIST)
 spares: $(CHECK_DEF)
 	$(call spares_check,$<)
 
-utilization: $(CHECK_DEF)
-	python3 scripts/utilization.py $< $(addprefix --lef ,$(CHECK_LEFS)) --max $(UTILIZATION_LIMIT)
+# The spare cells are placed with the first global placement, so the floorplan's figure with them takes
+# them from CHECK_DEF.
+utilization: $(CHECK_DEF) $(CHECK_FLOORPLAN)
+	python3 scripts/utilization.py $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --max $(UTILIZATION_LIMIT)
+	python3 scripts/utilization.py $(CHECK_FLOORPLAN) $(addprefix --lef ,$(CHECK_LEFS)) --spares-from $(CHECK_DEF)
 
 reset-check: $(CHECK_SYNTH) $(CHECK_NETLIST)
 	$(call simulate,reset_rtl,reset_check,$(RTL_SOURCES) $(CHECK_MODELS))

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Utilization of a placed or routed DEF: standard cells and macros over the core."""
+"""Utilization of a placed or routed DEF: standard cells and macros over the core, with and without the spares."""
 
 import argparse
 import re
 import sys
+
+from netlist import is_spare
 
 
 def read_lef(paths):
@@ -39,7 +41,7 @@ def read_lef(paths):
 def read_def(path, sites):
     scale = None
     rows = []
-    masters = []
+    components = []
     in_components = False
     for line in open(path):
         if scale is None and line.startswith("UNITS DISTANCE MICRONS"):
@@ -57,22 +59,32 @@ def read_def(path, sites):
         elif in_components:
             match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
             if match:
-                masters.append(match.group(2))
-    return rows, masters
+                components.append((match.group(1), match.group(2)))
+    return rows, components
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--max", type=float, help="highest passing utilization in percent")
+    parser.add_argument("--spares-from", metavar="DEF", help="take the spare cells from this DEF when the first has none")
+    parser.add_argument("--max", type=float, help="highest passing utilization with the spares, in percent")
     args = parser.parse_args()
 
     sizes, classes, sites = read_lef(args.lef)
-    rows, masters = read_def(args.def_file, sites)
-    if not rows or not masters:
+    rows, components = read_def(args.def_file, sites)
+    if not rows or not components:
         sys.exit(f"utilization: no rows or no components in {args.def_file}")
-    unknown = sorted({m for m in masters if m not in sizes})
+    spares = [master for name, master in components if is_spare(name)]
+    spare_source = args.def_file
+    if not spares and args.spares_from:
+        _rows, placed = read_def(args.spares_from, sites)
+        spares = [master for name, master in placed if is_spare(name)]
+        spare_source = args.spares_from
+        if not spares:
+            sys.exit(f"utilization: no spare cells in {args.spares_from}")
+    masters = [master for name, master in components if not is_spare(name)]
+    unknown = sorted({m for m in masters + spares if m not in sizes})
     if unknown:
         sys.exit(f"utilization: masters not in the LEFs: {' '.join(unknown[:5])}")
 
@@ -89,17 +101,24 @@ def main():
         group = "macros" if kind.startswith("BLOCK") else "fillers" if kind == "CORE SPACER" else "cells"
         counts[group] += 1
         areas[group] += width * height
+    spare_area = sum(sizes[master][0] * sizes[master][1] for master in spares)
 
-    utilization = 100.0 * (areas["cells"] + areas["macros"]) / core
+    without = 100.0 * (areas["cells"] + areas["macros"]) / core
+    utilization = 100.0 * (areas["cells"] + areas["macros"] + spare_area) / core
     print(f"utilization: {args.def_file}")
     print(f"utilization: core {x1 - x0:.2f} x {y1 - y0:.2f} um, {core:.0f} um2")
-    print(f"utilization: standard cells {counts['cells']}, {areas['cells']:.0f} um2")
+    print(f"utilization: standard cells {counts['cells']}, {areas['cells']:.0f} um2, spare cells apart")
     print(f"utilization: macros {counts['macros']}, {areas['macros']:.0f} um2")
+    if spares:
+        print(f"utilization: spare cells {len(spares)}, {spare_area:.0f} um2, from {spare_source}")
+    else:
+        print(f"utilization: no spare cells in {args.def_file}")
     if counts["fillers"]:
         print(f"utilization: fillers {counts['fillers']}, {areas['fillers']:.0f} um2, not counted")
-    print(f"utilization: {utilization:.2f}%")
+    print(f"utilization: {utilization:.2f}% with the spare cells")
+    print(f"utilization: {without:.2f}% without the spare cells")
     if args.max is not None and utilization > args.max:
-        print(f"utilization: FAIL {utilization:.2f}% is over {args.max:g}%")
+        print(f"utilization: FAIL {utilization:.2f}% with the spare cells is over {args.max:g}%")
         sys.exit(1)
 
 
