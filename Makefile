@@ -431,7 +431,9 @@ formal-mutants: $(foreach mutant,$(FORMAL_MUTANTS),$(FORMAL)/mutants/$(mutant)/r
 
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	@mkdir -p $(CHECKS)
-	python3 scripts/scan_lengths.py $(CHECK_CHAINS) > $(CHECKS)/scan_lengths.txt
+	rm -f $(CHECKS)/scan_lengths.txt
+	python3 scripts/scan_lengths.py $(CHECK_CHAINS) --netlist $(CHECK_NETLIST) \
+	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --plusargs $(CHECKS)/scan_lengths.txt
 	$(call simulate,scan_shift,scan_shift,$(CHECK_NETLIST) $(CHECK_MODELS) $$(cat $(CHECKS)/scan_lengths.txt))
 
 # Power: the RTL run finds where the window starts, the netlist run records the activity from there.

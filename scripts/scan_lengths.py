@@ -1,27 +1,91 @@
 #!/usr/bin/env python3
-"""Scan chain lengths from the stitch stage's chain script, as plusargs of the shift simulation."""
+"""Scan chain lengths from the stitch stage's chain script, as plusargs of the shift simulation, and the spare
+flops held outside the chains."""
 
 import argparse
 import re
 import sys
 
+from netlist import Liberty, Netlist, is_spare
+
 CHAINS = 8
+
+
+def read_chains(path):
+    chains = {}
+    for line in open(path):
+        match = re.match(r"stitch_chain\s+(\d+)\s+(\d+)\s+\{(.*)\}\s*$", line)
+        if match:
+            names = re.findall(r"\{([^{}]+)\}", match.group(3))
+            chains[int(match.group(1))] = [re.sub(r"\\(.)", r"\1", name) for name in names]
+    return chains
+
+
+def spare_faults(netlist, liberty):
+    """Spare flops of the netlist, and every way in which one of them is wired into a chain."""
+    loads = {}
+    for name, (cell, pins) in netlist.instances.items():
+        for pin in liberty.inputs(cell):
+            if pins.get(pin):
+                loads.setdefault(pins[pin], []).append(name.lstrip("\\"))
+    spares, faults = [], []
+    for name, (cell, pins) in netlist.instances.items():
+        if not is_spare(name) or cell not in liberty.flops:
+            continue
+        name = name.lstrip("\\")
+        spares.append(name)
+        scan_input = pins.get("SCD")
+        driver = netlist.drivers.get(scan_input)
+        if driver is None or liberty.constant(netlist.instances[driver[0]][0]) is None:
+            faults.append(f"{name} SCD is driven by {driver[0].lstrip(chr(92)) if driver else 'nothing'}, not a tie")
+        for pin in liberty.outputs(cell):
+            for load in loads.get(pins.get(pin), []):
+                faults.append(f"{name} {pin} drives {load}")
+    return spares, faults
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("chains", help="scan_chains.tcl of the stitch stage")
+    parser.add_argument("--netlist", required=True, help="stitched gate-level netlist")
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--plusargs", required=True, help="file for the shift simulation's plusargs")
     args = parser.parse_args()
 
-    lengths = {}
-    for line in open(args.chains):
-        match = re.match(r"stitch_chain\s+(\d+)\s+(\d+)\s+\{(.*)\}\s*$", line)
-        if match:
-            lengths[int(match.group(1))] = len(re.findall(r"\{[^{}]+\}", match.group(3)))
+    chains = read_chains(args.chains)
+    if sorted(chains) != list(range(CHAINS)) or min(len(names) for names in chains.values()) < 1:
+        sys.exit(f"scan_lengths: {args.chains} holds chains {sorted(chains)}, not 0 to {CHAINS - 1}")
 
-    if sorted(lengths) != list(range(CHAINS)) or min(lengths.values()) < 1:
-        sys.exit(f"scan_lengths: {args.chains} holds chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
-    print(" ".join(f"+length{index}={lengths[index]}" for index in range(CHAINS)))
+    liberty = Liberty(args.liberty)
+    netlist = Netlist(args.netlist, liberty)
+    flops = {name.lstrip("\\") for name, (cell, _pins) in netlist.instances.items() if cell in liberty.flops}
+    if not flops:
+        sys.exit(f"scan_lengths: no flops in {args.netlist}")
+
+    # Every chained name must be a flop of the netlist, and none a spare
+    faults = []
+    for index in range(CHAINS):
+        print(f"scan_lengths: chain {index}, {len(chains[index])} flops")
+        for position, name in enumerate(chains[index]):
+            if is_spare(name):
+                faults.append(f"spare {name} is flop {position} of chain {index} in {args.chains}")
+            elif name not in flops:
+                faults.append(f"{name} of chain {index} is not a flop of {args.netlist}")
+
+    # The netlist's own wiring, which the chain file may not show
+    spares, wiring = spare_faults(netlist, liberty)
+    faults += wiring
+    for fault in faults[:20]:
+        print(f"scan_lengths: {fault}")
+    if faults:
+        print(f"scan_lengths: FAIL, faults: {len(faults)}")
+        sys.exit(1)
+    print(f"scan_lengths: {len(spares)} spare flops outside the chains (none in the chain file; SCD tied and Q "
+          "open in the netlist)")
+
+    with open(args.plusargs, "w") as out:
+        out.write(" ".join(f"+length{index}={len(chains[index])}" for index in range(CHAINS))
+                  + f" +spare_flops={len(spares)}\n")
 
 
 if __name__ == "__main__":

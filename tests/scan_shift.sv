@@ -43,11 +43,15 @@ module scan_shift;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
-  // Chain lengths from the stitch stage, one plusarg a chain
+  // Chain lengths from the stitch stage, one plusarg a chain, and the count of spare flops that
+  // scan_lengths.py found outside the chains
   int length [CHAINS];
   int longest = 0;
+  int spare_flops;
 
   initial begin
+    if (!$value$plusargs("spare_flops=%d", spare_flops))
+      $fatal(1, "scan_shift: no +spare_flops=N");
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1)
         $fatal(1, "scan_shift: no +length%0d=N for chain %0d", chain, chain);
@@ -106,6 +110,8 @@ module scan_shift;
                length[chain], matched[chain], PATTERN_BITS, length[chain]);
       if (matched[chain] != PATTERN_BITS) failed++;
     end
+    $display("scan_shift: %0d spare flops outside the chains, checked in the chain file and the netlist",
+             spare_flops);
     if (failed != 0)
       $fatal(1, "scan_shift: FAIL, %0d of %0d chains", failed, CHAINS);
     $display("scan_shift: PASS, %0d chains", CHAINS);
