@@ -26,10 +26,11 @@ puts "power: $::env(POWER_DEF), wires from $wires"
 
 # Power of each run
 # Every pin gets its activity from the run's SAIF, so nothing is left over from the run before.
-# The SRAMs are left out by taking the Macro group off the total.
+# The SRAMs are left out by taking the Macro group off the total. The spare cells stay in the standard-cell
+# power and the ratios, and their own sum is given beside it.
 set failures 0
 set summary [open $::env(POWER_DIR)/summary.tsv w]
-puts $summary "run\tcells_mw\ttotal_mw\tsrams_mw\tannotated_pct"
+puts $summary "run\tcells_mw\ttotal_mw\tsrams_mw\tannotated_pct\tspares_mw\tspares_internal_mw\tspares_switching_mw\tspares_leakage_mw"
 foreach run $runs {
     read_saif -scope $::env(POWER_SCOPE) $::env(POWER_DIR)/$run.pins.saif
 
@@ -46,22 +47,45 @@ foreach run $runs {
     set macro [lindex $groups 19]
     set cells [expr {$total - $macro}]
     set power($run) $cells
-    puts [format "power: %s standard cells %.3f mW (total %.3f mW, SRAMs %.3f mW), %.1f%% of pins annotated" \
-              $run [expr {$cells * 1e3}] [expr {$total * 1e3}] [expr {$macro * 1e3}] $share]
-    puts $summary [format "%s\t%.6f\t%.6f\t%.6f\t%.2f" $run [expr {$cells * 1e3}] [expr {$total * 1e3}] \
-                       [expr {$macro * 1e3}] $share]
 
     # Instance power, for the split by unit and kind
+    set spare_count 0
+    set spare_power {0.0 0.0 0.0 0.0}
     set instances [open $::env(POWER_DIR)/$run.instances.tsv w]
     foreach inst [get_cells *] {
-        lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage inst_total
+        set figures [sta::instance_power $inst [sta::cmd_scene]]
+        lassign $figures internal switching leakage inst_total
+        set name [get_full_name $inst]
+        if {[regexp {^spare_g\d+_[a-z0-9_]+$} $name]} {
+            incr spare_count
+            foreach index {0 1 2 3} {
+                lset spare_power $index [expr {[lindex $spare_power $index] + [lindex $figures $index]}]
+            }
+        }
         if {$inst_total == 0.0} continue
-        puts $instances [format "%s\t%s\t%.6e\t%.6e\t%.6e\t%.6e" [get_full_name $inst] [get_property $inst ref_name] \
+        puts $instances [format "%s\t%s\t%.6e\t%.6e\t%.6e\t%.6e" $name [get_property $inst ref_name] \
                              [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] \
                              [expr {$inst_total * 1e3}]]
     }
     close $instances
+    lassign $spare_power spare_internal spare_switching spare_leakage spares
+    set spares_of($run) $spares
 
+    puts [format "power: %s standard cells %.3f mW with the spare cells (total %.3f mW, SRAMs %.3f mW), %.1f%% of pins annotated" \
+              $run [expr {$cells * 1e3}] [expr {$total * 1e3}] [expr {$macro * 1e3}] $share]
+    puts [format "power: %s spare cells %.3f uW of it, %d cells (internal %.3f uW, switching %.3f uW, leakage %.3f uW)" \
+              $run [expr {$spares * 1e6}] $spare_count [expr {$spare_internal * 1e6}] [expr {$spare_switching * 1e6}] \
+              [expr {$spare_leakage * 1e6}]]
+    puts $summary [format "%s\t%.6f\t%.6f\t%.6f\t%.2f\t%.6f\t%.6f\t%.6f\t%.6f" $run [expr {$cells * 1e3}] \
+                       [expr {$total * 1e3}] [expr {$macro * 1e3}] $share [expr {$spares * 1e3}] \
+                       [expr {$spare_internal * 1e3}] [expr {$spare_switching * 1e3}] [expr {$spare_leakage * 1e3}]]
+
+    # A spare with tied inputs draws leakage alone. Internal or switching power above 1 pW means that one
+    # toggles, through a broken tie or pins without activity.
+    if {$spare_internal + $spare_switching > 1e-12} {
+        puts "power: FAIL $run: spare cells draw internal or switching power"
+        incr failures
+    }
     if {$share < $::env(POWER_MIN_ANNOTATED)} {
         puts "power: FAIL $run: only $share% of pins have activity"
         incr failures
@@ -70,11 +94,13 @@ foreach run $runs {
 
 close $summary
 
-# Ratios to full load
+# Ratios to full load, spare cells included
 foreach {run limit} $::env(POWER_LIMITS) {
     set ratio [expr {100.0 * $power($run) / $power($full_run)}]
+    set without [expr {100.0 * ($power($run) - $spares_of($run)) / ($power($full_run) - $spares_of($full_run))}]
     set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
-    puts [format "power: %s %s/%s %.1f%%, limit %g%%" $verdict $run $full_run $ratio $limit]
+    puts [format "power: %s %s/%s %.1f%% with the spare cells (%.1f%% without), limit %g%%" \
+              $verdict $run $full_run $ratio $without $limit]
     if {$verdict eq "FAIL"} { incr failures }
 }
 

@@ -6,7 +6,7 @@ import collections
 import re
 import sys
 
-from netlist import Liberty, Netlist
+from netlist import Liberty, Netlist, is_spare
 
 REPAIR = re.compile(r"(rebuffer|hold|fanout|load_slew|remap|input|output|split|wire)\d")
 SCAN_BUFFER = re.compile(r"scan_enable_buffer_")
@@ -141,6 +141,8 @@ def main():
     def groups_of(name):
         cell = instances[name][0]
         what = kinds[name]
+        if is_spare(name):
+            return ["spare cells"]
         if what == "macro":
             return ["SRAM macros (left out of the check)"]
         if what == "clock":
@@ -172,7 +174,10 @@ def main():
 
     table = collections.defaultdict(lambda: collections.defaultdict(float))
     detail = collections.defaultdict(lambda: collections.defaultdict(float))
+    spares = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
+    spare_count = sum(1 for name in instances if is_spare(name))
     for run in args.runs:
+        spares_read = 0
         for line in open(f"{args.dir}/{run}.instances.tsv"):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 6:
@@ -180,19 +185,31 @@ def main():
             name, total = fields[0], float(fields[5])
             if name not in instances:
                 sys.exit(f"power_groups: {run}: {name} is not in {args.netlist}")
+            if is_spare(name):
+                spares_read += 1
+                for index in range(3):
+                    spares[run][index] += float(fields[2 + index])
             groups = groups_of(name)
             for group in groups:
                 table[group][run] += total / len(groups)
-            if args.detail:
+            if args.detail and is_spare(name):
+                detail["spare cells"][run] += total
+            elif args.detail:
                 key = register_group(name) if kinds[name] == "flop" else f"{kinds[name]} {'/'.join(sorted(fed(name))) if kinds[name] in ('logic', 'repair') else (clock_root(name) or 'root') if kinds[name] == 'clock' else name}"
                 detail[key][run] += total
+
+        if spares_read != spare_count:
+            sys.exit(f"power_groups: {run}: {spares_read} spare cells have power, of {spare_count} in {args.netlist}")
 
     order = sorted(table, key=lambda group: (group.startswith("SRAM"), -table[group][args.runs[1 % len(args.runs)]]))
     print("group\t" + "\t".join(args.runs))
     for group in order:
         print(group + "\t" + "\t".join(f"{1e3 * table[group][run]:.3f}" for run in args.runs))
     cells = {run: sum(table[g][run] for g in table if not g.startswith("SRAM")) for run in args.runs}
-    print("standard cells\t" + "\t".join(f"{1e3 * cells[run]:.3f}" for run in args.runs))
+    print("standard cells, spare cells included\t" + "\t".join(f"{1e3 * cells[run]:.3f}" for run in args.runs))
+    if spare_count:
+        for index, part in enumerate(["internal", "switching", "leakage"]):
+            print(f"spare cells, {part} (uW)\t" + "\t".join(f"{1e6 * spares[run][index]:.3f}" for run in args.runs))
     if args.detail:
         with open(args.detail, "w") as out:
             for key in sorted(detail, key=lambda k: -detail[k][args.runs[0]]):

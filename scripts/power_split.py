@@ -9,7 +9,7 @@ import subprocess
 import sys
 from datetime import datetime, timezone
 
-from netlist import Liberty, Netlist
+from netlist import Liberty, Netlist, is_spare
 
 CLOCK_PORTS = ["clk", "clk_cfg"]
 
@@ -34,9 +34,10 @@ UNITS = {
     "u_cfg_reset": "reset synchronizers",
 }
 SHARED = "shared (no unit takes half the fan-out)"
+SPARES = "spare cells"
 
 KINDS = ["free-running clock tree", "gated clock branches", "clock gates", "registers", "combinational",
-         "repair buffers", "scan enable tree"]
+         "repair buffers", "scan enable tree", SPARES]
 REPAIR = re.compile(r"^(rebuffer|hold|fanout|load_slew|input|output|split|wire|max_length)\d")
 
 
@@ -45,7 +46,9 @@ def plain(name):
 
 
 def group_of(name):
-    """Lane or unit of an instance named from the RTL, else None."""
+    """Lane or unit of an instance named from the RTL, or the spare cells, else None."""
+    if is_spare(name):
+        return SPARES
     for lane, pattern in LANES:
         if re.match(pattern, name):
             return lane
@@ -166,6 +169,8 @@ class Design:
 
 
 def kind_of(design, network, name, cell):
+    if is_spare(name):
+        return SPARES
     if name in network:
         role, gated = network[name]
         if role == "gate":
@@ -190,6 +195,9 @@ def read_instances(path):
     if not power:
         sys.exit(f"power_split: {path} is empty")
     return power
+
+
+SPARE_COLUMNS = ["spares_internal_mw", "spares_switching_mw", "spares_leakage_mw", "spares_mw"]
 
 
 def read_summary(path):
@@ -220,7 +228,7 @@ def gate_placement(design, network, def_path):
     if not units or not places:
         sys.exit(f"power_split: no placed components in {def_path}")
     sinks = [places[n] for n, (cell, _p) in design.cells.items()
-             if design.is_register(cell) and n in places and not n.startswith("u_cfg")]
+             if design.is_register(cell) and n in places and not n.startswith("u_cfg") and not is_spare(n)]
     cx = sum(x for x, _ in sinks) / len(sinks) / units
     cy = sum(y for _, y in sinks) / len(sinks) / units
 
@@ -303,6 +311,9 @@ def main():
                             gated_text)
     if not gated or not verdict or not spare_flops:
         sys.exit(f"power_split: no share of gated flops or no count of spare flops in {args.gated_share}")
+    missing = [column for column in SPARE_COLUMNS if column not in summary[runs[0]]]
+    if missing:
+        sys.exit(f"power_split: no {', '.join(missing)} in the summary")
 
     liberty = Liberty(args.liberty)
     netlist = Netlist(args.netlist, liberty)
@@ -359,13 +370,13 @@ def main():
     for run in runs:
         ratio = 100.0 * cells[run] / cells[full]
         limit = limits.get(run)
-        rows.append([f"``{run}``", f"{cells[run]:.3f}", f"{summary[run]['srams_mw']:.3f}",
-                     f"{summary[run]['annotated_pct']:.1f}%", "" if run == full else f"{ratio:.1f}%",
-                     "" if limit is None else f"{limit:g}%",
+        rows.append([f"``{run}``", f"{cells[run]:.3f}", f"{summary[run]['spares_mw']:.4f}",
+                     f"{summary[run]['srams_mw']:.3f}", f"{summary[run]['annotated_pct']:.1f}%",
+                     "" if run == full else f"{ratio:.1f}%", "" if limit is None else f"{limit:g}%",
                      "" if limit is None else ("met" if ratio <= limit else "**missed**")])
-    lines += table("Standard-cell power of each run (mW, typical)",
-                   ["Run", "Standard cells", "SRAMs, apart", "Pins annotated", "Ratio to full load", "Limit",
-                    "Verdict"], rows)
+    lines += table("Standard-cell power of each run (mW, typical), spare cells included",
+                   ["Run", "Standard cells", "Of which spare cells", "SRAMs, apart", "Pins annotated",
+                    "Ratio to full load", "Limit", "Verdict"], rows)
 
     def split_rows(sums, order):
         result = []
@@ -387,6 +398,9 @@ def main():
     lines += table("Multiplier lanes, registers and logic (mW)", ["Lane"] + header[1:], lane_rows)
     lines += table("SRAMs (mW), not in the ratios", ["Macros"] + header[1:],
                    [["seven SRAMs"] + [f"{srams[run]:.3f}" for run in runs]])
+    spare_rows = [[label] + [f"{1e3 * summary[run][column]:.3f}" for run in runs]
+                  for label, column in zip(["internal", "switching", "leakage", "total"], SPARE_COLUMNS)]
+    lines += table("Spare cells (uW), in the standard-cell power and the ratios", ["Power"] + header[1:], spare_rows)
 
     share, flops, gates, percent = gated.group(1), gated.group(2), gated.group(3), gated.group(4)
     spares_apart = f" The {spare_flops.group(2)} spare flops are counted apart." if spare_flops.group(2) else ""
@@ -415,10 +429,13 @@ def main():
         out.write("\n".join(lines))
     print(f"power_split: {args.out}, {len(design.cells)} instances, "
           + ", ".join(f"{run} {sum(by_kind[run].values()):.3f} mW in the split against {cells[run]:.3f}"
-                      for run in runs))
+                      for run in runs) + ", spare cells included in both")
     for run in runs:
         if abs(sum(by_kind[run].values()) - cells[run]) > 0.001 * cells[run]:
             sys.exit(f"power_split: the split of {run} does not add up to the check's standard-cell power")
+        if abs(by_kind[run].get(SPARES, 0.0) - summary[run]["spares_mw"]) > 1e-6:
+            sys.exit(f"power_split: the spare cells of {run} draw {by_kind[run].get(SPARES, 0.0):.6f} mW in the split "
+                     f"against {summary[run]['spares_mw']:.6f} mW in the check")
 
 
 if __name__ == "__main__":
