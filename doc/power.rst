@@ -103,6 +103,12 @@ synchronizers, the beat-valid stage and ready flag, the slot timer's low four
 bits, the register port's handshake, and the flops that drive gate enables or
 hold a pending start.
 
+In a layout with spare cells, the spare flops (``spare_gNN_flop``) are counted
+apart and left out of the share, which is of the design's flops alone. A spare
+flop's clock must be tied low, and the check fails on a spare flop with any
+other clock, because it is then either a broken tie or a spare taken into use
+under its spare name.
+
 The gates stand in two levels. The 36 unit and lane gates on ``clk`` (and 2
 on ``clk_cfg``) are clocked from the free-running trees, and the clock-tree
 stage places them on a 12 um grid around the centroid of the clock sinks
@@ -155,6 +161,13 @@ pin of the net, since the timer annotates only pins. The timer then reads the
 routed DEF, the SPEF and the typical libraries, and reports the power of each
 run and of every instance. ``scripts/power_split.py`` sums the instances into
 the tables above and fails if they do not add up to the design total.
+
+The spare cells are a group of their own in every table. Their power stays
+in the standard-cell power, and so in the ratios, and the check gives the
+ratios without them beside the verdict. With every input tied they draw
+leakage alone (about 0.2 uW for all of them), so the check fails if they draw
+any internal or switching power, which would mean a broken tie or pins
+without activity.
 
 To repeat the run on a new layout, build it through ``make views`` and run::
 
