@@ -141,6 +141,11 @@ so the stream compare holds on the gate-level netlist. A run cut by the time
 limit failed with exit status 124, and a file list that names ``rtl/`` failed
 before any run.
 
+The RTL patch ``rtl.patch``, applied by ``make eco-rtl``, passed all three
+runs, and so did a synthesized netlist of the patched copy with
+``make eco-test-netlist``. The routed netlist of the ECO itself has not been
+run yet.
+
 Not covered: a saturated symbol that is dropped and never sent, ``INIT_BUSY``
 read as 1 together with the bit, and the rule that a saturated symbol found
 in the cycle of the clearing write keeps the bit set ("When registers take
