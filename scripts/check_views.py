@@ -649,12 +649,21 @@ def check_readings(paths):
         read = [line[len("read: "):] for line in lines if line.startswith("read: ")]
         warnings = [line for line in lines if re.search(r"\[(ERROR|WARNING) STA-|not found|^exit status", line)]
         unannotated = [int(n) for n in re.findall(r"^Found (\d+) (?:partially )?unannotated drivers", "\n".join(lines), re.M)]
+        listed = [line.strip() for line in lines if re.match(r"^ \S+/\S+$", line)]
+
+        # The spare cells' outputs are left open, so they drive no net and carry no parasitics
+        spare_outputs = [pin for pin in listed if re.match(r"spare_g\d+_\w+/\w+$", pin)]
+        others = [pin for pin in listed if pin not in spare_outputs]
         name = os.path.basename(path)
         for line in read:
             note(f"read/{name}", line)
         if "netlist" in name:
-            report(len(unannotated) == 2 and not any(unannotated) and not warnings and read, f"read/{name}",
-                   f"unannotated drivers {unannotated}, {len(warnings)} warnings of the timer"
+            complete = len(unannotated) == 2 and len(listed) == sum(unannotated)
+            report(complete and not others and not warnings and read, f"read/{name}",
+                   f"unannotated drivers {unannotated}, of them {len(spare_outputs)} open spare outputs"
+                   + (f" and {len(others)} others, first {others[0]}" if others else "")
+                   + ("" if complete else ", the listed drivers don't add up to the counts")
+                   + f", {len(warnings)} warnings of the timer"
                    + (f", first: {warnings[0]}" if warnings else ""))
         else:
             report(len(read) == 4 and not warnings, f"read/{name}", f"{len(read)} views read, {len(warnings)} warnings")

@@ -33,4 +33,4 @@ read_verilog $views/grake.v
 link_design grake
 read_spef $views/grake.spef
 puts "read: netlist grake, [llength [get_cells *]] instances, [llength [get_nets *]] nets, [llength [get_ports *]] ports"
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
