@@ -159,6 +159,34 @@ the cell and macro area after the last stage.
      - 0
      - 1,934,882
      - 52.93%
+   * - 16. RTL of release 1.2 with 84 groups of spare cells, one row high, on a 12 x 7 grid (``spares.rst``)
+     - GDS
+     - not judged
+     - not judged
+     - not judged
+     - 51 on 34 edges at the end of the first route, beside bank 5
+     - 1 after detailed routing, 0 after the ECO stage
+     - not kept
+     - not kept
+   * - 17. As 16 with 76 groups two rows high, points on the banks dropped beside the channel groups (``spares.rst``)
+     - GDS, whole sign-off run, recorded; every project check passes
+     - +0.406
+     - 0
+     - +0.087
+     - 0 at the end of the first route and after repair
+     - 0
+     - 1,952,373
+     - 53.42% with the spares, 52.93% without
+
+Runs 16 and 17 add spare cells to the base layers (``spares.rst``). Run 16
+put a group at every point of the grid and left 34 gcell edges over the
+adjusted capacity at the end of the first global route, beside bank 5. Run
+17 drops the grid points on the banks that fall beside a channel's group and
+centres the channel groups between the pin edges: 76 groups of 13 cells,
+with no edge over capacity and clean detailed routing. Its whole sign-off
+run gives SIGNOFF PASS with 29 checks, its figures are recorded in
+``signoff.csv`` in place of run 15's, and every project check passes on it,
+five codes at 69.6% and idle at 12.5%.
 
 Run 13 is the layout of the fifth power pass (``power_fifth_pass.rst``),
 built from an empty build folder. Its whole sign-off run gave SIGNOFF PASS

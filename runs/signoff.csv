@@ -2,17 +2,17 @@ name,figure,value
 grake,bench_symbols_per_slot,15
 grake,bench_update_cycles,346
 grake,bench_weight_latency_cycles,354
-grake,cell_area_um2,1.30495e+06
+grake,cell_area_um2,1.32244e+06
 grake,core_area_um2,3.10902e+06
 grake,die_area_um2,3.18827e+06
 grake,excepted_endpoints,6506
 grake,exceptions,14
-grake,hold_slack_ns,0.072711
+grake,hold_slack_ns,0.087088
 grake,max_delays_ns,27.234
 grake,multicycles,3
 grake,period_ns,7.234
-grake,power_mw,12.7045
-grake,setup_slack_ns,0.486415
+grake,power_mw,12.9285
+grake,setup_slack_ns,0.405916
 grake,synth_cells,65180
 grake,timed_endpoints,49278
-grake,wire_length_um,4.373e+06
+grake,wire_length_um,4.36208e+06
