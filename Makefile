@@ -496,3 +496,7 @@ signoff: gds views sources
 	$(MAKE) project-checks $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) views-check || status=1; \
 	exit $$status
+
+# ECO trials
+# Each trial keeps its patch, change list and targets in a folder of eco/, with a make include of its own.
+include $(wildcard eco/*/eco.mk)
