@@ -499,4 +499,5 @@ signoff: gds views sources
 
 # ECO trials
 # Each trial keeps its patch, change list and targets in a folder of eco/, with a make include of its own.
+include tools/eco.mk
 include $(wildcard eco/*/eco.mk)
