@@ -32,3 +32,61 @@ eco-bench: $(foreach run,$(BENCH_RUNS),$(ECO_SATURATED)/bench/$(run).log)
 	@for run in $(BENCH_RUNS); do \
 	    echo "eco-bench: $$run $$(sed -n 's/^status_watch: \([0-9]\)/\1/p' $(ECO_SATURATED)/bench/$$run.log)"; \
 	done
+
+# Netlist edit
+# The change list applied to the synthesized netlist of the release, which spares leave as it is, and,
+# when ECO_SATURATED_ROUTED names the release's routed netlist, to that one as well. A routed netlist is
+# not rebuilt here, since that would run the whole layout.
+ECO_SATURATED_BASE ?= $(RESULTS)/1_synth.v
+ECO_SATURATED_ROUTED ?=
+ECO_SATURATED_EDITS := $(ECO_SATURATED)/1_synth_eco.v $(if $(ECO_SATURATED_ROUTED),$(ECO_SATURATED)/final_eco.v)
+
+.PHONY: eco-netlist eco-equivalence eco-prove
+eco-netlist: $(ECO_SATURATED_EDITS)
+
+define eco_edit
+	@mkdir -p $(@D)
+	python3 eco/saturated/edit_netlist.py --changes eco/saturated/changes.txt --netlist $(1) --out $@.part
+	mv $@.part $@
+endef
+
+$(ECO_SATURATED)/1_synth_eco.v: $(ECO_SATURATED_BASE) eco/saturated/changes.txt eco/saturated/edit_netlist.py scripts/netlist.py
+	$(call eco_edit,$<)
+
+$(ECO_SATURATED)/final_eco.v: $(ECO_SATURATED_ROUTED) eco/saturated/changes.txt eco/saturated/edit_netlist.py scripts/netlist.py
+	$(call eco_edit,$<)
+
+# Proof
+# The taps of the saturation carry marker_push as well, so the edited netlist computes the set condition
+# c_done && (saturated || marker_push). The equivalence proves it equal to the patched RTL in that form,
+# through a synthesis of that form, and the formal proof shows that c_done and marker_push are never high
+# together from reset, so the two forms agree.
+ECO_NETLIST_FORM := $(ECO_SATURATED)/netlist_form
+
+$(ECO_NETLIST_FORM)/rtl/files.f: $(ECO_SATURATED)/rtl/files.f eco/saturated/netlist_form.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -R $(ECO_SATURATED)/rtl/. $(@D)/
+	rm $(@D)/files.f
+	patch -d $(ECO_NETLIST_FORM) -p1 -F0 -s --no-backup-if-mismatch < eco/saturated/netlist_form.patch
+	sed 's|^rtl/|$(ECO_NETLIST_FORM)/rtl/|' rtl/files.f > $@.part
+	mv $@.part $@
+
+$(ECO_NETLIST_FORM)/synth/1_synth.v: $(ECO_NETLIST_FORM)/rtl/files.f $(CONSTRAINTS) tools/tools.mk $(SYNTH_SCRIPT)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	RESULTS_DIR=$(abspath $(@D)) RTL_FILE_LIST=$(abspath $<) $(SYNTH_COMMAND) > $(@D)/synth.log 2>&1 \
+	    || { tail -n 20 $(@D)/synth.log; exit 1; }
+
+eco-equivalence: $(ECO_SATURATED)/equivalence.pass
+$(ECO_SATURATED)/equivalence.pass: $(ECO_NETLIST_FORM)/synth/1_synth.v $(ECO_SATURATED_EDITS) \
+                                   $(ECO_EQUIVALENCE_SCRIPT) tools/eco.mk
+	rm -f $@
+	$(ECO_EQUIVALENCE_COMMAND) $(ECO_NETLIST_FORM)/rtl/files.f $(ECO_NETLIST_FORM)/synth $(ECO_SATURATED)/1_synth_eco.v \
+	    $(ECO_SATURATED)/equivalence $(if $(ECO_SATURATED_ROUTED),$(ECO_SATURATED)/final_eco.v) \
+	    > $(ECO_SATURATED)/equivalence.log 2>&1 \
+	    || { grep -v -e 'at work' -e '^Warning' $(ECO_SATURATED)/equivalence.log | tail -n 20; exit 1; }
+	grep '^eqcheck_edit.sh' $(ECO_SATURATED)/equivalence.log
+	touch $@
+
+eco-prove: eco-equivalence
