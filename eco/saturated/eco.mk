@@ -41,7 +41,7 @@ ECO_SATURATED_BASE ?= $(RESULTS)/1_synth.v
 ECO_SATURATED_ROUTED ?=
 ECO_SATURATED_EDITS := $(ECO_SATURATED)/1_synth_eco.v $(if $(ECO_SATURATED_ROUTED),$(ECO_SATURATED)/final_eco.v)
 
-.PHONY: eco-netlist eco-equivalence eco-prove
+.PHONY: eco-netlist eco-equivalence eco-formal eco-prove
 eco-netlist: $(ECO_SATURATED_EDITS)
 
 define eco_edit
@@ -89,4 +89,37 @@ $(ECO_SATURATED)/equivalence.pass: $(ECO_NETLIST_FORM)/synth/1_synth.v $(ECO_SAT
 	grep '^eqcheck_edit.sh' $(ECO_SATURATED)/equivalence.log
 	touch $@
 
-eco-prove: eco-equivalence
+# The proof on the combiner of that form, and on a copy whose marker goes ahead of every symbol, which
+# must fail
+ECO_FORMAL := $(ECO_SATURATED)/formal
+ECO_FORMAL_FILES := formal/kit_models.sv eco/saturated/marker_apart.sv eco/saturated/marker_apart.sby
+
+define eco_formal_run
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp formal/kit_models.sv eco/saturated/marker_apart.sv $(2)/clock_gate.sv $(2)/grake_combiner.sv $(1)/
+	cd $(1) && timeout 900 sby -f --prefix marker_apart $(abspath eco/saturated/marker_apart.sby) prove \
+	    > marker_apart.log 2>&1 || true
+	@read -r result rest < $(1)/marker_apart_prove/status 2>/dev/null || result=MISSING; echo "$$result" > $(1)/result
+endef
+
+$(ECO_FORMAL)/design/result: $(ECO_NETLIST_FORM)/rtl/files.f $(ECO_FORMAL_FILES)
+	$(call eco_formal_run,$(@D),$(ECO_NETLIST_FORM)/rtl)
+
+$(ECO_FORMAL)/marker_every_symbol/result: $(ECO_NETLIST_FORM)/rtl/files.f $(ECO_FORMAL_FILES) \
+                                          eco/saturated/marker_every_symbol.patch
+	rm -rf $(ECO_FORMAL)/marker_every_symbol.rtl
+	mkdir -p $(ECO_FORMAL)/marker_every_symbol.rtl
+	cp -R $(ECO_NETLIST_FORM)/rtl $(ECO_FORMAL)/marker_every_symbol.rtl/
+	patch -d $(ECO_FORMAL)/marker_every_symbol.rtl -p1 -F0 -s --no-backup-if-mismatch \
+	    < eco/saturated/marker_every_symbol.patch
+	$(call eco_formal_run,$(@D),$(ECO_FORMAL)/marker_every_symbol.rtl/rtl)
+
+eco-formal: $(ECO_FORMAL)/design/result $(ECO_FORMAL)/marker_every_symbol/result
+	@read -r proof < $(ECO_FORMAL)/design/result; read -r mutant < $(ECO_FORMAL)/marker_every_symbol/result; \
+	trace=$$(ls $(ECO_FORMAL)/marker_every_symbol/marker_apart_prove/engine_0/trace.vcd 2>/dev/null); \
+	echo "eco-formal: marker_apart $$proof, marker_every_symbol $$mutant$${trace:+ with trace $$trace}"; \
+	[ "$$proof" = PASS ] || { echo "eco-formal: the proof does not pass, see $(ECO_FORMAL)/design/marker_apart.log"; exit 1; }; \
+	[ "$$mutant" = FAIL ] && [ -n "$$trace" ] || { echo "eco-formal: the mutant is not refuted"; exit 1; }
+
+eco-prove: eco-equivalence eco-formal
