@@ -1,0 +1,297 @@
+SATURATED, bit 3 of STATUS
+==========================
+
+This folder holds a trial of the metal-only ECO procedure on release 1.2. The
+change gives ``STATUS`` (0x14) a sticky bit 3, ``SATURATED``, which tells the
+host that a soft symbol sent on the stream was clamped by ``sat_12`` after
+``rnd(z, OUT_SHIFT)`` (specification, section "Combining"), so that it can
+raise ``OUT_SHIFT``. The change lives beside the released design. It never
+enters ``rtl/``, ``tb/``, ``tests/cases/`` or the release views.
+
+The bit
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect on ``SATURATED``
+   * - core reset
+     - cleared
+   * - a soft symbol whose I or Q part lay above 2047 or below -2048 after the
+       rounding shift enters the output FIFO
+     - set
+   * - register write to ``STATUS`` with bit 3 at 1
+     - cleared, unless a saturated symbol is found in the same cycle, which
+       wins as an overrun does (``doc/interface.rst``, "Where requests meet")
+   * - marker beat
+     - none
+
+Reads of ``STATUS`` return the bit in bit 3, with bits 0 to 2 as before.
+
+The patch
+---------
+
+``rtl.patch`` applies with ``patch -p1`` to a copy of ``rtl/`` and touches
+three files.
+
+- ``grake_combiner.sv`` gets a function ``clamped`` beside ``soft_value``,
+  with the same rounding, and an output ``sym_saturated``, which is
+  ``c_done && (clamped(sum_i) || clamped(sum_q))``.
+- ``grake_regs.sv`` gets the flag ``saturated_flag``, one flop on ``clk`` with
+  the core reset, whose next state is ``sym_saturated || (saturated_flag &&
+  !clear_saturated)``, and the ``STATUS`` read returns it in bit 3.
+- ``grake.sv`` connects the two.
+
+A symbol is sent from the cycle of its ``c_done``. That is the cycle in which
+it is written into the output FIFO and counted in ``sent``, the count that the
+specification's drop total subtracts, and nothing takes an entry out of the
+FIFO except the stream. The FIFO never overflows, because every symbol
+reserves its entry when it starts. A marker is pushed only in the cycle after
+the first symbol of a window starts, and that window begins only after
+``DRAIN`` has seen ``reserved`` at 0, so no symbol is in the MAC then, and
+``c_done`` and ``marker_push`` are never high together. The set condition
+therefore needs no term for markers. The formal proof below shows this from
+reset.
+
+The flag is not behind ``u_command_gate`` like ``OVERRUN``, because the ECO
+builds it from a spare flop on a leaf of the ungated tree of ``clk``. It adds
+one ungated flop, which takes the gated share of the routed netlist from
+99.71% to 99.70%.
+
+Bench runs
+----------
+
+``make eco-bench`` runs the bench's twelve runs on the patched RTL. The bench
+expects the released ``STATUS`` and compares whole words, so the run wrapper
+(``status_watch.sv``) masks bit 3 of the read data on its way to the bench
+while the held address is ``STATUS``, and counts what it masked. Without the
+mask, ``stall``, ``windup`` and ``bad_beats`` fail at their first ``STATUS``
+read after a saturation, and the bench stops before its final drain. With it,
+all twelve give ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Symbols
+     - Saturated
+     - ``STATUS`` reads, of them with bit 3 set
+   * - ``stall``
+     - 1,684
+     - 2
+     - 4, 2
+   * - ``windup``
+     - 576
+     - 83
+     - 1, 1
+   * - ``bad_beats``
+     - 438
+     - 1
+     - 1, 1
+   * - the other nine
+     - 0 to 3,120
+     - 0
+     - 1 to 3, 0
+
+``registers`` writes 0xFFFFFFFF to ``STATUS`` once, which would clear the bit,
+but no symbol of that run saturates. The wrapper also raises an error when
+``c_done`` and ``marker_push`` are high in one cycle, which no run does
+(``bad_beats`` sends one marker and ``stall`` two).
+
+Nets in the released netlist
+----------------------------
+
+Synthesis kept no net for the saturation alone. The clamp of each part is
+merged with the output FIFO's marker multiplexer, so every net that tells of
+it also carries ``marker_push`` (written ``mp`` below). ``pos`` and ``neg``
+stand for the rounded value above 2047 and below -2048. The nets were found
+by simulating the combinational logic of both netlists with random register
+values, and each name below carries the same function in the synthesized and
+the routed netlist. Some names do not: ``_040373_`` is ``pos_i && !mp`` in
+``1_synth.v`` and its complement in ``final.v``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Net (``1_synth.v``, ``final.v``)
+     - Function
+   * - I part saturated
+     - ``_040372_``
+     - ``!(pos_i && !mp)``
+   * -
+     - ``_045597_``
+     - ``!neg_i && !mp``
+   * - Q part saturated
+     - ``_048849_``
+     - ``!(pos_q && !mp)``
+   * -
+     - ``_052370_``
+     - ``neg_q || mp``
+   * - push of a symbol that is not a marker
+     - ``u_combiner.c_done``
+     - the flop itself
+   * - ``STATUS`` write with bit 3
+     - ``_001766_``, ``u_cfg_port.acc_wdata[3]``, ``_001764_``
+     - ``acc_valid && acc_we``, the held write data, ``acc_addr != 0x14``
+   * - read data of ``STATUS`` bit 3
+     - ``_001763_``, and the net on the ``D`` pin of
+       ``u_cfg_port.core_rdata[3]`` (``_001815_``, ``net16517``)
+     - ``acc_addr == 0x14``, and ``acc_rdata[3]`` of the released map, which
+       is 0 while ``STATUS`` is selected
+   * - core reset
+     - the net on ``RESET_B`` of ``u_regs.overrun_flag`` (``_001207_``,
+       ``net8745``)
+     - ``core_rst_n``
+   * - leaf of ``clk``
+     - the net on ``CLK`` of ``u_cfg_port.acc_valid`` (``clk``,
+       ``clknet_leaf_26_clk_root16143``)
+     - ungated ``clk``
+
+Since a positive and a negative clamp exclude each other, ``_048849_`` and
+``_052370_`` are never both low and ``_040372_`` and ``_045597_`` never both
+high. Where the routed netlist renamed a net (reset, clock, read data), the
+change list names it by a pin instead, so the same list applies to both.
+
+The routed netlist has nine leaves of ``clk`` with ungated flops
+(``clknet_leaf_22_clk_root16143`` to ``clknet_leaf_30_clk_root16143``), all
+with their sinks between x = 1,180 and 1,256 um and y = 824 and 862 um. The
+list takes leaf 26, which clocks ``u_cfg_port.acc_valid``.
+
+The logic as gates
+------------------
+
+``changes.txt`` is the change list that the ECO stage reads. Its header gives
+the format. Each line is one spare, and one pin is moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Kind
+     - Inputs
+     - Output
+   * - ``saturated_i``
+     - nand2
+     - ``_040372_``, ``_045597_``
+     - ``sat_i || mp``
+   * - ``saturated_q``
+     - xnor2
+     - ``_048849_``, ``_052370_``
+     - ``sat_q || mp``, as the two inputs are never both low
+   * - ``saturated``
+     - or2
+     - the two above
+     - ``sat_i || sat_q || mp``
+   * - ``saturated_set``
+     - and2
+     - ``u_combiner.c_done``, ``saturated``
+     - the set condition
+   * - ``status_write_3``
+     - nand2
+     - ``_001766_``, ``acc_wdata[3]``
+     - ``!(acc_valid && acc_we && acc_wdata[3])``
+   * - ``saturated_keep``
+     - or2
+     - ``_001764_``, ``status_write_3_n``
+     - ``!clear_saturated``
+   * - ``saturated_hold``
+     - and2
+     - the flag, ``saturated_keep``
+     - ``saturated_flag && !clear_saturated``
+   * - ``saturated_next_n``
+     - nor2
+     - ``saturated_set``, ``saturated_hold``
+     - the complement of the next state
+   * - ``saturated_next``
+     - inv
+     - ``saturated_next_n``
+     - the next state
+   * - ``saturated_flag``
+     - flop
+     - ``D`` the next state, ``CLK`` the leaf, ``RESET_B`` the core reset,
+       ``SCD`` and ``SCE`` left on the group's tie-low
+     - ``u_regs.saturated_flag``
+   * - ``status_read_3``
+     - mux2
+     - ``A0`` the old read data, ``A1`` the flag, ``S`` ``_001763_``
+     - the new read data, which takes the ``D`` pin of
+       ``u_cfg_port.core_rdata[3]``
+
+The change takes 11 spares: flop 1, nand2 2, or2 2, and2 2, xnor2 1, nor2 1,
+inv 1 and mux2 1. A group holds one spare of each kind, so it takes two
+groups. The split follows the taps. The first four cells go in a group near
+the combiner's clamp (taps between x = 924 and 1,104 um, y = 1,073 and
+1,145 um), the other seven in a group near the register file (taps between
+x = 1,724 and 1,936 um, y = 1,028 and 1,380 um). Only ``saturated_set`` runs
+between them. With the mux2 as the read path and nor2 and inv for the final
+OR, no group needs two spares of a kind.
+
+What was proved
+---------------
+
+The taps carry ``marker_push``, so the edited netlist computes the set
+condition as ``c_done && (sat_i || sat_q || marker_push)``. We prove the
+change in three steps, and ``make eco-prove`` runs them.
+
+1. ``netlist_form.patch`` writes ``sym_saturated`` in that form on top of the
+   patch. The equivalence job proves this RTL equal to a new synthesis of it
+   (23 s), that synthesis equal to the change list applied to the released
+   ``1_synth.v`` (3 s), and, with ``ECO_SATURATED_ROUTED`` set to the release's
+   ``final.v``, that netlist equal to the same list applied to ``final.v``
+   (7 s). All three run in mode replace with ``scan_en`` at 0. The routed
+   netlist's scan chains, clock tree and repair buffers are therefore covered
+   as far as the ECO's nets are concerned.
+2. ``marker_apart.sv`` proves with sby (``abc pdr``, 2 s) that ``c_done`` and
+   ``marker_push`` are never high together, for ``grake_combiner`` from reset
+   with every input free and ``scan_en`` at 0, with the clock gates modelled
+   as in ``formal/``. A copy whose marker goes ahead of every symbol
+   (``marker_every_symbol.patch``) fails it with a trace of 250 to 370 steps,
+   in 4 to 9 minutes.
+3. The two forms of the RTL differ only in ``marker_push`` inside that
+   condition, so from reset the edited netlists act as the patched RTL.
+
+Each check was seen to fail on a bad input. A change list whose read
+multiplexer selects on ``_001764_`` gives NOT-EQUIVALENT in the second job. A
+list that takes ``_040373_`` for ``pos_i && !mp`` passes the first two jobs
+and not the third (exit 2), since the routed netlist holds the complement
+there. The patched RTL without the netlist form leaves the flag's data
+undecided in the second job, at the cycle where ``c_done`` and
+``marker_push`` would meet. A patch whose hunk does not apply without fuzz
+stops ``make eco-rtl``, and a copy with the bench's control mutant
+(``tests/survivors/bank1_access.patch``) fails ``make eco-bench``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco-rtl``
+     - ``build/eco/saturated/rtl/`` and its ``files.f``
+   * - ``make eco-bench``
+     - the twelve bench runs on it, a few seconds each; use ``-j 2``, as each
+       simulation takes two threads
+   * - ``make eco-netlist``
+     - ``build/eco/saturated/1_synth_eco.v`` from ``build/grake/1_synth.v``,
+       which synthesis rebuilds from ``rtl/`` byte for byte as released
+   * - ``make eco-equivalence``
+     - the three jobs above with both syntheses, under 2 minutes with
+       ``NUM_THREADS=4``
+   * - ``make eco-formal``
+     - the proof and its mutant, up to 10 minutes
+
+Open points
+-----------
+
+- Timing was not checked. The set path runs from the sum registers through
+  the clamp, three spares and about 850 um of wire (Manhattan) to the flop,
+  and the sinks of the flop's clock leaf lie about as far from the register
+  file, so the ECO stage must time both and may prefer a group between them.
+- The flop is not on a scan chain, since its ``SCE`` and ``SCD`` stay tied.
+- The proof of step 2 starts from reset, so a state loaded by the scan chains
+  is not covered, as for the update lane proof.
+- The directed test of the bit is written separately.
