@@ -171,7 +171,7 @@ def main():
     kinds = Counter(kind for _name, kind, _pins in cells)
     groups = max(kinds.values()) if kinds else 0
     counts = ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
-    print(f"edit_netlist: {len(cells)} spare cells ({counts}) in {groups} groups, {len(moves)} pins moved,"
+    print(f"edit_netlist: {len(cells)} spare cells ({counts}) in {groups} groups, pins moved {len(moves)},"
           f" written to {args.out}")
 
 
