@@ -1,0 +1,320 @@
+# Metal-only ECO on the routed database: spares and existing pins reconnected from a change list
+source [file join [file dirname [info script]] corners.tcl]
+set started [clock milliseconds]
+set eco_dir $::env(ECO_DIR)
+set changes_file $::env(ECO_CHANGES)
+file mkdir $eco_dir
+
+read_corner_stage final
+read_constraints_after_tree
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
+set block [ord::get_db_block]
+
+# Change list
+# One statement a line: spare INST ROLE, net NAME or connect INST PIN NET, in any order. Names are written
+# as the DEF gives them, and brackets in an instance name may also be left unescaped.
+proc escaped {name} { string map {[ \\[ ] \\]} $name }
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { set inst [$::block findInst [escaped $name]] }
+    return $inst
+}
+
+set spares [dict create]
+set new_nets {}
+set connects {}
+set statements {}
+set faults {}
+set line_number 0
+set source [open $changes_file]
+foreach line [split [read $source] "\n"] {
+    incr line_number
+    set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+    if {![llength $words]} continue
+    set where "$changes_file:$line_number"
+    switch -- [lindex $words 0] {
+        spare {
+            if {[llength $words] < 3} { lappend faults "$where: spare needs an instance and a role"; continue }
+            set inst [find_inst [lindex $words 1]]
+            if {$inst eq "NULL"} { lappend faults "$where: no instance [lindex $words 1]"; continue }
+            set name [$inst getName]
+            if {![regexp {^spare_g\d+_} $name]} { lappend faults "$where: $name is not a spare"; continue }
+            if {[dict exists $spares $name]} { lappend faults "$where: spare $name declared twice"; continue }
+            dict set spares $name [join [lrange $words 2 end]]
+        }
+        net {
+            if {[llength $words] != 2} { lappend faults "$where: net needs one name"; continue }
+            set name [lindex $words 1]
+            if {[$block findNet $name] ne "NULL" || $name in $new_nets} {
+                lappend faults "$where: net $name exists already"
+                continue
+            }
+            # Such a net would be renamed by the main flow's ECO stage, since some netlist readers keep
+            # one name space for nets and instances.
+            if {[$block findInst $name] ne "NULL"} {
+                lappend faults "$where: net $name has an instance's name"
+                continue
+            }
+            lappend new_nets $name
+        }
+        connect {
+            if {[llength $words] != 4} { lappend faults "$where: connect needs an instance, a pin and a net"; continue }
+            lappend statements $where {*}[lrange $words 1 end]
+        }
+        default { lappend faults "$where: not understood: [string trim $line]" }
+    }
+}
+close $source
+
+# Connections, once every spare and net is declared
+foreach {where inst_name pin net_name} $statements {
+    if {[regexp {^spare_g\d+_} $inst_name] && ![dict exists $spares $inst_name]
+        && ![dict exists $spares [escaped $inst_name]]} {
+        lappend faults "$where: spare $inst_name is not declared"
+        continue
+    }
+    set inst [find_inst $inst_name]
+    if {$inst eq "NULL"} { lappend faults "$where: no instance $inst_name"; continue }
+    set inst_name [$inst getName]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { lappend faults "$where: $inst_name has no pin $pin"; continue }
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        lappend faults "$where: $inst_name/$pin is a supply pin"
+        continue
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" && $net_name ni $new_nets} { lappend faults "$where: no net $net_name"; continue }
+    if {$net ne "NULL" && ([$net isSpecial] || [$net getSigType] in {POWER GROUND})} {
+        lappend faults "$where: $net_name is a supply net"
+        continue
+    }
+    foreach {earlier_iterm earlier_net} $connects {
+        if {$earlier_iterm eq $iterm} { lappend faults "$where: $inst_name/$pin is connected twice" }
+    }
+    lappend connects $iterm $net_name
+}
+
+# A declared spare must still be free: its pins open or on its group's tie nets
+dict for {name role} $spares {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![regexp {^spare_g\d+_(hi|lo_\d+)$} [$net getName]]} {
+            lappend faults "spare $name is in use: [[$iterm getMTerm] getName] on [$net getName]"
+        }
+    }
+}
+if {![llength $connects]} { lappend faults "$changes_file: no connect statement" }
+if {[llength $faults]} {
+    foreach fault $faults { puts "metal_eco: $fault" }
+    error "metal_eco: [llength $faults] faults in the change list"
+}
+
+# Base
+proc placement_snapshot {} {
+    set snapshot [dict create]
+    foreach inst [$::block getInsts] {
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $snapshot
+}
+
+proc wire_lengths {} {
+    set lengths [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        dict set lengths [$net getName] [[$net getWire] getLength]
+    }
+    return $lengths
+}
+
+proc total_um {lengths} {
+    expr {double([tcl::mathop::+ 0 {*}[dict values $lengths]]) / [$::block getDbUnitsPerMicron]}
+}
+
+# The extraction rules hold a single model, so one extraction serves both corners.
+proc extract_both_corners {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+proc worst_slacks {} {
+    set slacks {}
+    foreach corner {slow fast} {
+        foreach side {max min} {
+            set path [lindex [find_timing_paths -corner $corner -path_delay $side -sort_by_slack] 0]
+            lappend slacks [get_property $path slack]
+        }
+    }
+    return $slacks
+}
+
+set base_cells [placement_snapshot]
+set lengths_before [wire_lengths]
+extract_both_corners $eco_dir/base.spef
+set slacks_before [worst_slacks]
+file delete $eco_dir/base.spef
+
+# Edits
+# Spare tie nets and spares may be dont_touch, which refuses new connections. The flag is taken off the
+# touched objects for the edits and the route, and put back afterwards.
+global_route -start_incremental
+
+set touched {}
+set held {}
+foreach {iterm net_name} $connects {
+    set inst [$iterm getInst]
+    set old [$iterm getNet]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
+    foreach object [list $inst $old $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend held $object
+        }
+    }
+    foreach object [list $old $net] {
+        if {$object ne "NULL" && $object ni $touched} { lappend touched $object }
+    }
+    $iterm disconnect
+    $iterm connect $net
+    set from [expr {$old eq "NULL" ? "open" : [$old getName]}]
+    puts "metal_eco: [$inst getName]/[[$iterm getMTerm] getName] from $from to $net_name"
+}
+
+# Every touched net that still has loads must have exactly one driver. A net left without any pin is
+# removed, and one left with its driver alone stays.
+set emptied {}
+foreach net $touched {
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { incr drivers } else { incr loads }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+    }
+    if {$loads && $drivers != 1} { lappend faults "[$net getName] has $drivers drivers for $loads loads" }
+    if {!$loads && !$drivers} { lappend emptied $net }
+}
+foreach net $new_nets {
+    if {[[$block findNet $net] getITerms] eq ""} { lappend faults "declared net $net has no pin" }
+}
+dict for {name role} $spares {
+    set used 0
+    foreach {iterm net_name} $connects { if {[[$iterm getInst] getName] eq $name} { set used 1 } }
+    if {!$used} { lappend faults "spare $name is declared but not connected" }
+}
+if {[llength $faults]} {
+    foreach fault $faults { puts "metal_eco: $fault" }
+    error "metal_eco: [llength $faults] faults in the edited netlist"
+}
+
+set rerouted {}
+set removed {}
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {$net in $emptied} {
+        set held [lsearch -all -inline -not -exact $held $net]
+        lappend removed [$net getName]
+        odb::dbNet_destroy $net
+    } else {
+        lappend rerouted [$net getName]
+    }
+}
+
+# Route
+# The router cures antennas as in the main flow. A diode that it adds stops the stage at the instance check.
+global_route -end_incremental
+detailed_route -output_drc $eco_dir/drc.rpt -droute_end_iter 64 -verbose 1
+foreach object $held { $object setDoNotTouch 1 }
+
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Checks
+set router_report [expr {[file exists $eco_dir/drc.rpt] ? [file size $eco_dir/drc.rpt] : -1}]
+if {$router_report != 0} {
+    set size [expr {$router_report < 0 ? "missing" : "$router_report bytes"}]
+    error "metal_eco: the router left violations (report $eco_dir/drc.rpt, $size)"
+}
+foreach name $rerouted {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        error "metal_eco: $name is left without wires"
+    }
+}
+set antennas [check_antennas -report_file $eco_dir/antennas.rpt]
+if {$antennas} { error "metal_eco: $antennas antenna violations (report $eco_dir/antennas.rpt)" }
+
+set eco_cells [placement_snapshot]
+set differences {}
+dict for {name place} $base_cells {
+    if {![dict exists $eco_cells $name]} {
+        lappend differences "$name removed"
+    } elseif {[dict get $eco_cells $name] ne $place} {
+        lappend differences "$name was $place, is [dict get $eco_cells $name]"
+    }
+}
+dict for {name place} $eco_cells {
+    if {![dict exists $base_cells $name]} { lappend differences "$name added as $place" }
+}
+if {[llength $differences]} {
+    foreach difference [lrange $differences 0 19] { puts "metal_eco: $difference" }
+    error "metal_eco: [llength $differences] instances differ from the base"
+}
+puts "metal_eco: [dict size $eco_cells] instances keep their masters, places and orientations"
+
+# Results
+# The database and the DEF are written before the extraction, which may drop the router's patches.
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+write_verilog $eco_dir/final.v
+
+set lengths_after [wire_lengths]
+set moved_nets 0
+dict for {name length} $lengths_before {
+    if {$name in $rerouted || $name in $removed} continue
+    if {![dict exists $lengths_after $name] || [dict get $lengths_after $name] != $length} {
+        incr moved_nets
+    }
+}
+extract_both_corners $eco_dir/final_slow.spef
+file copy -force $eco_dir/final_slow.spef $eco_dir/final_fast.spef
+set slacks_after [worst_slacks]
+
+set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+set report [open $eco_dir/report.txt w]
+puts $report "Metal-only ECO of $results/final.odb"
+puts $report "Change list $changes_file"
+puts $report ""
+puts $report "Spares used: [dict size $spares]"
+dict for {name role} $spares {
+    puts $report [format "  %-28s %-18s %s" $name [[[$block findInst $name] getMaster] getName] $role]
+}
+puts $report "Nets rerouted: [llength $rerouted]"
+foreach name [lsort $rerouted] {
+    puts $report "  $name[expr {[[$block findNet $name] getWire] eq "NULL" ? ", its driver alone, no wire" : ""}]"
+}
+if {[llength $removed]} { puts $report "Nets removed, left without pins: [join [lsort $removed] {, }]" }
+puts $report "Other nets whose wire length the router changed: $moved_nets"
+set length_before [total_um $lengths_before]
+set length_after [total_um $lengths_after]
+puts $report [format "Routed wire length: %.1f um before, %.1f um after, %+.1f um added" \
+    $length_before $length_after [expr {$length_after - $length_before}]]
+puts $report ""
+puts $report [format "%-20s %10s %10s" "Worst slack (ns)" before after]
+foreach label {"setup, slow" "hold, slow" "setup, fast" "hold, fast"} old $slacks_before new $slacks_after {
+    puts $report [format "%-20s %10.3f %10.3f" $label $old $new]
+}
+puts $report ""
+puts $report [format "Run time: %.1f s" $seconds]
+close $report
+
+set report [open $eco_dir/report.txt]
+puts [read $report]
+close $report
