@@ -1,0 +1,40 @@
+# Metal-only ECO of the routed layout, included by the Makefile
+
+ECO ?= saturated
+ECO_CHANGES ?= eco/$(ECO)/changes.txt
+ECO_RESULTS := build/eco/$(ECO)
+ECO_LOGS := $(ECO_RESULTS)/logs
+ECO_BASE := $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.gds
+ECO_INPUTS := $(ECO_CHANGES) flow/metal_eco.tcl $(LAYOUT_CORNERS)
+
+.PHONY: eco-layout eco-base-check
+eco-layout: $(ECO_RESULTS)/final.gds
+
+# The base layout is hashed into the stamp but is no prerequisite, so that an ECO never rebuilds the layout
+# it was written for. A base that is missing stops the stage.
+$(ECO_RESULTS)/layout.sha256: $(ECO_INPUTS) FORCE
+	@for file in $(ECO_BASE); do \
+	    test -f $$file || { echo "eco-layout: the base $$file is missing (make gds builds it)"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	@sha256sum $(RESULTS)/final.odb $(ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v &: $(ECO_RESULTS)/layout.sha256
+	rm -f $(ECO_RESULTS)/final.* $(ECO_RESULTS)/report.txt $(ECO_RESULTS)/drc.rpt $(ECO_RESULTS)/antennas.rpt
+	ECO_DIR=$(abspath $(ECO_RESULTS)) ECO_CHANGES=$(abspath $(ECO_CHANGES)) \
+	    $(RUN_STAGE) metal_eco $(ECO_LOGS) $(PNR_COMMAND) flow/metal_eco.tcl
+
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def flow/gds.py
+	$(RUN_STAGE) gds $(ECO_LOGS) $(PYTHON_EXE) flow/gds.py --def $< \
+	    --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS)) \
+	    $(addprefix --gds ,$(GDS_FILES)) --top $(DESIGN) --out $@
+
+# Every layer below Metal1, and every instance, as in the base
+eco-base-check: $(ECO_RESULTS)/final.gds scripts/check_base_layers.py
+	$(PYTHON_EXE) scripts/check_base_layers.py --base-gds $(RESULTS)/final.gds --base-def $(RESULTS)/final.def \
+	    --gds $(ECO_RESULTS)/final.gds --def $(ECO_RESULTS)/final.def \
+	    --layer-map $(PLATFORM_DIR)/sg13g2.map --layer-names $(PLATFORM_DIR)/sg13g2.lyp --top $(DESIGN) \
+	    > $(ECO_LOGS)/base_check.log 2>&1; \
+	    status=$$?; cat $(ECO_LOGS)/base_check.log; exit $$status
