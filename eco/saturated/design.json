@@ -1,0 +1,92 @@
+{
+  "top": "grake",
+  "files": [
+    "build/eco/saturated/rtl/clock_gate.sv",
+    "build/eco/saturated/rtl/sync_2ff.sv",
+    "build/eco/saturated/rtl/reset_sync.sv",
+    "build/eco/saturated/rtl/sram_256x64.sv",
+    "build/eco/saturated/rtl/sram_256x48.sv",
+    "build/eco/saturated/rtl/grake_cmul.sv",
+    "build/eco/saturated/rtl/grake_recip.sv",
+    "build/eco/saturated/rtl/grake_input.sv",
+    "build/eco/saturated/rtl/grake_history.sv",
+    "build/eco/saturated/rtl/grake_estimator.sv",
+    "build/eco/saturated/rtl/grake_rls.sv",
+    "build/eco/saturated/rtl/grake_weight.sv",
+    "build/eco/saturated/rtl/grake_combiner.sv",
+    "build/eco/saturated/rtl/grake_regs.sv",
+    "build/eco/saturated/rtl/grake_cfg_port.sv",
+    "build/eco/saturated/rtl/grake.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.234,
+      "target_ns": 7.234
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 32.552,
+      "target_ns": 32.552
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "grake_tb",
+    "files": [
+      "tb/grake_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=five_codes",
+      "+test=idle",
+      "+test=early_pieces",
+      "+test=paced",
+      "+test=stall",
+      "+test=config_change",
+      "+test=windup",
+      "+test=bad_beats",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/grake_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_slot",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
