@@ -1,0 +1,176 @@
+Metal-only ECO
+==============
+
+A late fix to ``grake`` can be made without new masks for the base layers. The
+layout carries spare cells, placed and fixed before global placement, and a
+metal-only ECO connects some of them, and moves pins of existing cells, by new
+wiring on Metal1 to TopMetal1 and their vias. Every instance keeps its master,
+place and orientation, the clock tree is not rebuilt, and every layer below
+Metal1 stays as it is in the base layout.
+
+Spare cells
+-----------
+
+The spares stand in groups of 13 on a grid of about 200 um. A spare is named
+``spare_gNN_KIND``, where NN is its group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1`` (D, SCD, SCE, CLK, RESET_B, Q)
+   * - ``clkgate``
+     - ``sg13g2_lgcp_1``
+   * - ``nand2``, ``nor2``, ``inv``, ``and2``, ``or2``, ``xnor2``, ``mux2``
+     - the ``_1`` size of each
+   * - ``buf``
+     - ``sg13g2_buf_4``
+   * - ``tiehi``, ``tielo_0``, ``tielo_1``
+     - the tie cells of the group
+
+Every input of a spare is tied to one of its group's tie nets
+(``spare_gNN_hi``, ``spare_gNN_lo_0``, ``spare_gNN_lo_1``), and every output
+is open. A spare whose pins are all like that is free.
+
+Change list
+-----------
+
+A change is written as a list in ``eco/NAME/changes.txt``, one statement a
+line. ``#`` starts a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Meaning
+   * - ``spare INST ROLE``
+     - the change uses the free spare INST. ROLE is free text for the report.
+   * - ``net NAME``
+     - a new net. It must not exist yet, nor share its name with an instance.
+   * - ``connect INST PIN NET``
+     - INST/PIN leaves its net (a tie net, another net, or none for an open
+       output) and joins NET.
+
+Instance names are written as the DEF gives them. Brackets may be escaped or
+not (``u_history.g_bank[3].u_bank.u_sram``). Statements may come in any order.
+A ``connect`` may name a spare only if the list declares it, and NET must
+exist or be declared by ``net``. A pin of a used spare that the list does not
+name stays on its tie net. For example, to gate an existing gate's input with
+a new condition through a spare NAND gate of group 12:
+
+.. code-block:: text
+
+   spare spare_g12_nand2 holds the beat count while the new condition is low
+   net eco_count_enable
+   connect spare_g12_nand2 A _041233_
+   connect spare_g12_nand2 B _041240_
+   connect spare_g12_nand2 Y eco_count_enable
+   connect _098761_ B eco_count_enable      # was on _041233_
+
+Here the NAND gate's inputs leave ``spare_g12_lo_0`` and join two nets that
+exist, its open output drives the new net, and input B of the existing cell
+``_098761_`` moves from ``_041233_`` onto it. The stage refuses the whole list
+if any line is not understood or breaks one of these rules, and it lists every
+such line.
+
+Running the stage
+-----------------
+
+.. code-block:: sh
+
+   make eco-layout ECO=saturated NUM_THREADS=4
+   make eco-base-check ECO=saturated
+   signoff run signoff/grake_eco.toml --only drc,lvs,antenna,routing,slack,electrical,clocks,frozen \
+       -j 4 --out build/signoff/grake_eco
+
+``make eco-layout`` runs ``flow/metal_eco.tcl`` on ``build/grake/final.odb``
+and writes the results into ``build/eco/NAME/``. It runs again when the change
+list, the layout scripts or the content of the base database change. The base
+itself is never rebuilt from these targets, because a change list belongs to
+the layout it was written for. A missing base stops the target, and ``make
+gds`` builds it. Another list can be given with ``ECO_CHANGES=FILE``.
+
+The stage reads the base, times it at the slow and fast corners, and starts an
+incremental global route. It then makes the connections, destroys the wires
+of every net that gained or lost a pin (tie nets included), and routes those
+nets again. A net left without any pin is removed, and a net left with its
+driver alone stays without wires. Fill is placed as in the main flow, and
+since no cell moves, none is added. The stage stops with an error when:
+
+- a touched net with loads has no driver or more than one,
+- a declared spare is in use already, or is not connected,
+- the router leaves violations or a touched net without wires,
+- ``check_antennas`` finds a violation,
+- any instance was added or removed, or changed its master, place or
+  orientation (the router may cure an antenna with a diode, which ends here).
+
+Spares and tie nets may be ``dont_touch``. The flag is cleared on the
+objects that the list touches for the edits and the route, and set again
+after.
+
+.. list-table:: Results in ``build/eco/NAME/``
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``final.odb``, ``final.def``, ``final.v``
+     - database, DEF and netlist of the ECO layout
+   * - ``final_slow.spef``, ``final_fast.spef``
+     - parasitics. The extraction rules hold a single model, so both come
+       from one extraction.
+   * - ``final.gds``
+     - GDS, streamed by ``flow/gds.py`` as in the main flow
+   * - ``report.txt``
+     - spares used, nets rerouted, wire length and worst slacks before and
+       after, run time
+   * - ``drc.rpt``, ``antennas.rpt``, ``logs/``
+     - router and antenna reports, logs of the stage, the GDS and the check
+
+What is held
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Held to the base
+     - Checked by
+   * - every instance, fillers included: master, place, orientation
+     - the stage, ``make eco-base-check`` (DEF components), sign-off
+       ``frozen`` (placement, base_layers)
+   * - every layer but Metal1 to TopMetal1 and Via1 to TopVia1, all datatypes
+     - ``make eco-base-check`` (GDS), sign-off ``frozen`` (base_layers)
+   * - ports, pin shapes, pin order, die and core outline
+     - sign-off ``frozen``
+   * - clock tree cells, places and sinks
+     - sign-off ``frozen``
+
+Wires on Metal1 to TopMetal1 may change, also on nets that the list does not
+name, since the router may move neighbouring wires to make room. The report
+counts those nets by their wire length. The netlist changes as the list says,
+so sign-off's ``frozen`` does not hold logic or netlist. A spare flop or clock
+gate that the change clocks adds a sink to the clock tree, and its name then
+goes under ``except`` in the ``[frozen]`` table of
+``signoff/grake_eco.toml``.
+
+``scripts/check_base_layers.py`` compares the two GDS files cell by cell. For
+each cell it takes the XOR of its own shapes on every base layer with those
+of the cell of the same name, and it compares the cell's references to cells
+that hold base layers. The via cells that the DEF reader makes hold routing
+layers only and are left out. References without a match are flattened into
+the XOR of their layer, so that a moved or resized cell shows on the layers
+that it covers. The check also compares the die area and the COMPONENTS of
+both DEFs. It prints a row for each layer and ends with PASS or FAIL. A
+missing or unreadable file fails it.
+
+Sign-off
+--------
+
+``signoff/grake_eco.toml`` has the block's limits and supply feed points, the
+ECO's DEF and GDS, and the ``[frozen]`` table against ``build/grake/final.def``.
+Its design is ``eco/saturated/design.json``, which names the patched RTL
+copy in ``build/eco/saturated/rtl/``. The patched RTL is not synthesized, so
+``files.synth`` is the base's netlist and equiv is not run on this
+configuration. For another change, ``-D eco=NAME -D eco_design=FILE`` points
+the configuration at ``build/eco/NAME/`` and at that change's design file.
