@@ -100,7 +100,8 @@ driver alone stays without wires. Fill is placed as in the main flow, and
 since no cell moves, none is added. The stage stops with an error when:
 
 - a touched net with loads has no driver or more than one,
-- a declared spare is in use already, or is not connected,
+- a declared spare is in use already, or is not used (a spare tie counts as
+  used when a pin moves onto the net that it drives),
 - the router leaves violations or a touched net without wires,
 - ``check_antennas`` finds a violation,
 - any instance was added or removed, or changed its master, place or

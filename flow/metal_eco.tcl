@@ -203,10 +203,17 @@ foreach net $touched {
 foreach net $new_nets {
     if {[[$block findNet $net] getITerms] eq ""} { lappend faults "declared net $net has no pin" }
 }
+# A spare counts as used when the list names it or moves a pin onto a net that it drives (a spare tie).
 dict for {name role} $spares {
+    set driven {}
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend driven [[$iterm getNet] getName] }
+    }
     set used 0
-    foreach {iterm net_name} $connects { if {[[$iterm getInst] getName] eq $name} { set used 1 } }
-    if {!$used} { lappend faults "spare $name is declared but not connected" }
+    foreach {iterm net_name} $connects {
+        if {[[$iterm getInst] getName] eq $name || $net_name in $driven} { set used 1 }
+    }
+    if {!$used} { lappend faults "spare $name is declared but not used" }
 }
 if {[llength $faults]} {
     foreach fault $faults { puts "metal_eco: $fault" }
