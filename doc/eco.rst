@@ -90,7 +90,8 @@ and writes the results into ``build/eco/NAME/``. It runs again when the change
 list, the layout scripts or the content of the base database change. The base
 itself is never rebuilt from these targets, because a change list belongs to
 the layout it was written for. A missing base stops the target, and ``make
-gds`` builds it. Another list can be given with ``ECO_CHANGES=FILE``.
+gds`` builds it. Another list can be given with ``ECO_CHANGES=FILE``, and a
+base in another folder with ``RESULTS=FOLDER``.
 
 The stage reads the base, times it at the slow and fast corners, and starts an
 incremental global route. It then makes the connections, destroys the wires
@@ -174,4 +175,5 @@ Its design is ``eco/saturated/design.json``, which names the patched RTL
 copy in ``build/eco/saturated/rtl/``. The patched RTL is not synthesized, so
 ``files.synth`` is the base's netlist and equiv is not run on this
 configuration. For another change, ``-D eco=NAME -D eco_design=FILE`` points
-the configuration at ``build/eco/NAME/`` and at that change's design file.
+the configuration at ``build/eco/NAME/`` and at that change's design file, and
+``-D eco_base=FOLDER`` at a base layout outside ``build/grake``.

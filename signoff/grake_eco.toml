@@ -5,6 +5,7 @@ design = "$eco_design"
 [vars]
 eco = "saturated"
 eco_design = "eco/saturated/design.json"
+eco_base = "build/grake"
 
 # The patched RTL is not synthesized again, so equiv is no part of this configuration's runs.
 [files]
@@ -16,7 +17,7 @@ gds = "build/eco/$eco/final.gds"
 # that it names, so logic and netlist are not held. A spare flop or clock gate that the change clocks adds
 # a sink to the clock tree, which then needs its name under except.
 [frozen]
-start = "build/grake/final.def"
+start = "$eco_base/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "metal-only ECO on the spare cells of the base layout"
 
