@@ -553,4 +553,6 @@ signoff: gds views sources
 # ECO trials
 # Each trial keeps its patch, change list and targets in a folder of eco/, with a make include of its own.
 include tools/eco.mk
+include eco/layout.mk
 include $(wildcard eco/*/eco.mk)
+include $(wildcard eco/*/test.mk)

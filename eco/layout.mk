@@ -38,3 +38,19 @@ eco-base-check: $(ECO_RESULTS)/final.gds scripts/check_base_layers.py
 	    --layer-map $(PLATFORM_DIR)/sg13g2.map --layer-names $(PLATFORM_DIR)/sg13g2.lyp --top $(DESIGN) \
 	    > $(ECO_LOGS)/base_check.log 2>&1; \
 	    status=$$?; cat $(ECO_LOGS)/base_check.log; exit $$status
+
+# Clock report on the ECO's layout, with the spare flops and clock gates that the change clocks shown on
+# their leaves
+ECO_CLOCK_SINKS ?= $(shell sed -n 's/^spare \(spare_g[0-9]*_\(flop\|clkgate\)\) .*/\1/p' $(ECO_CHANGES))
+
+.PHONY: eco-clock-report
+eco-clock-report: $(ECO_RESULTS)/final.def
+	@status=0; \
+	for corner in slow fast; do \
+	    echo "== eco $$corner"; \
+	    CLOCK_DEF=$(abspath $<) CLOCK_CORNER=$$corner CLOCK_ROUTED=1 CLOCK_LIMITS="$(CLOCK_LIMITS)" \
+	        CLOCK_SINKS="$(ECO_CLOCK_SINKS)" $(PNR_COMMAND) scripts/clock_report.tcl \
+	        > $(ECO_LOGS)/clock_$$corner.log 2>&1 || status=1; \
+	    grep -v -e '^\[' -e '^read ' -e '^generated-by' $(ECO_LOGS)/clock_$$corner.log; \
+	done; \
+	exit $$status

@@ -11,9 +11,18 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 set block [ord::get_db_block]
 
 # Change list
-# One statement a line: spare INST ROLE, net NAME or connect INST PIN NET, in any order. Names are written
-# as the DEF gives them, and brackets in an instance name may also be left unescaped.
+# One statement a line, in any order: spare INST ROLE, net NAME or connect INST PIN NET; or a gate as
+# cell NAME KIND PIN=NET ..., made on the spare whose role is NAME, and move INST/PIN NET. A cell's NET is a
+# net of the base, one that a cell of the list drives, 0 or 1 for its group's ties, or INST/PIN for the net
+# on that pin before any change. Names are written as the DEF gives them, and brackets may also be left
+# unescaped.
 proc escaped {name} { string map {[ \\[ ] \\]} $name }
+
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { set net [$::block findNet [escaped $name]] }
+    return $net
+}
 
 proc find_inst {name} {
     set inst [$::block findInst $name]
@@ -22,9 +31,12 @@ proc find_inst {name} {
 }
 
 set spares [dict create]
+set gate_spares [dict create]
 set new_nets {}
 set connects {}
 set statements {}
+set gates {}
+set moves {}
 set faults {}
 set line_number 0
 set source [open $changes_file]
@@ -62,10 +74,115 @@ foreach line [split [read $source] "\n"] {
             if {[llength $words] != 4} { lappend faults "$where: connect needs an instance, a pin and a net"; continue }
             lappend statements $where {*}[lrange $words 1 end]
         }
+        cell {
+            if {[llength $words] < 4} { lappend faults "$where: cell needs a name, a kind and its pins"; continue }
+            set pins {}
+            foreach word [lrange $words 3 end] {
+                if {![regexp {^([A-Za-z_0-9]+)=(\S+)$} $word -> pin net]} {
+                    lappend faults "$where: $word is not PIN=NET"
+                    continue
+                }
+                lappend pins $pin $net
+            }
+            lappend gates $where [lindex $words 1] [lindex $words 2] $pins
+        }
+        move {
+            if {[llength $words] != 3 || ![regexp {^(.+)/([^/]+)$} [lindex $words 1] -> inst_name pin]} {
+                lappend faults "$where: move needs INST/PIN and a net"
+                continue
+            }
+            lappend moves $where $inst_name $pin [lindex $words 2]
+        }
         default { lappend faults "$where: not understood: [string trim $line]" }
     }
 }
 close $source
+
+# Gates and moves, as connections on their spares
+# Every net is resolved on the base, before any pin moves.
+set made {}
+foreach {where name kind pins} $gates {
+    set found [dict keys [dict filter $spares value $name]]
+    if {[llength $found] != 1} {
+        lappend faults "$where: [llength $found] spares declared for cell $name, not one"
+        continue
+    }
+    set spare [lindex $found 0]
+    if {![regexp {^spare_g(\d+)_(\w+)$} $spare -> group spare_kind] || $spare_kind ne $kind} {
+        lappend faults "$where: $spare is not a spare $kind"
+        continue
+    }
+    dict set gate_spares $name $spare
+    foreach mterm [[[find_inst $spare] getMaster] getMTerms] {
+        if {[$mterm getIoType] eq "OUTPUT" && [dict exists $pins [$mterm getName]]} {
+            lappend made [dict get $pins [$mterm getName]]
+        }
+    }
+}
+
+proc resolve_net {where spare net} {
+    global made faults
+    if {$net in {0 1}} {
+        if {![regexp {^(spare_g\d+)_} $spare -> prefix]} {
+            lappend faults "$where: a tie ($net) is a spare's own, not for $spare"
+            return ""
+        }
+        return [expr {$net ? "${prefix}_hi" : "${prefix}_lo_0"}]
+    }
+    if {$net in $made} { return $net }
+    if {[regexp {^(.+)/([^/]+)$} $net -> inst_name pin]} {
+        set inst [find_inst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+            lappend faults "$where: no pin $net"
+            return ""
+        }
+        set found [[$inst findITerm $pin] getNet]
+        if {$found eq "NULL"} {
+            lappend faults "$where: $net is on no net"
+            return ""
+        }
+        return [$found getName]
+    }
+    set found [find_net $net]
+    if {$found eq "NULL"} {
+        lappend faults "$where: no net $net"
+        return ""
+    }
+    return [$found getName]
+}
+
+foreach {where name kind pins} $gates {
+    if {![dict exists $gate_spares $name]} continue
+    set spare [dict get $gate_spares $name]
+    set inst [find_inst $spare]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set pin [$mterm getName]
+        if {![dict exists $pins $pin]} {
+            lappend faults "$where: cell $name leaves $pin of its $kind unnamed"
+            continue
+        }
+        set net [dict get $pins $pin]
+        if {[$mterm getIoType] eq "OUTPUT"} {
+            if {[find_net $net] ne "NULL" || $net in $new_nets} {
+                lappend faults "$where: $name drives $net, which exists already"
+                continue
+            }
+            lappend new_nets $net
+            lappend statements $where $spare $pin $net
+            continue
+        }
+        set net [resolve_net $where $spare $net]
+        if {$net eq ""} continue
+        set current [[$inst findITerm $pin] getNet]
+        if {$current ne "NULL" && [$current getName] eq $net} continue
+        lappend statements $where $spare $pin $net
+    }
+}
+foreach {where inst_name pin net} $moves {
+    set net [resolve_net $where $inst_name $net]
+    if {$net ne ""} { lappend statements $where $inst_name $pin $net }
+}
 
 # Connections, once every spare and net is declared
 foreach {where inst_name pin net_name} $statements {

@@ -3,6 +3,7 @@
 #   CLOCK_CORNER   slow or fast
 #   CLOCK_ROUTED   1 to extract the routed wires, else wires are estimated from the placement
 #   CLOCK_LIMITS   optional "insertion skew balance" in ns, default "2.7 0.6 0.1"
+#   CLOCK_SINKS    optional instances whose clock pin is shown with its leaf net and driver
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CLOCK_CORNER)
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
@@ -110,6 +111,41 @@ foreach inst [$block getInsts] {
     if {abs($offset) > $max_balance} {
         puts "FAIL $pin: [format %.3f $offset] ns from its registers, over $max_balance ns"
         incr failures
+    }
+}
+
+# Named sinks
+# A sink stands on a leaf of its clock when the net on its clock pin comes from a buffer of the tree and
+# carries only clock pins.
+if {[info exists ::env(CLOCK_SINKS)] && $::env(CLOCK_SINKS) ne ""} {
+    puts [format "%-28s %-8s %9s  %-34s %s" sink clock clock_ns leaf_net driver]
+    foreach name $::env(CLOCK_SINKS) {
+        set inst [$block findInst $name]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm CLK]}]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$net eq "NULL"} {
+            puts "FAIL $name: no clock pin on a net"
+            incr failures
+            continue
+        }
+        set pin [get_pins $name/CLK]
+        set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+        set driver {}
+        set others 0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
+                set driver "[[$load getInst] getName] ([[[$load getInst] getMaster] getName])"
+            } elseif {![string match CLK* [[$load getMTerm] getName]] && [[$load getMTerm] getName] ne "A_CLK"} {
+                incr others
+            }
+        }
+        if {![llength $clocks] || ![regexp {sg13g2_(buf|inv)_} $driver] || $others} {
+            puts "FAIL $name: not on a leaf of a clock (clocks '$clocks', driver '$driver', $others other loads)"
+            incr failures
+            continue
+        }
+        puts [format "%-28s %-8s %9.3f  %-34s %s" $name [join $clocks ,] [get_property $pin arrival_max_rise] \
+                  [$net getName] $driver]
     }
 }
 

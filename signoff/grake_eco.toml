@@ -19,7 +19,8 @@ gds = "build/eco/$eco/final.gds"
 [frozen]
 start = "$eco_base/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "metal-only ECO on the spare cells of the base layout"
+except = ["spare_g46_flop"]
+reason = "metal-only ECO on the spare cells of the base layout; the SATURATED flag is the spare flop of group 46, which joins a free-running leaf of clk and so the clock tree"
 
 # The rest follows signoff/grake.toml.
 

@@ -34,27 +34,18 @@ eco-bench: $(foreach run,$(BENCH_RUNS),$(ECO_SATURATED)/bench/$(run).log)
 	done
 
 # Netlist edit
-# The change list applied to the synthesized netlist of the release, which spares leave as it is, and,
-# when ECO_SATURATED_ROUTED names the release's routed netlist, to that one as well. A routed netlist is
-# not rebuilt here, since that would run the whole layout.
+# The change list applied to the synthesized netlist of the release, which spares leave as it is. The routed
+# netlist of the change is the ECO stage's (make eco-layout).
 ECO_SATURATED_BASE ?= $(RESULTS)/1_synth.v
-ECO_SATURATED_ROUTED ?=
-ECO_SATURATED_EDITS := $(ECO_SATURATED)/1_synth_eco.v $(if $(ECO_SATURATED_ROUTED),$(ECO_SATURATED)/final_eco.v)
+ECO_SATURATED_EDITS := $(ECO_SATURATED)/1_synth_eco.v
 
 .PHONY: eco-netlist eco-equivalence eco-formal eco-prove
 eco-netlist: $(ECO_SATURATED_EDITS)
 
-define eco_edit
-	@mkdir -p $(@D)
-	python3 eco/saturated/edit_netlist.py --changes eco/saturated/changes.txt --netlist $(1) --out $@.part
-	mv $@.part $@
-endef
-
 $(ECO_SATURATED)/1_synth_eco.v: $(ECO_SATURATED_BASE) eco/saturated/changes.txt eco/saturated/edit_netlist.py scripts/netlist.py
-	$(call eco_edit,$<)
-
-$(ECO_SATURATED)/final_eco.v: $(ECO_SATURATED_ROUTED) eco/saturated/changes.txt eco/saturated/edit_netlist.py scripts/netlist.py
-	$(call eco_edit,$<)
+	@mkdir -p $(@D)
+	python3 eco/saturated/edit_netlist.py --changes eco/saturated/changes.txt --netlist $< --out $@.part
+	mv $@.part $@
 
 # Proof
 # The taps of the saturation carry marker_push as well, so the edited netlist computes the set condition
@@ -79,11 +70,11 @@ $(ECO_NETLIST_FORM)/synth/1_synth.v: $(ECO_NETLIST_FORM)/rtl/files.f $(CONSTRAIN
 	    || { tail -n 20 $(@D)/synth.log; exit 1; }
 
 eco-equivalence: $(ECO_SATURATED)/equivalence.pass
-$(ECO_SATURATED)/equivalence.pass: $(ECO_NETLIST_FORM)/synth/1_synth.v $(ECO_SATURATED_EDITS) \
+$(ECO_SATURATED)/equivalence.pass: $(ECO_NETLIST_FORM)/synth/1_synth.v $(ECO_SATURATED_EDITS) $(ECO_SATURATED)/final.v \
                                    $(ECO_EQUIVALENCE_SCRIPT) tools/eco.mk
 	rm -f $@
 	$(ECO_EQUIVALENCE_COMMAND) $(ECO_NETLIST_FORM)/rtl/files.f $(ECO_NETLIST_FORM)/synth $(ECO_SATURATED)/1_synth_eco.v \
-	    $(ECO_SATURATED)/equivalence $(if $(ECO_SATURATED_ROUTED),$(ECO_SATURATED)/final_eco.v) \
+	    $(ECO_SATURATED)/equivalence $(ECO_SATURATED)/final.v \
 	    > $(ECO_SATURATED)/equivalence.log 2>&1 \
 	    || { grep -v -e 'at work' -e '^Warning' $(ECO_SATURATED)/equivalence.log | tail -n 20; exit 1; }
 	grep '^eqcheck_edit.sh' $(ECO_SATURATED)/equivalence.log

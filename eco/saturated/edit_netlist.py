@@ -40,7 +40,7 @@ def verilog_name(name):
 
 
 def read_changes(path):
-    cells, moves = [], []
+    cells, moves, spares = [], [], {}
     for number, line in enumerate(open(path), 1):
         words = line.split("#", 1)[0].split()
         if not words:
@@ -63,9 +63,24 @@ def read_changes(path):
             cells.append((name, kind, pins))
         elif words[0] == "move" and len(words) == 3 and "/" in words[1]:
             moves.append((words[1], words[2]))
+        elif words[0] == "spare" and len(words) == 3:
+            match = re.match(r"spare_g\d+_(\w+)$", words[1])
+            if not match:
+                fail(f"{where}: {words[1]} is not a spare")
+            if words[2] in spares:
+                fail(f"{where}: cell {words[2]} has a spare already")
+            spares[words[2]] = (words[1], match.group(1), where)
         else:
-            fail(f"{where}: not a cell or move line")
-    return cells, moves
+            fail(f"{where}: not a cell, move or spare line")
+
+    # Each cell is made on the spare of its kind that the list gives it, and takes that spare's name
+    kinds = {name: kind for name, kind, _pins in cells}
+    for name, (spare, kind, where) in spares.items():
+        if name not in kinds:
+            fail(f"{where}: no cell {name} for {spare}")
+        if kinds[name] != kind:
+            fail(f"{where}: {spare} is no {kinds[name]}")
+    return cells, moves, spares
 
 
 def main():
@@ -75,7 +90,8 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    cells, moves = read_changes(args.changes)
+    cells, moves, spares = read_changes(args.changes)
+    instance_name = {name: spares[name][0] if name in spares else f"eco_{name}" for name, _kind, _pins in cells}
     text = open(args.netlist).read()
     header = re.search(r"^\s*module\s+\w+\s*\(.*?\)\s*;", text, re.M | re.S)
     if not header:
@@ -115,8 +131,8 @@ def main():
     # New nets are those that a listed cell drives
     made = {}
     for name, kind, pins in cells:
-        if f"eco_{name}" in instances or f"eco_{name}" in written:
-            fail(f"the name eco_{name} is taken")
+        if instance_name[name] in instances or instance_name[name] in written:
+            fail(f"the name {instance_name[name]} is taken")
         for pin in KINDS[kind][2]:
             net = pins[pin]
             if net in written or net in made or "/" in net or net in TIES:
@@ -149,7 +165,7 @@ def main():
     for name, kind, pins in cells:
         cell, inputs, outputs = KINDS[kind]
         connections = ", ".join(f".{pin}({resolve(pins[pin]).rstrip()} )" for pin in inputs + outputs)
-        lines.append(f"  {cell} {verilog_name(f'eco_{name}')} ({connections});\n")
+        lines.append(f"  {cell} {verilog_name(instance_name[name])} ({connections});\n")
     for value in sorted(ties):
         cell, pin = TIES[value]
         lines.append(f"  {cell} eco_tie_{value}_cell (.{pin}(eco_tie_{value} ));\n")
