@@ -52,6 +52,14 @@ line. ``#`` starts a comment.
    * - ``connect INST PIN NET``
      - INST/PIN leaves its net (a tie net, another net, or none for an open
        output) and joins NET.
+   * - ``cell NAME KIND PIN=NET ...``
+     - a gate made on the spare whose ROLE is NAME, which must be of KIND.
+       Every pin is named. An output's NET is a new net, and an input's NET
+       is a net of the base, a net that a cell of the list drives, ``0`` or
+       ``1`` for the group's ties, or ``INST/PIN`` for the net on that pin
+       before any change.
+   * - ``move INST/PIN NET``
+     - INST/PIN leaves its net for NET, given as for a cell's input.
 
 Instance names are written as the DEF gives them. Brackets may be escaped or
 not (``u_history.g_bank[3].u_bank.u_sram``). Statements may come in any order.
@@ -69,7 +77,15 @@ a new condition through a spare NAND gate of group 12:
    connect spare_g12_nand2 Y eco_count_enable
    connect _098761_ B eco_count_enable      # was on _041233_
 
-Here the NAND gate's inputs leave ``spare_g12_lo_0`` and join two nets that
+The trial's list (``eco/saturated/changes.txt``) uses the gate form, which
+the netlist edit of its proof reads as well:
+
+.. code-block:: text
+
+   spare spare_g57_nand2 saturated_i
+   cell saturated_i nand2 A=_040372_ B=_100327_/B2 Y=saturated_i
+
+In the first example, the NAND gate's inputs leave ``spare_g12_lo_0`` and join two nets that
 exist, its open output drives the new net, and input B of the existing cell
 ``_098761_`` moves from ``_041233_`` onto it. The stage refuses the whole list
 if any line is not understood or breaks one of these rules, and it lists every
@@ -82,8 +98,10 @@ Running the stage
 
    make eco-layout ECO=saturated NUM_THREADS=4
    make eco-base-check ECO=saturated
-   signoff run signoff/grake_eco.toml --only drc,lvs,antenna,routing,slack,electrical,clocks,frozen \
-       -j 4 --out build/signoff/grake_eco
+   make eco-clock-report ECO=saturated
+   make eco-signoff ECO=saturated NUM_THREADS=4
+
+``make eco-trial`` runs these with the trial's proof and directed test.
 
 ``make eco-layout`` runs ``flow/metal_eco.tcl`` on ``build/grake/final.odb``
 and writes the results into ``build/eco/NAME/``. It runs again when the change

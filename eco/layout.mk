@@ -54,3 +54,20 @@ eco-clock-report: $(ECO_RESULTS)/final.def
 	    grep -v -e '^\[' -e '^read ' -e '^generated-by' $(ECO_LOGS)/clock_$$corner.log; \
 	done; \
 	exit $$status
+
+# The whole trial from the release's routed database: the stage, its checks and its sign-off
+ECO_SIGNOFF_CHECKS := drc,lvs,antenna,routing,slack,electrical,clocks,frozen
+
+.PHONY: eco-signoff eco-trial
+eco-signoff: $(ECO_RESULTS)/final.gds
+	signoff run signoff/grake_eco.toml -D eco=$(ECO) --only $(ECO_SIGNOFF_CHECKS) -j $(NUM_THREADS) \
+	    --out build/signoff/grake_eco_$(ECO)
+
+eco-trial:
+	$(MAKE) eco-layout
+	$(MAKE) eco-base-check
+	$(MAKE) eco-clock-report
+	$(MAKE) eco-prove
+	$(MAKE) eco-test
+	$(MAKE) eco-test-netlist ECO_NETLIST=$(ECO_RESULTS)/final.v
+	$(MAKE) eco-signoff

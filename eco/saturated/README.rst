@@ -1,7 +1,8 @@
 SATURATED, bit 3 of STATUS
 ==========================
 
-This folder holds a trial of the metal-only ECO procedure on release 1.2. The
+This folder holds a trial of the metal-only ECO procedure (``doc/eco.rst``) on
+the spare-cell layout of release 1.3. The
 change gives ``STATUS`` (0x14) a sticky bit 3, ``SATURATED``, which tells the
 host that a soft symbol sent on the stream was clamped by ``sat_12`` after
 ``rnd(z, OUT_SHIFT)`` (specification, section "Combining"), so that it can
@@ -55,9 +56,9 @@ therefore needs no term for markers. The formal proof below shows this from
 reset.
 
 The flag is not behind ``u_command_gate`` like ``OVERRUN``, because the ECO
-builds it from a spare flop on a leaf of the ungated tree of ``clk``. It adds
-one ungated flop, which takes the gated share of the routed netlist from
-99.71% to 99.70%.
+builds it from a spare flop on a leaf of the ungated tree of ``clk``. It is
+one ungated flop more. The flop stays out of the scan chains, since its
+``SCE`` and ``SCD`` remain on its group's tie-low.
 
 Bench runs
 ----------
@@ -99,8 +100,8 @@ but no symbol of that run saturates. The wrapper also raises an error when
 ``c_done`` and ``marker_push`` are high in one cycle, which no run does
 (``bad_beats`` sends one marker and ``stall`` two).
 
-Nets in the released netlist
-----------------------------
+Nets of the netlist
+-------------------
 
 Synthesis kept no net for the saturation alone. The clamp of each part is
 merged with the output FIFO's marker multiplexer, so every net that tells of
@@ -121,13 +122,13 @@ the routed netlist. Some names do not: ``_040373_`` is ``pos_i && !mp`` in
      - ``_040372_``
      - ``!(pos_i && !mp)``
    * -
-     - ``_045597_``
+     - ``_045597_``, in the routed netlist the net on ``B2`` of ``_100327_``
      - ``!neg_i && !mp``
    * - Q part saturated
      - ``_048849_``
      - ``!(pos_q && !mp)``
    * -
-     - ``_052370_``
+     - ``_052370_``, in the routed netlist the net on ``A`` of ``_107099_``
      - ``neg_q || mp``
    * - push of a symbol that is not a marker
      - ``u_combiner.c_done``
@@ -141,23 +142,25 @@ the routed netlist. Some names do not: ``_040373_`` is ``pos_i && !mp`` in
      - ``acc_addr == 0x14``, and ``acc_rdata[3]`` of the released map, which
        is 0 while ``STATUS`` is selected
    * - core reset
-     - the net on ``RESET_B`` of ``u_regs.overrun_flag`` (``_001207_``,
-       ``net8745``)
+     - the net on ``RESET_B`` of ``u_cfg_port.acc_valid`` (``_001207_`` in
+       ``1_synth.v``)
      - ``core_rst_n``
    * - leaf of ``clk``
      - the net on ``CLK`` of ``u_cfg_port.acc_valid`` (``clk``,
-       ``clknet_leaf_26_clk_root16143``)
+       ``clknet_leaf_32_clk_root17427`` in the routed netlist of run 17)
      - ungated ``clk``
 
 Since a positive and a negative clamp exclude each other, ``_048849_`` and
 ``_052370_`` are never both low and ``_040372_`` and ``_045597_`` never both
-high. Where the routed netlist renamed a net (reset, clock, read data), the
-change list names it by a pin instead, so the same list applies to both.
+high. Repair renames nets between the synthesized and the routed netlist, and
+on the spare layout it buffered ``_045597_`` and ``_052370_``. Where a net was
+renamed (these two taps, reset, clock, read data), the change list names it by
+a pin that it drives in both netlists, so the same list serves the proof on
+``1_synth.v`` and the ECO stage on the routed database.
 
-The routed netlist has nine leaves of ``clk`` with ungated flops
-(``clknet_leaf_22_clk_root16143`` to ``clknet_leaf_30_clk_root16143``), all
-with their sinks between x = 1,180 and 1,256 um and y = 824 and 862 um. The
-list takes leaf 26, which clocks ``u_cfg_port.acc_valid``.
+The ungated flops of ``clk`` stand at the root of the clock tree, around
+x = 1,220 um and y = 830 um, and the list takes the leaf that clocks
+``u_cfg_port.acc_valid``.
 
 The logic as gates
 ------------------
@@ -219,14 +222,40 @@ the format. Each line is one spare, and one pin is moved.
      - the new read data, which takes the ``D`` pin of
        ``u_cfg_port.core_rdata[3]``
 
-The change takes 11 spares: flop 1, nand2 2, or2 2, and2 2, xnor2 1, nor2 1,
-inv 1 and mux2 1. A group holds one spare of each kind, so it takes two
-groups. The split follows the taps. The first four cells go in a group near
-the combiner's clamp (taps between x = 924 and 1,104 um, y = 1,073 and
-1,145 um), the other seven in a group near the register file (taps between
-x = 1,724 and 1,936 um, y = 1,028 and 1,380 um). Only ``saturated_set`` runs
-between them. With the mux2 as the read path and nor2 and inv for the final
-OR, no group needs two spares of a kind.
+   * - ``saturated_set_far``, ``saturated_keep_far``, ``saturated_flag_far``
+     - buf
+     - ``saturated_set``, ``saturated_keep``, the flag
+     - the same, driving the wire to the next group
+
+The change takes 14 spares in three groups, at most one of a kind in a group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place (um)
+     - Cells
+     - Why there
+   * - 57
+     - 1,023, 1,096
+     - ``saturated_i``, ``saturated_q``, ``saturated``, ``saturated_set``,
+       ``saturated_set_far``
+     - beside the combiner's clamp and ``c_done``
+   * - 61
+     - 1,771, 1,096
+     - ``status_write_3``, ``saturated_keep``, ``saturated_keep_far``,
+       ``status_read_3``
+     - beside the register file's decode and the buffer that drives the read
+       data of bit 3
+   * - 46
+     - 1,211, 900
+     - ``saturated_hold``, ``saturated_next_n``, ``saturated_next``,
+       ``saturated_flag``, ``saturated_flag_far``
+     - 75 um from the free-running leaves of ``clk`` at the tree's root
+
+A first split into two groups, with the flop beside the register file, would
+have stretched a leaf of ``clk`` about 550 um from the root, so the flop went
+to the root and each net between groups got the group's 4x buffer.
 
 What was proved
 ---------------
@@ -237,12 +266,11 @@ change in three steps, and ``make eco-prove`` runs them.
 
 1. ``netlist_form.patch`` writes ``sym_saturated`` in that form on top of the
    patch. The equivalence job proves this RTL equal to a new synthesis of it
-   (23 s), that synthesis equal to the change list applied to the released
-   ``1_synth.v`` (3 s), and, with ``ECO_SATURATED_ROUTED`` set to the release's
-   ``final.v``, that netlist equal to the same list applied to ``final.v``
-   (7 s). All three run in mode replace with ``scan_en`` at 0. The routed
-   netlist's scan chains, clock tree and repair buffers are therefore covered
-   as far as the ECO's nets are concerned.
+   (24 s), that synthesis equal to the change list applied to the released
+   ``1_synth.v`` (4 s), and that netlist equal to the routed netlist that the
+   ECO stage wrote (2 s). All three run in mode replace with ``scan_en`` at 0.
+   The routed netlist's scan chains, clock tree and repair buffers are
+   therefore covered as far as the ECO's nets are concerned.
 2. ``marker_apart.sv`` proves with sby (``abc pdr``, 2 s) that ``c_done`` and
    ``marker_push`` are never high together, for ``grake_combiner`` from reset
    with every input free and ``scan_en`` at 0, with the clock gates modelled
@@ -252,15 +280,15 @@ change in three steps, and ``make eco-prove`` runs them.
 3. The two forms of the RTL differ only in ``marker_push`` inside that
    condition, so from reset the edited netlists act as the patched RTL.
 
-Each check was seen to fail on a bad input. A change list whose read
-multiplexer selects on ``_001764_`` gives NOT-EQUIVALENT in the second job. A
-list that takes ``_040373_`` for ``pos_i && !mp`` passes the first two jobs
-and not the third (exit 2), since the routed netlist holds the complement
-there. The patched RTL without the netlist form leaves the flag's data
-undecided in the second job, at the cycle where ``c_done`` and
-``marker_push`` would meet. A patch whose hunk does not apply without fuzz
-stops ``make eco-rtl``, and a copy with the bench's control mutant
-(``tests/survivors/bank1_access.patch``) fails ``make eco-bench``.
+Each check was seen to fail on a bad input. On the layout of release 1.2, a
+change list whose read multiplexer selects on ``_001764_`` gave NOT-EQUIVALENT
+in the second job, and a list that takes ``_040373_`` for ``pos_i && !mp``
+passed the first two jobs and not the third (exit 2), since the routed
+netlist holds the complement there. The patched RTL without the netlist form
+leaves the flag's data undecided in the second job, at the cycle where
+``c_done`` and ``marker_push`` would meet. A patch whose hunk does not apply
+without fuzz stops ``make eco-rtl``, and a copy with the bench's control
+mutant (``tests/survivors/bank1_access.patch``) fails ``make eco-bench``.
 
 Targets
 -------
@@ -283,15 +311,21 @@ Targets
        ``NUM_THREADS=4``
    * - ``make eco-formal``
      - the proof and its mutant, up to 10 minutes
+   * - ``make eco-layout``, ``eco-base-check``, ``eco-clock-report``
+     - the ECO stage on ``build/grake/final.odb`` into
+       ``build/eco/saturated/``, and its checks (``doc/eco.rst``)
+   * - ``make eco-test``, ``eco-test-netlist ECO_NETLIST=FILE``
+     - the directed test (``test.rst``)
+   * - ``make eco-trial``
+     - all of the above that the trial's record needs, and the sign-off
+       command's checks on the ECO layout
 
 Open points
 -----------
 
-- Timing was not checked. The set path runs from the sum registers through
-  the clamp, three spares and about 850 um of wire (Manhattan) to the flop,
-  and the sinks of the flop's clock leaf lie about as far from the register
-  file, so the ECO stage must time both and may prefer a group between them.
 - The flop is not on a scan chain, since its ``SCE`` and ``SCD`` stay tied.
 - The proof of step 2 starts from reset, so a state loaded by the scan chains
   is not covered, as for the update lane proof.
-- The directed test of the bit is written separately.
+- The directed test can't place a saturated symbol in the cycle of a clearing
+  write from the ports, so the rule that the set wins there rests on the
+  equivalence proof alone.
