@@ -52,7 +52,7 @@ Evidence
 
    * - Check
      - Result
-   * - eqcheck, patched RTL (in the netlist's form) against a new synthesis,
+   * - equivalence, patched RTL (in the netlist's form) against a new synthesis,
        that against ``1_synth.v`` with the change, and that against the ECO's
        routed netlist (``make eco-equivalence``)
      - exit 0 in 24 s, 4 s and 2 s

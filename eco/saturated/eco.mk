@@ -77,7 +77,7 @@ $(ECO_SATURATED)/equivalence.pass: $(ECO_NETLIST_FORM)/synth/1_synth.v $(ECO_SAT
 	    $(ECO_SATURATED)/equivalence $(ECO_SATURATED)/final.v \
 	    > $(ECO_SATURATED)/equivalence.log 2>&1 \
 	    || { grep -v -e 'at work' -e '^Warning' $(ECO_SATURATED)/equivalence.log | tail -n 20; exit 1; }
-	grep '^eqcheck_edit.sh' $(ECO_SATURATED)/equivalence.log
+	grep '^$(notdir $(ECO_EQUIVALENCE_SCRIPT))' $(ECO_SATURATED)/equivalence.log
 	touch $@
 
 # The proof on the combiner of that form, and on a copy whose marker goes ahead of every symbol, which
