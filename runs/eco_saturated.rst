@@ -42,7 +42,9 @@ groups, and the 14 existing nets that gained or lost a pin: the taps
 read data of bit 3 (``net17781``), the clock leaf
 ``clknet_leaf_32_clk_root17427`` and the core reset net ``net18264``. The
 slack figures are the stage's own, on one extraction for both corners; the
-worst paths lie elsewhere, so they do not move. The GDS took another 23 s.
+worst paths lie elsewhere, so they do not move. The sign-off command's slack
+check on the ECO gives the base's figures too: setup +0.406 ns (func, slow)
+and hold +0.087 ns (func, fast), before and after. The GDS took another 23 s.
 
 Evidence
 --------
@@ -70,7 +72,7 @@ Evidence
    * - sign-off ``antenna``, ``electrical``, ``slack``, ``clocks``, ``routing``
      - PASS (``build/signoff/grake_eco``)
    * - sign-off ``drc``, ``lvs``
-     - ECO_DRC_LVS
+     - PASS, 3 of 3 and 11 of 11 items
    * - clock report (``make eco-clock-report``)
      - ``spare_g46_flop`` on ``clknet_leaf_32_clk_root17427``, driven by
        ``clkbuf_leaf_32_clk_root17427`` (buf_1), at 2.206 ns (slow) and
