@@ -241,7 +241,10 @@ def check_chains(check, placed):
             loads.setdefault(net, []).append((instance, pin))
             pin_net[(instance, pin)] = net
     master = {name: component[0] for name, component in placed.components.items()}
-    scan_cells = {name for name, cell in master.items() if cell.startswith("sg13g2_sdf")}
+    # Spare flops stay out of the chains, with their scan input tied
+    spare_flops = {name for name, cell in master.items()
+                   if cell.startswith("sg13g2_sdf") and re.match(r"spare_g\d+_", name)}
+    scan_cells = {name for name, cell in master.items() if cell.startswith("sg13g2_sdf")} - spare_flops
 
     def port_net(port):
         escaped = port.replace("[", "\\[").replace("]", "\\]")
@@ -259,7 +262,7 @@ def check_chains(check, placed):
                 cell = master.get(instance, "")
                 if instance == "PIN":
                     ports.append((pin, inverted))
-                elif pin == "SCD" and instance in scan_cells:
+                elif pin == "SCD" and (instance in scan_cells or instance in spare_flops):
                     found.append((instance, inverted))
                 elif pin == "D" and cell == LOCKUP_MASTER:
                     found.append((instance, inverted))
@@ -283,6 +286,9 @@ def check_chains(check, placed):
                     problems.append(f"chain {index} does not reach scan_out[{index}]")
                 break
             instance, inverted = successors[0]
+            if instance in spare_flops:
+                problems.append(f"chain {index} runs through the spare {instance}")
+                break
             if inverted:
                 problems.append(f"chain {index} inverts before {instance}")
             if instance in scan_cells:
@@ -293,7 +299,8 @@ def check_chains(check, placed):
     missing = len(scan_cells - seen)
     spread = max(lengths) - min(lengths)
     ok = not problems and missing == 0 and spread <= 1 and min(lengths) > 0
-    detail = f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops, {missing} scan flops off the chains"
+    detail = (f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops, {missing} scan flops off the chains, "
+              f"{len(spare_flops)} spare flops outside them")
     if problems:
         detail += "; " + "; ".join(problems[:3])
     check.item("scan_chains", ok, detail)
