@@ -186,7 +186,12 @@ centres the channel groups between the pin edges: 76 groups of 13 cells,
 with no edge over capacity and clean detailed routing. Its whole sign-off
 run gives SIGNOFF PASS with 29 checks, its figures are recorded in
 ``signoff.csv`` in place of run 15's, and every project check passes on it,
-five codes at 69.6% and idle at 12.5%.
+five codes at 69.6% and idle at 12.5%. A ``make signoff`` from a clean
+checkout of commit 8683928 into an empty build folder rebuilt run 17 byte for
+byte where its hashes are on record and gave the same figures, with SIGNOFF
+PASS in 30 checks, and ``make eco-trial`` from the same checkout repeated the
+trial ECO on it with every step passing (``rebuild_1.3.rst``). It is released
+as 1.3.
 
 Run 13 is the layout of the fifth power pass (``power_fifth_pass.rst``),
 built from an empty build folder. Its whole sign-off run gave SIGNOFF PASS
