@@ -79,6 +79,7 @@ module grake #(
   logic        sym_drop_valid;
   logic [8:0]  sym_drop_count;
   logic        overrun;
+  logic        sym_saturated;
 
   // Register access
   logic        acc_valid;
@@ -304,7 +305,8 @@ module grake #(
     .sym_data       (sym_data),
     .sym_drop_valid (sym_drop_valid),
     .sym_drop_count (sym_drop_count),
-    .overrun        (overrun)
+    .overrun        (overrun),
+    .sym_saturated  (sym_saturated)
   );
 
   grake_regs #(
@@ -336,7 +338,8 @@ module grake #(
     .weight_latency    (weight_latency),
     .sym_drop_valid    (sym_drop_valid),
     .sym_drop_count    (sym_drop_count),
-    .overrun           (overrun)
+    .overrun           (overrun),
+    .sym_saturated     (sym_saturated)
   );
 
   grake_cfg_port u_cfg_port (

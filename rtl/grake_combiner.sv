@@ -45,7 +45,8 @@ module grake_combiner #(
   // status events
   output logic                     sym_drop_valid,
   output logic [8:0]               sym_drop_count,
-  output logic                     overrun
+  output logic                     overrun,
+  output logic                     sym_saturated
 );
 
   localparam int D = NUM_DELAYS;
@@ -69,6 +70,17 @@ module grake_combiner #(
     end else begin
       soft_value = shifted[11:0];
     end
+  endfunction
+
+  // sat_12 clamps rnd(z, OUT_SHIFT)
+  function automatic logic clamped(input logic signed [31:0] sum, input logic [3:0] shift);
+    logic signed [32:0] biased;
+    biased = 33'(sum);
+    if (shift != 4'd0) begin
+      biased = biased + (33'sd1 <<< (shift - 4'd1));
+    end
+    biased = biased >>> shift;
+    clamped = biased > 33'sd2047 || biased < -33'sd2048;
   endfunction
 
   typedef enum logic [2:0] {
@@ -555,6 +567,15 @@ module grake_combiner #(
 
   assign push_word = marker_push ? marker_word
                    : {c_row, c_code, soft_value(sum_q, active_shift), soft_value(sum_i, active_shift)};
+
+  // STATUS.SATURATED: a symbol enters the FIFO, and so the stream, in the
+  // cycle of its c_done. A marker is pushed only ahead of a window's first
+  // symbol, while no symbol is in the MAC, so c_done and marker_push never
+  // share a cycle (proved from reset in formal/). The term marker_push is
+  // written here because the metal-only change that built this logic takes
+  // each clamp from a net that synthesis merged with the marker multiplexer,
+  // and the RTL states what those gates compute.
+  assign sym_saturated = c_done && (clamped(sum_i, active_shift) || clamped(sum_q, active_shift) || marker_push);
 
   clock_gate u_store_gate (
     .clk       (clk),

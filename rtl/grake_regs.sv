@@ -40,7 +40,8 @@ module grake_regs #(
   input  logic [13:0] weight_latency,
   input  logic        sym_drop_valid,
   input  logic [8:0]  sym_drop_count,
-  input  logic        overrun
+  input  logic        overrun,
+  input  logic        sym_saturated
 );
 
   localparam logic [7:0] ADDR_ID              = 8'h00;
@@ -144,6 +145,23 @@ module grake_regs #(
     end else begin
       restart <= restart_request;
       overrun_flag <= overrun || (overrun_flag && !clear_overrun);
+    end
+  end
+
+  // Sticky saturation
+  // This flop is clocked by clk itself, not by a gate of the register file,
+  // because the metal-only ECO builds it from a spare flop on a leaf of the
+  // clock tree. A saturated symbol wins over a clear in the same cycle.
+  logic saturated_flag;
+  logic clear_saturated;
+
+  assign clear_saturated = write_access && (acc_addr == ADDR_STATUS) && acc_wdata[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_flag <= 1'b0;
+    end else begin
+      saturated_flag <= sym_saturated || (saturated_flag && !clear_saturated);
     end
   end
 
@@ -276,7 +294,7 @@ module grake_regs #(
       ADDR_CODE_MASK:       acc_rdata = {17'd0, code_mask};
       ADDR_CONFIG:          acc_rdata = {16'd0, out_shift, 1'b0, m_cfg, k_cfg, 3'd0, update_per_window};
       ADDR_P_INIT:          acc_rdata = {9'd0, p_init};
-      ADDR_STATUS:          acc_rdata = {29'd0, init_busy, rls_busy, overrun_flag};
+      ADDR_STATUS:          acc_rdata = {28'd0, saturated_flag, init_busy, rls_busy, overrun_flag};
       ADDR_DROPPED_SYMBOLS: acc_rdata = {16'd0, dropped_symbols};
       ADDR_DROPPED_BEATS:   acc_rdata = {16'd0, dropped_beats};
       ADDR_WINDOW_COUNT:    acc_rdata = {16'd0, window_count};
