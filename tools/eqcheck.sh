@@ -2,6 +2,7 @@
 # Equivalence of a placed netlist with the RTL: eqcheck.sh NETLIST
 # The proof goes through 1_synth.v in two jobs, because the RTL against the placed netlist did not decide
 # within 15 minutes. Both jobs run in mode replace, so the two passes chain to the RTL against NETLIST.
+# EQUIVALENCE_FILE_LIST names the RTL, rtl/files.f by default.
 # Scan is held off (scan_en at 0) and scan_out is taken off every side, as the chains drive it only in test.
 set -euo pipefail
 netlist=$(realpath "$1")
@@ -34,7 +35,7 @@ liberty_files=$(printf "'in/%s', " "${libs[@]}" | sed 's/, $//')
 
 # Reference
 gatesyn ref --top grake "${lib_args[@]}" --remove-port scan_out -o "$work/in/ref.v" \
-    --findings "$work/in/ref.findings" -f "$repo/rtl/files.f"
+    --findings "$work/in/ref.findings" -f "${EQUIVALENCE_FILE_LIST:-$repo/rtl/files.f}"
 
 # The x of the reference come from reads past the end of 12-entry arrays, which the netlists may fill
 # with any value. The first job takes them as don't care and lists them here.
