@@ -10,12 +10,23 @@ STAMPS := $(RESULTS)/stamps
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export RESULTS_DIR = $(abspath $(RESULTS))
 export SDC_FILE = $(abspath constraints/func.sdc)
-export RTL_FILE_LIST = $(abspath rtl/files.f)
 export NUM_THREADS
 
 include tools/tools.mk
 
 RTL_SOURCES := $(shell test -f rtl/files.f && grep -v -E '^\s*(\#|//|\+|-|$$)' rtl/files.f)
+
+# Base layers
+# Release 1.4 adds STATUS.SATURATED to release 1.3 in metal alone, so its base layers are built from release
+# 1.3's RTL. That RTL is rtl/ with the change of eco/saturated/rtl.patch taken out again, which must apply
+# in reverse with no fuzz and give files that hash as release 1.3's did (eco/saturated/base_rtl.sha256).
+BASE_TREE := build/base
+BASE_PATCH := eco/saturated/rtl.patch
+BASE_RTL_RECORD := eco/saturated/base_rtl.sha256
+BASE_FILE_LIST := $(BASE_TREE)/files.f
+BASE_SOURCES := $(addprefix $(BASE_TREE)/,$(RTL_SOURCES))
+export RTL_FILE_LIST = $(abspath $(BASE_FILE_LIST))
+export EQUIVALENCE_FILE_LIST = $(abspath $(BASE_FILE_LIST))
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 MACRO_LEFS := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
               $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
@@ -48,7 +59,7 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,rtl/files.f $(RTL_SOURCES) $(CONSTRAINTS) tools/tools.mk $(SYNTH_SCRIPT)))
+$(eval $(call stamp,synth,$(BASE_FILE_LIST) $(BASE_SOURCES) $(CONSTRAINTS) tools/tools.mk $(SYNTH_SCRIPT)))
 $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.v flow/floorplan.py flow/floorplan.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,pdn,$(RESULTS)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,scan,$(RESULTS)/3_pdn.odb flow/scan_insert.tcl $(LAYOUT_COMMON)))
@@ -61,7 +72,29 @@ $(eval $(call stamp,droute,$(RESULTS)/9_groute.odb flow/detail_route.tcl $(LAYOU
 $(eval $(call stamp,fill,$(RESULTS)/10_droute.odb flow/fill.tcl $(LAYOUT_CORNERS)))
 $(eval $(call stamp,eco,$(RESULTS)/11_fill.odb flow/eco.tcl flow/path_table.tcl $(LAYOUT_CORNERS)))
 $(eval $(call stamp,gds,$(RESULTS)/final.def flow/gds.py))
-$(eval $(call stamp,equivalence,$(RESULTS)/7_dplace.v rtl/files.f $(RTL_SOURCES) $(TOOL_FILES)))
+$(eval $(call stamp,equivalence,$(RESULTS)/7_dplace.v $(BASE_FILE_LIST) $(BASE_SOURCES) $(TOOL_FILES)))
+
+# Base RTL
+$(BASE_FILE_LIST) $(BASE_SOURCES) &: rtl/files.f $(RTL_SOURCES) $(BASE_PATCH) $(BASE_RTL_RECORD)
+	rm -rf $(BASE_TREE)
+	mkdir -p $(BASE_TREE)
+	cp -R rtl $(BASE_TREE)/rtl
+	patch -d $(BASE_TREE) -p1 -R -F0 -s --no-backup-if-mismatch < $(BASE_PATCH)
+	grep -v '^#' $(BASE_RTL_RECORD) | (cd $(BASE_TREE) && sha256sum --check --strict --quiet -) \
+	    || { echo "base-rtl: $(BASE_TREE)/rtl is not release 1.3's RTL"; exit 1; }
+	sed 's|^rtl/|$(abspath $(BASE_TREE))/rtl/|' rtl/files.f > $(BASE_FILE_LIST)
+
+.PHONY: base-rtl base-rtl-record
+base-rtl: $(BASE_FILE_LIST)
+
+# Writes the record from a commit of release 1.3. It runs outside CI, whose clone may lack the tag.
+BASE_RELEASE ?= v1.3
+base-rtl-record:
+	rm -rf $(BASE_TREE).record
+	mkdir -p $(BASE_TREE).record
+	git archive $(BASE_RELEASE) rtl | tar -x -C $(BASE_TREE).record
+	{ echo "# Release 1.3's rtl/, from which the base layers of release 1.4 are built. Written by make base-rtl-record."; \
+	  cd $(BASE_TREE).record && sha256sum rtl/files.f $$(grep -v -E '^\s*(#|//|$$)' rtl/files.f); } > $(BASE_RTL_RECORD)
 
 # Synthesis
 $(RESULTS)/1_synth.v: $(STAMPS)/synth.sha256
@@ -484,32 +517,44 @@ $(POWER)/%.pins.saif: $(CHECK_NETLIST) $(CHECK_DEF) $(RTL_SOURCES) tb/grake_tb.s
 	python3 scripts/saif_pins.py $(POWER)/$*.saif --def $(CHECK_DEF) --scope grake --out $@
 
 # Hand-off views
-# GDS, netlist, LEF abstract, a Liberty model for each corner, SPEF and the SDC of each mode of the routed
-# block. The typical session extracts the SPEF that the others read, so it runs first. The manifest names the
-# commit and the hash of every view, so that figures read from the views can be traced to their layout.
-VIEWS := $(RESULTS)/views
+# GDS, netlist, LEF abstract, a Liberty model for each corner, SPEF, the SDC of each mode and the scan chains
+# of a routed layout: the release's (the ECO's) by default, the base's with VIEW_LAYOUT=$(RESULTS). The
+# typical session extracts the SPEF that the others read, so it runs first. The manifest names the commit and
+# the hash of every view, so that figures read from the views can be traced to their layout.
+ECO ?= saturated
+ECO_RESULTS := build/eco/$(ECO)
+VIEW_LAYOUT ?= $(ECO_RESULTS)
+VIEWS = $(VIEW_LAYOUT)/views
+VIEW_LOGS = $(VIEW_LAYOUT)/logs
 VIEW_CORNERS := typ slow fast
 VIEW_MODES := func shift
 VIEW_FILES := grake.gds grake.v grake.lef grake.spef $(foreach corner,$(VIEW_CORNERS),grake_$(corner).lib) \
-              $(foreach mode,$(VIEW_MODES),grake_$(mode).sdc)
+              $(foreach mode,$(VIEW_MODES),grake_$(mode).sdc) grake_scan_chains.tcl
 
-.PHONY: views views-check
+.PHONY: views base-views views-check
 
-views: $(RESULTS)/final.gds $(RESULTS)/final.odb $(RESULTS)/final.v flow/views.tcl $(CONSTRAINTS)
+views: $(VIEW_LAYOUT)/final.gds $(VIEW_LAYOUT)/final.odb $(VIEW_LAYOUT)/final.v $(VIEW_LAYOUT)/scan_chains.tcl \
+       flow/views.tcl $(CONSTRAINTS)
 	rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEWS)) $(RUN_STAGE) views_$$corner $(LOGS) $(PNR_COMMAND) flow/views.tcl || exit 1; \
+	    RESULTS_DIR=$(abspath $(VIEW_LAYOUT)) VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEWS)) \
+	        $(RUN_STAGE) views_$$corner $(VIEW_LOGS) $(PNR_COMMAND) flow/views.tcl || exit 1; \
 	done
 	for mode in $(VIEW_MODES); do \
-	    VIEW_CORNER=typ VIEW_MODE=$$mode VIEW_DIR=$(abspath $(VIEWS)) $(RUN_STAGE) views_$$mode $(LOGS) $(PNR_COMMAND) flow/views.tcl || exit 1; \
+	    RESULTS_DIR=$(abspath $(VIEW_LAYOUT)) VIEW_CORNER=typ VIEW_MODE=$$mode VIEW_DIR=$(abspath $(VIEWS)) \
+	        $(RUN_STAGE) views_$$mode $(VIEW_LOGS) $(PNR_COMMAND) flow/views.tcl || exit 1; \
 	done
-	cp $(RESULTS)/final.gds $(VIEWS)/grake.gds
-	cp $(RESULTS)/final.v $(VIEWS)/grake.v
-	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':(exclude)doc/*_figures.rst' 2>/dev/null || echo ' with uncommitted changes')"; \
-	  echo "made $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	cp $(VIEW_LAYOUT)/final.gds $(VIEWS)/grake.gds
+	cp $(VIEW_LAYOUT)/final.v $(VIEWS)/grake.v
+	cp $(VIEW_LAYOUT)/scan_chains.tcl $(VIEWS)/grake_scan_chains.tcl
+	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':(exclude)doc/*_figures.rst' ':(exclude)doc/*_layers.rst' 2>/dev/null || echo ' with uncommitted changes')"; \
+	  echo "made $$(date -u '+%Y-%m-%d %H:%M UTC') from $(VIEW_LAYOUT)"; \
 	  cd $(VIEWS) && sha256sum $(VIEW_FILES); } > $(VIEWS)/manifest.txt
 	cat $(VIEWS)/manifest.txt
+
+base-views:
+	$(MAKE) views VIEW_LAYOUT=$(RESULTS)
 
 # Reads the views as the modem top would and holds them to the layout, the pin plan and the port budgets.
 # What was read goes into tables that the integration notes include, also when a check fails.
@@ -518,36 +563,81 @@ VIEW_FIGURES ?= doc/views_figures.rst
 views-check:
 	for reading in cell netlist; do \
 	    VIEW_READ=$$reading VIEW_DIR=$(abspath $(VIEWS)) openroad -exit -no_splash -threads $(CHECK_THREADS) \
-	        scripts/read_views.tcl > $(LOGS)/views_read_$$reading.log 2>&1 || echo "exit status $$?" >> $(LOGS)/views_read_$$reading.log; \
+	        scripts/read_views.tcl > $(VIEW_LOGS)/views_read_$$reading.log 2>&1 || echo "exit status $$?" >> $(VIEW_LOGS)/views_read_$$reading.log; \
 	done
-	python3 scripts/check_views.py --views $(VIEWS) --def $(RESULTS)/final.def \
+	python3 scripts/check_views.py --views $(VIEWS) --def $(VIEW_LAYOUT)/final.def \
 	    --config signoff/$(DESIGN).toml --limits signoff/$(DESIGN).limits.toml \
 	    --clock-corner $(VIEW_CLOCK_CORNER) --layer-map $(PLATFORM_DIR)/sg13g2.map \
-	    --read-log $(LOGS)/views_read_cell.log --read-log $(LOGS)/views_read_netlist.log --figures $(VIEW_FIGURES) \
-	    > $(LOGS)/views_check.log 2>&1; \
-	    status=$$?; cat $(LOGS)/views_check.log; exit $$status
+	    --read-log $(VIEW_LOGS)/views_read_cell.log --read-log $(VIEW_LOGS)/views_read_netlist.log --figures $(VIEW_FIGURES) \
+	    > $(VIEW_LOGS)/views_check.log 2>&1; \
+	    status=$$?; cat $(VIEW_LOGS)/views_check.log; exit $$status
+
+# Views against the base's
+# The layers that the release changes, from an XOR of the base's GDS and the release's, and the changes
+# of the LEF abstract and the Liberty models, for the integration notes
+VIEW_CHANGES := $(ECO_RESULTS)/view_changes
+.PHONY: view-changes
+view-changes: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds scripts/gds_xor.py
+	@mkdir -p $(VIEW_CHANGES)
+	$(PYTHON_EXE) scripts/gds_xor.py --base $(RESULTS)/final.gds --new $(ECO_RESULTS)/final.gds \
+	    --layer-names $(PLATFORM_DIR)/sg13g2.lyp --top $(DESIGN) --threads $(CHECK_THREADS) \
+	    --table doc/gds_layers.rst > $(VIEW_CHANGES)/gds_xor.log 2>&1 \
+	    || { tail -n 20 $(VIEW_CHANGES)/gds_xor.log; exit 1; }
+	grep '^gds_xor: [0-9]* layers' $(VIEW_CHANGES)/gds_xor.log
+	for view in grake.lef grake_typ.lib grake_slow.lib grake_fast.lib grake_func.sdc grake_shift.sdc grake_scan_chains.tcl; do \
+	    test -f $(RESULTS)/views/$$view && test -f $(ECO_RESULTS)/views/$$view || { echo "view-changes: $$view missing"; exit 1; }; \
+	    diff $(RESULTS)/views/$$view $(ECO_RESULTS)/views/$$view > $(VIEW_CHANGES)/$$view.diff; \
+	    echo "view-changes: $$view $$(grep -c '^[<>]' $(VIEW_CHANGES)/$$view.diff) lines differ"; \
+	done
+
+# Layout record
+# Hashes of the base's files, which equal release 1.3's, and of the release's. make layout-record writes the
+# record from a build, and layout-check holds a build to it.
+LAYOUT_RECORD := eco/$(ECO)/layout.sha256
+LAYOUT_RECORDED := $(RESULTS)/1_synth.v $(RESULTS)/final.v $(RESULTS)/final.def $(RESULTS)/final.gds \
+                   $(RESULTS)/views/grake.spef $(RESULTS)/views/grake.lef $(RESULTS)/views/grake_typ.lib \
+                   $(ECO_RESULTS)/1_synth_eco.v $(ECO_RESULTS)/final.v $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.gds \
+                   $(ECO_RESULTS)/scan_chains.tcl $(ECO_RESULTS)/views/grake.spef $(ECO_RESULTS)/views/grake.lef \
+                   $(ECO_RESULTS)/views/grake_typ.lib
+
+.PHONY: layout-record layout-check
+layout-record:
+	{ echo "# Base (release 1.3) and ECO files of release 1.4. Written by make layout-record from a build of commit $$(git rev-parse --short HEAD)."; \
+	  sha256sum $(LAYOUT_RECORDED); } > $(LAYOUT_RECORD)
+
+layout-check:
+	grep -v '^#' $(LAYOUT_RECORD) | sha256sum --check --strict -
 
 # Sign-off
-# Everything from the RTL to the GDS and the hand-off views, the sign-off command, and the project's own
-# checks on the routed design. A failing part does not stop the others, and the target fails at the end.
+# Release 1.4: release 1.3's base layers from their RTL, the ECO on them, the hand-off views of both, the
+# sign-off command on the ECO's layout, and the project's own checks on it. A failing part does not stop
+# the others, and the target fails at the end.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-ROUTED_CHECKS := CHECK_NETLIST=$(RESULTS)/final.v CHECK_DEF=$(RESULTS)/final.def \
-                 CHECK_SPEF=$(VIEWS)/grake.spef
+ROUTED_CHECKS := CHECK_SYNTH=$(ECO_RESULTS)/1_synth_eco.v CHECK_NETLIST=$(ECO_RESULTS)/final.v \
+                 CHECK_DEF=$(ECO_RESULTS)/final.def CHECK_SPEF=$(ECO_RESULTS)/views/grake.spef \
+                 CHECK_CHAINS=$(ECO_RESULTS)/scan_chains.tcl
 
 # Supply feed points of the IR-drop check, where the assumed chip grid crosses the routed TopMetal1 straps
 .PHONY: sources
 sources: signoff/$(DESIGN).sources.toml
 
-signoff/$(DESIGN).sources.toml: $(RESULTS)/final.def scripts/power_sources.py
+signoff/$(DESIGN).sources.toml: $(ECO_RESULTS)/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< --out $@
 
 .PHONY: signoff
-signoff: gds views sources
+signoff: gds
+	$(MAKE) base-views
+	$(MAKE) eco-layout eco-netlist
+	$(MAKE) views sources
 	status=0; \
+	$(MAKE) layout-check || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) clock-report || status=1; \
+	$(MAKE) eco-base-check || status=1; \
+	$(MAKE) eco-clock-report || status=1; \
+	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) project-checks $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) views-check || status=1; \
+	$(MAKE) view-changes || status=1; \
 	exit $$status
 
 # ECO trials

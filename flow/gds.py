@@ -68,7 +68,10 @@ def main():
     if not pins or not labels:
         sys.exit("gds: port pins or their labels are missing")
 
-    layout.write(args.out)
+    # Written without dates, so that a rebuild gives the same file byte for byte
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: wrote {args.out}")
 
 

@@ -1,10 +1,20 @@
 include = ["signoff/grake.limits.toml", "signoff/grake.sources.toml"]
 design = "design.json"
 
+# Release 1.4 is release 1.3's base layers with STATUS.SATURATED added in metal alone (make eco-layout).
+# files.synth is the base's synthesized netlist with the change list applied.
 [files]
-synth = "build/grake/1_synth.v"
-def = "build/grake/final.def"
-gds = "build/grake/final.gds"
+synth = "build/eco/saturated/1_synth_eco.v"
+def = "build/eco/saturated/final.def"
+gds = "build/eco/saturated/final.gds"
+
+# Only Metal1 to TopMetal1 and their vias may change, and the spares that the change uses join the nets
+# that it names, so logic and netlist are not held.
+[frozen]
+start = "build/grake/final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["spare_g46_flop"]
+reason = "metal-only ECO on the spare cells of release 1.3's base layers; the SATURATED flag is the spare flop of group 46, which joins a free-running leaf of clk and so the clock tree"
 
 [[mode]]
 name = "func"
