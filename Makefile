@@ -372,7 +372,8 @@ SURVIVORS := $(CHECKS)/survivors
 SURVIVOR_MUTANTS := bank1_clock record4_delays idle_sent
 SURVIVOR_CONTROL := bank1_access
 SURVIVOR_COPIES := $(sort design $(SURVIVOR_MUTANTS) $(SURVIVOR_CONTROL))
-BENCH_RUNS := $(shell sed -n 's/^ *"+test=\([a-z0-9_]*\)",\{0,1\}$$/\1/p' design.json)
+# Every case of the bench's runs, the follow-on cases (+then) among them, each run alone by +test
+BENCH_RUNS := $(shell sed -n 's/^ *"+test=\([a-z0-9_]*\)\( +then=\([a-z0-9_]*\)\)\{0,1\}",\{0,1\}$$/\1 \3/p' design.json)
 
 $(SURVIVORS)/design/copied: rtl/files.f $(RTL_SOURCES)
 	rm -rf $(@D)
@@ -643,6 +644,7 @@ signoff: gds
 # ECO trials
 # Each trial keeps its patch, change list and targets in a folder of eco/, with a make include of its own.
 include tools/eco.mk
+include tests/saturated_mutants.mk
 include eco/layout.mk
 include $(wildcard eco/*/eco.mk)
 include $(wildcard eco/*/test.mk)

@@ -59,13 +59,13 @@
       "+test=idle",
       "+test=early_pieces",
       "+test=paced",
-      "+test=stall",
+      "+test=stall +then=sat_overrun",
       "+test=config_change",
       "+test=windup",
       "+test=bad_beats",
       "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=registers"
+      "+test=cfg_reset +then=sat_never",
+      "+test=registers +then=sat_sticky"
     ]
   },
   "spec": "doc/spec.rst",

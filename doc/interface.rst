@@ -246,9 +246,12 @@ writes. An address not listed reads 0, ignores writes and is acknowledged.
    * - 0x14
      - ``STATUS``
      - RO, W1C
-     - [0] ``OVERRUN``, [1] ``RLS_BUSY``, [2] ``INIT_BUSY``
+     - [0] ``OVERRUN``, [1] ``RLS_BUSY``, [2] ``INIT_BUSY``, [3]
+       ``SATURATED``
      - 0
-     - ``OVERRUN`` is sticky and cleared by writing 1
+     - ``OVERRUN`` and ``SATURATED`` are sticky, each cleared by writing 1
+       to its bit; ``SATURATED`` is set by a soft symbol sent on the stream
+       with a clamped I or Q part (below)
    * - 0x18
      - ``DROPPED_SYMBOLS``
      - RO
@@ -292,6 +295,37 @@ writes. An address not listed reads 0, ignores writes and is acknowledged.
      - [15:0]
      - 0
      - updates skipped because a waiting vector was replaced, saturating
+
+``SATURATED`` tells the host that ``sat_12`` clamped the I or Q part of a
+soft symbol after ``rnd(z, OUT_SHIFT)`` (specification, section
+"Combining"), so that it can raise ``OUT_SHIFT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect on ``SATURATED``
+   * - a soft symbol whose I or Q part lies above 2047 or below -2048 after
+       the rounding shift is sent: it enters the output FIFO, from which
+       only the stream takes it
+     - set
+   * - a part that rounds to 2047 or -2048 exactly
+     - none, as it is not clamped
+   * - a marker beat
+     - none
+   * - a soft symbol that is dropped (section "Overrun" of the
+       specification), and so never sent
+     - none
+   * - register write to ``STATUS`` with bit 3 at 1
+     - cleared, unless a saturated symbol is sent in the same cycle, which
+       wins (section "Where requests meet")
+   * - register write to ``STATUS`` with bit 3 at 0
+     - none
+   * - core reset (``rst_n``)
+     - cleared
+
+A host that reads the bit set and clears it learns of any symbol clamped
+after the clear, but not how many were clamped: the bit counts nothing.
 
 When registers take effect
 --------------------------
@@ -423,5 +457,8 @@ Where requests meet
      - The first set's window is dropped and counted.
    * - ``STATUS`` write of 1 to ``OVERRUN`` in the cycle an overrun is found
      - The bit stays set.
+   * - ``STATUS`` write of 1 to ``SATURATED`` in the cycle a soft symbol
+       with a clamped part is sent
+     - The bit stays set: the set wins over the clear.
    * - register read while a counter changes
      - The value before or after the change; both are correct.

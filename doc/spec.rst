@@ -245,6 +245,17 @@ cycle, so a soft symbol takes 12 cycles and a full window 2,880.
 
 Output order is therefore rows ascending and, within a row, codes ascending.
 
+A soft symbol is saturated when ``sat_12`` changes one of its parts, that is
+when ``rnd(z, OUT_SHIFT)`` of its I or Q part lies above 2047 or below -2048.
+A part that rounds to 2047 or -2048 exactly is not. A saturated symbol sets
+``STATUS.SATURATED`` when it is sent, in the cycle in which it enters the
+output FIFO, which only the stream empties. The bit is sticky: a register
+write to ``STATUS`` with bit 3 at 1 clears it, and so does the core reset, but
+a saturated symbol sent in the cycle of the clearing write wins and the bit
+stays set. Markers never set it, and neither does a symbol that the combiner
+drops (section `Overrun`_), since it is never sent. The register and its
+rules are in the interface specification (section "Registers").
+
 Slots and windows
 -----------------
 

@@ -5,15 +5,18 @@ import math
 import os
 import random
 import sys
+from functools import partial
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from grake_model import (  # noqa: E402
-    CPICH, NUM_DELAYS, SLOT_CYCLES, Program, beat_word, signed, write_hex,
+    CPICH, NUM_DELAYS, SLOT_CYCLES, SOFT_MAX, SOFT_MIN, Program, beat_word, rnd, signed, window_sums, write_hex,
     REG_ID, REG_CODE_MASK, REG_CONFIG, REG_P_INIT, REG_COMMAND, REG_STATUS,
     REG_DROPPED_SYMBOLS, REG_DROPPED_BEATS, REG_WINDOW_COUNT, REG_UPDATE_COUNT,
-    REG_UPDATE_CYCLES, REG_WEIGHT_LATENCY, REG_UPDATE_SKIPS,
+    REG_UPDATE_CYCLES, REG_WEIGHT_LATENCY, REG_UPDATE_SKIPS, STATUS_OVERRUN, STATUS_SATURATED,
 )
+
+from saturation import check_designs, craft, saturated_by_window, with_samples  # noqa: E402
 
 ALL_CODES = list(range(15))
 ALL_REGISTERS = [REG_ID, REG_CODE_MASK, REG_CONFIG, REG_P_INIT, REG_COMMAND, REG_STATUS,
@@ -235,7 +238,7 @@ def stall():
                 send(program, beats, idles=idles)
     program.idle(2000)
     read_counters(program)
-    program.cfg_write(REG_STATUS, 1)
+    program.cfg_write(REG_STATUS, STATUS_OVERRUN)
     program.cfg_read(REG_STATUS)
 
     # A stall that outlasts two windows, so rows of window 4 are certainly overwritten
@@ -245,8 +248,11 @@ def stall():
         send_window(program, channel, window, ALL_CODES)
     program.idle(6000)
     read_counters(program, lossy=True)
-    program.cfg_read(REG_STATUS, expected=1)
-    program.cfg_write(REG_STATUS, 1)
+    # The model follows neither the drops nor the timing of the lossy part,
+    # so this read gives the bits it can't: OVERRUN, as the stall outlasts two
+    # windows, and SATURATED, which two symbols of window 6 set
+    program.cfg_read(REG_STATUS, expected=STATUS_OVERRUN | STATUS_SATURATED)
+    program.cfg_write(REG_STATUS, STATUS_OVERRUN)
     program.cfg_read(REG_STATUS)
     finish(program)
     check_row_cut(program)
@@ -679,6 +685,217 @@ def registers():
     return finish(program)
 
 
+# STATUS.SATURATED
+#
+# Three cases of crafted and channel symbols at OUT_SHIFT 6, where the
+# weights of the first windows let both parts of a symbol reach a limit
+# (at the reset value of 8 they are too small). A crafted "top" or "bottom"
+# part rounds to 2047 or -2048 from beyond the limit and is not clamped, so a
+# bit that compares the output with the limits, or the sum before rounding
+# with the limit, is caught. The model refuses a STATUS access that may fall
+# while a window may be sending a saturated symbol, unless it is a read of a
+# set bit, so the accesses stand in the last slots of the next window, after
+# the window before has certainly been combined.
+
+WORKING_SHIFT = 6
+
+# Beats of a slot sent before a register access placed in it. A read after
+# BUSY_READ_BEATS beats of a window's first slot falls inside the RLS update
+# that the window's first beat started, so it sees RLS_BUSY.
+ACCESS_AFTER_BEATS = 3
+BUSY_READ_BEATS = 20
+
+
+def send_crafted_window(program, channel, window, crafted, actions=None, slots=16, codes=ALL_CODES):
+    """A window of slots with crafted symbols and register accesses, keyed by slot or by slot and beats
+    sent ahead."""
+    placed = {}
+    for key, listed in (actions or {}).items():
+        slot, ahead = key if isinstance(key, tuple) else (key, ACCESS_AFTER_BEATS)
+        placed.setdefault(slot, []).append((ahead, listed))
+    for symbol in range(slots):
+        beats = [with_samples(word, window, crafted) for word in slot_beats(channel, window & 1, symbol, codes)]
+        idles = spread(len(beats), SLOT_CYCLES)
+        sent = 0
+        for ahead, listed in sorted(placed.get(symbol, []), key=lambda item: item[0]):
+            send(program, beats[sent:ahead], idles=idles[sent:ahead])
+            sent = ahead
+            for action in listed:
+                action()
+        send(program, beats[sent:], idles=idles[sent:])
+
+
+def sat_sticky(crafted):
+    program = Program()
+    channel = Channel(301)
+    status = partial(program.cfg_read, REG_STATUS)
+
+    def write(value):
+        return partial(program.cfg_write, REG_STATUS, value)
+
+    program.idle(200)
+    status()
+    program.cfg_write(REG_CONFIG, config(update_per_window=1, out_shift=WORKING_SHIFT))
+
+    # Window 0 has symbols at both limits, window 1 saturates its last symbol in Q alone
+    send_crafted_window(program, channel, 0, crafted, {12: [status]})
+    send_crafted_window(program, channel, 1, crafted, {12: [status]})
+
+    # Held over reads and over windows 2 and 3, which do not saturate
+    send_crafted_window(program, channel, 2, crafted, {(0, BUSY_READ_BEATS): [status], 11: [status], 12: [status]})
+    send_crafted_window(program, channel, 3, crafted, {(0, BUSY_READ_BEATS): [status], 11: [status]})
+
+    # Writes of 0, of OVERRUN and of every other bit leave it set, and a write of bit 3 clears it
+    send_crafted_window(program, channel, 4, crafted, {
+        11: [status, write(0x0), status],
+        12: [write(STATUS_OVERRUN), status],
+        13: [write(0xFFFFFFFF & ~STATUS_SATURATED), status],
+        14: [write(STATUS_SATURATED), status],
+    })
+
+    # Window 5 saturates its last symbol in both parts. Window 6 has no final
+    # close and is dropped, so window 7 starts with a marker, which comes
+    # right after that symbol.
+    send_crafted_window(program, channel, 5, crafted, {12: [status]})
+    send_crafted_window(program, channel, 6, crafted, {11: [status], 12: [write(STATUS_SATURATED)], 13: [status]},
+                        slots=15)
+    program.idle(1000)
+    send_crafted_window(program, channel, 7, crafted, {12: [status]})
+
+    # Window 8 saturates one symbol in I alone, then a core reset clears the bit
+    send_crafted_window(program, channel, 8, crafted, {11: [status]})
+    program.idle(6000)
+    status()
+    program.core_reset(40)
+    program.idle(300)
+    status()
+    return finish(program)
+
+
+def sat_never(crafted):
+    program = Program()
+    channel = Channel(302)
+    status = partial(program.cfg_read, REG_STATUS)
+    reads = {(0, BUSY_READ_BEATS): [status], 2: [status], 6: [status], 10: [status], 14: [status]}
+
+    program.idle(200)
+    status()
+    program.cfg_write(REG_CONFIG, config(update_per_window=1, out_shift=WORKING_SHIFT))
+    for window in range(4):
+        send_crafted_window(program, channel, window, crafted, reads)
+
+    # Window 4 is dropped, so window 5 starts with a marker
+    send_crafted_window(program, channel, 4, crafted, reads, slots=15)
+    program.idle(1000)
+    for window in (5, 6):
+        send_crafted_window(program, channel, window, crafted, reads)
+    program.idle(6000)
+    status()
+    program.cfg_read(REG_DROPPED_SYMBOLS)
+    return finish(program)
+
+
+def sat_overrun(crafted):
+    """The predicted stall of the stall run, with every window at shift 3."""
+    program = Program()
+    channel = Channel(106)
+    program.idle(200)
+    program.cfg_write(REG_CONFIG, config(out_shift=3))
+    program.cfg_read(REG_STATUS)
+
+    # The demapper stops in slot 15 of window 0 and starts again 128 cycles
+    # after window 2 claims row 1, so codes 2 to 14 of that row are dropped.
+    # The claim is counted from the first beat, because the register accesses
+    # ahead of it take a time that the bench does not fix.
+    opening = program.model.now.lo
+    claim = opening + (2 * 16 + 1) * SLOT_CYCLES
+    for window in range(3):
+        for symbol in range(16):
+            beats = slot_beats(channel, window & 1, symbol, ALL_CODES)
+            idles = spread(len(beats), SLOT_CYCLES)
+            if (window, symbol) == (0, 15):
+                send(program, beats[:48], idles=idles[:48])
+                start = program.model.now.lo + 1
+                program.ready(2, claim + ROW_CUT_RELEASE - start, predicted=True)
+                send(program, beats[48:], idles=idles[48:])
+            else:
+                send(program, beats, idles=idles)
+    program.idle(6000)
+    program.cfg_read(REG_DROPPED_SYMBOLS)
+
+    # Each bit clears alone
+    program.cfg_read(REG_STATUS)
+    program.cfg_write(REG_STATUS, STATUS_SATURATED)
+    program.cfg_read(REG_STATUS)
+    program.cfg_write(REG_STATUS, STATUS_OVERRUN)
+    program.cfg_read(REG_STATUS)
+    return finish(program)
+
+
+# What each run must show, on the model's own account
+
+def check_sat_sticky(program):
+    # Window -> its one saturated symbol and which parts are clamped
+    expected = {1: (15, 14, False, True), 5: (15, 14, True, True), 8: (7, 3, True, False)}
+    for (resets, window), listed in saturated_by_window(program).items():
+        if resets != 0:
+            raise RuntimeError("sat_sticky combines a window after its core reset")
+        if listed != ([expected[window]] if window in expected else []):
+            raise RuntimeError(f"window {window} saturates {listed}, not {expected.get(window)}")
+    markers = [word for _, word in program.model.expect if (word >> 24) & 0xF == CPICH]
+    if markers != [(CPICH << 24) | (7 << 12) | 15 * len(ALL_CODES)]:
+        raise RuntimeError("window 7 does not start with the marker of window 6")
+
+
+def check_sat_never(program):
+    if any(saturated_by_window(program).values()):
+        raise RuntimeError("sat_never saturates a symbol")
+    limits = [key for result in program.model.windows for key, (z_i, z_q) in window_sums(result, NUM_DELAYS).items()
+              if key not in result.dropped and {rnd(z_i, result.shift), rnd(z_q, result.shift)} & {SOFT_MAX, SOFT_MIN}]
+    if len(limits) < 6:
+        raise RuntimeError("sat_never has fewer than six symbols at a limit")
+    if not any((word >> 24) & 0xF == CPICH for _, word in program.model.expect):
+        raise RuntimeError("sat_never has no marker")
+
+
+def check_sat_overrun(program):
+    if not any(event[0] == "overrun" for event in program.model.trace):
+        raise RuntimeError("sat_overrun has no overrun")
+    if not all(saturated_by_window(program).values()):
+        raise RuntimeError("a window of sat_overrun does not saturate")
+
+
+# Run -> stimulus, the symbols to craft by window, row and code with the kind of each part, and the check
+SATURATION_RUNS = {
+    "sat_sticky": (sat_sticky, {
+        (0, 3, 4): ("top", "bottom"),
+        (0, 9, 10): ("bottom", "top"),
+        (1, 15, 14): ("inside", "under"),
+        (5, 15, 14): ("under", "over"),
+        (8, 7, 3): ("over", "inside"),
+    }, check_sat_sticky),
+    "sat_never": (sat_never, {
+        (1, 2, 0): ("top", "inside"),
+        (1, 5, 7): ("inside", "bottom"),
+        (2, 8, 1): ("bottom", "top"),
+        (3, 0, 0): ("top", "top"),
+        (3, 15, 14): ("bottom", "bottom"),
+        (5, 0, 0): ("top", "bottom"),
+    }, check_sat_never),
+    "sat_overrun": (sat_overrun, {}, check_sat_overrun),
+}
+
+
+def saturation_run(name):
+    """A first pass gives the weights, the second sends the crafted symbols."""
+    run, designs, check = SATURATION_RUNS[name]
+    crafted = craft(run({}), designs) if designs else {}
+    program = run(crafted)
+    check_designs(program, designs)
+    check(program)
+    return program
+
+
 def nominal_cycles(words):
     """Bench time with a register access of about ten clk_cfg cycles and 2,000 cycles after END."""
     cycles = 0
@@ -710,6 +927,9 @@ RUNS = {
     "core_reset": core_reset,
     "cfg_reset": cfg_reset,
     "registers": registers,
+    "sat_sticky": partial(saturation_run, "sat_sticky"),
+    "sat_never": partial(saturation_run, "sat_never"),
+    "sat_overrun": partial(saturation_run, "sat_overrun"),
 }
 
 
@@ -730,7 +950,11 @@ def main():
         write_hex(os.path.join(folder, "expect.hex"), program.expect_words())
         cycles = nominal_cycles(words)
         total += cycles
-        print(f"{name:14s} {len(words):6d} words {len(program.expect_words()):5d} expected {cycles:7d} cycles")
+        reads = [word & 0xFFFFFFFF for word in words if word >> 56 == 0x04 and (word >> 32) & 0xFF == REG_STATUS]
+        saturated = sum(len(listed) for listed in saturated_by_window(program).values())
+        print(f"{name:14s} {len(words):6d} words {len(program.expect_words()):5d} expected {cycles:7d} cycles "
+              f"{saturated:4d} saturated symbols {len(reads):3d} STATUS reads, "
+              f"{sum(1 for value in reads if value & STATUS_SATURATED):2d} with SATURATED")
     print(f"{'total':14s} {total:33d} cycles")
 
 

@@ -21,6 +21,14 @@ REG_UPDATE_CYCLES = 0x28
 REG_WEIGHT_LATENCY = 0x2C
 REG_UPDATE_SKIPS = 0x30
 
+# STATUS bits
+STATUS_OVERRUN = 1 << 0
+STATUS_SATURATED = 1 << 3
+
+# Range of a soft symbol part, sat_12
+SOFT_MAX = 2047
+SOFT_MIN = -2048
+
 RESET_CODE_MASK = 0x7FFF
 RESET_CONFIG = 0x00008340
 RESET_P_INIT = 0x010000
@@ -208,6 +216,10 @@ class WindowResult:
         self.total = total
         self.h = h
         self.weights = None
+        self.sums = None
+        self.core_resets = 0
+        self.timed = True
+        self.lossy = False
         self.first = None
         self.end = None
         self.free_before = None
@@ -246,6 +258,9 @@ class Grake:
         self.lossy_from = None
         self.stall = None
         self.trace = []
+        # Every window given weights, in order, across core resets (for the generator's checks)
+        self.windows = []
+        self.core_resets = 0
         self._reset_core(When(0, 0))
 
     # Core reset state
@@ -255,6 +270,8 @@ class Grake:
         self.config = frozenset([RESET_CONFIG])
         self.p_init = frozenset([RESET_P_INIT])
         self.overrun = False
+        self.saturated_flag = False
+        self.saturation_pending = []
         self.dropped_symbols = 0
         self.dropped_beats = 0
         self.window_count = 0
@@ -566,6 +583,13 @@ class Grake:
         self.last_result = result
         self.results.append(result)
 
+        result.core_resets = self.core_resets
+        result.timed = self.combine_timing
+        result.lossy = self.lossy
+        self.windows.append(result)
+        if clamped_symbols(result, self.delays):
+            self.saturation_pending.append(result)
+
     def _emit_ready(self, time):
         while self.results:
             result = self.results[0]
@@ -593,7 +617,7 @@ class Grake:
                     self.expect.append((result.count & 0xFFFF, marker))
                     self.drop_since_marker = 0
                 first = False
-                soft_i, soft_q = combine(result.weights, row, code, result.shift, self.delays)
+                soft_i, soft_q = soft_symbol(result, row_index, code, self.delays)
                 word = (soft_i & 0xFFF) | ((soft_q & 0xFFF) << 12) | (code << 24) | (row_index << 28)
                 self.expect.append((result.count & 0xFFFF, word))
 
@@ -702,6 +726,8 @@ class Grake:
             if self.drop_since_marker or any(result.dropped for result in self.results):
                 raise ModelError("drops still to be reported when the compare turns lossy")
             self.lossy_from = len(self.expect)
+        for result in self.results:
+            result.lossy = True
         self.lossy = True
         self.overrun = None
 
@@ -734,9 +760,16 @@ class Grake:
             if data & 1:
                 self._restart(effect)
         elif address == REG_STATUS:
-            if data & 1:
-                if not certain:
-                    raise ModelError("uncertain STATUS write")
+            if data & (STATUS_OVERRUN | STATUS_SATURATED) and not certain:
+                raise ModelError("uncertain STATUS write")
+            if data & STATUS_SATURATED:
+                # A saturated symbol in the cycle of the write keeps the bit
+                # set, so the write clears it only when no window may be
+                # sending a saturated symbol at its effect
+                self._settle(effect, timer=True, engine=True)
+                self._take_in_saturation(effect, clearing=True)
+                self.saturated_flag = False
+            if data & STATUS_OVERRUN:
                 self.overrun = False
 
     def _p_init_change(self, effect, certain, value):
@@ -761,19 +794,15 @@ class Grake:
             return self._unique(self.config, "CONFIG")
         if address == REG_P_INIT:
             return self._unique(self.p_init, "P_INIT")
-        if address in (REG_STATUS, REG_UPDATE_COUNT, REG_UPDATE_SKIPS,
-                       REG_UPDATE_CYCLES, REG_WEIGHT_LATENCY):
-            self._settle(effect, timer=True, engine=True)
-        if address in (REG_STATUS, REG_DROPPED_SYMBOLS) and self.combine_timing:
-            self._settle_drops(effect)
-        if address in (REG_STATUS, REG_UPDATE_COUNT):
-            running = self._jobs_at(effect)
         if address == REG_STATUS:
-            if self.overrun is None:
-                return None
-            busy = any(job.kind == "update" for job in running)
-            init = any(job.kind == "init" for job in running)
-            return int(self.overrun) | (busy << 1) | (init << 2)
+            value, unknown = self._status(effect)
+            return None if unknown else value
+        if address in (REG_UPDATE_COUNT, REG_UPDATE_SKIPS, REG_UPDATE_CYCLES, REG_WEIGHT_LATENCY):
+            self._settle(effect, timer=True, engine=True)
+        if address == REG_DROPPED_SYMBOLS and self.combine_timing:
+            self._settle_drops(effect)
+        if address == REG_UPDATE_COUNT:
+            running = self._jobs_at(effect)
         if address == REG_DROPPED_SYMBOLS:
             return None if self.lossy else self.dropped_symbols
         if address == REG_DROPPED_BEATS:
@@ -795,6 +824,55 @@ class Grake:
             return self.update_skips
         return 0
 
+    def _status(self, effect):
+        """STATUS at a read's effect, and a mask of the bits that the model can't give."""
+        self._settle(effect, timer=True, engine=True)
+        if self.combine_timing:
+            self._settle_drops(effect)
+        running = self._jobs_at(effect)
+        saturation_known = self._take_in_saturation(effect, clearing=False)
+        busy = any(job.kind == "update" for job in running)
+        init = any(job.kind == "init" for job in running)
+        value = (int(bool(self.overrun)) | (busy << 1) | (init << 2)
+                 | (STATUS_SATURATED if self.saturated_flag and saturation_known else 0))
+        unknown = ((STATUS_OVERRUN if self.overrun is None else 0)
+                   | (0 if saturation_known else STATUS_SATURATED))
+        return value, unknown
+
+    # Saturation
+    #
+    # A window sends its soft symbols between its first and its end. Each
+    # STATUS access first takes in the windows that have surely ended, whose
+    # symbols have reached the FIFO. A window that may be sending at the
+    # access and holds a saturated symbol leaves the bit unknown there: the
+    # model refuses such an access, unless it is a read and the bit is
+    # already set. Once the compare is lossy, a window's symbols may be
+    # dropped and its timing is not followed, so a read then leaves the bit
+    # to the caller's expected value.
+
+    def _take_in_saturation(self, effect, clearing):
+        """Take in every window that has surely sent its symbols by effect. False when the bit is unknown."""
+        known = True
+        for result in list(self.saturation_pending):
+            if not clamped_symbols(result, self.delays):
+                # Its saturated symbols were all dropped, and drops are never undone
+                self.saturation_pending.remove(result)
+                continue
+            if result.timed and not result.lossy and span(effect, result.end)[0] > 0:
+                self.saturation_pending.remove(result)
+                self.saturated_flag = True
+                continue
+            if span(result.first, effect)[0] > 0:
+                continue
+            if self.saturated_flag and not clearing:
+                continue
+            if result.lossy and not clearing:
+                known = False
+                continue
+            what = "clearing STATUS write" if clearing else "STATUS read"
+            raise ModelError(f"{what} while window {result.count} may be sending a saturated symbol")
+        return known
+
     def _register_op(self, op_max=CFG_OP_MAX, op_min=CFG_OP_MIN):
         effect = self.now.plus(CFG_EFFECT_MIN, CFG_EFFECT_MAX)
         self.now = self.now.advance(op_min, op_max)
@@ -805,15 +883,29 @@ class Grake:
         self._write(address, data, effect, True)
 
     def cfg_read(self, address, expected=None):
+        """The value a read returns. Where the model can't give it, the caller's expected value is
+        taken, and for STATUS only in the bits that the model can't give."""
         effect = self._register_op()
-        value = self.read(address, effect)
-        if value is None:
-            if expected is None:
-                raise ModelError(f"read of 0x{address:02X} cannot be predicted")
-            if address == REG_STATUS:
-                self.overrun = bool(expected & 1)
-            return expected
-        return value
+        if address != REG_STATUS:
+            value = self.read(address, effect)
+            if value is None:
+                if expected is None:
+                    raise ModelError(f"read of 0x{address:02X} cannot be predicted")
+                return expected
+            return value
+        value, unknown = self._status(effect)
+        if not unknown:
+            return value
+        if expected is None:
+            raise ModelError(f"STATUS bits 0x{unknown:X} cannot be predicted")
+        if (expected ^ value) & ~unknown & 0xFFFFFFFF:
+            raise ModelError(f"expected STATUS 0x{expected:X} disagrees with the model's 0x{value:X} "
+                             f"outside bits 0x{unknown:X}")
+        if unknown & STATUS_OVERRUN:
+            self.overrun = bool(expected & STATUS_OVERRUN)
+        if unknown & STATUS_SATURATED:
+            self.saturated_flag = bool(expected & STATUS_SATURATED)
+        return expected
 
     def cfg_read_either(self, address):
         self._register_op()
@@ -855,6 +947,12 @@ class Grake:
             self.stall = (start, start.plus(argument, argument))
             return
         if mode != 0:
+            # The demapper may hold the combiner from now on, so a window that
+            # may not have ended yet sends its symbols at times the model no
+            # longer bounds from above
+            for result in self.saturation_pending:
+                if span(start, result.end)[0] <= 0:
+                    result.timed = False
             self.combine_timing = False
         if mode == 2:
             self._go_lossy(start)
@@ -888,6 +986,7 @@ class Grake:
         self._emit_ready(time)
         release = time.advance(cycles, cycles)
         self.now = time.advance(cycles, cycles + CORE_RESET_EXTRA)
+        self.core_resets += 1
         self._reset_core(release)
 
     def _cut_weights(self, result):
@@ -946,7 +1045,8 @@ def rls_update(P, u, k):
     return new, {"g": gain, "t": t, "alpha": alpha, "q": q, "g_scaled": scaled, "hold": hold}
 
 
-def combine(weights, row, code, shift, delays):
+def combine_sum(weights, row, code, delays):
+    """z = sum_f conj(w_f) y_f of one soft symbol, exact."""
     acc_i = acc_q = 0
     for delay in range(delays):
         if delay not in row.mask:
@@ -957,7 +1057,43 @@ def combine(weights, row, code, shift, delays):
             y_i, y_q = samples[antenna]
             acc_i += w_i * y_i + w_q * y_q
             acc_q += w_i * y_q - w_q * y_i
+    return acc_i, acc_q
+
+
+def combine(weights, row, code, shift, delays):
+    acc_i, acc_q = combine_sum(weights, row, code, delays)
     return sat(rnd(acc_i, shift), 12), sat(rnd(acc_q, shift), 12)
+
+
+def clamped(value, shift):
+    """sat_12 changes rnd(value, shift)."""
+    return not SOFT_MIN <= rnd(value, shift) <= SOFT_MAX
+
+
+def window_sums(result, delays):
+    """z of every symbol that a window's record holds, {(row, code): (z_i, z_q)}."""
+    if result.sums is None:
+        result.sums = {(row_index, code): combine_sum(result.weights, row, code, delays)
+                       for row_index, row in result.rows.items() for code in row.codes}
+    return result.sums
+
+
+def soft_symbol(result, row_index, code, delays):
+    z_i, z_q = window_sums(result, delays)[(row_index, code)]
+    return sat(rnd(z_i, result.shift), 12), sat(rnd(z_q, result.shift), 12)
+
+
+def clamped_symbols(result, delays):
+    """(row, code, I clamped, Q clamped) of each symbol that a window sends with a clamped part, in
+    stream order. Symbols that the window drops are left out, as they are never sent."""
+    listed = []
+    for (row_index, code), (z_i, z_q) in sorted(window_sums(result, delays).items()):
+        if (row_index, code) in result.dropped:
+            continue
+        parts = (clamped(z_i, result.shift), clamped(z_q, result.shift))
+        if any(parts):
+            listed.append((row_index, code) + parts)
+    return listed
 
 
 # Program files

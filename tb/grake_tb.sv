@@ -1,4 +1,4 @@
-// Top-level testbench of grake, running one case of tests/cases
+// Top-level testbench of grake, running one case of tests/cases, or two with a reset between them
 `timescale 1ns / 1ps
 
 module grake_tb;
@@ -96,8 +96,17 @@ module grake_tb;
     .scan_out  (scan_out)
   );
 
-  // Failure ends the run at once
+  // Program: the case named by +test, and the one named by +then that may follow it
+  string       test_name = "";
+  string       then_name = "";
+  string       case_name = "";
+  logic [63:0] header = '0;
+  int          program_length = 0;
+  int          pc = 0;
+
+  // Failure ends the run at once. A run of two cases names the case.
   task automatic fail(input string reason);
+    if (then_name != "") reason = {case_name, ": ", reason};
     $display("BENCH FAIL %s", reason);
     $fatal(1, "%s", reason);
   endtask
@@ -347,6 +356,7 @@ module grake_tb;
   int           claim_errors = 0;
 
   task automatic claim_error(input string reason);
+    if (then_name != "") reason = {case_name, ": ", reason};
     claim_errors++;
     $display("BENCH FAIL %s", reason);
     $error("%s", reason);
@@ -738,31 +748,31 @@ module grake_tb;
   endtask
 
   // Watchdog
+  // Armed at the start of each case with that case's budget, and looked at
+  // every microsecond.
+  localparam real WATCHDOG_POLL_NS = 1000.0;
+
   logic watchdog_armed = 1'b0;
   real  watchdog_ns = 0.0;
+  real  watchdog_deadline_ns = 0.0;
 
   initial begin
-    wait (watchdog_armed);
-    #(watchdog_ns);
-    fail($sformatf("watchdog: the program has not ended after %0.1f us", watchdog_ns / 1000.0));
+    forever begin
+      #(WATCHDOG_POLL_NS);
+      if (watchdog_armed && $realtime >= watchdog_deadline_ns)
+        fail($sformatf("watchdog: the program has not ended after %0.1f us", watchdog_ns / 1000.0));
+    end
   end
 
-  // Program
-  string       test_name = "";
-  logic [63:0] header = '0;
-  int          program_length = 0;
-  int          pc = 0;
-
-  task automatic load_case();
+  task automatic load_case(input string name);
     string folder;
     logic [63:0] word;
     longint budget_cycles;
     int cfg_accesses;
     logic found_end;
 
-    if (!$value$plusargs("test=%s", test_name))
-      fail("no +test=NAME given");
-    folder = {"tests/cases/", test_name};
+    case_name = name;
+    folder = {"tests/cases/", name};
 
     program_words[0] = NOT_LOADED;
     $readmemh({folder, "/program.hex"}, program_words);
@@ -827,7 +837,7 @@ module grake_tb;
                           real'(cfg_accesses) * 4.0 * CFG_WAIT_LIMIT * CFG_PERIOD_NS) + 20000.0;
 
     $display("grake_tb: test %s, %0d program words, %0d expected beats, %s compare, clk %0.3f ns",
-             test_name, program_length, expect_count,
+             name, program_length, expect_count,
              !lossy ? "exact" : lossy_from == 0 ? "lossy" : $sformatf("lossy from beat %0d", lossy_from),
              clk_period_ns);
   endtask
@@ -915,12 +925,29 @@ module grake_tb;
     endcase
   endtask
 
-  initial begin
-    load_case();
+  // Bench state of a case, set again before a follow-on case
+  task automatic clear_case_state();
+    expect_next = 0;
+    beats_received = 0;
+    marker_pending = 1'b0;
+    marker_beat = '0;
+    window_known = 1'b0;
+    current_window = '0;
+    dropped_earlier = 0;
+    dropped_current = 0;
+    markers_received = 0;
+    beats_accepted = 0;
+    rate_on = 1'b0;
+    rate_symbols = 0;
+    rate_cycles = 0;
+    claims_seen = 0;
+    symbols_after_claim = 0;
+    largest_claim_gap = 0;
+  endtask
 
-    // Both resets, then time for the matrix initialisation. The resets start
-    // high and fall, so that flops behind stopped clock gates see the edge.
-    #1;
+  // Both resets, then time for the matrix initialisation. The resets start
+  // high and fall, so that flops behind stopped clock gates see the edge.
+  task automatic reset_both();
     rst_n = 1'b0;
     rst_cfg_n = 1'b0;
     repeat (4) @(negedge clk_cfg);
@@ -929,6 +956,14 @@ module grake_tb;
     rst_n = 1'b1;
     checks_on = 1'b1;
     repeat (START_IDLE_CYCLES) @(negedge clk);
+  endtask
+
+  // The loaded case from the reset on, with every check up to its end
+  task automatic run_case();
+    longint first_cycle;
+
+    first_cycle = cycle_count;
+    watchdog_deadline_ns = $realtime + watchdog_ns;
     watchdog_armed = 1'b1;
 
     for (pc = 1; program_words[pc][63:56] != OP_END; pc++)
@@ -938,11 +973,40 @@ module grake_tb;
     repeat (END_QUIET_CYCLES) @(negedge clk);
     if (marker_pending) fail($sformatf("marker %s at the end of the stream", beat_text(marker_beat)));
 
-    $display("grake_tb: %0d beats accepted, %0d of %0d expected beats done, %0d received (%0d markers), %0d cycles",
-             beats_accepted, expect_next, expect_count, beats_received, markers_received, cycle_count);
-    $display("grake_tb: %0d row claims, %0d soft symbols delivered after their row was claimed, at most %0d of %0d free-running cycles later",
-             claims_seen, symbols_after_claim, largest_claim_gap, CLAIM_SLACK_CYCLES);
+    $display("grake_tb: %s: %0d beats accepted, %0d of %0d expected beats done, %0d received (%0d markers), %0d cycles",
+             case_name, beats_accepted, expect_next, expect_count, beats_received, markers_received,
+             cycle_count - first_cycle);
+    $display("grake_tb: %s: %0d row claims, %0d soft symbols delivered after their row was claimed, at most %0d of %0d free-running cycles later",
+             case_name, claims_seen, symbols_after_claim, largest_claim_gap, CLAIM_SLACK_CYCLES);
     if (claim_errors != 0) fail($sformatf("%0d soft symbols failed the row-claim check", claim_errors));
+  endtask
+
+  // +test=NAME runs tests/cases/NAME. With +then=OTHER, OTHER follows after
+  // both resets again, from the same start as a run of its own, with its own
+  // expected values and checks, and the run passes only if both cases pass.
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME given");
+    void'($value$plusargs("then=%s", then_name));
+    load_case(test_name);
+
+    #1;
+    reset_both();
+    run_case();
+
+    if (then_name != "") begin
+      $display("grake_tb: test %s passed, %s follows after both resets", test_name, then_name);
+      watchdog_armed = 1'b0;
+      ready_mode_request <= '0;
+      ready_argument_request <= '0;
+      ready_epoch <= ready_epoch + 1;
+      @(negedge clk);
+      load_case(then_name);
+      clear_case_state();
+      reset_both();
+      run_case();
+    end
+
     $display("BENCH PASS");
     $finish;
   end

@@ -12,8 +12,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import gen_cases  # noqa: E402
 from grake_model import (  # noqa: E402
-    CPICH, ModelError, Program, beat_word, read_hex, reciprocal, rls_update, rnd, run_program,
-    sat, signed, REG_CONFIG,
+    CPICH, ModelError, Program, beat_word, clamped, read_hex, reciprocal, rls_update, rnd, run_program,
+    sat, signed, REG_CONFIG, REG_STATUS, STATUS_OVERRUN, STATUS_SATURATED,
 )
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -262,6 +262,160 @@ def test_stall_ending_near_a_claim_is_refused():
         with pytest.raises(ModelError):
             stalled_windows(release_after_claim)
     assert overruns(stalled_windows(-300)) == []
+
+
+# STATUS.SATURATED
+
+@pytest.mark.parametrize("value, shift, expected", [
+    (2047, 0, False), (2048, 0, True), (-2048, 0, False), (-2049, 0, True),
+    (2047 * 64 + 31, 6, False), (2047 * 64 + 32, 6, True),
+    (-2048 * 64 - 32, 6, False), (-2048 * 64 - 33, 6, True),
+    (2400 * 64, 6, True), (-2100 * 64, 6, True), (1500 * 64, 6, False),
+])
+def test_clamped_after_rounding(value, shift, expected):
+    assert clamped(value, shift) == expected
+    assert clamped(value, shift) == (sat(rnd(value, shift), 12) != rnd(value, shift))
+
+
+def saturating_start(ready_mode=None):
+    """Window 0 at OUT_SHIFT 0, where nearly every symbol is clamped."""
+    program = Program()
+    channel = gen_cases.Channel(21)
+    program.idle(200)
+    program.cfg_write(REG_CONFIG, gen_cases.config(out_shift=0))
+    if ready_mode is not None:
+        program.ready(ready_mode)
+    gen_cases.send_window(program, channel, 0, gen_cases.ALL_CODES)
+    return program, channel
+
+
+def send_window(program, channel, window, actions=None):
+    gen_cases.send_crafted_window(program, channel, window, {}, actions)
+
+
+def status(program, expected=None):
+    return program.cfg_read(REG_STATUS, expected)
+
+
+def test_saturation_is_read_once_its_window_has_surely_ended():
+    program, channel = saturating_start()
+    seen = []
+    refused = []
+
+    def read():
+        seen.append(status(program) & (STATUS_OVERRUN | STATUS_SATURATED))
+
+    def read_refused():
+        with pytest.raises(ModelError, match="may be sending a saturated symbol"):
+            status(program)
+        refused.append(True)
+
+    # Before window 0's weights, and once it has been combined
+    send_window(program, channel, 1, {0: [read], 12: [read]})
+    assert seen == [0, STATUS_SATURATED]
+    assert len(program.model.windows[0].sums) == 16 * 15
+
+    # While window 1 may be combining, a read of the set bit is taken
+    send_window(program, channel, 2, {1: [read], 12: [read]})
+    assert seen[2:] == [STATUS_SATURATED, STATUS_SATURATED]
+
+    # A clear after window 2 has ended holds until window 3 combines, and a read
+    # while it may be combining is refused
+    program.cfg_write(REG_STATUS, STATUS_SATURATED)
+    send_window(program, channel, 3, {0: [read], 1: [read_refused]})
+    assert seen[4:] == [0] and refused == [True]
+
+
+def test_clear_while_a_window_may_send_a_saturated_symbol_is_refused():
+    program, channel = saturating_start()
+    send_window(program, channel, 1, {12: [lambda: status(program)]})
+    beats = gen_cases.slot_beats(channel, 0, 0, gen_cases.ALL_CODES)
+    gen_cases.send(program, beats)
+    gen_cases.send(program, gen_cases.slot_beats(channel, 0, 1, gen_cases.ALL_CODES)[:3])
+    # A write of 0 or of OVERRUN alone does not clear, so it is taken
+    program.cfg_write(REG_STATUS, STATUS_OVERRUN)
+    with pytest.raises(ModelError, match="clearing STATUS write while window 1"):
+        program.cfg_write(REG_STATUS, STATUS_SATURATED)
+
+
+def test_core_reset_clears_saturation():
+    program, channel = saturating_start()
+    send_window(program, channel, 1)
+    program.idle(6000)
+    assert status(program) == STATUS_SATURATED
+    program.core_reset(40)
+    program.idle(300)
+    assert status(program) & STATUS_SATURATED == 0
+    assert [result.core_resets for result in program.model.windows] == [0, 0]
+
+
+def test_paced_demapper_leaves_the_end_of_a_saturated_window_open():
+    program, channel = saturating_start(ready_mode=1)
+    send_window(program, channel, 1)
+    program.idle(12000)
+    with pytest.raises(ModelError, match="may be sending a saturated symbol"):
+        status(program)
+
+
+def lossy_saturation():
+    """Window 0 sets the bit and a clear follows. A stall that the model does not follow starts with
+    window 2, so window 1's saturated symbols may or may not be sent."""
+    program, channel = saturating_start()
+    send_window(program, channel, 1, {12: [lambda: status(program)],
+                                      13: [lambda: program.cfg_write(REG_STATUS, STATUS_SATURATED)]})
+    program.ready(2, 30000)
+    for window in (2, 3, 4):
+        send_window(program, channel, window)
+    program.idle(40000)
+    return program
+
+
+def test_lossy_saturation_is_taken_from_the_expected_value():
+    program = lossy_saturation()
+    with pytest.raises(ModelError, match="STATUS bits 0x9 cannot be predicted"):
+        status(program)
+
+    program = lossy_saturation()
+    with pytest.raises(ModelError, match="disagrees"):
+        status(program, expected=STATUS_OVERRUN | STATUS_SATURATED | 0x2)
+
+    # A set bit stays set, and a clear is refused while lossy windows may still send
+    program = lossy_saturation()
+    assert status(program, expected=STATUS_OVERRUN | STATUS_SATURATED) == STATUS_OVERRUN | STATUS_SATURATED
+    assert status(program) == STATUS_OVERRUN | STATUS_SATURATED
+    with pytest.raises(ModelError, match="may be sending a saturated symbol"):
+        program.cfg_write(REG_STATUS, STATUS_SATURATED)
+
+    # A read of 0 leaves the next read open again
+    program = lossy_saturation()
+    assert status(program, expected=STATUS_OVERRUN) == STATUS_OVERRUN
+    with pytest.raises(ModelError, match="STATUS bits 0x8 cannot be predicted"):
+        status(program)
+
+
+def status_accesses(program):
+    listed = []
+    for word in program.program_words()[1:]:
+        if (word >> 32) & 0xFF == REG_STATUS and word >> 56 in (0x03, 0x04):
+            listed.append(("R" if word >> 56 == 0x04 else "W", word & 0xFFFFFFFF))
+    return listed
+
+
+def test_saturation_runs_read_the_bit_where_their_stimulus_sets_it():
+    sticky = [("R", 0x0), ("R", 0x0), ("R", 0x0), ("R", 0x2), ("R", 0x8), ("R", 0x8), ("R", 0xA),
+              ("R", 0x8), ("R", 0x8), ("W", 0x0), ("R", 0x8), ("W", 0x1), ("R", 0x8),
+              ("W", 0xFFFFFFF7), ("R", 0x8), ("W", 0x8), ("R", 0x0), ("R", 0x0), ("R", 0x8), ("W", 0x8),
+              ("R", 0x0), ("R", 0x0), ("R", 0x0), ("R", 0x8), ("R", 0x0)]
+    assert status_accesses(gen_cases.RUNS["sat_sticky"]()) == sticky
+    never = status_accesses(gen_cases.RUNS["sat_never"]())
+    assert len(never) == 37 and all(value & STATUS_SATURATED == 0 for _, value in never)
+    assert status_accesses(gen_cases.RUNS["sat_overrun"]()) == [
+        ("R", 0x0), ("R", 0x9), ("W", 0x8), ("R", 0x1), ("W", 0x1), ("R", 0x0)]
+    # The released runs whose symbols saturate
+    assert status_accesses(gen_cases.stall()) == [("R", 0x1), ("W", 0x1), ("R", 0x0), ("R", 0x9),
+                                                  ("W", 0x1), ("R", 0x8)]
+    assert status_accesses(gen_cases.windup()) == [("R", 0x8)]
+    assert status_accesses(gen_cases.bad_beats()) == [("R", 0x8)]
 
 
 # Committed cases
