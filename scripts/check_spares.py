@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cells of a placed or routed DEF: reach from the design's cells, count and area."""
+"""Spare cells of a placed or routed DEF: use, reach from the design's cells to those still free, count and
+area."""
 
 import argparse
 import math
@@ -66,6 +67,42 @@ def read_components(path):
     return components
 
 
+def read_nets(path):
+    """Instance pins of every net in the DEF's NETS section, as {net: [(instance, pin), ...]}."""
+    text = open(path).read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        sys.exit(f"spares: no NETS in {path}")
+    nets = {}
+    for entry in section.group(1).split(";"):
+        head = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+        name = re.match(r"\s*-\s+(\S+)", head)
+        if not name:
+            continue
+        pins = [(instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                if instance != "PIN"]
+        nets[name.group(1).replace("\\", "")] = pins
+    return nets
+
+
+def used_spares(nets, spares):
+    """Spares that a change has taken. A gate or flop is taken once a pin leaves its group's tie nets, and a
+    tie once its net reaches a cell outside its group's spares."""
+    used = set()
+    for net, pins in nets.items():
+        tie = re.match(r"spare_g(\d+)_(hi|lo_\d+)$", net)
+        for instance, _pin in pins:
+            if instance not in spares:
+                continue
+            group, kind = spares[instance][:2]
+            if kind.startswith("tie"):
+                if any(other not in spares or spares[other][0] != group for other, _ in pins):
+                    used.add(instance)
+            elif not tie or int(tie.group(1)) != group:
+                used.add(instance)
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF")
@@ -73,6 +110,8 @@ def main():
     parser.add_argument("--groups", type=int, required=True, help="number of groups that the flow places")
     parser.add_argument("--reach", type=float, required=True, help="longest passing distance in um")
     parser.add_argument("--reference", metavar="DEF", help="a DEF whose spares the layout must keep unchanged")
+    parser.add_argument("--report-reach", action="store_true",
+                        help="report the reach of the free spares without judging it, as after an ECO")
     args = parser.parse_args()
 
     sizes, classes = read_lef(args.lef)
@@ -129,15 +168,18 @@ def main():
         sys.exit(f"spares: no standard cells in {args.def_file}")
     cells = numpy.array(design)
 
-    # Reach of each kind
+    # Reach of each kind, from the spares that no change has taken
+    used = used_spares(read_nets(args.def_file), spares)
     worst_all = 0.0
     print(f"spares: {args.def_file}")
-    print(f"spares: {len(design)} standard cells of the design, {len(spares)} spares in {len(groups)} groups")
+    print(f"spares: {len(design)} standard cells of the design, {len(spares)} spares in {len(groups)} groups, "
+          f"{len(used)} used")
     for kind, master in KINDS.items():
+        taken = sorted(name for name in used if spares[name][1] == kind)
         places = numpy.array([(x + sizes[m][0] / 2, y + sizes[m][1] / 2)
-                              for group, k, m, x, y, orient in spares.values() if k == kind])
+                              for name, (group, k, m, x, y, orient) in spares.items() if k == kind and name not in used])
         if not len(places):
-            failures.append(f"no spare {kind}")
+            failures.append(f"no free spare {kind}")
             continue
         nearest = numpy.full(len(cells), numpy.inf)
         for place in places:
@@ -145,8 +187,9 @@ def main():
         worst = float(nearest.max())
         cell = cells[int(nearest.argmax())]
         worst_all = max(worst_all, worst)
-        print(f"spares: {kind:8s} {len(places):3d} x {master:17s} worst {worst:6.1f} um "
-              f"(cell at {cell[0]:.1f}, {cell[1]:.1f}), mean {float(nearest.mean()):5.1f} um")
+        print(f"spares: {kind:8s} {len(places):3d} free x {master:17s} worst {worst:6.1f} um "
+              f"(cell at {cell[0]:.1f}, {cell[1]:.1f}), mean {float(nearest.mean()):5.1f} um"
+              + (f"; used {len(taken)}: {' '.join(taken)}" if taken else ""))
 
     # Count and area
     spare_area = sum(sizes[master][0] * sizes[master][1] for group, kind, master, *_ in spares.values())
@@ -157,10 +200,10 @@ def main():
     print(f"spares: {len(spares)} cells, {spare_area:.0f} um2; "
           f"{100.0 * len(spares) / (design_count + len(spares)):.2f}% of the cells and "
           f"{100.0 * spare_area / (design_area + spare_area):.2f}% of the cell area, macros included, fillers not")
-    print(f"spares: worst distance from a cell of the design to the nearest spare of a kind {worst_all:.1f} um, "
-          f"limit {args.reach:g} um")
-    if worst_all > args.reach or not math.isfinite(worst_all):
-        failures.insert(0, f"a cell lies {worst_all:.1f} um from the nearest spare of a kind, over {args.reach:g} um")
+    print(f"spares: worst distance from a cell of the design to the nearest free spare of a kind {worst_all:.1f} um, "
+          f"limit {args.reach:g} um{' (reported, not judged)' if args.report_reach else ''}")
+    if not math.isfinite(worst_all) or worst_all > args.reach and not args.report_reach:
+        failures.insert(0, f"a cell lies {worst_all:.1f} um from the nearest free spare of a kind, over {args.reach:g} um")
 
     for failure in failures[:20]:
         print(f"spares: FAIL {failure}")
