@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Scan chain lengths from the stitch stage's chain script, as plusargs of the shift simulation, and the spare
-flops held outside the chains."""
+"""Scan chain lengths from the stitch stage's chain script, as plusargs of the shift simulation, and the free
+spare flops held outside the chains."""
 
 import argparse
 import re
@@ -21,27 +21,36 @@ def read_chains(path):
     return chains
 
 
-def spare_faults(netlist, liberty):
-    """Spare flops of the netlist, and every way in which one of them is wired into a chain."""
+def spare_faults(netlist, liberty, chained):
+    """Spare flops of the netlist, free or used by an ECO, and every way in which a free one is wired into a
+    chain or listed in the chain file."""
     loads = {}
     for name, (cell, pins) in netlist.instances.items():
         for pin in liberty.inputs(cell):
             if pins.get(pin):
-                loads.setdefault(pins[pin], []).append(name.lstrip("\\"))
-    spares, faults = [], []
+                loads.setdefault(pins[pin], []).append((name.lstrip("\\"), pin))
+    free, used, faults = [], [], []
     for name, (cell, pins) in netlist.instances.items():
         if not is_spare(name) or cell not in liberty.flops:
             continue
         name = name.lstrip("\\")
-        spares.append(name)
+        driven = [load for pin in liberty.outputs(cell) for load in loads.get(pins.get(pin), [])]
+
+        # A spare that drives logic is the ECO's, and its scan input is then the chain's business. One that
+        # drives scan inputs alone was stitched as if it were a flop of the design.
+        if any(load_pin != "SCD" for _load, load_pin in driven):
+            used.append(name)
+            continue
+        free.append(name)
+        for load, load_pin in driven:
+            faults.append(f"{name} drives {load} {load_pin}")
+        if name in chained:
+            faults.append(f"free spare {name} is in chain {chained[name]} of the chain file")
         scan_input = pins.get("SCD")
         driver = netlist.drivers.get(scan_input)
         if driver is None or liberty.constant(netlist.instances[driver[0]][0]) is None:
             faults.append(f"{name} SCD is driven by {driver[0].lstrip(chr(92)) if driver else 'nothing'}, not a tie")
-        for pin in liberty.outputs(cell):
-            for load in loads.get(pins.get(pin), []):
-                faults.append(f"{name} {pin} drives {load}")
-    return spares, faults
+    return free, used, faults
 
 
 def main():
@@ -62,30 +71,33 @@ def main():
     if not flops:
         sys.exit(f"scan_lengths: no flops in {args.netlist}")
 
-    # Every chained name must be a flop of the netlist, and none a spare
+    # Every chained name must be a flop of the netlist. A spare may be one only once an ECO uses it.
     faults = []
+    chained = {}
     for index in range(CHAINS):
         print(f"scan_lengths: chain {index}, {len(chains[index])} flops")
-        for position, name in enumerate(chains[index]):
-            if is_spare(name):
-                faults.append(f"spare {name} is flop {position} of chain {index} in {args.chains}")
-            elif name not in flops:
+        for name in chains[index]:
+            chained[name] = index
+            if name not in flops:
                 faults.append(f"{name} of chain {index} is not a flop of {args.netlist}")
 
     # The netlist's own wiring, which the chain file may not show
-    spares, wiring = spare_faults(netlist, liberty)
+    free, used, wiring = spare_faults(netlist, liberty, chained)
     faults += wiring
     for fault in faults[:20]:
         print(f"scan_lengths: {fault}")
     if faults:
         print(f"scan_lengths: FAIL, faults: {len(faults)}")
         sys.exit(1)
-    print(f"scan_lengths: {len(spares)} spare flops outside the chains (none in the chain file; SCD tied and Q "
+    print(f"scan_lengths: {len(free)} free spare flops outside the chains (none in the chain file; SCD tied and Q "
           "open in the netlist)")
+    for name in used:
+        where = f"in chain {chained[name]}" if name in chained else "outside the chains"
+        print(f"scan_lengths: spare flop {name} is used by an ECO and stands {where}")
 
     with open(args.plusargs, "w") as out:
         out.write(" ".join(f"+length{index}={len(chains[index])}" for index in range(CHAINS))
-                  + f" +spare_flops={len(spares)}\n")
+                  + f" +spare_flops={len(free)}\n")
 
 
 if __name__ == "__main__":
