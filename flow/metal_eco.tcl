@@ -2,16 +2,15 @@
 source [file join [file dirname [info script]] corners.tcl]
 set started [clock milliseconds]
 set eco_dir $::env(ECO_DIR)
-set changes_file $::env(ECO_CHANGES)
 file mkdir $eco_dir
 
 read_corner_stage final
-read_constraints_after_tree
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 set block [ord::get_db_block]
 
-# Change list
-# One statement a line, in any order: spare INST ROLE, net NAME or connect INST PIN NET; or a gate as
+# Change lists
+# ECO_CHANGES names one list or more, read as one (the function's and the scan stitch's). One statement a
+# line, in any order: spare INST ROLE, net NAME or connect INST PIN NET; or a gate as
 # cell NAME KIND PIN=NET ..., made on the spare whose role is NAME, and move INST/PIN NET. A cell's NET is a
 # net of the base, one that a cell of the list drives, 0 or 1 for its group's ties, or INST/PIN for the net
 # on that pin before any change. Names are written as the DEF gives them, and brackets may also be left
@@ -38,13 +37,20 @@ set statements {}
 set gates {}
 set moves {}
 set faults {}
-set line_number 0
-set source [open $changes_file]
-foreach line [split [read $source] "\n"] {
-    incr line_number
+set changes_files $::env(ECO_CHANGES)
+set lines {}
+foreach changes_file $changes_files {
+    set source [open $changes_file]
+    set line_number 0
+    foreach line [split [read $source] "\n"] {
+        incr line_number
+        lappend lines "$changes_file:$line_number" $line
+    }
+    close $source
+}
+foreach {where line} $lines {
     set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
     if {![llength $words]} continue
-    set where "$changes_file:$line_number"
     switch -- [lindex $words 0] {
         spare {
             if {[llength $words] < 3} { lappend faults "$where: spare needs an instance and a role"; continue }
@@ -96,7 +102,6 @@ foreach line [split [read $source] "\n"] {
         default { lappend faults "$where: not understood: [string trim $line]" }
     }
 }
-close $source
 
 # Gates and moves, as connections on their spares
 # Every net is resolved on the base, before any pin moves.
@@ -222,7 +227,7 @@ dict for {name role} $spares {
         }
     }
 }
-if {![llength $connects]} { lappend faults "$changes_file: no connect statement" }
+if {![llength $connects]} { lappend faults "[join $changes_files {, }]: no connect statement" }
 if {[llength $faults]} {
     foreach fault $faults { puts "metal_eco: $fault" }
     error "metal_eco: [llength $faults] faults in the change list"
@@ -250,30 +255,8 @@ proc total_um {lengths} {
     expr {double([tcl::mathop::+ 0 {*}[dict values $lengths]]) / [$::block getDbUnitsPerMicron]}
 }
 
-# The extraction rules hold a single model, so one extraction serves both corners.
-proc extract_both_corners {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-}
-
-proc worst_slacks {} {
-    set slacks {}
-    foreach corner {slow fast} {
-        foreach side {max min} {
-            set path [lindex [find_timing_paths -corner $corner -path_delay $side -sort_by_slack] 0]
-            lappend slacks [get_property $path slack]
-        }
-    }
-    return $slacks
-}
-
 set base_cells [placement_snapshot]
 set lengths_before [wire_lengths]
-extract_both_corners $eco_dir/base.spef
-set slacks_before [worst_slacks]
-file delete $eco_dir/base.spef
 
 # Edits
 # Spare tie nets and spares may be dont_touch, which refuses new connections. The flag is taken off the
@@ -394,10 +377,16 @@ if {[llength $differences]} {
 puts "metal_eco: [dict size $eco_cells] instances keep their masters, places and orientations"
 
 # Results
-# The database and the DEF are written before the extraction, which may drop the router's patches.
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def
 write_verilog $eco_dir/final.v
+
+# Input pins that the change connected, for the timing report of the ECO's own paths
+set pins [open $eco_dir/pins.txt w]
+foreach {iterm net_name} $connects {
+    if {[$iterm isInputSignal]} { puts $pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+}
+close $pins
 
 set lengths_after [wire_lengths]
 set moved_nets 0
@@ -407,14 +396,10 @@ dict for {name length} $lengths_before {
         incr moved_nets
     }
 }
-extract_both_corners $eco_dir/final_slow.spef
-file copy -force $eco_dir/final_slow.spef $eco_dir/final_fast.spef
-set slacks_after [worst_slacks]
-
 set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
 set report [open $eco_dir/report.txt w]
 puts $report "Metal-only ECO of $results/final.odb"
-puts $report "Change list $changes_file"
+puts $report "Change lists [join $changes_files {, }]"
 puts $report ""
 puts $report "Spares used: [dict size $spares]"
 dict for {name role} $spares {
@@ -430,11 +415,6 @@ set length_before [total_um $lengths_before]
 set length_after [total_um $lengths_after]
 puts $report [format "Routed wire length: %.1f um before, %.1f um after, %+.1f um added" \
     $length_before $length_after [expr {$length_after - $length_before}]]
-puts $report ""
-puts $report [format "%-20s %10s %10s" "Worst slack (ns)" before after]
-foreach label {"setup, slow" "hold, slow" "setup, fast" "hold, fast"} old $slacks_before new $slacks_after {
-    puts $report [format "%-20s %10.3f %10.3f" $label $old $new]
-}
 puts $report ""
 puts $report [format "Run time: %.1f s" $seconds]
 close $report
