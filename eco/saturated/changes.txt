@@ -33,6 +33,7 @@ cell saturated_keep or2 A=_001764_ B=status_write_3_n X=saturated_keep
 cell saturated_keep_far buf A=saturated_keep X=saturated_keep_far
 
 # Sticky flag on a free-running leaf of clk, with the core reset (group 46)
+# Its SCD and SCE stay on the group's tie here, and scan.txt stitches them into a chain.
 spare spare_g46_and2 saturated_hold
 spare spare_g46_nor2 saturated_next_n
 spare spare_g46_inv saturated_next
