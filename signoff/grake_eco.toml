@@ -4,10 +4,12 @@ design = "$eco_design"
 
 [vars]
 eco = "saturated"
-eco_design = "eco/saturated/design.json"
+eco_design = "design.json"
 eco_base = "build/grake"
 
-# The patched RTL is not synthesized again, so equiv is no part of this configuration's runs.
+# rtl/ holds the change as release 1.4 has it, so the ECO layout is judged against the project's own
+# design. The layout's netlist is the base's synthesis edited by the change lists, so equiv is no part
+# of this configuration's runs.
 [files]
 synth = "build/grake/1_synth.v"
 def = "build/eco/$eco/final.def"
@@ -15,14 +17,14 @@ gds = "build/eco/$eco/final.gds"
 
 # Only Metal1 to TopMetal1 and their vias may change, and the spares that the change uses join the nets
 # that it names, so logic and netlist are not held. A spare flop or clock gate that the change clocks adds
-# a sink to the clock tree, which then needs its name under except.
+# a sink to the clock tree, and one that it stitches joins a scan chain; each goes under except.
 [frozen]
 start = "$eco_base/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 except = ["spare_g46_flop"]
-reason = "metal-only ECO on the spare cells of the base layout; the SATURATED flag is the spare flop of group 46, which joins a free-running leaf of clk and so the clock tree"
+reason = "metal-only ECO on the spare cells of the base layout; spare_g46_flop, the SATURATED flag, joins a free-running leaf of clk and so the clock tree, and joins scan chain 4 between u_estimator.h_snap[121] and h_snap[304]"
 
-# The rest follows signoff/grake.toml.
+# Modes, ports, crossings and allowances of the base layout
 
 [[mode]]
 name = "func"
