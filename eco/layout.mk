@@ -119,20 +119,9 @@ eco-clock-report: $(ECO_RESULTS)/final.def
 	done; \
 	exit $$status
 
-# The whole trial from the release's routed database: the stage, its checks and its sign-off
-ECO_SIGNOFF_CHECKS := drc,lvs,antenna,routing,slack,electrical,clocks,frozen
+# The sign-off command's layout checks on the ECO layout, while working; make signoff runs them all
+ECO_SIGNOFF_CHECKS := equiv,rtl,drc,lvs,antenna,routing,slack,electrical,clocks,frozen
 
-.PHONY: eco-signoff eco-trial
-eco-signoff: $(ECO_RESULTS)/final.gds
-	signoff run signoff/grake_eco.toml -D eco=$(ECO) --only $(ECO_SIGNOFF_CHECKS) -j $(NUM_THREADS) \
-	    --out build/signoff/grake_eco_$(ECO)
-
-eco-trial:
-	$(MAKE) eco-layout
-	$(MAKE) eco-base-check
-	$(MAKE) eco-clock-report
-	$(MAKE) eco-spares
-	$(MAKE) eco-prove
-	$(MAKE) eco-test
-	$(MAKE) eco-test-netlist ECO_NETLIST=$(ECO_RESULTS)/final.v
-	$(MAKE) eco-signoff
+.PHONY: eco-signoff
+eco-signoff: $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/1_synth_eco.v
+	signoff run signoff/$(DESIGN).toml --only $(ECO_SIGNOFF_CHECKS) -j $(NUM_THREADS) --out build/signoff/eco_$(ECO)

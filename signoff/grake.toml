@@ -9,12 +9,13 @@ def = "build/eco/saturated/final.def"
 gds = "build/eco/saturated/final.gds"
 
 # Only Metal1 to TopMetal1 and their vias may change, and the spares that the change uses join the nets
-# that it names, so logic and netlist are not held.
+# that it names, so logic and netlist are not held. A spare flop that the change clocks adds a sink to the
+# clock tree, and one that it stitches joins a scan chain; each goes under except.
 [frozen]
 start = "build/grake/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 except = ["spare_g46_flop"]
-reason = "metal-only ECO on the spare cells of release 1.3's base layers; the SATURATED flag is the spare flop of group 46, which joins a free-running leaf of clk and so the clock tree"
+reason = "metal-only ECO on the spare cells of release 1.3's base layers; spare_g46_flop, the SATURATED flag, joins a free-running leaf of clk and so the clock tree, and joins scan chain 4 between u_estimator.h_snap[121] and h_snap[304]"
 
 [[mode]]
 name = "func"

@@ -1,108 +1,0 @@
-# Sign-off of a metal-only ECO of grake on its spare cells (make eco-layout ECO=saturated)
-include = ["signoff/grake.limits.toml", "signoff/grake.sources.toml"]
-design = "$eco_design"
-
-[vars]
-eco = "saturated"
-eco_design = "design.json"
-eco_base = "build/grake"
-
-# rtl/ holds the change as release 1.4 has it, so the ECO layout is judged against the project's own
-# design. The layout's netlist is the base's synthesis edited by the change lists, so equiv is no part
-# of this configuration's runs.
-[files]
-synth = "build/grake/1_synth.v"
-def = "build/eco/$eco/final.def"
-gds = "build/eco/$eco/final.gds"
-
-# Only Metal1 to TopMetal1 and their vias may change, and the spares that the change uses join the nets
-# that it names, so logic and netlist are not held. A spare flop or clock gate that the change clocks adds
-# a sink to the clock tree, and one that it stitches joins a scan chain; each goes under except.
-[frozen]
-start = "$eco_base/final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["spare_g46_flop"]
-reason = "metal-only ECO on the spare cells of the base layout; spare_g46_flop, the SATURATED flag, joins a free-running leaf of clk and so the clock tree, and joins scan chain 4 between u_estimator.h_snap[121] and h_snap[304]"
-
-# Modes, ports, crossings and allowances of the base layout
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 2.9]
-output_ns = [0.0, 2.9]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "the lockup latch between the clk_cfg flops and the rest of their scan chain"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flops are swapped for scan flops and stitched into chains after placement"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_port.request_level", "u_cfg_port.core_ack"]
-reason = "request level into clk and acknowledge level into clk_cfg, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_port.acc_we", "u_cfg_port.acc_addr", "u_cfg_port.acc_wdata", "u_cfg_port.core_rdata"]
-reason = "held by the handshake: the core reads the request registers only after the synchronized request, and the port samples the read data only while the synchronized acknowledge is high"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "rst_cfg_n"]
-modes = ["func"]
-reason = "each reset is released through its own two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "in test mode the pins bypass the reset synchronizers and the tester holds them inactive while shifting"
-
-[decks]
-extra_rules = false
-
-[[timing.macro_pin]]
-name = ["u_history.g_bank*.u_bank.u_sram/A_DOUT*", "u_rls.u_matrix.u_macro/A_DOUT*"]
-reason = "Liberty limit in the wrong unit (6.4e-14 pF); held to the tables' 0.064 pF"
-
-[[allow]]
-what = "unread_input"
-names = ["cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "no register field of the map lies above bit 22, so these write-data bits are ignored by design"
-
-[[allow]]
-what = "unread_input"
-names = ["fin_data[44]", "fin_data[45]", "fin_data[46]", "fin_data[47]"]
-reason = "bits 47 to 44 of a finger beat are reserved and ignored"
