@@ -38,7 +38,11 @@ Change list
 -----------
 
 A change is written as a list in ``eco/NAME/changes.txt``, one statement a
-line. ``#`` starts a comment.
+line. ``#`` starts a comment. A change that stitches a spare flop into the
+scan chains keeps the stitch in a second list, ``eco/NAME/scan.txt``, in the
+same statements. The stage reads both as one list, and the netlist edit of the
+proof reads ``changes.txt`` alone, because the synthesized netlist has no
+chains yet.
 
 .. list-table::
    :header-rows: 1
@@ -99,22 +103,25 @@ Running the stage
    make eco-layout ECO=saturated NUM_THREADS=4
    make eco-base-check ECO=saturated
    make eco-clock-report ECO=saturated
+   make eco-spares ECO=saturated
    make eco-signoff ECO=saturated NUM_THREADS=4
 
 ``make eco-trial`` runs these with the trial's proof and directed test.
+The proof's targets still patch a copy of ``rtl/``, and that patch no longer
+applies now that ``rtl/`` holds the change.
 
 ``make eco-layout`` runs ``flow/metal_eco.tcl`` on ``build/grake/final.odb``
 and writes the results into ``build/eco/NAME/``. It runs again when the change
 list, the layout scripts or the content of the base database change. The base
 itself is never rebuilt from these targets, because a change list belongs to
 the layout it was written for. A missing base stops the target, and ``make
-gds`` builds it. Another list can be given with ``ECO_CHANGES=FILE``, and a
-base in another folder with ``RESULTS=FOLDER``.
+gds`` builds it. Another list can be given with ``ECO_CHANGES=FILE`` and
+another stitch with ``ECO_SCAN=FILE`` (empty for none), and a base in another
+folder with ``RESULTS=FOLDER``.
 
-The stage reads the base, times it at the slow and fast corners, and starts an
-incremental global route. It then makes the connections, destroys the wires
-of every net that gained or lost a pin (tie nets included), and routes those
-nets again. A net left without any pin is removed, and a net left with its
+The stage reads the base and starts an incremental global route. It then
+makes the connections, destroys the wires of every net that gained or lost a
+pin (tie nets included), and routes those nets again. A net left without any pin is removed, and a net left with its
 driver alone stays without wires. Fill is placed as in the main flow, and
 since no cell moves, none is added. The stage stops with an error when:
 
@@ -137,16 +144,117 @@ after.
      - Contents
    * - ``final.odb``, ``final.def``, ``final.v``
      - database, DEF and netlist of the ECO layout
-   * - ``final_slow.spef``, ``final_fast.spef``
-     - parasitics. The extraction rules hold a single model, so both come
-       from one extraction.
    * - ``final.gds``
      - GDS, streamed by ``flow/gds.py`` as in the main flow
    * - ``report.txt``
-     - spares used, nets rerouted, wire length and worst slacks before and
-       after, run time
+     - spares used, nets rerouted, wire length before and after, run time
+   * - ``pins.txt``
+     - the input pins that the change connected
+   * - ``final_slow.spef``, ``final_fast.spef``, ``base_slow.spef``,
+       ``base_fast.spef``
+     - parasitics of the ECO layout and of the base, as sign-off extracts them
+   * - ``timing.txt``
+     - worst slacks before and after by mode and corner, and the slacks of
+       the register inputs that the change connected
+   * - ``scan_chains.tcl``
+     - the scan chains of the ECO layout, in the form of the stitch stage's
+       ``build/grake/scan_chains.tcl``
+   * - ``spares.txt``
+     - the spares left, written by ``make eco-spares``
    * - ``drc.rpt``, ``antennas.rpt``, ``logs/``
-     - router and antenna reports, logs of the stage, the GDS and the check
+     - router and antenna reports, logs of the stage, the GDS, the
+       extractions and the timing sessions
+
+Scan stitch
+-----------
+
+A spare flop that the change clocks can join a scan chain, so that the
+tester reaches it as it reaches every other flop. It goes where a chain passes
+through its group, and ``scripts/scan_insertion.py`` lists those places in
+order of the wire that they add:
+
+.. code-block:: sh
+
+   python3 scripts/scan_insertion.py build/grake/final.def \
+       --chains build/grake/scan_chains.tcl --flop spare_g46_flop
+
+The stitch list then moves three pins. The spare's ``SCE`` joins the scan
+enable of the flop that will follow it, its ``SCD`` takes the net on that
+flop's ``SCD``, and that flop's ``SCD`` moves onto the spare's output. For
+the trial:
+
+.. code-block:: text
+
+   move spare_g46_flop/SCE u_estimator.h_snap[304]$_DFFE_PP_/SCE
+   move spare_g46_flop/SCD u_estimator.h_snap[304]$_DFFE_PP_/SCD
+   move u_estimator.h_snap[304]$_DFFE_PP_/SCD u_regs.saturated_flag
+
+The new flop must not break hold in shift. Its leaf should arrive close to
+those of its neighbours, and the timing report gives the slack of both scan
+inputs. A miss can be mended by a group's 4x buffer, or by another spare, in
+the path. If no spare mends it, the flop stays off the chains.
+
+``make eco-layout`` traces the chains of the ECO's netlist with
+``scripts/eco_chains.py``, from each ``scan_out`` back to its ``scan_in``
+through repeaters and the lockup latch, and writes them as
+``build/eco/NAME/scan_chains.tcl``. The trace fails when a chain loses or
+reorders a flop of the base, gains a flop that is not a spare, runs in a loop
+or is inverted. On the base's own netlist it gives the base's chain file byte
+for byte. The shift simulation then runs on the ECO layout:
+
+.. code-block:: sh
+
+   make scan-shift CHECK_NETLIST=build/eco/saturated/final.v \
+       CHECK_CHAINS=build/eco/saturated/scan_chains.tcl
+
+A spare flop that drives logic belongs to a change and may stand in a chain.
+A free spare must keep its ``SCD`` on a tie and its output open, and must not
+appear in the chain file.
+
+Timing report
+-------------
+
+The report times the base and the ECO layout as sign-off does, so that its
+figures can be set beside sign-off's slack check. For each layout the open
+extractor (OpenROAD) reads the DEF with the kit's LEFs, and writes one file a
+corner. Each mode and corner is then timed in a session of its own by the
+layout tool. A session reads the parasitics, then the mode's SDC with its
+port budgets, and the parasitics once more.
+
+These settings matter, as the trial's report showed. It gave setup 0.464 ns
+and hold 0.093 ns on run 17, where sign-off gave 0.406 and 0.087 ns.
+
+- The flow's database holds the via resistances of ``setRC.tcl``, 2 ohm a
+  cut on Via1 to Via4, where the LEF gives 20 ohm. The DEF read with the LEFs
+  keeps the LEF's values.
+- The extraction rules hold one nominal model, and sign-off takes the
+  capacitance of its slow corner at 1.12 times that and of its fast corner at
+  0.88 times. Each corner's file carries the factor as its capacitance unit.
+- The layout tool's own extraction reads 637.6 pF of wire capacitance on run
+  17 where the open extractor reads 616.6 pF.
+- With both corners in one session, the helper of the SDC picks the port
+  budgets' reference pin over both corners.
+
+Of the 58 ps by which the trial overstated setup at the slow corner, the
+capacitance factor accounts for 45 ps, the vias for 8 ps and the extractor
+for 5 ps.
+
+One difference remains. The layout tool times an output's budget against the
+early arrival of the reference pin, and sign-off's timer against its late
+arrival, about 0.09 ns later at the fast corner. The worst setup path of func
+at the fast corner ends at ``sym_data[8]``, so there the report reads 2.368 ns
+where sign-off reads 2.406 ns. Every other worst slack agrees within 1.4 ps.
+
+Spares left
+-----------
+
+``make eco-spares`` runs the spare check on the ECO's DEF and writes
+``spares.txt``. The check counts a gate or flop as used once a pin leaves its
+group's tie nets, and a tie once its net reaches a cell outside its group. For
+each kind it gives the count still free and the worst distance from a cell of
+the design to a free one. The base layout must keep every cell within 150 um
+of a spare of each kind (``make spares``). A change takes the spares nearest
+its logic, so after it that distance is reported and not judged.
 
 What is held
 ------------
@@ -170,9 +278,9 @@ Wires on Metal1 to TopMetal1 may change, also on nets that the list does not
 name, since the router may move neighbouring wires to make room. The report
 counts those nets by their wire length. The netlist changes as the list says,
 so sign-off's ``frozen`` does not hold logic or netlist. A spare flop or clock
-gate that the change clocks adds a sink to the clock tree, and its name then
-goes under ``except`` in the ``[frozen]`` table of
-``signoff/grake_eco.toml``.
+gate that the change clocks adds a sink to the clock tree, and one that it
+stitches joins a scan chain. Its name then goes under ``except`` in the
+``[frozen]`` table of ``signoff/grake_eco.toml``, with the reason.
 
 ``scripts/check_base_layers.py`` compares the two GDS files cell by cell. For
 each cell it takes the XOR of its own shapes on every base layer with those
@@ -189,9 +297,8 @@ Sign-off
 
 ``signoff/grake_eco.toml`` has the block's limits and supply feed points, the
 ECO's DEF and GDS, and the ``[frozen]`` table against ``build/grake/final.def``.
-Its design is ``eco/saturated/design.json``, which names the patched RTL
-copy in ``build/eco/saturated/rtl/``. The patched RTL is not synthesized, so
-``files.synth`` is the base's netlist and equiv is not run on this
-configuration. For another change, ``-D eco=NAME -D eco_design=FILE`` points
+Its design is the project's ``design.json``, since ``rtl/`` holds the change.
+``files.synth`` is the base's netlist, which the change lists edit, so equiv
+is not run on this configuration. For another change, ``-D eco=NAME -D eco_design=FILE`` points
 the configuration at ``build/eco/NAME/`` and at that change's design file, and
 ``-D eco_base=FOLDER`` at a base layout outside ``build/grake``.

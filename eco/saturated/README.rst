@@ -6,8 +6,9 @@ the spare-cell layout of release 1.3. The
 change gives ``STATUS`` (0x14) a sticky bit 3, ``SATURATED``, which tells the
 host that a soft symbol sent on the stream was clamped by ``sat_12`` after
 ``rnd(z, OUT_SHIFT)`` (specification, section "Combining"), so that it can
-raise ``OUT_SHIFT``. The change lives beside the released design. It never
-enters ``rtl/``, ``tb/``, ``tests/cases/`` or the release views.
+raise ``OUT_SHIFT``. Release 1.4 takes the change into ``rtl/`` in the form
+that the gates compute, and makes it as a metal-only ECO on the base layers of
+release 1.3. The patch below is the trial's, from before that.
 
 The bit
 -------
@@ -57,8 +58,7 @@ reset.
 
 The flag is not behind ``u_command_gate`` like ``OVERRUN``, because the ECO
 builds it from a spare flop on a leaf of the ungated tree of ``clk``. It is
-one ungated flop more. The flop stays out of the scan chains, since its
-``SCE`` and ``SCD`` remain on its group's tie-low.
+one ungated flop more, and it joins scan chain 4 (see "Scan stitch" below).
 
 Bench runs
 ----------
@@ -214,7 +214,8 @@ the format. Each line is one spare, and one pin is moved.
    * - ``saturated_flag``
      - flop
      - ``D`` the next state, ``CLK`` the leaf, ``RESET_B`` the core reset,
-       ``SCD`` and ``SCE`` left on the group's tie-low
+       ``SCD`` and ``SCE`` on the group's tie-low until ``scan.txt``
+       stitches them
      - ``u_regs.saturated_flag``
    * - ``status_read_3``
      - mux2
@@ -256,6 +257,47 @@ The change takes 14 spares in three groups, at most one of a kind in a group.
 A first split into two groups, with the flop beside the register file, would
 have stretched a leaf of ``clk`` about 550 um from the root, so the flop went
 to the root and each net between groups got the group's 4x buffer.
+
+Scan stitch
+-----------
+
+``scan.txt`` puts the flag into chain 4, where the chain passes through group
+46. Of the places that ``scripts/scan_insertion.py`` lists, the one between
+``u_estimator.h_snap[121]`` and ``u_estimator.h_snap[304]`` keeps both hops
+short (21 um from the first, 19 um to the second). The places ranked ahead of
+it lie on hops of 220 um and more, which the flop's 1x output would then have
+to drive. The flag takes the scan data and the scan enable of ``h_snap[304]``,
+whose scan input moves to the flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - chain 4
+     - 1,289 flops, the flag 62nd
+   * - clock arrival at the fast corner
+     - the three flops within 0.01 ns of each other
+   * - hold in shift, fast corner
+     - 0.111 ns into the flag, 0.160 ns from it into ``h_snap[304]``
+   * - wire of the stitch
+     - 12.4 um (``h_snap[121]``'s net 17.8 um shorter, the flag's net
+       13.0 um and the scan enable's net 17.2 um longer)
+
+No buffer was needed for hold. The scan enable is constant in func, and the
+flag changes only on a saturation or a clear, so the stitch adds no switching
+to speak of.
+
+Layout reports
+--------------
+
+``make eco-layout`` writes ``timing.txt``, the worst slacks of run 17 and of
+the ECO layout as sign-off times them (Metal-only ECO, "Timing report").
+Every worst slack is kept within 2 ps, and the slow corner's worst hold is now
+the flag's scan input in func (0.252 ns against 0.254 ns). ``make eco-spares``
+writes ``spares.txt``. The change leaves 75 free flops, 74 nand2, and2 and
+or2, 73 buffers and 75 of the other kinds it uses. The worst distance to a free spare of a kind
+grows from 143.2 um to 187.1 um, next to groups 46, 57 and 61.
 
 What was proved
 ---------------
@@ -311,9 +353,11 @@ Targets
        ``NUM_THREADS=4``
    * - ``make eco-formal``
      - the proof and its mutant, up to 10 minutes
-   * - ``make eco-layout``, ``eco-base-check``, ``eco-clock-report``
+   * - ``make eco-layout``, ``eco-base-check``, ``eco-clock-report``,
+       ``eco-spares``
      - the ECO stage on ``build/grake/final.odb`` into
-       ``build/eco/saturated/``, and its checks (``doc/eco.rst``)
+       ``build/eco/saturated/``, its reports and its checks (Metal-only
+       ECO)
    * - ``make eco-test``, ``eco-test-netlist ECO_NETLIST=FILE``
      - the directed test (``test.rst``)
    * - ``make eco-trial``
@@ -323,7 +367,6 @@ Targets
 Open points
 -----------
 
-- The flop is not on a scan chain, since its ``SCE`` and ``SCD`` stay tied.
 - The proof of step 2 starts from reset, so a state loaded by the scan chains
   is not covered, as for the update lane proof.
 - The directed test can't place a saturated symbol in the cycle of a clearing
