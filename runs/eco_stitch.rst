@@ -2,9 +2,9 @@ SATURATED on the spare layout: scan stitch, timing report and spares
 ====================================================================
 
 Release 1.4 makes ``STATUS.SATURATED`` as a metal-only ECO on the base layers
-of release 1.3 (run 17). The trial ECO (``runs/eco_saturated.rst``) left the
-flag's spare flop off the scan chains, and its stage reported slacks that
-sign-off did not repeat. This record covers the stitch of that flop, the
+of release 1.3 (run 17). The trial ECO ("Trial metal-only ECO:
+STATUS.SATURATED on run 17") left the flag's spare flop off the scan chains,
+and its stage reported slacks that sign-off did not repeat. This record covers the stitch of that flop, the
 stage's new timing report and the count of spares left. Every figure below is
 from ``make eco-layout ECO=saturated NUM_THREADS=4`` on run 17's build
 (``1_synth.v`` bbf5aab28a0b, ``final.v`` e45d878ec496, ``final.def``
