@@ -347,7 +347,10 @@ gated-share: $(CHECK_SYNTH) $(CHECK_NETLIST)
 	    python3 scripts/gated_share.py $$netlist $(addprefix --liberty ,$(TYPICAL_LIBS)) --limit $(GATED_SHARE_LIMIT) || exit 1; \
 	done
 
-spares: $(CHECK_DEF)
+# The reach is the base layers' target, so a layout that an ECO has changed is judged by SPARES_DEF, its
+# base's DEF; make eco-spares reports the reach of the spares that the ECO left free.
+SPARES_DEF ?= $(CHECK_DEF)
+spares: $(SPARES_DEF)
 	$(call spares_check,$<)
 
 # The spare cells are placed with the first global placement, so the floorplan's figure with them takes
@@ -636,7 +639,8 @@ signoff: gds
 	$(MAKE) eco-base-check || status=1; \
 	$(MAKE) eco-clock-report || status=1; \
 	$(MAKE) eco-equivalence || status=1; \
-	$(MAKE) project-checks $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) project-checks $(ROUTED_CHECKS) SPARES_DEF=$(RESULTS)/final.def || status=1; \
+	$(MAKE) eco-spares || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) view-changes || status=1; \
 	exit $$status
