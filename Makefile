@@ -342,9 +342,14 @@ define simulate
 	@grep -q '^$(2): PASS' $(CHECKS)/$(1).log
 endef
 
+# A spare flop or clock gate that an ECO clocks counts as a design cell (GATED_USED_SPARES)
+GATED_USED_SPARES ?=
+gated_share = python3 scripts/gated_share.py $(1) $(addprefix --liberty ,$(TYPICAL_LIBS)) --limit $(GATED_SHARE_LIMIT) \
+	$(addprefix --used-spare ,$(GATED_USED_SPARES))
+
 gated-share: $(CHECK_SYNTH) $(CHECK_NETLIST)
 	for netlist in $^; do \
-	    python3 scripts/gated_share.py $$netlist $(addprefix --liberty ,$(TYPICAL_LIBS)) --limit $(GATED_SHARE_LIMIT) || exit 1; \
+	    $(call gated_share,$$netlist) || exit 1; \
 	done
 
 # The reach is the base layers' target, so a layout that an ECO has changed is judged by SPARES_DEF, its
@@ -485,8 +490,7 @@ power: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).pins.saif) scripts/power.tcl 
 	POWER_RUNS="$(POWER_RUNS)" POWER_LIMITS="$(POWER_LIMITS)" POWER_MIN_ANNOTATED=95 \
 	    openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/power.tcl > $(POWER)/power.log 2>&1 || status=1; \
 	grep '^power: ' $(POWER)/power.log || { grep -v INFO $(POWER)/power.log | tail -n 30; exit 1; }; \
-	python3 scripts/gated_share.py $(CHECK_NETLIST) $(addprefix --liberty ,$(TYPICAL_LIBS)) --limit $(GATED_SHARE_LIMIT) \
-	    > $(POWER)/gated_share.log 2>&1 || status=1; \
+	$(call gated_share,$(CHECK_NETLIST)) > $(POWER)/gated_share.log 2>&1 || status=1; \
 	grep -E '^gated_share: (PASS|FAIL|[0-9])' $(POWER)/gated_share.log; \
 	python3 scripts/power_split.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 	    $(addprefix --liberty ,$(TYPICAL_LIBS)) --power-dir $(POWER) --runs "$(POWER_RUNS)" --limits "$(POWER_LIMITS)" \
@@ -619,7 +623,7 @@ layout-check:
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 ROUTED_CHECKS := CHECK_SYNTH=$(ECO_RESULTS)/1_synth_eco.v CHECK_NETLIST=$(ECO_RESULTS)/final.v \
                  CHECK_DEF=$(ECO_RESULTS)/final.def CHECK_SPEF=$(ECO_RESULTS)/views/grake.spef \
-                 CHECK_CHAINS=$(ECO_RESULTS)/scan_chains.tcl
+                 CHECK_CHAINS=$(ECO_RESULTS)/scan_chains.tcl GATED_USED_SPARES="$(ECO_CLOCK_SINKS)"
 
 # Supply feed points of the IR-drop check, where the assumed chip grid crosses the routed TopMetal1 straps
 .PHONY: sources

@@ -33,6 +33,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--limit", type=float, required=True, help="lowest passing share in percent")
+    parser.add_argument("--used-spare", action="append", default=[],
+                        help="a spare flop or clock gate that an ECO has taken into use, counted as a design cell")
     args = parser.parse_args()
 
     liberty = Liberty(args.liberty)
@@ -45,7 +47,11 @@ def main():
     # Spare flops, counted apart
     # A spare flop whose clock is not tied low fails the check. It is either a broken tie or a spare taken
     # into use under its spare name, and in both cases the count below would be wrong.
-    spares = [name for name in netlist.instances if is_spare(name)]
+    used = {name.lstrip("\\") for name in args.used_spare}
+    missing = sorted(used - {name.lstrip("\\") for name in netlist.instances})
+    if missing:
+        sys.exit(f"gated_share: used spares not in {args.netlist}: {', '.join(missing)}")
+    spares = [name for name in netlist.instances if is_spare(name) and name.lstrip("\\") not in used]
     spare_flops = []
     clocked_spares = []
     for name in spares:
@@ -61,7 +67,7 @@ def main():
             clocked_spares.append((name, net or "open"))
 
     flops = {name: (cell, pins) for name, (cell, pins) in netlist.instances.items()
-             if cell in liberty.flops and not is_spare(name)}
+             if cell in liberty.flops and (not is_spare(name) or name.lstrip("\\") in used)}
     if not flops:
         sys.exit(f"gated_share: no flops in {args.netlist}")
 
@@ -79,6 +85,8 @@ def main():
 
     share = 100.0 * gated / len(flops)
     print(f"gated_share: {args.netlist}")
+    if used:
+        print(f"gated_share: {len(used)} spare cells in use by an ECO, counted with the design: {', '.join(sorted(used))}")
     if spares:
         print(f"gated_share: {len(spares):,} spare cells, {len(spare_flops)} spare flops not counted")
     else:
