@@ -81,7 +81,7 @@ a new condition through a spare NAND gate of group 12:
    connect spare_g12_nand2 Y eco_count_enable
    connect _098761_ B eco_count_enable      # was on _041233_
 
-The trial's list (``eco/saturated/changes.txt``) uses the gate form, which
+Release 1.4's list (``eco/saturated/changes.txt``) uses the gate form, which
 the netlist edit of its proof reads as well:
 
 .. code-block:: text
@@ -106,9 +106,8 @@ Running the stage
    make eco-spares ECO=saturated
    make eco-signoff ECO=saturated NUM_THREADS=4
 
-``make eco-trial`` runs these with the trial's proof and directed test.
-The proof's targets still patch a copy of ``rtl/``, and that patch no longer
-applies now that ``rtl/`` holds the change.
+``make signoff`` runs them as part of release 1.4's sign-off, after the
+base layers are built.
 
 ``make eco-layout`` runs ``flow/metal_eco.tcl`` on ``build/grake/final.odb``
 and writes the results into ``build/eco/NAME/``. It runs again when the change
@@ -181,7 +180,7 @@ order of the wire that they add:
 The stitch list then moves three pins. The spare's ``SCE`` joins the scan
 enable of the flop that will follow it, its ``SCD`` takes the net on that
 flop's ``SCD``, and that flop's ``SCD`` moves onto the spare's output. For
-the trial:
+``SATURATED`` (``eco/saturated/scan.txt``):
 
 .. code-block:: text
 
@@ -280,7 +279,7 @@ counts those nets by their wire length. The netlist changes as the list says,
 so sign-off's ``frozen`` does not hold logic or netlist. A spare flop or clock
 gate that the change clocks adds a sink to the clock tree, and one that it
 stitches joins a scan chain. Its name then goes under ``except`` in the
-``[frozen]`` table of ``signoff/grake_eco.toml``, with the reason.
+``[frozen]`` table of ``signoff/grake.toml``, with the reason.
 
 ``scripts/check_base_layers.py`` compares the two GDS files cell by cell. For
 each cell it takes the XOR of its own shapes on every base layer with those
@@ -295,10 +294,8 @@ missing or unreadable file fails it.
 Sign-off
 --------
 
-``signoff/grake_eco.toml`` has the block's limits and supply feed points, the
-ECO's DEF and GDS, and the ``[frozen]`` table against ``build/grake/final.def``.
-Its design is the project's ``design.json``, since ``rtl/`` holds the change.
-``files.synth`` is the base's netlist, which the change lists edit, so equiv
-is not run on this configuration. For another change, ``-D eco=NAME -D eco_design=FILE`` points
-the configuration at ``build/eco/NAME/`` and at that change's design file, and
-``-D eco_base=FOLDER`` at a base layout outside ``build/grake``.
+``signoff/grake.toml`` judges release 1.4 on its ECO layout. Its files are
+the ECO's DEF and GDS and ``1_synth_eco.v``, the base's synthesized netlist
+with the change list applied, so ``equiv`` compares the routed netlist with
+that edit and ``rtl`` with ``rtl/``. Its ``[frozen]`` table holds the layout
+to ``build/grake/final.def``.

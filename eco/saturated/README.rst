@@ -1,14 +1,13 @@
 SATURATED, bit 3 of STATUS
 ==========================
 
-This folder holds a trial of the metal-only ECO procedure (``doc/eco.rst``) on
-the spare-cell layout of release 1.3. The
-change gives ``STATUS`` (0x14) a sticky bit 3, ``SATURATED``, which tells the
-host that a soft symbol sent on the stream was clamped by ``sat_12`` after
-``rnd(z, OUT_SHIFT)`` (specification, section "Combining"), so that it can
-raise ``OUT_SHIFT``. Release 1.4 takes the change into ``rtl/`` in the form
-that the gates compute, and makes it as a metal-only ECO on the base layers of
-release 1.3. The patch below is the trial's, from before that.
+This folder is the record of release 1.4's one change. It gives ``STATUS``
+(0x14) a sticky bit 3, ``SATURATED``, which tells the host that a soft symbol
+sent on the stream was clamped by ``sat_12`` after ``rnd(z, OUT_SHIFT)``
+(specification, section "Combining"), so that it can raise ``OUT_SHIFT``. The
+change is in ``rtl/``, and the layout makes it as a metal-only ECO
+(``doc/eco.rst``) on the base layers of release 1.3, which are built from
+``rtl/`` with ``rtl.patch`` taken out again.
 
 The bit
 -------
@@ -31,15 +30,19 @@ The bit
 
 Reads of ``STATUS`` return the bit in bit 3, with bits 0 to 2 as before.
 
-The patch
----------
+The change in rtl/
+------------------
 
-``rtl.patch`` applies with ``patch -p1`` to a copy of ``rtl/`` and touches
-three files.
+``rtl.patch`` is the change from release 1.3's ``rtl/`` to release 1.4's, as
+``git diff`` writes it. The Makefile applies it in reverse, with no fuzz, to
+a copy of ``rtl/`` and holds the result to the file hashes of release 1.3
+(``base_rtl.sha256``, written by ``make base-rtl-record``). That copy is what
+synthesis reads for the base layers, so no second copy of the design is kept
+by hand. The change touches three files.
 
 - ``grake_combiner.sv`` gets a function ``clamped`` beside ``soft_value``,
   with the same rounding, and an output ``sym_saturated``, which is
-  ``c_done && (clamped(sum_i) || clamped(sum_q))``.
+  ``c_done && (clamped(sum_i) || clamped(sum_q) || marker_push)``.
 - ``grake_regs.sv`` gets the flag ``saturated_flag``, one flop on ``clk`` with
   the core reset, whose next state is ``sym_saturated || (saturated_flag &&
   !clear_saturated)``, and the ``STATUS`` read returns it in bit 3.
@@ -52,9 +55,12 @@ FIFO except the stream. The FIFO never overflows, because every symbol
 reserves its entry when it starts. A marker is pushed only in the cycle after
 the first symbol of a window starts, and that window begins only after
 ``DRAIN`` has seen ``reserved`` at 0, so no symbol is in the MAC then, and
-``c_done`` and ``marker_push`` are never high together. The set condition
-therefore needs no term for markers. The formal proof below shows this from
-reset.
+``c_done`` and ``marker_push`` are never high together, which a formal proof
+shows from reset. The term ``marker_push`` in the set condition therefore
+changes nothing. It is written there because the gates of the change take
+each clamp from a net that synthesis merged with the marker multiplexer (see
+"Nets of the netlist"), and the RTL states what the gates compute, so that
+the equivalence checks compare register by register.
 
 The flag is not behind ``u_command_gate`` like ``OVERRUN``, because the ECO
 builds it from a spare flop on a leaf of the ungated tree of ``clk``. It is
@@ -63,42 +69,11 @@ one ungated flop more, and it joins scan chain 4 (see "Scan stitch" below).
 Bench runs
 ----------
 
-``make eco-bench`` runs the bench's twelve runs on the patched RTL. The bench
-expects the released ``STATUS`` and compares whole words, so the run wrapper
-(``status_watch.sv``) masks bit 3 of the read data on its way to the bench
-while the held address is ``STATUS``, and counts what it masked. Without the
-mask, ``stall``, ``windup`` and ``bad_beats`` fail at their first ``STATUS``
-read after a saturation, and the bench stops before its final drain. With it,
-all twelve give ``BENCH PASS``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Symbols
-     - Saturated
-     - ``STATUS`` reads, of them with bit 3 set
-   * - ``stall``
-     - 1,684
-     - 2
-     - 4, 2
-   * - ``windup``
-     - 576
-     - 83
-     - 1, 1
-   * - ``bad_beats``
-     - 438
-     - 1
-     - 1, 1
-   * - the other nine
-     - 0 to 3,120
-     - 0
-     - 1 to 3, 0
-
-``registers`` writes 0xFFFFFFFF to ``STATUS`` once, which would clear the bit,
-but no symbol of that run saturates. The wrapper also raises an error when
-``c_done`` and ``marker_push`` are high in one cycle, which no run does
-(``bad_beats`` sends one marker and ``stall`` two).
+The model sets the bit, and the bench compares every ``STATUS`` read on all
+32 bits. Of the twelve runs of release 1.3, only four read words change
+(``stall``, ``windup`` and ``bad_beats``), and the directed cases
+``sat_sticky``, ``sat_never`` and ``sat_overrun`` run as follow-on cases of
+three runs (``tests/README.rst``).
 
 Nets of the netlist
 -------------------
@@ -302,35 +277,27 @@ grows from 143.2 um to 187.1 um, next to groups 46, 57 and 61.
 What was proved
 ---------------
 
-The taps carry ``marker_push``, so the edited netlist computes the set
-condition as ``c_done && (sat_i || sat_q || marker_push)``. We prove the
-change in three steps, and ``make eco-prove`` runs them.
-
-1. ``netlist_form.patch`` writes ``sym_saturated`` in that form on top of the
-   patch. The equivalence job proves this RTL equal to a new synthesis of it
-   (24 s), that synthesis equal to the change list applied to the released
-   ``1_synth.v`` (4 s), and that netlist equal to the routed netlist that the
-   ECO stage wrote (2 s). All three run in mode replace with ``scan_en`` at 0.
-   The routed netlist's scan chains, clock tree and repair buffers are
-   therefore covered as far as the ECO's nets are concerned.
-2. ``marker_apart.sv`` proves with sby (``abc pdr``, 2 s) that ``c_done`` and
-   ``marker_push`` are never high together, for ``grake_combiner`` from reset
-   with every input free and ``scan_en`` at 0, with the clock gates modelled
-   as in ``formal/``. A copy whose marker goes ahead of every symbol
-   (``marker_every_symbol.patch``) fails it with a trace of 250 to 370 steps,
-   in 4 to 9 minutes.
-3. The two forms of the RTL differ only in ``marker_push`` inside that
-   condition, so from reset the edited netlists act as the patched RTL.
+- ``make eco-equivalence`` proves ``rtl/`` equal to a synthesis of its own,
+  that synthesis equal to the change list applied to the base's
+  ``1_synth.v`` (``1_synth_eco.v``), and that netlist equal to the routed
+  netlist that the ECO stage wrote. All three run in mode replace with
+  ``scan_en`` at 0, so the scan stitch is left out of them, and the scan-shift
+  check covers it.
+- ``make formal-saturated`` (part of ``make formal``) proves that
+  ``c_done`` and ``marker_push`` are never high together from reset, and
+  that a saturated symbol wins over a clearing write in the same cycle
+  (``formal/README.rst``). ``make formal-saturated-mutants`` refutes both on
+  copies that break them.
+- The sign-off command's ``equiv`` and ``rtl`` checks compare the routed
+  netlist with ``1_synth_eco.v`` and with ``rtl/``.
 
 Each check was seen to fail on a bad input. On the layout of release 1.2, a
 change list whose read multiplexer selects on ``_001764_`` gave NOT-EQUIVALENT
 in the second job, and a list that takes ``_040373_`` for ``pos_i && !mp``
 passed the first two jobs and not the third (exit 2), since the routed
-netlist holds the complement there. The patched RTL without the netlist form
+netlist holds the complement there. An RTL without the ``marker_push`` term
 leaves the flag's data undecided in the second job, at the cycle where
-``c_done`` and ``marker_push`` would meet. A patch whose hunk does not apply
-without fuzz stops ``make eco-rtl``, and a copy with the bench's control
-mutant (``tests/survivors/bank1_access.patch``) fails ``make eco-bench``.
+``c_done`` and ``marker_push`` would meet.
 
 Targets
 -------
@@ -340,35 +307,27 @@ Targets
 
    * - Target
      - Result
-   * - ``make eco-rtl``
-     - ``build/eco/saturated/rtl/`` and its ``files.f``
-   * - ``make eco-bench``
-     - the twelve bench runs on it, a few seconds each; use ``-j 2``, as each
-       simulation takes two threads
+   * - ``make base-rtl``
+     - ``build/base/rtl/``, release 1.3's RTL, and its ``files.f``
    * - ``make eco-netlist``
-     - ``build/eco/saturated/1_synth_eco.v`` from ``build/grake/1_synth.v``,
-       which synthesis rebuilds from ``rtl/`` byte for byte as released
+     - ``build/eco/saturated/1_synth_eco.v`` from ``build/grake/1_synth.v``
    * - ``make eco-equivalence``
-     - the three jobs above with both syntheses, under 2 minutes with
-       ``NUM_THREADS=4``
-   * - ``make eco-formal``
-     - the proof and its mutant, up to 10 minutes
+     - the three jobs above, under 2 minutes with ``NUM_THREADS=4``
    * - ``make eco-layout``, ``eco-base-check``, ``eco-clock-report``,
        ``eco-spares``
      - the ECO stage on ``build/grake/final.odb`` into
-       ``build/eco/saturated/``, its reports and its checks (Metal-only
-       ECO)
-   * - ``make eco-test``, ``eco-test-netlist ECO_NETLIST=FILE``
-     - the directed test (``test.rst``)
-   * - ``make eco-trial``
-     - all of the above that the trial's record needs, and the sign-off
-       command's checks on the ECO layout
+       ``build/eco/saturated/``, its reports and its checks (``doc/eco.rst``)
+   * - ``make eco-signoff``
+     - the sign-off command's equivalence and layout checks on the ECO
+       layout, while working
+   * - ``make layout-record``, ``layout-check``
+     - the hashes of the base's and the ECO's files in ``layout.sha256``
 
 Open points
 -----------
 
-- The proof of step 2 starts from reset, so a state loaded by the scan chains
-  is not covered, as for the update lane proof.
-- The directed test can't place a saturated symbol in the cycle of a clearing
-  write from the ports, so the rule that the set wins there rests on the
-  equivalence proof alone.
+- The proofs start from reset, so a state loaded by the scan chains is not
+  covered, as for the update lane proof.
+- No test from the ports can place a saturated symbol in the cycle of a
+  clearing write, so the rule that the set wins there rests on the formal
+  proof, and the mutant in which the clear wins passes the bench.
