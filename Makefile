@@ -342,10 +342,11 @@ define simulate
 	@grep -q '^$(2): PASS' $(CHECKS)/$(1).log
 endef
 
-# A spare flop or clock gate that an ECO clocks counts as a design cell (GATED_USED_SPARES)
-GATED_USED_SPARES ?=
+# The spares that an ECO has taken into use (USED_SPARES) count as cells of the design, here and in the
+# power check
+USED_SPARES ?=
 gated_share = python3 scripts/gated_share.py $(1) $(addprefix --liberty ,$(TYPICAL_LIBS)) --limit $(GATED_SHARE_LIMIT) \
-	$(addprefix --used-spare ,$(GATED_USED_SPARES))
+	$(addprefix --used-spare ,$(USED_SPARES))
 
 gated-share: $(CHECK_SYNTH) $(CHECK_NETLIST)
 	for netlist in $^; do \
@@ -487,14 +488,14 @@ power: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).pins.saif) scripts/power.tcl 
 	rm -f $(POWER)/summary.tsv $(POWER)/*.instances.tsv $(POWER)/gated_share.log
 	status=0; \
 	POWER_DEF=$(abspath $(CHECK_DEF)) POWER_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF))) POWER_DIR=$(abspath $(POWER)) POWER_SCOPE=grake \
-	POWER_RUNS="$(POWER_RUNS)" POWER_LIMITS="$(POWER_LIMITS)" POWER_MIN_ANNOTATED=95 \
+	POWER_RUNS="$(POWER_RUNS)" POWER_LIMITS="$(POWER_LIMITS)" POWER_MIN_ANNOTATED=95 POWER_USED_SPARES="$(USED_SPARES)" \
 	    openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/power.tcl > $(POWER)/power.log 2>&1 || status=1; \
 	grep '^power: ' $(POWER)/power.log || { grep -v INFO $(POWER)/power.log | tail -n 30; exit 1; }; \
 	$(call gated_share,$(CHECK_NETLIST)) > $(POWER)/gated_share.log 2>&1 || status=1; \
 	grep -E '^gated_share: (PASS|FAIL|[0-9])' $(POWER)/gated_share.log; \
 	python3 scripts/power_split.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 	    $(addprefix --liberty ,$(TYPICAL_LIBS)) --power-dir $(POWER) --runs "$(POWER_RUNS)" --limits "$(POWER_LIMITS)" \
-	    --gated-share $(POWER)/gated_share.log --out $(POWER_FIGURES) || status=1; \
+	    --gated-share $(POWER)/gated_share.log $(addprefix --used-spare ,$(USED_SPARES)) --out $(POWER_FIGURES) || status=1; \
 	exit $$status
 
 # Split of the same power by group: every instance's power in each run, summed by register group, by the
@@ -623,7 +624,7 @@ layout-check:
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 ROUTED_CHECKS := CHECK_SYNTH=$(ECO_RESULTS)/1_synth_eco.v CHECK_NETLIST=$(ECO_RESULTS)/final.v \
                  CHECK_DEF=$(ECO_RESULTS)/final.def CHECK_SPEF=$(ECO_RESULTS)/views/grake.spef \
-                 CHECK_CHAINS=$(ECO_RESULTS)/scan_chains.tcl GATED_USED_SPARES="$(ECO_CLOCK_SINKS)"
+                 CHECK_CHAINS=$(ECO_RESULTS)/scan_chains.tcl USED_SPARES="$(ECO_USED_SPARES)"
 
 # Supply feed points of the IR-drop check, where the assumed chip grid crosses the routed TopMetal1 straps
 .PHONY: sources

@@ -107,6 +107,9 @@ eco-base-check: $(ECO_RESULTS)/final.gds scripts/check_base_layers.py
 # their leaves
 ECO_CLOCK_SINKS ?= $(shell sed -n 's/^spare \(spare_g[0-9]*_\(flop\|clkgate\)\) .*/\1/p' $(ECO_LISTS))
 
+# Every spare that the change lists take into use
+ECO_USED_SPARES ?= $(shell sed -n 's/^spare \(spare_g[0-9]*_[a-z0-9_]*\) .*/\1/p' $(ECO_LISTS))
+
 .PHONY: eco-clock-report
 eco-clock-report: $(ECO_RESULTS)/final.def
 	@status=0; \

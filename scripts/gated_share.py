@@ -4,7 +4,7 @@
 import argparse
 import sys
 
-from netlist import Liberty, Netlist, is_spare
+from netlist import Liberty, Netlist, is_spare, use_spares
 
 
 def clock_source(netlist, liberty, net):
@@ -51,7 +51,8 @@ def main():
     missing = sorted(used - {name.lstrip("\\") for name in netlist.instances})
     if missing:
         sys.exit(f"gated_share: used spares not in {args.netlist}: {', '.join(missing)}")
-    spares = [name for name in netlist.instances if is_spare(name) and name.lstrip("\\") not in used]
+    use_spares(used)
+    spares = [name for name in netlist.instances if is_spare(name)]
     spare_flops = []
     clocked_spares = []
     for name in spares:
@@ -67,7 +68,7 @@ def main():
             clocked_spares.append((name, net or "open"))
 
     flops = {name: (cell, pins) for name, (cell, pins) in netlist.instances.items()
-             if cell in liberty.flops and (not is_spare(name) or name.lstrip("\\") in used)}
+             if cell in liberty.flops and not is_spare(name)}
     if not flops:
         sys.exit(f"gated_share: no flops in {args.netlist}")
 

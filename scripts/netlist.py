@@ -13,9 +13,18 @@ def net_name(text):
     return text if not text.startswith("\\") else text.rstrip()
 
 
+# Spares that an ECO has taken into use, which count as cells of the design
+USED_SPARES = set()
+
+
+def use_spares(names):
+    USED_SPARES.update(name.lstrip("\\") for name in names)
+
+
 def is_spare(name):
-    """A spare cell of the layout, named spare_gNN_KIND by the placement stage."""
-    return SPARE.match(name.lstrip("\\")) is not None
+    """A free spare cell of the layout, named spare_gNN_KIND by the placement stage."""
+    plain = name.lstrip("\\")
+    return SPARE.match(plain) is not None and plain not in USED_SPARES
 
 
 class Liberty:

@@ -49,6 +49,8 @@ foreach run $runs {
     set power($run) $cells
 
     # Instance power, for the split by unit and kind
+    # Spares that an ECO has taken into use count with the design
+    set used_spares [expr {[info exists ::env(POWER_USED_SPARES)] ? $::env(POWER_USED_SPARES) : {}}]
     set spare_count 0
     set spare_power {0.0 0.0 0.0 0.0}
     set instances [open $::env(POWER_DIR)/$run.instances.tsv w]
@@ -56,7 +58,7 @@ foreach run $runs {
         set figures [sta::instance_power $inst [sta::cmd_scene]]
         lassign $figures internal switching leakage inst_total
         set name [get_full_name $inst]
-        if {[regexp {^spare_g\d+_[a-z0-9_]+$} $name]} {
+        if {[regexp {^spare_g\d+_[a-z0-9_]+$} $name] && $name ni $used_spares} {
             incr spare_count
             foreach index {0 1 2 3} {
                 lset spare_power $index [expr {[lindex $spare_power $index] + [lindex $figures $index]}]

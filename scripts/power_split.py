@@ -9,7 +9,7 @@ import subprocess
 import sys
 from datetime import datetime, timezone
 
-from netlist import Liberty, Netlist, is_spare
+from netlist import Liberty, Netlist, is_spare, use_spares
 
 CLOCK_PORTS = ["clk", "clk_cfg"]
 
@@ -294,7 +294,10 @@ def main():
     parser.add_argument("--limits", required=True, help="run and limit pairs, percent")
     parser.add_argument("--gated-share", required=True, help="log of the gated-share check on the netlist")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used-spare", action="append", default=[],
+                        help="a spare that an ECO has taken into use, counted with the design")
     args = parser.parse_args()
+    use_spares(args.used_spare)
 
     runs = args.runs.split()
     limits = dict(zip(args.limits.split()[::2], map(float, args.limits.split()[1::2])))
