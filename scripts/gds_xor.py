@@ -69,7 +69,7 @@ def main():
 
     if args.table:
         with open(args.table, "w") as table:
-            table.write(".. Written by scripts/gds_xor.py (make gds-layers); do not edit.\n\n")
+            table.write(".. Written by scripts/gds_xor.py (make view-changes); do not edit.\n\n")
             table.write(".. list-table::\n   :header-rows: 1\n\n")
             table.write("   * - Layer\n     - GDS\n     - Shapes, base\n     - Shapes, new\n"
                         "     - XOR polygons\n     - XOR area (um2)\n")
