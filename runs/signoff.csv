@@ -5,14 +5,14 @@ grake,bench_weight_latency_cycles,354
 grake,cell_area_um2,1.32244e+06
 grake,core_area_um2,3.10902e+06
 grake,die_area_um2,3.18827e+06
-grake,excepted_endpoints,6506
+grake,excepted_endpoints,6510
 grake,exceptions,14
 grake,hold_slack_ns,0.087088
 grake,max_delays_ns,27.234
 grake,multicycles,3
 grake,period_ns,7.234
-grake,power_mw,12.9285
+grake,power_mw,12.9371
 grake,setup_slack_ns,0.405916
-grake,synth_cells,65180
-grake,timed_endpoints,49278
-grake,wire_length_um,4.36208e+06
+grake,synth_cells,65195
+grake,timed_endpoints,49284
+grake,wire_length_um,4.36467e+06
