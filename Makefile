@@ -472,6 +472,12 @@ $(FORMAL)/mutants/%/result: $(FORMAL_SOURCES) formal/mutants/%.patch | formal-to
 formal-mutants: $(foreach mutant,$(FORMAL_MUTANTS),$(FORMAL)/mutants/$(mutant)/result)
 	@echo "formal-mutants: PASS, $(words $(FORMAL_MUTANTS)) mutants refuted"
 
+# Proofs of STATUS.SATURATED and the miters of the surviving mutants
+include formal/saturated.mk
+include formal/survivors.mk
+formal: formal-saturated
+formal-mutants: formal-saturated-mutants
+
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	@mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/scan_lengths.txt
@@ -656,4 +662,5 @@ include tools/eco.mk
 include tests/saturated_mutants.mk
 include eco/layout.mk
 include $(wildcard eco/*/eco.mk)
+include tools/survivors.mk
 include $(wildcard eco/*/test.mk)
