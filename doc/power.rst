@@ -21,9 +21,9 @@ Results
 The tables below are ``doc/power_figures.rst``, which ``make power`` writes
 on the routed design. Its first paragraph names the commit, the time of the
 run and the hashes of the netlist, DEF and SPEF that were read. The figures
-quoted in the text of this document are from that run (the layout of run 15
-in ``runs/README.rst``, built from a clean checkout of commit 0083b07, whose
-DEF the whole sign-off run also read).
+quoted in the text of this document are from run 15 (``runs/README.rst``)
+unless a paragraph names another run. The tables are those of run 18, the
+layout of release 1.4.
 
 .. include:: power_figures.rst
 
@@ -31,6 +31,12 @@ Both limits hold: idle at 12.3% and five codes at 69.6%. The five-code
 margin is 0.04 mW, still inside the 0.1 to 0.2 mW by which a new clock tree
 moves any layout (``runs/power_fifth_pass.rst``), so every new layout must be
 measured again. The aim of 68% was not reached (``runs/power_sixth_pass.rst``).
+
+On run 18 both limits hold as well: idle at 12.6% and five codes at 69.6%
+(8.768 of 12.592 mW), 0.046 mW under the limit. Release 1.4's metal-only
+change added 0.009 mW at each load against run 17, the ``SATURATED`` flop on
+a free-running leaf of ``clk`` and its wires. The 14 spares that the change
+uses are counted with the design and the 974 free ones with the spare cells.
 
 Where the power goes
 --------------------

@@ -177,6 +177,23 @@ the cell and macro area after the last stage.
      - 0
      - 1,952,373
      - 53.42% with the spares, 52.93% without
+   * - 18. Run 17's base layers rebuilt from release 1.3's RTL, with STATUS.SATURATED by a metal-only ECO on 14 spares (``release_1.4.rst``)
+     - GDS, whole sign-off run, recorded, release run; every project check passes
+     - +0.406
+     - 0
+     - +0.087
+     - 0 in the base; the ECO's incremental route clean
+     - 0
+     - 1,952,373
+     - 53.42% with the spares, 52.93% without
+
+Run 18 is release 1.4 (``release_1.4.rst``). Its base layers are run 17's
+byte for byte, built from release 1.3's RTL, which the Makefile recovers from
+``rtl/``, and the metal-only ECO adds ``STATUS.SATURATED`` on 14 spares and
+stitches the flag into scan chain 4 (``eco_stitch.rst``). The sign-off
+command passes every check on it, its figures replace run 17's in
+``signoff.csv``, and every project check passes, five codes at 69.6% and idle
+at 12.6%.
 
 Runs 16 and 17 add spare cells to the base layers (``spares.rst``). Run 16
 put a group at every point of the grid and left 34 gcell edges over the
