@@ -9,13 +9,13 @@ MARKER_APART_SOURCES := formal/marker_apart.sby formal/marker_apart_proof.sv for
                         rtl/clock_gate.sv rtl/grake_combiner.sv
 
 # Mutants: the proof that each breaks, the task that refutes it and the property that must fail
-SATURATED_MUTANTS := clear_wins marker_every_symbol
-SATURATED_PROOF_clear_wins := saturated_flag
-SATURATED_TASK_clear_wins := prove
-SATURATED_FAILS_clear_wins := set_wins_over_clear
-SATURATED_PROOF_marker_every_symbol := marker_apart
-SATURATED_TASK_marker_every_symbol := search
-SATURATED_FAILS_marker_every_symbol := marker_apart
+FORMAL_SATURATED_MUTANTS := clear_wins marker_every_symbol
+FORMAL_SATURATED_PROOF_clear_wins := saturated_flag
+FORMAL_SATURATED_TASK_clear_wins := prove
+FORMAL_SATURATED_FAILS_clear_wins := set_wins_over_clear
+FORMAL_SATURATED_PROOF_marker_every_symbol := marker_apart
+FORMAL_SATURATED_TASK_marker_every_symbol := search
+FORMAL_SATURATED_FAILS_marker_every_symbol := marker_apart
 
 .PHONY: formal-saturated formal-saturated-mutants
 
@@ -49,17 +49,17 @@ $(FORMAL_SATURATED)/mutants/%/result: $(SATURATED_FLAG_SOURCES) $(MARKER_APART_S
 	mkdir -p $(@D)
 	cp -R rtl formal $(@D)/
 	patch -d $(@D) -p1 -F0 -s --no-backup-if-mismatch < formal/mutants/$*.patch
-	cd $(@D) && timeout $(FORMAL_TIMEOUT) sby -f --prefix $(SATURATED_PROOF_$*) formal/$(SATURATED_PROOF_$*).sby \
-	    $(SATURATED_TASK_$*) > $(SATURATED_PROOF_$*).log 2>&1 || true
-	@work=$(@D)/$(SATURATED_PROOF_$*)_$(SATURATED_TASK_$*); \
+	cd $(@D) && timeout $(FORMAL_TIMEOUT) sby -f --prefix $(FORMAL_SATURATED_PROOF_$*) formal/$(FORMAL_SATURATED_PROOF_$*).sby \
+	    $(FORMAL_SATURATED_TASK_$*) > $(FORMAL_SATURATED_PROOF_$*).log 2>&1 || true
+	@work=$(@D)/$(FORMAL_SATURATED_PROOF_$*)_$(FORMAL_SATURATED_TASK_$*); \
 	read -r result rest < $$work/status 2>/dev/null || result=MISSING; \
 	failed=$$(sed -n 's/.*summary:   failed assertion [a-z_]*\.\([a-z_]*\) .* step \([0-9]*\)$$/\1 (step \2)/p' $$work/logfile.txt | sort -u | tr '\n' ' '); \
 	trace=$$(ls $$work/engine_0/trace.vcd 2>/dev/null); \
-	echo "formal-saturated-mutants: $* $(SATURATED_TASK_$*) $$result on $$failed$${trace:+trace $$trace}"; \
+	echo "formal-saturated-mutants: $* $(FORMAL_SATURATED_TASK_$*) $$result on $$failed$${trace:+trace $$trace}"; \
 	[ "$$result" = FAIL ] && [ -n "$$trace" ] || { echo "formal-saturated-mutants: $* is not refuted"; exit 1; }; \
-	case " $$failed" in *" $(SATURATED_FAILS_$*) ("*) ;; \
-	    *) echo "formal-saturated-mutants: $* fails $$failed, not $(SATURATED_FAILS_$*)"; exit 1 ;; esac; \
+	case " $$failed" in *" $(FORMAL_SATURATED_FAILS_$*) ("*) ;; \
+	    *) echo "formal-saturated-mutants: $* fails $$failed, not $(FORMAL_SATURATED_FAILS_$*)"; exit 1 ;; esac; \
 	echo "$$result $$failed" > $@
 
-formal-saturated-mutants: $(foreach mutant,$(SATURATED_MUTANTS),$(FORMAL_SATURATED)/mutants/$(mutant)/result)
-	@echo "formal-saturated-mutants: PASS, $(words $(SATURATED_MUTANTS)) mutants refuted"
+formal-saturated-mutants: $(foreach mutant,$(FORMAL_SATURATED_MUTANTS),$(FORMAL_SATURATED)/mutants/$(mutant)/result)
+	@echo "formal-saturated-mutants: PASS, $(words $(FORMAL_SATURATED_MUTANTS)) mutants refuted"
