@@ -628,7 +628,7 @@ layout-check:
 # sign-off command on the ECO's layout, and the project's own checks on it. A failing part does not stop
 # the others, and the target fails at the end.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-ROUTED_CHECKS := CHECK_SYNTH=$(ECO_RESULTS)/1_synth_eco.v CHECK_NETLIST=$(ECO_RESULTS)/final.v \
+ROUTED_CHECKS = CHECK_SYNTH=$(ECO_RESULTS)/1_synth_eco.v CHECK_NETLIST=$(ECO_RESULTS)/final.v \
                  CHECK_DEF=$(ECO_RESULTS)/final.def CHECK_SPEF=$(ECO_RESULTS)/views/grake.spef \
                  CHECK_CHAINS=$(ECO_RESULTS)/scan_chains.tcl USED_SPARES="$(ECO_USED_SPARES)"
 
