@@ -12,6 +12,7 @@ repo=$(pwd)
 work=$(realpath "$RESULTS_DIR")/equivalence
 platform=$PLATFORM_DIR
 threads=${NUM_THREADS:-8}
+top=${DESIGN_TOP:-grake}
 
 # Without the stages the first job runs out of time, so a missing folder is an error.
 if [ ! -f "$stages/hints.lec" ]; then
@@ -34,7 +35,7 @@ done
 liberty_files=$(printf "'in/%s', " "${libs[@]}" | sed 's/, $//')
 
 # Reference
-gatesyn ref --top grake "${lib_args[@]}" --remove-port scan_out -o "$work/in/ref.v" \
+gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out -o "$work/in/ref.v" \
     --findings "$work/in/ref.findings" -f "${EQUIVALENCE_FILE_LIST:-$repo/rtl/files.f}"
 
 # The x of the reference come from reads past the end of 12-entry arrays, which the netlists may fill
@@ -42,14 +43,15 @@ gatesyn ref --top grake "${lib_args[@]}" --remove-port scan_out -o "$work/in/ref
 grep '^x ' "$work/in/ref.findings" || true
 
 # Netlists without scan_out
-python3 - "$synth" "$work/in/synth.v" "$netlist" "$work/in/net.v" <<'PYTHON'
+python3 - "$top" "$synth" "$work/in/synth.v" "$netlist" "$work/in/net.v" <<'PYTHON'
 import re, sys
-for source, target in zip(sys.argv[1::2], sys.argv[2::2]):
+top = sys.argv[1]
+for source, target in zip(sys.argv[2::2], sys.argv[3::2]):
     text = open(source).read()
-    header = re.search(r"module\s+grake\s*\((.*?)\);", text, re.S)
+    header = re.search(r"module\s+" + top + r"\s*\((.*?)\);", text, re.S)
     declaration = re.compile(r"\boutput(\s+\[7:0\]\s+scan_out\s*;)")
     if not header or not declaration.search(text):
-        sys.exit(f"no grake module with an output scan_out in {source}")
+        sys.exit(f"no {top} module with an output scan_out in {source}")
     ports = [p.strip() for p in header.group(1).split(",") if p.strip() != "scan_out"]
     text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
     text = declaration.sub(r"wire\1", text, count=1)
@@ -63,8 +65,8 @@ cat > "$work/rtl_synth.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/synth.v', 'in/ref.v.boxes']
-verilog_design1_top: 'grake'
-verilog_design2_top: 'grake'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [$liberty_files]
 mode: replace
 golden_x: dont_care
@@ -84,8 +86,8 @@ cat > "$work/synth_placed.yaml" <<YAML
 input_paths:
   - ['in/synth.v']
   - ['in/net.v']
-verilog_design1_top: 'grake'
-verilog_design2_top: 'grake'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [$liberty_files]
 mode: replace
 clock: ['clk', 'clk_cfg']

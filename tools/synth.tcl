@@ -1,4 +1,4 @@
-# Synthesis of grake, run as gatesyn tools/synth.tcl with the settings of tools/tools.mk
+# Synthesis of grake or grake4 (DESIGN_TOP), run as gatesyn tools/synth.tcl with the settings of tools/tools.mk
 
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
@@ -51,7 +51,7 @@ foreach folder $includes {
         if {[file isdirectory [file join $base $folder]]} { lappend options -include [file join $base $folder]; break }
     }
 }
-read_rtl -top grake {*}$options $resolved
+read_rtl -top $::env(DESIGN_TOP) {*}$options $resolved
 
 # Registers keep their names and polarity
 set_register_policy keep
