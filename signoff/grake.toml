@@ -112,3 +112,12 @@ reason = "no register field of the map lies above bit 22, so these write-data bi
 what = "unread_input"
 names = ["fin_data[44]", "fin_data[45]", "fin_data[46]", "fin_data[47]"]
 reason = "bits 47 to 44 of a finger beat are reserved and ignored"
+
+# Release 1.4's hand-off views, as handed to the modem top
+[[rebuilt]]
+committed = "views/grake/grake.lef"
+built = "build/eco/saturated/views/grake.lef"
+
+[[rebuilt]]
+committed = "views/grake/grake_*.lib"
+built = "build/eco/saturated/views/grake_*.lib"
