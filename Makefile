@@ -2,7 +2,8 @@
 # Tool commands are in tools/tools.mk. A stage reruns when the content of its inputs changes.
 
 NUM_THREADS ?= 8
-DESIGN := grake
+# grake, or grake4 (make DESIGN=grake4), whose own settings are in designs/grake4.mk
+DESIGN ?= grake
 RESULTS := build/$(DESIGN)
 LOGS := $(RESULTS)/logs
 STAMPS := $(RESULTS)/stamps
@@ -11,6 +12,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export RESULTS_DIR = $(abspath $(RESULTS))
 export SDC_FILE = $(abspath constraints/func.sdc)
 export NUM_THREADS
+export DESIGN_TOP = $(DESIGN)
 
 include tools/tools.mk
 
@@ -25,13 +27,21 @@ BASE_PATCH := eco/saturated/rtl.patch
 BASE_RTL_RECORD := eco/saturated/base_rtl.sha256
 BASE_FILE_LIST := $(BASE_TREE)/files.f
 BASE_SOURCES := $(addprefix $(BASE_TREE)/,$(RTL_SOURCES))
-export RTL_FILE_LIST = $(abspath $(BASE_FILE_LIST))
-export EQUIVALENCE_FILE_LIST = $(abspath $(BASE_FILE_LIST))
+SYNTH_FILE_LIST := $(BASE_FILE_LIST)
+SYNTH_SOURCES := $(BASE_SOURCES)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
+FLOORPLAN_OPTIONS :=
+DESIGN_SETTINGS :=
+ifneq ($(DESIGN),grake)
+DESIGN_SETTINGS := designs/$(DESIGN).mk
+include $(DESIGN_SETTINGS)
+endif
+export RTL_FILE_LIST = $(abspath $(SYNTH_FILE_LIST))
+export EQUIVALENCE_FILE_LIST = $(abspath $(SYNTH_FILE_LIST))
 MACRO_LEFS := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
               $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 RUN_STAGE := scripts/run_stage.sh
-LAYOUT_COMMON := flow/settings.tcl constraints/func.sdc tools/tools.mk
+LAYOUT_COMMON := flow/settings.tcl $(firstword $(CONSTRAINTS)) tools/tools.mk $(DESIGN_SETTINGS)
 LAYOUT_CORNERS := $(LAYOUT_COMMON) flow/corners.tcl $(LAYOUT_OPTIONS)
 PYTHON_EXE ?= python3
 GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
@@ -59,20 +69,20 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,$(BASE_FILE_LIST) $(BASE_SOURCES) $(CONSTRAINTS) tools/tools.mk $(SYNTH_SCRIPT)))
+$(eval $(call stamp,synth,$(SYNTH_FILE_LIST) $(SYNTH_SOURCES) $(CONSTRAINTS) tools/tools.mk $(SYNTH_SCRIPT)))
 $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.v flow/floorplan.py flow/floorplan.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,pdn,$(RESULTS)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,scan,$(RESULTS)/3_pdn.odb flow/scan_insert.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,gplace,$(RESULTS)/4_scan.odb flow/global_place.tcl flow/spares.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,stitch,$(RESULTS)/5_gplace.odb flow/scan_stitch.tcl flow/scan_chains.py $(LAYOUT_COMMON)))
 $(eval $(call stamp,dplace,$(RESULTS)/6_stitch.odb flow/detail_place.tcl flow/path_table.tcl $(LAYOUT_COMMON)))
-$(eval $(call stamp,cts,$(RESULTS)/7_dplace.def $(RESULTS)/7_dplace.odb flow/clock_tree.tcl flow/shift_hold.tcl flow/path_table.tcl constraints/shift.sdc $(LAYOUT_CORNERS)))
+$(eval $(call stamp,cts,$(RESULTS)/7_dplace.def $(RESULTS)/7_dplace.odb flow/clock_tree.tcl flow/shift_hold.tcl flow/path_table.tcl $(lastword $(CONSTRAINTS)) $(LAYOUT_CORNERS)))
 $(eval $(call stamp,groute,$(RESULTS)/8_cts.odb flow/global_route.tcl flow/path_table.tcl $(LAYOUT_CORNERS)))
 $(eval $(call stamp,droute,$(RESULTS)/9_groute.odb flow/detail_route.tcl $(LAYOUT_CORNERS)))
 $(eval $(call stamp,fill,$(RESULTS)/10_droute.odb flow/fill.tcl $(LAYOUT_CORNERS)))
 $(eval $(call stamp,eco,$(RESULTS)/11_fill.odb flow/eco.tcl flow/path_table.tcl $(LAYOUT_CORNERS)))
 $(eval $(call stamp,gds,$(RESULTS)/final.def flow/gds.py))
-$(eval $(call stamp,equivalence,$(RESULTS)/7_dplace.v $(BASE_FILE_LIST) $(BASE_SOURCES) $(TOOL_FILES)))
+$(eval $(call stamp,equivalence,$(RESULTS)/7_dplace.v $(SYNTH_FILE_LIST) $(SYNTH_SOURCES) $(TOOL_FILES)))
 
 # Base RTL
 $(BASE_FILE_LIST) $(BASE_SOURCES) &: rtl/files.f $(RTL_SOURCES) $(BASE_PATCH) $(BASE_RTL_RECORD)
@@ -104,7 +114,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth.sha256
 $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def &: $(STAMPS)/floorplan.sha256
 	python3 flow/floorplan.py --netlist $(RESULTS)/1_synth.v \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS)) \
-	    --size-tcl $(RESULTS)/floorplan_size.tcl --place-tcl $(RESULTS)/floorplan_place.tcl
+	    --size-tcl $(RESULTS)/floorplan_size.tcl --place-tcl $(RESULTS)/floorplan_place.tcl $(FLOORPLAN_OPTIONS)
 	$(RUN_STAGE) 2_floorplan $(LOGS) $(PNR_COMMAND) flow/floorplan.tcl
 	python3 scripts/utilization.py $(RESULTS)/2_floorplan.def $(addprefix --lef ,$(CHECK_LEFS)) \
 	    > $(RESULTS)/2_floorplan_utilization.txt
@@ -186,7 +196,7 @@ verify:
 # Checks
 # Spares: every cell of the design within SPARE_REACH um of a spare of each kind, and every stage after
 # global placement keeps them as placed
-SPARE_GROUPS := 76
+SPARE_GROUPS ?= 76
 SPARE_REACH ?= 150
 spares_check = python3 scripts/check_spares.py $(1) $(addprefix --lef ,$(CHECK_LEFS)) --groups $(SPARE_GROUPS) \
 	--reach $(SPARE_REACH) --reference $(RESULTS)/5_gplace.def
@@ -217,15 +227,16 @@ rtl-unchanged: $(RESULTS)/1_synth.v
 	git archive $(RTL_BASELINE) rtl | tar -x -C $(RTL_BASELINE_TREE)
 	tools/rtl_equivalence.sh $(RTL_BASELINE_TREE) $(RESULTS)/1_synth.v
 
-picture: runs/placed.png
-runs/placed.png: $(RESULTS)/7_dplace.def flow/picture.tcl
-	mkdir -p runs
+RUN_RECORDS ?= runs
+picture: $(RUN_RECORDS)/placed.png
+$(RUN_RECORDS)/placed.png: $(RESULTS)/7_dplace.def flow/picture.tcl
+	mkdir -p $(RUN_RECORDS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
 	    openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-routed-picture: runs/routed.png
-runs/routed.png: $(RESULTS)/final.def flow/picture.tcl
-	mkdir -p runs
+routed-picture: $(RUN_RECORDS)/routed.png
+$(RUN_RECORDS)/routed.png: $(RESULTS)/final.def flow/picture.tcl
+	mkdir -p $(RUN_RECORDS)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5 TopMetal1" \
 	    PICTURE_RESOLUTION=2.5 openroad -exit -no_splash flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1
 
@@ -664,3 +675,6 @@ include eco/layout.mk
 include $(wildcard eco/*/eco.mk)
 include tools/survivors.mk
 include $(wildcard eco/*/test.mk)
+
+# Four-delay derivative grake4: function and formal targets
+include $(wildcard tests/grake4.mk formal/grake4.mk)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Die, macro places and pin sides of grake, written as Tcl for the floorplan stage."""
+"""Die, macro places and pin sides of grake and grake4, written as Tcl for the floorplan stage."""
 
 import argparse
 import math
@@ -8,7 +8,7 @@ import sys
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
-# The outline was frozen with the RTL (53% utilization, 1.6:1), so it no longer follows the netlist
+# grake's outline was frozen with the RTL (53% utilization, 1.6:1), so it no longer follows the netlist
 DIE_WIDTH = 2261.28
 DIE_HEIGHT = 1409.94
 CORE_MARGIN_X = 21 * SITE_WIDTH
@@ -16,7 +16,6 @@ CORE_MARGIN_Y = 3 * ROW_HEIGHT
 
 BANK_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 MATRIX_MASTER = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-BANK_COUNT = 6
 MACRO_HALO = 5.0
 # The channel between facing banks holds their capture and write registers. At 50 um global routing
 # overflowed by 142 tracks at the channels' east mouths. At 80 um the first global route still ended with
@@ -31,6 +30,7 @@ PAIR_GAP = 2 * MACRO_HALO
 # Cells are kept out of that part of each channel.
 CONTROL_PINS = (366.0, 418.0)
 STACK_TO_MATRIX = 40.0
+PAIR_WORDS = {1: "one", 2: "two", 3: "three"}
 
 
 def read_lef_sizes(paths):
@@ -66,20 +66,41 @@ def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
 
+def sized_die(area, utilization, aspect):
+    """Die of the given aspect whose core holds the cell and macro area at the given utilization"""
+    core_area = area / utilization
+    margin_x, margin_y = 2 * CORE_MARGIN_X, 2 * CORE_MARGIN_Y
+    # (aspect h - mx)(h - my) = core_area
+    a, b, c = aspect, -(margin_x + aspect * margin_y), margin_x * margin_y - core_area
+    height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+    return snap_up(aspect * height, SITE_WIDTH), snap_up(height, ROW_HEIGHT)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--size-tcl", required=True, help="die and core areas, written as Tcl")
     parser.add_argument("--place-tcl", required=True, help="macro and pin placement, written as Tcl")
+    parser.add_argument("--banks", type=int, default=6, help="history banks, one for each delay")
+    parser.add_argument("--die", type=float, nargs=2, default=(DIE_WIDTH, DIE_HEIGHT), metavar=("WIDTH", "HEIGHT"),
+                        help="fixed die in um")
+    parser.add_argument("--utilization", type=float, help="size the die for this utilization in percent instead")
+    parser.add_argument("--aspect", type=float, default=1.6, help="die width over height when sized")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
     counts = count_instances(args.netlist, sizes)
-    if counts.get(BANK_MASTER, 0) != BANK_COUNT or counts.get(MATRIX_MASTER, 0) != 1:
-        sys.exit(f"floorplan: expected {BANK_COUNT} history banks and one matrix SRAM, found {counts}")
+    bank_count = args.banks
+    if counts.get(BANK_MASTER, 0) != bank_count or counts.get(MATRIX_MASTER, 0) != 1 or bank_count % 2:
+        sys.exit(f"floorplan: expected {bank_count} history banks in pairs and one matrix SRAM, "
+                 f"found {dict((m, counts.get(m, 0)) for m in (BANK_MASTER, MATRIX_MASTER))}")
 
-    die_width, die_height = DIE_WIDTH, DIE_HEIGHT
+    die_width, die_height = args.die
+    if args.utilization:
+        area = sum(count * sizes[master][0] * sizes[master][1] for master, count in counts.items())
+        die_width, die_height = sized_die(area, args.utilization / 100, args.aspect)
+        print(f"floorplan: {sum(counts.values())} cells and macros of {area:.0f} um2 at {args.utilization}%")
     core_x, core_y = CORE_MARGIN_X, CORE_MARGIN_Y
     core_width = die_width - 2 * CORE_MARGIN_X
     core_height = die_height - 2 * CORE_MARGIN_Y
@@ -94,7 +115,7 @@ def main():
     places = []
     control_blocks = []
     lower_y = core_y
-    for pair in range(3):
+    for pair in range(bank_count // 2):
         upper_y = core_y + snap_up(lower_y + bank_height + PAIR_CHANNEL - core_y, ROW_HEIGHT)
         places.append((2 * pair, core_x, lower_y, "MX"))
         places.append((2 * pair + 1, core_x, upper_y, "R0"))
@@ -120,7 +141,7 @@ def main():
                   f"set macro_halo {MACRO_HALO}\n")
 
     lines = [
-        "# History banks, west, three facing pairs",
+        f"# History banks, west, {PAIR_WORDS[bank_count // 2]} facing pairs",
         "set banks {}",
         "set matrix {}",
         "foreach inst [[ord::get_db_block] getInsts] {",
@@ -129,7 +150,7 @@ def main():
         f"    if {{$master eq \"{MATRIX_MASTER}\"}} {{ lappend matrix [$inst getName] }}",
         "}",
         "set banks [lsort -dictionary $banks]",
-        f"if {{[llength $banks] != {BANK_COUNT} || [llength $matrix] != 1}} {{",
+        f"if {{[llength $banks] != {bank_count} || [llength $matrix] != 1}} {{",
         '    error "floorplan: found [llength $banks] history banks and [llength $matrix] matrix SRAMs"',
         "}",
     ]

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_design_libraries
 read_verilog $results/1_synth.v
-link_design grake
+link_design $::env(DESIGN_TOP)
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 

@@ -15,11 +15,12 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x48_c2_bm_bist"} { set matrix $inst }
 }
 set matrix_box [$matrix getBBox]
-set control_net [[[$block findInst u_rls.u_control_gate.u_cell] findITerm GCLK] getNet]
+set prefix [expr {[info exists ::env(DESIGN_PREFIX)] ? $::env(DESIGN_PREFIX) : ""}]
+set control_net [[[$block findInst ${prefix}u_rls.u_control_gate.u_cell] findITerm GCLK] getNet]
 set control_cells {}
 foreach iterm [$control_net getITerms] {
     set inst [$iterm getInst]
-    if {$inst ne $matrix && [$iterm isInputSignal] && ![string match u_rls.u_matrix.* [$inst getName]]} {
+    if {$inst ne $matrix && [$iterm isInputSignal] && ![string match ${prefix}u_rls.u_matrix.* [$inst getName]]} {
         lappend control_cells $inst
     }
 }

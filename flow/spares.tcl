@@ -22,6 +22,7 @@ set spare_kinds {
 }
 set spare_columns 12
 set spare_rows 7
+if {[info exists ::env(SPARE_GRID)]} { lassign $::env(SPARE_GRID) spare_columns spare_rows }
 
 proc boxes_overlap {a b} {
     lassign $a ax0 ay0 ax1 ay1
