@@ -41,7 +41,7 @@ export EQUIVALENCE_FILE_LIST = $(abspath $(SYNTH_FILE_LIST))
 MACRO_LEFS := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
               $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 RUN_STAGE := scripts/run_stage.sh
-LAYOUT_COMMON := flow/settings.tcl $(firstword $(CONSTRAINTS)) tools/tools.mk $(DESIGN_SETTINGS)
+LAYOUT_COMMON := flow/settings.tcl $(firstword $(CONSTRAINTS)) tools/tools.mk $(STAMPS)/layout_settings.txt
 LAYOUT_CORNERS := $(LAYOUT_COMMON) flow/corners.tcl $(LAYOUT_OPTIONS)
 PYTHON_EXE ?= python3
 GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
@@ -68,6 +68,14 @@ $(STAMPS)/$(1).sha256: $(2) FORCE
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
+
+# The design's own layout settings, written again only when one changes
+LAYOUT_SETTINGS := FLOORPLAN_OPTIONS DESIGN_PREFIX SPARE_GRID CLOCK_TREE_CELLS
+$(STAMPS)/layout_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@.new
+	@$(foreach name,$(LAYOUT_SETTINGS),echo '$(name) = $($(name))' >> $@.new;)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(eval $(call stamp,synth,$(SYNTH_FILE_LIST) $(SYNTH_SOURCES) $(CONSTRAINTS) tools/tools.mk $(SYNTH_SCRIPT)))
 $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.v flow/floorplan.py flow/floorplan.tcl $(LAYOUT_COMMON)))
@@ -315,7 +323,10 @@ strict-read:
 # CHECK_SPEF=... Results and logs go to build/checks.
 include tools/sim.mk
 
-CHECKS := build/checks
+CHECKS ?= build/checks
+BENCH_DEFINES ?=
+DESIGN_RTL ?= $(RTL_SOURCES)
+CASES ?= tests/cases
 CHECK_SYNTH ?= $(RESULTS)/1_synth.v
 CHECK_NETLIST ?= $(RESULTS)/7_dplace.v
 CHECK_DEF ?= $(RESULTS)/7_dplace.def
@@ -377,9 +388,9 @@ utilization: $(CHECK_DEF) $(CHECK_FLOORPLAN)
 	python3 scripts/utilization.py $(CHECK_FLOORPLAN) $(addprefix --lef ,$(CHECK_LEFS)) --spares-from $(CHECK_DEF)
 
 reset-check: $(CHECK_SYNTH) $(CHECK_NETLIST)
-	$(call simulate,reset_rtl,reset_check,$(RTL_SOURCES) $(CHECK_MODELS))
-	$(call simulate,reset_synth,reset_check,$(CHECK_SYNTH) $(CHECK_MODELS))
-	$(call simulate,reset_layout,reset_check,$(CHECK_NETLIST) $(CHECK_MODELS))
+	$(call simulate,reset_rtl,reset_check,$(BENCH_DEFINES) $(DESIGN_RTL) $(CHECK_MODELS))
+	$(call simulate,reset_synth,reset_check,$(BENCH_DEFINES) $(CHECK_SYNTH) $(CHECK_MODELS))
+	$(call simulate,reset_layout,reset_check,$(BENCH_DEFINES) $(CHECK_NETLIST) $(CHECK_MODELS))
 
 # The complex multiplier of each lane against exact products at the operand corners
 cmul-corners:
@@ -494,7 +505,7 @@ scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	rm -f $(CHECKS)/scan_lengths.txt
 	python3 scripts/scan_lengths.py $(CHECK_CHAINS) --netlist $(CHECK_NETLIST) \
 	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --plusargs $(CHECKS)/scan_lengths.txt
-	$(call simulate,scan_shift,scan_shift,$(CHECK_NETLIST) $(CHECK_MODELS) $$(cat $(CHECKS)/scan_lengths.txt))
+	$(call simulate,scan_shift,scan_shift,$(BENCH_DEFINES) $(CHECK_NETLIST) $(CHECK_MODELS) $$(cat $(CHECKS)/scan_lengths.txt))
 
 # Power: the RTL run finds where the window starts, the netlist run records the activity from there.
 # The split by unit and kind is written even when a ratio misses its limit. On the routed design (CHECK_SPEF
@@ -504,7 +515,7 @@ POWER_FIGURES ?= $(if $(CHECK_SPEF),doc/power_figures.rst,$(POWER)/power_figures
 power: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).pins.saif) scripts/power.tcl scripts/power_split.py
 	rm -f $(POWER)/summary.tsv $(POWER)/*.instances.tsv $(POWER)/gated_share.log
 	status=0; \
-	POWER_DEF=$(abspath $(CHECK_DEF)) POWER_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF))) POWER_DIR=$(abspath $(POWER)) POWER_SCOPE=grake \
+	POWER_DEF=$(abspath $(CHECK_DEF)) POWER_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF))) POWER_DIR=$(abspath $(POWER)) POWER_SCOPE=$(DESIGN) \
 	POWER_RUNS="$(POWER_RUNS)" POWER_LIMITS="$(POWER_LIMITS)" POWER_MIN_ANNOTATED=95 POWER_USED_SPARES="$(USED_SPARES)" \
 	    openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/power.tcl > $(POWER)/power.log 2>&1 || status=1; \
 	grep '^power: ' $(POWER)/power.log || { grep -v INFO $(POWER)/power.log | tail -n 30; exit 1; }; \
@@ -520,27 +531,27 @@ power: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).pins.saif) scripts/power.tcl 
 .PHONY: power-split
 power-split: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).pins.saif)
 	test -n "$(CHECK_SPEF)" || { echo "power-split: give CHECK_SPEF, the split is of the routed design"; exit 1; }
-	POWER_DEF=$(abspath $(CHECK_DEF)) POWER_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF))) POWER_DIR=$(abspath $(POWER)) POWER_SCOPE=grake \
+	POWER_DEF=$(abspath $(CHECK_DEF)) POWER_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF))) POWER_DIR=$(abspath $(POWER)) POWER_SCOPE=$(DESIGN) \
 	POWER_RUNS="$(POWER_RUNS)" openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/power_instances.tcl \
 	    > $(POWER)/power_instances.log 2>&1 || { tail -n 20 $(POWER)/power_instances.log; exit 1; }
 	python3 scripts/power_groups.py $(CHECK_NETLIST) --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	    --dir $(POWER) --runs $(POWER_RUNS) --detail $(POWER)/split_detail.tsv > $(POWER)/split.tsv
 	column -t -s "$$(printf '\t')" $(POWER)/split.tsv
 
-$(POWER)/%.pins.saif: $(CHECK_NETLIST) $(CHECK_DEF) $(RTL_SOURCES) tb/grake_tb.sv tests/power_window.sv \
-                      tests/cases/%/program.hex scripts/saif_pins.py tools/sim.mk
+$(POWER)/%.pins.saif: $(CHECK_NETLIST) $(CHECK_DEF) $(DESIGN_RTL) tb/grake_tb.sv tests/power_window.sv \
+                      $(CASES)/%/program.hex scripts/saif_pins.py tools/sim.mk
 	@mkdir -p $(POWER)
-	$(call sim_run,power_window) $(RTL_SOURCES) $(CHECK_MODELS) tb/grake_tb.sv tests/power_window.sv +test=$* \
+	$(call sim_run,power_window) $(BENCH_DEFINES) $(DESIGN_RTL) $(CHECK_MODELS) tb/grake_tb.sv tests/power_window.sv +test=$* \
 	    > $(POWER)/$*.rtl.log 2>&1 || { tail -n 20 $(POWER)/$*.rtl.log; exit 1; }
 	sed -n 's/^power_window: window start \([0-9]*\) ps$$/\1/p' $(POWER)/$*.rtl.log > $(POWER)/$*.start
 	test -s $(POWER)/$*.start
 	$(call sim_run,power_window) $(call sim_activity,$(POWER)/$*.saif,power_window.bench.dut,$$(cat $(POWER)/$*.start)) \
-	    $(CHECK_NETLIST) $(CHECK_MODELS) tb/grake_tb.sv tests/power_window.sv \
+	    $(BENCH_DEFINES) $(CHECK_NETLIST) $(CHECK_MODELS) tb/grake_tb.sv tests/power_window.sv \
 	    +test=$* +window_start_ps=$$(cat $(POWER)/$*.start) > $(POWER)/$*.netlist.log 2>&1 \
 	    || { grep -v warning $(POWER)/$*.netlist.log | tail -n 20; exit 1; }
 	grep '^power_window: window' $(POWER)/$*.netlist.log
 	grep -q '^power_window: window end' $(POWER)/$*.netlist.log
-	python3 scripts/saif_pins.py $(POWER)/$*.saif --def $(CHECK_DEF) --scope grake --out $@
+	python3 scripts/saif_pins.py $(POWER)/$*.saif --def $(CHECK_DEF) --scope $(DESIGN) --out $@
 
 # Hand-off views
 # GDS, netlist, LEF abstract, a Liberty model for each corner, SPEF, the SDC of each mode and the scan chains
@@ -647,7 +658,8 @@ ROUTED_CHECKS = CHECK_SYNTH=$(ECO_RESULTS)/1_synth_eco.v CHECK_NETLIST=$(ECO_RES
 .PHONY: sources
 sources: signoff/$(DESIGN).sources.toml
 
-signoff/$(DESIGN).sources.toml: $(ECO_RESULTS)/final.def scripts/power_sources.py
+SOURCES_DEF ?= $(ECO_RESULTS)/final.def
+signoff/$(DESIGN).sources.toml: $(SOURCES_DEF) scripts/power_sources.py
 	python3 scripts/power_sources.py $< --out $@
 
 .PHONY: signoff

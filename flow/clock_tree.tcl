@@ -94,7 +94,9 @@ set_dont_touch $entry_nets
 # IHP's fanout limit of 8 holds on clock nets too, hence leaf clusters of 8. The SRAM clock pins must
 # stay level with their registers, so the tree is balanced without regard to the data paths. It is built
 # under func, since the 40 ns shift clocks gave a slower tree (3.3 ns of insertion delay against 2.7).
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 300 {*}[tool_options clock_tree]
+set tree_cells {}
+if {[info exists ::env(CLOCK_TREE_CELLS)]} { set tree_cells [list -buf_list $::env(CLOCK_TREE_CELLS)] }
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 300 {*}$tree_cells {*}[tool_options clock_tree]
 report_cts -out_file $results/8_cts_tree.rpt
 
 # Always-running part, again from small buffers

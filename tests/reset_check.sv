@@ -21,7 +21,11 @@ module reset_check;
   wire  [31:0] cfg_rdata;
   wire  [7:0]  scan_out;
 
+`ifdef GRAKE4
+  grake4 dut (
+`else
   grake dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .fin_valid (1'b0),

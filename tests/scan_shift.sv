@@ -18,7 +18,11 @@ module scan_shift;
   wire               cfg_ack;
   wire  [31:0]       cfg_rdata;
 
+`ifdef GRAKE4
+  grake4 dut (
+`else
   grake dut (
+`endif
     .clk       (clk),
     .rst_n     (1'b1),
     .fin_valid (1'b0),
