@@ -120,6 +120,11 @@ module update_lane_proof #(
   localparam logic [1:0] MODE_T = 2'd1;
   localparam logic [1:0] MODE_SCALE = 2'd2;
 
+  // Matrix size
+  localparam int N = 2 * NUM_DELAYS;
+  localparam logic [3:0] LAST_INDEX = 4'(N - 1);
+  localparam logic [7:0] LAST_POSITION = 8'(N * N - 1);
+
   // Sequencer
   logic [2:0] state;
   logic       control_enable;
@@ -158,8 +163,8 @@ module update_lane_proof #(
   logic       g_activity;
 
   assign g_pass_active = u_rls.g_pass_active;
-  assign pass_position = 8'(u_rls.pass_row) * 8'd12 + 8'(u_rls.pass_column);
-  assign slot_position = 8'(u_rls.slot_row) * 8'd12 + 8'(u_rls.slot_column);
+  assign pass_position = 8'(u_rls.pass_row) * 8'(N) + 8'(u_rls.pass_column);
+  assign slot_position = 8'(u_rls.slot_row) * 8'(N) + 8'(u_rls.slot_column);
   assign slot_valid_1 = u_rls.slot_valid_1;
   assign slot_valid_2 = u_rls.slot_valid_2;
   assign slot_valid_3 = u_rls.slot_valid_3;
@@ -223,20 +228,21 @@ module update_lane_proof #(
                            (!g_operand_valid || g_operand_mode == MODE_G) &&
                            (!g_stage_valid || g_stage_mode == MODE_G)));
     g_pass_slots: assert (!g_pass_active ||
-                          (pass_position <= 8'd143 && u_rls.pass_column <= 4'd11 && u_rls.slot_column <= 4'd11 &&
+                          (pass_position <= LAST_POSITION && u_rls.pass_column <= LAST_INDEX &&
+                           u_rls.slot_column <= LAST_INDEX &&
                            slot_valid_1 == (pass_position >= 8'd1) && slot_valid_2 == (pass_position >= 8'd2) &&
                            slot_valid_3 == (pass_position >= 8'd3) &&
                            slot_position == ((pass_position >= 8'd3) ? pass_position - 8'd3 : 8'd0)));
     g_pass_tail: assert (g_pass_active || !slot_busy ||
                          (slot_valid_1 && slot_valid_2 && slot_valid_3 &&
-                          slot_position == 8'd141 && u_rls.slot_column == 4'd9) ||
+                          slot_position == LAST_POSITION - 8'd2 && u_rls.slot_column == LAST_INDEX - 4'd2) ||
                          (!slot_valid_1 && slot_valid_2 && slot_valid_3 &&
-                          slot_position == 8'd142 && u_rls.slot_column == 4'd10) ||
+                          slot_position == LAST_POSITION - 8'd1 && u_rls.slot_column == LAST_INDEX - 4'd1) ||
                          (!slot_valid_1 && !slot_valid_2 && slot_valid_3 &&
-                          slot_position == 8'd143 && u_rls.slot_column == 4'd11));
+                          slot_position == LAST_POSITION && u_rls.slot_column == LAST_INDEX));
     t_pass_items: assert (!t_pass_active ||
                           (!g_pass_active && !slot_busy && !t_done && !recip_running && !recip_done &&
-                           !scale_pass_active && t_index <= 4'd11 &&
+                           !scale_pass_active && t_index <= LAST_INDEX &&
                            ((t_index == 4'd0) ? (g_operand_valid && g_operand_mode == MODE_G) :
                             (g_operand_valid && g_operand_mode == MODE_T && g_operand_index == t_index - 4'd1)) &&
                            ((t_index <= 4'd1) ? (g_stage_valid && g_stage_mode == MODE_G) :
@@ -245,9 +251,10 @@ module update_lane_proof #(
                          !((g_operand_valid && g_operand_mode != MODE_SCALE) ||
                            (g_stage_valid && g_stage_mode != MODE_SCALE)) ||
                          (!t_done && !recip_running && !recip_done && !scale_pass_active &&
-                          ((g_operand_valid && g_operand_mode == MODE_T && g_operand_index == 4'd11 &&
-                            g_stage_valid && g_stage_mode == MODE_T && g_stage_index == 4'd10) ||
-                           (!g_operand_valid && g_stage_valid && g_stage_mode == MODE_T && g_stage_index == 4'd11))));
+                          ((g_operand_valid && g_operand_mode == MODE_T && g_operand_index == LAST_INDEX &&
+                            g_stage_valid && g_stage_mode == MODE_T && g_stage_index == LAST_INDEX - 4'd1) ||
+                           (!g_operand_valid && g_stage_valid && g_stage_mode == MODE_T &&
+                            g_stage_index == LAST_INDEX))));
     division_alone: assert (!(t_done || recip_running || recip_done) ||
                             (!g_pass_active && !slot_busy && !t_pass_active && !g_operand_valid && !g_stage_valid &&
                              !scale_pass_active && (2'(t_done) + 2'(recip_running) + 2'(recip_done)) == 2'd1 &&
@@ -257,14 +264,15 @@ module update_lane_proof #(
                                (!g_operand_valid || g_operand_mode == MODE_SCALE) &&
                                (!g_stage_valid || g_stage_mode == MODE_SCALE)));
     scale_pass_items: assert (!scale_pass_active ||
-                              (scale_index <= 4'd11 &&
+                              (scale_index <= LAST_INDEX &&
                                ((scale_index == 4'd0) ? !g_operand_valid :
                                 (g_operand_valid && g_operand_index == scale_index - 4'd1)) &&
                                ((scale_index <= 4'd1) ? !g_stage_valid :
                                 (g_stage_valid && g_stage_index == scale_index - 4'd2))));
     scale_pass_tail: assert (scale_pass_active || !g_scale_items ||
-                             (g_operand_valid && g_operand_index == 4'd11 && g_stage_valid && g_stage_index == 4'd10) ||
-                             (!g_operand_valid && g_stage_valid && g_stage_index == 4'd11));
+                             (g_operand_valid && g_operand_index == LAST_INDEX && g_stage_valid &&
+                              g_stage_index == LAST_INDEX - 4'd1) ||
+                             (!g_operand_valid && g_stage_valid && g_stage_index == LAST_INDEX));
 
     // Update lane against the g lane
     update_lane_open: assert (!(update_pass_active || update_busy) || update_lane_enable);
@@ -275,8 +283,8 @@ module update_lane_proof #(
     update_pass_with_scale: assert (!(update_pass_active && scale_pass_active) ||
                                     9'(scale_index) == {word_address, word_phase} + 9'd3);
     update_pass_with_tail: assert (!(update_pass_active && g_lane_enable && !scale_pass_active) ||
-                                   (g_operand_valid && word_address == 8'd4 && word_phase) ||
-                                   (!g_operand_valid && word_address == 8'd5 && !word_phase));
+                                   (g_operand_valid && word_address == 8'(NUM_DELAYS - 2) && word_phase) ||
+                                   (!g_operand_valid && word_address == 8'(NUM_DELAYS - 1) && !word_phase));
 
     // Update pipeline
     operands_alternate: assert (!(update_pass_active && word_phase) || !operand_valid);
