@@ -216,7 +216,7 @@ writes. An address not listed reads 0, ignores writes and is acknowledged.
      - RO
      - [31:0]
      - 0x47524B06
-     - block identity; the low byte is D
+     - block identity; the low byte is D, so ``grake4`` reads 0x47524B04
    * - 0x04
      - ``CODE_MASK``
      - RW

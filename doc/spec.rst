@@ -50,9 +50,10 @@ complex multipliers of the RLS and weight lanes with their accumulators, the
 RLS operand and result vectors with the selection logic in front of the
 lanes, the estimator's four vectors of 2D complex 18-bit values, and the
 window record's codes, delay masks and window counts for 32 rows. Four
-delays would save only about 13% of the cells and would drop two of the
-seven SRAMs, so six are kept. The cell count after each later RTL change is
-entered in the run table.
+delays save only about 13% of the cells and two of the seven SRAMs, so
+``grake`` keeps six. The four-delay derivative ``grake4`` (section
+`Four-delay derivative grake4`_) serves modems that need less area. The cell
+count after each later RTL change is entered in the run table.
 
 Number formats
 --------------
@@ -824,3 +825,88 @@ mirror product into partial sums, and a two-cycle product without a stage
 register (``runs/power_sixth_pass.rst``). A margin beyond the layout spread needs
 fewer or narrower products in that lane, which the number formats above
 fix.
+
+Four-delay derivative grake4
+----------------------------
+
+``grake4`` (top module ``grake4``) is ``grake`` with ``NUM_DELAYS`` set to 4
+by its own top, for modems that need less area. Every unit is ``grake``'s and
+every rule of this document holds with D = 4, so the model and the bench run
+it with the same code as ``grake``. The sizes that change are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``grake``
+     - ``grake4``
+   * - delays per antenna, D
+     - 6
+     - 4
+   * - fingers, n = 2D
+     - 12
+     - 8
+   * - history banks of 256 x 64
+     - 6
+     - 4
+   * - ``P``, stored entries of the upper triangle
+     - 12 x 12, 78
+     - 8 x 8, 36 (matrix SRAM addresses 0 to 35)
+   * - ``ID``
+     - 0x47524B06
+     - 0x47524B04
+   * - MAC cycles of a soft symbol
+     - 12
+     - 8
+   * - full-load beats a slot
+     - 96
+     - 64
+
+Beats naming delays 4 and 5
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The delay field of a finger beat has three bits, so it can still name delays
+4 to 7. ``grake4`` has no bank and no fingers for them, and by the rule of
+section `Slots and windows`_ a beat whose delay field is D or more is dropped
+and counted in ``DROPPED_BEATS``. It has no other effect. It opens and closes
+no slot, does not restart the slot timer, and reaches none of the banks, the
+window record or the estimator. A finger bank that is still set up for six
+delays therefore loses delays 4 and 5 at the input. At full load that is 32
+dropped beats a slot, and ``DROPPED_BEATS`` stops at 65,535 after about 2,048
+slots (128 windows).
+
+Schedule at four delays
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The matrix SRAM has a single port, and an update must read every stored word
+for ``g``, read it again for the new ``P`` and write it back. No schedule can
+therefore take fewer than 3 x 36 = 108 SRAM cycles at four delays. Our
+schedule reads each off-diagonal word twice in the g pass (8 x 8 = 64 reads)
+and alternates reads and writes in the update pass (72 cycles), which with 8
+cycles for ``t``, 18 for ``q`` and the pipeline fill of 16 comes to 178
+cycles. The bench's workload run (``+test=workload``) measures the figures
+below from ``UPDATE_CYCLES``, ``WEIGHT_LATENCY`` and the soft-symbol port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Limit
+     - ``grake4``, workload run
+   * - RLS update, start to last matrix write
+     - 576 cycles
+     - 178 cycles (at least 108)
+   * - matrix SRAM accesses per slot
+     - 576
+     - 64 reads in the g pass, 36 reads and 36 writes in the update pass
+   * - weight latency, final slot close to weights in the combiner
+     - 9,216 cycles
+     - 186 cycles
+   * - soft symbols
+     - 15 per 576 cycles
+     - 15.000 per 576 cycles, 120 of 576 MAC cycles at full load
+
+Memories
+^^^^^^^^
+
+The matrix memory is chosen in the layout section.

@@ -1,4 +1,5 @@
-"""Writes tests/cases/NAME/program.hex and expect.hex from the reference model."""
+"""Writes tests/cases/NAME/program.hex and expect.hex from the reference model, or with --delays 4 the
+cases of grake4 into tests/grake4/cases."""
 
 import argparse
 import math
@@ -25,6 +26,9 @@ ALL_REGISTERS = [REG_ID, REG_CODE_MASK, REG_CONFIG, REG_P_INIT, REG_COMMAND, REG
 FIGURE_UPDATE_CYCLES = 0
 FIGURE_WEIGHT_LATENCY = 1
 
+# Delays per antenna of the block the cases are written for, set by --delays
+DELAYS = NUM_DELAYS
+
 
 def config(update_per_window=0, k=4, m=3, out_shift=8):
     return update_per_window | (k << 4) | (m << 8) | (out_shift << 12)
@@ -45,7 +49,7 @@ class Channel:
         self.twins = set(twins)
         self.gain = []
         self.coupling = []
-        for delay in range(NUM_DELAYS):
+        for delay in range(DELAYS):
             for _ in range(2):
                 phase = self.rng.uniform(0.0, 2.0 * math.pi)
                 magnitude = path_gains[delay] * self.rng.uniform(0.7, 1.2)
@@ -93,7 +97,8 @@ class Channel:
 
 # Slots
 
-def slot_beats(channel, parity, symbol, codes, order="delay", delays=range(NUM_DELAYS), rng=None):
+def slot_beats(channel, parity, symbol, codes, order="delay", delays=None, rng=None):
+    delays = range(DELAYS) if delays is None else delays
     channel.new_slot(codes)
     beats = []
     if order == "pieces_first":
@@ -144,7 +149,7 @@ def finish(program):
 # Runs
 
 def workload():
-    program = Program()
+    program = Program(DELAYS)
     channel = Channel(101)
     program.idle(200)
     for window in range(13):
@@ -161,7 +166,7 @@ def workload():
 
 
 def five_codes():
-    program = Program()
+    program = Program(DELAYS)
     channel = Channel(102)
     program.idle(200)
     program.cfg_write(REG_CODE_MASK, 0x001F)
@@ -173,7 +178,7 @@ def five_codes():
 
 
 def idle():
-    program = Program()
+    program = Program(DELAYS)
     channel = Channel(103)
     program.idle(200)
     program.cfg_write(REG_CODE_MASK, 0)
@@ -186,12 +191,17 @@ def idle():
 
 
 def early_pieces():
-    program = Program()
+    program = Program(DELAYS)
     channel = Channel(104)
     program.idle(200)
 
     # Pieces back to back at the head of every slot, data spread over the rest
-    idles = [0] * NUM_DELAYS + spread(NUM_DELAYS * 15, SLOT_CYCLES - NUM_DELAYS)
+    idles = [0] * DELAYS + spread(DELAYS * 15, SLOT_CYCLES - DELAYS)
+    if DELAYS < NUM_DELAYS:
+        # The next slot's first piece follows the last data beat at once, so
+        # the slot closes in the cycle after that beat's decode
+        idles[-2] += idles[-1]
+        idles[-1] = 0
     for window in range(3):
         for symbol in range(16):
             beats = slot_beats(channel, window & 1, symbol, ALL_CODES, "pieces_first")
@@ -202,7 +212,7 @@ def early_pieces():
 
 
 def paced():
-    program = Program()
+    program = Program(DELAYS)
     channel = Channel(105)
     program.idle(200)
     program.ready(1)
@@ -217,7 +227,7 @@ ROW_CUT_RELEASE = 128
 
 
 def stall():
-    program = Program()
+    program = Program(DELAYS)
     channel = Channel(106)
     program.idle(200)
 
@@ -230,10 +240,11 @@ def stall():
             beats = slot_beats(channel, window & 1, symbol, ALL_CODES)
             idles = spread(len(beats), SLOT_CYCLES)
             if (window, symbol) == (0, 15):
-                send(program, beats[:48], idles=idles[:48])
+                half = len(beats) // 2
+                send(program, beats[:half], idles=idles[:half])
                 start = program.model.now.lo + 1
                 program.ready(2, claim + ROW_CUT_RELEASE - start, predicted=True)
-                send(program, beats[48:], idles=idles[48:])
+                send(program, beats[half:], idles=idles[half:])
             else:
                 send(program, beats, idles=idles)
     program.idle(2000)
@@ -250,8 +261,10 @@ def stall():
     read_counters(program, lossy=True)
     # The model follows neither the drops nor the timing of the lossy part,
     # so this read gives the bits it can't: OVERRUN, as the stall outlasts two
-    # windows, and SATURATED, which two symbols of window 6 set
-    program.cfg_read(REG_STATUS, expected=STATUS_OVERRUN | STATUS_SATURATED)
+    # windows, and SATURATED, which two symbols of window 6 set at six delays
+    # and none at four
+    saturated = STATUS_SATURATED if any(saturated_by_window(program).values()) else 0
+    program.cfg_read(REG_STATUS, expected=STATUS_OVERRUN | saturated)
     program.cfg_write(REG_STATUS, STATUS_OVERRUN)
     program.cfg_read(REG_STATUS)
     finish(program)
@@ -271,12 +284,12 @@ def check_row_cut(program):
 
 
 def config_change():
-    program = Program()
+    program = Program(DELAYS)
     channel = Channel(107)
     program.idle(200)
 
     def group(beats, delay):
-        size = len(beats) // NUM_DELAYS
+        size = len(beats) // DELAYS
         return beats[:size * delay], beats[size * delay:]
 
     # Window 0 at reset values
@@ -351,10 +364,14 @@ def config_change():
     # Window 6 reads the weights out at shift 0
     program.cfg_write(REG_CONFIG, config(update_per_window=1, m=0, out_shift=0))
     window = weight_readout(program, 0)
+    if DELAYS < NUM_DELAYS:
+        half_step_window = weight_readout(program, 1, HALF_STEP_P_INIT, half_step=True)
     program.idle(6000)
     read_counters(program)
     finish(program)
     check_readout(program, window)
+    if DELAYS < NUM_DELAYS:
+        check_readout(program, half_step_window, half_step=True)
     return program
 
 
@@ -368,44 +385,62 @@ READOUT_DIAGONAL = 6143
 READOUT_PILOTS = ((0, 1), (1, 2), (-1, 2), (2, 3), (-2, 3), (5, 10),
                   (-5, 10), (20, 43), (-20, 43), (30, 97), (-30, 97), (0, 9))
 
+# Half-step readout, at four delays. P_INIT 3840 gives P = diag(4096) after
+# the final update at k = 4. Slot 14 sends every pilot with its Q part one
+# higher at m = 1, so x becomes x + 1 and h = 128 (2x + 1). Every weight sum
+# 4096 h then lies exactly on a rounding step of rnd(., 20), and a weight lane
+# that loses as little as 1 in a sum gives x instead of x + 1.
+HALF_STEP_P_INIT = 3840
+HALF_STEP_DIAGONAL = 4096
 
-def weight_readout(program, parity):
+
+def weight_readout(program, parity, p_init=READOUT_P_INIT, half_step=False):
     """A window whose soft symbols are its own weights, one finger at a time."""
     for symbol in range(16):
         beats = []
-        for delay in range(NUM_DELAYS):
+        for delay in range(DELAYS):
             for code in ALL_CODES:
                 samples = [(0, 0), (0, 0)]
-                finger = (symbol + code) % (2 * NUM_DELAYS)
+                finger = (symbol + code) % (2 * DELAYS)
                 if finger // 2 == delay:
                     samples[finger % 2] = (1, 0) if code % 2 == 0 else (0, 1)
                 beats.append(beat_word(parity, symbol, delay, code, samples))
             if symbol < 15:
                 pilots = (READOUT_PILOTS[2 * delay], READOUT_PILOTS[2 * delay + 1])
+                if half_step and symbol == 14:
+                    pilots = tuple((pilot_i, pilot_q + 1) for pilot_i, pilot_q in pilots)
                 beats.append(beat_word(parity, symbol, delay, CPICH, pilots))
         idles = spread(len(beats), SLOT_CYCLES)
         send(program, beats[:3], idles=idles[:3])
         if symbol == 12:
-            program.cfg_write(REG_P_INIT, READOUT_P_INIT)
+            program.cfg_write(REG_P_INIT, p_init)
         if symbol == 13:
             program.cfg_write(REG_COMMAND, 1)
+        if half_step and symbol == 14:
+            program.cfg_write(REG_CONFIG, config(update_per_window=1, m=1, out_shift=0))
         send(program, beats[3:], idles=idles[3:])
     return program.model.window.count
 
 
-def check_readout(program, window):
+def check_readout(program, window, half_step=False):
     weights = []
-    for pilot_i, pilot_q in READOUT_PILOTS:
+    for pilot_i, pilot_q in READOUT_PILOTS[:2 * DELAYS]:
         for x in (pilot_i + pilot_q, pilot_q - pilot_i):
             if x % 2 == 0 or not 0 < x < 128:
                 raise RuntimeError("readout pilot outside the rounding band")
-            weights.append((READOUT_DIAGONAL * x + 2048) >> 12)
+            weights.append(x + 1 if half_step else (READOUT_DIAGONAL * x + 2048) >> 12)
+    if half_step:
+        result = next(item for item in program.model.windows if item.count == window)
+        if any(part % 256 != 128 for h in result.h for part in h):
+            raise RuntimeError("half-step readout estimates are not 128 (2x + 1)")
+        if any(program.model.P[f][f] != (HALF_STEP_DIAGONAL, 0) for f in range(2 * DELAYS)):
+            raise RuntimeError("half-step readout does not end with P = diag(4096)")
     listed = [word for count, word in program.model.expect if count == window]
     if len(listed) != 16 * len(ALL_CODES):
         raise RuntimeError("readout window is not complete")
     for word in listed:
         symbol, code = word >> 28, (word >> 24) & 0xF
-        finger = (symbol + code) % (2 * NUM_DELAYS)
+        finger = (symbol + code) % (2 * DELAYS)
         w_i, w_q = weights[2 * finger], weights[2 * finger + 1]
         expected = (w_i, -w_q) if code % 2 == 0 else (w_q, w_i)
         if (signed(word, 12), signed(word >> 12, 12)) != expected:
@@ -413,8 +448,9 @@ def check_readout(program, window):
 
 
 def windup():
-    program = Program()
-    channel = Channel(108, silent=(5,), twins=(2,))
+    program = Program(DELAYS)
+    silent = DELAYS - 1
+    channel = Channel(108, silent=(silent,), twins=(2,))
     codes = [0, 1, 2]
     program.idle(200)
     program.cfg_write(REG_P_INIT, 0x040000)
@@ -422,7 +458,7 @@ def windup():
     program.idle(200)
     for window in range(5):
         send_window(program, channel, window, codes)
-    guard_k4 = [program.model.P[f][f][0] for f in range(12)]
+    guard_k4 = [program.model.P[f][f][0] for f in range(2 * DELAYS)]
 
     # Switch to k = 8 and restart from a diagonal just under the guard level
     switch = {
@@ -442,16 +478,17 @@ def windup():
     program.idle(5000)
     read_counters(program)
     finish(program)
-    guard_k8 = [program.model.P[f][f][0] for f in range(12)]
+    guard_k8 = [program.model.P[f][f][0] for f in range(2 * DELAYS)]
     # Twins reach the guard at k = 4, the silent delay in both phases
-    reached = [guard_k4[f] for f in (4, 5, 10, 11)] + [guard_k8[f] for f in (10, 11)]
+    silent_fingers = (2 * silent, 2 * silent + 1)
+    reached = [guard_k4[f] for f in (4, 5) + silent_fingers] + [guard_k8[f] for f in silent_fingers]
     if min(reached) < (1 << 22):
         raise RuntimeError("windup run does not reach the guard level")
     return program
 
 
 def bad_beats():
-    program = Program()
+    program = Program(DELAYS)
     channel = Channel(109)
     rng = random.Random(209)
     codes = list(range(6))
@@ -466,7 +503,7 @@ def bad_beats():
         if symbol == 2:
             beats = [w for w, p, d in zip(beats, is_piece, delay_of) if not (p and d == 1)]
         elif symbol == 3:
-            beats = [w for w, p, d in zip(beats, is_piece, delay_of) if not (p and d in (0, 4))]
+            beats = [w for w, p, d in zip(beats, is_piece, delay_of) if not (p and d in (0, DELAYS - 2))]
         elif symbol == 4:
             beats = [w for w, c, d in zip(beats, code_of, delay_of) if (c, d) != (2, 3)]
         elif symbol == 5:
@@ -474,13 +511,18 @@ def bad_beats():
             repeat_piece = beat_word(0, 5, 0, CPICH, ((100, -100), (-90, 90)))
             beats = beats + [repeat_data, repeat_piece]
         elif symbol == 6:
-            beats = beats[:5] + [beat_word(0, 6, 6, 0, ((10, 20), (30, 40))),
-                                 beat_word(0, 6, 7, CPICH, ((90, 90), (90, 90))),
+            beats = beats[:5] + [beat_word(0, 6, DELAYS, 0, ((10, 20), (30, 40))),
+                                 beat_word(0, 6, DELAYS + 1, CPICH, ((90, 90), (90, 90))),
                                  beat_word(0, 6, 7, 3, ((-5, 5), (5, -5)))] + beats[5:]
             beats[1] |= 0xA << 44
             beats[9] |= 0x5 << 44
+            if DELAYS < NUM_DELAYS:
+                beats += [beat_word(0, 6, DELAYS, CPICH, ((-90, 80), (70, -60))),
+                          beat_word(0, 6, DELAYS + 1, 2, ((15, -25), (35, -45))),
+                          beat_word(0, 6, 6, 5, ((3, 3), (-3, -3)))]
         elif symbol == 7:
-            late = [beat_word(0, 6, 0, 4, ((1, 2), (3, 4))), beat_word(0, 6, 5, CPICH, ((60, 60), (60, 60)))]
+            late = [beat_word(0, 6, 0, 4, ((1, 2), (3, 4))),
+                    beat_word(0, 6, DELAYS - 1, CPICH, ((60, 60), (60, 60)))]
             beats = beats[:3] + late + beats[3:]
         if symbol == 9:
             program.cfg_write(REG_CODE_MASK, 0x7FFF & ~0x000A)
@@ -489,7 +531,16 @@ def bad_beats():
         send(program, beats)
 
     # Slot 15 is closed by the timer and is still the window's final close
-    program.idle(1000)
+    if DELAYS < NUM_DELAYS:
+        # A beat of a missing delay 300 cycles into the timer does not restart
+        # it, so a new code of slot 15 after 700 cycles is dropped
+        program.idle(280)
+        program.beat(beat_word(0, 15, DELAYS, 7, ((40, -40), (-40, 40))))
+        program.idle(400)
+        program.beat(beat_word(0, 15, 0, 7, ((50, 50), (-50, -50))))
+        program.idle(300)
+    else:
+        program.idle(1000)
 
     # Window 1: slot 15 missing, the timer closes slot 14, a late beat of slot 14 follows
     for symbol in range(15):
@@ -497,15 +548,17 @@ def bad_beats():
     program.idle(1000)
     program.beat(beat_word(1, 14, 3, 2, ((7, 7), (7, 7))), 20)
 
-    # Window 2: two short slots make one skipped update, one delay silent in slot 10
+    # Window 2: two short slots make one skipped update, one delay silent in slot 10.
+    # Both close while the update of slot 4 runs, which takes 178 cycles at four delays.
+    short = 120 if DELAYS == NUM_DELAYS else 60
     for symbol in range(16):
         beats = slot_beats(channel, 0, symbol, codes, "shuffle", rng=rng)
         if symbol in (5, 6):
             beats = [w for w in beats if (w >> 36) & 0x7 < 2 and (w >> 32) & 0xF != CPICH]
-            send(program, beats, 120)
+            send(program, beats, short)
             continue
         if symbol == 10:
-            beats = [w for w in beats if (w >> 36) & 0x7 != 4]
+            beats = [w for w in beats if (w >> 36) & 0x7 != DELAYS - 2]
         send(program, beats)
 
     send_window(program, channel, 3, codes, "shuffle", rng=rng)
@@ -529,8 +582,14 @@ def bad_beats():
     return finish(program)
 
 
+# Beats from the final close to the second core reset, which then falls in
+# the update pass: about 280 of 346 cycles at six delays and 130 of 178 at
+# four
+SECOND_RESET_BEATS = {4: 10, 6: 32}
+
+
 def core_reset():
-    program = Program()
+    program = Program(DELAYS)
     channel = Channel(110)
     codes = list(range(10))
     program.idle(200)
@@ -558,7 +617,7 @@ def core_reset():
     # Window 4 loses its weights, and the next window must come out clean.
     beats = slot_beats(channel, 1, 0, codes)
     idles = spread(len(beats), SLOT_CYCLES)
-    cut = 32
+    cut = SECOND_RESET_BEATS[DELAYS]
     send(program, beats[:cut], idles=idles[:cut])
     program.core_reset(40)
     send(program, beats[cut + 6:], idles=[0] + idles[cut + 7:])
@@ -571,7 +630,7 @@ def core_reset():
 
 
 def cfg_reset():
-    program = Program()
+    program = Program(DELAYS)
     channel = Channel(111)
     codes = list(range(8))
     program.idle(200)
@@ -625,7 +684,7 @@ def cfg_reset():
 
 
 def registers():
-    program = Program()
+    program = Program(DELAYS)
     channel = Channel(112)
     codes = list(range(10))
     program.idle(200)
@@ -701,9 +760,10 @@ WORKING_SHIFT = 6
 
 # Beats of a slot sent before a register access placed in it. A read after
 # BUSY_READ_BEATS beats of a window's first slot falls inside the RLS update
-# that the window's first beat started, so it sees RLS_BUSY.
+# that the window's first beat started, so it sees RLS_BUSY. At four delays
+# the update is over after about 20 beats, so the read comes after 8.
 ACCESS_AFTER_BEATS = 3
-BUSY_READ_BEATS = 20
+BUSY_READ_BEATS = {4: 8, 6: 20}
 
 
 def send_crafted_window(program, channel, window, crafted, actions=None, slots=16, codes=ALL_CODES):
@@ -726,7 +786,7 @@ def send_crafted_window(program, channel, window, crafted, actions=None, slots=1
 
 
 def sat_sticky(crafted):
-    program = Program()
+    program = Program(DELAYS)
     channel = Channel(301)
     status = partial(program.cfg_read, REG_STATUS)
 
@@ -742,8 +802,9 @@ def sat_sticky(crafted):
     send_crafted_window(program, channel, 1, crafted, {12: [status]})
 
     # Held over reads and over windows 2 and 3, which do not saturate
-    send_crafted_window(program, channel, 2, crafted, {(0, BUSY_READ_BEATS): [status], 11: [status], 12: [status]})
-    send_crafted_window(program, channel, 3, crafted, {(0, BUSY_READ_BEATS): [status], 11: [status]})
+    busy = (0, BUSY_READ_BEATS[DELAYS])
+    send_crafted_window(program, channel, 2, crafted, {busy: [status], 11: [status], 12: [status]})
+    send_crafted_window(program, channel, 3, crafted, {busy: [status], 11: [status]})
 
     # Writes of 0, of OVERRUN and of every other bit leave it set, and a write of bit 3 clears it
     send_crafted_window(program, channel, 4, crafted, {
@@ -773,10 +834,10 @@ def sat_sticky(crafted):
 
 
 def sat_never(crafted):
-    program = Program()
+    program = Program(DELAYS)
     channel = Channel(302)
     status = partial(program.cfg_read, REG_STATUS)
-    reads = {(0, BUSY_READ_BEATS): [status], 2: [status], 6: [status], 10: [status], 14: [status]}
+    reads = {(0, BUSY_READ_BEATS[DELAYS]): [status], 2: [status], 6: [status], 10: [status], 14: [status]}
 
     program.idle(200)
     status()
@@ -797,7 +858,7 @@ def sat_never(crafted):
 
 def sat_overrun(crafted):
     """The predicted stall of the stall run, with every window at shift 3."""
-    program = Program()
+    program = Program(DELAYS)
     channel = Channel(106)
     program.idle(200)
     program.cfg_write(REG_CONFIG, config(out_shift=3))
@@ -814,13 +875,18 @@ def sat_overrun(crafted):
             beats = slot_beats(channel, window & 1, symbol, ALL_CODES)
             idles = spread(len(beats), SLOT_CYCLES)
             if (window, symbol) == (0, 15):
-                send(program, beats[:48], idles=idles[:48])
+                half = len(beats) // 2
+                send(program, beats[:half], idles=idles[:half])
                 start = program.model.now.lo + 1
                 program.ready(2, claim + ROW_CUT_RELEASE - start, predicted=True)
-                send(program, beats[48:], idles=idles[48:])
+                send(program, beats[half:], idles=idles[half:])
             else:
                 send(program, beats, idles=idles)
     program.idle(6000)
+    if DELAYS < NUM_DELAYS:
+        # The shorter update widens the model's range for the start of window
+        # 2, which may then still be combining at the clear below
+        program.idle(1000)
     program.cfg_read(REG_DROPPED_SYMBOLS)
 
     # Each bit clears alone
@@ -850,7 +916,7 @@ def check_sat_sticky(program):
 def check_sat_never(program):
     if any(saturated_by_window(program).values()):
         raise RuntimeError("sat_never saturates a symbol")
-    limits = [key for result in program.model.windows for key, (z_i, z_q) in window_sums(result, NUM_DELAYS).items()
+    limits = [key for result in program.model.windows for key, (z_i, z_q) in window_sums(result, DELAYS).items()
               if key not in result.dropped and {rnd(z_i, result.shift), rnd(z_q, result.shift)} & {SOFT_MAX, SOFT_MIN}]
     if len(limits) < 6:
         raise RuntimeError("sat_never has fewer than six symbols at a limit")
@@ -936,9 +1002,17 @@ RUNS = {
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("--delays", type=int, choices=(4, NUM_DELAYS), default=NUM_DELAYS,
+                        help="delays per antenna: 6 for grake, 4 for grake4")
+    parser.add_argument("--out", help="default tests/cases, or tests/grake4/cases at four delays")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()
+
+    global DELAYS
+    DELAYS = arguments.delays
+    if arguments.out is None:
+        folder = ["cases"] if DELAYS == NUM_DELAYS else [f"grake{DELAYS}", "cases"]
+        arguments.out = os.path.join(root, "tests", *folder)
 
     total = 0
     for name in arguments.runs:

@@ -55,11 +55,13 @@ OP_END = 0xFF
 # The model does not count RTL cycles. It carries every event time as a range
 # and refuses a stimulus whose result depends on where in the range the event
 # falls. These bounds are deliberately wider than the design's figures (an
-# update of 346 cycles, a register access of about ten clk_cfg cycles).
+# update of 346 cycles at six delays and 178 at four, a register access of
+# about ten clk_cfg cycles). The shortest update, initialisation and soft
+# symbol follow the delay count: an initialisation writes one matrix word a
+# cycle and a soft symbol takes one product a cycle for each finger.
 UPDATE_START_MAX = 16
-UPDATE_MIN = 300
+UPDATE_MIN = {4: 150, 5: 220, 6: 300}
 UPDATE_MAX = 550
-INIT_MIN = 78
 INIT_MAX = 100
 INIT_START_MAX = 5
 CFG_EFFECT_MIN = 2
@@ -73,7 +75,6 @@ CONTROL_OP_MAX = 2
 TIMER_HOLD_MAX = 572
 TIMER_FIRE_MIN = 580
 WEIGHT_SET_MAX = 20
-COMBINE_SYMBOL_MIN = 12
 COMBINE_SYMBOL_MAX = 18
 COMBINE_OVERHEAD_MAX = 300
 NEVER = 1 << 50
@@ -251,6 +252,9 @@ class Grake:
             raise ValueError("four to six delays are accepted")
         self.delays = delays
         self.fingers = 2 * delays
+        self.update_min = UPDATE_MIN[delays]
+        self.init_min = self.fingers * (self.fingers + 1) // 2
+        self.symbol_min = self.fingers
         self.expect = []
         self.now = When(0, 0)
         self.combine_timing = True
@@ -295,7 +299,7 @@ class Grake:
         self.last_result = None
 
         start = release.plus(0, INIT_START_MAX)
-        self.jobs = [Job("init", start, start.plus(INIT_MIN, INIT_MAX), RESET_P_INIT)]
+        self.jobs = [Job("init", start, start.plus(self.init_min, INIT_MAX), RESET_P_INIT)]
         self.P = self._diagonal(RESET_P_INIT)
 
     def _diagonal(self, value):
@@ -461,7 +465,7 @@ class Grake:
             return
         self._emit_ready(time)
         if self.waiting is not None and self.waiting.result is not None:
-            earliest = self.waiting.start.plus(UPDATE_MIN, UPDATE_MIN)
+            earliest = self.waiting.start.plus(self.update_min, self.update_min)
             if span(time, earliest)[1] > 0:
                 raise ModelError("symbol drop may land after a waiting window's first symbol")
         self.dropped_symbols = min(0xFFFF, self.dropped_symbols + count)
@@ -530,7 +534,7 @@ class Grake:
         request = self.waiting
         self.waiting = None
         start = request.start
-        end = start.plus(UPDATE_MIN, UPDATE_MAX)
+        end = start.plus(self.update_min, UPDATE_MAX)
         self.jobs.append(Job("update", start, end, result=request.result))
         self.update_total += 1
         self.P, _ = rls_update(self.P, request.u, self._k())
@@ -550,7 +554,7 @@ class Grake:
             if low <= 0 and inits[-1].value != value:
                 raise ModelError("restart may fall inside an initialisation with another P_INIT")
         start = later_of(effect, self._engine_free()).plus(0, INIT_START_MAX)
-        self.jobs.append(Job("init", start, start.plus(INIT_MIN, INIT_MAX), value))
+        self.jobs.append(Job("init", start, start.plus(self.init_min, INIT_MAX), value))
         self.P = self._diagonal(value)
 
     # Weights and combiner
@@ -575,7 +579,7 @@ class Grake:
                 raise ModelError("a weight set may be replaced before the combiner takes it")
         result.free_before = self.combine_free
         result.first = later_of(ready, self.combine_free)
-        result.end = result.first.plus(COMBINE_SYMBOL_MIN * result.total,
+        result.end = result.first.plus(self.symbol_min * result.total,
                                        COMBINE_SYMBOL_MAX * result.total + COMBINE_OVERHEAD_MAX)
         if self.stall is not None and self.combine_timing:
             self._stall_block(result)
@@ -655,7 +659,7 @@ class Grake:
         after = [item for item in symbols if item not in read]
         tail = sum(1 for other in result.rows[row_index].codes if other // 2 == pair and other >= code)
         result.block = {"read": read, "after": after, "tail": tail, "filled": filled, "release": release}
-        result.end = release.plus(COMBINE_SYMBOL_MIN * tail,
+        result.end = release.plus(self.symbol_min * tail,
                                   RELEASE_MAX + COMBINE_SYMBOL_MAX * (tail + len(after))
                                   + COMBINE_ROW_MAX * len({item[0] for item in after})
                                   + COMBINE_OVERHEAD_MAX)
@@ -667,7 +671,7 @@ class Grake:
             order = [row_index for row_index in sorted(result.rows) if row_index <= symbol]
             ahead = sum(len(result.rows[row_index].codes) for row_index in order if row_index < symbol)
             through = ahead + len(result.rows[symbol].codes)
-            return result.first.plus(COMBINE_SYMBOL_MIN * ahead,
+            return result.first.plus(self.symbol_min * ahead,
                                      COMBINE_SYMBOL_MAX * through + COMBINE_ROW_MAX * len(order)
                                      + COMBINE_OVERHEAD_MAX)
         block = result.block
@@ -675,7 +679,7 @@ class Grake:
         sent_ahead = sum(1 for item in after if item[0] < symbol and item not in result.dropped)
         through = sum(1 for item in after if item[0] <= symbol and item not in result.dropped)
         rows = len({item[0] for item in after if item[0] <= symbol})
-        return block["release"].plus(COMBINE_SYMBOL_MIN * (block["tail"] + sent_ahead),
+        return block["release"].plus(self.symbol_min * (block["tail"] + sent_ahead),
                                      RELEASE_MAX + COMBINE_SYMBOL_MAX * (block["tail"] + through)
                                      + COMBINE_ROW_MAX * rows)
 

@@ -7,7 +7,7 @@ beats of a chosen symbol with samples that put its sums z where wanted.
 
 import numpy as np
 
-from grake_model import NUM_DELAYS, SOFT_MAX, SOFT_MIN, beat_word, clamped_symbols, window_sums
+from grake_model import SOFT_MAX, SOFT_MIN, beat_word, clamped_symbols, window_sums
 
 
 def target_range(kind, shift):
@@ -112,8 +112,9 @@ def with_samples(word, window, crafted):
     return beat_word(parity, symbol, delay, code, (samples[2 * delay], samples[2 * delay + 1]))
 
 
-def check_designs(program, designs, delays=NUM_DELAYS):
+def check_designs(program, designs):
     """Each designed symbol is sent with its sums in the ranges of its kinds."""
+    delays = program.model.delays
     results = first_windows(program)
     for (window, row, code), kinds in designs.items():
         result = results[window]
@@ -125,7 +126,8 @@ def check_designs(program, designs, delays=NUM_DELAYS):
                 raise RuntimeError(f"crafted symbol {window}/{row}/{code} misses its {kind} range")
 
 
-def saturated_by_window(program, delays=NUM_DELAYS):
+def saturated_by_window(program):
     """(core resets, window count) -> the window's sent symbols with a clamped part."""
+    delays = program.model.delays
     return {(result.core_resets, result.count): clamped_symbols(result, delays)
             for result in program.model.windows}

@@ -1,4 +1,5 @@
-// Top-level testbench of grake, running one case of tests/cases, or two with a reset between them
+// Top-level testbench of grake, or of grake4 where GRAKE4 is defined, running one case of its cases
+// folder, or two with a reset between them
 `timescale 1ns / 1ps
 
 module grake_tb;
@@ -10,7 +11,15 @@ module grake_tb;
   localparam real CFG_PHASE_NS = 11.3;
 
   localparam logic [7:0] ID_ADDRESS = 8'h00;
+
+  // Block and cases
+`ifdef GRAKE4
+  localparam logic [31:0] ID_VALUE = 32'h4752_4B04;
+  localparam string CASES = "tests/grake4/cases/";
+`else
   localparam logic [31:0] ID_VALUE = 32'h4752_4B06;
+  localparam string CASES = "tests/cases/";
+`endif
 
   localparam int START_IDLE_CYCLES = 128;
   localparam int BEAT_WAIT_LIMIT = 16;
@@ -73,7 +82,11 @@ module grake_tb;
   wire  [31:0] cfg_rdata;
   wire  [7:0]  scan_out;
 
+`ifdef GRAKE4
+  grake4 dut (
+`else
   grake dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .fin_valid (fin_valid),
@@ -772,7 +785,7 @@ module grake_tb;
     logic found_end;
 
     case_name = name;
-    folder = {"tests/cases/", name};
+    folder = {CASES, name};
 
     program_words[0] = NOT_LOADED;
     $readmemh({folder, "/program.hex"}, program_words);
@@ -981,9 +994,10 @@ module grake_tb;
     if (claim_errors != 0) fail($sformatf("%0d soft symbols failed the row-claim check", claim_errors));
   endtask
 
-  // +test=NAME runs tests/cases/NAME. With +then=OTHER, OTHER follows after
-  // both resets again, from the same start as a run of its own, with its own
-  // expected values and checks, and the run passes only if both cases pass.
+  // +test=NAME runs the case NAME of the cases folder. With +then=OTHER,
+  // OTHER follows after both resets again, from the same start as a run of
+  // its own, with its own expected values and checks, and the run passes only
+  // if both cases pass.
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");

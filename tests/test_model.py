@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import gen_cases  # noqa: E402
 from grake_model import (  # noqa: E402
     CPICH, ModelError, Program, beat_word, clamped, read_hex, reciprocal, rls_update, rnd, run_program,
-    sat, signed, REG_CONFIG, REG_STATUS, STATUS_OVERRUN, STATUS_SATURATED,
+    sat, signed, REG_CONFIG, REG_ID, REG_STATUS, STATUS_OVERRUN, STATUS_SATURATED,
 )
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -463,3 +463,157 @@ def test_generator_is_reproducible(tmp_path):
             gen_cases.write_hex(str(path), words)
             with open(os.path.join(CASES, name, file_name), "rb") as stream:
                 assert path.read_bytes() == stream.read(), f"{name}/{file_name}"
+
+
+# Four delays (grake4)
+
+CASES_4 = os.path.join(ROOT, "tests", "grake4", "cases")
+
+
+@pytest.fixture
+def four_delays(monkeypatch):
+    monkeypatch.setattr(gen_cases, "DELAYS", 4)
+
+
+def test_four_delay_model_reads_its_identity():
+    program = Program(4)
+    program.idle(200)
+    assert program.cfg_read(REG_ID) == 0x47524B04
+    model = program.model
+    assert model.fingers == 8 and len(model.P) == 8 and len(model.h) == 8
+    assert (model.init_min, model.symbol_min, model.update_min) == (36, 8, 150)
+
+
+def test_four_delay_beats_of_delays_four_to_seven_are_dropped():
+    program = Program(4)
+    program.idle(200)
+    program.beat(beat_word(0, 0, 3, CPICH, ((10, 5), (-3, 4))), 5)
+    for delay in (4, 5, 6, 7):
+        program.beat(beat_word(0, 0, delay, 0, ((20, 20), (20, 20))), 5)
+        program.beat(beat_word(0, 0, delay, CPICH, ((30, 30), (30, 30))), 5)
+    model = program.model
+    assert model.dropped_beats == 8
+    assert [event[1] for event in model.trace if event[0] == "drop"] == ["delay"] * 8
+    assert sorted(model.slot.u) == [6, 7]
+    assert model.record[0][0] is None
+    program.end()
+
+
+def test_four_delay_dropped_beat_leaves_the_slot_timer_running():
+    program = Program(4)
+    program.idle(200)
+    program.beat(beat_word(0, 0, 0, 0, ((1, 2), (3, 4))))
+    program.idle(299)
+    program.beat(beat_word(0, 0, 4, 1, ((5, 6), (7, 8))))
+    program.idle(399)
+    program.beat(beat_word(0, 0, 0, 1, ((5, 6), (7, 8))))
+    assert [event[1] for event in program.model.trace if event[0] == "drop"] == ["delay", "closed slot"]
+    assert program.model.record[0][0].codes == {0}
+    program.end()
+
+
+def test_four_delay_rls_tracks_floating_point():
+    n, live, k, p_init = 8, 6, 4, 1 << 16
+    rng = random.Random(8)
+    coupling = [complex(rng.gauss(0, 1), rng.gauss(0, 1)) * 0.3 for _ in range(live)]
+    model = [[(p_init, 0) if i == j else (0, 0) for j in range(n)] for i in range(n)]
+    reference = np.eye(live, dtype=complex) * p_init
+    lam = 1 - 2.0 ** -k
+    worst = 0.0
+    for step in range(1500):
+        common = complex(rng.gauss(0, 1), rng.gauss(0, 1))
+        u = [(0, 0)] * n
+        for finger in range(live):
+            value = (complex(rng.gauss(0, 1), rng.gauss(0, 1)) + common * coupling[finger]) * 3000
+            u[finger] = (round(value.real), round(value.imag))
+        model, _ = rls_update(model, u, k)
+
+        vector = np.array([complex(*part) for part in u[:live]])
+        gain = reference @ vector
+        alpha = lam + (vector.conj() @ gain).real / 2.0 ** 46
+        reference = (reference - np.outer(gain, gain.conj()) / (2.0 ** 46 * alpha)) / lam
+        reference = (reference + reference.conj().T) / 2
+
+        if step >= 200 and step % 100 == 0:
+            diagonal = np.array([model[i][i][0] for i in range(live)])
+            expected = reference.diagonal().real
+            worst = max(worst, float(np.max(np.abs(diagonal - expected) / expected)))
+            for silent in (6, 7):
+                assert (1 << 22) <= model[silent][silent][0] < (1 << 22) * 17 // 16
+    assert worst < 0.01
+
+
+def test_four_delay_bad_beats_reach_every_drop_rule(four_delays):
+    program = gen_cases.bad_beats()
+    model = program.model
+    kinds = {}
+    for event in model.trace:
+        key = event[1] if event[0] == "drop" else event[0]
+        kinds[key] = kinds.get(key, 0) + 1
+    assert kinds["delay"] == 7
+    assert kinds["masked"] == 24
+    assert kinds["repeat"] == 2
+    assert kinds["closed slot"] == 4
+    assert kinds["window lost"] == 1
+    assert kinds["skip"] == 1
+    assert kinds["late"] == 2 * 4 * 16
+    bad = {(word >> 36) & 0x7 for word in program.words if word >> 56 == 0x01 and (word >> 36) & 0x7 >= 4}
+    assert bad == {4, 5, 6, 7}
+    timer_closes = [event for event in model.trace if event[0] == "close" and event[4]]
+    assert [(event[2], event[3]) for event in timer_closes] == [(15, True), (14, False), (15, True),
+                                                                 (15, True)]
+    window_4 = [word for count, word in model.expect if count == 4]
+    assert len(window_4) == 15 * 4
+    assert all(word >> 28 != 1 for word in window_4)
+
+
+def test_four_delay_saturation_runs_read_as_at_six(monkeypatch):
+    six = status_accesses(gen_cases.RUNS["sat_sticky"]())
+    monkeypatch.setattr(gen_cases, "DELAYS", 4)
+    assert status_accesses(gen_cases.RUNS["sat_sticky"]()) == six
+    assert status_accesses(gen_cases.RUNS["sat_overrun"]()) == [
+        ("R", 0x0), ("R", 0x9), ("W", 0x8), ("R", 0x1), ("W", 0x1), ("R", 0x0)]
+
+
+def test_four_delay_cases_replay_from_their_programs():
+    names = sorted(os.listdir(CASES_4)) if os.path.isdir(CASES_4) else []
+    runs = [name for name in names if os.path.isdir(os.path.join(CASES_4, name))]
+    assert sorted(runs) == sorted(gen_cases.RUNS)
+    for name in runs:
+        program = read_hex(os.path.join(CASES_4, name, "program.hex"))
+        expect = read_hex(os.path.join(CASES_4, name, "expect.hex"))
+        replayed, mismatches = run_program(program, delays=4)
+        assert program[0] & 0xFFFFFFFF == len(expect), name
+        assert replayed == expect, name
+        assert mismatches == [], name
+    registers = read_hex(os.path.join(CASES_4, "registers", "program.hex"))
+    reads = [word for word in registers if word >> 56 == 0x04 and (word >> 32) & 0xFF == REG_ID]
+    assert reads and {word & 0xFFFFFFFF for word in reads} == {0x47524B04}
+
+
+def test_four_delay_generator_is_reproducible(tmp_path, four_delays):
+    for name, build in gen_cases.RUNS.items():
+        program = build()
+        for file_name, words in (("program.hex", program.program_words()),
+                                 ("expect.hex", program.expect_words())):
+            path = tmp_path / f"{name}.{file_name}"
+            gen_cases.write_hex(str(path), words)
+            with open(os.path.join(CASES_4, name, file_name), "rb") as stream:
+                assert path.read_bytes() == stream.read(), f"{name}/{file_name}"
+
+
+def test_four_delay_half_step_readout_sits_on_rounding_steps(four_delays):
+    model = gen_cases.config_change().model
+    result = model.windows[-1]
+    assert result.count == 7 and all(model.P[f][f] == (4096, 0) for f in range(8))
+    for h_i, h_q in result.h:
+        assert (4096 * h_i) % (1 << 20) == 1 << 19
+        assert (4096 * h_q) % (1 << 20) == 1 << 19
+
+
+def test_four_delay_early_pieces_close_right_after_the_last_data_beat(four_delays):
+    program = gen_cases.early_pieces()
+    beats = [word for word in program.words if word >> 56 == 0x01]
+    for last, following in zip(beats, beats[1:]):
+        if (last >> 39) & 0x1F != (following >> 39) & 0x1F:
+            assert (last >> 48) & 0xFF == 0 and (following >> 32) & 0xF == CPICH
