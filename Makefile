@@ -31,6 +31,7 @@ SYNTH_FILE_LIST := $(BASE_FILE_LIST)
 SYNTH_SOURCES := $(BASE_SOURCES)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 FLOORPLAN_OPTIONS :=
+FLOORPLAN_TARGETS :=
 DESIGN_SETTINGS :=
 ifneq ($(DESIGN),grake)
 DESIGN_SETTINGS := designs/$(DESIGN).mk
@@ -212,7 +213,7 @@ spares_check = python3 scripts/check_spares.py $(1) $(addprefix --lef ,$(CHECK_L
 check: $(RESULTS)/7_dplace.def
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.def \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	    $(addprefix --lef ,$(MACRO_LEFS)) $(RESULTS)/7_dplace.def
+	    $(addprefix --lef ,$(MACRO_LEFS)) $(FLOORPLAN_TARGETS) $(RESULTS)/7_dplace.def
 	$(call spares_check,$(RESULTS)/7_dplace.def)
 
 early: $(RESULTS)/7_dplace.def
@@ -565,8 +566,8 @@ VIEWS = $(VIEW_LAYOUT)/views
 VIEW_LOGS = $(VIEW_LAYOUT)/logs
 VIEW_CORNERS := typ slow fast
 VIEW_MODES := func shift
-VIEW_FILES := grake.gds grake.v grake.lef grake.spef $(foreach corner,$(VIEW_CORNERS),grake_$(corner).lib) \
-              $(foreach mode,$(VIEW_MODES),grake_$(mode).sdc) grake_scan_chains.tcl
+VIEW_FILES := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(DESIGN).spef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
+              $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_scan_chains.tcl
 
 .PHONY: views base-views views-check
 
@@ -582,9 +583,9 @@ views: $(VIEW_LAYOUT)/final.gds $(VIEW_LAYOUT)/final.odb $(VIEW_LAYOUT)/final.v 
 	    RESULTS_DIR=$(abspath $(VIEW_LAYOUT)) VIEW_CORNER=typ VIEW_MODE=$$mode VIEW_DIR=$(abspath $(VIEWS)) \
 	        $(RUN_STAGE) views_$$mode $(VIEW_LOGS) $(PNR_COMMAND) flow/views.tcl || exit 1; \
 	done
-	cp $(VIEW_LAYOUT)/final.gds $(VIEWS)/grake.gds
-	cp $(VIEW_LAYOUT)/final.v $(VIEWS)/grake.v
-	cp $(VIEW_LAYOUT)/scan_chains.tcl $(VIEWS)/grake_scan_chains.tcl
+	cp $(VIEW_LAYOUT)/final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(VIEW_LAYOUT)/final.v $(VIEWS)/$(DESIGN).v
+	cp $(VIEW_LAYOUT)/scan_chains.tcl $(VIEWS)/$(DESIGN)_scan_chains.tcl
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':(exclude)doc/*_figures.rst' ':(exclude)doc/*_layers.rst' 2>/dev/null || echo ' with uncommitted changes')"; \
 	  echo "made $$(date -u '+%Y-%m-%d %H:%M UTC') from $(VIEW_LAYOUT)"; \
 	  cd $(VIEWS) && sha256sum $(VIEW_FILES); } > $(VIEWS)/manifest.txt

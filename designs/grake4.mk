@@ -8,12 +8,16 @@ export SDC_FILE = $(abspath constraints/grake4/func.sdc)
 # grake's units sit one level down, under u_grake
 export DESIGN_PREFIX = u_grake.
 
-# Four history banks in two facing pairs. The die is sized for 53% utilization at 1.6:1 until the
-# outline is frozen.
-FLOORPLAN_OPTIONS := --banks 4 --utilization 53 --aspect 1.6
+# Four history banks in two facing pairs. The outline was sized for 53% utilization at 1.6:1 by the first
+# full pass (--utilization 53 --aspect 1.6) and is frozen since, so it no longer follows the netlist.
+FLOORPLAN_OPTIONS := --banks 4 --die 2019.36 1262.52
+FLOORPLAN_TARGETS := --banks 4 --die 2019.36 1262.52
 
-# Spare groups on an 11 x 6 grid, about 180 um apart, for the smaller die
-export SPARE_GRID = 11 6
+# Spare groups
+# On an 11 x 6 grid the cells at the south edge just east of the matrix SRAM were 152.6 um from the
+# nearest spare of a kind, since the grid point over the SRAM's east end moves above it. With 13 columns
+# one point falls beside that end and one into the channel west of the SRAM (73 groups).
+export SPARE_GRID = 13 6
 
 # Run records and pictures
 RUN_RECORDS := runs/grake4
@@ -33,4 +37,8 @@ CHECKS := build/grake4_checks
 BENCH_DEFINES := +define+GRAKE4
 DESIGN_RTL := $(RTL_SOURCES) rtl/grake4.sv
 CASES := tests/grake4/cases
-SPARE_GROUPS := 62
+SPARE_GROUPS := 73
+
+# Views and power figures of the routed layout
+VIEW_LAYOUT := $(RESULTS)
+POWER_FIGURES := $(CHECKS)/power/power_figures.rst

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set views $::env(VIEW_DIR)
+set name [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "grake"}]
 set corner $::env(VIEW_CORNER)
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
 set corner_names {
@@ -21,7 +22,7 @@ read_db $results/final.odb
 # Parasitics
 # The typical session extracts once and writes the hand-off SPEF. The other sessions read it back, so every
 # view rests on the same extraction.
-set spef $views/grake.spef
+set spef $views/$name.spef
 if {$corner eq "typ" && $mode eq ""} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
@@ -36,9 +37,9 @@ if {$mode ne ""} {
     read_sdc [file join [file dirname $::env(SDC_FILE)] $mode.sdc]
     set_propagated_clock [all_clocks]
     read_spef $spef
-    write_sdc $views/grake_$mode.sdc.raw
-    set raw [open $views/grake_$mode.sdc.raw]
-    set out [open $views/grake_$mode.sdc w]
+    write_sdc $views/${name}_$mode.sdc.raw
+    set raw [open $views/${name}_$mode.sdc.raw]
+    set out [open $views/${name}_$mode.sdc w]
     foreach line [split [read $raw] "\n"] {
         if {[string match "set_driving_cell*" $line]} {
             regsub {\s-library\s+\S+} $line "" line
@@ -47,7 +48,7 @@ if {$mode ne ""} {
     }
     close $raw
     close $out
-    file delete $views/grake_$mode.sdc.raw
+    file delete $views/${name}_$mode.sdc.raw
     exit
 }
 
@@ -55,7 +56,7 @@ if {$mode ne ""} {
 # The model's constraints leave out every set_driving_cell line. A driving cell is counted into every arc of
 # the model, the clock port's too, and the top adds its own driver on top of that.
 set source_sdc [open $::env(SDC_FILE)]
-set model_sdc [open $views/grake_model_$corner.sdc w]
+set model_sdc [open $views/${name}_model_$corner.sdc w]
 foreach line [split [read $source_sdc] "\n"] {
     if {[string match "set_driving_cell*" [string trim $line]]} continue
     puts $model_sdc $line
@@ -63,14 +64,14 @@ foreach line [split [read $source_sdc] "\n"] {
 close $source_sdc
 close $model_sdc
 set ::clock_tree_built 1
-read_sdc $views/grake_model_$corner.sdc
+read_sdc $views/${name}_model_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
-write_timing_model -library_name grake_$corner $views/grake_$corner.lib
+write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
 
 # Abstract
 # Every layer that the block uses is blocked over the whole outline, so the top routes over it only on
 # TopMetal2.
 if {$corner eq "typ"} {
-    write_abstract_lef -bloat_occupied_layers $views/grake.lef
+    write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }

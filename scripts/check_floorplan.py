@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF of grake to its floorplan and scan targets."""
+"""Holds a placed DEF of grake or grake4 to its floorplan and scan targets."""
 
 import argparse
 import re
@@ -7,6 +7,8 @@ import sys
 
 DIE = (0.0, 0.0, 2261.28, 1409.94)
 CORE = (10.08, 11.34, 2251.20, 1398.60)
+CORE_MARGIN = (10.08, 11.34)
+BANKS = 6
 OUTLINE_TOLERANCE = 0.005
 CLOCK_CORNER_REACH = 50.0
 MACRO_HALO = 5.0
@@ -154,7 +156,7 @@ def check_placed(check, lef, placed):
     macros = {n: c for n, c in placed.components.items() if lef.classes.get(c[0]) == "BLOCK"}
     banks = {n: c for n, c in macros.items() if c[0] == BANK_MASTER}
     matrix = {n: c for n, c in macros.items() if c[0] == MATRIX_MASTER}
-    check.item("macros", len(banks) == 6 and len(matrix) == 1,
+    check.item("macros", len(banks) == BANKS and len(matrix) == 1,
                f"{len(banks)} history banks and {len(matrix)} matrix SRAM")
 
     bad = [f"{n} {c[4]}" for n, c in macros.items() if c[4] not in ORIENTATION_NAMES]
@@ -307,11 +309,19 @@ def check_chains(check, placed):
 
 
 def main():
+    global DIE, CORE, BANKS
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="placed DEF")
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, for its utilization")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="fixed die in um, grake's by default")
+    parser.add_argument("--banks", type=int, default=BANKS, help="history banks")
     args = parser.parse_args()
+
+    BANKS = args.banks
+    if args.die:
+        DIE = (0.0, 0.0, args.die[0], args.die[1])
+        CORE = (CORE_MARGIN[0], CORE_MARGIN[1], args.die[0] - CORE_MARGIN[0], args.die[1] - CORE_MARGIN[1])
 
     lef = Lef(args.lef)
     check = Checker()
