@@ -349,3 +349,72 @@ at initialisation, a restart and an update that follows another at once.
      - The section now gives the fifth pass's measured figures, and every
        routed layout is measured at all three loads.
      - ``make power`` on the routed layout (``runs/power_fifth_pass.rst``)
+
+Four-delay derivative grake4
+----------------------------
+
+The risks of ``grake``'s plan were worked again at four delays for ``grake4``
+(``doc/spec.rst``, Four-delay derivative grake4). Each row names the run or
+test that answers it. The bench runs are those of ``tb/grake_tb.sv`` with
+``GRAKE4`` defined and the cases in ``tests/grake4/cases/``, and the layout
+runs are those of ``runs/grake4/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Risk at four delays
+     - Severity
+     - Finding and fix
+     - Covered by
+   * - G1
+     - The clock still enters at the south-west corner, about 1.2 mm from
+       the root of the tree at the sinks' centroid, on a die with fewer
+       sinks. A tree of other cells, or a longer trunk, can take the
+       insertion delay past 2.7 ns or the SRAMs past 0.1 ns from their
+       registers.
+     - high
+     - The tree builder, left to choose, kept the tree to buffers and the
+       routed insertion delay reached 2.82 ns. ``grake4`` gives it
+       ``grake``'s buffer and inverter list. Run 2: 1.815 to 2.000 ns,
+       skew 0.184 ns, every SRAM within 0.072 ns; run 1 had bank 3 at
+       0.108 ns.
+     - ``make clock-report DESIGN=grake4`` and the sign-off clocks check on
+       runs 1 and 2 (``runs/grake4/first_full_pass.rst``)
+   * - G2
+     - The update loop through the matrix SRAM's port (address register,
+       macro read, read-data register, lanes, write back) is the same
+       length in cycles, but the SRAM now serves 36 words, and the
+       matrix sits at the same place beside a shorter bank stack.
+     - medium
+     - No finding. The update takes 178 cycles against at least 108, and
+       the loop's paths meet setup with the block's worst slack of
+       +0.481 ns.
+     - bench ``workload`` (``UPDATE_CYCLES``), sign-off slack on run 2;
+       ``make grake4-formal`` proves the update lane's two-cycle product at
+       four delays
+   * - G3
+     - The weight latency holds a whole update and the weight pass, with
+       fewer fingers but the same lanes.
+     - low
+     - No finding: 186 cycles against 9,216.
+     - bench ``workload`` (``WEIGHT_LATENCY``)
+   * - G4
+     - The three 24 x 18 complex multipliers do not shrink with the delay
+       count, and their paths are the block's longest in synthesis.
+     - medium
+     - No finding. Synthesis estimates 0.07 ns to spare on the combiner's
+       product, placement +0.42 ns and sign-off +0.481 ns.
+     - ``runs/grake4/first_synthesis.rst``, sign-off slack on run 2;
+       ``make cmul-corners`` for the multiplier forms, which do not depend on
+       the delay count
+   * - G5
+     - The fixed power of the clock entry, the always-running tree, the
+       estimator and the RLS engine weighs more against a full load of
+       four delays, so idle can pass 15%.
+     - high
+     - Idle is 14.6% on run 1 and 15.1% on run 2, whose free-running tree
+       draws 0.053 mW more. Open, listed in ``signoff/pending``. Five codes
+       are at 66.1%.
+     - ``make power DESIGN=grake4`` on the routed layout

@@ -909,4 +909,52 @@ below from ``UPDATE_CYCLES``, ``WEIGHT_LATENCY`` and the soft-symbol port.
 Memories
 ^^^^^^^^
 
-The matrix memory is chosen in the layout section.
+The four history banks are ``grake``'s 256 x 64 macro, one a delay. The
+matrix memory holds 36 words of 48 bits, and two macros of the kit can hold
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Words used
+   * - RM_IHPSG13_1P_256x48 (``grake``'s)
+     - 596.48 x 118.78
+     - 70,850
+     - 36 of 256
+   * - RM_IHPSG13_1P_64x64
+     - 784.48 x 64.36
+     - 50,489
+     - 36 of 64, 48 of 64 bits
+
+- Area: the 64 x 64 saves 20,361 um2 of macro, about 38,400 um2 of die at
+  53% utilization, or 1.5% of ``grake4``'s die.
+- Shape: the 256 x 48 stands on the south edge east of the bank stack, as in
+  ``grake``, with its pins facing the RLS engine. The 64 x 64 is as wide as a
+  bank and half as high, and would take the same place with a wider, lower
+  outline.
+- Update cycles: both are single-port macros with one access a cycle, and the
+  wrapper registers their requests and read data alike. The update takes 178
+  cycles with either.
+- RTL: the 64 x 64 needs a second matrix wrapper (6 address bits, 16 unused
+  data bits) and a choice between the two wrappers inside the RLS engine.
+  That edits a unit of ``grake``'s release, and the choice puts the macro's
+  instance under a generate block, which renames it in ``grake``'s netlists.
+
+``grake4`` uses the 256 x 48. The 64 x 64 would save about 1.5% of the die
+and no cycles, but at the cost of a memory wrapper and an RLS variant of
+``grake4``'s own. Addresses 36 to 255 are never accessed.
+
+Outline and floorplan
+^^^^^^^^^^^^^^^^^^^^^
+
+The outline is 2019.36 x 1262.52 um (2,549,546 um2), an aspect ratio of
+1.599. The first full pass sized it for 53% utilization of cells and macros
+over the core, from the first synthesis's 57,937 cells (869,453 um2) and the
+five SRAMs (443,572 um2), and it is fixed since. The core is 1999.20 x
+1239.84 um. The floorplan follows ``grake``'s, with two facing pairs of banks
+in the west, the matrix SRAM on the south edge east of them, and the same pin
+plan. Spare groups stand on a grid of 13 x 6 points, since on 11 x 6 the
+cells just east of the matrix SRAM were 152.6 um from a spare of a kind.

@@ -1,0 +1,51 @@
+Layout runs of grake4
+=====================
+
+Each row is one run of ``make gds DESIGN=grake4`` from the first synthesis
+to the GDS. Slack is the whole sign-off run's (``signoff run
+signoff/grake4.toml``): WNS and TNS are setup in func at the slow corner,
+hold is the worst over both modes and all three corners. Overflow is the
+global router's count of tracks over the adjusted capacity at the end of the
+first global route, and DRC is the detailed router's count at the end. Area
+is the cell and macro area after the last stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Utilization
+   * - 1. First full pass, die sized for 53% at 1.6:1, spares on 11 x 6
+     - GDS, whole sign-off run
+     - +0.570
+     - 0
+     - +0.087
+     - 85
+     - 0
+     - 1,548,416
+     - 52.97% (sized)
+   * - 2. Outline frozen, spares on 13 x 6
+     - GDS, whole sign-off run with ``--record``
+     - +0.481
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 1,550,253
+     - 52.97% (fixed)
+
+Both runs use grake's flow with the clock tree built from grake's buffer and
+inverter list. A trial before run 1 let the tree builder choose its cells; it
+kept the tree to buffers and the routed insertion delay reached 2.82 ns at
+the slow corner (``first_full_pass.rst``). Run 1 is that layout with the list.
+
+Run 1 was made by commit 156b893 and run 2 by commit 7436c41, whose outline
+and spare grid are the frozen ones. The runs are taken apart in
+``first_full_pass.rst``, with excerpts of both sign-off reports in
+``signoff_first_pass.txt``.
