@@ -46,3 +46,25 @@ run 18. The whole ``make signoff`` was not run again after the fix.
 CI's command (``.ci/run`` with an empty ``HOME``, four threads) passed all 13
 steps on commit 29a62c9 in a fresh clone, in about 24 minutes beside the
 rebuild.
+
+Rebuild with the shared flow of grake4
+--------------------------------------
+
+The flow scripts were then made to serve ``grake4`` as well: the top from
+``DESIGN_TOP``, the bank count and die as floorplan options, the design's
+prefix, spare grid and clock-tree cells from settings that ``grake`` leaves
+empty, and views named after the design. Every stage of ``grake`` therefore
+ran again. From a clean checkout of commit a7c8fcb into an empty build folder,
+``make gds``, ``make base-views``, ``make eco-layout eco-netlist`` and ``make
+views`` with four threads gave all 15 files of the layout record byte for
+byte (``make layout-check``), and a whole sign-off run on that build gave::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  frozen       8 of 8 items passed, 730 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS grake: 31 passed; not applicable: lock, levels, faults
+
+``rebuilt`` holds the build to the committed views of release 1.4
+(``views/grake/``). ``lock`` has nothing to compare in a clone outside the
+project's working folder, and passes there (``signoff lock``). The project
+checks and the rest of ``make signoff`` were not run on this build.
