@@ -78,6 +78,14 @@ $(STAMPS)/layout_settings.txt: FORCE
 	@$(foreach name,$(LAYOUT_SETTINGS),echo '$(name) = $($(name))' >> $@.new;)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The clock tree's own settings, read by that stage alone
+TREE_SETTINGS := CLOCK_GATE_PADDING
+$(STAMPS)/tree_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@.new
+	@$(foreach name,$(TREE_SETTINGS),echo '$(name) = $($(name))' >> $@.new;)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(eval $(call stamp,synth,$(SYNTH_FILE_LIST) $(SYNTH_SOURCES) $(CONSTRAINTS) tools/tools.mk $(SYNTH_SCRIPT)))
 $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.v flow/floorplan.py flow/floorplan.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,pdn,$(RESULTS)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)))
@@ -85,7 +93,8 @@ $(eval $(call stamp,scan,$(RESULTS)/3_pdn.odb flow/scan_insert.tcl $(LAYOUT_COMM
 $(eval $(call stamp,gplace,$(RESULTS)/4_scan.odb flow/global_place.tcl flow/spares.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,stitch,$(RESULTS)/5_gplace.odb flow/scan_stitch.tcl flow/scan_chains.py $(LAYOUT_COMMON)))
 $(eval $(call stamp,dplace,$(RESULTS)/6_stitch.odb flow/detail_place.tcl flow/path_table.tcl $(LAYOUT_COMMON)))
-$(eval $(call stamp,cts,$(RESULTS)/7_dplace.def $(RESULTS)/7_dplace.odb flow/clock_tree.tcl flow/shift_hold.tcl flow/path_table.tcl $(lastword $(CONSTRAINTS)) $(LAYOUT_CORNERS)))
+$(eval $(call stamp,cts,$(RESULTS)/7_dplace.def $(RESULTS)/7_dplace.odb flow/clock_tree.tcl flow/gate_padding.tcl flow/shift_hold.tcl flow/path_table.tcl $(STAMPS)/tree_settings.txt \
+    $(lastword $(CONSTRAINTS)) $(LAYOUT_CORNERS)))
 $(eval $(call stamp,groute,$(RESULTS)/8_cts.odb flow/global_route.tcl flow/path_table.tcl $(LAYOUT_CORNERS)))
 $(eval $(call stamp,droute,$(RESULTS)/9_groute.odb flow/detail_route.tcl $(LAYOUT_CORNERS)))
 $(eval $(call stamp,fill,$(RESULTS)/10_droute.odb flow/fill.tcl $(LAYOUT_CORNERS)))

@@ -32,6 +32,12 @@ SOURCES_DEF := $(RESULTS)/final.def
 export CLOCK_TREE_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 \
                           sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 
+# Delay behind the root gates
+# Balanced at the root, the shallow branches took their delay as buffers ahead of the gates, in the part
+# of the tree that runs in every cycle: 75 buffers there in run 2, drawing 0.42 mW of the 1.11 mW idle
+# load. With the delay behind the gates, run 3 has 33 buffers there and 0.30 mW.
+export CLOCK_GATE_PADDING = 1
+
 # Project checks: the bench and harnesses take grake4 and its cases where GRAKE4 is defined
 CHECKS := build/grake4_checks
 BENCH_DEFINES := +define+GRAKE4

@@ -99,6 +99,11 @@ if {[info exists ::env(CLOCK_TREE_CELLS)]} { set tree_cells [list -buf_list $::e
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 300 {*}$tree_cells {*}[tool_options clock_tree]
 report_cts -out_file $results/8_cts_tree.rpt
 
+# Delay behind the root gates, where the design asks for it
+if {[info exists ::env(CLOCK_GATE_PADDING)] && $::env(CLOCK_GATE_PADDING)} {
+    source [file join [file dirname [info script]] gate_padding.tcl]
+}
+
 # Always-running part, again from small buffers
 # The part between the root driver and the gates runs in every cycle, and the first build drives it with
 # 8x and 16x buffers, as it does the long gated branches. It is built once more on the root net alone,
@@ -126,6 +131,7 @@ set branches {}
 foreach inst [$block getInsts] {
     if {[string match clkbuf* [$inst getName]] && [$inst getName] ni $running} { lappend branches [$inst getName] }
 }
+if {[info exists pad_buffers]} { lappend branches {*}$pad_buffers }
 set_dont_touch [get_cells $branches]
 # Left to the library's limit, the builder hung 12 loads on the root driver, which it did not place itself
 set_max_fanout 8 [current_design]
