@@ -49,6 +49,10 @@ def group_of(name):
     """Lane or unit of an instance named from the RTL, or the spare cells, else None."""
     if is_spare(name):
         return SPARES
+    # A block that wraps grake names its units one level down
+    prefix = os.environ.get("DESIGN_PREFIX", "")
+    if prefix and name.startswith(prefix):
+        name = name[len(prefix):]
     for lane, pattern in LANES:
         if re.match(pattern, name):
             return lane
