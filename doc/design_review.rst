@@ -414,7 +414,8 @@ runs are those of ``runs/grake4/``.
        estimator and the RLS engine weighs more against a full load of
        four delays, so idle can pass 15%.
      - high
-     - Idle is 14.6% on run 1 and 15.1% on run 2, whose free-running tree
-       draws 0.053 mW more. Open, listed in ``signoff/pending``. Five codes
-       are at 66.1%.
+     - Idle was 14.6% on run 1 and 15.1% on run 2, where the always-running
+       tree drew 0.416 mW, most of it in buffers that delayed the shallow
+       branches' gates. Run 3 puts that delay behind the gates: 13.7% idle
+       and 65.3% at five codes (``runs/grake4/idle_power.rst``).
      - ``make power DESIGN=grake4`` on the routed layout

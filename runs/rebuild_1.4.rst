@@ -68,3 +68,15 @@ byte (``make layout-check``), and a whole sign-off run on that build gave::
 (``views/grake/``). ``lock`` has nothing to compare in a clone outside the
 project's working folder, and passes there (``signoff lock``). The project
 checks and the rest of ``make signoff`` were not run on this build.
+
+Rebuild after grake4's gate padding
+-----------------------------------
+
+Commit e4cb23d added a step to the clock tree script that puts delay behind
+the root clock gates (``flow/gate_padding.tcl``). It runs only where the
+design's settings ask for it, which ``grake``'s do not, but the tree stage's
+inputs changed, so every stage from the tree on ran again. In the working
+folder at commit b5422e6, ``make gds``, ``make base-views``, ``make
+eco-layout eco-netlist`` and ``make views`` with four threads gave all 15
+files of the layout record byte for byte (``make layout-check``). No sign-off
+run was made on this build.

@@ -39,6 +39,15 @@ is the cell and macro area after the last stage.
      - 0
      - 1,550,253
      - 52.97% (fixed)
+   * - 3. Delay behind the root clock gates (idle 15.1% to 13.7%)
+     - GDS, whole sign-off run with ``--record``
+     - +0.449
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 1,560,161
+     - 52.97% (fixed)
 
 Both runs use grake's flow with the clock tree built from grake's buffer and
 inverter list. A trial before run 1 let the tree builder choose its cells; it
@@ -46,6 +55,9 @@ kept the tree to buffers and the routed insertion delay reached 2.82 ns at
 the slow corner (``first_full_pass.rst``). Run 1 is that layout with the list.
 
 Run 1 was made by commit 156b893 and run 2 by commit 7436c41, whose outline
-and spare grid are the frozen ones. The runs are taken apart in
+and spare grid are the frozen ones. Run 3, made by commit e4cb23d from run
+2's placement, rebuilt the clock tree with the delay of the shallow branches
+behind their gates (``idle_power.rst``). Its sign-off excerpt is
+``signoff_run3.txt``, and ``routed.png`` shows it. The runs are taken apart in
 ``first_full_pass.rst``, with excerpts of both sign-off reports in
 ``signoff_first_pass.txt``.
