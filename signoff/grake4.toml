@@ -98,3 +98,12 @@ names = ["fin_data[44]", "fin_data[45]", "fin_data[46]", "fin_data[47]"]
 reason = "bits 47 to 44 of a finger beat are reserved and ignored"
 
 # Function
+
+# Hand-off views of run 3, as committed
+[[rebuilt]]
+committed = "views/grake4/grake4.lef"
+built = "build/grake4/views/grake4.lef"
+
+[[rebuilt]]
+committed = "views/grake4/grake4_*.lib"
+built = "build/grake4/views/grake4_*.lib"
