@@ -958,3 +958,17 @@ five SRAMs (443,572 um2), and it is fixed since. The core is 1999.20 x
 in the west, the matrix SRAM on the south edge east of them, and the same pin
 plan. Spare groups stand on a grid of 13 x 6 points, since on 11 x 6 the
 cells just east of the matrix SRAM were 152.6 um from a spare of a kind.
+
+Clock tree
+^^^^^^^^^^
+
+The tree has ``grake``'s structure: the gates of ``clk`` and its free flops
+gathered at the sink centroid, fed from the south-west pin by one stage on
+Metal5 and TopMetal1. At four delays the full load is smaller, so the part
+that runs in every cycle weighs more. The branches behind the root gates
+differ in depth by up to 1.1 ns, and in ``grake4`` that difference is made up
+by buffer chains behind the shallow gates, where they switch only while the
+gate is open, rather than by buffers ahead of the gates. The always-running
+part then has 33 buffers instead of 75, and idle draws 13.7% of full load
+instead of 15.1% (``runs/grake4/idle_power.rst``). ``grake``'s released tree
+keeps the delay ahead of its gates.
