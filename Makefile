@@ -613,7 +613,7 @@ views-check:
 	        scripts/read_views.tcl > $(VIEW_LOGS)/views_read_$$reading.log 2>&1 || echo "exit status $$?" >> $(VIEW_LOGS)/views_read_$$reading.log; \
 	done
 	python3 scripts/check_views.py --views $(VIEWS) --def $(VIEW_LAYOUT)/final.def \
-	    --config signoff/$(DESIGN).toml --limits signoff/$(DESIGN).limits.toml \
+	    --name $(DESIGN) --config signoff/$(DESIGN).toml --limits signoff/$(DESIGN).limits.toml \
 	    --clock-corner $(VIEW_CLOCK_CORNER) --layer-map $(PLATFORM_DIR)/sg13g2.map \
 	    --read-log $(VIEW_LOGS)/views_read_cell.log --read-log $(VIEW_LOGS)/views_read_netlist.log --figures $(VIEW_FIGURES) \
 	    > $(VIEW_LOGS)/views_check.log 2>&1; \

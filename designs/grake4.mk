@@ -48,3 +48,4 @@ SPARE_GROUPS := 73
 # Views and power figures of the routed layout
 VIEW_LAYOUT := $(RESULTS)
 POWER_FIGURES := $(CHECKS)/power/power_figures.rst
+VIEW_FIGURES := $(CHECKS)/views_figures.rst

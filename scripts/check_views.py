@@ -41,6 +41,9 @@ RESETS = ["rst_n", "rst_cfg_n"]
 CLOCK_SLEW = 0.1
 DATA_SLEW = 0.1
 
+# Cell and file name of the block, set by --name
+NAME = "grake"
+
 failures = []
 verdicts = []
 figures = {"pins": {}, "supplies": [], "trees": {}, "margins": {}}
@@ -176,9 +179,9 @@ def plan_for(name):
 
 def check_lef(path, outline, clock_corner):
     macros = read_lef(path)
-    if not report(list(macros) == ["grake"], "lef/macro", f"macros {sorted(macros)}"):
+    if not report(list(macros) == [NAME], "lef/macro", f"macros {sorted(macros)}"):
         return None
-    macro = macros["grake"]
+    macro = macros[NAME]
     x1, y1, x2, y2 = outline
     width, height = x2 - x1, y2 - y1
     size = macro["size"]
@@ -388,12 +391,12 @@ def check_liberty(views, macro, config, limits, ports):
                      for n in entry.get("names", [])}
     models = {}
     for corner in CORNERS:
-        path = os.path.join(views, f"grake_{corner}.lib")
+        path = os.path.join(views, f"{NAME}_{corner}.lib")
         if not need(path):
             continue
         cells, templates, pins = read_liberty(path)
         models[corner] = (templates, pins)
-        report(cells == ["grake"], f"lib/{corner}/cell", f"cells {cells}")
+        report(cells == [NAME], f"lib/{corner}/cell", f"cells {cells}")
         lef_pins = {n for n, p in macro["pins"].items() if p["use"] not in ("POWER", "GROUND")} if macro else set()
         missing = sorted((lef_pins | ports) - set(pins))
         extra = sorted(set(pins) - lef_pins - ports)
@@ -527,13 +530,13 @@ def read_spef(path):
 
 
 def check_parasitics(views):
-    netlist_path = os.path.join(views, "grake.v")
-    spef_path = os.path.join(views, "grake.spef")
+    netlist_path = os.path.join(views, f"{NAME}.v")
+    spef_path = os.path.join(views, f"{NAME}.spef")
     if not (need(netlist_path) and need(spef_path)):
         return set()
     module, ports, nets, pins = read_netlist(netlist_path)
     design, spef_nets, spef_ports = read_spef(spef_path)
-    report(module == "grake" and design == "grake", "netlist/design", f"module {module}, SPEF design {design}")
+    report(module == NAME and design == NAME, "netlist/design", f"module {module}, SPEF design {design}")
     wired = {n for n in nets if pins.get(n, 0) + (n in ports) >= 2}
     unknown = sorted(spef_nets - nets)
     bare = sorted(wired - spef_nets)
@@ -553,7 +556,7 @@ def check_sdc(views, limits):
         for mode in clock.get("modes", MODES):
             periods[(mode, clock["name"])] = clock["period_ns"]
     for mode in MODES:
-        path = os.path.join(views, f"grake_{mode}.sdc")
+        path = os.path.join(views, f"{NAME}_{mode}.sdc")
         if not need(path):
             continue
         text = open(path).read()
@@ -601,7 +604,7 @@ def check_gds(path, layer_map, macro, outline):
     layout = kdb.Layout()
     layout.read(path)
     tops = layout.top_cells()
-    if not report([c.name for c in tops] == ["grake"], "gds/top", f"top cells {[c.name for c in tops]}"):
+    if not report([c.name for c in tops] == [NAME], "gds/top", f"top cells {[c.name for c in tops]}"):
         return
     top = tops[0]
     box = top.bbox().to_dtype(layout.dbu)
@@ -694,7 +697,7 @@ def write_figures(path, views, def_file, outline):
         f"These tables were read from the views of ``make views`` ({header[0]}, {header[1]}), checked "
         f"against ``{def_file}`` by ``make views-check`` on "
         f"{datetime.now(timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}. The LEF's SHA-256 begins "
-        f"{hashes.get('grake.lef', 'unknown')} and the typical model's {hashes.get('grake_typ.lib', 'unknown')}.",
+        f"{hashes.get(f'{NAME}.lef', 'unknown')} and the typical model's {hashes.get(f'{NAME}_typ.lib', 'unknown')}.",
         "",
         f"The outline is {x2 - x1:.2f} x {y2 - y1:.2f} um ({(x2 - x1) * (y2 - y1) / 1e6:.3f} mm2).",
         "",
@@ -752,7 +755,10 @@ def main():
     parser.add_argument("--read-log", action="append", default=[], help="log of scripts/read_views.tcl")
     parser.add_argument("--figures", help="reStructuredText tables of what was read, for the integration notes")
     parser.add_argument("--layer-map", required=True, help="the kit's map from LEF layers to GDS layers")
+    parser.add_argument("--name", default="grake", help="the block's cell and file name")
     args = parser.parse_args()
+    global NAME
+    NAME = args.name
 
     manifest = os.path.join(args.views, "manifest.txt")
     if need(manifest):
@@ -765,13 +771,13 @@ def main():
         config, limits = tomllib.load(config_file), tomllib.load(limits_file)
 
     outline = read_outline(args.def_file)
-    lef = os.path.join(args.views, "grake.lef")
+    lef = os.path.join(args.views, f"{NAME}.lef")
     macro = check_lef(lef, outline, args.clock_corner) if need(lef) else None
     ports = check_parasitics(args.views)
     check_liberty(args.views, macro, config, limits, ports)
     check_sdc(args.views, limits)
     check_readings(args.read_log)
-    gds = os.path.join(args.views, "grake.gds")
+    gds = os.path.join(args.views, f"{NAME}.gds")
     if need(gds) and need(args.layer_map):
         check_gds(gds, args.layer_map, macro, outline)
     if args.figures:
