@@ -58,6 +58,13 @@ Run 1 was made by commit 156b893 and run 2 by commit 7436c41, whose outline
 and spare grid are the frozen ones. Run 3, made by commit e4cb23d from run
 2's placement, rebuilt the clock tree with the delay of the shallow branches
 behind their gates (``idle_power.rst``). Its sign-off excerpt is
-``signoff_run3.txt``, and ``routed.png`` shows it. The runs are taken apart in
+``signoff_run3.txt``, and ``routed.png`` shows it.
+
+From a clean checkout of commit 47e171f into an empty build folder, ``make
+DESIGN=grake4 gds`` and ``make DESIGN=grake4 views`` with four threads (run 3
+had eight) gave run 3's synthesized and routed netlists, DEF, GDS and SPEF
+byte for byte, and the sign-off command's ``rebuilt`` check passed there
+against the committed views. ``make views-check DESIGN=grake4`` reads the
+views as the modem top would and passes on run 3. The runs are taken apart in
 ``first_full_pass.rst``, with excerpts of both sign-off reports in
 ``signoff_first_pass.txt``.
