@@ -379,9 +379,11 @@ runs are those of ``runs/grake4/``.
        routed insertion delay reached 2.82 ns. ``grake4`` gives it
        ``grake``'s buffer and inverter list. Run 2: 1.815 to 2.000 ns,
        skew 0.184 ns, every SRAM within 0.072 ns; run 1 had bank 3 at
-       0.108 ns.
+       0.108 ns. Run 3, with the gates' balancing delay behind them: 2.035
+       to 2.234 ns, skew 0.199 ns, every SRAM within 0.061 ns.
      - ``make clock-report DESIGN=grake4`` and the sign-off clocks check on
-       runs 1 and 2 (``runs/grake4/first_full_pass.rst``)
+       runs 1 to 3 (``runs/grake4/first_full_pass.rst``,
+       ``runs/grake4/idle_power.rst``)
    * - G2
      - The update loop through the matrix SRAM's port (address register,
        macro read, read-data register, lanes, write back) is the same
@@ -390,8 +392,8 @@ runs are those of ``runs/grake4/``.
      - medium
      - No finding. The update takes 178 cycles against at least 108, and
        the loop's paths meet setup with the block's worst slack of
-       +0.481 ns.
-     - bench ``workload`` (``UPDATE_CYCLES``), sign-off slack on run 2;
+       +0.481 ns on run 2 and +0.449 ns on run 3.
+     - bench ``workload`` (``UPDATE_CYCLES``), sign-off slack on runs 2 and 3;
        ``make grake4-formal`` proves the update lane's two-cycle product at
        four delays
    * - G3
@@ -405,8 +407,9 @@ runs are those of ``runs/grake4/``.
        count, and their paths are the block's longest in synthesis.
      - medium
      - No finding. Synthesis estimates 0.07 ns to spare on the combiner's
-       product, placement +0.42 ns and sign-off +0.481 ns.
-     - ``runs/grake4/first_synthesis.rst``, sign-off slack on run 2;
+       product, placement +0.42 ns and sign-off +0.481 ns (run 2) and
+       +0.449 ns (run 3).
+     - ``runs/grake4/first_synthesis.rst``, sign-off slack on runs 2 and 3;
        ``make cmul-corners`` for the multiplier forms, which do not depend on
        the delay count
    * - G5
