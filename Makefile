@@ -673,6 +673,7 @@ signoff/$(DESIGN).sources.toml: $(SOURCES_DEF) scripts/power_sources.py
 	python3 scripts/power_sources.py $< --out $@
 
 .PHONY: signoff
+ifeq ($(DESIGN),grake)
 signoff: gds
 	$(MAKE) base-views
 	$(MAKE) eco-layout eco-netlist
@@ -688,6 +689,21 @@ signoff: gds
 	$(MAKE) views-check || status=1; \
 	$(MAKE) view-changes || status=1; \
 	exit $$status
+else
+# A derivative without an ECO: its layout and views, the sign-off command, and the clock report, the project
+# checks and the views check on the routed layout
+DESIGN_ROUTED_CHECKS = CHECK_SYNTH=$(RESULTS)/1_synth.v CHECK_NETLIST=$(RESULTS)/final.v \
+                       CHECK_DEF=$(RESULTS)/final.def CHECK_SPEF=$(RESULTS)/views/$(DESIGN).spef \
+                       CHECK_CHAINS=$(RESULTS)/scan_chains.tcl SPARES_DEF=$(RESULTS)/final.def
+signoff: gds
+	$(MAKE) views sources
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) project-checks $(DESIGN_ROUTED_CHECKS) || status=1; \
+	$(MAKE) views-check || status=1; \
+	exit $$status
+endif
 
 # ECO trials
 # Each trial keeps its patch, change list and targets in a folder of eco/, with a make include of its own.
