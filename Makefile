@@ -715,4 +715,4 @@ include tools/survivors.mk
 include $(wildcard eco/*/test.mk)
 
 # Four-delay derivative grake4: function and formal targets
-include $(wildcard tests/grake4.mk formal/grake4.mk)
+include $(wildcard tests/grake4.mk formal/grake4.mk formal/grake4_mutants.mk)
