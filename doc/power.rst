@@ -194,7 +194,7 @@ Limits of the method
 --------------------
 
 - The netlist runs without delays, so glitches are not counted and the
-  combinational figures are low by an amount we have not measured.
+  combinational figures are low by an amount that has not been measured.
 - The figures are for the typical corner only.
 - The split by unit is an attribution by fan-out, not a measurement. A
   cell that feeds several units counts for one of them, or as shared.

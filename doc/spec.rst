@@ -880,7 +880,7 @@ Schedule at four delays
 
 The matrix SRAM has a single port, and an update must read every stored word
 for ``g``, read it again for the new ``P`` and write it back. No schedule can
-therefore take fewer than 3 x 36 = 108 SRAM cycles at four delays. Our
+therefore take fewer than 3 x 36 = 108 SRAM cycles at four delays. The
 schedule reads each off-diagonal word twice in the g pass (8 x 8 = 64 reads)
 and alternates reads and writes in the update pass (72 cycles), which with 8
 cycles for ``t``, 18 for ``q`` and the pipeline fill of 16 comes to 178

@@ -5,7 +5,7 @@ The specification puts ``clk`` at the south-west corner. Until now the pin
 stood on the south edge 816 um east of the corner, in the channel between the
 bank stack and the matrix SRAM, because a trial with the pin at the corner
 built the same tree from a far pin and reached 2.77 ns of routed insertion
-delay at slow and 15.2% idle. This record covers the clock entry that we
+delay at slow and 15.2% idle. This record covers the clock entry
 designed for the corner pin and the attempts that led to it. The pin now
 stands on the south edge at x = 40 um, under bank 0, between the first two
 TopMetal1 straps.
@@ -240,7 +240,7 @@ to +0.694 ns in the ECO stage.
 Result
 ------
 
-We recommend run 10: the floorplan of run 7 with the corner pin, the finger
+Run 10 is the one to keep: the floorplan of run 7 with the corner pin, the finger
 pins east of the bank stack and the bands in front of the bank control pins,
 and the clock tree with the entry trunk, the gates on a grid and the second
 build of the always-running part. Its clock figures meet every limit:
@@ -256,7 +256,7 @@ Floorplan check
 
 ``scripts/check_floorplan.py`` now holds the die and core to the fixed
 outline and ``clk`` to within 50 um of the south-west corner on the south or
-west edge. We saw it fail on purpose:
+west edge. It was run on bad inputs, and failed on each:
 
 - on copies of attempt 1's floorplan and placed DEFs with the die 20.16 um
   wider: ``FAIL floorplan_die``, ``FAIL outline`` and, since the east pins then

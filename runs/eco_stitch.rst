@@ -17,7 +17,7 @@ Scan stitch
 ``scripts/scan_insertion.py`` ranked the places where chain 4 passes group
 46. Five places came first at under 2 um of added Manhattan length, but they
 lie on hops of 220 um and more, and the flop's 1x output would have had to
-drive 83 to 466 um of them. We took
+drive 83 to 466 um of them. The stitch takes
 the place between ``u_estimator.h_snap[121]`` and ``h_snap[304]``, 21 um and
 19 um from the flop, at an estimate of 7.7 um::
 
@@ -93,7 +93,7 @@ Timing report
 -------------
 
 The trial's stage timed run 17 at setup 0.464 ns and hold 0.093 ns, where
-sign-off gave 0.406 and 0.087 ns. We took the steps apart on run 17, timing
+sign-off gave 0.406 and 0.087 ns. The steps were then run apart on run 17, timing
 func at one corner a session by the layout tool.
 
 .. list-table:: Worst slack of func on run 17 (ns)

@@ -7,8 +7,8 @@ SRAMs, WNS +0.49 ns with ideal clocks) was taken through the new stages with
 (``9_groute``), detailed route (``10_droute``), fill (``11_fill``), the ECO
 stage (``12_eco``, which writes ``final.odb``, ``final.def`` and ``final.v``)
 and the GDS (``final.gds``). Each stage takes under a minute, and the whole
-chain from the clock tree about three. Between layouts we ran sign-off's
-slack, electrical and clocks checks, and on the last layout one whole run
+chain from the clock tree about three. Between layouts sign-off's
+slack, electrical and clocks checks were run, and on the last layout one whole run
 (``signoff run signoff/grake.toml --out build/signoff/grake.full -j 6``).
 
 Clock tree
@@ -16,7 +16,7 @@ Clock tree
 
 Cause. Timed by the data paths, the tree builder clocked every SRAM about
 0.45 ns ahead of the registers around it, to buy read time. That breaks the
-0.1 ns balance we want at the SRAMs and turns their 1 ns input hold into
+0.1 ns balance wanted at the SRAMs and turns their 1 ns input hold into
 buffers. Balanced without the data paths, the tree came to 2.8 ns of insertion
 delay at the slow corner, because the large unit gates (2,600 and 2,100 flops
 behind the RLS g-lane and weight-lane gates) sit far from many of their flops,
@@ -72,7 +72,7 @@ but sign-off read -0.08 ns on the combiner's row select
 ``a22oi_1`` drives 120 fF with a 1.5 ns edge, and a ``nor2_1`` 166 fF with
 2.1 ns. The capacitances agree within 7%, but on edges that slow the two
 timers part by up to 0.4 ns. One repeater also drove 311 fF against its
-300 fF limit by sign-off's extraction and 300 fF by ours.
+300 fF limit by sign-off's extraction and 300 fF by the flow's.
 
 Fix. Every repair after the tree holds slews to 0.8 ns, and ``repair_design``
 keeps a 10% margin on load. The ECO stage treats setup slack under 0.3 ns on
@@ -146,7 +146,7 @@ its lines:
     ERROR record       0 of 1 items passed, 0 s
     figures: ... power_mw=22.193 period_ns=7.234 setup_slack_ns=0.43863 hold_slack_ns=0.083034
 
-The ``ir`` error was ours: the feed points had been written from the strap
+The ``ir`` error was in the project's input: the feed points had been written from the strap
 pitch, and the VSS straps are not evenly spaced (one short strap stands at
 x = 806.48 um beside the matrix SRAM), so one point fell beyond the last strap.
 The points are now taken from the straps themselves, and
@@ -166,7 +166,7 @@ What failed or went unchecked
   their holding flops. This is for the RTL to use or list, and stands in
   ``signoff/pending``.
 - ``record``: ``runs/signoff.csv`` has no row for the block yet. It is written
-  by a whole run with ``--record``, which we have not made, and stands in
+  by a whole run with ``--record``, which has not been made, and stands in
   ``signoff/pending``.
 - ``ir`` passed only in the run of that check alone, after the whole run.
 - Global routing ends with 157 tracks over the adjusted capacity on 135 gcell

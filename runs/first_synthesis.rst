@@ -3,7 +3,7 @@ First synthesis and the delay count
 
 The first synthesis of the complete RTL (commit 786a56e, ``make synth`` at
 the slow corner with the functional constraints, before placement) gave the
-counts below. We also synthesized the same RTL with four and five delays to
+counts below. The same RTL was also synthesized with four and five delays to
 see how far the delay count moves the size.
 
 .. list-table::
@@ -45,7 +45,7 @@ about twice the plan's 6,000, because the estimator holds four vectors of
 window counts for 32 rows, and the weight unit keeps a pending set beside its
 accumulators.
 
-We keep six delays. The planned size becomes about 77,000 cells (1.18 mm2 of
+The design keeps six delays. The planned size becomes about 77,000 cells (1.18 mm2 of
 standard cells), and the core for 53% utilization about 3.4 mm2. The locked
 cell limit of 62,000 is below this figure; the sign-off size check allows 1.5
 times it for logic cells, so it still passes, and the mismatch is listed in

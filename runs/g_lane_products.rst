@@ -4,7 +4,7 @@ Whole products in the g lane multiplier
 The g lane takes one 24 x 18 complex product in every cycle of the g, t and
 g' passes. Its first stage held six half products (201 bits) that were
 clocked in every one of those cycles and drew 0.687 mW at five codes on run
-12, more than any other register group of the RLS engine. We moved the cut so
+12, more than any other register group of the RLS engine. The cut was moved so
 that fewer bits cross it, without changing the arithmetic.
 
 The g lane's multiplier now registers the three whole products, ``ac`` and

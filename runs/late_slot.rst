@@ -48,7 +48,7 @@ The bench was built in Verilator as ``make long-rate`` builds it, from
     grake_tb: test bad_beats, 3915 program words, 439 expected beats, exact compare, clk 7.234 ns
     BENCH FAIL first mismatch at beat 287 (window 4): expected 202b9dd7 (row 2, code 0, I -553, Q 697), got 101f31d5 (row 1, code 0, I 469, Q 499)
 
-To see the whole window we ran an uncommitted copy of the bench that prints
+To see the whole window, an uncommitted copy of the bench was run. It prints
 every received beat from beat 283 on and compares only the beats before it.
 It stopped at the register read after the late slots:
 

@@ -35,8 +35,8 @@ netlist and the activity files of that run are gone with its machine.
 Split by register group
 -----------------------
 
-We then read the power of every instance from the same netlist, SPEF and
-activity, and summed it by the register group in the instance name. Cells
+The power of every instance was then read from the same netlist, SPEF and
+activity, and summed by the register group in the instance name. Cells
 that synthesis left without a name (the combinational logic) are one group,
 and so are the cells that layout added. The SRAM macros are included here,
 so the totals are 23.62, 19.90 and 4.49 mW.

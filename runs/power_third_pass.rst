@@ -3,9 +3,9 @@ Power work of the third pass
 
 The power split of the second pass (``power_split.rst``) put most of the
 five-code load on the RLS register groups and their clock tree, and most of
-idle on the part of the tree that runs in every cycle. We made RTL changes and
-two changes to the clock-tree stage, and measured each on a complete layout
-run. Every figure below is ``make power`` on the routed
+idle on the part of the tree that runs in every cycle. RTL changes and
+two changes to the clock-tree stage were made, each measured on a complete
+layout run. Every figure below is ``make power`` on the routed
 netlist with the extracted SPEF, at typical, with the activity of the bench's
 ``workload``, ``five_codes`` and ``idle`` runs, and with every pin annotated.
 The SRAMs are left out, as the specification asks.

@@ -12,7 +12,7 @@ declarations up to the accumulate stage's signals and changes nothing else.
 Choice of reader
 ----------------
 
-We tried three readers on the whole file list with the kit's SRAM models, once
+Three readers were run on the whole file list with the kit's SRAM models, once
 on the RTL of v1.2 and once on the fixed RTL.
 
 .. list-table::
@@ -31,7 +31,7 @@ on the RTL of v1.2 and once on the fixed RTL.
      - fails, on the use and on five other errors
      - fails, on the same five other errors
 
-We found no Verilator option that rejects the use, and Verilator also
+No Verilator option was found that rejects the use, and Verilator also
 accepted a small module with the same fault. Icarus does find the use
 (``Unable to bind wire/reg/memory `g_write' in `grake.u_rls'``), but it stops
 on constructs of the RTL that it does not support, such as a variable index in

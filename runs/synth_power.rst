@@ -3,7 +3,7 @@ Synthesis with a weight on power
 
 Run 12 misses the five-code limit by 3 points (73.0% against 70%), and most of
 the load that does not follow the code count sits in the RLS engine: its
-multipliers, registers and repair buffers. We tried whether synthesis with a
+multipliers, registers and repair buffers. A trial tested whether synthesis with a
 weight on power, judged on the bench's own activity, lowers that load. Every
 other synthesis setting stayed as it was: registers kept under their RTL names
 and polarity, and the scan clock gate for enables of eight bits or more. The
@@ -13,7 +13,7 @@ the routed netlist with the extracted SPEF at typical.
 The weight was 1, so 1% of power counts as much as 1% of area. Synthesis judged
 power on a dump of the ports of ``grake`` in an RTL run of the ``five_codes``
 case (``make activity`` of commit 56544df, since reverted), from reset to the
-end of the power window, which is 28,033 clocks over windows 0 to 2. We took the five-code run rather than the
+end of the power window, which is 28,033 clocks over windows 0 to 2. The five-code run was taken rather than the
 workload because the ratio falls only if the fixed load falls against full
 load. A weight judged on the workload would also spend its effort on the
 combiner and the input unit, which follow the code count.
