@@ -58,7 +58,8 @@ Run 1 was made by commit 156b893 and run 2 by commit 7436c41, whose outline
 and spare grid are the frozen ones. Run 3, made by commit e4cb23d from run
 2's placement, rebuilt the clock tree with the delay of the shallow branches
 behind their gates (``idle_power.rst``). Its sign-off excerpt is
-``signoff_run3.txt``, and ``routed.png`` shows it.
+``signoff_run3.txt``, and ``routed.png`` shows it. A release run on run 3
+failed only the mutant bar (``release_trial.rst``).
 
 From a clean checkout of commit 47e171f into an empty build folder, ``make
 DESIGN=grake4 gds`` and ``make DESIGN=grake4 views`` with four threads (run 3
