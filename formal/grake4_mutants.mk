@@ -7,7 +7,7 @@ GRAKE4_MUTANT_WORK := build/formal_grake4_mutants
 
 # Survivors: the unit that the patch changes and the tasks that must pass. A reader task proves that the
 # unit's neighbour ignores the one output that the mutant may change.
-GRAKE4_MUTANT_SURVIVORS := h_high_clamp ack_sync_reset record21_reset set_lost_reset
+GRAKE4_MUTANT_SURVIVORS := h_high_clamp ack_sync_reset record21_reset set_lost_reset windup2_inverted
 GRAKE4_MUTANT_UNIT_h_high_clamp := grake_estimator
 GRAKE4_MUTANT_UNIT_ack_sync_reset := grake_cfg_port
 GRAKE4_MUTANT_UNIT_record21_reset := grake_input
@@ -17,20 +17,16 @@ GRAKE4_MUTANT_TASKS_h_high_clamp := prove
 GRAKE4_MUTANT_TASKS_ack_sync_reset := prove
 GRAKE4_MUTANT_TASKS_record21_reset := prove reader
 GRAKE4_MUTANT_TASKS_set_lost_reset := prove reader
-GRAKE4_MUTANT_TASKS_windup2_inverted := prove
-
-# The RLS miter stays undecided (see formal/README.rst), so it has a target of its own that fails until it
-# proves.
-GRAKE4_MUTANT_OPEN := windup2_inverted
+GRAKE4_MUTANT_TASKS_windup2_inverted := sequencer control products sums differences words
 
 GRAKE4_MUTANT_SOURCES := formal/kit_models.sv formal/grake4_mutants.mk rtl/files.f $(RTL_SOURCES) \
-                         $(foreach mutant,$(GRAKE4_MUTANT_SURVIVORS) $(GRAKE4_MUTANT_OPEN), \
+                         $(foreach mutant,$(GRAKE4_MUTANT_SURVIVORS), \
                              formal/grake4_survivor_$(mutant).sby formal/grake4_survivor_$(mutant).sv)
 
 # Controls: the miter, the patch's place (the mutant's copy, or the tree's rtl/ for a reader), the bounded
 # task that must fail and its property
 GRAKE4_MUTANT_CONTROLS := h_clamp_65279 ack_sync_reset_low record21_claim_mask record_row_by_mask \
-                          set_lost_every_set set_report_empty
+                          set_lost_every_set set_report_empty windup3_inverted
 GRAKE4_CONTROL_MITER_h_clamp_65279 := h_high_clamp
 GRAKE4_CONTROL_PLACE_h_clamp_65279 := copy
 GRAKE4_CONTROL_TASK_h_clamp_65279 := search
@@ -55,8 +51,12 @@ GRAKE4_CONTROL_MITER_set_report_empty := set_lost_reset
 GRAKE4_CONTROL_PLACE_set_report_empty := tree
 GRAKE4_CONTROL_TASK_set_report_empty := reader_search
 GRAKE4_CONTROL_FAILS_set_report_empty := outputs_equal
+GRAKE4_CONTROL_MITER_windup3_inverted := windup2_inverted
+GRAKE4_CONTROL_PLACE_windup3_inverted := copy
+GRAKE4_CONTROL_TASK_windup3_inverted := search
+GRAKE4_CONTROL_FAILS_windup3_inverted := outputs_equal
 
-.PHONY: grake4-mutant-proofs grake4-mutant-proof-controls grake4-mutant-proof-windup
+.PHONY: grake4-mutant-proofs grake4-mutant-proof-controls
 
 # Arguments: patch and unit. The tree holds rtl/, formal/ and mutant/.
 define grake4_mutant_tree
@@ -88,8 +88,6 @@ $(GRAKE4_MUTANT_WORK)/%/result: tests/grake4/mutants/%.patch $(GRAKE4_MUTANT_SOU
 
 grake4-mutant-proofs: $(foreach mutant,$(GRAKE4_MUTANT_SURVIVORS),$(GRAKE4_MUTANT_WORK)/$(mutant)/result)
 	@echo "grake4-mutant-proofs: PASS, $(words $(GRAKE4_MUTANT_SURVIVORS)) miters proved at NUM_DELAYS = 4"
-
-grake4-mutant-proof-windup: $(GRAKE4_MUTANT_WORK)/windup2_inverted/result
 
 # A control passes when its bounded task fails on the named property with a trace from reset. A control of
 # a reader patches the tree's rtl/, which the reader reads, and the mutant's copy is the survivor's.
