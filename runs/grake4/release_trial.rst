@@ -34,7 +34,9 @@ cores, 1,590 s of it to the end of the mutant check.
 Three attempts at the bar have been made: better tests caught two of the
 first draw's survivors, the command's time-outs were raised five-fold in a
 trial with no change, and the project's sequential miters prove four of the
-five equal to the design. The requirements let the release go on from the
-best routed database with a target that three such attempts have missed,
-and the README then says that the block is not signed off. The locked limits
+five equal to the design. The fifth, the RLS engine's flag, was proved by
+its miter after this run (``formal/README.rst``, "The RLS miter"). The
+requirements let the release go on from the best routed database with a
+target that three such attempts have missed, and the README then says that
+the block is not signed off. The locked limits
 still have no die-area goal for grake4, which the release waits on.
