@@ -1,5 +1,5 @@
 # Equivalence of each copy of make survivors with the design's synthesized netlist, included by the Makefile
-# after the survivors' rules, whose copies it takes, and after eco/saturated/eco.mk, whose synthesis of rtl/ it reads. Kept out of tools.mk, whose hash decides whether the
+# after the survivors' rules, whose copies it takes. Kept out of tools.mk, whose hash decides whether the
 # layout stages run again. SURVIVOR_SYNTH names a folder with 1_synth.v and synth_stages of the current RTL.
 
 # Verdicts on the RTL of commit 9edd98e, 3 threads:
@@ -13,7 +13,7 @@
 #                   Verdict: NOT-EQUIVALENT (exit 1), 196 s
 SURVIVOR_EQUIVALENCE_SCRIPT := tools/survivor_equivalence.sh
 SURVIVOR_EQUIVALENCE ?= $(CHECKS)/survivor_equivalence
-SURVIVOR_SYNTH ?= $(ECO_SYNTH)
+SURVIVOR_SYNTH ?= $(RESULTS)
 
 .PHONY: survivor-equivalence survivor-equivalence-control
 
