@@ -18,17 +18,8 @@ include tools/tools.mk
 
 RTL_SOURCES := $(shell test -f rtl/files.f && grep -v -E '^\s*(\#|//|\+|-|$$)' rtl/files.f)
 
-# Base layers
-# Release 1.4 adds STATUS.SATURATED to release 1.3 in metal alone, so its base layers are built from release
-# 1.3's RTL. That RTL is rtl/ with the change of eco/saturated/rtl.patch taken out again, which must apply
-# in reverse with no fuzz and give files that hash as release 1.3's did (eco/saturated/base_rtl.sha256).
-BASE_TREE := build/base
-BASE_PATCH := eco/saturated/rtl.patch
-BASE_RTL_RECORD := eco/saturated/base_rtl.sha256
-BASE_FILE_LIST := $(BASE_TREE)/files.f
-BASE_SOURCES := $(addprefix $(BASE_TREE)/,$(RTL_SOURCES))
-SYNTH_FILE_LIST := $(BASE_FILE_LIST)
-SYNTH_SOURCES := $(BASE_SOURCES)
+SYNTH_FILE_LIST := rtl/files.f
+SYNTH_SOURCES := $(RTL_SOURCES)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc
 FLOORPLAN_OPTIONS :=
 FLOORPLAN_TARGETS :=
@@ -101,28 +92,6 @@ $(eval $(call stamp,fill,$(RESULTS)/10_droute.odb flow/fill.tcl $(LAYOUT_CORNERS
 $(eval $(call stamp,eco,$(RESULTS)/11_fill.odb flow/eco.tcl flow/path_table.tcl $(LAYOUT_CORNERS)))
 $(eval $(call stamp,gds,$(RESULTS)/final.def flow/gds.py))
 $(eval $(call stamp,equivalence,$(RESULTS)/7_dplace.v $(SYNTH_FILE_LIST) $(SYNTH_SOURCES) $(TOOL_FILES)))
-
-# Base RTL
-$(BASE_FILE_LIST) $(BASE_SOURCES) &: rtl/files.f $(RTL_SOURCES) $(BASE_PATCH) $(BASE_RTL_RECORD)
-	rm -rf $(BASE_TREE)
-	mkdir -p $(BASE_TREE)
-	cp -R rtl $(BASE_TREE)/rtl
-	patch -d $(BASE_TREE) -p1 -R -F0 -s --no-backup-if-mismatch < $(BASE_PATCH)
-	grep -v '^#' $(BASE_RTL_RECORD) | (cd $(BASE_TREE) && sha256sum --check --strict --quiet -) \
-	    || { echo "base-rtl: $(BASE_TREE)/rtl is not release 1.3's RTL"; exit 1; }
-	sed 's|^rtl/|$(abspath $(BASE_TREE))/rtl/|' rtl/files.f > $(BASE_FILE_LIST)
-
-.PHONY: base-rtl base-rtl-record
-base-rtl: $(BASE_FILE_LIST)
-
-# Writes the record from a commit of release 1.3. It runs outside CI, whose clone may lack the tag.
-BASE_RELEASE ?= v1.3
-base-rtl-record:
-	rm -rf $(BASE_TREE).record
-	mkdir -p $(BASE_TREE).record
-	git archive $(BASE_RELEASE) rtl | tar -x -C $(BASE_TREE).record
-	{ echo "# Release 1.3's rtl/, from which the base layers of release 1.4 are built. Written by make base-rtl-record."; \
-	  cd $(BASE_TREE).record && sha256sum rtl/files.f $$(grep -v -E '^\s*(#|//|$$)' rtl/files.f); } > $(BASE_RTL_RECORD)
 
 # Synthesis
 $(RESULTS)/1_synth.v: $(STAMPS)/synth.sha256
@@ -385,8 +354,8 @@ gated-share: $(CHECK_SYNTH) $(CHECK_NETLIST)
 	    $(call gated_share,$$netlist) || exit 1; \
 	done
 
-# The reach is the base layers' target, so a layout that an ECO has changed is judged by SPARES_DEF, its
-# base's DEF; make eco-spares reports the reach of the spares that the ECO left free.
+# The reach is a target of the layout as placed, so a layout that a metal-only change has altered is
+# judged by SPARES_DEF, the DEF it was made from.
 SPARES_DEF ?= $(CHECK_DEF)
 spares: $(SPARES_DEF)
 	$(call spares_check,$<)
@@ -565,12 +534,10 @@ $(POWER)/%.pins.saif: $(CHECK_NETLIST) $(CHECK_DEF) $(DESIGN_RTL) tb/grake_tb.sv
 
 # Hand-off views
 # GDS, netlist, LEF abstract, a Liberty model for each corner, SPEF, the SDC of each mode and the scan chains
-# of a routed layout: the release's (the ECO's) by default, the base's with VIEW_LAYOUT=$(RESULTS). The
-# typical session extracts the SPEF that the others read, so it runs first. The manifest names the commit and
-# the hash of every view, so that figures read from the views can be traced to their layout.
-ECO ?= saturated
-ECO_RESULTS := build/eco/$(ECO)
-VIEW_LAYOUT ?= $(ECO_RESULTS)
+# of the routed layout. The typical session extracts the SPEF that the others read, so it runs first. The
+# manifest names the commit and the hash of every view, so that figures read from the views can be traced
+# to their layout.
+VIEW_LAYOUT ?= $(RESULTS)
 VIEWS = $(VIEW_LAYOUT)/views
 VIEW_LOGS = $(VIEW_LAYOUT)/logs
 VIEW_CORNERS := typ slow fast
@@ -578,7 +545,7 @@ VIEW_MODES := func shift
 VIEW_FILES := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(DESIGN).spef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
               $(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc) $(DESIGN)_scan_chains.tcl
 
-.PHONY: views base-views views-check
+.PHONY: views views-check
 
 views: $(VIEW_LAYOUT)/final.gds $(VIEW_LAYOUT)/final.odb $(VIEW_LAYOUT)/final.v $(VIEW_LAYOUT)/scan_chains.tcl \
        flow/views.tcl $(CONSTRAINTS)
@@ -600,9 +567,6 @@ views: $(VIEW_LAYOUT)/final.gds $(VIEW_LAYOUT)/final.odb $(VIEW_LAYOUT)/final.v 
 	  cd $(VIEWS) && sha256sum $(VIEW_FILES); } > $(VIEWS)/manifest.txt
 	cat $(VIEWS)/manifest.txt
 
-base-views:
-	$(MAKE) views VIEW_LAYOUT=$(RESULTS)
-
 # Reads the views as the modem top would and holds them to the layout, the pin plan and the port budgets.
 # What was read goes into tables that the integration notes include, also when a check fails.
 VIEW_CLOCK_CORNER ?= 50
@@ -619,100 +583,35 @@ views-check:
 	    > $(VIEW_LOGS)/views_check.log 2>&1; \
 	    status=$$?; cat $(VIEW_LOGS)/views_check.log; exit $$status
 
-# Views against the base's
-# The layers that the release changes, from an XOR of the base's GDS and the release's, and the changes
-# of the LEF abstract and the Liberty models, for the integration notes
-VIEW_CHANGES := $(ECO_RESULTS)/view_changes
-.PHONY: view-changes
-view-changes: $(RESULTS)/final.gds $(ECO_RESULTS)/final.gds scripts/gds_xor.py
-	@mkdir -p $(VIEW_CHANGES)
-	$(PYTHON_EXE) scripts/gds_xor.py --base $(RESULTS)/final.gds --new $(ECO_RESULTS)/final.gds \
-	    --layer-names $(PLATFORM_DIR)/sg13g2.lyp --top $(DESIGN) --threads $(CHECK_THREADS) \
-	    --table doc/gds_layers.rst > $(VIEW_CHANGES)/gds_xor.log 2>&1 \
-	    || { tail -n 20 $(VIEW_CHANGES)/gds_xor.log; exit 1; }
-	grep '^gds_xor: [0-9]* layers' $(VIEW_CHANGES)/gds_xor.log
-	for view in grake.lef grake_typ.lib grake_slow.lib grake_fast.lib grake_func.sdc grake_shift.sdc grake_scan_chains.tcl; do \
-	    test -f $(RESULTS)/views/$$view && test -f $(ECO_RESULTS)/views/$$view || { echo "view-changes: $$view missing"; exit 1; }; \
-	    diff $(RESULTS)/views/$$view $(ECO_RESULTS)/views/$$view > $(VIEW_CHANGES)/$$view.diff; \
-	    echo "view-changes: $$view $$(grep -c '^[<>]' $(VIEW_CHANGES)/$$view.diff) lines differ"; \
-	done
-
-# Layout record
-# Hashes of the base's files, which equal release 1.3's, and of the release's. make layout-record writes the
-# record from a build, and layout-check holds a build to it.
-LAYOUT_RECORD := eco/$(ECO)/layout.sha256
-LAYOUT_RECORDED := $(RESULTS)/1_synth.v $(RESULTS)/final.v $(RESULTS)/final.def $(RESULTS)/final.gds \
-                   $(RESULTS)/views/grake.spef $(RESULTS)/views/grake.lef $(RESULTS)/views/grake_typ.lib \
-                   $(ECO_RESULTS)/1_synth_eco.v $(ECO_RESULTS)/final.v $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.gds \
-                   $(ECO_RESULTS)/scan_chains.tcl $(ECO_RESULTS)/views/grake.spef $(ECO_RESULTS)/views/grake.lef \
-                   $(ECO_RESULTS)/views/grake_typ.lib
-
-.PHONY: layout-record layout-check
-layout-record:
-	{ echo "# Base (release 1.3) and ECO files of release 1.4. Written by make layout-record from a build of commit $$(git rev-parse --short HEAD)."; \
-	  sha256sum $(LAYOUT_RECORDED); } > $(LAYOUT_RECORD)
-
-layout-check:
-	grep -v '^#' $(LAYOUT_RECORD) | sha256sum --check --strict -
-
 # Sign-off
-# Release 1.4: release 1.3's base layers from their RTL, the ECO on them, the hand-off views of both, the
-# sign-off command on the ECO's layout, and the project's own checks on it. A failing part does not stop
-# the others, and the target fails at the end.
+# The layout and its views, the sign-off command, and the clock report, the project checks and the views
+# check on the routed layout. A failing part does not stop the others, and the target fails at the end.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-ROUTED_CHECKS = CHECK_SYNTH=$(ECO_RESULTS)/1_synth_eco.v CHECK_NETLIST=$(ECO_RESULTS)/final.v \
-                 CHECK_DEF=$(ECO_RESULTS)/final.def CHECK_SPEF=$(ECO_RESULTS)/views/grake.spef \
-                 CHECK_CHAINS=$(ECO_RESULTS)/scan_chains.tcl USED_SPARES="$(ECO_USED_SPARES)"
+ROUTED_CHECKS = CHECK_SYNTH=$(RESULTS)/1_synth.v CHECK_NETLIST=$(RESULTS)/final.v \
+                CHECK_DEF=$(RESULTS)/final.def CHECK_SPEF=$(RESULTS)/views/$(DESIGN).spef \
+                CHECK_CHAINS=$(RESULTS)/scan_chains.tcl SPARES_DEF=$(RESULTS)/final.def
 
 # Supply feed points of the IR-drop check, where the assumed chip grid crosses the routed TopMetal1 straps
 .PHONY: sources
 sources: signoff/$(DESIGN).sources.toml
 
-SOURCES_DEF ?= $(ECO_RESULTS)/final.def
+SOURCES_DEF ?= $(RESULTS)/final.def
 signoff/$(DESIGN).sources.toml: $(SOURCES_DEF) scripts/power_sources.py
 	python3 scripts/power_sources.py $< --out $@
 
 .PHONY: signoff
-ifeq ($(DESIGN),grake)
-signoff: gds
-	$(MAKE) base-views
-	$(MAKE) eco-layout eco-netlist
-	$(MAKE) views sources
-	status=0; \
-	$(MAKE) layout-check || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) eco-base-check || status=1; \
-	$(MAKE) eco-clock-report || status=1; \
-	$(MAKE) eco-equivalence || status=1; \
-	$(MAKE) project-checks $(ROUTED_CHECKS) SPARES_DEF=$(RESULTS)/final.def || status=1; \
-	$(MAKE) eco-spares || status=1; \
-	$(MAKE) views-check || status=1; \
-	$(MAKE) view-changes || status=1; \
-	exit $$status
-else
-# A derivative without an ECO: its layout and views, the sign-off command, and the clock report, the project
-# checks and the views check on the routed layout
-DESIGN_ROUTED_CHECKS = CHECK_SYNTH=$(RESULTS)/1_synth.v CHECK_NETLIST=$(RESULTS)/final.v \
-                       CHECK_DEF=$(RESULTS)/final.def CHECK_SPEF=$(RESULTS)/views/$(DESIGN).spef \
-                       CHECK_CHAINS=$(RESULTS)/scan_chains.tcl SPARES_DEF=$(RESULTS)/final.def
 signoff: gds
 	$(MAKE) views sources
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) clock-report || status=1; \
-	$(MAKE) project-checks $(DESIGN_ROUTED_CHECKS) || status=1; \
+	$(MAKE) project-checks $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) views-check || status=1; \
 	exit $$status
-endif
 
-# ECO trials
-# Each trial keeps its patch, change list and targets in a folder of eco/, with a make include of its own.
-include tools/eco.mk
+# Mutant tests of STATUS.SATURATED and proofs of the surviving mutants
 include tests/saturated_mutants.mk
-include eco/layout.mk
-include $(wildcard eco/*/eco.mk)
 include tools/survivors.mk
-include $(wildcard eco/*/test.mk)
 
 # Four-delay derivative grake4: function and formal targets
 include $(wildcard tests/grake4.mk formal/grake4.mk formal/grake4_mutants.mk)

@@ -1,21 +1,10 @@
 include = ["signoff/grake.limits.toml", "signoff/grake.sources.toml"]
 design = "design.json"
 
-# Release 1.4 is release 1.3's base layers with STATUS.SATURATED added in metal alone (make eco-layout).
-# files.synth is the base's synthesized netlist with the change list applied.
 [files]
-synth = "build/eco/saturated/1_synth_eco.v"
-def = "build/eco/saturated/final.def"
-gds = "build/eco/saturated/final.gds"
-
-# Only Metal1 to TopMetal1 and their vias may change, and the spares that the change uses join the nets
-# that it names, so logic and netlist are not held. A spare flop that the change clocks adds a sink to the
-# clock tree, and one that it stitches joins a scan chain; each goes under except.
-[frozen]
-start = "build/grake/final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["spare_g46_flop"]
-reason = "metal-only ECO on the spare cells of release 1.3's base layers; spare_g46_flop, the SATURATED flag, joins a free-running leaf of clk and so the clock tree, and joins scan chain 4 between u_estimator.h_snap[121] and h_snap[304]"
+synth = "build/grake/1_synth.v"
+def = "build/grake/final.def"
+gds = "build/grake/final.gds"
 
 [[mode]]
 name = "func"
@@ -113,11 +102,11 @@ what = "unread_input"
 names = ["fin_data[44]", "fin_data[45]", "fin_data[46]", "fin_data[47]"]
 reason = "bits 47 to 44 of a finger beat are reserved and ignored"
 
-# Release 1.4's hand-off views, as handed to the modem top
+# Hand-off views, as committed
 [[rebuilt]]
 committed = "views/grake/grake.lef"
-built = "build/eco/saturated/views/grake.lef"
+built = "build/grake/views/grake.lef"
 
 [[rebuilt]]
 committed = "views/grake/grake_*.lib"
-built = "build/eco/saturated/views/grake_*.lib"
+built = "build/grake/views/grake_*.lib"
