@@ -1007,6 +1007,11 @@ class Grake:
             self._emit(self.results.pop(0))
 
 
+# The rank-one term is formed with g' shifted down by PRODUCT_SHIFT bits, so that g' fits 18 bits
+# wherever P does (specification, RLS update).
+PRODUCT_SHIFT = 3
+
+
 def entry(P, i, j):
     if i <= j:
         return P[i][j]
@@ -1018,6 +1023,7 @@ def rls_update(P, u, k):
     """One RLS update. Returns the new upper triangle and the intermediate values."""
     n = len(u)
     gain = []
+    overflow = False
     for i in range(n):
         acc_i = acc_q = 0
         for j in range(n):
@@ -1025,28 +1031,53 @@ def rls_update(P, u, k):
             u_i, u_q = u[j]
             acc_i += p_i * u_i - p_q * u_q
             acc_q += p_i * u_q + p_q * u_i
-        gain.append((sat(rnd(acc_i, 16), 18), sat(rnd(acc_q, 16), 18)))
+        g_i, g_q = rnd(acc_i, 16), rnd(acc_q, 16)
+        overflow = overflow or sat(g_i, 24) != g_i or sat(g_q, 24) != g_q
+        gain.append((sat(g_i, 24), sat(g_q, 24)))
+
+    # Halving step
+    if overflow:
+        new = [[(0, 0)] * n for _ in range(n)]
+        for i in range(n):
+            for j in range(i, n):
+                p_i, p_q = P[i][j]
+                new[i][j] = (rnd(p_i, 1), 0 if i == j else rnd(p_q, 1))
+        return new, {"g": gain, "halved": True}
+
+    # Column operands with the shared exponent c
+    c = 0
+    while any(sat(part, 18 + c) != part for pair in gain for part in pair):
+        c += 1
+    column = [(sat(rnd(g_i, c), 18), sat(rnd(g_q, c), 18)) for g_i, g_q in gain]
 
     t = sum(u_i * g_i + u_q * g_q for (u_i, u_q), (g_i, g_q) in zip(u, gain))
     lam = (1 << 14) - (1 << (14 - k))
-    alpha = min((1 << 18) - 1, max(lam, lam + rnd(t, 16)))
+    a = lam + max(0, rnd(t, 16))
+    if a < (1 << 18):
+        e = 0
+        alpha = a
+    else:
+        e = a.bit_length() - 17
+        alpha = (a >> e) + 1
     q = reciprocal(alpha)
-    scaled = [(sat(rnd(g_i * q, 16), 18), sat(rnd(g_q * q, 16), 18)) for g_i, g_q in gain]
+    shift = 16 + e + PRODUCT_SHIFT - c
+    scaled = [(sat(rnd(g_i * q, shift), 18), sat(rnd(g_q * q, shift), 18)) for g_i, g_q in gain]
     hold = [P[i][i][0] >= (1 << 22) for i in range(n)]
 
     new = [[(0, 0)] * n for _ in range(n)]
     for i in range(n):
-        a, b = scaled[i]
+        a_i, a_q = scaled[i]
         for j in range(i, n):
-            c, d = gain[j]
+            b_i, b_q = column[j]
             p_i, p_q = P[i][j]
-            d_i = (p_i << 14) - (a * c + b * d)
-            d_q = (p_q << 14) - (b * c - a * d)
+            d_i = (p_i << 14) - ((a_i * b_i + a_q * b_q) << PRODUCT_SHIFT)
+            d_q = (p_q << 14) - ((a_q * b_i - a_i * b_q) << PRODUCT_SHIFT)
             if not (hold[i] or hold[j]):
                 d_i = d_i + (d_i >> k) + (d_i >> (2 * k)) + (d_i >> (3 * k))
                 d_q = d_q + (d_q >> k) + (d_q >> (2 * k)) + (d_q >> (3 * k))
             new[i][j] = (sat(rnd(d_i, 14), 24), 0 if i == j else sat(rnd(d_q, 14), 24))
-    return new, {"g": gain, "t": t, "alpha": alpha, "q": q, "g_scaled": scaled, "hold": hold}
+    return new, {"g": gain, "halved": False, "c": c, "column": column, "t": t, "a": a, "e": e,
+                 "alpha": alpha, "q": q, "g_scaled": scaled, "hold": hold}
 
 
 def combine_sum(weights, row, code, delays):

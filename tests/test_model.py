@@ -70,19 +70,35 @@ def test_reciprocal_rejects_alpha_outside_range():
         reciprocal(1 << 18)
 
 
-# Alpha clamp
+# Alpha normalisation and the halving step
 
-def test_alpha_clamp():
+def test_alpha_normalisation():
     n = 12
     identity = [[(1 << 16, 0) if i == j else (0, 0) for j in range(n)] for i in range(n)]
     _, info = rls_update(identity, [(0, 0)] * n, 4)
     assert info["alpha"] == (1 << 14) - (1 << 10)
+    assert info["e"] == 0
 
-    full = [[((1 << 23) - 1, 0) if i == j else (0, 0) for j in range(n)] for i in range(n)]
+    # u^H P u far above the divider's range: alpha is taken down by e bits and rounded up
+    strong = [((1 << 17) - 1, -(1 << 17))] * n
+    _, info = rls_update(identity, strong, 8)
+    assert info["a"] >= 1 << 18
+    assert info["a"] < 1 << (17 + info["e"])
+    assert info["alpha"] == (info["a"] >> info["e"]) + 1
+    assert (1 << 16) < info["alpha"] <= 1 << 17
+    assert info["alpha"] << info["e"] >= info["a"]
+
+
+def test_gain_overflow_halves_the_matrix():
+    n = 12
+    full = [[((1 << 23) - 1, 0) if i == j else ((i - j) * 1001, -j * 77) if i < j else (0, 0)
+             for j in range(n)] for i in range(n)]
     big = [((1 << 17) - 1, -(1 << 17))] * n
-    _, info = rls_update(full, big, 8)
-    assert info["alpha"] == (1 << 18) - 1
-    assert info["q"] == 4096
+    new, info = rls_update(full, big, 8)
+    assert info["halved"]
+    for i in range(n):
+        for j in range(i, n):
+            assert new[i][j] == (rnd(full[i][j][0], 1), 0 if i == j else rnd(full[i][j][1], 1))
 
 
 # Windup guard
