@@ -1,10 +1,11 @@
 // RLS engine. It keeps the upper triangle of P in the matrix SRAM and updates
 // it once for every impairment vector it takes from the estimator. We copy u,
-// read P row by row on the g lane to form g and t, divide alpha into 2^30,
-// scale g to g', and then read and rewrite every word on the update lane,
-// alternating reads and writes on the single port. Each written word also goes
-// to the weight unit. After reset and on restart the matrix is set to
-// diag(P_INIT).
+// read P row by row on the g lane to form g and t, bring alpha into the
+// divider's range and divide it into 2^30, scale g to g', and then read and
+// rewrite every word on the update lane, alternating reads and writes on the
+// single port. A gain that overflows its 24 bits halves P instead. Each written
+// word also goes to the weight unit. After reset and on restart the matrix is
+// set to diag(P_INIT).
 module grake_rls #(
   parameter int NUM_DELAYS = 6
 ) (
@@ -83,16 +84,41 @@ module grake_rls #(
     logic [7:0] address;
   } update_tag_type;
 
-  // Rounding to the vector width: sat_18(rnd(value, 16))
-  function automatic logic [17:0] round_to_vector(input logic signed [45:0] value);
+  // Rounding to the gain width: rnd(value, 16), with the overflow flag above
+  // the 24 bits
+  function automatic logic [24:0] round_to_gain(input logic signed [45:0] value);
     logic signed [45:0] shifted;
     shifted = (value + 46'sd32768) >>> 16;
-    if (shifted > 46'sd131071) begin
+    if (shifted > 46'sd8388607) begin
+      return {1'b1, 24'h7FFFFF};
+    end else if (shifted < -46'sd8388608) begin
+      return {1'b1, 24'h800000};
+    end else begin
+      return {1'b0, shifted[23:0]};
+    end
+  endfunction
+
+  // Saturation to 18 bits
+  function automatic logic [17:0] saturate_18(input logic signed [30:0] value);
+    if (value > 31'sd131071) begin
       return 18'h1FFFF;
-    end else if (shifted < -46'sd131072) begin
+    end else if (value < -31'sd131072) begin
       return 18'h20000;
     end else begin
-      return shifted[17:0];
+      return value[17:0];
+    end
+  endfunction
+
+  // Column operand: sat_18(rnd(part, c))
+  function automatic logic [17:0] round_to_column(input logic signed [23:0] part, input logic [2:0] shift);
+    logic signed [23:0] shifted;
+    logic signed [24:0] rounded;
+    shifted = part >>> (shift - 3'd1);
+    rounded = (25'(shifted) + 25'sd1) >>> 1;
+    if (shift == 3'd0) begin
+      return part[17:0];
+    end else begin
+      return saturate_18(31'(rounded));
     end
   endfunction
 
@@ -637,7 +663,7 @@ module grake_rls #(
     end
   end
 
-  logic [N-1:0][35:0]     g_vector;
+  logic [N-1:0][47:0]     g_vector;
   logic [N-1:0][35:0]     scaled_vector;
   logic [N-1:0]           windup;
   logic [17:0]            quotient;
@@ -653,7 +679,7 @@ module grake_rls #(
   logic [3:0]             u_select;
   logic [3:0]             g_select;
   logic [35:0]            u_selected;
-  logic [35:0]            g_selected;
+  logic [47:0]            g_selected;
 
   always_comb begin
     if (slot_delay_3.valid) begin
@@ -674,8 +700,8 @@ module grake_rls #(
   always_comb begin
     g_in_valid = 1'b0;
     g_in_conj = 1'b0;
-    g_in_x_i = 24'(signed'(g_selected[35:18]));
-    g_in_x_q = 24'(signed'(g_selected[17:0]));
+    g_in_x_i = g_selected[47:24];
+    g_in_x_q = g_selected[23:0];
     g_in_y_i = u_selected[35:18];
     g_in_y_q = u_selected[17:0];
     g_in_tag.mode = MODE_G;
@@ -825,12 +851,73 @@ module grake_rls #(
   assign scale_input_i = scale_write ? g_out_i : '0;
   assign scale_input_q = scale_write ? g_out_q : '0;
 
+  // g rounded to 24 bits
+  logic [24:0] row_gain_i;
+  logic [24:0] row_gain_q;
+  logic [47:0] row_gain;
+  logic        row_overflow;
+  logic [5:0]  row_spread;
+
+  assign row_gain_i = round_to_gain(row_sum_i);
+  assign row_gain_q = round_to_gain(row_sum_q);
+  assign row_gain = {row_gain_i[23:0], row_gain_q[23:0]};
+  assign row_overflow = row_gain_i[24] || row_gain_q[24];
+
+  // Bit k of the spread is set where a part of the row does not fit 18 + k bits
+  for (genvar b = 0; b < 6; b++) begin : spread_bit
+    assign row_spread[b] = (row_gain_i[17 + b] != row_gain_i[23]) || (row_gain_q[17 + b] != row_gain_q[23]);
+  end
+
+  // Overflow and spread over the rows of one update
+  logic       gain_clk;
+  logic       gain_overflow;
+  logic [5:0] gain_spread;
+  logic [2:0] column_shift;
+
+  clock_gate u_gain_gate (
+    .clk       (g_lane_clk),
+    .enable    (row_ready),
+    .scan_en   (scan_en),
+    .gated_clk (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
+    if (row_index == 4'd0) begin
+      gain_overflow <= row_overflow;
+      gain_spread <= row_spread;
+    end else begin
+      gain_overflow <= gain_overflow || row_overflow;
+      gain_spread <= gain_spread | row_spread;
+    end
+  end
+
+  // c, the shared exponent of the column operands
+  always_comb begin
+    column_shift = 3'd0;
+    for (int b = 0; b < 6; b++) begin
+      if (gain_spread[b]) begin
+        column_shift = 3'(b + 1);
+      end
+    end
+  end
+
+  // g' = sat_18(rnd(g q, 16 + e + 3 - c)), rounded once for every row
+  logic [4:0]         scale_shift;
+  logic signed [42:0] scale_shifted_i;
+  logic signed [42:0] scale_shifted_q;
+  logic [35:0]        scaled_rounded;
+
+  assign scale_shifted_i = scale_input_i >>> (scale_shift - 5'd1);
+  assign scale_shifted_q = scale_input_q >>> (scale_shift - 5'd1);
+  assign scaled_rounded = {saturate_18(31'((44'(scale_shifted_i) + 44'sd1) >>> 1)),
+                           saturate_18(31'((44'(scale_shifted_q) + 44'sd1) >>> 1))};
+
   for (genvar r = 0; r < N; r++) begin : g_row
     logic        g_load;
     logic        scaled_load;
     logic        g_clk;
     logic        scaled_clk;
-    logic [35:0] g_q;
+    logic [47:0] g_q;
     logic [35:0] scaled_value;
 
     assign g_load = row_ready && (row_index == 4'(r));
@@ -844,7 +931,7 @@ module grake_rls #(
     );
 
     always_ff @(posedge g_clk) begin
-      g_q <= g_load ? {round_to_vector(row_sum_i), round_to_vector(row_sum_q)} : '0;
+      g_q <= g_load ? row_gain : '0;
     end
 
     clock_gate u_scaled_gate (
@@ -859,7 +946,7 @@ module grake_rls #(
     // rounding then switches with every product of the g pass.
     always_ff @(posedge scaled_clk) begin
       if (g_out_tag.index == 4'(r)) begin
-        scaled_value <= {round_to_vector(46'(scale_input_i)), round_to_vector(46'(scale_input_q))};
+        scaled_value <= scaled_rounded;
       end else begin
         scaled_value <= '0;
       end
@@ -895,23 +982,48 @@ module grake_rls #(
     t_sum <= t_write ? sum_i : '0;
   end
 
-  // alpha = min(2^18 - 1, max(lambda, lambda + rnd(t, 16)))
+  // a = lambda + max(0, rnd(t, 16)). Above the divider's range alpha is a
+  // taken down by e bits and rounded up, so that g' never grows.
   logic signed [29:0]     t_rounded;
   logic [14:0]            lambda;
-  logic [30:0]            alpha_sum;
+  logic [29:0]            alpha_sum;
+  logic [3:0]             alpha_exponent;
   logic [17:0]            alpha;
 
   always_comb begin
     t_rounded = 30'((t_sum + 46'sd32768) >>> 16);
     lambda = 15'd16384 - (15'd16384 >> k_value);
-    alpha_sum = 31'(lambda) + 31'(t_rounded);
     if (t_rounded <= 30'sd0) begin
-      alpha = 18'(lambda);
-    end else if (alpha_sum > 31'd262143) begin
-      alpha = 18'h3FFFF;
+      alpha_sum = 30'(lambda);
     end else begin
-      alpha = alpha_sum[17:0];
+      alpha_sum = 30'(lambda) + 30'(t_rounded);
     end
+    alpha_exponent = 4'd0;
+    for (int b = 18; b < 30; b++) begin
+      if (alpha_sum[b]) begin
+        alpha_exponent = 4'(b - 16);
+      end
+    end
+    if (alpha_exponent == 4'd0) begin
+      alpha = alpha_sum[17:0];
+    end else begin
+      alpha = 18'(alpha_sum >> alpha_exponent) + 18'd1;
+    end
+  end
+
+  // Shift of the g' rounding, held from the division's start through the
+  // scale pass
+  logic shift_clk;
+
+  clock_gate u_shift_gate (
+    .clk       (g_lane_clk),
+    .enable    (t_done),
+    .scan_en   (scan_en),
+    .gated_clk (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    scale_shift <= 5'd19 + 5'(alpha_exponent) - 5'(column_shift);
   end
 
   grake_recip u_recip (
@@ -924,7 +1036,7 @@ module grake_rls #(
     .quotient (quotient)
   );
 
-  // Update lane: P = sat_24(rnd(((P << 14) - g' conj(g)) / lambda, 14))
+  // Update lane: P = sat_24(rnd(((P << 14) - (g' conj(g) << 3)) / lambda, 14))
 
   logic update_lane_clk;
 
@@ -941,11 +1053,15 @@ module grake_rls #(
   // the two-cycle paths of this multiplier rely on.
   logic                   update_in_valid;
   update_tag_type         update_in_tag;
-  logic [35:0]            g_selected_column;
+  logic [47:0]            g_selected_column;
+  logic [17:0]            column_i;
+  logic [17:0]            column_q;
   logic [35:0]            scaled_selected_row;
 
   assign update_in_valid = update_pass_active && word_phase;
   assign g_selected_column = g_vector[word_column];
+  assign column_i = round_to_column(g_selected_column[47:24], column_shift);
+  assign column_q = round_to_column(g_selected_column[23:0], column_shift);
   assign scaled_selected_row = scaled_vector[word_row];
 
   always_comb begin
@@ -972,8 +1088,8 @@ module grake_rls #(
     .scan_en   (scan_en),
     .in_valid  (update_in_valid),
     .in_conj   (1'b1),
-    .in_x_i    (g_selected_column[35:18]),
-    .in_x_q    (g_selected_column[17:0]),
+    .in_x_i    (column_i),
+    .in_x_q    (column_q),
     .in_y_i    (scaled_selected_row[35:18]),
     .in_y_q    (scaled_selected_row[17:0]),
     .in_tag    (update_in_tag),
@@ -1014,10 +1130,18 @@ module grake_rls #(
 
   assign difference_read_data = update_lane_enable ? sram_read_data : '0;
 
+  // The product carries g' at 2^-3 of its scale. The halving step subtracts
+  // nothing.
+  logic signed [40:0] product_i;
+  logic signed [40:0] product_q;
+
+  assign product_i = gain_overflow ? '0 : (41'(update_out_i) <<< 3);
+  assign product_q = gain_overflow ? '0 : (41'(update_out_q) <<< 3);
+
   always_ff @(posedge difference_clk) begin
     update_d_tag <= update_out_tag;
-    difference_i <= (41'(signed'(difference_read_data[47:24])) <<< 14) - 41'(update_out_i);
-    difference_q <= (41'(signed'(difference_read_data[23:0])) <<< 14) - 41'(update_out_q);
+    difference_i <= (41'(signed'(difference_read_data[47:24])) <<< 14) - product_i;
+    difference_q <= (41'(signed'(difference_read_data[23:0])) <<< 14) - product_q;
   end
 
 `ifndef SYNTHESIS
@@ -1029,7 +1153,7 @@ module grake_rls #(
 `endif
 
   // Division by lambda as d + (d >>> k) + (d >>> 2k) + (d >>> 3k), skipped
-  // in the rows and columns of a wound-up diagonal
+  // in the rows and columns of a wound-up diagonal, or a halving
   logic signed [40:0]     shift_1_i;
   logic signed [40:0]     shift_2_i;
   logic signed [40:0]     shift_3_i;
@@ -1082,7 +1206,10 @@ module grake_rls #(
         shift_3_q = difference_q >>> 24;
       end
     endcase
-    if (update_d_tag.no_scale) begin
+    if (gain_overflow) begin
+      divided_i = difference_i >>> 1;
+      divided_q = difference_q >>> 1;
+    end else if (update_d_tag.no_scale) begin
       divided_i = difference_i;
       divided_q = difference_q;
     end else begin
