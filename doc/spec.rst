@@ -88,12 +88,15 @@ the result.
    * - matrix entry ``P``
      - 24
      - ``P_q = P * 2^46``, with ``P`` the inverse covariance of ``u``
-   * - gain ``g``, scaled gain ``g'``
-     - 18
+   * - gain ``g``
+     - 24
      - ``g_q = P_q u / 2^16``
+   * - column operand ``b``, scaled gain ``g'``
+     - 18
+     - ``g_q / 2^c`` and ``g_q / alpha`` times ``2^(c-3)``
    * - ``alpha``
      - 18, unsigned
-     - 14 fraction bits
+     - 14 fraction bits, times ``2^-e``
    * - reciprocal ``q``
      - 18, unsigned
      - ``q = 2^30 / alpha_q``, 16 fraction bits
@@ -140,41 +143,61 @@ is stored (78 words at n = 12). For ``j < i`` the update reads ``P_ij`` as
 ``conj(P_ji)``. Diagonal entries are real; their Q part is stored as 0.
 
 The engine copies ``u`` into its own operand registers when the update starts,
-because the next slot's pieces arrive while the update runs. One update is::
+because the next slot's pieces arrive while the update runs. One update first
+forms the gain and the normalizer::
 
-    g_i     = sat_18(rnd(sum_j P_ij * u_j, 16))                 i = 0..n-1
+    g_i     = sat_24(rnd(sum_j P_ij * u_j, 16))                 i = 0..n-1
     t       = sum_i (uI_i * gI_i + uQ_i * gQ_i)                 Re(u^H g)
     lam_q   = 2^14 - 2^(14-k)
-    alpha_q = min(2^18 - 1, max(lam_q, lam_q + rnd(t, 16)))
+    a       = lam_q + max(0, rnd(t, 16))                        exact
+    e       = 0 if a < 2^18, else the least e with a < 2^(17+e)
+    alpha_q = a if e = 0, else (a >> e) + 1
     q       = floor(2^30 / alpha_q)                             18-bit restoring division
-    g'_i    = sat_18(rnd(g_i * q, 16))                          g times q, each part
     s_i     = (P_ii >= 2^22)                                    windup flag, from the P read in the g pass
+
+``g`` and ``g'`` meet on the update lane as 18-bit operands. ``g`` is taken
+down by ``c``, the least shift at which every part of ``g`` fits 18 bits
+(0 to 6), and ``g'`` carries the rest of the scale, with 3 bits kept in hand
+so that it fits 18 bits wherever ``P`` fits 24::
+
+    c       = least c >= 0 with every gI_i, gQ_i in [-2^(17+c), 2^(17+c))
+    b_j     = sat_18(rnd(g_j, c))                               each part
+    g'_i    = sat_18(rnd(g_i * q, 16 + e + 3 - c))              each part
 
 and for every stored entry, ``i <= j``::
 
-    d    = (P_ij << 14) - g'_i * conj(g_j)                       exact complex
+    d    = (P_ij << 14) - ((g'_i * conj(b_j)) << 3)              exact complex
     e    = d                                 if s_i or s_j
     e    = d + (d >>> k) + (d >>> 2k) + (d >>> 3k)               otherwise, each part
     P_ij = sat_24(rnd(e, 14))
     P_ii Q part = 0
 
-The clamp keeps ``alpha`` at or above ``lambda``, which bounds ``q`` below
-2^17 (at ``k = 4``, ``alpha_q >= 15360``), so ``q`` fits an 18-bit signed
-operand. The three shifted terms fall short of ``1/lambda`` by
-``2^-4k / (1 - 2^-k)``, which is 1.07 x 2^-16 at ``k = 4``, a relative error
-of ``2^-4k``.
+If any part of ``g`` lies outside 24 bits before its saturation, the update
+halves the matrix instead: every stored entry becomes ``rnd(P_ij, 1)``, each
+part, and ``g'`` is not used. The division and its cycles are the same.
 
-Windup guard. A direction of ``u`` that carries no energy (a silent finger, or
-two fingers with equal samples) grows by ``1/lambda`` at every update. At ``k
-= 4`` that takes a diagonal entry from 2^16 to 2^22 in 65 updates and to full
-scale soon after. The guard stops the growth only in the rows and columns of a
-diagonal entry that has reached 2^22, and every other entry keeps forgetting
-at ``lambda``. An earlier form of the guard skipped the division for the whole
-matrix once any diagonal entry reached the limit, which let the live fingers'
-entries decay without bound.
+The update keeps ``P`` positive definite. With exact ``g = P u`` and ``alpha
+= lambda + u^H P u``, the rank-one term ``g g^H / alpha`` removes less than
+all of ``P`` along ``u``, and the forgetting step and the windup guard scale
+the result by positive factors. What can break this is a term larger than the
+exact one. Rounding ``alpha`` up on its way into the divider and ``q`` down
+in the division both make the term smaller. ``g`` keeps 24 bits because
+``P u / 2^16`` already reaches 18 bits at moderate noise, and an 18-bit
+saturation of ``g`` (or a clamp of ``alpha``) makes the term larger than the
+exact one, which is how the matrix lost a diagonal. A gain beyond 24 bits
+needs a large ``P`` and a strong ``u`` together, as after a large
+``P_INIT``. Halving then brings ``P`` back towards the range in a few
+updates without losing its definiteness.
+
+``alpha_q`` stays at or above ``lambda``, which bounds ``q`` below 2^17 (at
+``k = 4``, ``alpha_q >= 15360``), so ``q`` fits an 18-bit signed operand.
+Since ``|g_i|^2 <= P_ii u^H P u``, ``g'`` needs at most 20 bits at the scale
+of ``g`` divided by ``alpha``, which the 3 bits in hand absorb. The three
+shifted terms fall short of ``1/lambda`` by ``2^-4k / (1 - 2^-k)``, which is
+1.07 x 2^-16 at ``k = 4``, a relative error of ``2^-4k``.
 
 Restoring division. ``q`` is formed one bit a cycle. The partial remainder
-starts at ``2^12``, which is below every allowed ``alpha_q``; each of the 18
+starts at ``2^12``, which is below every ``alpha_q``, and each of the 18
 steps doubles it, and subtracts ``alpha_q`` and sets the quotient bit where
 the remainder is at least ``alpha_q``.
 
@@ -442,7 +465,7 @@ differ in where their registers stand:
      - the operand registers load only in the three passes; the row sum,
        ``t`` and each row of ``g`` and ``g'`` see their input through an AND
        with their own load enable
-   * - update (``g'_i conj(g_j)``), 18 x 18
+   * - update (``g'_i conj(b_j)``), 18 x 18
      - one a word, every other cycle
      - operands only; the product is a two-cycle path into the difference
        stage
@@ -796,7 +819,7 @@ energy as follows:
 - The written word goes to the weight unit from the SRAM's write-data
   register rather than from a copy of its own.
 - The wide operand selections stay multiplexers. Rotating the ``u``, ``g``
-  and ``g'`` registers instead would clock 432 bits in every lane cycle,
+  and ``g'`` registers instead would clock 432 or 576 bits in every lane cycle,
   several times the multiplexers' power.
 
 - The difference stage sees the read data only from the end of the division
