@@ -157,8 +157,7 @@ forms the gain and the normalizer::
 
 ``g`` and ``g'`` meet on the update lane as 18-bit operands. ``g`` is taken
 down by ``c``, the least shift at which every part of ``g`` fits 18 bits
-(0 to 6), and ``g'`` carries the rest of the scale, with 3 bits kept in hand
-so that it fits 18 bits wherever ``P`` fits 24::
+(0 to 6), and ``g'`` carries the rest of the scale, with 3 bits kept in hand::
 
     c       = least c >= 0 with every gI_i, gQ_i in [-2^(17+c), 2^(17+c))
     b_j     = sat_18(rnd(g_j, c))                               each part
@@ -191,8 +190,12 @@ updates without losing its definiteness.
 
 ``alpha_q`` stays at or above ``lambda``, which bounds ``q`` below 2^17 (at
 ``k = 4``, ``alpha_q >= 15360``), so ``q`` fits an 18-bit signed operand.
-Since ``|g_i|^2 <= P_ii u^H P u``, ``g'`` needs at most 20 bits at the scale
-of ``g`` divided by ``alpha``, which the 3 bits in hand absorb. The three
+Since ``|g_i|^2 <= P_ii u^H P u`` in the units above, ``|g_i| |g_j| /
+alpha`` stays below ``2^14 sqrt(P_ii P_jj)``, and with ``2^c`` at most the
+largest part of ``g`` over 2^16, ``g'`` stays below ``2^-5 sqrt(P_ii
+P_mm)``, where ``m`` is the row of that part. ``g'`` therefore fits 18 bits
+while the diagonal stays below 2^22, the windup limit, and the 3 bits in hand
+are what this bound needs. The three
 shifted terms fall short of ``1/lambda`` by ``2^-4k / (1 - 2^-k)``, which is
 1.07 x 2^-16 at ``k = 4``, a relative error of ``2^-4k``.
 
