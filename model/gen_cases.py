@@ -962,6 +962,134 @@ def saturation_run(name):
     return program
 
 
+# RLS engine
+#
+# Each finger sees a fixed channel, and every part carries Gaussian noise of
+# standard deviation 3 only, so every soft symbol must keep the sign of the
+# QPSK symbol sent in both its I and Q parts. The generator refuses a case in
+# which one of them does not.
+
+RLS_CONFIG = config(k=4, m=7, out_shift=8)
+RLS_CODES = [0, 1]
+RLS_CODE_MASK = 0x0003
+RLS_WINDOWS = 20
+LARGE_P_INIT = 0x7FFFFF
+RESTART_SHIFT = 15
+
+
+class FixedChannel:
+    """A fixed gain for each finger, with amplitude and phase drawn once."""
+
+    def __init__(self, seed, low=12.0, high=40.0, noise=3.0, aligned=False):
+        self.rng = random.Random(seed)
+        self.noise = noise
+        self.gain = []
+        for _ in range(2 * DELAYS):
+            if aligned:
+                # c (1 + j) on a diagonal puts pilot and data parts near full scale
+                phase = self.rng.choice((0.0, 0.5, 1.0, 1.5)) * math.pi + self.rng.uniform(-0.05, 0.05)
+            else:
+                phase = self.rng.uniform(0.0, 2.0 * math.pi)
+            self.gain.append(self.rng.uniform(low, high) * complex(math.cos(phase), math.sin(phase)))
+        self.symbol = {}
+
+    def new_slot(self, codes):
+        self.symbol = {code: complex(self.rng.choice((-1, 1)), self.rng.choice((-1, 1))) for code in codes}
+
+    def _part(self, value):
+        return max(-128, min(127, math.floor(value + self.rng.gauss(0.0, self.noise) + 0.5)))
+
+    def _beat(self, delay, wanted):
+        samples = []
+        for finger in (2 * delay, 2 * delay + 1):
+            value = wanted * self.gain[finger]
+            samples.append((self._part(value.real), self._part(value.imag)))
+        return tuple(samples)
+
+    def data(self, delay, code):
+        return self._beat(delay, self.symbol[code])
+
+    def piece(self, delay):
+        return self._beat(delay, complex(1, 1))
+
+
+def send_known_window(program, channel, window, sent, actions=None):
+    """A window of RLS_CODES whose QPSK symbols go into sent by window, row and code."""
+    for symbol in range(16):
+        beats = slot_beats(channel, window & 1, symbol, RLS_CODES)
+        for code, value in channel.symbol.items():
+            sent[(window, symbol, code)] = value
+        idles = spread(len(beats), SLOT_CYCLES)
+        if actions and symbol in actions:
+            send(program, beats[:ACCESS_AFTER_BEATS], idles=idles[:ACCESS_AFTER_BEATS])
+            actions[symbol]()
+            send(program, beats[ACCESS_AFTER_BEATS:], idles=idles[ACCESS_AFTER_BEATS:])
+        else:
+            send(program, beats, idles=idles)
+
+
+def sign_errors(program, sent):
+    """Wrong I and Q signs of the soft symbols, by window. A part of 0 counts as wrong."""
+    errors = {window: 0 for window, _, _ in sent}
+    listed = [(count, word) for count, word in program.model.expect if (word >> 24) & 0xF != CPICH]
+    if sorted((count, word >> 28, (word >> 24) & 0xF) for count, word in listed) != sorted(sent):
+        raise RuntimeError("the soft symbols are not exactly those sent")
+    for count, word in listed:
+        value = sent[(count, word >> 28, (word >> 24) & 0xF)]
+        soft_i, soft_q = signed(word, 12), signed(word >> 12, 12)
+        errors[count] += (soft_i * value.real <= 0) + (soft_q * value.imag <= 0)
+    return errors
+
+
+def check_signs(program, sent, name):
+    wrong = {window: count for window, count in sign_errors(program, sent).items() if count}
+    if wrong:
+        raise RuntimeError(f"{name}: wrong soft-symbol signs by window {wrong}")
+
+
+def rls_long():
+    program = Program(DELAYS)
+    channel = FixedChannel(133)
+    sent = {}
+    program.idle(200)
+    program.cfg_write(REG_CONFIG, RLS_CONFIG)
+    program.cfg_write(REG_CODE_MASK, RLS_CODE_MASK)
+    for window in range(RLS_WINDOWS):
+        send_known_window(program, channel, window, sent)
+    program.idle(5000)
+    read_counters(program)
+    finish(program)
+    check_signs(program, sent, "rls_long")
+    return program
+
+
+def rls_strong():
+    program = Program(DELAYS)
+    channel = FixedChannel(122, low=112.0, high=120.0, aligned=True)
+    sent = {}
+    program.idle(200)
+    program.cfg_write(REG_CODE_MASK, RLS_CODE_MASK)
+
+    # From the reset value, again from it by a restart, and from a large P_INIT
+    for window in range(3):
+        send_known_window(program, channel, window, sent)
+    # The weights grow by about 2^9 after the first restart, and at OUT_SHIFT
+    # 15 most of their soft symbols stay clear of the limits
+    program.cfg_write(REG_CONFIG, config(out_shift=RESTART_SHIFT))
+    restart = partial(program.cfg_write, REG_COMMAND, 1)
+    for window in range(3, 6):
+        send_known_window(program, channel, window, sent, {2: restart} if window == 3 else None)
+    large = partial(program.cfg_write, REG_P_INIT, LARGE_P_INIT)
+    for window in range(6, 9):
+        send_known_window(program, channel, window, sent, {1: large, 2: restart} if window == 6 else None)
+    program.idle(5000)
+    program.cfg_read(REG_P_INIT)
+    read_counters(program)
+    finish(program)
+    check_signs(program, sent, "rls_strong")
+    return program
+
+
 def nominal_cycles(words):
     """Bench time with a register access of about ten clk_cfg cycles and 2,000 cycles after END."""
     cycles = 0
@@ -996,6 +1124,8 @@ RUNS = {
     "sat_sticky": partial(saturation_run, "sat_sticky"),
     "sat_never": partial(saturation_run, "sat_never"),
     "sat_overrun": partial(saturation_run, "sat_overrun"),
+    "rls_long": rls_long,
+    "rls_strong": rls_strong,
 }
 
 

@@ -1,5 +1,6 @@
 """Checks of the reference model that the bench runs cannot make."""
 
+import functools
 import os
 import random
 import sys
@@ -11,6 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import gen_cases  # noqa: E402
+import grake_model  # noqa: E402
 from grake_model import (  # noqa: E402
     CPICH, ModelError, Program, beat_word, clamped, read_hex, reciprocal, rls_update, rnd, run_program,
     sat, signed, REG_CONFIG, REG_ID, REG_STATUS, STATUS_OVERRUN, STATUS_SATURATED,
@@ -633,3 +635,149 @@ def test_four_delay_early_pieces_close_right_after_the_last_data_beat(four_delay
     for last, following in zip(beats, beats[1:]):
         if (last >> 39) & 0x1F != (following >> 39) & 0x1F:
             assert (last >> 48) & 0xFF == 0 and (following >> 32) & 0xF == CPICH
+
+
+# RLS engine against a floating-point RLS
+
+RLS_P_INIT = 0x010000
+
+
+def hermitian(P):
+    n = len(P)
+    matrix = np.zeros((n, n), dtype=complex)
+    for i in range(n):
+        for j in range(i, n):
+            matrix[i, j] = complex(*P[i][j])
+            matrix[j, i] = matrix[i, j].conjugate()
+    return matrix
+
+
+def smallest_eigenvalue(P):
+    return float(np.linalg.eigvalsh(hermitian(P))[0])
+
+
+def rls_run(seed, k, m, noise, updates, fingers=12, channel=40.0):
+    """Pilots through the estimator's filter into rls_update, beside a floating-point RLS on the same u.
+    Returns the smallest eigenvalue of P and the correlation of w = P h with the floating-point weights,
+    after every update."""
+    rng = np.random.default_rng(seed)
+    gains = channel * (rng.standard_normal(fingers) + 1j * rng.standard_normal(fingers))
+    lam = 1 - 2.0 ** -k
+    model = [[(RLS_P_INIT, 0) if i == j else (0, 0) for j in range(fingers)] for i in range(fingers)]
+    reference = np.eye(fingers, dtype=complex) * RLS_P_INIT
+    h = [(0, 0)] * fingers
+    smallest, correlation = [], []
+    for _ in range(updates):
+        u = []
+        for finger in range(fingers):
+            pilot = gains[finger] * (1 + 1j) + noise * complex(*rng.standard_normal(2))
+            p_i, p_q = (max(-128, min(127, int(np.floor(part + 0.5)))) for part in (pilot.real, pilot.imag))
+            h_i, h_q = h[finger]
+            e_i = ((p_i + p_q) << 8) - h_i
+            e_q = ((p_q - p_i) << 8) - h_q
+            u.append((sat(e_i, 18), sat(e_q, 18)))
+            h[finger] = (sat(h_i + rnd(e_i, m), 18), sat(h_q + rnd(e_q, m), 18))
+        model, _ = rls_update(model, u, k)
+
+        vector = np.array([complex(*part) for part in u])
+        gain = reference @ vector
+        alpha = lam + (vector.conj() @ gain).real / 2.0 ** 46
+        reference = (reference - np.outer(gain, gain.conj()) / (2.0 ** 46 * alpha)) / lam
+        reference = (reference + reference.conj().T) / 2
+
+        matrix = hermitian(model)
+        smallest.append(float(np.linalg.eigvalsh(matrix)[0]))
+        estimate = np.array([complex(*part) for part in h])
+        weights, expected = matrix @ estimate, reference @ estimate
+        correlation.append(abs(np.vdot(weights, expected)) / (np.linalg.norm(weights) * np.linalg.norm(expected)))
+    return np.array(smallest), np.array(correlation)
+
+
+# Twelve fingers with channel parts of standard deviation 40, at pilot noise 3 with M 7 and K 4, and at
+# every K and M with pilot noise 40 to 60. The default run takes the first seed of each, --full-rls all four.
+LOW_NOISE = [(seed, 4, 7, 3.0) for seed in (1, 2, 3, 4)]
+HIGH_NOISE = [(seed, k, m, noise) for seed in (10, 11, 12, 13)
+              for k in (4, 6, 8) for m in (3, 5, 7) for noise in (40.0, 50.0, 60.0)]
+TRACKING_BOUND = 0.99
+
+
+def rls_params(settings):
+    first = settings[0][0]
+    return [setting if setting[0] == first else pytest.param(*setting, marks=pytest.mark.full_rls)
+            for setting in settings]
+
+
+@functools.lru_cache(maxsize=None)
+def cached_rls_run(seed, k, m, noise):
+    return rls_run(seed, k, m, noise, updates=400)
+
+
+def check_positive_definite(smallest):
+    lost = np.flatnonzero(smallest <= 0)
+    assert lost.size == 0, f"P not positive definite after update {lost[0]} (smallest eigenvalue {smallest[lost[0]]:.4g})"
+
+
+def check_tracking(correlation):
+    below = np.flatnonzero(correlation <= TRACKING_BOUND)
+    assert below.size == 0, (f"w = P h has a correlation of {TRACKING_BOUND} or less with the floating-point "
+                             f"weights in {below.size} of {correlation.size} updates, from update {below[0]}, "
+                             f"lowest {correlation.min():.4f}")
+
+
+@pytest.mark.parametrize("seed, k, m, noise", rls_params(LOW_NOISE) + rls_params(HIGH_NOISE))
+def test_rls_update_keeps_p_positive_definite(seed, k, m, noise):
+    check_positive_definite(cached_rls_run(seed, k, m, noise)[0])
+
+
+@pytest.mark.parametrize("seed, k, m, noise", rls_params(HIGH_NOISE))
+def test_rls_weights_track_floating_point_at_high_noise(seed, k, m, noise):
+    check_tracking(cached_rls_run(seed, k, m, noise)[1])
+
+
+# At pilot noise 3 the floating-point diagonal passes 2^22 after about 100 to 150 updates. The windup guard
+# then holds those rows in the fixed-point P, and its weights leave the floating-point ones.
+@pytest.mark.xfail(strict=True, reason="weights leave the floating-point RLS once a diagonal reaches the windup limit")
+@pytest.mark.parametrize("seed, k, m, noise", rls_params(LOW_NOISE))
+def test_rls_weights_track_floating_point_at_low_noise(seed, k, m, noise):
+    check_tracking(cached_rls_run(seed, k, m, noise)[1])
+
+
+# RLS cases: the generator refuses a case with a wrong sign, and P must stay positive definite at every update
+
+@pytest.fixture
+def checked_updates(monkeypatch):
+    smallest = []
+    original = grake_model.rls_update
+
+    def checked(P, u, k):
+        new, info = original(P, u, k)
+        smallest.append(smallest_eigenvalue(new))
+        return new, info
+
+    monkeypatch.setattr(grake_model, "rls_update", checked)
+    return smallest
+
+
+@pytest.mark.parametrize("delays", [6, 4])
+@pytest.mark.parametrize("name, updates", [("rls_long", 320), ("rls_strong", 144)])
+def test_rls_cases_keep_signs_and_p_positive_definite(monkeypatch, checked_updates, delays, name, updates):
+    monkeypatch.setattr(gen_cases, "DELAYS", delays)
+    sent = {}
+    monkeypatch.setattr(gen_cases, "check_signs", lambda program, known, _: sent.update(known))
+    program = gen_cases.RUNS[name]()
+    assert len(checked_updates) == updates
+    assert min(checked_updates) > 0
+    errors = gen_cases.sign_errors(program, sent)
+    assert sorted(errors) == list(range(gen_cases.RLS_WINDOWS if name == "rls_long" else 9))
+    assert sum(errors.values()) == 0, errors
+
+
+def test_rls_case_refused_on_a_wrong_sign(monkeypatch):
+    check_signs = gen_cases.check_signs
+    sent = {}
+    monkeypatch.setattr(gen_cases, "check_signs", lambda program, known, _: sent.update(known))
+    program = gen_cases.rls_strong()
+    key = next(iter(sent))
+    sent[key] = -sent[key]
+    with pytest.raises(RuntimeError, match="wrong soft-symbol signs by window {0: 2}"):
+        check_signs(program, sent, "rls_strong")
