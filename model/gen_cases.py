@@ -1073,8 +1073,8 @@ def rls_strong():
     # From the reset value, again from it by a restart, and from a large P_INIT
     for window in range(3):
         send_known_window(program, channel, window, sent)
-    # The weights grow by about 2^9 after the first restart, and at OUT_SHIFT
-    # 15 most of their soft symbols stay clear of the limits
+    # From window 3 on z passes 2^23, and at OUT_SHIFT 15 most soft symbols of
+    # windows 3 to 5 stay clear of the limits
     program.cfg_write(REG_CONFIG, config(out_shift=RESTART_SHIFT))
     restart = partial(program.cfg_write, REG_COMMAND, 1)
     for window in range(3, 6):
