@@ -437,6 +437,7 @@ module grake4_survivor_windup2_inverted #(
       && `SAME(u_t_pass_gate.u_cell.open_q) && `SAME(u_scale_pass_gate.u_cell.open_q)
       && `SAME(u_g_multiplier.u_operand_gate.u_cell.open_q) && `SAME(u_g_multiplier.u_stage_gate.u_cell.open_q)
       && `SAME(u_windup_gate.u_cell.open_q) && `SAME(u_accumulator_gate.u_cell.open_q)
+      && `SAME(u_gain_gate.u_cell.open_q) && `SAME(u_shift_gate.u_cell.open_q)
       && `SAME(u_row_gate.u_cell.open_q) && `SAME(u_t_gate.u_cell.open_q)
       && `SAME(u_recip.u_step_gate.u_cell.open_q) && `SAME(u_update_lane_gate.u_cell.open_q)
       && `SAME(u_update_multiplier.u_operand_gate.u_cell.open_q)
@@ -453,9 +454,10 @@ module grake4_survivor_windup2_inverted #(
       && `SAME(u_g_multiplier.g_whole_products.ac_product) && `SAME(u_g_multiplier.g_whole_products.bd_product)
       && `SAME(u_g_multiplier.g_whole_products.k_product);
 
-  // Accumulate stage, g, t, the division and g'
+  // Accumulate stage, g, its overflow and spread, t, the division and g'
   assign groups_equal[SUMS] =
       `SAME(accumulator_i) && `SAME(accumulator_q) && `SAME(row_sum_i) && `SAME(row_sum_q) && `SAME(t_sum)
+      && `SAME(gain_overflow) && `SAME(gain_spread) && `SAME(scale_shift)
       && `SAME(u_recip.divisor_held) && `SAME(u_recip.remainder) && `SAME(u_recip.quotient)
       && rows_equal == '1;
 
