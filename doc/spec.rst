@@ -153,7 +153,7 @@ forms the gain and the normalizer::
     e       = 0 if a < 2^18, else the least e with a < 2^(17+e)
     alpha_q = a if e = 0, else (a >> e) + 1
     q       = floor(2^30 / alpha_q)                             18-bit restoring division
-    s_i     = (P_ii >= 2^22)                                    windup flag, from the P read in the g pass
+    s_i     = (P_ii >= 15 x 2^19)                               windup flag, from the P read in the g pass
 
 ``g`` and ``g'`` meet on the update lane as 18-bit operands. ``g`` is taken
 down by ``c``, the least shift at which every part of ``g`` fits 18 bits
@@ -194,10 +194,23 @@ Since ``|g_i|^2 <= P_ii u^H P u`` in the units above, ``|g_i| |g_j| /
 alpha`` stays below ``2^14 sqrt(P_ii P_jj)``, and with ``2^c`` at most the
 largest part of ``g`` over 2^16, ``g'`` stays below ``2^-5 sqrt(P_ii
 P_mm)``, where ``m`` is the row of that part. ``g'`` therefore fits 18 bits
-while the diagonal stays below 2^22, the windup limit, and the 3 bits in hand
-are what this bound needs. The three
+while the diagonal stays below 2^22. Between 2^22 and the windup level the
+bound leaves room for a part of ``g'`` to saturate where ``u`` lies along both
+rows, and no run of the model tests reached it. The three
 shifted terms fall short of ``1/lambda`` by ``2^-4k / (1 - 2^-k)``, which is
 1.07 x 2^-16 at ``k = 4``, a relative error of ``2^-4k``.
+
+Windup guard. A direction of ``u`` that carries no energy (a silent finger, or
+two fingers with equal samples) grows by ``1/lambda`` at every update. At
+``k = 4`` that takes a diagonal entry from 2^16 to the guard level of 15 x
+2^19 in 75 updates. The guard stops the growth only in the rows and columns of
+a diagonal entry at or above that level, and every other entry keeps
+forgetting at ``lambda``. The level is the highest from which one more step of
+growth at ``k = 4`` still fits 24 bits (15 x 2^19 x 1.0667 is just below
+2^23), so that the guard holds rows only where the floating-point ``P`` itself
+reaches the top of the range. At ``k = 4`` that happens with pilot noise of
+about 3 finger-bank units or less, whose inverse covariance is near 2^23 in
+``P_q`` units.
 
 Restoring division. ``q`` is formed one bit a cycle. The partial remainder
 starts at ``2^12``, which is below every ``alpha_q``, and each of the 18

@@ -14,7 +14,7 @@ from grake_model import (  # noqa: E402
     CPICH, NUM_DELAYS, SLOT_CYCLES, SOFT_MAX, SOFT_MIN, Program, beat_word, rnd, signed, window_sums, write_hex,
     REG_ID, REG_CODE_MASK, REG_CONFIG, REG_P_INIT, REG_COMMAND, REG_STATUS,
     REG_DROPPED_SYMBOLS, REG_DROPPED_BEATS, REG_WINDOW_COUNT, REG_UPDATE_COUNT,
-    REG_UPDATE_CYCLES, REG_WEIGHT_LATENCY, REG_UPDATE_SKIPS, STATUS_OVERRUN, STATUS_SATURATED,
+    REG_UPDATE_CYCLES, REG_WEIGHT_LATENCY, REG_UPDATE_SKIPS, STATUS_OVERRUN, STATUS_SATURATED, WINDUP_LEVEL,
 )
 
 from saturation import check_designs, craft, saturated_by_window, with_samples  # noqa: E402
@@ -463,7 +463,7 @@ def windup():
     # Switch to k = 8 and restart from a diagonal just under the guard level
     switch = {
         13: lambda: program.cfg_write(REG_CONFIG, config(k=8)),
-        14: lambda: program.cfg_write(REG_P_INIT, 0x3A0000),
+        14: lambda: program.cfg_write(REG_P_INIT, 0x6A0000),
         15: lambda: program.cfg_write(REG_COMMAND, 1),
     }
     for symbol in range(16):
@@ -482,7 +482,7 @@ def windup():
     # Twins reach the guard at k = 4, the silent delay in both phases
     silent_fingers = (2 * silent, 2 * silent + 1)
     reached = [guard_k4[f] for f in (4, 5) + silent_fingers] + [guard_k8[f] for f in silent_fingers]
-    if min(reached) < (1 << 22):
+    if min(reached) < WINDUP_LEVEL:
         raise RuntimeError("windup run does not reach the guard level")
     return program
 

@@ -1007,6 +1007,9 @@ class Grake:
             self._emit(self.results.pop(0))
 
 
+# Windup guard level of a diagonal entry, 15 x 2^19 (specification, RLS update)
+WINDUP_LEVEL = 15 << 19
+
 # The rank-one term is formed with g' shifted down by PRODUCT_SHIFT bits, so that g' fits 18 bits
 # wherever P does (specification, RLS update).
 PRODUCT_SHIFT = 3
@@ -1062,7 +1065,7 @@ def rls_update(P, u, k):
     q = reciprocal(alpha)
     shift = 16 + e + PRODUCT_SHIFT - c
     scaled = [(sat(rnd(g_i * q, shift), 18), sat(rnd(g_q * q, shift), 18)) for g_i, g_q in gain]
-    hold = [P[i][i][0] >= (1 << 22) for i in range(n)]
+    hold = [P[i][i][0] >= WINDUP_LEVEL for i in range(n)]
 
     new = [[(0, 0)] * n for _ in range(n)]
     for i in range(n):

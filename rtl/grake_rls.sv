@@ -756,7 +756,7 @@ module grake_rls #(
     .out_q     (g_out_q)
   );
 
-  // Windup flags from the diagonal words of the g pass
+  // Windup flags from the diagonal words of the g pass, at 15 x 2^19
   logic windup_load;
   logic windup_clk;
 
@@ -770,7 +770,7 @@ module grake_rls #(
   );
 
   always_ff @(posedge windup_clk) begin
-    windup[slot_delay_3.target[INDEX_WIDTH-1:0]] <= !sram_read_data[47] && sram_read_data[46];
+    windup[slot_delay_3.target[INDEX_WIDTH-1:0]] <= !sram_read_data[47] && (sram_read_data[46:43] == 4'b1111);
   end
 
   // Accumulate stage

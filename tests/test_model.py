@@ -15,7 +15,7 @@ import gen_cases  # noqa: E402
 import grake_model  # noqa: E402
 from grake_model import (  # noqa: E402
     CPICH, ModelError, Program, beat_word, clamped, read_hex, reciprocal, rls_update, rnd, run_program,
-    sat, signed, REG_CONFIG, REG_ID, REG_STATUS, STATUS_OVERRUN, STATUS_SATURATED,
+    sat, signed, REG_CONFIG, REG_ID, REG_STATUS, STATUS_OVERRUN, STATUS_SATURATED, WINDUP_LEVEL,
 )
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -133,7 +133,7 @@ def test_windup_guard_keeps_live_fingers_at_steady_state():
             expected = reference.diagonal().real
             worst = max(worst, float(np.max(np.abs(diagonal - expected) / expected)))
             for silent in (10, 11):
-                assert (1 << 22) <= model[silent][silent][0] < (1 << 22) * 17 // 16
+                assert WINDUP_LEVEL <= model[silent][silent][0] < WINDUP_LEVEL * 17 // 16
             assert info["alpha"] >= (1 << 14) - (1 << 10)
     assert worst < 0.01
 
@@ -557,7 +557,7 @@ def test_four_delay_rls_tracks_floating_point():
             expected = reference.diagonal().real
             worst = max(worst, float(np.max(np.abs(diagonal - expected) / expected)))
             for silent in (6, 7):
-                assert (1 << 22) <= model[silent][silent][0] < (1 << 22) * 17 // 16
+                assert WINDUP_LEVEL <= model[silent][silent][0] < WINDUP_LEVEL * 17 // 16
     assert worst < 0.01
 
 
@@ -734,9 +734,6 @@ def test_rls_weights_track_floating_point_at_high_noise(seed, k, m, noise):
     check_tracking(cached_rls_run(seed, k, m, noise)[1])
 
 
-# At pilot noise 3 the floating-point diagonal passes 2^22 after about 100 to 150 updates. The windup guard
-# then holds those rows in the fixed-point P, and its weights leave the floating-point ones.
-@pytest.mark.xfail(strict=True, reason="weights leave the floating-point RLS once a diagonal reaches the windup limit")
 @pytest.mark.parametrize("seed, k, m, noise", rls_params(LOW_NOISE))
 def test_rls_weights_track_floating_point_at_low_noise(seed, k, m, noise):
     check_tracking(cached_rls_run(seed, k, m, noise)[1])
