@@ -242,7 +242,11 @@ then the odd code of the pair, if written, computes::
 taken as 0 when its delay is not in the row's delay mask (section `Window
 record`_). The result goes into a 16-entry output FIFO with its code and row
 and leaves on the soft-symbol stream. One complex MAC does one product a
-cycle, so a soft symbol takes 12 cycles and a full window 2,880.
+cycle, so the two codes of a pair leave 2D cycles apart. Each pair first waits
+for its bank read, which puts successive pairs 17 to 20 cycles apart at
+D = 6. With ``sym_ready`` high and no finger beats arriving, a full window of
+240 symbols takes 3,533 cycles from its first to its last symbol at D = 6
+(3,055 at D = 5 and 2,577 at D = 4).
 
 Output order is therefore rows ascending and, within a row, codes ascending.
 
@@ -385,7 +389,9 @@ Schedule and budgets
      - one update and the weight lane's tail, 354
    * - soft symbols
      - 15 per 576 cycles
-     - 12 MAC cycles each, 180 of 576 cycles at full load
+     - 12 MAC cycles each and a bank read a pair, so a full window takes
+       3,598 of its 9,216 cycles at full load, where bank writes hold some
+       reads (workload run)
 
 The g pass reads the whole matrix row by row, one word a cycle, so that the
 products of each ``g_i`` arrive together and one accumulator serves all rows.
@@ -904,7 +910,8 @@ below from ``UPDATE_CYCLES``, ``WEIGHT_LATENCY`` and the soft-symbol port.
      - 186 cycles
    * - soft symbols
      - 15 per 576 cycles
-     - 15.000 per 576 cycles, 120 of 576 MAC cycles at full load
+     - 15.000 per 576 cycles, with a full window in 2,577 of its 9,216
+       cycles at full load
 
 Memories
 ^^^^^^^^
