@@ -193,14 +193,25 @@ Update rate
 With ``CONFIG.UPDATE_PER_WINDOW`` = 0 every slot close starts an update.
 With 1, only the final slot close of each window does (section `Slots and
 windows`_), with that slot's ``u``. ``UPDATE_PER_WINDOW`` is sampled at the
-slot close and ``K`` at the start of the update. An update takes 346 cycles at
-D = 6 (254 at D = 5 and 178 at D = 4 by the same schedule), well inside a
-slot, and starts within a few cycles of its slot close when the engine is
-free. Should a slot close find the
-engine still busy, its vector waits in the estimator. A second close while one
-waits replaces the waiting vector, carries its final-slot mark and window
-descriptor over, and counts one skipped update in ``UPDATE_SKIPS``. The ``h``
-snapshot is always the one taken at the latest final close.
+slot close and ``K`` when the engine takes the vector, which starts the
+update. An update takes 346 cycles at D = 6 (254 at D = 5 and 178 at D = 4 by
+the same schedule), well inside a slot. When the engine is idle at a final
+close, ``WEIGHT_LATENCY`` is 8 cycles more than the update at each size (354,
+262 and 186).
+
+An idle engine takes a close's vector three cycles after the close. Should a
+slot close find the engine busy (``STATUS.RLS_BUSY`` or ``INIT_BUSY`` set),
+its vector waits in the estimator and is taken as soon as that work ends, in
+the second cycle after the last cycle in which either bit is set. For an
+update, that is the second cycle after its last matrix write, the last cycle
+that ``UPDATE_CYCLES`` counts, and for an initialisation the cycle after its
+last matrix write. Until a vector is taken, a later close replaces it and counts
+one skipped update in ``UPDATE_SKIPS``. A close that is not final and replaces
+a final vector takes over that vector's final-slot mark and window
+descriptor. A final close that replaces a waiting final vector keeps its own
+window's descriptor and snapshot, so the replaced vector's window loses its
+weight set and its symbols are counted as dropped. An update uses the ``h``
+snapshot of the final close whose mark it carries.
 
 Initialisation goes ahead of a waiting vector. A restart that arrives during
 an initialisation is ignored, and the running initialisation keeps the
@@ -211,7 +222,8 @@ Weights
 
 The weight unit computes ``w = P h`` during the final update of each window,
 from the words as they are written. ``h`` is the estimator's snapshot taken at
-the window's final slot close, after that slot's pieces::
+the final slot close whose mark the update carries, after that slot's
+pieces::
 
     w_i = sat_18(rnd(sum_j P_ij * h_j, 20))        with P after the update
 
