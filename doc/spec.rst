@@ -333,7 +333,8 @@ Beats that are dropped and counted in ``DROPPED_BEATS``:
 
 A dropped beat has no other effect. It neither opens nor closes a slot, and it
 does not restart the slot timer. The timer closes the slot in the 576th cycle
-after the last kept beat.
+after the last kept beat, but only when no beat is kept in that cycle. A beat
+kept in that cycle still finds the slot open.
 
 Window record
 -------------
@@ -356,25 +357,27 @@ Overrun
 -------
 
 Row ``s`` of window ``n`` is dropped when the input unit has started writing
-row ``s`` for window ``n + 2``, which is checked at each bank read of the row,
-and ``STATUS.OVERRUN`` is set. ``OVERRUN`` is also set when the combiner
-reaches a row that window ``n + 2`` has already claimed and that held no
-symbols in window ``n``, since the combiner has then fallen two windows
-behind even though nothing is dropped. The remaining rows of the window are
-still visited. At the end of the window the combiner adds the window's total (the
-symbols its record held at the final close) less the symbols it sent to
-``DROPPED_SYMBOLS``. A window that loses its weight set, or ends without a
-final close, adds its whole total. With a demapper that takes 15 symbols every 576
-cycles nothing is dropped: row ``s`` of window ``n`` is read about
-``400 + 576 s`` cycles after window ``n`` ends and overwritten about
-``9,216 + 576 s`` cycles after, a margin of about 8,800 cycles.
+row ``s`` for window ``n + 2`` or a later window of its parity, which is
+checked at each bank read of the row, and ``STATUS.OVERRUN`` is set.
+``OVERRUN`` is also set when the combiner reaches a row that such a window has
+already claimed and that held no symbols in window ``n``, since the combiner
+has then fallen two windows behind even though nothing is dropped. The
+remaining rows of the window are still visited. At the end of the window the
+combiner adds the window's total (the symbols its record held at the final
+close) less the symbols it sent to ``DROPPED_SYMBOLS``. A window that loses
+its weight set, or ends without a final close, adds its whole total. With a
+demapper that takes 15 symbols every 576 cycles nothing is dropped: row ``s``
+of window ``n`` is read about ``400 + 576 s`` cycles after window ``n`` ends
+and overwritten about ``9,216 + 576 s`` cycles after, a margin of about 8,800
+cycles.
 
 Marker beat
 ^^^^^^^^^^^
 
 When soft symbols have been dropped since the last marker, a marker beat (code
 field 15) is sent ahead of the next window's first soft symbol. It carries the
-window count and the number of symbols dropped since the last marker. No
+window count and the number of symbols added to ``DROPPED_SYMBOLS`` since the
+last marker, up to the start of that first soft symbol. No
 marker is sent otherwise, because a marker in every window would make 241
 beats of a 240-beat window and the combiner would fall behind the output rate
 by 38.4 cycles a window. The demapper finds window boundaries from the symbol
