@@ -163,7 +163,8 @@ Soft-symbol beat
      - Marker (code field 15)
    * - [11:0]
      - I, 12-bit two's complement
-     - symbols dropped since the last marker, saturating at 4,095
+     - symbols added to ``DROPPED_SYMBOLS`` since the last marker,
+       saturating at 4,095
    * - [23:12]
      - Q, 12-bit two's complement
      - window count, low 12 bits, of the window that follows
@@ -200,7 +201,8 @@ Registers
 ---------
 
 Addresses are byte addresses of 32-bit words. Unused bits read 0 and ignore
-writes. An address not listed reads 0, ignores writes and is acknowledged.
+writes. An address not listed, which includes every address whose bits [1:0]
+are not 00, reads 0, ignores writes and is acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +253,11 @@ writes. An address not listed reads 0, ignores writes and is acknowledged.
      - 0
      - ``OVERRUN`` and ``SATURATED`` are sticky, each cleared by writing 1
        to its bit; ``SATURATED`` is set by a soft symbol sent on the stream
-       with a clamped I or Q part (below)
+       with a clamped I or Q part (below). ``RLS_BUSY`` is 1 from the take of
+       a vector to the end of its update. ``INIT_BUSY`` is 1 from the request
+       for an initialisation, at the release of the core reset or on
+       ``RESTART``, to its last write, and also while the request waits for
+       an update
    * - 0x18
      - ``DROPPED_SYMBOLS``
      - RO
@@ -337,8 +343,10 @@ When registers take effect
      - Sampled
    * - ``CODE_MASK``
      - at each beat
-   * - ``UPDATE_PER_WINDOW``, ``K``
-     - at each slot close and at the start of each update
+   * - ``UPDATE_PER_WINDOW``
+     - at each slot close
+   * - ``K``
+     - when the RLS engine takes an impairment vector, which starts its update
    * - ``M``
      - at each CPICH piece
    * - ``OUT_SHIFT``
@@ -376,9 +384,13 @@ Resets
      - as both rows above
 
 No port accepts a transfer while the logic behind it is in reset. Each reset
-is asserted asynchronously and released through a two-flop synchronizer. The
-core takes finger beats again two or three cycles of ``clk`` after the release
-of ``rst_n``.
+is asserted asynchronously and released through a two-flop synchronizer.
+
+The core takes its first finger beat after ``rst_n`` at exactly the fourth
+rising edge of ``clk``, counting as edge 1 the first rising edge at which the
+reset synchronizer sees ``rst_n`` high. The core leaves reset at edge 2 and
+``fin_ready`` rises at edge 3, so a beat offered from the release on is taken
+at edge 4.
 
 The register port takes its first request after ``rst_cfg_n`` at exactly the
 fifth rising edge of ``clk_cfg``, counting as edge 1 the first rising edge at
@@ -412,9 +424,9 @@ at 138.24 MHz and ends before edge 7.
    * - 9
      - ``cfg_ack`` rises for a request taken at edge 5
 
-A release of ``rst_cfg_n`` that falls within the setup time of a rising edge
-can be seen at that edge or at the next one, so in silicon edge 1 is one of
-the two.
+A release of ``rst_n`` or ``rst_cfg_n`` that falls within the setup time of a
+rising edge of its clock can be seen at that edge or at the next one, so in
+silicon edge 1 is one of the two.
 
 Where requests meet
 -------------------
@@ -426,9 +438,9 @@ Where requests meet
      - Outcome
    * - bank write and combiner read in one cycle
      - The write goes ahead, the read waits one cycle.
-   * - data beat of row ``s``, window ``n + 2``, while the combiner reads row
-       ``s`` of window ``n``
-     - The row's record passes to window ``n + 2``; the combiner drops what
+   * - data beat of row ``s``, window ``n + 2`` or a later window of its
+       parity, while the combiner reads row ``s`` of window ``n``
+     - The row's record passes to the new window; the combiner drops what
        remains of the row and counts it.
    * - beat of window ``n``'s parity after its final close, or naming another
        symbol while its slot 15 is open
@@ -442,8 +454,9 @@ Where requests meet
      - The window in progress keeps the value captured at its first beat; the
        next window takes the new one.
    * - ``K`` or ``UPDATE_PER_WINDOW`` written during an update
-     - The running update keeps its ``k``; the next slot close uses the new
-       values.
+     - The running update keeps its ``k``. The next update uses the new
+       ``K``, also for a vector that waited through the write, and the next
+       slot close uses the new ``UPDATE_PER_WINDOW``.
    * - ``M`` written between pieces
      - Pieces after the write use the new shift.
    * - ``RESTART`` during an update
@@ -454,7 +467,7 @@ Where requests meet
    * - slot close while the RLS engine is busy
      - The vector waits; a later close replaces it and counts one skip.
    * - two weight sets before the combiner takes the first
-     - The first set's window is dropped and counted.
+     - The first set's window is dropped and counted. ``OVERRUN`` is not set.
    * - ``STATUS`` write of 1 to ``OVERRUN`` in the cycle an overrun is found
      - The bit stays set.
    * - ``STATUS`` write of 1 to ``SATURATED`` in the cycle a soft symbol
