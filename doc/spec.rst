@@ -232,14 +232,25 @@ Update rate
 With ``CONFIG.UPDATE_PER_WINDOW`` = 0 every slot close starts an update.
 With 1, only the final slot close of each window does (section `Slots and
 windows`_), with that slot's ``u``. ``UPDATE_PER_WINDOW`` is sampled at the
-slot close and ``K`` at the start of the update. An update takes 346 cycles at
-D = 6 (254 at D = 5 and 178 at D = 4 by the same schedule), well inside a
-slot, and starts within a few cycles of its slot close when the engine is
-free. Should a slot close find the
-engine still busy, its vector waits in the estimator. A second close while one
-waits replaces the waiting vector, carries its final-slot mark and window
-descriptor over, and counts one skipped update in ``UPDATE_SKIPS``. The ``h``
-snapshot is always the one taken at the latest final close.
+slot close and ``K`` when the engine takes the vector, which starts the
+update. An update takes 346 cycles at D = 6 (254 at D = 5 and 178 at D = 4 by
+the same schedule), well inside a slot. When the engine is idle at a final
+close, ``WEIGHT_LATENCY`` is 8 cycles more than the update at each size (354,
+262 and 186).
+
+An idle engine takes a close's vector three cycles after the close. Should a
+slot close find the engine busy (``STATUS.RLS_BUSY`` or ``INIT_BUSY`` set),
+its vector waits in the estimator and is taken as soon as that work ends, in
+the second cycle after the last cycle in which either bit is set. For an
+update, that is the second cycle after its last matrix write, the last cycle
+that ``UPDATE_CYCLES`` counts, and for an initialisation the cycle after its
+last matrix write. Until a vector is taken, a later close replaces it and counts
+one skipped update in ``UPDATE_SKIPS``. A close that is not final and replaces
+a final vector takes over that vector's final-slot mark and window
+descriptor. A final close that replaces a waiting final vector keeps its own
+window's descriptor and snapshot, so the replaced vector's window loses its
+weight set and its symbols are counted as dropped. An update uses the ``h``
+snapshot of the final close whose mark it carries.
 
 Initialisation goes ahead of a waiting vector. A restart that arrives during
 an initialisation is ignored, and the running initialisation keeps the
@@ -250,7 +261,8 @@ Weights
 
 The weight unit computes ``w = P h`` during the final update of each window,
 from the words as they are written. ``h`` is the estimator's snapshot taken at
-the window's final slot close, after that slot's pieces::
+the final slot close whose mark the update carries, after that slot's
+pieces::
 
     w_i = sat_18(rnd(sum_j P_ij * h_j, 20))        with P after the update
 
@@ -281,7 +293,11 @@ then the odd code of the pair, if written, computes::
 taken as 0 when its delay is not in the row's delay mask (section `Window
 record`_). The result goes into a 16-entry output FIFO with its code and row
 and leaves on the soft-symbol stream. One complex MAC does one product a
-cycle, so a soft symbol takes 12 cycles and a full window 2,880.
+cycle, so the two codes of a pair leave 2D cycles apart. Each pair first waits
+for its bank read, which puts successive pairs 17 to 20 cycles apart at
+D = 6. With ``sym_ready`` high and no finger beats arriving, a full window of
+240 symbols takes 3,533 cycles from its first to its last symbol at D = 6
+(3,055 at D = 5 and 2,577 at D = 4).
 
 Output order is therefore rows ascending and, within a row, codes ascending.
 
@@ -356,7 +372,8 @@ Beats that are dropped and counted in ``DROPPED_BEATS``:
 
 A dropped beat has no other effect. It neither opens nor closes a slot, and it
 does not restart the slot timer. The timer closes the slot in the 576th cycle
-after the last kept beat.
+after the last kept beat, but only when no beat is kept in that cycle. A beat
+kept in that cycle still finds the slot open.
 
 Window record
 -------------
@@ -379,25 +396,27 @@ Overrun
 -------
 
 Row ``s`` of window ``n`` is dropped when the input unit has started writing
-row ``s`` for window ``n + 2``, which is checked at each bank read of the row,
-and ``STATUS.OVERRUN`` is set. ``OVERRUN`` is also set when the combiner
-reaches a row that window ``n + 2`` has already claimed and that held no
-symbols in window ``n``, since the combiner has then fallen two windows
-behind even though nothing is dropped. The remaining rows of the window are
-still visited. At the end of the window the combiner adds the window's total (the
-symbols its record held at the final close) less the symbols it sent to
-``DROPPED_SYMBOLS``. A window that loses its weight set, or ends without a
-final close, adds its whole total. With a demapper that takes 15 symbols every 576
-cycles nothing is dropped: row ``s`` of window ``n`` is read about
-``400 + 576 s`` cycles after window ``n`` ends and overwritten about
-``9,216 + 576 s`` cycles after, a margin of about 8,800 cycles.
+row ``s`` for window ``n + 2`` or a later window of its parity, which is
+checked at each bank read of the row, and ``STATUS.OVERRUN`` is set.
+``OVERRUN`` is also set when the combiner reaches a row that such a window has
+already claimed and that held no symbols in window ``n``, since the combiner
+has then fallen two windows behind even though nothing is dropped. The
+remaining rows of the window are still visited. At the end of the window the
+combiner adds the window's total (the symbols its record held at the final
+close) less the symbols it sent to ``DROPPED_SYMBOLS``. A window that loses
+its weight set, or ends without a final close, adds its whole total. With a
+demapper that takes 15 symbols every 576 cycles nothing is dropped: row ``s``
+of window ``n`` is read about ``400 + 576 s`` cycles after window ``n`` ends
+and overwritten about ``9,216 + 576 s`` cycles after, a margin of about 8,800
+cycles.
 
 Marker beat
 ^^^^^^^^^^^
 
 When soft symbols have been dropped since the last marker, a marker beat (code
 field 15) is sent ahead of the next window's first soft symbol. It carries the
-window count and the number of symbols dropped since the last marker. No
+window count and the number of symbols added to ``DROPPED_SYMBOLS`` since the
+last marker, up to the start of that first soft symbol. No
 marker is sent otherwise, because a marker in every window would make 241
 beats of a 240-beat window and the combiner would fall behind the output rate
 by 38.4 cycles a window. The demapper finds window boundaries from the symbol
@@ -424,7 +443,9 @@ Schedule and budgets
      - one update and the weight lane's tail, 354
    * - soft symbols
      - 15 per 576 cycles
-     - 12 MAC cycles each, 180 of 576 cycles at full load
+     - 12 MAC cycles each and a bank read a pair, so a full window takes
+       3,598 of its 9,216 cycles at full load, where bank writes hold some
+       reads (workload run)
 
 The g pass reads the whole matrix row by row, one word a cycle, so that the
 products of each ``g_i`` arrive together and one accumulator serves all rows.
@@ -943,7 +964,8 @@ below from ``UPDATE_CYCLES``, ``WEIGHT_LATENCY`` and the soft-symbol port.
      - 186 cycles
    * - soft symbols
      - 15 per 576 cycles
-     - 15.000 per 576 cycles, 120 of 576 MAC cycles at full load
+     - 15.000 per 576 cycles, with a full window in 2,577 of its 9,216
+       cycles at full load
 
 Memories
 ^^^^^^^^
