@@ -48,6 +48,8 @@ OP_RATE_START = 0x09
 OP_RATE_STOP = 0x0A
 OP_CFG_RESET = 0x0B
 OP_CFG_READ_EITHER = 0x0C
+OP_CORE_RESET_AT = 0x0D
+OP_CFG_READ_ACROSS = 0x0E
 OP_END = 0xFF
 
 # Timing bounds
@@ -265,6 +267,8 @@ class Grake:
         # Every window given weights, in order, across core resets (for the generator's checks)
         self.windows = []
         self.core_resets = 0
+        self.armed_reset = None
+        self.across = {}
         self._reset_core(When(0, 0))
 
     # Core reset state
@@ -883,12 +887,16 @@ class Grake:
         return effect
 
     def cfg_write(self, address, data):
+        if self.armed_reset is not None:
+            self._write_across(address, data)
+            return
         effect = self._register_op()
         self._write(address, data, effect, True)
 
     def cfg_read(self, address, expected=None):
         """The value a read returns. Where the model can't give it, the caller's expected value is
         taken, and for STATUS only in the bits that the model can't give."""
+        self._check_unarmed()
         effect = self._register_op()
         if address != REG_STATUS:
             value = self.read(address, effect)
@@ -912,6 +920,7 @@ class Grake:
         return expected
 
     def cfg_read_either(self, address):
+        self._check_unarmed()
         self._register_op()
         pools = {REG_CODE_MASK: self.code_mask, REG_CONFIG: self.config, REG_P_INIT: self.p_init}
         if address not in pools:
@@ -926,11 +935,71 @@ class Grake:
             raise ValueError("phase outside 0 to 3")
         if address not in (REG_CODE_MASK, REG_CONFIG, REG_P_INIT):
             raise ModelError("register-port reset is modelled on CODE_MASK, CONFIG and P_INIT")
+        self._check_unarmed()
         effect = self._register_op(CFG_RESET_OP_MAX, CFG_RESET_OP_MIN)
         self._write(address, data, effect, phase >= 2)
 
     def figure(self, address):
         self._register_op()
+
+    # Register access cut by a core reset
+    #
+    # The bench asserts rst_n a given number of clk cycles after cfg_req rises,
+    # or after cfg_ack rises while the host holds cfg_req. The model can't tell
+    # on which side of the reset the port acknowledges, so it gives a value
+    # for each side. A write acknowledged before the assertion is undone by the
+    # reset, and one acknowledged after the release holds.
+
+    ACROSS_REGISTERS = (REG_CODE_MASK, REG_CONFIG, REG_P_INIT)
+
+    def arm_core_reset(self, delay, hold, held):
+        if self.armed_reset is not None:
+            raise ModelError("a core reset is already armed")
+        if not 0 <= delay < 1 << 16 or not 0 < hold < 1 << 15:
+            raise ValueError("core reset delay or hold out of range")
+        self.armed_reset = (delay, hold, held)
+
+    def _check_unarmed(self):
+        if self.armed_reset is not None:
+            raise ModelError("an armed core reset applies to a write or to CFG_READ_ACROSS")
+
+    def _access_across_reset(self):
+        delay, hold, held = self.armed_reset
+        self.armed_reset = None
+        if held:
+            self.now = self.now.advance(CFG_OP_MIN + delay, CFG_OP_MAX + delay + 1)
+        else:
+            self.now = self.now.advance(delay, delay + 1)
+        self.core_reset(hold)
+        self.now = self.now.advance(CFG_OP_MIN, CFG_OP_MAX)
+
+    def _write_across(self, address, data):
+        if address not in self.ACROSS_REGISTERS:
+            raise ModelError("a write cut by a core reset is modelled on CODE_MASK, CONFIG and P_INIT")
+        self._access_across_reset()
+        effect = self.now
+        reset_value = self._unique(self._pool(address), "register")
+        self._write(address, data, effect, False)
+        written = self._pool(address) - {reset_value}
+        self.across[address] = (reset_value, next(iter(written)) if written else reset_value)
+
+    def _pool(self, address):
+        return {REG_CODE_MASK: self.code_mask, REG_CONFIG: self.config, REG_P_INIT: self.p_init}[address]
+
+    def cfg_read_across(self, address):
+        """Values of a read acknowledged before the core reset and after it, either the read's own
+        reset or that of the write before it."""
+        if address not in self.ACROSS_REGISTERS:
+            raise ModelError("CFG_READ_ACROSS is used on CODE_MASK, CONFIG and P_INIT")
+        if self.armed_reset is None:
+            if address not in self.across or self._pool(address) != set(self.across[address]):
+                raise ModelError("CFG_READ_ACROSS without a core reset follows no write cut by one")
+            self._register_op()
+            return self.across[address]
+        before = self._unique(self._pool(address), "register")
+        self._access_across_reset()
+        after = self._unique(self._pool(address), "register")
+        return before, after
 
     # Bench control
 
@@ -1116,6 +1185,8 @@ class Program:
         self.words = []
 
     def _op(self, op, fields=0):
+        if self.model.armed_reset is not None and op != OP_CORE_RESET_AT:
+            raise ModelError("an armed core reset applies to a write or to CFG_READ_ACROSS")
         self.words.append((op << 56) | fields)
 
     def beat(self, data, idle=0):
@@ -1167,6 +1238,15 @@ class Program:
         first, second = self.model.cfg_read_either(address)
         self._op(OP_CFG_READ_EITHER, (address << 48) | (first << 24) | second)
         return first, second
+
+    def core_reset_at(self, delay, hold, held=False):
+        self.model.arm_core_reset(delay, hold, held)
+        self._op(OP_CORE_RESET_AT, (int(held) << 32) | (hold << 16) | delay)
+
+    def cfg_read_across(self, address):
+        before, after = self.model.cfg_read_across(address)
+        self._op(OP_CFG_READ_ACROSS, (address << 48) | (before << 24) | after)
+        return before, after
 
     def end(self):
         self.model.end()
@@ -1226,6 +1306,13 @@ def run_program(words, delays=NUM_DELAYS):
             values = model.cfg_read_either((word >> 48) & 0xFF)
             if sorted(values) != sorted(allowed):
                 mismatches.append((index, (word >> 48) & 0xFF, allowed, values))
+        elif op == OP_CORE_RESET_AT:
+            model.arm_core_reset(word & 0xFFFF, (word >> 16) & 0xFFFF, bool((word >> 32) & 1))
+        elif op == OP_CFG_READ_ACROSS:
+            listed = ((word >> 24) & 0xFFFFFF, word & 0xFFFFFF)
+            values = model.cfg_read_across((word >> 48) & 0xFF)
+            if values != listed:
+                mismatches.append((index, (word >> 48) & 0xFF, listed, values))
         elif op == OP_END:
             model.end()
             break

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import gen_cases  # noqa: E402
 from grake_model import (  # noqa: E402
     CPICH, ModelError, Program, beat_word, clamped, read_hex, reciprocal, rls_update, rnd, run_program,
-    sat, signed, REG_CONFIG, REG_ID, REG_STATUS, STATUS_OVERRUN, STATUS_SATURATED,
+    sat, signed, REG_CODE_MASK, REG_CONFIG, REG_ID, REG_STATUS, STATUS_OVERRUN, STATUS_SATURATED,
 )
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -202,7 +202,41 @@ def test_late_slot_is_dropped_without_effect():
 def test_unknown_operation_is_rejected():
     header = 0
     with pytest.raises(ModelError):
-        run_program([header, 0x0D << 56])
+        run_program([header, 0x0F << 56])
+
+
+# Register accesses cut by a core reset
+
+def test_read_across_a_core_reset_gives_both_sides():
+    program = Program()
+    program.idle(200)
+    program.cfg_write(REG_CODE_MASK, 0x2A55)
+    program.core_reset_at(15, 60)
+    assert program.cfg_read_across(REG_CODE_MASK) == (0x2A55, 0x7FFF)
+    assert program.cfg_read(REG_CODE_MASK) == 0x7FFF
+    assert program.model.core_resets == 1
+
+
+def test_write_across_a_core_reset_holds_only_after_the_release():
+    program = Program()
+    program.idle(200)
+    program.core_reset_at(15, 60)
+    program.cfg_write(REG_CODE_MASK, 0x1234)
+    assert program.cfg_read_across(REG_CODE_MASK) == (0x7FFF, 0x1234)
+    with pytest.raises(ModelError, match="not known"):
+        program.cfg_read(REG_CODE_MASK)
+    program.cfg_write(REG_CODE_MASK, 0x00FF)
+    assert program.cfg_read(REG_CODE_MASK) == 0x00FF
+
+
+def test_armed_core_reset_applies_only_to_a_write_or_read_across():
+    program = Program()
+    program.idle(200)
+    program.core_reset_at(10, 40)
+    with pytest.raises(ModelError, match="armed"):
+        program.cfg_read(REG_CODE_MASK)
+    with pytest.raises(ModelError, match="follows no write"):
+        Program().cfg_read_across(REG_CODE_MASK)
 
 
 def test_config_write_near_update_start_is_refused():
