@@ -63,7 +63,7 @@
       "+test=config_change",
       "+test=windup",
       "+test=bad_beats",
-      "+test=core_reset",
+      "+test=core_reset +then=access_reset",
       "+test=cfg_reset +then=sat_never",
       "+test=registers +then=sat_sticky"
     ]

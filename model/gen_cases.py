@@ -683,6 +683,46 @@ def cfg_reset():
     return finish(program)
 
 
+# Register accesses cut by a core reset. rst_n falls at each clk cycle of an
+# access, from before the port takes the request to after cfg_ack falls, and
+# is held for 40 to 80 cycles. In the held runs the host keeps cfg_req up from
+# the acknowledge through the reset.
+ACROSS_DELAYS = range(41)
+ACROSS_HOLDS = (40, 60, 80)
+HELD_DELAYS = range(2, 13)
+
+
+def access_reset():
+    program = Program(DELAYS)
+    program.idle(200)
+
+    # Reads
+    for delay in ACROSS_DELAYS:
+        for hold in ACROSS_HOLDS:
+            program.cfg_write(REG_CODE_MASK, 0x2A00 | (delay << 2) | ACROSS_HOLDS.index(hold))
+            program.core_reset_at(delay, hold)
+            program.cfg_read_across(REG_CODE_MASK)
+
+    # Writes, each read back
+    for delay in ACROSS_DELAYS:
+        hold = ACROSS_HOLDS[delay % len(ACROSS_HOLDS)]
+        program.core_reset_at(delay, hold)
+        program.cfg_write(REG_CODE_MASK, 0x1500 | delay)
+        program.cfg_read_across(REG_CODE_MASK)
+
+    # Reads held through the reset
+    for delay in HELD_DELAYS:
+        program.cfg_write(REG_CODE_MASK, 0x3300 | delay)
+        program.core_reset_at(delay, 40 + 4 * delay, held=True)
+        program.cfg_read_across(REG_CODE_MASK)
+
+    program.cfg_write(REG_CODE_MASK, 0x0FFF)
+    program.cfg_read(REG_CODE_MASK)
+    program.idle(300)
+    read_counters(program)
+    return finish(program)
+
+
 def registers():
     program = Program(DELAYS)
     channel = Channel(112)
@@ -971,8 +1011,10 @@ def nominal_cycles(words):
             cycles += 1 + ((word >> 48) & 0xFF)
         elif op == 0x02:
             cycles += word & 0xFFFFFFFF
-        elif op in (0x03, 0x04, 0x05, 0x0B, 0x0C):
+        elif op in (0x03, 0x04, 0x05, 0x0B, 0x0C, 0x0E):
             cycles += 50
+        elif op == 0x0D:
+            cycles += (word & 0xFFFF) + ((word >> 16) & 0xFFFF)
         elif op == 0x06:
             cycles += (word & 0xFFFFFFFF) + 50
         elif op == 0xFF:
@@ -993,6 +1035,7 @@ RUNS = {
     "core_reset": core_reset,
     "cfg_reset": cfg_reset,
     "registers": registers,
+    "access_reset": access_reset,
     "sat_sticky": partial(saturation_run, "sat_sticky"),
     "sat_never": partial(saturation_run, "sat_never"),
     "sat_overrun": partial(saturation_run, "sat_overrun"),

@@ -58,6 +58,8 @@ module grake_tb;
   localparam logic [7:0] OP_RATE_STOP = 8'h0A;
   localparam logic [7:0] OP_CFG_RESET = 8'h0B;
   localparam logic [7:0] OP_CFG_READ_EITHER = 8'h0C;
+  localparam logic [7:0] OP_CORE_RESET_AT = 8'h0D;
+  localparam logic [7:0] OP_CFG_READ_ACROSS = 8'h0E;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // Written into a word before loading, so that a missing or short file shows
@@ -286,9 +288,9 @@ module grake_tb;
       fail($sformatf("cycle %0d: cfg_ack high with no register access", cycle_count));
 
     if (!rst_n) begin
-      if (fin_ready || sym_valid || cfg_ack)
-        fail($sformatf("cycle %0d: fin_ready %b, sym_valid %b, cfg_ack %b during core reset",
-                       cycle_count, fin_ready, sym_valid, cfg_ack));
+      if (fin_ready || sym_valid)
+        fail($sformatf("cycle %0d: fin_ready %b, sym_valid %b during core reset",
+                       cycle_count, fin_ready, sym_valid));
       cycles_since_release = 0;
       symbol_stalled = 1'b0;
       return;
@@ -325,6 +327,32 @@ module grake_tb;
   always @(negedge clk) begin
     #(clk_period_ns * 0.375);
     sample_cycle();
+  end
+
+  // Register port under the core reset
+  // An acknowledge given before rst_n falls may stay high through the reset
+  // while the host holds cfg_req, so only a rising cfg_ack is refused.
+  always @(posedge cfg_ack)
+    if (checks_on && rst_n === 1'b0)
+      fail($sformatf("cycle %0d: cfg_ack rose during core reset", cycle_count));
+
+  // Read data while cfg_ack is high
+  // Both port outputs change on rising edges of clk_cfg, so a sample on
+  // every falling edge sees each value.
+  logic        cfg_reading = 1'b0;
+  logic        ack_sampled = 1'b0;
+  logic [31:0] ack_data = '0;
+
+  always @(negedge clk_cfg) begin
+    if (checks_on && cfg_reading && cfg_ack === 1'b1) begin
+      if (ack_sampled && cfg_rdata !== ack_data)
+        fail($sformatf("cycle %0d: cfg_rdata changed from %h to %h while cfg_ack was high after a read",
+                       cycle_count, ack_data, cfg_rdata));
+      ack_data = cfg_rdata;
+      ack_sampled = 1'b1;
+    end else begin
+      ack_sampled = 1'b0;
+    end
   end
 
   // Row claims
@@ -561,6 +589,7 @@ module grake_tb;
     cfg_wdata = data;
     cfg_req = 1'b1;
     cfg_active = 1'b1;
+    cfg_reading = !write;
     waited = 0;
     do begin
       @(negedge clk_cfg);
@@ -612,6 +641,7 @@ module grake_tb;
     cfg_wdata = data;
     cfg_req = 1'b1;
     cfg_active = 1'b1;
+    cfg_reading = 1'b0;
 
     if (phase == 4'd1) begin
       @(negedge clk_cfg);
@@ -661,6 +691,7 @@ module grake_tb;
     cfg_addr = ID_ADDRESS;
     cfg_wdata = '0;
     cfg_req = 1'b1;
+    cfg_reading = 1'b1;
     edges = 0;
     do begin
       @(posedge clk_cfg);
@@ -695,6 +726,120 @@ module grake_tb;
       end
     end while (cfg_ack !== 1'b0);
     cfg_active = 1'b0;
+  endtask
+
+  // Register access cut by a core reset
+  // CORE_RESET_AT arms it for the next write or CFG_READ_ACROSS. rst_n falls
+  // at falling edge DELAY of clk, counting as edge 0 the first after cfg_req
+  // rises, or with HELD the first after cfg_ack rises, and rises HOLD cycles
+  // later. A held request stays up until the release. The port must
+  // acknowledge either before the assertion or after the release, and the
+  // side is kept for the read that checks the value.
+  logic        reset_armed = 1'b0;
+  int          armed_delay = 0;
+  int          armed_hold = 0;
+  logic        armed_held = 1'b0;
+  logic        across_known = 1'b0;
+  logic        across_before = 1'b0;
+  logic [31:0] across_value = '0;
+
+  function automatic string across_side();
+    string side;
+    side = across_before ? "before the core reset" : "after its release";
+    return side;
+  endfunction
+
+  task automatic cfg_access_across(input logic write, input logic [7:0] address, input logic [31:0] data);
+    int    limit;
+    int    waited;
+    logic  reset_started;
+    logic  reset_done;
+    string what;
+
+    if (write) what = $sformatf("write of register %h", address);
+    else what = $sformatf("read of register %h", address);
+    limit = CFG_WAIT_LIMIT + int'(real'(armed_delay + armed_hold) * clk_period_ns / CFG_PERIOD_NS);
+    reset_armed = 1'b0;
+    reset_started = 1'b0;
+    reset_done = 1'b0;
+
+    @(negedge clk_cfg);
+    waited = 0;
+    while (cfg_ack !== 1'b0) begin
+      waited++;
+      if (waited > CFG_WAIT_LIMIT)
+        fail($sformatf("cfg_ack not low before the %s", what));
+      @(negedge clk_cfg);
+    end
+
+    cfg_we = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    cfg_active = 1'b1;
+    cfg_reading = !write;
+
+    fork
+      begin
+        if (armed_held) wait (cfg_ack === 1'b1);
+        @(negedge clk);
+        repeat (armed_delay) @(negedge clk);
+        rst_n = 1'b0;
+        reset_started = 1'b1;
+        repeat (armed_hold) @(negedge clk);
+        rst_n = 1'b1;
+        reset_done = 1'b1;
+      end
+
+      begin
+        wait (cfg_ack === 1'b1);
+        if (reset_started && !reset_done)
+          fail($sformatf("cfg_ack rose during the core reset, %0d cycles into the %s",
+                         armed_delay, what));
+        across_before = !reset_started;
+
+        // One acknowledge for the request
+        while (cfg_req === 1'b1) begin
+          @(posedge cfg_ack or negedge cfg_req);
+          if (cfg_req === 1'b1 && cfg_ack === 1'b1)
+            fail($sformatf("cfg_ack rose twice for the %s", what));
+        end
+      end
+
+      begin
+        waited = 0;
+        do begin
+          @(negedge clk_cfg);
+          waited++;
+          if (cfg_ack !== 1'b1 && waited >= limit)
+            fail($sformatf("no cfg_ack for the %s cut by a core reset after %0d clk_cfg cycles", what,
+                           waited));
+        end while (cfg_ack !== 1'b1);
+        cfg_read_data = cfg_rdata;
+
+        while (armed_held && !reset_done) @(negedge clk_cfg);
+
+        cfg_req = 1'b0;
+        cfg_we = 1'b0;
+        cfg_addr = '0;
+        cfg_wdata = '0;
+        waited = 0;
+        do begin
+          @(negedge clk_cfg);
+          if (cfg_ack !== 1'b0) begin
+            waited++;
+            if (waited >= CFG_WAIT_LIMIT)
+              fail($sformatf("cfg_ack still high %0d clk_cfg cycles after the %s", waited, what));
+          end
+        end while (cfg_ack !== 1'b0);
+        cfg_active = 1'b0;
+      end
+    join
+
+    across_known = 1'b1;
+    what = {what, armed_held ? " held" : ""};
+    $display("grake_tb: %s, rst_n low %0d cycles from edge %0d: acknowledged %s%s", what, armed_hold,
+             armed_delay, across_side(), write ? "" : $sformatf(", read %h", cfg_read_data));
   endtask
 
   // Program operations
@@ -825,7 +970,9 @@ module grake_tb;
           budget_cycles += longint'(word[31:0]);
           cfg_accesses++;
         end
-        OP_CFG_WRITE, OP_CFG_READ, OP_FIGURE, OP_CFG_RESET, OP_CFG_READ_EITHER: cfg_accesses++;
+        OP_CFG_WRITE, OP_CFG_READ, OP_FIGURE, OP_CFG_RESET, OP_CFG_READ_EITHER, OP_CFG_READ_ACROSS:
+          cfg_accesses++;
+        OP_CORE_RESET_AT: budget_cycles += longint'(word[15:0]) + longint'(word[31:16]);
         OP_READY:
           if (word[35:32] > 4'd2)
             fail($sformatf("program word %0d: READY mode %0d is not defined", program_length,
@@ -863,16 +1010,25 @@ module grake_tb;
   endtask
 
   task automatic run_operation(input logic [63:0] word);
+    if (reset_armed && word[63:56] != OP_CFG_WRITE && word[63:56] != OP_CFG_READ_ACROSS)
+      fail($sformatf("program word %0d: a core reset is armed for operation %h", pc, word[63:56]));
+
     case (word[63:56])
       OP_BEAT: send_beat(word[47:0], int'(word[55:48]));
 
       OP_IDLE: repeat (word[31:0]) @(negedge clk);
 
+      // A write acknowledged before a core reset leaves the reset value
       OP_CFG_WRITE: begin
-        cfg_access(1'b1, word[39:32], word[31:0], CFG_WAIT_LIMIT);
-        if (word[39:32] == CODE_MASK_ADDRESS) begin
-          code_mask = word[14:0];
-          code_mask_known = 1'b1;
+        if (reset_armed) begin
+          cfg_access_across(1'b1, word[39:32], word[31:0]);
+          if (word[39:32] == CODE_MASK_ADDRESS && !across_before) code_mask = word[14:0];
+        end else begin
+          cfg_access(1'b1, word[39:32], word[31:0], CFG_WAIT_LIMIT);
+          if (word[39:32] == CODE_MASK_ADDRESS) begin
+            code_mask = word[14:0];
+            code_mask_known = 1'b1;
+          end
         end
         @(negedge clk);
       end
@@ -891,6 +1047,27 @@ module grake_tb;
           fail($sformatf("register %h read %h, expected %h or %h (program word %0d)", word[55:48],
                          cfg_read_data, word[47:24], word[23:0], pc));
         @(negedge clk);
+      end
+
+      // The value for the side of the reset on which the read, or the cut
+      // write before it, was acknowledged
+      OP_CFG_READ_ACROSS: begin
+        if (reset_armed) cfg_access_across(1'b0, word[55:48], '0);
+        else cfg_access(1'b0, word[55:48], '0, CFG_WAIT_LIMIT);
+        if (!across_known)
+          fail($sformatf("program word %0d: CFG_READ_ACROSS follows no access cut by a core reset", pc));
+        across_value = {8'h00, across_before ? word[47:24] : word[23:0]};
+        if (cfg_read_data !== across_value)
+          fail($sformatf("register %h read %h, expected %h for an access acknowledged %s (program word %0d)",
+                         word[55:48], cfg_read_data, across_value, across_side(), pc));
+        @(negedge clk);
+      end
+
+      OP_CORE_RESET_AT: begin
+        reset_armed = 1'b1;
+        armed_delay = int'(word[15:0]);
+        armed_hold = int'(word[31:16]);
+        armed_held = word[32];
       end
 
       OP_FIGURE: begin
