@@ -42,6 +42,7 @@ module grake #(
   // Resets
   logic core_rst_n;
   logic cfg_rst_n;
+  logic core_cfg_rst_n;
 
   reset_sync u_core_reset (
     .clk         (clk),
@@ -55,6 +56,14 @@ module grake #(
     .async_rst_n (rst_cfg_n),
     .test_mode   (test_mode),
     .sync_rst_n  (cfg_rst_n)
+  );
+
+  // rst_n on clk_cfg, for the register port's request side
+  reset_sync u_core_cfg_reset (
+    .clk         (clk_cfg),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (core_cfg_rst_n)
   );
 
   // Configuration
@@ -343,22 +352,23 @@ module grake #(
   );
 
   grake_cfg_port u_cfg_port (
-    .clk_cfg   (clk_cfg),
-    .rst_cfg_n (cfg_rst_n),
-    .scan_en   (scan_en),
-    .cfg_req   (cfg_req),
-    .cfg_we    (cfg_we),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .cfg_ack   (cfg_ack),
-    .cfg_rdata (cfg_rdata),
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .acc_valid (acc_valid),
-    .acc_we    (acc_we),
-    .acc_addr  (acc_addr),
-    .acc_wdata (acc_wdata),
-    .acc_rdata (acc_rdata)
+    .clk_cfg        (clk_cfg),
+    .rst_cfg_n      (cfg_rst_n),
+    .rst_core_cfg_n (core_cfg_rst_n),
+    .scan_en        (scan_en),
+    .cfg_req        (cfg_req),
+    .cfg_we         (cfg_we),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_ack        (cfg_ack),
+    .cfg_rdata      (cfg_rdata),
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .acc_valid      (acc_valid),
+    .acc_we         (acc_we),
+    .acc_addr       (acc_addr),
+    .acc_wdata      (acc_wdata),
+    .acc_rdata      (acc_rdata)
   );
 
 endmodule

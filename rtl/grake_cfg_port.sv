@@ -7,6 +7,7 @@
 module grake_cfg_port (
   input  logic        clk_cfg,
   input  logic        rst_cfg_n,
+  input  logic        rst_core_cfg_n,
   input  logic        scan_en,
 
   // register port
@@ -39,18 +40,33 @@ module grake_cfg_port (
   // finishes its side without waiting for the host. A new request is taken
   // only while the synchronized acknowledge is low.
   logic port_idle;
+  logic ack_taken;
 
   assign port_idle = !load_request && !request_level && !cfg_ack;
+  assign ack_taken = request_level && ack_synced;
 
-  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
-    if (!rst_cfg_n) begin
+  // The core reset, released on clk_cfg, also clears the request side. An
+  // access that it cuts is then taken again after the release, and a 1 that
+  // is still on its way through the acknowledge synchronizer finds no request.
+  logic request_rst_n;
+
+  assign request_rst_n = rst_cfg_n && rst_core_cfg_n;
+
+  always_ff @(posedge clk_cfg or negedge request_rst_n) begin
+    if (!request_rst_n) begin
       load_request <= 1'b0;
       request_level <= 1'b0;
-      cfg_ack <= 1'b0;
     end else begin
       load_request <= port_idle && cfg_req && !ack_synced;
       request_level <= load_request || (request_level && !ack_synced);
-      cfg_ack <= (request_level && ack_synced) || (cfg_ack && (cfg_req || ack_synced));
+    end
+  end
+
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      cfg_ack <= 1'b0;
+    end else begin
+      cfg_ack <= ack_taken || (cfg_ack && (cfg_req || ack_synced));
     end
   end
 
@@ -86,13 +102,15 @@ module grake_cfg_port (
   );
 
   // Read data into clk_cfg
-  // The core read data register is stable while the synchronized acknowledge
-  // is high, so it is sampled only then.
+  // Sampled once, at the edge that raises cfg_ack, so cfg_rdata keeps the
+  // value while cfg_ack is high, also through a core reset. The gate stays
+  // open in reset, so that a simulator that starts in reset still loads the
+  // reset value.
   logic rdata_clk;
 
   clock_gate u_rdata_gate (
     .clk       (clk_cfg),
-    .enable    (ack_synced),
+    .enable    (ack_taken || !rst_cfg_n),
     .scan_en   (scan_en),
     .gated_clk (rdata_clk)
   );
@@ -128,23 +146,19 @@ module grake_cfg_port (
   end
 
   // Core read data register
-  // The gate stays open in reset, so that a simulator that starts in reset
-  // still loads the reset value.
+  // No reset here, so that rst_n can't change the data under an edge that
+  // samples it on clk_cfg. Only an access loads it.
   logic core_rdata_clk;
 
   clock_gate u_core_rdata_gate (
     .clk       (clk),
-    .enable    (acc_valid || !rst_n),
+    .enable    (acc_valid),
     .scan_en   (scan_en),
     .gated_clk (core_rdata_clk)
   );
 
-  always_ff @(posedge core_rdata_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_rdata <= '0;
-    end else begin
-      core_rdata <= acc_rdata;
-    end
+  always_ff @(posedge core_rdata_clk) begin
+    core_rdata <= acc_rdata;
   end
 
 endmodule
