@@ -77,7 +77,7 @@ reason = "request level into clk and acknowledge level into clk_cfg, each throug
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.acc_we", "u_cfg_port.acc_addr", "u_cfg_port.acc_wdata", "u_cfg_port.core_rdata"]
-reason = "held by the handshake: the core reads the request registers only after the synchronized request, and the port samples the read data only while the synchronized acknowledge is high"
+reason = "held by the handshake: the core reads the request registers only after the synchronized request, and the port samples the read data once, at the edge that raises cfg_ack with the request level and the synchronized acknowledge high. Only an access loads the read data and no reset clears it, and the core reset also clears the request level, so nothing is sampled for an access that the reset cut"
 
 # Reset crossings
 [[crossing]]
