@@ -744,6 +744,126 @@ def registers():
     return finish(program)
 
 
+# Overlapping final updates
+#
+# An update takes 346 cycles at six delays and 178 at four. In each round
+# window A's slot 15 is closed by the timer, window B sends one strong CPICH
+# piece from every delay, and a piece of A's parity makes B's final close a
+# given number of cycles after A's. A's final update may still be running
+# then, and A must keep the weights of its own snapshot.
+UPDATE_CYCLES = {4: 178, 6: 346}
+FINAL_GAPS = {
+    4: (20, 28, 50, 80, 100, 118, 140, 158, 166, 173, 180, 200),
+    6: (20, 60, 100, 140, 180, 196, 230, 260, 286, 310, 326, 341, 346, 360),
+}
+
+# B's first piece comes four cycles after A's timer close, outside the band
+# in which the model can't tell whether the timer has fired
+TIMER_WAIT = 580
+ROUND_CYCLES = 1500
+STRONG_SAMPLE = 120
+
+
+def strong_pieces(rng, parity, symbol):
+    return [beat_word(parity, symbol, delay, CPICH,
+                      [(rng.choice((-STRONG_SAMPLE, STRONG_SAMPLE)), rng.choice((-STRONG_SAMPLE, STRONG_SAMPLE)))
+                       for _ in range(2)])
+            for delay in range(DELAYS)]
+
+
+def final_snapshot():
+    program = Program(DELAYS)
+    channel = Channel(113, amplitude=8.0, noise=3.0, interference=3.0)
+    rng = random.Random(213)
+    program.idle(200)
+    program.cfg_write(REG_CONFIG, config(update_per_window=1))
+
+    for index, gap in enumerate(FINAL_GAPS[DELAYS]):
+        parity = index & 1
+
+        # Window A, its slot 15 closed by the timer
+        for symbol in (0, 1, 2, 15):
+            beats = slot_beats(channel, parity, symbol, [0, 1])
+            send(program, beats, idles=[1] * (len(beats) - 1) + [0])
+        program.idle(TIMER_WAIT - 1)
+
+        # Window B, then the piece that makes its final close
+        pieces = strong_pieces(rng, 1 - parity, 0)
+        rest = gap - (TIMER_WAIT - SLOT_CYCLES) - 2 * len(pieces)
+        if rest < 0:
+            raise RuntimeError(f"a gap of {gap} cycles is shorter than window B's pieces")
+        send(program, pieces, idles=[1] * len(pieces))
+        program.idle(rest)
+        program.beat(beat_word(parity, 0, 0, CPICH, channel.piece(0)))
+        program.idle(ROUND_CYCLES - gap - 1)
+
+        # B's strong impairment can take P out of its positive definite range,
+        # so every round starts again from P_INIT
+        program.cfg_write(REG_COMMAND, 1)
+        program.idle(200)
+
+    program.idle(3000)
+    read_counters(program)
+    finish(program)
+    check_final_snapshot(program)
+    return program
+
+
+def check_final_snapshot(program):
+    results = program.model.windows
+    if len(results) != 2 * len(FINAL_GAPS[DELAYS]):
+        raise RuntimeError("a window of final_snapshot has no weights")
+    for first, second in zip(results[0::2], results[1::2]):
+        if first.total != 8 or second.total != 0 or second.count != first.count + 1:
+            raise RuntimeError(f"window {first.count} is not followed by a window of pieces alone")
+        if any(max(abs(a - b) for a, b in zip(h_a, h_b)) < 1 << 12 for h_a, h_b in zip(first.h, second.h)):
+            raise RuntimeError(f"the snapshots of windows {first.count} and {second.count} are too close")
+
+
+# A final vector replaced while it waits
+#
+# The first beat of window R makes window Q's final close while an update
+# runs, so Q's vector waits. The first beat of window S makes R's final close
+# before that update ends, and R's vector replaces Q's. Q loses its weights
+# and its two symbols are counted as dropped.
+def replaced_final():
+    program = Program(DELAYS)
+    channel = Channel(114)
+    quarter = UPDATE_CYCLES[DELAYS] // 4
+    program.idle(200)
+
+    # Window Q: slot 2, then a piece of slot 3 that closes it and starts an update
+    beats = slot_beats(channel, 0, 2, [0, 1])
+    send(program, beats, idles=[1] * len(beats))
+    program.beat(beat_word(0, 3, 0, CPICH, channel.piece(0)), quarter - 1)
+
+    # Windows R and S, a quarter of an update apart
+    channel.new_slot([0])
+    program.beat(beat_word(1, 0, 0, 0, channel.data(0, 0)), quarter - 1)
+    program.beat(beat_word(0, 0, 0, CPICH, channel.piece(0)))
+    program.idle(499)
+    beats = slot_beats(channel, 0, 15, [0, 1])
+    send(program, beats, idles=[1] * len(beats))
+    program.idle(3000)
+    read_counters(program)
+    finish(program)
+    check_replaced_final(program)
+    return program
+
+
+def check_replaced_final(program):
+    model = program.model
+    if [event for event in model.trace if event[0] == "weights lost"] != [("weights lost", 0, 2)]:
+        raise RuntimeError("window 0 of replaced_final does not lose its weights")
+    if [result.count for result in model.windows] != [1, 2]:
+        raise RuntimeError("windows 1 and 2 of replaced_final do not both get weights")
+    marker = (CPICH << 24) | (1 << 12) | 2
+    if model.expect[0] != (1, marker) or model.expect[1][0] != 1:
+        raise RuntimeError("window 1 does not start with the marker of window 0")
+    if (model.dropped_symbols, model.update_skips) != (2, 1):
+        raise RuntimeError("replaced_final does not count two dropped symbols and one skip")
+
+
 # STATUS.SATURATED
 #
 # Three cases of crafted and channel symbols at OUT_SHIFT 6, where the
@@ -996,6 +1116,8 @@ RUNS = {
     "sat_sticky": partial(saturation_run, "sat_sticky"),
     "sat_never": partial(saturation_run, "sat_never"),
     "sat_overrun": partial(saturation_run, "sat_overrun"),
+    "final_snapshot": final_snapshot,
+    "replaced_final": replaced_final,
 }
 
 

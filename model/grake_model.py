@@ -224,6 +224,7 @@ class WindowResult:
         self.first = None
         self.end = None
         self.free_before = None
+        self.prompt = False
         self.block = None
         self.dropped = set()
 
@@ -519,8 +520,12 @@ class Grake:
             if low > 0:
                 self._start_update()
             elif high < 0:
-                if self.waiting.result is not None:
-                    raise ModelError("a waiting final vector would be replaced")
+                lost = self.waiting.result
+                if lost is not None:
+                    if result is None:
+                        raise ModelError("a close that is not final would replace a waiting final vector")
+                    self.trace.append(("weights lost", lost.count, lost.total))
+                    self._add_dropped(lost.total, close)
                 self.update_skips = min(0xFFFF, self.update_skips + 1)
                 self.trace.append(("skip",))
                 self.waiting = Request(u, result, self.waiting.start)
@@ -573,10 +578,16 @@ class Grake:
         result.weights = weights
         self.weight_sets += 1
 
+        # The engine runs one update at a time, so a set is ready at least one
+        # shortest update after the previous set's update ended. A previous set
+        # that the combiner took as soon as it was ready is then surely taken,
+        # even where the time ranges alone overlap.
         ready = update_end.plus(0, WEIGHT_SET_MAX)
-        if self.last_result is not None and self.combine_timing:
-            if span(ready, self.last_result.first)[0] <= 0:
+        previous = self.last_result
+        if previous is not None and self.combine_timing:
+            if span(ready, previous.first)[0] <= 0 and not (previous.prompt and self.update_min > WEIGHT_SET_MAX):
                 raise ModelError("a weight set may be replaced before the combiner takes it")
+        result.prompt = self.combine_free is None or span(self.combine_free, ready)[1] <= 0
         result.free_before = self.combine_free
         result.first = later_of(ready, self.combine_free)
         result.end = result.first.plus(self.symbol_min * result.total,

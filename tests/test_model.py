@@ -264,6 +264,74 @@ def test_stall_ending_near_a_claim_is_refused():
     assert overruns(stalled_windows(-300)) == []
 
 
+# Final updates
+
+def first_window(program):
+    return [word for count, word in program.model.expect if count == 0]
+
+
+@pytest.mark.parametrize("delays", [4, 6])
+def test_final_update_keeps_its_own_snapshot(monkeypatch, delays):
+    monkeypatch.setattr(gen_cases, "DELAYS", delays)
+    monkeypatch.setattr(gen_cases, "check_final_snapshot", lambda program: None)
+    listed = []
+    for gap, sample in ((20, 120), (20, 60), (gen_cases.UPDATE_CYCLES[delays] + 14, 120)):
+        monkeypatch.setattr(gen_cases, "FINAL_GAPS", {delays: (gap,)})
+        monkeypatch.setattr(gen_cases, "STRONG_SAMPLE", sample)
+        program = gen_cases.final_snapshot()
+        assert [result.count for result in program.model.windows] == [0, 1]
+        listed.append(first_window(program))
+    assert len(listed[0]) == 8
+    assert listed[1] == listed[0] and listed[2] == listed[0]
+
+
+def test_final_snapshot_rounds_alternate_parity_and_gap():
+    program = gen_cases.final_snapshot()
+    results = program.model.windows
+    assert [result.total for result in results] == [8, 0] * len(gen_cases.FINAL_GAPS[6])
+    assert len(program.model.expect) == 8 * len(gen_cases.FINAL_GAPS[6])
+    assert program.model.dropped_symbols == 0 and program.model.update_skips == 0
+    with pytest.raises(RuntimeError):
+        gen_cases.check_replaced_final(program)
+
+
+@pytest.mark.parametrize("delays", [4, 6])
+def test_replaced_final_vector_loses_its_window(monkeypatch, delays):
+    monkeypatch.setattr(gen_cases, "DELAYS", delays)
+    program = gen_cases.replaced_final()
+    model = program.model
+    assert ("weights lost", 0, 2) in model.trace
+    assert model.dropped_symbols == 2 and model.update_skips == 1
+    assert model.expect[0] == (1, (CPICH << 24) | (1 << 12) | 2)
+    assert [count for count, _ in model.expect] == [1, 1, 2, 2]
+    with pytest.raises(RuntimeError):
+        gen_cases.check_final_snapshot(program)
+
+
+def test_close_without_final_mark_over_a_waiting_final_vector_is_refused():
+    program = Program()
+    channel = gen_cases.Channel(14)
+    program.idle(200)
+    gen_cases.send(program, gen_cases.slot_beats(channel, 0, 2, [0, 1]), idles=[1] * 18)
+    program.beat(beat_word(0, 3, 0, CPICH, ((10, 10), (10, 10))), 80)
+    program.beat(beat_word(1, 0, 0, CPICH, ((10, 10), (10, 10))), 80)
+    with pytest.raises(ModelError, match="not final"):
+        program.beat(beat_word(1, 1, 0, CPICH, ((10, 10), (10, 10))))
+
+
+def test_weight_set_that_may_be_replaced_while_the_combiner_is_busy_is_refused():
+    program = Program()
+    channel = gen_cases.Channel(15)
+    program.idle(200)
+    gen_cases.send_window(program, channel, 0, gen_cases.ALL_CODES)
+    program.beat(beat_word(1, 15, 0, CPICH, ((10, 10), (10, 10))))
+    program.idle(600)
+    program.beat(beat_word(0, 15, 0, CPICH, ((10, 10), (10, 10))))
+    with pytest.raises(ModelError, match="replaced before the combiner"):
+        program.idle(1000)
+        program.end()
+
+
 # STATUS.SATURATED
 
 @pytest.mark.parametrize("value, shift, expected", [
