@@ -55,8 +55,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=five_codes",
-      "+test=idle",
+      "+test=five_codes +then=replaced_final",
+      "+test=idle +then=final_snapshot",
       "+test=early_pieces",
       "+test=paced",
       "+test=stall +then=sat_overrun",
