@@ -2,7 +2,8 @@
 // symbol 1 + j, gives the impairment of its two fingers against the estimate
 // held so far, and then moves the estimate by a first-order filter. At a slot
 // close the impairment vector is handed to a waiting register for the RLS
-// engine and the next slot starts from zeros. A close and the first piece of
+// engine and the next slot starts from zeros, and a final close also takes a
+// snapshot of h for the weights of its window. A close and the first piece of
 // the next slot can come in the same cycle, and the close then takes the
 // vector as it was before the piece.
 module grake_estimator #(
@@ -180,6 +181,8 @@ module grake_estimator #(
     end
   end
 
+  logic [N*36-1:0] h_waiting;
+
   always_ff @(posedge vector_clk) begin
     if (handover) begin
       vec_u <= u_open;
@@ -188,7 +191,7 @@ module grake_estimator #(
       vec_desc <= win_desc;
     end
     if (slot_close && slot_final) begin
-      h_snap <= h_all;
+      h_waiting <= h_all;
     end
   end
 
@@ -213,6 +216,25 @@ module grake_estimator #(
         vec_valid <= 1'b0;
       end
     end
+  end
+
+  // Snapshot of the running update
+  // The weight unit reads h_snap until the last word of a final update, and
+  // the next window's final close can come before that. Each final close
+  // therefore writes h_waiting, and h_snap takes it only when the engine takes
+  // the final vector. A take comes only while a vector waits, so this gate
+  // sits below the control gate.
+  logic snapshot_clk;
+
+  clock_gate u_snapshot_gate (
+    .clk       (control_clk),
+    .enable    (vec_take && vec_final),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    h_snap <= h_waiting;
   end
 
 endmodule
