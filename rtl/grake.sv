@@ -124,6 +124,8 @@ module grake #(
   logic [29:0]            vec_desc;
   logic                   vec_take;
   logic [FINGERS*36-1:0]  h_snap;
+  logic                   vector_lost;
+  logic [8:0]             vector_lost_total;
 
   // Matrix words written by an update
   logic        upd_start;
@@ -219,6 +221,8 @@ module grake #(
     .vec_desc          (vec_desc),
     .vec_take          (vec_take),
     .h_snap            (h_snap),
+    .vector_lost       (vector_lost),
+    .vector_lost_total (vector_lost_total),
     .update_skip       (update_skip)
   );
 
@@ -253,27 +257,29 @@ module grake #(
   grake_weight #(
     .NUM_DELAYS (NUM_DELAYS)
   ) u_weight (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .final_close    (final_close),
-    .upd_start      (upd_start),
-    .upd_final      (upd_final),
-    .upd_desc       (upd_desc),
-    .pw_valid       (pw_valid),
-    .pw_i           (pw_i),
-    .pw_j           (pw_j),
-    .pw_data        (pw_data),
-    .upd_end        (upd_end),
-    .h_snap         (h_snap),
-    .set_valid      (set_valid),
-    .set_w          (set_w),
-    .set_desc       (set_desc),
-    .set_take       (set_take),
-    .set_lost       (set_lost),
-    .set_lost_total (set_lost_total),
-    .weight_done    (weight_done),
-    .weight_latency (weight_latency)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .final_close       (final_close),
+    .upd_start         (upd_start),
+    .upd_final         (upd_final),
+    .upd_desc          (upd_desc),
+    .pw_valid          (pw_valid),
+    .pw_i              (pw_i),
+    .pw_j              (pw_j),
+    .pw_data           (pw_data),
+    .upd_end           (upd_end),
+    .h_snap            (h_snap),
+    .vector_lost       (vector_lost),
+    .vector_lost_total (vector_lost_total),
+    .set_valid         (set_valid),
+    .set_w             (set_w),
+    .set_desc          (set_desc),
+    .set_take          (set_take),
+    .set_lost          (set_lost),
+    .set_lost_total    (set_lost_total),
+    .weight_done       (weight_done),
+    .weight_latency    (weight_latency)
   );
 
   grake_combiner #(

@@ -35,6 +35,10 @@ module grake_estimator #(
   // channel snapshot for the weight unit
   output logic [NUM_DELAYS*72-1:0]   h_snap,
 
+  // final vector replaced while waiting
+  output logic                       vector_lost,
+  output logic [8:0]                 vector_lost_total,
+
   output logic                       update_skip
 );
 
@@ -155,14 +159,18 @@ module grake_estimator #(
   // Hand-over
   // With one update a window only the final close hands its vector over. A
   // vector still waiting at the next hand-over is replaced and counted as a
-  // skipped update, and a final mark on it moves to its replacement.
+  // skipped update, and a final mark on it moves to its replacement. A final
+  // close keeps its own descriptor instead, and the replaced window has lost
+  // its weight set, which the weight unit reports.
   logic handover;
   logic replacing;
   logic carry_final;
+  logic final_replaced;
 
   assign handover = slot_close && (!update_per_window || slot_final);
   assign replacing = handover && vec_valid && !vec_take;
   assign carry_final = replacing && vec_final;
+  assign final_replaced = carry_final && slot_final;
 
   logic vector_clk;
 
@@ -190,6 +198,9 @@ module grake_estimator #(
     if (handover && !(carry_final && !slot_final)) begin
       vec_desc <= win_desc;
     end
+    if (final_replaced) begin
+      vector_lost_total <= vec_desc[8:0];
+    end
     if (slot_close && slot_final) begin
       h_waiting <= h_all;
     end
@@ -208,8 +219,10 @@ module grake_estimator #(
     if (!rst_n) begin
       vec_valid <= 1'b0;
       update_skip <= 1'b0;
+      vector_lost <= 1'b0;
     end else begin
       update_skip <= replacing;
+      vector_lost <= final_replaced;
       if (handover) begin
         vec_valid <= 1'b1;
       end else if (vec_take) begin
