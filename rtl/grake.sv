@@ -145,6 +145,15 @@ module grake #(
   logic                   set_lost;
   logic [8:0]             set_lost_total;
 
+  // A window loses its weight set when the pending set is replaced, or when
+  // its waiting final vector is. Both can come in one cycle, so the totals
+  // are added, at most 2 x 240.
+  logic                   window_set_lost;
+  logic [8:0]             window_set_lost_total;
+
+  assign window_set_lost = set_lost || vector_lost;
+  assign window_set_lost_total = (set_lost ? set_lost_total : 9'd0) + (vector_lost ? vector_lost_total : 9'd0);
+
   // The weight unit measures latency from the close that ends a window
   logic final_close;
 
@@ -257,29 +266,27 @@ module grake #(
   grake_weight #(
     .NUM_DELAYS (NUM_DELAYS)
   ) u_weight (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
-    .final_close       (final_close),
-    .upd_start         (upd_start),
-    .upd_final         (upd_final),
-    .upd_desc          (upd_desc),
-    .pw_valid          (pw_valid),
-    .pw_i              (pw_i),
-    .pw_j              (pw_j),
-    .pw_data           (pw_data),
-    .upd_end           (upd_end),
-    .h_snap            (h_snap),
-    .vector_lost       (vector_lost),
-    .vector_lost_total (vector_lost_total),
-    .set_valid         (set_valid),
-    .set_w             (set_w),
-    .set_desc          (set_desc),
-    .set_take          (set_take),
-    .set_lost          (set_lost),
-    .set_lost_total    (set_lost_total),
-    .weight_done       (weight_done),
-    .weight_latency    (weight_latency)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .final_close    (final_close),
+    .upd_start      (upd_start),
+    .upd_final      (upd_final),
+    .upd_desc       (upd_desc),
+    .pw_valid       (pw_valid),
+    .pw_i           (pw_i),
+    .pw_j           (pw_j),
+    .pw_data        (pw_data),
+    .upd_end        (upd_end),
+    .h_snap         (h_snap),
+    .set_valid      (set_valid),
+    .set_w          (set_w),
+    .set_desc       (set_desc),
+    .set_take       (set_take),
+    .set_lost       (set_lost),
+    .set_lost_total (set_lost_total),
+    .weight_done    (weight_done),
+    .weight_latency (weight_latency)
   );
 
   grake_combiner #(
@@ -292,8 +299,8 @@ module grake #(
     .set_w          (set_w),
     .set_desc       (set_desc),
     .set_take       (set_take),
-    .set_lost       (set_lost),
-    .set_lost_total (set_lost_total),
+    .set_lost       (window_set_lost),
+    .set_lost_total (window_set_lost_total),
     .win_lost       (win_lost),
     .win_lost_total (win_lost_total),
     .rd_req         (rd_req),

@@ -161,7 +161,7 @@ module grake_estimator #(
   // vector still waiting at the next hand-over is replaced and counted as a
   // skipped update, and a final mark on it moves to its replacement. A final
   // close keeps its own descriptor instead, and the replaced window has lost
-  // its weight set, which the weight unit reports.
+  // its weight set.
   logic handover;
   logic replacing;
   logic carry_final;

@@ -3,9 +3,7 @@
 // complex multiplier: P_ij h_j into w_i and conj(P_ij) h_i into w_j, or one
 // for a diagonal word. After the last word we round the accumulators into the
 // pending weight set, which the combiner takes at the start of the window.
-// The unit also measures the cycles from the final slot close to that point,
-// and reports a window whose set is replaced, here or as a waiting vector in
-// the estimator, as lost.
+// The unit also measures the cycles from the final slot close to that point.
 module grake_weight #(
   parameter int NUM_DELAYS = 6
 ) (
@@ -25,8 +23,6 @@ module grake_weight #(
 
   // estimator and input unit
   input  logic [2*NUM_DELAYS*36-1:0]  h_snap,
-  input  logic                        vector_lost,
-  input  logic [8:0]                  vector_lost_total,
   input  logic                        final_close,
 
   // combiner
@@ -150,8 +146,6 @@ module grake_weight #(
   logic        out_valid;
   logic        lane_empty;
   logic [29:0] desc_held;
-  logic        set_replaced;
-  logic [8:0]  set_replaced_total;
 
   assign lane_empty = !hold_first && !hold_second && (in_flight == 2'b00) && !out_valid;
   assign commit = (state == DRAIN) && lane_empty;
@@ -164,15 +158,15 @@ module grake_weight #(
       in_flight <= '0;
       weight_done <= 1'b0;
       weight_latency <= '0;
-      set_replaced <= 1'b0;
-      set_replaced_total <= '0;
+      set_lost <= 1'b0;
+      set_lost_total <= '0;
       desc_held <= '0;
     end else begin
       hold_first <= pw_valid && (state == ACTIVE);
       hold_second <= hold_first && (hold_row != hold_column);
       in_flight <= {in_flight[0], hold_first || hold_second};
       weight_done <= 1'b0;
-      set_replaced <= 1'b0;
+      set_lost <= 1'b0;
       case (state)
         IDLE: begin
           if (start_pending) begin
@@ -190,8 +184,8 @@ module grake_weight #(
             state <= FINISH;
             weight_done <= 1'b1;
             weight_latency <= latency_next;
-            set_replaced <= set_valid && !set_take;
-            set_replaced_total <= set_desc[8:0];
+            set_lost <= set_valid && !set_take;
+            set_lost_total <= set_desc[8:0];
           end
         end
         default: begin
@@ -200,12 +194,6 @@ module grake_weight #(
       endcase
     end
   end
-
-  // Lost sets
-  // Both kinds of loss can come in one cycle, so their totals are added. Each
-  // total is at most 240, and the sum fits nine bits.
-  assign set_lost = set_replaced || vector_lost;
-  assign set_lost_total = (set_replaced ? set_replaced_total : 9'd0) + (vector_lost ? vector_lost_total : 9'd0);
 
   // The word and its indices change at every write of the engine, also in
   // updates that are not final. They reach the holding register through an
