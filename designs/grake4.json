@@ -58,8 +58,8 @@
       "+test=workload",
       "+test=five_codes +then=rls_strong",
       "+test=idle +then=rls_long",
-      "+test=early_pieces",
-      "+test=paced",
+      "+test=early_pieces +then=final_snapshot",
+      "+test=paced +then=replaced_final",
       "+test=stall +then=sat_overrun",
       "+test=config_change",
       "+test=windup",

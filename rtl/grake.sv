@@ -133,6 +133,8 @@ module grake #(
   logic [29:0]            vec_desc;
   logic                   vec_take;
   logic [FINGERS*36-1:0]  h_snap;
+  logic                   vector_lost;
+  logic [8:0]             vector_lost_total;
 
   // Matrix words written by an update
   logic        upd_start;
@@ -151,6 +153,15 @@ module grake #(
   logic                   set_take;
   logic                   set_lost;
   logic [8:0]             set_lost_total;
+
+  // A window loses its weight set when the pending set is replaced, or when
+  // its waiting final vector is. Both can come in one cycle, so the totals
+  // are added, at most 2 x 240.
+  logic                   window_set_lost;
+  logic [8:0]             window_set_lost_total;
+
+  assign window_set_lost = set_lost || vector_lost;
+  assign window_set_lost_total = (set_lost ? set_lost_total : 9'd0) + (vector_lost ? vector_lost_total : 9'd0);
 
   // The weight unit measures latency from the close that ends a window
   logic final_close;
@@ -228,6 +239,8 @@ module grake #(
     .vec_desc          (vec_desc),
     .vec_take          (vec_take),
     .h_snap            (h_snap),
+    .vector_lost       (vector_lost),
+    .vector_lost_total (vector_lost_total),
     .update_skip       (update_skip)
   );
 
@@ -295,8 +308,8 @@ module grake #(
     .set_w          (set_w),
     .set_desc       (set_desc),
     .set_take       (set_take),
-    .set_lost       (set_lost),
-    .set_lost_total (set_lost_total),
+    .set_lost       (window_set_lost),
+    .set_lost_total (window_set_lost_total),
     .win_lost       (win_lost),
     .win_lost_total (win_lost_total),
     .rd_req         (rd_req),

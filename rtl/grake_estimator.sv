@@ -2,7 +2,8 @@
 // symbol 1 + j, gives the impairment of its two fingers against the estimate
 // held so far, and then moves the estimate by a first-order filter. At a slot
 // close the impairment vector is handed to a waiting register for the RLS
-// engine and the next slot starts from zeros. A close and the first piece of
+// engine and the next slot starts from zeros, and a final close also takes a
+// snapshot of h for the weights of its window. A close and the first piece of
 // the next slot can come in the same cycle, and the close then takes the
 // vector as it was before the piece.
 module grake_estimator #(
@@ -33,6 +34,10 @@ module grake_estimator #(
 
   // channel snapshot for the weight unit
   output logic [NUM_DELAYS*72-1:0]   h_snap,
+
+  // final vector replaced while waiting
+  output logic                       vector_lost,
+  output logic [8:0]                 vector_lost_total,
 
   output logic                       update_skip
 );
@@ -154,14 +159,18 @@ module grake_estimator #(
   // Hand-over
   // With one update a window only the final close hands its vector over. A
   // vector still waiting at the next hand-over is replaced and counted as a
-  // skipped update, and a final mark on it moves to its replacement.
+  // skipped update, and a final mark on it moves to its replacement. A final
+  // close keeps its own descriptor instead, and the replaced window has lost
+  // its weight set.
   logic handover;
   logic replacing;
   logic carry_final;
+  logic final_replaced;
 
   assign handover = slot_close && (!update_per_window || slot_final);
   assign replacing = handover && vec_valid && !vec_take;
   assign carry_final = replacing && vec_final;
+  assign final_replaced = carry_final && slot_final;
 
   logic vector_clk;
 
@@ -180,6 +189,8 @@ module grake_estimator #(
     end
   end
 
+  logic [N*36-1:0] h_waiting;
+
   always_ff @(posedge vector_clk) begin
     if (handover) begin
       vec_u <= u_open;
@@ -187,8 +198,11 @@ module grake_estimator #(
     if (handover && !(carry_final && !slot_final)) begin
       vec_desc <= win_desc;
     end
+    if (final_replaced) begin
+      vector_lost_total <= vec_desc[8:0];
+    end
     if (slot_close && slot_final) begin
-      h_snap <= h_all;
+      h_waiting <= h_all;
     end
   end
 
@@ -205,14 +219,35 @@ module grake_estimator #(
     if (!rst_n) begin
       vec_valid <= 1'b0;
       update_skip <= 1'b0;
+      vector_lost <= 1'b0;
     end else begin
       update_skip <= replacing;
+      vector_lost <= final_replaced;
       if (handover) begin
         vec_valid <= 1'b1;
       end else if (vec_take) begin
         vec_valid <= 1'b0;
       end
     end
+  end
+
+  // Snapshot of the running update
+  // The weight unit reads h_snap until the last word of a final update, and
+  // the next window's final close can come before that. Each final close
+  // therefore writes h_waiting, and h_snap takes it only when the engine takes
+  // the final vector. A take comes only while a vector waits, so this gate
+  // sits below the control gate.
+  logic snapshot_clk;
+
+  clock_gate u_snapshot_gate (
+    .clk       (control_clk),
+    .enable    (vec_take && vec_final),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    h_snap <= h_waiting;
   end
 
 endmodule
