@@ -56,7 +56,7 @@
     "plusargs": [
       "+test=workload",
       "+test=five_codes",
-      "+test=idle",
+      "+test=idle +then=rewritten_row",
       "+test=early_pieces",
       "+test=paced",
       "+test=stall +then=sat_overrun",

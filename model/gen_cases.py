@@ -11,7 +11,8 @@ from functools import partial
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from grake_model import (  # noqa: E402
-    CPICH, NUM_DELAYS, SLOT_CYCLES, SOFT_MAX, SOFT_MIN, Program, beat_word, rnd, signed, window_sums, write_hex,
+    CPICH, NUM_DELAYS, SLOT_CYCLES, SOFT_MAX, SOFT_MIN, Program, Row, beat_word, combine, rnd, signed, window_sums,
+    write_hex,
     REG_ID, REG_CODE_MASK, REG_CONFIG, REG_P_INIT, REG_COMMAND, REG_STATUS,
     REG_DROPPED_SYMBOLS, REG_DROPPED_BEATS, REG_WINDOW_COUNT, REG_UPDATE_COUNT,
     REG_UPDATE_CYCLES, REG_WEIGHT_LATENCY, REG_UPDATE_SKIPS, STATUS_OVERRUN, STATUS_SATURATED,
@@ -744,6 +745,60 @@ def registers():
     return finish(program)
 
 
+# Row written again
+#
+# Slot 3 of window 0 sends codes 0 and 1 from every delay, and after slots 7
+# and 9 it comes again with code 1 from every delay but delay 1. Delay 1 has
+# then delivered both codes of the row, so its samples count in both symbols.
+# They are set apart from the channel's, so that a mask without delay 1 gives
+# other soft symbols.
+REWRITTEN_ROW = 3
+REWRITTEN_DELAY = 1
+REWRITTEN_SAMPLES = {0: ((45, -38), (-27, 51)), 1: ((-56, 33), (29, 62))}
+
+
+def rewritten_row():
+    program = Program(DELAYS)
+    channel = Channel(113)
+    program.idle(200)
+
+    first = slot_beats(channel, 0, REWRITTEN_ROW, [0, 1])
+    for index, word in enumerate(first):
+        code, delay = (word >> 32) & 0xF, (word >> 36) & 0x7
+        if delay == REWRITTEN_DELAY and code in REWRITTEN_SAMPLES:
+            first[index] = beat_word(0, REWRITTEN_ROW, delay, code, REWRITTEN_SAMPLES[code])
+    send(program, first)
+    send(program, slot_beats(channel, 0, 7, [0]))
+    send(program, slot_beats(channel, 0, 9, [0]))
+    again = slot_beats(channel, 0, REWRITTEN_ROW, [1])
+    send(program, [word for word in again
+                   if (word >> 32) & 0xF == CPICH or (word >> 36) & 0x7 != REWRITTEN_DELAY])
+    send(program, slot_beats(channel, 0, 15, []))
+
+    program.idle(5000)
+    read_counters(program)
+    finish(program)
+    check_rewritten_row(program)
+    return program
+
+
+def check_rewritten_row(program):
+    result = program.model.windows[-1]
+    row = result.rows.get(REWRITTEN_ROW)
+    if sorted(result.rows) != [REWRITTEN_ROW, 7, 9] or row is None or row.codes != {0, 1}:
+        raise RuntimeError("the rewritten row does not hold codes 0 and 1 beside rows 7 and 9")
+    if row.mask != set(range(DELAYS)):
+        raise RuntimeError("the rewritten row does not keep every delay in its mask")
+    narrowed = Row(row.count)
+    narrowed.codes = row.codes
+    narrowed.samples = row.samples
+    narrowed.mask = row.mask - {REWRITTEN_DELAY}
+    for code in (0, 1):
+        if combine(result.weights, row, code, result.shift, DELAYS) == \
+                combine(result.weights, narrowed, code, result.shift, DELAYS):
+            raise RuntimeError(f"code {code} of the rewritten row comes out the same without delay 1")
+
+
 # STATUS.SATURATED
 #
 # Three cases of crafted and channel symbols at OUT_SHIFT 6, where the
@@ -993,6 +1048,7 @@ RUNS = {
     "core_reset": core_reset,
     "cfg_reset": cfg_reset,
     "registers": registers,
+    "rewritten_row": rewritten_row,
     "sat_sticky": partial(saturation_run, "sat_sticky"),
     "sat_never": partial(saturation_run, "sat_never"),
     "sat_overrun": partial(saturation_run, "sat_overrun"),

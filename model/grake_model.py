@@ -205,7 +205,6 @@ class Window:
         self.count = count
         self.parity = parity
         self.shift = shift
-        self.symbols = set()
         self.final = False
 
 
@@ -442,9 +441,6 @@ class Grake:
             shift = self._field(12, 4, "CONFIG.OUT_SHIFT")
             self.window = Window(self.window_count, parity, shift)
             self.window_count += 1
-        if symbol in self.window.symbols:
-            raise ModelError("symbol repeated within a window")
-        self.window.symbols.add(symbol)
         self.last_parity = parity
         self.slot = Slot(parity, symbol, self.window)
 

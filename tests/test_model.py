@@ -214,6 +214,35 @@ def test_config_write_near_update_start_is_refused():
         program.cfg_write(REG_CONFIG, 0x8380)
 
 
+# Window record
+
+def test_row_written_again_keeps_the_delays_of_every_code():
+    program = Program()
+    program.idle(200)
+    program.cfg_write(REG_CONFIG, gen_cases.config(update_per_window=1))
+    for delay in (0, 1):
+        for code in (0, 1):
+            program.beat(beat_word(0, 3, delay, code, ((delay + 1, code + 1), (3, 4))), 10)
+    for symbol in (7, 9):
+        program.idle(100)
+        program.beat(beat_word(0, symbol, 0, 0, ((9, 9), (9, 9))), 10)
+    program.idle(100)
+    program.beat(beat_word(0, 3, 0, 1, ((5, 6), (7, 8))), 10)
+    program.idle(100)
+    program.beat(beat_word(0, 11, 0, 0, ((9, 9), (9, 9))), 10)
+    row = program.model.record[0][3]
+    assert row.codes == {0, 1}
+    assert row.mask == {0, 1}
+    assert row.samples[(1, 1)] == ((2, 2), (3, 4))
+    assert row.samples[(0, 1)] == ((5, 6), (7, 8))
+    program.end()
+
+
+def test_rewritten_row_counts_delay_1_in_both_symbols():
+    program = gen_cases.rewritten_row()
+    assert [word >> 24 for _, word in program.model.expect] == [0x30, 0x31, 0x70, 0x90]
+
+
 # Overrun under a predicted stall
 
 def stalled_windows(release_after_claim):
