@@ -126,6 +126,9 @@ module grake_input #(
   logic [D-1:0] row_delays [32];
   logic [15:0]  row_count  [32];
 
+  // Codes that each delay owes in the window's rows, by symbol
+  logic [D-1:0][14:0] row_missing [16];
+
   // Decode
   logic [15:0] accepted_codes;
   logic        pilot_beat;
@@ -184,29 +187,36 @@ module grake_input #(
   assign next_number = have_window ? window_number + 16'd1 : 16'd0;
 
   // Close of the open slot
-  logic [14:0]  slot_codes;
-  logic [D-1:0] slot_delays;
-  logic [14:0]  known_codes;
-  logic [14:0]  merged_codes;
-  logic [D-1:0] merged_delays;
-  logic [8:0]   close_total;
+  logic [14:0]        slot_codes;
+  logic [14:0]        known_codes;
+  logic [D-1:0][14:0] known_missing;
+  logic [D-1:0][14:0] close_missing;
+  logic [14:0]        merged_codes;
+  logic [D-1:0]       merged_delays;
+  logic [8:0]         close_total;
+  logic               data_close;
 
   always_comb begin
     slot_codes = 15'd0;
     for (int d = 0; d < D; d++) begin
       slot_codes = slot_codes | seen[d][14:0];
     end
-    for (int d = 0; d < D; d++) begin
-      slot_delays[d] = (slot_codes & ~seen[d][14:0]) == 15'd0;
-    end
   end
 
-  // A row may be written again by a later slot of its window, and the record
-  // then keeps the union of codes and the delays that delivered all of them.
+  // A row written again keeps each delay that has delivered all its codes in
+  // any slot of the window, so the codes that each delay still owes are kept.
   assign known_codes = open_fresh ? 15'd0 : row_codes[open_slot];
+  assign known_missing = open_fresh ? '0 : row_missing[open_symbol];
   assign merged_codes = known_codes | slot_codes;
-  assign merged_delays = open_fresh ? slot_delays : row_delays[open_slot] & slot_delays;
   assign close_total = window_total + {5'd0, count_ones(slot_codes & ~known_codes)};
+  assign data_close = closing && slot_codes != 15'd0;
+
+  always_comb begin
+    for (int d = 0; d < D; d++) begin
+      close_missing[d] = (known_missing[d] | (slot_codes & ~known_codes)) & ~seen[d][14:0];
+      merged_delays[d] = close_missing[d] == 15'd0;
+    end
+  end
 
   // Slot timer
   // The timer fires once, 576 cycles after the last kept beat, and then waits
@@ -415,7 +425,7 @@ module grake_input #(
       close_select <= 32'd0;
     end else begin
       claim_select <= claiming ? 32'd1 << beat_slot : 32'd0;
-      close_select <= closing && slot_codes != 15'd0 ? 32'd1 << open_slot : 32'd0;
+      close_select <= data_close ? 32'd1 << open_slot : 32'd0;
     end
   end
 
@@ -469,6 +479,32 @@ module grake_input #(
   assign rec_codes = row_codes[{rec_parity, rec_row}];
   assign rec_delays = row_delays[{rec_parity, rec_row}];
   assign rec_count = row_count[{rec_parity, rec_row}];
+
+  // Codes owed
+  // These rows load in the decode cycle of a close, while seen still holds the
+  // slot. Their bus is held at zero in other cycles, since a closed gate
+  // leaves the flops' master latches open to it.
+  logic [D-1:0][14:0] missing_bus;
+
+  assign missing_bus = data_close ? close_missing : '0;
+
+  for (genvar symbol = 0; symbol < 16; symbol++) begin : g_missing
+    logic               missing_clk;
+    logic [D-1:0][14:0] missing_q;
+
+    clock_gate u_missing_gate (
+      .clk       (unit_clk),
+      .enable    (data_close && open_symbol == 4'(symbol)),
+      .scan_en   (scan_en),
+      .gated_clk (missing_clk)
+    );
+
+    always_ff @(posedge missing_clk) begin
+      missing_q <= missing_bus;
+    end
+
+    assign row_missing[symbol] = missing_q;
+  end
 
   // History writes
   // The write leaves two cycles after the decode, so that the record row
