@@ -709,6 +709,7 @@ endif
 # Each trial keeps its patch, change list and targets in a folder of eco/, with a make include of its own.
 include tools/eco.mk
 include tests/saturated_mutants.mk
+include tests/record.mk
 include eco/layout.mk
 include $(wildcard eco/*/eco.mk)
 include tools/survivors.mk

@@ -11,6 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import gen_cases  # noqa: E402
+import gen_wrap  # noqa: E402
 from grake_model import (  # noqa: E402
     CPICH, ModelError, Program, beat_word, clamped, read_hex, reciprocal, rls_update, rnd, run_program,
     sat, signed, REG_CONFIG, REG_ID, REG_STATUS, STATUS_OVERRUN, STATUS_SATURATED,
@@ -241,6 +242,35 @@ def test_row_written_again_keeps_the_delays_of_every_code():
 def test_rewritten_row_counts_delay_1_in_both_symbols():
     program = gen_cases.rewritten_row()
     assert [word >> 24 for _, word in program.model.expect] == [0x30, 0x31, 0x70, 0x90]
+
+
+@pytest.mark.parametrize("fillers, data_window, listed", [(1, gen_wrap.DATA_WINDOW, [0x00]),
+                                                          (9, 5, [0x0F, 0x00])])
+def test_row_of_an_earlier_window_of_the_parity_is_not_combined(fillers, data_window, listed):
+    rows = gen_wrap.wrap("wrap_row", fillers=fillers, data_window=data_window)
+    assert [word >> 24 for _, word in rows.model.expect[16:]] == listed
+    pieces = gen_wrap.wrap("wrap_pieces", fillers=fillers, data_window=data_window)
+    assert len(pieces.model.expect) == 16
+    assert pieces.model.dropped_symbols == len(listed) - 1
+
+
+def test_window_count_is_compared_beyond_16_bits():
+    program = Program()
+    channel = gen_cases.Channel(12)
+    program.idle(200)
+    for symbol in range(16):
+        gen_cases.send(program, gen_cases.slot_beats(channel, 0, symbol, [0]))
+    program.idle(1000)
+
+    # The count jumps over the windows between, which make count-wrap sends in full
+    program.model.window_count += gen_wrap.WRAP - 2
+    gen_cases.send(program, gen_cases.slot_beats(channel, 1, 0, []))
+    program.idle(1000)
+    gen_cases.send(program, gen_cases.slot_beats(channel, 0, 0, [1]))
+    gen_cases.send(program, gen_cases.slot_beats(channel, 0, 15, []))
+    program.idle(1000)
+    program.end()
+    assert [(count, word >> 24) for count, word in program.model.expect[16:]] == [(0, 0x01)]
 
 
 # Overrun under a predicted stall
