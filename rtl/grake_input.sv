@@ -125,6 +125,7 @@ module grake_input #(
   logic [14:0]  row_codes  [32];
   logic [D-1:0] row_delays [32];
   logic [15:0]  row_count  [32];
+  logic         row_valid  [32];
 
   // Codes that each delay owes in the window's rows, by symbol
   logic [D-1:0][14:0] row_missing [16];
@@ -418,16 +419,25 @@ module grake_input #(
   logic [31:0]  close_select;
   logic [14:0]  close_codes;
   logic [D-1:0] close_delays;
+  logic         retire;
+  logic [1:0]   retired_quarter;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       claim_select <= 32'd0;
       close_select <= 32'd0;
+      retire <= 1'b0;
     end else begin
       claim_select <= claiming ? 32'd1 << beat_slot : 32'd0;
       close_select <= data_close ? 32'd1 << open_slot : 32'd0;
+      retire <= starting && next_number[13:0] == 14'd0;
     end
   end
+
+  // Rows written two quarters of the count range back expire when the count
+  // enters a new quarter, so a valid row's count never equals or passes that
+  // of a later window.
+  assign retired_quarter = {~window_number[15], window_number[14]};
 
   always_ff @(posedge unit_clk) begin
     if (claiming) begin
@@ -447,10 +457,14 @@ module grake_input #(
     logic [14:0]  codes_q;
     logic [D-1:0] delays_q;
     logic [15:0]  count_q;
+    logic         valid_q;
+    logic         expiring;
+
+    assign expiring = retire && count_q[15:14] == retired_quarter;
 
     clock_gate u_row_gate (
       .clk       (unit_clk),
-      .enable    (claim_select[row] || close_select[row]),
+      .enable    (claim_select[row] || close_select[row] || expiring),
       .scan_en   (scan_en),
       .gated_clk (row_clk)
     );
@@ -471,14 +485,27 @@ module grake_input #(
       end
     end
 
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else if (claim_select[row] || expiring) begin
+        valid_q <= claim_select[row];
+      end
+    end
+
     assign row_codes[row] = codes_q;
     assign row_delays[row] = delays_q;
     assign row_count[row] = count_q;
+    assign row_valid[row] = valid_q;
   end
 
   assign rec_codes = row_codes[{rec_parity, rec_row}];
   assign rec_delays = row_delays[{rec_parity, rec_row}];
-  assign rec_count = row_count[{rec_parity, rec_row}];
+
+  // An expired row reads as half the count range older than the open window,
+  // so the combiner takes it as older than any window it may still combine.
+  assign rec_count = row_valid[{rec_parity, rec_row}] ? row_count[{rec_parity, rec_row}]
+                   : {~window_number[15], window_number[14:0]};
 
   // Codes owed
   // These rows load in the decode cycle of a close, while seen still holds the
