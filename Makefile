@@ -612,6 +612,7 @@ signoff: gds
 # Mutant tests of STATUS.SATURATED and proofs of the surviving mutants
 include tests/saturated_mutants.mk
 include tests/rls.mk
+include tests/record.mk
 include tools/survivors.mk
 
 # Four-delay derivative grake4: function and formal targets

@@ -63,7 +63,7 @@
       "+test=stall +then=sat_overrun",
       "+test=config_change",
       "+test=windup",
-      "+test=bad_beats",
+      "+test=bad_beats +then=rewritten_row",
       "+test=core_reset +then=access_reset",
       "+test=cfg_reset +then=sat_never",
       "+test=registers +then=sat_sticky"
