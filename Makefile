@@ -587,6 +587,8 @@ views-check:
 # The layout and its views, the sign-off command, and the clock report, the project checks and the views
 # check on the routed layout. A failing part does not stop the others, and the target fails at the end.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+# --record writes the run's figures to runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
 ROUTED_CHECKS = CHECK_SYNTH=$(RESULTS)/1_synth.v CHECK_NETLIST=$(RESULTS)/final.v \
                 CHECK_DEF=$(RESULTS)/final.def CHECK_SPEF=$(RESULTS)/views/$(DESIGN).spef \
                 CHECK_CHAINS=$(RESULTS)/scan_chains.tcl SPARES_DEF=$(RESULTS)/final.def
@@ -603,13 +605,14 @@ signoff/$(DESIGN).sources.toml: $(SOURCES_DEF) scripts/power_sources.py
 signoff: gds
 	$(MAKE) views sources
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) project-checks $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) views-check || status=1; \
 	exit $$status
 
-# Mutant tests of STATUS.SATURATED and proofs of the surviving mutants
+# Mutant tests of STATUS.SATURATED, the RLS arithmetic and window-count runs, and proofs of the surviving
+# mutants
 include tests/saturated_mutants.mk
 include tests/rls.mk
 include tests/record.mk

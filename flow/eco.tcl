@@ -71,8 +71,9 @@ puts [format "eco: clk_cfg arrives %.3f ns after clk; its %d delay buffers (%.3f
 # drives flops stays for them. A larger leaf buffer gains only a few tens of ps, because it loads the
 # branch above, so it is the fallback: where skipping the buffer would make the pin too early, a buffer
 # that drives the pin alone is sized up like an inverter. Where the tree ends in an inverter, which the
-# pin can't skip, an inverter that drives the pin alone is sized up to the smallest size that brings the
-# pin within 0.06 ns, or to the one that comes closest.
+# pin can't skip alone, an inverter that drives the pin alone is sized up to the smallest size that brings
+# the pin within 0.06 ns. Where no size does, and the inverter above it is an inverter too, the pin joins
+# the net above both, which has the same polarity, provided it then comes closer to its flops.
 set balance_limit 0.06
 set reach 60000
 
@@ -93,6 +94,7 @@ proc sram_clock_offset {macro} {
 }
 
 set bypassed {}
+set skipped {}
 set resized {}
 set leaf_inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 set leaf_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -127,6 +129,24 @@ foreach macro [[ord::get_db_block] getInsts] {
         lassign [size_up_leaf $macro $buffer $leaf_inverters $offset] best best_offset
         puts [format "eco: %s clock %.3f ns late, %.3f ns with its leaf inverter %s as %s" [$macro getName] \
             $offset $best_offset [$buffer getName] $best]
+        set driver [[$input getNet] getFirstOutput]
+        if {abs($best_offset) > $balance_limit && $driver ne "NULL"
+            && [lsearch -exact $leaf_inverters [[[$driver getInst] getMaster] getName]] >= 0} {
+            replace_cell [$buffer getName] $master
+            set upper [$driver getInst]
+            set saved [expr {[get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+                             - [get_property [get_pins [$upper getName]/A] arrival_max_rise]}]
+            set expected [expr {$offset - $saved}]
+            if {abs($expected) < abs($best_offset)} {
+                puts [format "eco: %s clock %.3f ns late, about %.3f ns above inverters %s and %s" [$macro getName] \
+                    $offset $expected [$upper getName] [$buffer getName]]
+                lappend skipped $macro $buffer $upper
+                continue
+            }
+            puts [format "eco: %s clock %.3f ns late, about %.3f ns above inverters %s and %s, left" \
+                [$macro getName] $offset $expected [$upper getName] [$buffer getName]]
+            replace_cell [$buffer getName] $best
+        }
         if {$best ne $master} { lappend resized $buffer }
         continue
     }
@@ -175,7 +195,7 @@ foreach macro [[ord::get_db_block] getInsts] {
 # nets, so setup slack under that counts as a miss.
 set setup_margin 0.3
 if {$setup >= $setup_margin && $hold >= 0 && !$slews && !$loads && !$fanouts && !$surplus && ![llength $bypassed]
-    && ![llength $resized]} {
+    && ![llength $skipped] && ![llength $resized]} {
     puts "eco: nothing to repair, the routed database is copied"
 } else {
     remove_fillers
@@ -195,6 +215,20 @@ if {$setup >= $setup_margin && $hold >= 0 && !$slews && !$loads && !$fanouts && 
         [$macro findITerm A_CLK] connect $above
         if {[llength [$leaf getITerms]] == 1} {
             odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $leaf
+        }
+    }
+    foreach {macro inverter upper} $skipped {
+        set above [[$upper findITerm A] getNet]
+        set leaf [[$inverter findITerm Y] getNet]
+        if {[$above getWire] ne "NULL"} { odb::dbWire_destroy [$above getWire] }
+        if {[$leaf getWire] ne "NULL"} { odb::dbWire_destroy [$leaf getWire] }
+        [$macro findITerm A_CLK] disconnect
+        [$macro findITerm A_CLK] connect $above
+        if {[llength [$leaf getITerms]] == 1} {
+            set middle [[$inverter findITerm A] getNet]
+            if {[$middle getWire] ne "NULL"} { odb::dbWire_destroy [$middle getWire] }
+            odb::dbInst_destroy $inverter
             odb::dbNet_destroy $leaf
         }
     }
