@@ -62,7 +62,7 @@
       "+test=paced +then=replaced_final",
       "+test=stall +then=sat_overrun",
       "+test=config_change",
-      "+test=windup",
+      "+test=windup +then=rls_halving",
       "+test=bad_beats +then=rewritten_row",
       "+test=core_reset +then=access_reset",
       "+test=cfg_reset +then=sat_never",

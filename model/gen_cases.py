@@ -10,6 +10,7 @@ from functools import partial
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import grake_model  # noqa: E402
 from grake_model import (  # noqa: E402
     CPICH, NUM_DELAYS, SLOT_CYCLES, SOFT_MAX, SOFT_MIN, Program, Row, beat_word, combine, rnd, signed, window_sums,
     write_hex,
@@ -1303,6 +1304,57 @@ def rls_strong():
     return program
 
 
+# Halving step
+# With M at 0 each estimate takes its whole piece, so a piece whose sign turns
+# gives an impairment near 2^17. Signs drawn afresh for every finger keep the
+# impairment out of the directions that P has already learned, and with P_INIT
+# at 0x7FFFFF the gain then overflows its 24 bits and P is halved.
+HALVING_PILOTS = ((127, 127), (-128, -128))
+HALVING_DATA = ((61, -47), (-38, 90))
+
+
+def rls_halving():
+    halved = []
+    original = grake_model.rls_update
+
+    def counted(P, u, k):
+        new, info = original(P, u, k)
+        halved.append(info["halved"])
+        return new, info
+
+    grake_model.rls_update = counted
+    try:
+        program = Program(DELAYS)
+        program.idle(200)
+        program.cfg_write(REG_CODE_MASK, RLS_CODE_MASK)
+        program.cfg_write(REG_CONFIG, config(k=4, m=0, out_shift=RESTART_SHIFT))
+        program.cfg_write(REG_P_INIT, LARGE_P_INIT)
+        program.cfg_write(REG_COMMAND, 1)
+        program.idle(200)
+        rng = random.Random(331)
+        for window in range(3):
+            for symbol in range(16):
+                beats = []
+                for delay in range(DELAYS):
+                    pilots = [rng.choice(HALVING_PILOTS) for _ in range(2)]
+                    beats.append(beat_word(window & 1, symbol, delay, CPICH, pilots))
+                    for code in RLS_CODES:
+                        sample = HALVING_DATA[(delay + code) & 1]
+                        beats.append(beat_word(window & 1, symbol, delay, code, [sample, sample]))
+                send(program, beats)
+        program.idle(5000)
+        program.cfg_read(REG_P_INIT)
+        read_counters(program)
+        finish(program)
+    finally:
+        grake_model.rls_update = original
+    if not any(halved):
+        raise RuntimeError("rls_halving: no update halves P")
+    if all(halved):
+        raise RuntimeError("rls_halving: P is halved at every update")
+    return program
+
+
 def nominal_cycles(words):
     """Bench time with a register access of about ten clk_cfg cycles and 2,000 cycles after END."""
     cycles = 0
@@ -1343,6 +1395,7 @@ RUNS = {
     "sat_overrun": partial(saturation_run, "sat_overrun"),
     "rls_long": rls_long,
     "rls_strong": rls_strong,
+    "rls_halving": rls_halving,
     "final_snapshot": final_snapshot,
     "replaced_final": replaced_final,
 }
