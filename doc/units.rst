@@ -5,7 +5,11 @@ The block is split into the units below, one module per file under ``rtl/``.
 This page gives the signals between them, so that each unit can be written and
 tested against its neighbours. Every unit runs on ``clk`` and takes ``rst_n``
 already synchronized, except the register port, which also runs on
-``clk_cfg``. ``D`` is the parameter ``NUM_DELAYS`` (6) and ``N = 2 * D``.
+``clk_cfg``. The port takes ``rst_cfg_n`` synchronized on ``clk_cfg``, and
+``rst_n`` twice: synchronized on ``clk`` for its core side, and on ``clk_cfg``
+by its own synchronizer (``u_core_cfg_reset`` in ``grake``) as
+``rst_core_cfg_n`` for its request side. ``D`` is the parameter
+``NUM_DELAYS`` (6) and ``N = 2 * D``.
 
 A complex value of the datapath is packed as ``{I, Q}`` with I in the upper
 half. A vector of N complex 18-bit values is ``N * 36`` bits, finger 0 in the
@@ -17,19 +21,26 @@ lowest 36 bits.
    * - Module
      - Contents
    * - ``grake``
-     - reset synchronizers, unit instances
+     - three reset synchronizers (``rst_n`` on ``clk`` and on ``clk_cfg``,
+       ``rst_cfg_n`` on ``clk_cfg``), unit instances, the sum of the lost-set reports
+       for the combiner
    * - ``grake_input``
      - beat register, tag decode, history write requests, slot and window
-       tracking, slot timer, window record
+       tracking, slot timer, window record (codes, delay mask, window count
+       and valid flag of each of the 32 rows), the codes that each delay
+       still owes in each of the 16 rows of the open window
    * - ``grake_history``
      - D bank wrappers, write/read arbitration, address and data registers,
        read capture registers
    * - ``grake_estimator``
      - pilot derotation, channel filter state, impairment vector, waiting
-       vector, ``h`` snapshot
+       vector, ``h`` of the last final close (``h_waiting``), ``h`` snapshot
+       of the running final update (``h_snap``), report of a replaced final
+       vector
    * - ``grake_rls``
-     - matrix SRAM wrapper, g lane, update lane, g and g' vectors, sequencer,
-       matrix initialisation
+     - matrix SRAM wrapper, g lane, update lane, g vector (24 bits a part),
+       g' vector, gain overflow and spread registers, the g' shift register,
+       sequencer, matrix initialisation
    * - ``grake_recip``
      - 18-bit restoring division
    * - ``grake_cmul``
@@ -103,7 +114,14 @@ Register access
 ``acc_wdata[31:0]`` stable from before ``acc_valid`` until the acknowledge
 has returned. ``grake_regs`` gives ``acc_rdata[31:0]`` for ``acc_addr`` without
 a register stage, and performs a write in the cycle of ``acc_valid``. The port
-captures ``acc_rdata`` in that cycle.
+captures ``acc_rdata`` in that cycle, in a core read data register that has
+no reset and loads only then.
+
+The port's request flops are reset by ``rst_cfg_n`` and by ``rst_core_cfg_n``,
+and ``cfg_ack`` by ``rst_cfg_n`` alone. A core reset therefore clears a
+request in flight, and the port takes the host's held request again after
+the release. ``cfg_rdata`` loads once, at the edge that raises ``cfg_ack``, so
+it keeps a read's value until ``cfg_ack`` falls, also through a core reset.
 
 Input to history
 ----------------
@@ -140,6 +158,17 @@ input replaces a row's entry no later than the cycle in which it issues the
 history write of that row's first beat, so a read that the combiner issues
 after checking ``rec_count`` can never return the newer window's data.
 
+The combiner compares counts modulo 2^16. A row belongs to its window when
+``rec_count`` equals the window's count, is newer when it is 1 to 32,767
+ahead, and is older otherwise. Each row's valid flag is set when a window
+claims the row. When the window count enters a new quarter of its range (a
+multiple of 16,384), the rows whose count lies in the quarter two back are
+cleared, in the cycle after the window starts. A valid row is therefore less
+than 32,768 windows old. For a row that is not valid, expired or not written
+since the core reset, ``rec_count`` gives the open window's count with bit 15
+inverted. That is 32,768 windows older than the open window, which the
+combiner takes as older than any window it may still combine.
+
 ``win_lost`` with ``win_lost_total[8:0]`` reports a window that ended without
 a final close.
 
@@ -148,8 +177,16 @@ Estimator to RLS
 
 ``vec_valid`` (level) with ``vec_u[N*36-1:0]``, ``vec_final`` and
 ``vec_desc[29:0]``. The RLS engine raises ``vec_take`` for one cycle when it
-copies them, which frees the waiting register. The estimator also gives
-``h_snap[N*36-1:0]``, taken at each final close, and holds it until the next.
+copies them, which frees the waiting register.
+
+Each final close writes the channel estimate into ``h_waiting``, and
+``h_snap[N*36-1:0]`` takes ``h_waiting`` when the engine takes a final vector
+(``vec_take`` with ``vec_final``). The weight unit reads ``h_snap`` until the
+last word of a final update, and the next window's final close can come
+before that, so the snapshot must not move with the close.
+
+A final close that replaces a waiting final vector raises ``vector_lost`` for
+one cycle with ``vector_lost_total[8:0]``, the replaced vector's total.
 
 RLS to weight
 -------------
@@ -170,6 +207,11 @@ combiner raises ``set_take`` for one cycle when it copies the set into its
 active set. A set that completes while one is still pending replaces it, and
 the weight unit raises ``set_lost`` with ``set_lost_total[8:0]``, the replaced
 set's total.
+
+``grake`` drives the combiner's ``set_lost`` with the OR of the weight unit's
+``set_lost`` and the estimator's ``vector_lost``, and its ``set_lost_total``
+with the sum of the totals whose flags are set. Both can come in one cycle,
+and the sum, at most 2 x 240, fits the nine bits.
 
 Drop accounting
 ---------------
