@@ -43,17 +43,20 @@ the finger bank sends, for each delay, one beat for each enabled data code and
 one CPICH piece. A beat carries both antennas of one delay. At full load this
 is 6 x 16 = 96 beats a slot, one every six cycles on average.
 
-The planned size at six delays is about 62,500 cells (62,537 at the RTL
-freeze, commit bec265e), not the first estimate of 31,000. That estimate
-left out most of what does not follow the delay count: the three 24 x 18
-complex multipliers of the RLS and weight lanes with their accumulators, the
-RLS operand and result vectors with the selection logic in front of the
-lanes, the estimator's four vectors of 2D complex 18-bit values, and the
-window record's codes, delay masks and window counts for 32 rows. Four
-delays save only about 13% of the cells and two of the seven SRAMs, so
-``grake`` keeps six. The four-delay derivative ``grake4`` (section
-`Four-delay derivative grake4`_) serves modems that need less area. The cell
-count after each later RTL change is entered in the run table.
+The first estimate of 31,000 cells at six delays was far too low. It left
+out most of what does not follow the delay count: the three 24 x 18 complex
+multipliers of the RLS and weight lanes with their accumulators, the RLS
+operand and result vectors with the selection logic in front of the lanes,
+the estimator's five vectors of 2D complex 18-bit values, and the window
+record's codes, delay masks, window counts and valid flags for 32 rows. At
+the RTL freeze (commit bec265e) synthesis gave 62,537 cells, from which the
+planned size of about 62,500 was taken. The codes owed by each delay, kept
+for the window record, add D x 15 x 16 flops (1,440 at six delays). Four
+delays save two of the seven SRAMs but only a small part of the cells, since
+most of the logic does not follow the delay count, so ``grake`` keeps six.
+The four-delay derivative ``grake4`` (section `Four-delay derivative
+grake4`_) serves modems that need less area. The cell count after each later
+RTL change is entered in the run table.
 
 Number formats
 --------------
@@ -337,9 +340,6 @@ and ``WINDOW_COUNT`` reads the number of windows started.
 Within a slot the order of beats is free. Any order of codes and delays, with
 the CPICH pieces anywhere among them, gives the same result.
 
-A row that a later slot of its window writes again keeps, in the record, the
-union of the codes and the delays that delivered all of them.
-
 A window takes no beats after its final close, because its weights are
 already being computed from that close and later data cannot be combined with
 them. A beat of the window's parity is late when it comes after the final
@@ -383,14 +383,33 @@ it runs a window behind the input. The record holds, for each parity and each
 row ``s``:
 
 - the set of codes written in row ``s``;
-- the delay mask: the delays that delivered every code written in the row,
-  formed at the slot's close;
-- the window count of the window that wrote it.
+- the delay mask: the delays that delivered every code of that set;
+- the window count of the window that wrote it, and whether the row has
+  expired.
 
 A row's entry is replaced when a new window first writes that row, not when
 the window starts. Each parity also holds ``OUT_SHIFT`` as it was at the
 window's first accepted beat. A row that the record does not hold for window
 ``n`` (a window cut by a core reset, say) is not combined and not counted.
+
+A later slot of the same window may write a row again. The row then holds
+the union of the codes of all its slots, and its delay mask holds exactly the
+delays that delivered every code of that union in some slot of the window. To
+form it, the input unit keeps for each row of the open window the codes that
+each delay still owes. A code new to the row is owed by every delay, and a
+delay pays it by sending that code in the same slot or a later one. For
+example, slot A of row 3 brings codes 0 and 1, and delay 2 sends only code
+0. A later slot of row 3 brings code 1 from delay 2 alone. Row 3 then holds
+codes 0 and 1, and its mask holds delay 2 and every delay that sent both
+codes in slot A. Each delay's samples in the banks are those of its last
+slot that sent the code.
+
+Window counts are 16 bits and wrap, so rows expire to keep an old row from
+matching a later window at any distance. When the window count enters a new
+quarter of its range (a multiple of 16,384), every row whose window lies two
+quarters back expires. A row thus expires between 16,385 and 32,768 windows
+(1.09 to 2.18 s) after its window, and the combiner then treats it as a row
+that the record does not hold.
 
 Overrun
 -------
@@ -587,35 +606,48 @@ Clocks, resets and modes
      - ``test_mode`` = 1, ``scan_en`` = 1
 
 ``rst_n`` resets the core domain and ``rst_cfg_n`` the register-port domain.
-Each is asserted asynchronously and released through a two-flop reset
-synchronizer. In test mode the synchronized resets are replaced by the pins,
-so that shifting never resets a flop.
+``rst_n`` also reaches the register port's request side on ``clk_cfg``
+through a reset synchronizer of its own, so a core reset clears a request in
+flight and no request is acknowledged while the core is in reset. Each reset
+is asserted asynchronously and released through a two-flop reset
+synchronizer, three in all. In test mode the synchronized resets are
+replaced by the pins, so that shifting never resets a flop.
 
 Every register behind a clock gate loads only when its unit or lane has work.
 The clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en``) sit at unit
-and lane level, and their enables come straight from flops, because a gate
-placed early in the tree sees its clock before the registers that launch its
-enable. The input unit's 32 record-row gates are clocked from the unit's own
-gate, so their clock pins stop with the unit between beats. The unit gate's
-enable flop is set in the cycle before a beat's decode cycle, or from the slot
-timer one cycle before a timer close, and stays set through the two cycles
-behind it. The gate is therefore open in every cycle in which a row's select
-flop is set, and the edge that loads the row also clears the select flop. The
+and lane level, and their enables come from flops through little or no logic,
+because a gate placed early in the tree sees its clock before the registers
+that launch its enable. The input unit's 32 record-row gates and its 16
+owed-codes gates, one for each row of the open window, are clocked from the
+unit's own gate, so their clock pins stop with the unit between beats. The
+unit gate's enable flop is set in the cycle before a beat's decode cycle, or
+from the slot timer one cycle before a timer close, and stays set through the
+two cycles behind it. A record-row gate opens on the row's claim or close
+select flop, or on the expiry flop where the row's count lies in the quarter
+that expires. These flops are set in the cycle after a decode, so the unit
+gate is open whenever one of them is set, and the edge that loads the row
+also clears them. An owed-codes gate opens in the decode cycle of a slot
+close that holds data codes, decoded from the beat register and the slot
+state, because the codes that each delay sent in the slot are held only
+until then. The
 register file's gates likewise hang below one gate of their own, whose enable
 is the OR of theirs, so it opens in exactly the cycles in which one of them
 does. Inside the RLS engine and the weight unit a second level of gates,
 clocked from the lane gate, serves each register group that loads less often
 than its lane runs: each row of ``g`` and ``g'``, each stage of the complex
 multipliers, the divider, the update lane's difference and result stages, and
-the weight accumulator rows. The RLS control gate, which runs through the
+the weight accumulator rows. The estimator's snapshot ``h_snap`` has a gate
+below the estimator's control gate, opened when the RLS engine takes a final
+vector. The RLS control gate, which runs through the
 whole update, has further gates behind it for the values held for an update
 (the ``P_INIT`` copy, ``k``, the window descriptor and the captured cycle
 count, while the running count stays on the control clock), the g pass's row
 and column counters with their three delayed valid flags, the counters that
 follow the g pass three cycles behind, the word iterator of the
 initialisation and the update pass, the matrix SRAM's write-data and capture
-registers and the indexes of a written word. The t and g' pass indexes and the
-windup flags have gates of their own below the g lane gate. The control clock
+registers and the indexes of a written word. The t and g' pass indexes, the
+windup flags, the gain overflow and spread registers and the shift of the
+g' rounding have gates of their own below the g lane gate. The control clock
 is left with the state, the running cycle count, the lane enables, the start
 and end flags and the SRAM's request registers. The enables of all these gates
 decode flops of the lane. The
@@ -625,16 +657,15 @@ whose gate is closed holds its clock low, so its master latch is transparent
 and every change at its input still switches it. Register groups that load far
 less often than their input bus changes therefore take the bus through an AND
 with their own gate's enable (each row of ``g``, ``g'`` and the weight
-accumulators, the g lane's row sum and ``t``, and the weight unit's word
-holding register). The captured cycle count loads only in the last state of
+accumulators, the g lane's row sum and ``t``, the weight unit's word holding
+register, and the input unit's owed-codes rows). The captured cycle count loads only in the last state of
 an update, and the matrix SRAM's write data stays on the new word between
 writes instead of returning to the initial word. At least 97% of flops are
 behind gates. The flops that run free are the synchronizers, the reset
 synchronizers, the beat-valid stage with the input's ready flag, the low four
 bits of the slot timer, the register port's handshake flops, and the flops
 that drive gate enables or hold a pending start for a stopped unit, because
-each of them must see the clock while its unit's gate is closed. At the first
-synthesis these were 35 of 11,812 flops (99.7% gated).
+each of them must see the clock while its unit's gate is closed.
 
 The upper six bits of the slot timer move only on the carry of the low four,
 behind a gate whose enable flop is set one cycle ahead by a beat at the port
