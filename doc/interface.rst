@@ -188,7 +188,7 @@ The port is a four-phase request/acknowledge handshake on ``clk_cfg``:
    ``cfg_req``, with ``cfg_ack`` low.
 2. The port raises ``cfg_ack`` once the core has done the access. After a
    read, ``cfg_rdata`` holds the register's value from then on until
-   ``cfg_ack`` falls.
+   ``cfg_ack`` falls, also through a core reset.
 3. The host drops ``cfg_req``, and the port drops ``cfg_ack``.
 
 The host holds its inputs from ``cfg_req`` rising until ``cfg_ack`` rises.
@@ -370,10 +370,14 @@ Resets
      - The core domain returns to its reset state: registers, counters,
        estimates, window record and output FIFO. ``fin_ready`` and
        ``sym_valid`` are low and no register request is acknowledged while it
-       is asserted. After the release ``P`` is initialized from the reset
-       value of ``P_INIT``. A window cut by the reset delivers only the rows
-       that the window record holds, which are those written after the
-       release and that receive weights.
+       is asserted. An acknowledge given before the assertion stays high
+       while the host holds ``cfg_req``. An access that the reset cuts before
+       ``cfg_ack`` rises is taken again after the release, from the inputs
+       that the host still holds, and acknowledged once, so the core does it
+       after the release whether or not it did it before. After the release
+       ``P`` is initialized from the reset value of ``P_INIT``. A window cut
+       by the reset delivers only the rows that the window record holds,
+       which are those written after the release and that receive weights.
    * - ``rst_cfg_n`` alone
      - ``cfg_ack`` falls and the request level to the core drops. The held
        address, write flag and data are not cleared. A request that the core
