@@ -658,14 +658,16 @@ and every change at its input still switches it. Register groups that load far
 less often than their input bus changes therefore take the bus through an AND
 with their own gate's enable (each row of ``g``, ``g'`` and the weight
 accumulators, the g lane's row sum and ``t``, the weight unit's word holding
-register, and the input unit's owed-codes rows). The captured cycle count loads only in the last state of
-an update, and the matrix SRAM's write data stays on the new word between
-writes instead of returning to the initial word. At least 97% of flops are
-behind gates. The flops that run free are the synchronizers, the reset
-synchronizers, the beat-valid stage with the input's ready flag, the low four
-bits of the slot timer, the register port's handshake flops, and the flops
-that drive gate enables or hold a pending start for a stopped unit, because
-each of them must see the clock while its unit's gate is closed.
+register, and the input unit's owed-codes rows). The captured cycle count
+loads only in the last state of an update, and the matrix SRAM's write data
+stays on the new word between writes instead of returning to the initial
+word. At least 97% of flops are behind gates. The flops that run free are
+the synchronizers, the reset synchronizers, the beat-valid stage with the
+input's ready flag, the low four bits of the slot timer, the register port's
+handshake flops, and the flops that drive gate enables or hold a pending
+start for a stopped unit, because each of them must see the clock while its
+unit's gate is closed. The ``STATUS.SATURATED`` flag also runs on ``clk``
+itself.
 
 The upper six bits of the slot timer move only on the carry of the low four,
 behind a gate whose enable flop is set one cycle ahead by a beat at the port
