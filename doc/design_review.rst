@@ -83,8 +83,8 @@ cases in ``tests/cases/``.
        energy. At ``k = 4`` its eigenvalue grows by 16/15 an update, clips
        after about 86 updates, and drives ``alpha`` below ``lambda``.
      - high
-     - ``alpha`` clamped to at least ``lambda``. Windup guard on diagonal
-       entries at 2^22 (see S1 for its final form).
+     - ``alpha`` held at or above ``lambda``. Windup guard on diagonal
+       entries at 15 x 2^19 (see S1 for its final form).
      - bench ``windup`` at ``k = 4`` and ``k = 8``, bit-exact
    * - R8
      - After a long stall the stream carries only code and symbol indices,
@@ -114,14 +114,14 @@ cases in ``tests/cases/``.
      - bench ``cfg_reset``, reset at each phase of a request
    * - S1
      - One silent delay (``u`` = 0) at ``k = 4`` takes its diagonal entries
-       to 2^22 after 65 updates. A guard that then skips the division by
-       ``lambda`` for the whole matrix stops all forgetting, and after 1,500
-       updates the live fingers' entries are about 1/100 of their right
-       value and still falling. The model did the same, so bit-exact tests
-       could not show it.
+       to the guard level after 75 updates. A guard that then skips the
+       division by ``lambda`` for the whole matrix stops all forgetting, and
+       after 1,500 updates the live fingers' entries are about 1/100 of their
+       right value and still falling. The model did the same, so bit-exact
+       tests could not show it.
      - high
      - The guard skips the division only for entries in the row or column of
-       a diagonal entry at or above 2^22.
+       a diagonal entry at or above 15 x 2^19.
      - model test ``test_model.py`` over several thousand updates against a
        floating-point RLS; bench ``windup`` with a silent delay
    * - S2
@@ -256,17 +256,18 @@ write-data register, the divider's start value and the windup count.
        g-pass cycle, fixed by the number formats).
      - ``make power`` on the routed layout
    * - E3
-     - A conjugated operand at its negative limit. ``g`` saturates to 18
-       bits, so ``gQ_j = -2^17`` is reachable, and ``-gQ_j = 2^17`` does not
-       fit an 18-bit register, which would flip the sign of a term of the
-       update product.
+     - A conjugated operand at its negative limit. The column operand ``b``
+       saturates to 18 bits, so ``bQ_j = -2^17`` is reachable, and
+       ``-bQ_j = 2^17`` does not fit an 18-bit register, which would flip the
+       sign of a term of the update product.
      - medium
      - None needed. The multiplier folds the conjugate into its ``b`` operand
        one bit wider than ``x`` (``grake_cmul``), so ``2^17`` is held exactly.
        The specification's table names the lanes by their inputs' widths.
-     - bench ``windup``: 16 ``g`` vectors of the model's run have ``gQ =
-       -2^17`` (18 more have ``gI = -2^17``), and every update is compared
-       bit for bit through the weights and soft symbols.
+     - None. No case of the bench reaches the corner: in the model's runs of
+       all cases at six delays the lowest part of ``b`` is -130,745
+       (``rls_long``). ``make cmul-corners`` drives the update lane's 18-bit
+       operand with 0 and +-1 as corners and with random values.
    * - E4
      - The plan puts "the cycle count" behind the gate of the held values,
        which opens only at the start and end of an update, so a running
