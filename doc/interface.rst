@@ -469,7 +469,9 @@ Where requests meet
    * - ``RESTART`` written twice before the initialisation ends
      - One initialisation runs.
    * - slot close while the RLS engine is busy
-     - The vector waits; a later close replaces it and counts one skip.
+     - The vector waits; a later close replaces it and counts one skip. When
+       both closes are final, the replaced vector's window is dropped and
+       counted, and ``OVERRUN`` is not set.
    * - two weight sets before the combiner takes the first
      - The first set's window is dropped and counted. ``OVERRUN`` is not set.
    * - ``STATUS`` write of 1 to ``OVERRUN`` in the cycle an overrun is found
