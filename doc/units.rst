@@ -22,8 +22,8 @@ lowest 36 bits.
      - Contents
    * - ``grake``
      - three reset synchronizers (``rst_n`` on ``clk`` and on ``clk_cfg``,
-       ``rst_cfg_n`` on ``clk_cfg``), unit instances, the sum of the lost-set reports
-       for the combiner
+       ``rst_cfg_n`` on ``clk_cfg``), unit instances, the sum of the lost-set
+       reports for the combiner
    * - ``grake_input``
      - beat register, tag decode, history write requests, slot and window
        tracking, slot timer, window record (codes, delay mask, window count
