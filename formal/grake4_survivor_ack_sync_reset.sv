@@ -1,4 +1,4 @@
-// Miter of the register port, behind its reset synchronizer, against its copy
+// Miter of the register port, behind its reset synchronizers, against its copy
 // whose acknowledge synchronizer has no reset on the second stage
 module grake4_survivor_ack_sync_reset (
   input  logic        clk,
@@ -25,16 +25,32 @@ module grake4_survivor_ack_sync_reset (
     started <= 1'b1;
   end
 
-  // Port reset
-  // One synchronizer drives both copies, as u_cfg_reset drives u_cfg_port in
-  // grake.
+  // Resets
+  // One set of synchronizers drives both copies, wired from the pins as grake
+  // wires u_cfg_port.
   logic port_rst_n;
+  logic core_rst_n;
+  logic core_cfg_rst_n;
 
   reset_sync u_cfg_reset (
     .clk         (clk_cfg),
     .async_rst_n (rst_cfg_n),
     .test_mode   (test_mode),
     .sync_rst_n  (port_rst_n)
+  );
+
+  reset_sync u_core_reset (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (core_rst_n)
+  );
+
+  reset_sync u_core_cfg_reset (
+    .clk         (clk_cfg),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .sync_rst_n  (core_cfg_rst_n)
   );
 
   // Copies
@@ -44,41 +60,43 @@ module grake4_survivor_ack_sync_reset (
   logic [OUTPUT_BITS-1:0] mutant_outputs;
 
   grake_cfg_port u_design (
-    .clk_cfg   (clk_cfg),
-    .rst_cfg_n (port_rst_n),
-    .scan_en   (scan_en),
-    .cfg_req   (cfg_req),
-    .cfg_we    (cfg_we),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .cfg_ack   (design_outputs[0]),
-    .cfg_rdata (design_outputs[32:1]),
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .acc_valid (design_outputs[33]),
-    .acc_we    (design_outputs[34]),
-    .acc_addr  (design_outputs[42:35]),
-    .acc_wdata (design_outputs[74:43]),
-    .acc_rdata (acc_rdata)
+    .clk_cfg        (clk_cfg),
+    .rst_cfg_n      (port_rst_n),
+    .rst_core_cfg_n (core_cfg_rst_n),
+    .scan_en        (scan_en),
+    .cfg_req        (cfg_req),
+    .cfg_we         (cfg_we),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_ack        (design_outputs[0]),
+    .cfg_rdata      (design_outputs[32:1]),
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .acc_valid      (design_outputs[33]),
+    .acc_we         (design_outputs[34]),
+    .acc_addr       (design_outputs[42:35]),
+    .acc_wdata      (design_outputs[74:43]),
+    .acc_rdata      (acc_rdata)
   );
 
   grake_cfg_port_mutant u_mutant (
-    .clk_cfg   (clk_cfg),
-    .rst_cfg_n (port_rst_n),
-    .scan_en   (scan_en),
-    .cfg_req   (cfg_req),
-    .cfg_we    (cfg_we),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
-    .cfg_ack   (mutant_outputs[0]),
-    .cfg_rdata (mutant_outputs[32:1]),
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .acc_valid (mutant_outputs[33]),
-    .acc_we    (mutant_outputs[34]),
-    .acc_addr  (mutant_outputs[42:35]),
-    .acc_wdata (mutant_outputs[74:43]),
-    .acc_rdata (acc_rdata)
+    .clk_cfg        (clk_cfg),
+    .rst_cfg_n      (port_rst_n),
+    .rst_core_cfg_n (core_cfg_rst_n),
+    .scan_en        (scan_en),
+    .cfg_req        (cfg_req),
+    .cfg_we         (cfg_we),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_ack        (mutant_outputs[0]),
+    .cfg_rdata      (mutant_outputs[32:1]),
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .acc_valid      (mutant_outputs[33]),
+    .acc_we         (mutant_outputs[34]),
+    .acc_addr       (mutant_outputs[42:35]),
+    .acc_wdata      (mutant_outputs[74:43]),
+    .acc_rdata      (acc_rdata)
   );
 
   // Environment
