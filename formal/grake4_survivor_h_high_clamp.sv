@@ -30,7 +30,7 @@ module grake4_survivor_h_high_clamp #(
 
   // Copies
   localparam int N = 2 * NUM_DELAYS;
-  localparam int OUTPUT_BITS = 1 + N * 36 + 1 + 30 + N * 36 + 1;
+  localparam int OUTPUT_BITS = 1 + N * 36 + 1 + 30 + N * 36 + 1 + 1 + 9;
 
   logic [OUTPUT_BITS-1:0] design_outputs;
   logic [OUTPUT_BITS-1:0] mutant_outputs;
@@ -55,6 +55,8 @@ module grake4_survivor_h_high_clamp #(
     .vec_desc          (design_outputs[N*36+31:N*36+2]),
     .vec_take          (vec_take),
     .h_snap            (design_outputs[N*72+31:N*36+32]),
+    .vector_lost       (design_outputs[N*72+33]),
+    .vector_lost_total (design_outputs[N*72+42:N*72+34]),
     .update_skip       (design_outputs[N*72+32])
   );
 
@@ -78,6 +80,8 @@ module grake4_survivor_h_high_clamp #(
     .vec_desc          (mutant_outputs[N*36+31:N*36+2]),
     .vec_take          (vec_take),
     .h_snap            (mutant_outputs[N*72+31:N*36+32]),
+    .vector_lost       (mutant_outputs[N*72+33]),
+    .vector_lost_total (mutant_outputs[N*72+42:N*72+34]),
     .update_skip       (mutant_outputs[N*72+32])
   );
 
