@@ -124,27 +124,36 @@ module grake4_survivor_record21_reset #(
   // Invariants
   // Row 21's masks may differ only while the row holds no codes, since a
   // close writes codes and mask together and its codes are never empty. The
-  // merge reads the row's mask only for a slot that is not the row's first
-  // of the window, and by then the first slot's close has reached the row or
-  // is on its way. Each is proved with the properties.
+  // masks reach rec_delays alone. A close merges with the codes that each
+  // delay still owes, and those rows, the row valid flags and the retire
+  // flop are the same in both copies. Each is proved with the properties.
   logic row_empty;
   logic row_closing;
-  logic slot_open;
-  logic later_slot_open;
-  logic row_claimed;
 
   assign row_empty = u_design.g_record[21].codes_q == 15'd0;
   assign row_closing = u_design.close_select[21];
-  assign slot_open = u_design.slot_open && u_design.open_slot == 5'd21;
-  assign later_slot_open = slot_open && !u_design.open_fresh;
-  assign row_claimed = u_design.any_slot && u_design.last_parity && u_design.rows_written[5];
 
   always_comb begin
     if (started) begin
       delays_apart_when_empty: assert (u_design.g_record[21].delays_q == u_mutant.g_record[21].delays_q || row_empty);
       close_codes_held: assert (!row_closing || u_design.close_codes != 15'd0);
-      claim_reaches_row: assert (!row_claimed || !row_empty || row_closing || (slot_open && u_design.slot_codes != 15'd0));
-      later_slot_after_close: assert (!later_slot_open || !row_empty || row_closing);
+      same_retire: assert (u_design.retire == u_mutant.retire);
+    end
+  end
+
+  for (genvar row = 0; row < 32; row++) begin : g_same_valid
+    always_comb begin
+      if (started) begin
+        same_valid: assert (u_design.g_record[row].valid_q == u_mutant.g_record[row].valid_q);
+      end
+    end
+  end
+
+  for (genvar symbol = 0; symbol < 16; symbol++) begin : g_same_missing
+    always_comb begin
+      if (started) begin
+        same_missing: assert (u_design.g_missing[symbol].missing_q == u_mutant.g_missing[symbol].missing_q);
+      end
     end
   end
 `endif
