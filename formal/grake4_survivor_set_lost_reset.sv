@@ -93,9 +93,9 @@ module grake4_survivor_set_lost_reset #(
   );
 
   // Flags apart after a reset
-  // From a core reset until the unit shows a set, a lost set or a total, the
-  // combiner gets no weight event. The reader below takes the same window
-  // from the same ports, so the two proofs meet there.
+  // From a core reset until the unit shows a set, a lost set or a total, it
+  // sends the combiner no event. The reader below takes the same window from
+  // the same ports, so the two proofs meet there.
   logic after_reset = 1'b0;
   logic apart;
 
@@ -136,8 +136,9 @@ module grake4_survivor_set_lost_reset #(
 
 endmodule
 
-// The combiner against a copy whose set_lost is free while the weight unit
-// rests after a reset
+// The combiner against a copy whose weight-unit flag is free while that unit
+// rests after a reset. Both join it with the estimator's lost vector as grake
+// does.
 module grake4_survivor_set_lost_reader #(
   parameter int NUM_DELAYS = 4
 ) (
@@ -149,6 +150,8 @@ module grake4_survivor_set_lost_reader #(
   input  logic                     set_lost,
   input  logic                     rest_set_lost,
   input  logic [8:0]               set_lost_total,
+  input  logic                     vector_lost,
+  input  logic [8:0]               vector_lost_total,
   input  logic [14:0]              rec_codes,
   input  logic [NUM_DELAYS-1:0]    rec_delays,
   input  logic [15:0]              rec_count,
@@ -183,6 +186,17 @@ module grake4_survivor_set_lost_reader #(
     after_reset <= apart;
   end
 
+  // Lost weight sets of the window
+  logic       design_window_lost;
+  logic [8:0] design_window_total;
+  logic       other_window_lost;
+  logic [8:0] other_window_total;
+
+  assign design_window_lost = set_lost || vector_lost;
+  assign design_window_total = (set_lost ? set_lost_total : 9'd0) + (vector_lost ? vector_lost_total : 9'd0);
+  assign other_window_lost = other_lost || vector_lost;
+  assign other_window_total = (other_lost ? set_lost_total : 9'd0) + (vector_lost ? vector_lost_total : 9'd0);
+
   // Copies
   localparam int OUTPUT_BITS = 1 + 1 + 4 + 1 + 8 + 1 + 32 + 1 + 9 + 1 + 1;
 
@@ -199,8 +213,8 @@ module grake4_survivor_set_lost_reader #(
     .set_w          (set_w),
     .set_desc       (set_desc),
     .set_take       (design_outputs[0]),
-    .set_lost       (set_lost),
-    .set_lost_total (set_lost_total),
+    .set_lost       (design_window_lost),
+    .set_lost_total (design_window_total),
     .rec_parity     (design_outputs[1]),
     .rec_row        (design_outputs[5:2]),
     .rec_codes      (rec_codes),
@@ -232,8 +246,8 @@ module grake4_survivor_set_lost_reader #(
     .set_w          (set_w),
     .set_desc       (set_desc),
     .set_take       (other_outputs[0]),
-    .set_lost       (other_lost),
-    .set_lost_total (set_lost_total),
+    .set_lost       (other_window_lost),
+    .set_lost_total (other_window_total),
     .rec_parity     (other_outputs[1]),
     .rec_row        (other_outputs[5:2]),
     .rec_codes      (rec_codes),
@@ -270,18 +284,20 @@ module grake4_survivor_set_lost_reader #(
 
 `ifndef PROPERTIES_ONLY
   // Invariants
-  // After a reset and until the first weight event the walk rests in IDLE
-  // with the FIFO and MAC empty. A control clock that only the copy sees then
-  // finds nothing to do, but for set_amount, which is read only while
-  // set_pending is set. Each is proved with the property.
+  // After a reset and until the weight unit's first event the walk rests in
+  // IDLE with the FIFO and MAC empty, though a lost vector may start a report.
+  // A control clock that only the copy sees then finds nothing to do, but for
+  // set_amount, which is read only while set_pending is set. Each is proved
+  // with the property.
   logic at_rest;
   logic quiet;
 
-  assign at_rest = u_design.state == 3'd0 && !u_design.set_take && !u_design.end_pending && !u_design.set_pending
+  assign at_rest = u_design.state == 3'd0 && !u_design.set_take && !u_design.end_pending
                    && u_design.reserved == 2'd0 && u_design.fifo_count == 5'd0 && !u_design.sym_valid
                    && !u_design.a_valid && !u_design.b_valid && !u_design.c_done && !u_design.marker_push
                    && !u_design.overrun && !u_design.mac_on && u_design.finger == 4'd0;
-  assign quiet = at_rest && !u_design.control_on && !u_design.win_pending && !u_design.sym_drop_valid;
+  assign quiet = at_rest && !u_design.control_on && !u_design.set_pending && !u_design.win_pending
+                 && !u_design.sym_drop_valid;
 
 `define SAME(name) same_``name: assert (u_design.name == u_other.name);
 
