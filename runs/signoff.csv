@@ -2,20 +2,20 @@ name,figure,value
 grake,bench_symbols_per_slot,15
 grake,bench_update_cycles,346
 grake,bench_weight_latency_cycles,354
-grake,cell_area_um2,1.32244e+06
+grake,cell_area_um2,1.52182e+06
 grake,core_area_um2,3.10902e+06
 grake,die_area_um2,3.18827e+06
-grake,excepted_endpoints,6510
+grake,excepted_endpoints,6512
 grake,exceptions,14
-grake,hold_slack_ns,0.087088
+grake,hold_slack_ns,0.082544
 grake,max_delays_ns,27.234
 grake,multicycles,3
 grake,period_ns,7.234
-grake,power_mw,12.9371
-grake,setup_slack_ns,0.405916
-grake,synth_cells,65195
-grake,timed_endpoints,49284
-grake,wire_length_um,4.36467e+06
+grake,power_mw,13.5897
+grake,setup_slack_ns,0.249019
+grake,synth_cells,72353
+grake,timed_endpoints,57609
+grake,wire_length_um,4.68039e+06
 grake4,bench_symbols_per_slot,15
 grake4,bench_update_cycles,178
 grake4,bench_weight_latency_cycles,186
