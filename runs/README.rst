@@ -186,6 +186,15 @@ the cell and macro area after the last stage.
      - 0
      - 1,952,373
      - 53.42% with the spares, 52.93% without
+   * - 19. RTL with six mends at the ports, laid out from ``rtl/``; the ECO stage joins bank 2's clock pin above two inverters (``port_mends.rst``)
+     - GDS, whole sign-off run, recorded; every project check passes
+     - +0.249
+     - 0
+     - +0.083
+     - 150 on 83 edges at the end of the first route, 22 after repair
+     - 0
+     - 2,151,802
+     - 58.28% with the spares, 57.80% without
 
 Run 18 is release 1.4 (``release_1.4.rst``). Its base layers are run 17's
 byte for byte, built from release 1.3's RTL, which the Makefile recovers from
