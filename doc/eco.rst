@@ -8,6 +8,12 @@ wiring on Metal1 to TopMetal1 and their vias. Every instance keeps its master,
 place and orientation, the clock tree is not rebuilt, and every layer below
 Metal1 stays as it is in the base layout.
 
+The stage and the change it made for release 1.4 run at commit 39d6ba3, whose
+Makefile includes them and builds release 1.3's base layers. From run 19 on
+the layout is built from ``rtl/`` itself, the Makefile no longer includes the
+stage, and its scripts, change list and patches stay in the tree for the next
+such change. The targets named below are those of that commit.
+
 Spare cells
 -----------
 
