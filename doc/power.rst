@@ -18,47 +18,51 @@ power goes, and how the figures are made.
 Results
 -------
 
-The tables below are ``doc/power_figures.rst``, which ``make power`` writes
-on the routed design. Its first paragraph names the commit, the time of the
-run and the hashes of the netlist, DEF and SPEF that were read. The figures
-quoted in the text of this document are from run 15 (``runs/README.rst``)
-unless a paragraph names another run. The tables are those of run 18, the
-layout of release 1.4.
+The tables below are written by ``make power`` on the routed design. Their
+first paragraph names the commit, the time of the run and the hashes of the
+netlist, DEF and SPEF that were read. The tables and every figure in the text
+are those of run 19, the layout of the present RTL.
 
 .. include:: power_figures.rst
 
-Both limits hold: idle at 12.3% and five codes at 69.6%. The five-code
-margin is 0.04 mW, still inside the 0.1 to 0.2 mW by which a new clock tree
-moves any layout (``runs/power_fifth_pass.rst``), so every new layout must be
-measured again. The aim of 68% was not reached (``runs/power_sixth_pass.rst``).
+Both limits hold. Idle draws 1.737 mW, 13.0% of the 13.309 mW of full load,
+and five codes draw 9.224 mW, 69.3%. The five-code margin is 0.092 mW, about
+0.7 points of the ratio. A new placement and clock tree of the same RTL moves
+the ratio by a few tenths of a point, so every new layout must be measured
+again.
 
-On run 18 both limits hold as well: idle at 12.6% and five codes at 69.6%
-(8.768 of 12.592 mW), 0.046 mW under the limit. Release 1.4's metal-only
-change added 0.009 mW at each load against run 17, the ``SATURATED`` flop on
-a free-running leaf of ``clk`` and its wires. The 14 spares that the change
-uses are counted with the design and the 974 free ones with the spare cells.
+Three parts of the present RTL bear on these figures. The RLS engine holds the
+gain g to 24 bits and halves ``P`` when a gain overflows them. It scales alpha
+into the divider's range, rounding up, and the update lane takes g at a shared
+column exponent with ``g'`` rounded to match. This logic sits in the g and
+update lanes, which run one update a slot at full load and at five codes
+alike, so it adds the same power to both and pushes the five-code ratio
+towards its limit. The input unit keeps the codes that each delay still owes
+in sixteen rows of D x 15 flops (1,440 at six delays), and the estimator keeps
+a waiting snapshot of N x 36 bits (432 flops) for the next final update. Both
+load rarely behind gates of their own, so they cost little. The owed-codes
+rows with their gates draw 0.023 mW at full load, 0.010 mW at five codes and
+0.003 mW at idle, and the waiting snapshot draws 0.005 mW at every load.
 
 Where the power goes
 --------------------
 
-The RLS engine draws 5.4 mW at full load and the same at five codes, because
-it runs one update a slot whatever the number of codes. It is close to half
-of full load, and with the free-running clock tree it is most of the
-five-code load. Only the combiner, the input unit and the history banks
-follow the code count, and together they carry about 6.0 mW at full load.
-The g lane's multiplier alone draws 2.3 mW, a 24 x 18 complex product in
-every cycle of the g pass. The RLS structure was reworked twice for energy
-per update, from 7.7 mW (``runs/power_fourth_pass.rst`` and
-``runs/power_fifth_pass.rst``), and a cut that gives five codes a margin
-beyond the layout spread needs fewer or narrower products in the g lane,
-which the number formats of the specification fix.
+The RLS engine draws 5.6 mW at full load and the same at five codes, because
+it runs one update a slot whatever the number of codes. It is over two
+fifths of full load, and with the free-running clock tree (0.54 mW) it is two
+thirds of the five-code load. Only the combiner, the input unit and the
+history banks follow the code count, and together they carry about 6.7 mW at
+full load. The g lane's multiplier alone draws 2.4 mW, a 24 x 18 complex
+product in every cycle of the g pass. A cut that gives five codes a margin
+well beyond the layout spread needs fewer or narrower products in the g
+lane, and the number formats of the specification fix those.
 
-At idle the largest parts are the registers (0.58 mW) and the free-running
-clock trees of both clocks (0.39 mW, the same at every load). Most of the
+At idle the largest parts are the registers (0.59 mW) and the free-running
+clock trees of both clocks (0.54 mW, the same at every load). Most of the
 registers' share lies in the input unit, which still takes a CPICH piece from
-every delay in every slot, and in the RLS engine and the weight unit. The
-weight unit as a whole draws 0.34 mW at idle, because it computes one weight
-set a window at any load.
+every delay in every slot, and in the weight unit and the RLS engine (0.17,
+0.16 and 0.14 mW). The weight unit as a whole draws 0.36 mW at idle, because
+it computes one weight set a window at any load.
 
 The kinds are found from the netlist:
 
@@ -96,18 +100,18 @@ The seven SRAMs are shown apart and left out of both ratios, because the
 specification sets the limits on standard-cell power. Their power comes from
 the kit's macro models and follows the number of accesses, which the RLS
 schedule and the bank writes fix. It is 1.27 mW at full load, 1.02 mW at
-five codes and 0.005 mW at idle.
+five codes and 0.006 mW at idle.
 
 Clock gating
 ------------
 
 The gated-share check (``make gated-share``, run again by ``make power`` on
-the same netlist) finds 10,275 of the 10,305 flops behind one of 138 clock
-gates, 99.71% against the specification's 97%. The 30 free-running flops are
+the same netlist) finds 12,346 of the 12,379 flops behind one of 157 clock
+gates, 99.73% against the specification's 97%. The 33 free-running flops are
 those that the specification lists: the synchronizers and reset
 synchronizers, the beat-valid stage and ready flag, the slot timer's low four
-bits, the register port's handshake, and the flops that drive gate enables or
-hold a pending start.
+bits, the register port's handshake, the flops that drive gate enables or
+hold a pending start, and the ``SATURATED`` flag.
 
 In a layout with spare cells, the spare flops (``spare_gNN_flop``) are counted
 apart and left out of the share, which is of the design's flops alone. A spare
@@ -118,15 +122,15 @@ under its spare name.
 The gates stand in two levels. The 36 unit and lane gates on ``clk`` (and 2
 on ``clk_cfg``) are clocked from the free-running trees, and the clock-tree
 stage places them on a 12 um grid around the centroid of the clock sinks
-before the tree is built. In the routed layout of run 15 they stand 2 to 10
-buffers or inverters below the ``clk`` pin. The 101 second-level gates sit
-behind another gate: the RLS and weight register groups that load less often
-than their lane runs, the input unit's 32 record rows and the register
-file's eight gates, whose own gate drives only them. So the part of the tree
-that runs in every cycle is short (77 buffers and inverters on both clocks,
-the entry trunk from the south-west corner and the ``clk_cfg`` delay chain
-included), and the long branches out to the units toggle only while their
-unit works.
+before the tree is built. In the routed layout they stand 2 to 10 buffers or
+inverters below the ``clk`` pin. The 120 second-level gates sit behind
+another gate: the RLS and weight register groups that load less often than
+their lane runs, the input unit's 32 record rows and 16 owed-codes rows, the
+estimator's snapshot, and the register file's eight gates, whose own gate
+drives only them. So the part of the tree that runs in every cycle is short
+(123 buffers and inverters on both clocks, the entry trunk from the
+south-west corner and the ``clk_cfg`` delay chain included), and the long
+branches out to the units toggle only while their unit works.
 
 Operand isolation
 -----------------
@@ -143,16 +147,16 @@ in every cycle of the g pass.
 A flop behind a closed gate holds its clock low, so its master latch is
 transparent and still switches on every change at its D pin. Register groups
 that load far less often than their input bus changes (each row of ``g``,
-``g'`` and the weight accumulators, the row sum, ``t`` and the weight unit's
-word holding register) therefore take the bus through an AND with their own
-enable.
+``g'`` and the weight accumulators, the row sum, ``t``, the weight unit's
+word holding register and the input unit's owed-codes rows) therefore take
+the bus through an AND with their own enable.
 
 The lane table above shows the effect. At idle the combiner MAC has no
-symbols and draws 0.003 mW, 0.2% of its full-load power. The g and update
+symbols and draws 0.003 mW, 0.15% of its full-load power. The g and update
 lanes run one update a window at idle against sixteen at full load (6.25% of
-the work) and draw 4.6% and 6.4% of their full-load power, so their idle
+the work) and draw 5.1% and 6.7% of their full-load power, so their idle
 cycles cost next to nothing. The weight lane draws about the same in all three
-runs (0.18 mW), because it computes one weight set a window in each of
+runs (0.19 mW), because it computes one weight set a window in each of
 them.
 
 How the figures are made
@@ -167,6 +171,11 @@ pin of the net, since the timer annotates only pins. The timer then reads the
 routed DEF, the SPEF and the typical libraries, and reports the power of each
 run and of every instance. ``scripts/power_split.py`` sums the instances into
 the tables above and fails if they do not add up to the design total.
+``make power-split``, given the same netlist, DEF and SPEF, reads the activity
+that ``make power`` left in ``build/checks/power`` and splits each unit further
+into register groups, logic and clock branches. The figures above for the
+owed-codes rows, the waiting snapshot and the registers of each unit come
+from it.
 
 The spare cells are a group of their own in every table. Their power stays
 in the standard-cell power, and so in the ratios, and the check gives the
