@@ -9,8 +9,11 @@ snapshot of its own final close, a replaced final vector counts its window as
 dropped, and the register port acknowledges nothing while ``rst_n`` is
 asserted and keeps ``cfg_rdata`` until ``cfg_ack`` falls. Release 1.4's base
 layers and metal-only change no longer serve, so the Makefile builds the block
-as it builds ``grake4``. The outline, pins, floorplan and spare grid are
-unchanged. The flow ran at commit 52d6af7, and its ECO stage again at
+as it builds ``grake4``. The outline, the pin sides and regions, the
+floorplan and the spare grid are unchanged, and ``clk`` stays at x = 40.2 um.
+The pin placer spaces the other pins by the new netlist, so their positions
+along the edges moved (``fin_data[0]`` from x = 1007.4 to 921.0 um, for
+example), and the modem top must take the new LEF abstract. The flow ran at commit 52d6af7, and its ECO stage again at
 1c2f6e9.
 
 Size
