@@ -568,6 +568,12 @@ module grake_tb;
   logic        cfg_access_done = 1'b0;
   logic        cfg_active = 1'b0;
 
+  // Request held after cfg_ack. The host may change its other inputs once
+  // cfg_ack has risen, so a held access drives another address, and a held
+  // write the inverted data, and the port must start no second access.
+  int          hold_cycles = 0;
+  logic [7:0]  hold_address = '0;
+
   task automatic cfg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
                             input int limit);
     int waited;
@@ -599,6 +605,16 @@ module grake_tb;
     end while (cfg_ack !== 1'b1);
 
     cfg_read_data = cfg_rdata;
+    if (hold_cycles > 0) begin
+      cfg_addr = hold_address;
+      cfg_wdata = ~data;
+      repeat (hold_cycles) begin
+        @(negedge clk_cfg);
+        if (cfg_ack !== 1'b1)
+          fail($sformatf("cfg_ack fell while cfg_req was held after the %s", what));
+      end
+      hold_cycles = 0;
+    end
     cfg_req = 1'b0;
     cfg_we = 1'b0;
     cfg_addr = '0;
@@ -1024,6 +1040,8 @@ module grake_tb;
           cfg_access_across(1'b1, word[39:32], word[31:0]);
           if (word[39:32] == CODE_MASK_ADDRESS && !across_before) code_mask = word[14:0];
         end else begin
+          hold_cycles = int'(word[55:48]);
+          hold_address = word[47:40];
           cfg_access(1'b1, word[39:32], word[31:0], CFG_WAIT_LIMIT);
           if (word[39:32] == CODE_MASK_ADDRESS) begin
             code_mask = word[14:0];
@@ -1034,6 +1052,8 @@ module grake_tb;
       end
 
       OP_CFG_READ: begin
+        hold_cycles = int'(word[55:48]);
+        hold_address = word[47:40];
         cfg_access(1'b0, word[39:32], '0, CFG_WAIT_LIMIT);
         if (cfg_read_data !== word[31:0])
           fail($sformatf("register %h read %h, expected %h (program word %0d)", word[39:32],
