@@ -958,6 +958,81 @@ def check_rewritten_row(program):
             raise RuntimeError(f"code {code} of the rewritten row comes out the same without delay 1")
 
 
+# A later row written twice
+#
+# The window opens at slot 2, so its first beat claims another row than the
+# one written twice. Row 5 comes again after two other slots, since a beat
+# of the last closed slot is dropped. Its second slot sends code 1 alone, and
+# the close must keep code 0 from the first slot as well.
+LATER_ROW = 5
+
+
+def rewritten_later_row():
+    program = Program(DELAYS)
+    channel = Channel(114)
+    program.idle(200)
+
+    send(program, slot_beats(channel, 0, 2, [0]))
+    send(program, slot_beats(channel, 0, LATER_ROW, [0, 1]))
+    send(program, slot_beats(channel, 0, 7, [0]))
+    send(program, slot_beats(channel, 0, 9, [0]))
+    send(program, slot_beats(channel, 0, LATER_ROW, [1]))
+    send(program, slot_beats(channel, 0, 15, []))
+
+    program.idle(5000)
+    read_counters(program)
+    finish(program)
+    check_rewritten_later_row(program)
+    return program
+
+
+def check_rewritten_later_row(program):
+    result = program.model.windows[-1]
+    row = result.rows.get(LATER_ROW)
+    if sorted(result.rows) != [2, LATER_ROW, 7, 9] or row is None or row.codes != {0, 1}:
+        raise RuntimeError("row 5 does not keep codes 0 and 1 beside rows 2, 7 and 9")
+
+
+# Register port with the request held
+#
+# The host may keep cfg_req high after cfg_ack for as long as it likes, and
+# may change its other inputs once cfg_ack has risen. Bits [55:48] of a
+# CFG_WRITE or CFG_READ give the clk_cfg cycles that the bench holds cfg_req
+# after cfg_ack, and bits [47:40] the address that it drives meanwhile (with
+# the inverted data for a write). The port must take no second access.
+HOLD_CYCLES = (3, 8, 12, 20, 40)
+
+
+def hold_last_access(program, cycles, address):
+    program.words[-1] |= (cycles << 48) | (address << 40)
+
+
+def held_request():
+    program = Program(DELAYS)
+    program.idle(200)
+
+    # Writes held with inverted data
+    for index, cycles in enumerate(HOLD_CYCLES):
+        value = 0x010000 + 0x1111 * (index + 1)
+        program.cfg_write(REG_P_INIT, value)
+        hold_last_access(program, cycles, REG_P_INIT)
+        program.cfg_read(REG_P_INIT)
+    program.cfg_write(REG_CODE_MASK, 0x7FFF)
+    hold_last_access(program, 20, REG_CODE_MASK)
+    program.cfg_read(REG_CODE_MASK)
+
+    # Reads held with another address
+    for cycles in HOLD_CYCLES:
+        program.cfg_read(REG_ID)
+        hold_last_access(program, cycles, REG_P_INIT)
+
+    program.cfg_write(REG_P_INIT, 0x010000)
+    program.cfg_read(REG_P_INIT)
+    program.idle(300)
+    read_counters(program)
+    return finish(program)
+
+
 # STATUS.SATURATED
 #
 # Three cases of crafted and channel symbols at OUT_SHIFT 6, where the
@@ -1398,6 +1473,8 @@ RUNS = {
     "rls_halving": rls_halving,
     "final_snapshot": final_snapshot,
     "replaced_final": replaced_final,
+    "rewritten_later_row": rewritten_later_row,
+    "held_request": held_request,
 }
 
 

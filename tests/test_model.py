@@ -296,6 +296,19 @@ def test_rewritten_row_counts_delay_1_in_both_symbols():
     assert [word >> 24 for _, word in program.model.expect] == [0x30, 0x31, 0x70, 0x90]
 
 
+def test_rewritten_later_row_keeps_both_codes():
+    program = gen_cases.rewritten_later_row()
+    assert [word >> 24 for _, word in program.model.expect] == [0x20, 0x50, 0x51, 0x70, 0x90]
+
+
+def test_held_request_marks_only_register_accesses():
+    program = gen_cases.held_request()
+    held = [word for word in program.words if (word >> 48) & 0xFF]
+    assert len(held) == 2 * len(gen_cases.HOLD_CYCLES) + 1
+    assert all(word >> 56 in (0x03, 0x04) for word in held)
+    assert all((word >> 40) & 0xFF != REG_ID for word in held)
+
+
 @pytest.mark.parametrize("fillers, data_window, listed", [(1, gen_wrap.DATA_WINDOW, [0x00]),
                                                           (9, 5, [0x0F, 0x00])])
 def test_row_of_an_earlier_window_of_the_parity_is_not_combined(fillers, data_window, listed):
