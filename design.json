@@ -54,13 +54,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +then=rewritten_later_row",
       "+test=five_codes +then=rls_strong",
       "+test=idle +then=rls_long",
       "+test=early_pieces +then=final_snapshot",
       "+test=paced +then=replaced_final",
       "+test=stall +then=sat_overrun",
-      "+test=config_change",
+      "+test=config_change +then=held_request",
       "+test=windup +then=rls_halving",
       "+test=bad_beats +then=rewritten_row",
       "+test=core_reset +then=access_reset",
