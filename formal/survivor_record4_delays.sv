@@ -1,5 +1,5 @@
 // Miter of the input unit against its copy whose record row 4 loads its delay
-// mask at every write of the row, from reset
+// mask at every edge of the row's gate, from reset
 module survivor_record4_delays #(
   parameter int NUM_DELAYS = 6
 ) (
@@ -110,28 +110,32 @@ module survivor_record4_delays #(
 
   // Properties
   // The masks may differ only in record row 4 while the window that claimed
-  // it is open and its count is the row's, or while the close of that slot
-  // is on its way into the row. The combiner reads a row only for a window
-  // whose final close has passed.
+  // it is open and its count is the row's, while the close of that slot is on
+  // its way into the row, or once the row has expired. The combiner reads a
+  // row only for a window whose final close has passed, and never an expired
+  // row, which reads as half the count range older than the open window.
   logic [15:0] rec_count_design;
   logic        window_open;
   logic        row_closing;
+  logic        row_expired;
 
   assign rec_count_design = design_outputs[144:129];
   assign window_open = u_design.have_window && !u_design.window_final && rec_count_design == u_design.window_number;
   assign row_closing = u_design.close_select[4];
+  assign row_expired = !u_design.g_record[4].valid_q;
 
   always_comb begin
     outputs_equal: assert (design_outputs == mutant_outputs);
     delays_equal: assert (design_delays == mutant_delays
-                          || (!rec_parity && rec_row == 4'd4 && (window_open || row_closing)));
+                          || (!rec_parity && rec_row == 4'd4 && (window_open || row_closing || row_expired)));
   end
 
 `ifndef PROPERTIES_ONLY
   // Invariant
   // While the two masks of row 4 differ, slot 4 of parity 0 is open as the
-  // row's first slot of a window that is not yet final and owns the row, or
-  // the close of that slot is on its way. Proved with the properties.
+  // row's first slot of a window that is not yet final and owns the row, the
+  // close of that slot is on its way, or the row has expired (the copy loads
+  // a mask at the expiry too). Proved with the properties.
   logic row_differs;
   logic slot_open_fresh;
 
@@ -142,7 +146,7 @@ module survivor_record4_delays #(
 
   always_comb begin
     if (started) begin
-      row_differs_while_open: assert (!row_differs || slot_open_fresh || row_closing);
+      row_differs_while_open: assert (!row_differs || slot_open_fresh || row_closing || row_expired);
     end
   end
 `endif
