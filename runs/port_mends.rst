@@ -131,3 +131,51 @@ violation. A trial with routability-driven global placement (not committed)
 gave the same overflow, and its log shows why: at 57.8% the placer raises the
 target density from 0.60 to 0.67 for the free area anyway. The floorplan was not changed, so the run went to the GDS with
 that overflow.
+
+grake4, run 4
+-------------
+
+``grake4`` takes the same RTL at four delays (63,426 cells against 57,937),
+and its run 4 went through the same flow at the same commits. The ECO stage's
+new rule took history bank 1's clock pin from 0.146 ns late to within limits,
+where the leaf inverter alone reached 0.127 ns. The whole sign-off run gave
+SIGNOFF OPEN with 29 checks passed and the mutant check open, as on run 3
+(25 of 30 caught against 26, the same five survivors, proved equal by the
+project's miters), and recorded its figures. The clock report, every project
+check and the views check passed.
+
+.. list-table:: grake4 run 4 against run 3
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Run 3
+     - Run 4
+   * - setup slack, slow, func
+     - not negative
+     - +0.449 ns
+     - +0.252 ns
+   * - hold slack, all corners
+     - not negative
+     - +0.083 ns
+     - +0.068 ns
+   * - ``clk`` insertion delay and skew, slow
+     - 2.7 ns, 0.6 ns
+     - 2.035 to 2.234 ns, 0.199 ns
+     - 2.216 to 2.515 ns, 0.298 ns
+   * - worst SRAM against its flops
+     - 0.1 ns
+     - 0.061 ns
+     - 0.059 ns (bank 0)
+   * - five codes, idle
+     - 70%, 15%
+     - 65.3%, 13.7%
+     - 65.8% (4.865 of 7.390 mW), 13.6% (1.007 mW)
+   * - utilization at floorplan
+     - 53% at the freeze
+     - 52.97%
+     - 57.34% (57.93% with the spares)
+
+Its first global route also ends with 219 tracks over the adjusted capacity
+on 131 edges, all with free tracks, and 52 after the repairs. Detailed routing
+ends clean.

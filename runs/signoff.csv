@@ -19,17 +19,17 @@ grake,wire_length_um,4.68039e+06
 grake4,bench_symbols_per_slot,15
 grake4,bench_update_cycles,178
 grake4,bench_weight_latency_cycles,186
-grake4,cell_area_um2,1.11659e+06
+grake4,cell_area_um2,1.26719e+06
 grake4,core_area_um2,2.47869e+06
 grake4,die_area_um2,2.54948e+06
-grake4,excepted_endpoints,5726
+grake4,excepted_endpoints,5728
 grake4,exceptions,14
-grake4,hold_slack_ns,0.083152
+grake4,hold_slack_ns,0.067806
 grake4,max_delays_ns,27.234
 grake4,multicycles,3
 grake4,period_ns,7.234
-grake4,power_mw,7.16883
-grake4,setup_slack_ns,0.449473
-grake4,synth_cells,57932
-grake4,timed_endpoints,39952
-grake4,wire_length_um,3.45858e+06
+grake4,power_mw,7.25944
+grake4,setup_slack_ns,0.251626
+grake4,synth_cells,63426
+grake4,timed_endpoints,45589
+grake4,wire_length_um,3.9036e+06

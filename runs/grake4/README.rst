@@ -48,11 +48,24 @@ is the cell and macro area after the last stage.
      - 0
      - 1,560,161
      - 52.97% (fixed)
+   * - 4. RTL with six mends at the ports (``port_mends.rst``)
+     - GDS, whole sign-off run with ``--record``
+     - +0.252
+     - 0
+     - +0.068
+     - 219 on 131 edges at the end of the first route, 52 after repair
+     - 0
+     - 1,710,758
+     - 57.34% (fixed)
 
 Both runs use grake's flow with the clock tree built from grake's buffer and
 inverter list. A trial before run 1 let the tree builder choose its cells; it
 kept the tree to buffers and the routed insertion delay reached 2.82 ns at
 the slow corner (``first_full_pass.rst``). Run 1 is that layout with the list.
+
+Run 4 was made by commit 52d6af7, its ECO stage again by 1c2f6e9, from the RTL
+with the six mends of ``grake``'s run 19 (``port_mends.rst``). Its sign-off
+excerpt is ``signoff_run4.txt``, and ``routed.png`` shows it.
 
 Run 1 was made by commit 156b893 and run 2 by commit 7436c41, whose outline
 and spare grid are the frozen ones. Run 3, made by commit e4cb23d from run
