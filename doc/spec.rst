@@ -99,7 +99,7 @@ the result.
      - ``g_q / 2^c`` and ``g_q / alpha`` times ``2^(c-3)``
    * - ``alpha``
      - 18, unsigned
-     - 14 fraction bits, times ``2^-e``
+     - 14 fraction bits, times ``2^-x``
    * - reciprocal ``q``
      - 18, unsigned
      - ``q = 2^30 / alpha_q``, 16 fraction bits
@@ -153,8 +153,8 @@ forms the gain and the normalizer::
     t       = sum_i (uI_i * gI_i + uQ_i * gQ_i)                 Re(u^H g)
     lam_q   = 2^14 - 2^(14-k)
     a       = lam_q + max(0, rnd(t, 16))                        exact
-    e       = 0 if a < 2^18, else the least e with a < 2^(17+e)
-    alpha_q = a if e = 0, else (a >> e) + 1
+    x       = 0 if a < 2^18, else the least x with a < 2^(17+x)
+    alpha_q = a if x = 0, else (a >> x) + 1
     q       = floor(2^30 / alpha_q)                             18-bit restoring division
     s_i     = (P_ii >= 15 x 2^19)                               windup flag, from the P read in the g pass
 
@@ -164,7 +164,7 @@ down by ``c``, the least shift at which every part of ``g`` fits 18 bits
 
     c       = least c >= 0 with every gI_i, gQ_i in [-2^(17+c), 2^(17+c))
     b_j     = sat_18(rnd(g_j, c))                               each part
-    g'_i    = sat_18(rnd(g_i * q, 16 + e + 3 - c))              each part
+    g'_i    = sat_18(rnd(g_i * q, 16 + x + 3 - c))              each part
 
 and for every stored entry, ``i <= j``::
 
@@ -184,9 +184,9 @@ all of ``P`` along ``u``, and the forgetting step and the windup guard scale
 the result by positive factors. What can break this is a term larger than the
 exact one. Rounding ``alpha`` up on its way into the divider and ``q`` down
 in the division both make the term smaller. ``g`` keeps 24 bits because
-``P u / 2^16`` already reaches 18 bits at moderate noise, and an 18-bit
-saturation of ``g`` (or a clamp of ``alpha``) makes the term larger than the
-exact one, which is how the matrix lost a diagonal. A gain beyond 24 bits
+``P u / 2^16`` already reaches 18 bits at moderate noise, and a saturation of
+``g`` or a clamp of ``alpha`` would make the term larger than the exact one.
+A gain beyond 24 bits
 needs a large ``P`` and a strong ``u`` together, as after a large
 ``P_INIT``. Halving then brings ``P`` back towards the range in a few
 updates without losing its definiteness.
