@@ -110,3 +110,7 @@ built = "build/grake/views/grake.lef"
 [[rebuilt]]
 committed = "views/grake/grake_*.lib"
 built = "build/grake/views/grake_*.lib"
+
+# Power from the workload case alone, without the case that follows it in its bench run
+[power]
+workload = "+test=workload"

@@ -107,3 +107,7 @@ built = "build/grake4/views/grake4.lef"
 [[rebuilt]]
 committed = "views/grake4/grake4_*.lib"
 built = "build/grake4/views/grake4_*.lib"
+
+# Power from the workload case alone, without the case that follows it in its bench run
+[power]
+workload = "+test=workload"
