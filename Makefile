@@ -382,8 +382,8 @@ SURVIVORS := $(CHECKS)/survivors
 SURVIVOR_MUTANTS := bank1_clock record4_delays idle_sent
 SURVIVOR_CONTROL := bank1_access
 SURVIVOR_COPIES := $(sort design $(SURVIVOR_MUTANTS) $(SURVIVOR_CONTROL))
-# Every case of the bench's runs, the follow-on cases (+then) among them, each run alone by +test
-BENCH_RUNS := $(shell sed -n 's/^ *"+test=\([a-z0-9_]*\)\( +then=\([a-z0-9_]*\)\)\{0,1\}",\{0,1\}$$/\1 \3/p' design.json)
+# Every case of the bench's runs, the follow-on cases (+then, a list) among them, each run alone by +test
+BENCH_RUNS := $(shell sed -n 's/^ *"+test=\([a-z0-9_]*\)\( +then=\([a-z0-9_,]*\)\)\{0,1\}",\{0,1\}$$/\1 \3/p' design.json | tr , ' ')
 
 $(SURVIVORS)/design/copied: rtl/files.f $(RTL_SOURCES)
 	rm -rf $(@D)

@@ -1,5 +1,5 @@
 // Top-level testbench of grake, or of grake4 where GRAKE4 is defined, running one case of its cases
-// folder, or two with a reset between them
+// folder, or several with a reset between them
 `timescale 1ns / 1ps
 
 module grake_tb;
@@ -111,7 +111,7 @@ module grake_tb;
     .scan_out  (scan_out)
   );
 
-  // Program: the case named by +test, and the one named by +then that may follow it
+  // Program: the case named by +test, and those named by +then that may follow it
   string       test_name = "";
   string       then_name = "";
   string       case_name = "";
@@ -119,9 +119,9 @@ module grake_tb;
   int          program_length = 0;
   int          pc = 0;
 
-  // Failure ends the run at once. A run of two cases names the case.
+  // Failure ends the run at once. A run of several cases names the case.
   task automatic fail(input string reason);
-    if (then_name != "") reason = {case_name, ": ", reason};
+    if (then_name != "" && case_name != "") reason = {case_name, ": ", reason};
     $display("BENCH FAIL %s", reason);
     $fatal(1, "%s", reason);
   endtask
@@ -397,7 +397,7 @@ module grake_tb;
   int           claim_errors = 0;
 
   task automatic claim_error(input string reason);
-    if (then_name != "") reason = {case_name, ": ", reason};
+    if (then_name != "" && case_name != "") reason = {case_name, ": ", reason};
     claim_errors++;
     $display("BENCH FAIL %s", reason);
     $error("%s", reason);
@@ -1191,31 +1191,46 @@ module grake_tb;
     if (claim_errors != 0) fail($sformatf("%0d soft symbols failed the row-claim check", claim_errors));
   endtask
 
-  // +test=NAME runs the case NAME of the cases folder. With +then=OTHER,
-  // OTHER follows after both resets again, from the same start as a run of
-  // its own, with its own expected values and checks, and the run passes only
-  // if both cases pass.
+  // +test=NAME runs the case NAME of the cases folder. With +then=OTHER, or
+  // a list such as +then=OTHER,LAST, each case of the list follows in turn
+  // after both resets again, from the same start as a run of its own, with
+  // its own expected values and checks, and the run passes only if every
+  // case passes.
   initial begin
+    string follow_ons[$];
+    string previous;
+    int first;
+
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
     void'($value$plusargs("then=%s", then_name));
+    first = 0;
+    for (int index = 0; index <= then_name.len(); index++)
+      if (index == then_name.len() || then_name.getc(index) == ",") begin
+        if (index == first && then_name != "")
+          fail($sformatf("+then=%s names an empty case", then_name));
+        if (index > first) follow_ons.push_back(then_name.substr(first, index - 1));
+        first = index + 1;
+      end
     load_case(test_name);
 
     #1;
     reset_both();
     run_case();
 
-    if (then_name != "") begin
-      $display("grake_tb: test %s passed, %s follows after both resets", test_name, then_name);
+    previous = test_name;
+    foreach (follow_ons[index]) begin
+      $display("grake_tb: test %s passed, %s follows after both resets", previous, follow_ons[index]);
       watchdog_armed = 1'b0;
       ready_mode_request <= '0;
       ready_argument_request <= '0;
       ready_epoch <= ready_epoch + 1;
       @(negedge clk);
-      load_case(then_name);
+      load_case(follow_ons[index]);
       clear_case_state();
       reset_both();
       run_case();
+      previous = follow_ons[index];
     end
 
     $display("BENCH PASS");

@@ -16,9 +16,9 @@ SATURATED_UNSEEN ?= clear_wins
 SATURATED_CONTROL ?=
 SATURATED_RUN_SECONDS ?= 300
 
-# The runs of design.json as TEST or TEST+THEN, those with a follow-on case first, since they hold the
-# directed cases of the bit and catch most mutants at once
-SATURATED_ALL_RUNS := $(shell sed -n 's/^ *"+test=\([a-z0-9_]*\)\( +then=\([a-z0-9_]*\)\)\{0,1\}",\{0,1\}$$/\1+\3/p' design.json \
+# The runs of design.json as TEST or TEST+THEN, where THEN may be a list, those with follow-on cases first,
+# since they hold the directed cases of the bit and catch most mutants at once
+SATURATED_ALL_RUNS := $(shell sed -n 's/^ *"+test=\([a-z0-9_]*\)\( +then=\([a-z0-9_,]*\)\)\{0,1\}",\{0,1\}$$/\1+\3/p' design.json \
                               | sed 's/+$$//')
 SATURATED_RUNS := $(strip $(foreach run,$(SATURATED_ALL_RUNS),$(if $(findstring +,$(run)),$(run))) \
                   $(foreach run,$(SATURATED_ALL_RUNS),$(if $(findstring +,$(run)),,$(run))))
