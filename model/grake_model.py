@@ -812,7 +812,19 @@ class Grake:
         if address == REG_STATUS:
             value, unknown = self._status(effect)
             return None if unknown else value
-        if address in (REG_UPDATE_COUNT, REG_UPDATE_SKIPS, REG_UPDATE_CYCLES, REG_WEIGHT_LATENCY):
+        # The cycle figures are 0 until the first update, and the model does not
+        # count them after it. A read then returns None and takes the caller's
+        # value, so no timing of a later close or start is judged here.
+        if address in (REG_UPDATE_CYCLES, REG_WEIGHT_LATENCY):
+            def started():
+                done = self.update_total if address == REG_UPDATE_CYCLES else self.weight_sets
+                return done > 0 or self.waiting is not None
+
+            self._settle(effect)
+            if not started():
+                self._settle(effect, timer=True, engine=True)
+            return None if started() else 0
+        if address in (REG_UPDATE_COUNT, REG_UPDATE_SKIPS):
             self._settle(effect, timer=True, engine=True)
         if address == REG_DROPPED_SYMBOLS and self.combine_timing:
             self._settle_drops(effect)
@@ -827,14 +839,6 @@ class Grake:
         if address == REG_UPDATE_COUNT:
             busy = sum(job.kind == "update" for job in running)
             return (self.update_total - busy) & 0xFFFF
-        if address == REG_UPDATE_CYCLES:
-            if self.update_total:
-                raise ModelError("UPDATE_CYCLES depends on RTL timing")
-            return 0
-        if address == REG_WEIGHT_LATENCY:
-            if self.weight_sets:
-                raise ModelError("WEIGHT_LATENCY depends on RTL timing")
-            return 0
         if address == REG_UPDATE_SKIPS:
             return self.update_skips
         return 0

@@ -432,6 +432,19 @@ def test_replaced_final_vector_loses_its_window(monkeypatch, delays):
         gen_cases.check_final_snapshot(program)
 
 
+def test_cycle_figures_take_the_given_value_after_the_first_update():
+    program = Program()
+    channel = gen_cases.Channel(16)
+    program.idle(200)
+    assert program.cfg_read(grake_model.REG_WEIGHT_LATENCY) == 0
+    gen_cases.send(program, gen_cases.slot_beats(channel, 0, 15, [0]))
+    program.idle(600)
+    with pytest.raises(ModelError, match="cannot be predicted"):
+        program.cfg_read(grake_model.REG_WEIGHT_LATENCY)
+    assert program.cfg_read(grake_model.REG_WEIGHT_LATENCY, 354) == 354
+    assert program.cfg_read(grake_model.REG_UPDATE_CYCLES, 346) == 346
+
+
 def test_close_without_final_mark_over_a_waiting_final_vector_is_refused():
     program = Program()
     channel = gen_cases.Channel(14)
