@@ -793,7 +793,7 @@ def registers():
 # piece from every delay, and a piece of A's parity makes B's final close a
 # given number of cycles after A's. A's final update may still be running
 # then, and A must keep the weights of its own snapshot.
-UPDATE_CYCLES = {4: 178, 6: 346}
+UPDATE_CYCLES = {4: 178, 5: 254, 6: 346}
 FINAL_GAPS = {
     4: (20, 28, 50, 80, 100, 118, 140, 158, 166, 173, 180, 200),
     6: (20, 60, 100, 140, 180, 196, 230, 260, 286, 310, 326, 341, 346, 360),
@@ -904,6 +904,108 @@ def check_replaced_final(program):
         raise RuntimeError("window 1 does not start with the marker of window 0")
     if (model.dropped_symbols, model.update_skips) != (2, 1):
         raise RuntimeError("replaced_final does not count two dropped symbols and one skip")
+
+
+# Latency of a final update that another final close overtakes
+#
+# The rounds are those of final_snapshot with ordinary pieces in window B, and
+# WEIGHT_LATENCY is read once between A's set and B's set and once after B's.
+# Each set must carry the latency from its own window's final close. The model
+# does not count cycles, so the figures come from the timing of the
+# specification (section "Update rate"), in cycles from A's final close:
+#
+#   A's take       3, as the engine is idle
+#   A's last write 3 + update - 1, since the take is the first cycle that
+#                  UPDATE_CYCLES counts
+#   B's take       two cycles after A's last write if B closes up to then,
+#                  else three cycles after B's close
+#   a set          update + 5 cycles after its take, so that an idle engine
+#                  gives update + 8
+#
+# A beat closes a slot in the cycle in which it is kept, the frame in which the
+# timer closes A's slot in the 576th cycle after its last beat, so the gap is
+# B's close less A's. B's close can't come before A's take, because the model
+# refuses B's first beat within 580 cycles of A's last and a close that may
+# meet A's waiting vector (up to 16 cycles after A's close).
+LATENCY_GAPS = {
+    4: (17, 28, 118, 158, 173, 178, 192),
+    5: (17, 104, 194, 234, 249, 254, 268),
+    6: (17, 196, 286, 326, 341, 346, 360),
+}
+IDLE_TAKE = 3
+WAITING_TAKE = 2
+SET_AFTER_TAKE = 5
+READ_MARGIN = 8
+LATENCY_ROUND_REST = 1000
+
+
+def final_latencies(gap):
+    """WEIGHT_LATENCY of A's set and of B's, with B's final close gap cycles after A's."""
+    update = UPDATE_CYCLES[DELAYS]
+    if gap <= IDLE_TAKE:
+        raise RuntimeError(f"at a gap of {gap} cycles B's close meets A's waiting vector")
+    last_write = IDLE_TAKE + update - 1
+    take = last_write + WAITING_TAKE if gap <= last_write else gap + IDLE_TAKE
+    return IDLE_TAKE + update + SET_AFTER_TAKE, take + update + SET_AFTER_TAKE - gap
+
+
+def latency_overlap():
+    program = Program(DELAYS)
+    channel = Channel(115)
+    update = UPDATE_CYCLES[DELAYS]
+    program.idle(200)
+    program.cfg_write(REG_CONFIG, config(update_per_window=1))
+
+    for index, gap in enumerate(LATENCY_GAPS[DELAYS]):
+        parity = index & 1
+        first, second = final_latencies(gap)
+
+        # Window A, its slot 15 closed by the timer
+        for symbol in (0, 1, 2, 15):
+            beats = slot_beats(channel, parity, symbol, [0, 1])
+            send(program, beats, idles=[1] * (len(beats) - 1) + [0])
+        program.idle(TIMER_WAIT - 1)
+
+        # Window B, then the piece that makes its final close
+        pieces = slot_beats(channel, 1 - parity, 0, [])
+        rest = gap - (TIMER_WAIT - SLOT_CYCLES) - 2 * len(pieces)
+        if rest < 0:
+            raise RuntimeError(f"a gap of {gap} cycles is shorter than window B's pieces")
+        send(program, pieces, idles=[1] * len(pieces))
+        program.idle(rest)
+        program.beat(beat_word(parity, 0, 0, CPICH, channel.piece(0)))
+
+        # Reads between the two sets and after B's, in cycles from A's close
+        first_read = max(first, gap) + READ_MARGIN
+        second_set = gap + second
+        if first_read + grake_model.CFG_EFFECT_MAX >= second_set:
+            raise RuntimeError(f"at a gap of {gap} cycles B's set may come before the first read")
+        program.idle(first_read - gap - 1)
+        program.cfg_read(REG_WEIGHT_LATENCY, first)
+        program.idle(second_set + READ_MARGIN - first_read - grake_model.CFG_OP_MIN)
+        program.cfg_read(REG_WEIGHT_LATENCY, second)
+        program.cfg_read(REG_UPDATE_CYCLES, update)
+        program.idle(LATENCY_ROUND_REST)
+
+    program.idle(3000)
+    read_counters(program)
+    finish(program)
+    check_latency_overlap(program)
+    return program
+
+
+def check_latency_overlap(program):
+    results = program.model.windows
+    if [(result.total, result.count) for result in results] != \
+            [(total, 3 * index + offset) for index in range(len(LATENCY_GAPS[DELAYS]))
+             for total, offset in ((8, 0), (0, 1))]:
+        raise RuntimeError("latency_overlap's windows A and B do not all get weights")
+    reads = [word & 0xFFFFFFFF for word in program.words
+             if word >> 56 == 0x04 and (word >> 32) & 0xFF == REG_WEIGHT_LATENCY]
+    if reads != [value for gap in LATENCY_GAPS[DELAYS] for value in final_latencies(gap)]:
+        raise RuntimeError("latency_overlap's WEIGHT_LATENCY reads are not the figures of its gaps")
+
+
 # Row written again
 #
 # Slot 3 of window 0 sends codes 0 and 1 from every delay, and after slots 7
@@ -1473,6 +1575,7 @@ RUNS = {
     "rls_halving": rls_halving,
     "final_snapshot": final_snapshot,
     "replaced_final": replaced_final,
+    "latency_overlap": latency_overlap,
     "rewritten_later_row": rewritten_later_row,
     "held_request": held_request,
 }

@@ -432,6 +432,17 @@ def test_replaced_final_vector_loses_its_window(monkeypatch, delays):
         gen_cases.check_final_snapshot(program)
 
 
+@pytest.mark.parametrize("delays, update", [(4, 178), (5, 254), (6, 346)])
+def test_latency_of_an_overtaken_final_update(monkeypatch, delays, update):
+    monkeypatch.setattr(gen_cases, "DELAYS", delays)
+    last_write = update + 2
+    assert gen_cases.final_latencies(4) == (update + 8, 2 * update + 5)
+    assert gen_cases.final_latencies(last_write) == (update + 8, update + 7)
+    assert gen_cases.final_latencies(last_write + 1) == (update + 8, update + 8)
+    with pytest.raises(RuntimeError, match="waiting vector"):
+        gen_cases.final_latencies(3)
+
+
 def test_cycle_figures_take_the_given_value_after_the_first_update():
     program = Program()
     channel = gen_cases.Channel(16)
@@ -443,6 +454,14 @@ def test_cycle_figures_take_the_given_value_after_the_first_update():
         program.cfg_read(grake_model.REG_WEIGHT_LATENCY)
     assert program.cfg_read(grake_model.REG_WEIGHT_LATENCY, 354) == 354
     assert program.cfg_read(grake_model.REG_UPDATE_CYCLES, 346) == 346
+
+
+def test_latency_overlap_reads_both_sets_in_every_round():
+    program = gen_cases.latency_overlap()
+    reads = [word & 0xFFFFFFFF for word in program.words
+             if word >> 56 == 0x04 and (word >> 32) & 0xFF == grake_model.REG_WEIGHT_LATENCY]
+    assert reads == [354, 684, 354, 505, 354, 415, 354, 375, 354, 360, 354, 355, 354, 354]
+    assert program.model.update_skips == 0 and program.model.dropped_symbols == 0
 
 
 def test_close_without_final_mark_over_a_waiting_final_vector_is_refused():
