@@ -57,7 +57,7 @@
       "+test=workload +then=rewritten_later_row",
       "+test=five_codes +then=rls_strong",
       "+test=idle +then=rls_long",
-      "+test=early_pieces +then=final_snapshot",
+      "+test=early_pieces +then=final_snapshot,latency_overlap",
       "+test=paced +then=replaced_final",
       "+test=stall +then=sat_overrun",
       "+test=config_change +then=held_request",
