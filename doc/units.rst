@@ -199,6 +199,14 @@ write-data register, so it holds the word only until the next write, two
 cycles later. The weight unit works only in updates
 with ``upd_final`` set, and uses ``h_snap``.
 
+The weight unit also takes ``final_close`` (a slot close with ``slot_final``)
+and ``final_take`` (``vec_take`` with ``vec_final``). It counts the latency of
+each final update in three stages, each with its own count: from the final
+close to the take, from the take to the start of the weight lane, which may
+still be draining the previous set, and from there to the set. A count moves
+on with its update, so a later final close restarts only the first stage, and
+``weight_latency`` is always counted from the close of the set's own window.
+
 Weight to combiner
 ------------------
 

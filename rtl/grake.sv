@@ -163,10 +163,13 @@ module grake #(
   assign window_set_lost = set_lost || vector_lost;
   assign window_set_lost_total = (set_lost ? set_lost_total : 9'd0) + (vector_lost ? vector_lost_total : 9'd0);
 
-  // The weight unit measures latency from the close that ends a window
+  // The weight unit measures latency from the close that ends a window,
+  // and hands the count on when the engine takes that window's vector
   logic final_close;
+  logic final_take;
 
   assign final_close = slot_close && slot_final;
+  assign final_take = vec_take && vec_final;
 
   grake_input #(
     .NUM_DELAYS (NUM_DELAYS)
@@ -279,6 +282,7 @@ module grake #(
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .final_close    (final_close),
+    .final_take     (final_take),
     .upd_start      (upd_start),
     .upd_final      (upd_final),
     .upd_desc       (upd_desc),

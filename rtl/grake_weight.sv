@@ -3,7 +3,8 @@
 // complex multiplier: P_ij h_j into w_i and conj(P_ij) h_i into w_j, or one
 // for a diagonal word. After the last word we round the accumulators into the
 // pending weight set, which the combiner takes at the start of the window.
-// The unit also measures the cycles from the final slot close to that point.
+// The unit also measures the cycles from the final slot close to that point,
+// for each final update on its own.
 module grake_weight #(
   parameter int NUM_DELAYS = 6
 ) (
@@ -24,6 +25,7 @@ module grake_weight #(
   // estimator and input unit
   input  logic [2*NUM_DELAYS*36-1:0]  h_snap,
   input  logic                        final_close,
+  input  logic                        final_take,
 
   // combiner
   output logic                        set_valid,
@@ -67,8 +69,7 @@ module grake_weight #(
   logic      lane_enable;
   logic      start_pending;
   logic      commit;
-  logic      latency_enable;
-  logic      latency_restart;
+  logic      lane_start;
 
   // The lane gate opens on the start of a final update and stays open until
   // the cycle after the commit, which clears the status pulses. A start that
@@ -79,47 +80,96 @@ module grake_weight #(
       lane_enable <= 1'b0;
       start_pending <= 1'b0;
       set_valid <= 1'b0;
-      latency_enable <= 1'b0;
-      latency_restart <= 1'b0;
     end else begin
       lane_enable <= (upd_start && upd_final) || start_pending || (state != IDLE);
-      start_pending <= (upd_start && upd_final) || (start_pending && !((state == IDLE) && lane_enable));
+      start_pending <= (upd_start && upd_final) || (start_pending && !lane_start);
       set_valid <= commit || (set_valid && !set_take);
-      latency_enable <= final_close || (latency_enable && !commit);
-      latency_restart <= final_close;
     end
   end
 
-  // Latency counter
+  assign lane_start = (state == IDLE) && lane_enable && start_pending;
 
-  logic        latency_clk;
-  logic [13:0] latency_count;
-  logic [13:0] latency_next;
+  // Latency counters
+  // A final update passes three stages: its vector waits in the estimator
+  // from the final close until the engine takes it, then the update waits
+  // for the lane, which may still be draining the previous set, and then it
+  // runs in the lane until the commit. Each stage has its own count, handed
+  // on with the update, so a later final close restarts only the first.
+  // A count holds the cycles since the close, saturating at 0x3FFF.
+  function automatic logic [13:0] count_up(input logic [13:0] count);
+    return (count == 14'h3FFF) ? count : count + 14'd1;
+  endfunction
 
-  clock_gate u_latency_gate (
+  logic        wait_active;
+  logic        taken_active;
+  logic        run_active;
+  logic [13:0] wait_count;
+  logic [13:0] taken_count;
+  logic [13:0] run_count;
+  logic        wait_clk;
+  logic        taken_clk;
+  logic        run_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_active <= 1'b0;
+      taken_active <= 1'b0;
+      run_active <= 1'b0;
+    end else begin
+      wait_active <= final_close || (wait_active && !final_take);
+      taken_active <= final_take || (taken_active && !lane_start);
+      run_active <= lane_start || (run_active && !commit);
+    end
+  end
+
+  clock_gate u_wait_gate (
     .clk       (clk),
-    .enable    (latency_enable),
+    .enable    (final_close || wait_active),
     .scan_en   (scan_en),
-    .gated_clk (latency_clk)
+    .gated_clk (wait_clk)
   );
 
-  // The count holds the cycles since the close cycle, so it starts at 2 in
-  // the first cycle that the gate lets through.
-  always_ff @(posedge latency_clk or negedge rst_n) begin
+  clock_gate u_taken_gate (
+    .clk       (clk),
+    .enable    (final_take || taken_active),
+    .scan_en   (scan_en),
+    .gated_clk (taken_clk)
+  );
+
+  clock_gate u_run_gate (
+    .clk       (clk),
+    .enable    (lane_start || run_active),
+    .scan_en   (scan_en),
+    .gated_clk (run_clk)
+  );
+
+  always_ff @(posedge wait_clk or negedge rst_n) begin
     if (!rst_n) begin
-      latency_count <= '0;
-    end else if (latency_restart) begin
-      latency_count <= 14'd2;
-    end else if (latency_count != 14'h3FFF) begin
-      latency_count <= latency_count + 14'd1;
+      wait_count <= '0;
+    end else if (final_close) begin
+      wait_count <= 14'd1;
+    end else begin
+      wait_count <= count_up(wait_count);
     end
   end
 
-  always_comb begin
-    if (latency_count == 14'h3FFF) begin
-      latency_next = latency_count;
+  always_ff @(posedge taken_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_count <= '0;
+    end else if (final_take) begin
+      taken_count <= count_up(wait_count);
     end else begin
-      latency_next = latency_count + 14'd1;
+      taken_count <= count_up(taken_count);
+    end
+  end
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_count <= '0;
+    end else if (lane_start) begin
+      run_count <= count_up(taken_count);
+    end else begin
+      run_count <= count_up(run_count);
     end
   end
 
@@ -183,7 +233,7 @@ module grake_weight #(
           if (lane_empty) begin
             state <= FINISH;
             weight_done <= 1'b1;
-            weight_latency <= latency_next;
+            weight_latency <= count_up(run_count);
             set_lost <= set_valid && !set_take;
             set_lost_total <= set_desc[8:0];
           end
