@@ -998,7 +998,8 @@ below from ``UPDATE_CYCLES``, ``WEIGHT_LATENCY`` and the soft-symbol port.
    * - soft symbols
      - 15 per 576 cycles
      - 15.000 per 576 cycles, with a full window in 2,577 of its 9,216
-       cycles at full load
+       cycles with no beats arriving; bank writes at full load hold some
+       reads
 
 Memories
 ^^^^^^^^
