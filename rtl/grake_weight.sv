@@ -106,11 +106,21 @@ module grake_weight #(
   logic [13:0] wait_count;
   logic [13:0] taken_count;
   logic [13:0] run_count;
+  logic        latency_clk;
   logic        wait_clk;
   logic        taken_clk;
   logic        run_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate on the free-running clock, and one below it for each stage.
+  // The stage flags change only while the first is open.
+  clock_gate u_latency_gate (
+    .clk       (clk),
+    .enable    (final_close || wait_active || final_take || taken_active || lane_start || run_active),
+    .scan_en   (scan_en),
+    .gated_clk (latency_clk)
+  );
+
+  always_ff @(posedge latency_clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_active <= 1'b0;
       taken_active <= 1'b0;
@@ -123,21 +133,21 @@ module grake_weight #(
   end
 
   clock_gate u_wait_gate (
-    .clk       (clk),
+    .clk       (latency_clk),
     .enable    (final_close || wait_active),
     .scan_en   (scan_en),
     .gated_clk (wait_clk)
   );
 
   clock_gate u_taken_gate (
-    .clk       (clk),
+    .clk       (latency_clk),
     .enable    (final_take || taken_active),
     .scan_en   (scan_en),
     .gated_clk (taken_clk)
   );
 
   clock_gate u_run_gate (
-    .clk       (clk),
+    .clk       (latency_clk),
     .enable    (lane_start || run_active),
     .scan_en   (scan_en),
     .gated_clk (run_clk)
