@@ -15,6 +15,7 @@ module grake4_survivor_set_lost_reset #(
   input  logic                     upd_end,
   input  logic [NUM_DELAYS*72-1:0] h_snap,
   input  logic                     final_close,
+  input  logic                     final_take,
   input  logic                     set_take
 );
 
@@ -56,6 +57,7 @@ module grake4_survivor_set_lost_reset #(
     .upd_end        (upd_end),
     .h_snap         (h_snap),
     .final_close    (final_close),
+    .final_take     (final_take),
     .set_valid      (design_outputs[0]),
     .set_w          (design_outputs[N*36:1]),
     .set_desc       (design_outputs[N*36+30:N*36+1]),
@@ -82,6 +84,7 @@ module grake4_survivor_set_lost_reset #(
     .upd_end        (upd_end),
     .h_snap         (h_snap),
     .final_close    (final_close),
+    .final_take     (final_take),
     .set_valid      (mutant_outputs[0]),
     .set_w          (mutant_outputs[N*36:1]),
     .set_desc       (mutant_outputs[N*36+30:N*36+1]),
