@@ -293,8 +293,9 @@ are not 00, reads 0, ignores writes and is acknowledged.
      - RO
      - [13:0]
      - 0
-     - cycles of the last weight set, from the final slot close to the set
-       being ready for the combiner, saturating
+     - cycles of the last weight set, from the final slot close of its own
+       window to the set being ready for the combiner, also when a later
+       final close comes while its update waits or runs; saturating
    * - 0x30
      - ``UPDATE_SKIPS``
      - RO
