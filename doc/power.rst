@@ -21,13 +21,13 @@ Results
 The tables below are written by ``make power`` on the routed design. Their
 first paragraph names the commit, the time of the run and the hashes of the
 netlist, DEF and SPEF that were read. The tables and every figure in the text
-are those of run 19, the layout of the present RTL.
+are those of run 20, the layout of the present RTL.
 
 .. include:: power_figures.rst
 
-Both limits hold. Idle draws 1.737 mW, 13.0% of the 13.309 mW of full load,
-and five codes draw 9.224 mW, 69.3%. The five-code margin is 0.092 mW, about
-0.7 points of the ratio. A new placement and clock tree of the same RTL moves
+Both limits hold. Idle draws 1.733 mW, 13.3% of the 12.996 mW of full load,
+and five codes draw 9.049 mW, 69.6%. The five-code margin is 0.048 mW, about
+0.4 points of the ratio. A new placement and clock tree of the same RTL moves
 the ratio by a few tenths of a point, so every new layout must be measured
 again.
 
@@ -49,19 +49,18 @@ Where the power goes
 
 The RLS engine draws 5.6 mW at full load and the same at five codes, because
 it runs one update a slot whatever the number of codes. It is over two
-fifths of full load, and with the free-running clock tree (0.54 mW) it is two
+fifths of full load, and with the free-running clock tree (0.57 mW) it is two
 thirds of the five-code load. Only the combiner, the input unit and the
-history banks follow the code count, and together they carry about 6.7 mW at
-full load. The g lane's multiplier alone draws 2.4 mW, a 24 x 18 complex
+history banks follow the code count, and together they carry about 6.5 mW at
+full load. The g lane's multiplier alone draws 2.3 mW, a 24 x 18 complex
 product in every cycle of the g pass. A cut that gives five codes a margin
 well beyond the layout spread needs fewer or narrower products in the g
 lane, and the number formats of the specification fix those.
 
-At idle the largest parts are the registers (0.59 mW) and the free-running
-clock trees of both clocks (0.54 mW, the same at every load). Most of the
+At idle the largest parts are the registers (0.58 mW) and the free-running
+clock trees of both clocks (0.57 mW, the same at every load). Most of the
 registers' share lies in the input unit, which still takes a CPICH piece from
-every delay in every slot, and in the weight unit and the RLS engine (0.17,
-0.16 and 0.14 mW). The weight unit as a whole draws 0.36 mW at idle, because
+every delay in every slot, and in the weight unit and the RLS engine. The weight unit as a whole draws 0.35 mW at idle, because
 it computes one weight set a window at any load.
 
 The kinds are found from the netlist:
@@ -106,8 +105,8 @@ Clock gating
 ------------
 
 The gated-share check (``make gated-share``, run again by ``make power`` on
-the same netlist) finds 12,346 of the 12,379 flops behind one of 157 clock
-gates, 99.73% against the specification's 97%. The 33 free-running flops are
+the same netlist) finds 12,377 of the 12,408 flops behind one of 160 clock
+gates, 99.75% against the specification's 97%. The 31 free-running flops are
 those that the specification lists: the synchronizers and reset
 synchronizers, the beat-valid stage and ready flag, the slot timer's low four
 bits, the register port's handshake, the flops that drive gate enables or
@@ -123,12 +122,12 @@ The gates stand in two levels. The 36 unit and lane gates on ``clk`` (and 2
 on ``clk_cfg``) are clocked from the free-running trees, and the clock-tree
 stage places them on a 12 um grid around the centroid of the clock sinks
 before the tree is built. In the routed layout they stand 2 to 10 buffers or
-inverters below the ``clk`` pin. The 120 second-level gates sit behind
+inverters below the ``clk`` pin. The 123 second-level gates sit behind
 another gate: the RLS and weight register groups that load less often than
 their lane runs, the input unit's 32 record rows and 16 owed-codes rows, the
-estimator's snapshot, and the register file's eight gates, whose own gate
+estimator's snapshot, the weight unit's three latency stages, and the register file's eight gates, whose own gate
 drives only them. So the part of the tree that runs in every cycle is short
-(123 buffers and inverters on both clocks, the entry trunk from the
+(124 buffers and inverters on both clocks, the entry trunk from the
 south-west corner and the ``clk_cfg`` delay chain included), and the long
 branches out to the units toggle only while their unit works.
 
@@ -152,11 +151,11 @@ word holding register and the input unit's owed-codes rows) therefore take
 the bus through an AND with their own enable.
 
 The lane table above shows the effect. At idle the combiner MAC has no
-symbols and draws 0.003 mW, 0.15% of its full-load power. The g and update
+symbols and draws 0.008 mW, 0.4% of its full-load power. The g and update
 lanes run one update a window at idle against sixteen at full load (6.25% of
-the work) and draw 5.1% and 6.7% of their full-load power, so their idle
+the work) and draw 4.6% and 6.5% of their full-load power, so their idle
 cycles cost next to nothing. The weight lane draws about the same in all three
-runs (0.19 mW), because it computes one weight set a window in each of
+runs (0.18 mW), because it computes one weight set a window in each of
 them.
 
 How the figures are made

@@ -195,6 +195,22 @@ the cell and macro area after the last stage.
      - 0
      - 2,151,802
      - 58.28% with the spares, 57.80% without
+   * - 20. A latency count for each final update, its stage gates below one gate on the free-running clock (``latency_counts.rst``)
+     - GDS, whole sign-off run, recorded; every project check passes
+     - +0.186
+     - 0
+     - +0.079
+     - 141 on 107 edges at the end of the first route, 91 on 57 after repair
+     - 0
+     - 2,151,273
+     - 58.35% with the spares, 57.87% without
+
+Run 20 counts ``WEIGHT_LATENCY`` for each final update from its own window's
+close (``latency_counts.rst``). Its whole sign-off run gives SIGNOFF PASS with
+30 checks and recorded its figures in ``signoff.csv`` in place of run 19's
+(``signoff_final.txt``), and every project check passes on it, five codes at
+69.6% and idle at 13.3%. A first layout of the mend, with three gates on the
+free-running clock, missed five codes at 70.1% and was not kept.
 
 Run 18 is release 1.4 (``release_1.4.rst``). Its base layers are run 17's
 byte for byte, built from release 1.3's RTL, which the Makefile recovers from
