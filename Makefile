@@ -379,7 +379,7 @@ cmul-corners:
 # Every bench run writes the output ports of the design and of each copy to a trace. A survivor must
 # give the design's trace in every run, and the control, a mutant that the bench catches, must not.
 SURVIVORS := $(CHECKS)/survivors
-SURVIVOR_MUTANTS := bank1_clock record4_delays idle_sent
+SURVIVOR_MUTANTS := bank1_clock record4_delays idle_sent run_count_reset
 SURVIVOR_CONTROL := bank1_access
 SURVIVOR_COPIES := $(sort design $(SURVIVOR_MUTANTS) $(SURVIVOR_CONTROL))
 # Every case of the bench's runs, the follow-on cases (+then, a list) among them, each run alone by +test
