@@ -123,13 +123,14 @@ grake4-formal-mutants: $(foreach mutant,$(GRAKE4_MUTANTS),$(GRAKE4_FORMAL)/mutan
 	@echo "grake4-formal-mutants: PASS, $(words $(GRAKE4_MUTANTS)) mutants refuted at NUM_DELAYS = $(GRAKE4_DELAYS)"
 
 # Survivor miters at NUM_DELAYS = 4
-# grake's three survivors and their controls, each miter on the unit's copy at four delays. The units, tasks,
+# grake's four survivors and their controls, each miter on the unit's copy at four delays. The units, tasks,
 # patches and properties are those of survivors.mk.
-GRAKE4_SURVIVORS := idle_sent record4_delays bank1_clock
-GRAKE4_SURVIVOR_CONTROLS := row_overrun_lost record4_codes bank1_access
+GRAKE4_SURVIVORS := idle_sent record4_delays bank1_clock run_count_reset
+GRAKE4_SURVIVOR_CONTROLS := row_overrun_lost record4_codes bank1_access run_from_wait
 GRAKE4_MARK_survivor_idle_sent := wire width $(shell echo $$((72 * $(GRAKE4_DELAYS)))) input [0-9]+ .set_w$$
 GRAKE4_MARK_survivor_record4_delays := wire width $(GRAKE4_DELAYS) .design_delays$$
 GRAKE4_MARK_survivor_bank1_clock := wire width $(shell echo $$((2 + 64 * $(GRAKE4_DELAYS)))) .design_outputs$$|wire width $(shell echo $$((72 * $(GRAKE4_DELAYS)))) input [0-9]+ .set_w$$
+GRAKE4_MARK_survivor_run_count_reset := wire width $(shell echo $$((72 * $(GRAKE4_DELAYS)))) input [0-9]+ .h_snap$$
 
 .PHONY: grake4-survivor-proofs grake4-survivor-proof-controls
 
