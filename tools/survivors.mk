@@ -11,6 +11,11 @@
 #                   Verdict: NOT-EQUIVALENT (exit 1), 283 s
 #   bank1_access    Found difference for PO: u_history.g_bank[1].u_bank.u_sram.A_MEN (index 0),
 #                   Verdict: NOT-EQUIVALENT (exit 1), 196 s
+# On the RTL of commit 8608466, 3 threads:
+#   design          Verdict: EQUIVALENT (exit 0), 23 s
+#   run_count_reset Verdict: INCONCLUSIVE (exit 2): budget-exhausted ... no-proof no relation between the
+#                   registers was found, 549 s; 14 points differ, suspect u_weight.run_count[0]$_DFFE_PP0P_
+#                   net at its clear
 SURVIVOR_EQUIVALENCE_SCRIPT := tools/survivor_equivalence.sh
 SURVIVOR_EQUIVALENCE ?= $(CHECKS)/survivor_equivalence
 SURVIVOR_SYNTH ?= $(RESULTS)
