@@ -57,15 +57,33 @@ is the cell and macro area after the last stage.
      - 0
      - 1,710,758
      - 57.34% (fixed)
+   * - 5. A latency count for each final update (``../latency_counts.rst``)
+     - GDS, whole sign-off run with ``--record``, SIGNOFF PASS
+     - +0.322
+     - 0
+     - +0.077
+     - 54 on 37 edges at the end of the first route, 74 on 40 after repair
+     - 0
+     - 1,706,184
+     - 57.24% (fixed)
 
 Both runs use grake's flow with the clock tree built from grake's buffer and
 inverter list. A trial before run 1 let the tree builder choose its cells; it
 kept the tree to buffers and the routed insertion delay reached 2.82 ns at
 the slow corner (``first_full_pass.rst``). Run 1 is that layout with the list.
 
+Run 5 was made by ``make gds DESIGN=grake4`` at commit 1f9938a from the RTL
+of ``grake``'s run 20 (``../latency_counts.rst``). Its whole sign-off run is
+the first of ``grake4`` to give SIGNOFF PASS, 30 checks: the new draw of
+mutants leaves four survivors over all modules (26 of 30, bar 26) and two in
+control logic (18 of 20), so the row for the mutant bar left
+``signoff/pending``. The run before it on the same layout failed only because
+that row was still there. Its sign-off excerpt is ``signoff_run5.txt``, and
+``routed.png`` shows it.
+
 Run 4 was made by commit 52d6af7, its ECO stage again by 1c2f6e9, from the RTL
 with the six mends of ``grake``'s run 19 (``port_mends.rst``). Its sign-off
-excerpt is ``signoff_run4.txt``, and ``routed.png`` shows it.
+excerpt is ``signoff_run4.txt``.
 
 Run 1 was made by commit 156b893 and run 2 by commit 7436c41, whose outline
 and spare grid are the frozen ones. Run 3, made by commit e4cb23d from run
