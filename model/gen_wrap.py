@@ -62,7 +62,8 @@ def filler(program, channel, window, with_data):
 
 def wrap(name, fillers=WRAP - 1, data_window=DATA_WINDOW, seed=121):
     """Window 0 writes code 0 in every row of parity 0, window fillers + 1 of the same parity writes row 0
-    alone (wrap_row) or sends CPICH pieces alone (wrap_pieces)."""
+    alone (wrap_row) or sends CPICH pieces alone (wrap_pieces). WINDOW_COUNT is read once before the last
+    filler, at 0xFFFF by default, and again at the end, after the wrap."""
     if fillers % 2 == 0 or data_window % 2 == 0:
         raise ValueError("the windows between and the one with a data beat must leave parity 0 to the last")
     program = Program(gen_cases.DELAYS)
@@ -77,6 +78,10 @@ def wrap(name, fillers=WRAP - 1, data_window=DATA_WINDOW, seed=121):
 
     for window in range(1, fillers + 1):
         filler(program, channel, window, window == data_window)
+        if window == fillers - 1:
+            highest = program.cfg_read(REG_WINDOW_COUNT)
+            if highest != fillers & 0xFFFF:
+                raise RuntimeError(f"WINDOW_COUNT reads {highest} ahead of the last filler, expected {fillers}")
 
     program.idle(1000)
     program.cfg_write(REG_CONFIG, config(update_per_window=1))

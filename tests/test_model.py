@@ -319,6 +319,13 @@ def test_row_of_an_earlier_window_of_the_parity_is_not_combined(fillers, data_wi
     assert pieces.model.dropped_symbols == len(listed) - 1
 
 
+def test_window_count_is_read_before_the_last_filler_and_after_the_wrap():
+    program = gen_wrap.wrap("wrap_pieces", fillers=9, data_window=5)
+    reads = [word & 0xFFFF for word in program.words
+             if word >> 56 == grake_model.OP_CFG_READ and (word >> 32) & 0xFF == grake_model.REG_WINDOW_COUNT]
+    assert reads == [9, 11]
+
+
 def test_window_count_is_compared_beyond_16_bits():
     program = Program()
     channel = gen_cases.Channel(12)
