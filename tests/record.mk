@@ -16,7 +16,7 @@ wrap_files_grake := rtl/files.f
 wrap_files_grake4 := rtl/grake4.f
 wrap_defines_grake4 := +define+GRAKE4
 
-.PHONY: count-wrap
+.PHONY: count-wrap count-wrap-mutant
 
 define wrap_level
 $(WRAP)/$(1)/obj/grake_tb: $(wrap_files_$(1)) $(RTL_SOURCES) rtl/grake4.sv tb/grake_tb.sv
@@ -53,3 +53,41 @@ count-wrap:
 	done; \
 	if [ $$status -eq 0 ]; then echo "count-wrap: PASS, $(words $(WRAP_RESULTS)) runs"; \
 	else echo "count-wrap: FAIL"; exit 1; fi
+
+# Window count with bit 12 held at 0
+# A copy of rtl/ with the patch, built at four delays in a folder of its own with its own case. The target
+# passes only when the run stops on the WINDOW_COUNT read (register 20).
+WRAP_MUTANT := $(WRAP)/window_count_bit12
+WRAP_MUTANT_PATCH := tests/record/window_count_bit12.patch
+WRAP_MUTANT_CASE ?= wrap_pieces
+
+$(WRAP_MUTANT)/rtl/copied: rtl/grake4.f $(RTL_SOURCES) rtl/grake4.sv $(WRAP_MUTANT_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(WRAP_MUTANT)
+	cp -R rtl $(@D)
+	patch -d $(WRAP_MUTANT) -p1 -F0 -s --no-backup-if-mismatch < $(WRAP_MUTANT_PATCH)
+	touch $@
+
+$(WRAP_MUTANT)/obj/grake_tb: $(WRAP_MUTANT)/rtl/copied tb/grake_tb.sv
+	cd $(WRAP_MUTANT) && verilator --binary --timing -Wno-fatal -j $(WRAP_JOBS) +define+FUNCTIONAL \
+	    $(wrap_defines_grake4) --top-module grake_tb -Mdir obj -o grake_tb -f rtl/grake4.f $(KIT_MODELS) \
+	    $(CURDIR)/tb/grake_tb.sv > build.log 2>&1 || { tail -20 build.log; exit 1; }
+
+$(WRAP_MUTANT)/$(wrap_cases_grake4)/%/program.hex: model/gen_wrap.py model/gen_cases.py model/grake_model.py
+	rm -rf $(@D)
+	python3 model/gen_wrap.py --delays $(wrap_delays_grake4) --out $(WRAP_MUTANT)/$(wrap_cases_grake4) $*
+
+$(WRAP_MUTANT)/%.caught: $(WRAP_MUTANT)/obj/grake_tb $(WRAP_MUTANT)/$(wrap_cases_grake4)/%/program.hex
+	@rm -f $@
+	@cd $(WRAP_MUTANT) && obj/grake_tb +test=$* > $*.log 2>&1; status=$$?; \
+	    grep -E '^(grake_tb:|BENCH)' $*.log | sed 's/^/window_count_bit12: /'; \
+	    if [ $$status -eq 0 ] || ! grep -q '^BENCH FAIL register 20 read' $*.log; then \
+	        tail -3 $*.log; echo "count-wrap-mutant: $* did not stop on the WINDOW_COUNT read (exit status $$status)"; \
+	        exit 1; \
+	    fi
+	@touch $@
+
+.SECONDARY: $(foreach case,$(WRAP_CASES),$(WRAP_MUTANT)/$(wrap_cases_grake4)/$(case)/program.hex)
+
+count-wrap-mutant: $(WRAP_MUTANT)/$(WRAP_MUTANT_CASE).caught
+	@echo "count-wrap-mutant: PASS, window_count_bit12 fails $(WRAP_MUTANT_CASE) at grake4"
