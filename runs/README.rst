@@ -210,7 +210,8 @@ close (``latency_counts.rst``). Its whole sign-off run gives SIGNOFF PASS with
 30 checks and recorded its figures in ``signoff.csv`` in place of run 19's
 (``signoff_final.txt``), and every project check passes on it, five codes at
 69.6% and idle at 13.3%. A first layout of the mend, with three gates on the
-free-running clock, missed five codes at 70.1% and was not kept.
+free-running clock, missed five codes at 70.1% and was not kept. A release
+run on run 20 gave SIGNOFF PASS with 31 checks, and it is released as 1.6.
 
 Run 18 is release 1.4 (``release_1.4.rst``). Its base layers are run 17's
 byte for byte, built from release 1.3's RTL, which the Makefile recovers from

@@ -72,7 +72,9 @@ Liberty copied into ``views/grake/`` (not yet committed), a second whole run
 on the same layout, at commit 8608466,
 gave SIGNOFF PASS with 30 checks and recorded its figures, and the clock
 report, every project check and the views check passed in the same run
-(``signoff_final.txt``).
+(``signoff_final.txt``). A release run on the same layout
+(``signoff run signoff/grake.toml --release`` at commit d47f6a5) gave SIGNOFF
+PASS with 31 checks, the record check among them, and run 20 is release 1.6.
 
 .. list-table:: Run 20 against run 19
    :header-rows: 1
@@ -153,3 +155,75 @@ layout of the same RTL to the next. The mutant
 draw has a new survivor in control logic, ``run_count`` without its reset
 (``tests/survivors/README.rst``). The count is loaded when the lane starts,
 before any read, so no port shows it.
+
+grake4, run 5
+-------------
+
+``grake4`` takes the same RTL at four delays. Its run 5 was laid out by
+``make gds DESIGN=grake4`` at commit 1f9938a. The whole sign-off run gives
+SIGNOFF PASS with 30 checks, the first for ``grake4``
+(``grake4/signoff_run5.txt``), and the clock report, every project check and
+the views check pass in the same run.
+
+.. list-table:: grake4 run 5 against run 4
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Run 4
+     - Run 5
+   * - whole sign-off run
+     - SIGNOFF PASS
+     - OPEN, 29 checks, mutants pending
+     - PASS, 30 checks, figures recorded
+   * - setup slack, slow, func
+     - not negative
+     - +0.252 ns
+     - +0.322 ns
+   * - hold slack, all corners
+     - not negative
+     - +0.068 ns
+     - +0.077 ns
+   * - ``clk`` insertion delay and skew, slow, routed
+     - 2.7 ns, 0.6 ns
+     - 2.216 to 2.515 ns, 0.298 ns
+     - 2.042 to 2.353 ns, 0.311 ns
+   * - worst SRAM against its flops
+     - 0.1 ns
+     - 0.059 ns (bank 0)
+     - 0.065 ns early (matrix SRAM)
+   * - static IR drop
+     - 3%
+     - 0.055% VDD, 0.042% VSS
+     - 0.057% VDD, 0.038% VSS
+   * - five codes, idle
+     - 70%, 15%
+     - 65.8%, 13.6%
+     - 66.3% (4.956 of 7.474 mW), 14.6% (1.092 mW)
+   * - cells
+     - at most 1.5 times the plan
+     - 63,426
+     - 62,952
+   * - mutants
+     - 26 of 30, 14 of 20
+     - 25 of 30, 16 of 20
+     - 26 of 30, 18 of 20
+   * - first global route
+     - no overflow (the flow's aim)
+     - 219 tracks on 131 edges, 52 after repair
+     - 54 tracks on 37 edges, 74 on 40 after repair, all with free tracks
+
+The mutant draw follows the RTL, so the new weight unit drew another set.
+Four survivors over all modules are run 4's, proved by their miters; in
+control logic the draw names two new ones, argued in
+``tests/grake4/survivors.rst``.
+
+Idle rose from 13.6% to 14.6% of full load, 0.4 points under the limit. The
+rise is in the free-running part of ``clk``'s tree: 0.388 mW against 0.293
+mW, with 68 buffers and inverters against 47 (a rebuild of run 4 from commit
+254a754 on this machine gave run 4's figures exactly). The first-level gates
+are the same 32, but the tree builder now drives the 22 free flops through
+eleven leaf buffers of two flops each, below a chain of six, where run 4 had
+six leaves below a chain of ten 1x buffers, and seven gates sit one buffer
+deeper. The gate-padding step (``grake4/idle_power.rst``) is unchanged. No
+change of the flow was tried for it.
