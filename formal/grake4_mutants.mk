@@ -6,27 +6,32 @@
 GRAKE4_MUTANT_WORK := build/formal_grake4_mutants
 
 # Survivors: the unit that the patch changes and the tasks that must pass. A reader task proves that the
-# unit's neighbour ignores the one output that the mutant may change.
-GRAKE4_MUTANT_SURVIVORS := h_high_clamp ack_sync_reset record21_reset set_lost_reset windup2_inverted
+# unit's neighbour ignores the one output that the mutant may change, and an engine task that the RLS engine
+# keeps the protocol that a miter assumes of its inputs.
+GRAKE4_MUTANT_SURVIVORS := h_high_clamp ack_sync_reset record21_reset set_lost_reset windup2_inverted \
+                           lane_enable_pending
 GRAKE4_MUTANT_UNIT_h_high_clamp := grake_estimator
 GRAKE4_MUTANT_UNIT_ack_sync_reset := grake_cfg_port
 GRAKE4_MUTANT_UNIT_record21_reset := grake_input
 GRAKE4_MUTANT_UNIT_set_lost_reset := grake_weight
 GRAKE4_MUTANT_UNIT_windup2_inverted := grake_rls
+GRAKE4_MUTANT_UNIT_lane_enable_pending := grake_weight
 GRAKE4_MUTANT_TASKS_h_high_clamp := prove
 GRAKE4_MUTANT_TASKS_ack_sync_reset := prove
 GRAKE4_MUTANT_TASKS_record21_reset := prove reader
 GRAKE4_MUTANT_TASKS_set_lost_reset := prove reader
 GRAKE4_MUTANT_TASKS_windup2_inverted := sequencer control products sums differences words
+GRAKE4_MUTANT_TASKS_lane_enable_pending := control operands products sums engine
 
-GRAKE4_MUTANT_SOURCES := formal/kit_models.sv formal/grake4_mutants.mk rtl/files.f $(RTL_SOURCES) \
+GRAKE4_MUTANT_SOURCES := formal/kit_models.sv formal/update_lane_proof.sv formal/grake4_mutants.mk rtl/files.f \
+                         $(RTL_SOURCES) \
                          $(foreach mutant,$(GRAKE4_MUTANT_SURVIVORS), \
                              formal/grake4_survivor_$(mutant).sby formal/grake4_survivor_$(mutant).sv)
 
-# Controls: the miter, the patch's place (the mutant's copy, or the tree's rtl/ for a reader), the bounded
-# task that must fail and its property
+# Controls: the miter, the patch's place (the mutant's copy, or the tree, for a reader's rtl/ or a miter's
+# own file), the bounded task that must fail and its property
 GRAKE4_MUTANT_CONTROLS := h_clamp_65279 ack_sync_reset_low record21_claim_mask record_row_by_mask \
-                          set_lost_every_set set_report_empty windup3_inverted
+                          set_lost_every_set set_report_empty windup3_inverted lane_start_kept lane_quiet_seven
 GRAKE4_CONTROL_MITER_h_clamp_65279 := h_high_clamp
 GRAKE4_CONTROL_PLACE_h_clamp_65279 := copy
 GRAKE4_CONTROL_TASK_h_clamp_65279 := search
@@ -55,6 +60,14 @@ GRAKE4_CONTROL_MITER_windup3_inverted := windup2_inverted
 GRAKE4_CONTROL_PLACE_windup3_inverted := copy
 GRAKE4_CONTROL_TASK_windup3_inverted := search
 GRAKE4_CONTROL_FAILS_windup3_inverted := outputs_equal
+GRAKE4_CONTROL_MITER_lane_start_kept := lane_enable_pending
+GRAKE4_CONTROL_PLACE_lane_start_kept := copy
+GRAKE4_CONTROL_TASK_lane_start_kept := search
+GRAKE4_CONTROL_FAILS_lane_start_kept := outputs_equal
+GRAKE4_CONTROL_MITER_lane_quiet_seven := lane_enable_pending
+GRAKE4_CONTROL_PLACE_lane_quiet_seven := tree
+GRAKE4_CONTROL_TASK_lane_quiet_seven := search
+GRAKE4_CONTROL_FAILS_lane_quiet_seven := outputs_equal
 
 .PHONY: grake4-mutant-proofs grake4-mutant-proof-controls
 
@@ -90,7 +103,8 @@ grake4-mutant-proofs: $(foreach mutant,$(GRAKE4_MUTANT_SURVIVORS),$(GRAKE4_MUTAN
 	@echo "grake4-mutant-proofs: PASS, $(words $(GRAKE4_MUTANT_SURVIVORS)) miters proved at NUM_DELAYS = 4"
 
 # A control passes when its bounded task fails on the named property with a trace from reset. A control of
-# a reader patches the tree's rtl/, which the reader reads, and the mutant's copy is the survivor's.
+# a reader patches the tree's rtl/, which the reader reads, and one of a miter's assumption patches its file
+# in the tree's formal/. The mutant's copy is then the survivor's.
 define grake4_mutant_control_rule
 $(GRAKE4_MUTANT_WORK)/controls/$(1)/result: formal/mutants/$(1).patch \
         tests/grake4/mutants/$(GRAKE4_CONTROL_MITER_$(1)).patch $(GRAKE4_MUTANT_SOURCES) | formal-tools
